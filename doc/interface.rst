@@ -1,0 +1,561 @@
+Interface
+=========
+
+touladi takes three interleaved coil channels from an outside ADC, decides
+BPSK or FSK symbols on chip and keeps them in a 512-word buffer until a host
+reads them over SPI. The host also sets the receiver up through a small
+register map, and a level interrupt and three status pins tell it when to
+look. This page gives what is seen at the pins and registers, and is the
+reference for the testbench.
+
+Pins
+----
+
+Inputs are sampled by ``sg13g2_IOPadIn`` cells and outputs are driven by
+``sg13g2_IOPadOut16mA`` cells into a board load of 10 pF. Inputs are expected
+with a 1.0 ns transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 6 64
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Function
+   * - ``adc_data``
+     - in
+     - 16
+     - W
+     - ADC word, two's complement, sampled on the rising edge of ``adc_clk``
+   * - ``adc_frame``
+     - in
+     - 1
+     - W
+     - high with the X word of each X, Y, Z triple
+   * - ``adc_clk``
+     - in
+     - 1
+     - W
+     - forwarded ADC clock, 3.072 MHz
+   * - ``spi_sck``
+     - in
+     - 1
+     - S
+     - SPI clock, mode 0, at most 20 MHz, runs only inside a frame
+   * - ``spi_cs_n``
+     - in
+     - 1
+     - S
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - 1
+     - S
+     - SPI data in, sampled on the rising edge of ``spi_sck``
+   * - ``spi_miso``
+     - out
+     - 1
+     - S
+     - SPI data out, changes after the falling edge, 0 outside the read data phase
+   * - ``strap_mains60``
+     - in
+     - 1
+     - S
+     - static strap, reset value of CTRL.MAINS60
+   * - ``strap_fsk``
+     - in
+     - 1
+     - S
+     - static strap, reset value of CTRL.FSK
+   * - ``stat_carrier_lock``
+     - out
+     - 1
+     - S
+     - level, equal to STATUS.CARRIER_LOCK
+   * - ``stat_timing_lock``
+     - out
+     - 1
+     - S
+     - level, equal to STATUS.TIMING_LOCK
+   * - ``stat_data_ready``
+     - out
+     - 1
+     - S
+     - level, equal to STATUS.DATA_READY
+   * - ``irq``
+     - out
+     - 1
+     - S
+     - level, high while any unmasked flag of IRQ_FLAGS is set
+   * - ``rst_n``
+     - in
+     - 1
+     - S
+     - chip reset, active low, asynchronous
+   * - ``clk``
+     - in
+     - 1
+     - N
+     - core clock, 115.2 MHz in operation, 40 MHz in the test modes
+   * - ``test_mode``
+     - in
+     - 1
+     - N
+     - 0 in operation, 1 for scan shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - N
+     - scan shift enable, 0 in operation
+   * - ``scan_in``
+     - in
+     - 6
+     - N
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 6
+     - E
+     - scan chain outputs, low in operation
+
+``adc_clk`` and ``spi_sck`` are asynchronous to ``clk``. The status pins and
+``irq`` are driven from flip-flops on ``clk``, so they never glitch, and the
+host may sample them at any time.
+
+ADC port
+--------
+
+One ADC word is taken on every rising edge of ``adc_clk``. Words come in the
+order X, Y, Z, and ``adc_frame`` is high with every X word. A frame bit on a
+word that should be Y or Z, or a fourth word without a frame bit, is a framing
+error. It sets IRQ_FLAGS bit 4, and the axis order restarts at X with the word
+that carries the frame bit. ``adc_data`` and ``adc_frame`` must be valid
+between 130 ns after one rising edge of ``adc_clk`` and the next rising edge.
+
+SPI frames
+----------
+
+The SPI port is a mode 0 slave (clock idle low, data sampled on the rising
+edge and changed on the falling edge), MSB first. Every frame starts with an
+8-bit header: bit 7 is 1 for a read and 0 for a write, and bits 6 to 0 hold
+the register address.
+
+A write frame has 24 clocks: the header and 16 data bits on ``spi_mosi``. The
+write is made at the 24th rising edge.
+
+A read frame has 32 clocks: the header, 8 turnaround clocks and 16 data bits.
+The read is made at the 8th rising edge. During the turnaround ``spi_miso``
+stays 0 while the chip fetches the word. The falling edge after the 16th
+rising edge launches data bit 15, and the falling edges after rising edges 17
+to 31 launch bits 14 to 0, so the host samples the data on rising edges 17 to
+32. ``spi_mosi`` is not used after the header of a read frame.
+
+.. list-table:: Read frame
+   :header-rows: 1
+
+   * - Rising edges
+     - ``spi_mosi``
+     - ``spi_miso``
+   * - 1 to 8
+     - 1, A6 ... A0
+     - 0
+   * - 9 to 16
+     - don't care
+     - 0
+   * - 17 to 32
+     - don't care
+     - D15 ... D0, one bit per clock
+
+For example, a read of SYM_COUNT is the header 0x85 followed by 24 more
+clocks, and a write of 0x0003 to IRQ_MASK is the 24-bit word 0x040003.
+
+The request reaches the core through a two-flop synchroniser and is answered
+within 9 core cycles (78 ns). The answer must be back by the 15th rising edge,
+which leaves 7 SCK periods (350 ns at 20 MHz), so any SCK rate up to 20 MHz
+works. If the core clock is stopped, or the core is held in reset, the
+turnaround ends without an answer and the frame returns 0x0000.
+
+.. list-table:: SPI timing
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - ``spi_sck`` period
+     - at least 50 ns
+   * - ``spi_mosi`` change after the rising edge that took the previous bit
+     - 0 ns to 20 ns
+   * - ``spi_cs_n`` falling (``spi_sck`` low) to the first rising edge
+     - at least 30 ns, timed as recovery of the frame logic
+   * - last falling edge of ``spi_sck`` to ``spi_cs_n`` rising
+     - 0 ns or more
+   * - ``spi_cs_n`` high between frames
+     - at least 50 ns
+   * - ``spi_miso`` output delay budget, from the falling edge
+     - 10 ns
+   * - first frame after ``rst_n`` rises
+     - no earlier than 200 ns
+
+Registers
+---------
+
+Every register is 16 bits wide. Bits that a field does not cover read 0 and
+ignore writes. The register file is reset by ``rst_n`` only and not by the
+signal-path reset.
+
+Access types: RW is read and write, RO is read only (writes are ignored), RW1C
+bits are cleared by writing 1 and keep their value when 0 is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 18 8 10 57
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x7D01
+     - [15:0] chip identity
+   * - 0x01
+     - CTRL
+     - RW
+     - straps
+     - [0] DSP_RESET, 1 holds the signal path in reset (reset 0).
+       [1] FSK, 1 selects FSK decisions and the FSK filter (reset ``strap_fsk``).
+       [2] MAINS60, 1 tracks 60 Hz mains, 0 tracks 50 Hz (reset ``strap_mains60``).
+       [3] COMB_BYPASS, 1 passes the channel filter output around the comb canceller (reset 0)
+   * - 0x02
+     - STATUS
+     - RO
+     - 0
+     - [0] CARRIER_LOCK. [1] TIMING_LOCK. [2] DATA_READY.
+       [3] CLEARING, the signal-path memories are being swept to zero.
+       [4] DSP_IN_RESET, CTRL.DSP_RESET holds the signal path in reset
+   * - 0x03
+     - IRQ_FLAGS
+     - RW1C
+     - 0
+     - [0] DATA_READY rose. [1] symbol overflow. [2] carrier lock lost.
+       [3] timing lock lost. [4] ADC framing error
+   * - 0x04
+     - IRQ_MASK
+     - RW
+     - 0
+     - [4:0] enables, one per flag of IRQ_FLAGS
+   * - 0x05
+     - SYM_COUNT
+     - RO
+     - 0
+     - [9:0] symbol words waiting (0 to 512)
+   * - 0x06
+     - SYM_DATA
+     - RO
+     - 0
+     - [15:0] oldest symbol word, which a read removes from the buffer
+   * - 0x07
+     - SYM_LEVEL
+     - RW
+     - 0x0001
+     - [9:0] DATA_READY is 1 while SYM_COUNT >= max(SYM_LEVEL, 1)
+   * - 0x08
+     - CARRIER_STEP_HI
+     - RW
+     - 0x0020
+     - [7:0] carrier step bits 23 to 16
+   * - 0x09
+     - CARRIER_STEP_LO
+     - RW
+     - 0x0000
+     - [15:0] carrier step bits 15 to 0. The step is f_c / 25,600 x 2^24,
+       so the reset value 0x200000 is 3.2 kHz
+   * - 0x0A
+     - SYMBOL_STEP
+     - RW
+     - 0x1400
+     - [15:0] timing step, baud / 25,600 x 2^16 (0x1400 is 2,000 baud)
+   * - 0x0B
+     - LOOP_GAINS
+     - RW
+     - 0x7332
+     - [3:0] Costas kp shift. [7:4] Costas ki shift. [11:8] Gardner kp shift.
+       [15:12] Gardner ki shift
+   * - 0x0C
+     - COMB_CFG
+     - RW
+     - 0x0084
+     - [3:0] template gain shift, the gain is 2^-n. [7:4] tracking gain shift
+   * - 0x0D
+     - LOCK_CFG
+     - RW
+     - 0x2028
+     - [7:0] carrier lock threshold. [15:8] timing lock threshold
+   * - 0x0E
+     - MAINS_STEP
+     - RO
+     - signal path
+     - [15:0] tracked template step in bins per sample, 2.14 fixed point
+       (1.0 is 0x4000)
+   * - 0x0F
+     - SET_COUNT
+     - RO
+     - 0
+     - [15:0] output sets since the signal path left reset, wraps at 2^16
+   * - 0x10
+     - SNAP_CTRL
+     - RW
+     - 0
+     - [1:0] tap: 0 CIC output, 1 channel filter output, 2 comb canceller
+       output, 3 combined I and Q. [8] ARM, write 1 to capture the next set,
+       reads 1 until the capture is done, writing 0 cancels it
+   * - 0x11
+     - SNAP_X
+     - RO
+     - 0
+     - [15:0] captured X value (I for tap 3)
+   * - 0x12
+     - SNAP_Y
+     - RO
+     - 0
+     - [15:0] captured Y value (Q for tap 3)
+   * - 0x13
+     - SNAP_Z
+     - RO
+     - 0
+     - [15:0] captured Z value (0 for tap 3)
+   * - 0x14
+     - SNAP_SET
+     - RO
+     - 0
+     - [15:0] number of the captured set, counted as SET_COUNT counts it
+   * - 0x15
+     - CARRIER_OFFSET
+     - RO
+     - signal path
+     - [15:0] Costas loop integrator, top 16 bits
+   * - 0x16
+     - ENGINE_SPAN
+     - RO
+     - 0
+     - [15:0] longest busy span of the filter engine, in core cycles, of any
+       set since the signal path left reset
+   * - 0x17 to 0x7F
+     - reserved
+     - RO
+     - 0
+     - read 0, writes are ignored
+
+Sets are numbered from 1 after the signal path leaves reset. SET_COUNT steps
+when the CIC output of a set's Z axis appears, and every later stage of the
+same set finishes within that set's 4,500 cycles, so SNAP_SET of a capture at
+any tap equals the SET_COUNT value read just after that set's CIC output.
+
+A capture at taps 0 and 2, whose three axes can arrive in different cycles,
+finishes on the Z value and only when the X and Y values of the same set were
+taken after ARM was written. If ARM is written in the middle of a set, that
+set is skipped and the next one is captured whole.
+
+Symbol words
+------------
+
+One 16-bit word is stored per decided symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15]
+     - decided bit. BPSK is differentially coded, so 1 is a phase reversal.
+       In FSK, 1 is the upper tone
+   * - [14]
+     - carrier lock when the symbol was decided
+   * - [13]
+     - timing lock when the symbol was decided
+   * - [12:0]
+     - soft value, the magnitude of the decision statistic, saturated
+
+The buffer holds 512 words. A word decided while it is full is dropped and
+sets IRQ_FLAGS bit 1.
+
+Interrupt and status pins
+-------------------------
+
+A flag of IRQ_FLAGS is set by its event and stays set until the host writes 1
+to it. The events are DATA_READY going from 0 to 1, a dropped symbol word, a
+fall of the carrier lock or of the timing lock, and an ADC framing error.
+``irq`` is the OR of IRQ_FLAGS AND IRQ_MASK and follows a change of either
+register one core cycle later. A usual service routine reads IRQ_FLAGS, reads
+SYM_COUNT and that many SYM_DATA words, and then writes the flags it has seen
+back to IRQ_FLAGS.
+
+Note that putting the signal path into reset drops both locks, so it sets
+flags 2 and 3 if the loops were locked.
+
+The three status pins carry STATUS bits 0 to 2. DATA_READY follows a change of
+SYM_COUNT or SYM_LEVEL one core cycle later.
+
+Straps
+------
+
+``strap_fsk`` and ``strap_mains60`` must be static while the chip runs. Each
+passes through a two-flop synchroniser, and CTRL.FSK and CTRL.MAINS60 follow
+the synchronised levels from reset until the first host write to CTRL. After
+that write the bits hold what the host wrote, until the next reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A symbol word is written and the host pops SYM_DATA in the same core
+       cycle
+     - The pop uses the memory port in that cycle and the word waits one
+       cycle in a holding register, so both complete. The pop returns the
+       oldest word and never the one being written.
+   * - The host pops SYM_DATA while the buffer is empty, in the same cycle
+       as a symbol write or not
+     - The read returns 0x0000 and nothing is removed. A word written in the
+       same cycle is stored and can be read by the next frame.
+   * - A symbol word is written while the buffer holds 512 words
+     - The word is dropped and IRQ_FLAGS bit 1 is set. A pop in the same
+       cycle frees a place first, and the word is then stored.
+   * - An event sets an IRQ_FLAGS bit in the cycle in which the host writes 1
+       to it
+     - The set wins, so the flag stays 1.
+   * - A capture finishes in the cycle in which the host writes SNAP_CTRL
+     - The host wins for SNAP_CTRL, so ARM takes the written value. The
+       captured values and SNAP_SET are still updated.
+   * - A host write to an RO register (STATUS, SYM_COUNT, SET_COUNT, SNAP_*,
+       and the others)
+     - The write is ignored, and the hardware value stands.
+   * - A host write to CTRL in the cycle in which a strap level would be
+       taken
+     - The host wins, and the straps are no longer followed.
+   * - A write to a reserved address (0x17 to 0x7F) or to an RO register
+     - Ignored. A write to SYM_DATA removes no word.
+   * - A read of a reserved address
+     - Returns 0x0000.
+   * - A read frame cut short before its 8th rising edge, or a write frame
+       before its 24th
+     - Nothing happens.
+   * - A read frame cut short after its 8th rising edge
+     - The read was made. A word of SYM_DATA has left the buffer and is
+       lost. For every other register nothing changes.
+   * - A read frame cut short during its data phase
+     - The host has the bits clocked so far. Nothing else happens.
+   * - More rising edges than the frame needs (over 24 for a write, over 32
+       for a read)
+     - Ignored. ``spi_miso`` stays 0.
+   * - ``spi_cs_n`` rises 0 ns after the last falling edge and the next frame
+       starts 50 ns later
+     - Both frames complete. The request of the first is held in flops that
+       only ``rst_n`` clears, so raising ``spi_cs_n`` never erases it.
+   * - Two requests in the core at once
+     - Cannot happen. Requests are at least 450 ns apart at 20 MHz (the
+       shortest case is a write at the 24th edge followed by a read at the
+       8th edge of the next frame) and the core answers within 78 ns.
+
+Resets
+------
+
+Chip reset
+~~~~~~~~~~
+
+``rst_n`` low resets the whole chip and must stay low for at least 1.3 us,
+which is four periods of ``adc_clk``. Each clock domain releases its own copy
+of the reset on its own clock. Nothing is accepted while ``rst_n`` is low: ADC
+words are not taken, and an SPI frame is ignored, including the rest of any
+frame that is still open when ``rst_n`` rises. The SPI frame logic stays in
+reset until ``spi_cs_n`` has been high once after ``rst_n`` rose. The first
+frame may start 200 ns after ``rst_n`` rises, and it reads and writes the
+registers normally.
+
+After ``rst_n`` the nine signal-path memories (comb templates, previous-period
+memories and MRC histories) are swept to zero, one word per core cycle for 512
+cycles (4.4 us), before the first set is processed. STATUS.CLEARING is 1
+during the sweep. The symbol buffer is never swept.
+
+Signal-path reset
+~~~~~~~~~~~~~~~~~
+
+Writing 1 to CTRL.DSP_RESET holds the signal path in reset: sample routing,
+CICs, filter engine, comb cancellers, mixer, MRC combiner, Costas and Gardner
+loops and symbol decision. The reset takes effect within two core cycles of
+the write that sets the bit and ends within two core cycles of the write that
+clears it. STATUS.DSP_IN_RESET is 1 while the bit is set, and SET_COUNT reads
+0.
+
+The signal-path reset leaves alive the ADC capture, the ADC FIFO (its
+pointers are cleared by ``rst_n`` only), the symbol buffer with its pointers
+and count, the SPI port and every register. Symbols decided before the reset
+stay in the buffer and can be read during and after it. ADC words keep
+arriving and are read out of the FIFO and discarded while the reset is held.
+After release the signal-path memories are swept to zero as after ``rst_n``,
+with STATUS.CLEARING high, and processing restarts at the next X word.
+
+Any length of one core cycle or more resets the signal path completely,
+because every flop of the signal path has an asynchronous reset and the
+memories are swept after release. Over SPI the shortest reset is a write of 1
+followed by a write of 0 in the next frame, about 1.25 us at 20 MHz.
+
+SPI frame reset
+~~~~~~~~~~~~~~~
+
+The SPI frame logic (bit counter, shift registers and ``spi_miso``) is held in
+reset while ``spi_cs_n`` is high, and is released by the falling edge of
+``spi_cs_n`` while ``spi_sck`` is low. The last request, its address, read
+flag and write data are held in flops that only ``rst_n`` clears, and the
+register file answers it whether or not the frame is still open.
+
+Test modes
+----------
+
+``test_mode`` and ``scan_en`` select the mode: both 0 in operation, both 1
+for scan shift, and ``test_mode`` 1 with ``scan_en`` 0 for capture. In the
+test modes ``clk`` runs at 40 MHz and also clocks the ADC and SPI logic, every
+flop has its reset straight from ``rst_n``, and the memories are disabled.
+
+The flops form six chains, two in each of three clock groups. In shift, group
+1 is clocked 3.9 ns to 9.3 ns after group 0 and group 2 twice as late, while
+in capture and in operation the three groups are clocked together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock group
+   * - 0, 1
+     - ``scan_in[0]``, ``scan_in[1]``
+     - ``scan_out[0]``, ``scan_out[1]``
+     - 0
+   * - 2, 3
+     - ``scan_in[2]``, ``scan_in[3]``
+     - ``scan_out[2]``, ``scan_out[3]``
+     - 1
+   * - 4, 5
+     - ``scan_in[4]``, ``scan_in[5]``
+     - ``scan_out[4]``, ``scan_out[5]``
+     - 2
+
+Scan inputs are taken with a 10 ns input delay and scan outputs are given
+with an 8.75 ns output delay, both against the rising edge of ``clk``. Every
+scan output leaves from a tail flop on the timing of group 0.
+
+``test_mode`` and ``scan_en`` change only while ``clk`` is low, at least 35 ns
+after its last rising edge, because the delayed copies of that edge stay in
+the stagger lines for up to about 32 ns at the slow corner. The change must
+also leave the ``scan_en`` tree 10 ns to settle before the next rising edge.
+To make room for this, the tester holds ``clk`` low for one extra period
+around each change, so the two rising edges on either side of it are 50 ns
+apart and the change falls between 35 ns and 40 ns after the first.

@@ -1,0 +1,289 @@
+touladi specification
+=====================
+
+touladi is the receiver of a magneto-inductive link for subsea sensors and mine
+communications. Three coils feed an outside ADC, which sends 16-bit samples of
+the X, Y and Z axes in turn over one parallel bus. The chip decimates each axis
+to 25.6 kS/s, filters it, removes the mains hum, mixes it to complex baseband,
+combines the three axes into one signal, recovers carrier and symbol timing and
+decides BPSK or two-tone FSK symbols at up to 2 kbaud. A host reads the symbols
+and sets the receiver up over SPI. The ports and registers are specified in
+:doc:`interface`.
+
+The design is one flat level, ``touladi``: the pad ring, about 31,000 standard
+cells and ten SRAMs in IHP SG13G2. ``touladi`` holds the 64 pads and
+``touladi_core``, which holds the logic.
+
+Data path
+---------
+
+The core clock is 115.2 MHz (8.680 ns). One output set is one 25.6 kS/s sample
+of each axis, so a set lasts 4,500 core cycles and carries 120 ADC words, one
+every 37.5 cycles. Every unit after the CIC works once per set and is
+clock-gated for the rest of it.
+
+.. table:: Stages and cycle budget per set
+
+   =====================  ==============================  ======================================  ========================
+   Stage                  Rate                            Work per set                            Cycles per set
+   =====================  ==============================  ======================================  ========================
+   ADC capture            3.072 MS/s words                120 words into the async FIFO           1 per word
+   CIC, one per axis      1.024 MS/s in, 25.6 kS/s out    40 integrator steps, one comb step      a few per input
+   Channel filter         25.6 kS/s                       3 x 64 taps in the filter engine        about 50 with 4 slices
+   Comb canceller         25.6 kS/s                       read, interpolate, subtract, write back 8 at most, read to write
+   NCO mixer              25.6 kS/s                       3 real-to-complex mixes                 about 10
+   Image low-pass         25.6 kS/s                       6 x 16 taps in the filter engine        about 25 with 4 slices
+   MRC combiner           25.6 kS/s                       sliding covariance, weights, combine    about 100
+   Costas, Gardner        25.6 kS/s in, up to 2 kbaud     loop updates, cubic interpolation       about 30
+   Decision and buffer    up to 2 kbaud                   one 16-bit word per symbol              a few
+   =====================  ==============================  ======================================  ========================
+
+The filter engine applies a 64-tap FIR per axis that holds both the CIC droop
+compensation and the channel band-pass (one coefficient set for BPSK and one
+for FSK), and after the mixer a 16-tap low-pass on each axis's I and Q that
+removes the image at twice the carrier. The requirements estimate that four
+multiplier slices are three quarters busy, which is about 13,500
+multiply-accumulates a set. That load would be a 4,500-tap filter per axis with
+about 72 kbit of history per axis, which no listed memory holds and which would
+cost over 4 mm2 as flip-flops. We keep the program at 288 multiply-accumulates
+a set, so the engine is busy for under 100 of the 4,500 cycles and clock-gated
+for the rest. The taps of every output are spread over all slices. The
+testbench reads the longest busy span from the register ``ENGINE_SPAN`` and
+prints it as ``FIGURE engine_cycles``; the limit is 4,500.
+
+``ENGINE_SLICES`` (3 to 6) is the sizing parameter. It is set after the first
+synthesis to bring the cell count nearest 31,000, and nothing is added or cut
+to reach a count.
+
+Units
+-----
+
+.. table:: Units of touladi_core (planning estimates)
+
+   ====================  ==========  ===========================================================  =======  ======
+   Module                Clock       Contents                                                     Cells    Flops
+   ====================  ==========  ===========================================================  =======  ======
+   adc_capture           ADC         input register, axis tag, frame check, FIFO write side       800      200
+   async_fifo            both        8 words of 18 bits, Gray pointers, synchronizers             in above
+   sample_router         core        FIFO read side, restart on an X word, decimation count       200      30
+   cic_decimator (x3)    core        order 5, R = 40, 43-bit, rounded to 16 bits                  1,200    450
+   filter_engine         core        sequencer, coefficient ROM, ENGINE_SLICES MAC slices         7,400    600
+   filter_history (x3)   core        one axis's 64 x 16-bit history and tap select                1,700    1,030
+   lowpass_history       core        six 16 x 16-bit I/Q histories and tap select                 2,600    1,540
+   mac_slice             core        16 x 16 multiply in two stages, 40-bit accumulate            1,600    120
+   comb_canceller (x3)   core        mains phase and tracking, template and previous-period SRAM  1,500    350
+   nco_mixer             core        carrier NCO, quarter-wave sine ROM, shared multiplier        2,000    250
+   mrc_combiner          core        history SRAM ports, sliding covariance, weights, combining   3,000    600
+   costas_loop           core        phase detector, PI loop filter, carrier lock                 1,000    200
+   gardner_timing        core        cubic Farrow interpolator, Gardner detector, timing lock     2,000    400
+   symbol_decider        core        BPSK or FSK decision, symbol word                            700      120
+   symbol_buffer         core        symbol SRAM port, pointers, count, arbitration               300      60
+   spi_slave             SPI         mode 0 shifter, frame decode, request and acknowledge        600      150
+   reg_file              core        control and status registers, snapshot, interrupt            1,300    520
+   clock_reset           all         reset synchronizers, clock muxes, stagger delays             300      50
+   ====================  ==========  ===========================================================  =======  ======
+
+SRAMs, clock gates, synchronizers, clock muxes and delay lines appear only
+inside the wrappers ``sram_512x32``, ``sram_256x32``, ``sram_512x16``,
+``clock_gate``, ``sync_2ff``, ``clock_mux`` and ``clock_delay``.
+
+Memories
+--------
+
+.. table:: SRAMs
+
+   ==========================  ================================  =============================================  ======================
+   Instance                    Macro                             Use                                            Accesses per set
+   ==========================  ================================  =============================================  ======================
+   u_comb_x/y/z.u_template     RM_IHPSG13_1P_512x32_c2_bm_bist   harmonic template, 512 phase bins              2 reads, 2 writes
+   u_comb_x/y/z.u_previous     RM_IHPSG13_1P_512x32_c2_bm_bist   ring of 1,024 16-bit input samples             1 read, 1 half write
+   u_mrc.u_history_x/y/z       RM_IHPSG13_1P_256x32_c2_bm_bist   last 256 complex baseband samples              1 read, 1 write
+   u_symbols.u_buffer          RM_IHPSG13_1P_512x16_c2_bm_bist   decided symbols awaiting readout               1 write per symbol
+   ==========================  ================================  =============================================  ======================
+
+All are single-port. A_DLY is tied to 1 and every A_BIST pin to 0. A_BM is all
+ones except for the half-word writes of the previous-period ring. The 512x32
+read takes 6.4 to 6.5 ns from the clock at the slow corner, which leaves about
+1.3 ns of the cycle after uncertainty and OCV, so every A_DOUT goes straight
+into a flop at the pins and every address, data and enable comes from a flop
+beside them.
+
+With 50 Hz mains a period is exactly 512 samples, and with 60 Hz it is 426.67,
+so the phase accumulator steps the template by 1.0 or 1.2 bins and the update
+is split between the two neighbouring bins by the fraction. At 49.5 Hz a
+period is 517.2 samples, longer than 512 words, so the previous-period memory
+keeps two samples a word and holds 1,024 samples, enough for any mains
+frequency above 25 Hz. A template update takes at most eight cycles from the
+read to the write-back, and the next access to the same bin comes about 4,500
+cycles later, so there is no read-after-write hazard.
+
+After ``rst_n`` and after every signal-path reset, the comb cancellers and the
+MRC combiner write zeros through their nine SRAMs, one word a cycle, before the
+first set is processed. The sliding sums of the MRC start from zero, and a
+stale history word would otherwise be subtracted from them although it was
+never added, which would leave a permanent error. The sweep takes 512 cycles,
+and the first set cannot arrive in fewer than 4,500. The symbol buffer is never
+swept, so decided symbols stay readable.
+
+Pipeline
+--------
+
+With 0.26 ns of setup uncertainty and 5% OCV, about 7.0 ns of the 8.68 ns
+cycle is left for logic and wires at the slow corner (1.08 V, 125 C). The RTL
+aims at 6.5 ns a stage. A 16 x 16 multiply alone takes 6.8 ns, so each MAC
+slice splits it: radix-4 Booth partial products are compressed to carry-save
+form in the first cycle, and the second cycle adds sum, carry and the 40-bit
+accumulator in one 3:2 stage and one carry-propagate adder, which keeps the
+accumulate at one cycle. The other multipliers are pipelined the same way.
+Every signal between an SRAM cluster and the central logic is registered at
+both ends, since those wires run up to about a millimetre.
+
+Clocks, modes and resets
+------------------------
+
+.. table:: Clocks
+
+   =========  ====================  =========  ===========================
+   Clock      Source                Period     Modes
+   =========  ====================  =========  ===========================
+   clk        core clock pad        8.680 ns   func
+   clk        core clock pad        25 ns      shift, capture
+   adc_clk    forwarded ADC clock   325.5 ns   func
+   spi_sck    SPI clock             50 ns      func (runs only in a frame)
+   =========  ====================  =========  ===========================
+
+``adc_clk`` and ``spi_sck`` are asynchronous to ``clk``. The modes are held by
+case analysis: ``func`` has ``test_mode`` = 0 and ``scan_en`` = 0, ``shift``
+has both at 1 and ``capture`` has ``test_mode`` = 1 and ``scan_en`` = 0. In the
+test modes a ``clock_mux`` feeds the ADC and SPI domains from the core clock,
+so every flop shifts on the test clock.
+
+Every flop has an asynchronous reset. Each domain has its own reset
+synchronizer, asserted at once and released on its clock. The register bit
+``CTRL.DSP_RESET`` resets the signal path alone. The symbol buffer, the SPI
+slave and the registers stay alive, and the ADC FIFO pointers are reset by
+``rst_n`` only. While the signal path is in reset the sample router keeps
+draining the FIFO, and after it ends the router waits for an X word, so all
+three CICs restart on the same triple. ``rst_n`` must stay low for at least
+1.3 us, four periods of the slowest clock. The SPI frame logic is reset while
+``spi_cs_n`` is high and released by ``spi_cs_n`` falling, because ``spi_sck``
+runs only inside frames and a synchronizer on it would lose the first edges.
+The request, address, direction and write data of a frame sit in flops that
+only ``rst_n`` clears, so raising ``spi_cs_n`` early never erases a request.
+In the test modes every flop's reset comes straight from ``rst_n``.
+
+Staggered-clock scan
+--------------------
+
+Scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan and stitched
+after the first global placement, ordered by location inside each group. There
+are six chains, two per clock group, and their lengths are equal within 5%.
+Each ends in a tail flop on group 0's branch, because group 2's own last flop
+fires too late for the 8.75 ns output delay.
+
+The ``clk`` pad drives a root buffer near the core centre that splits into
+three branches. Each branch has a ``clock_delay`` line and a ``clock_mux``
+whose select is ``test_mode & scan_en``. Group 0 has no delay, group 1 has D
+and group 2 has 2D. The groups' edges must be at least 3 ns apart with at most
+0.6 ns of skew inside a group, so D must reach 3.6 ns at the fast corner after
+the early derate. A delay cell takes about 0.245 ns at the fast corner and 0.57
+to 0.60 ns at the slow one. Sixteen cells give 3.92 ns, or 3.72 ns after the 5%
+derate, which passes, and fifteen give 3.49 ns, which fails. Group 2 fires 2D
+after group 0 and must still be 3.6 ns ahead of group 0's next edge 25 ns
+later: at the slow corner 2D with the late derate is 2 x 16 x 0.60 x 1.05 =
+20.2 ns, which leaves 4.8 ns, and seventeen cells would leave only 3.6 ns. So
+D is 16 abutted cells, confirmed from extracted timing at both corners by the
+stagger script. In ``func`` and ``capture`` the delays are bypassed and the
+three branches are balanced to one insertion delay.
+
+The stagger brings these hazards, each handled in the design.
+
+- The scan inputs of groups 1 and 2 pass through a copy of their group's delay
+  line with its own bypass mux on the same select, so their input timing
+  follows the clock in every mode. Their head registers are listed under
+  ``[[timing.offset]]`` with the stagger as the reason.
+- A delayed copy of the last rising edge stays in the delay lines for up to 2D
+  plus the high time, about 32 ns at the slow corner. ``scan_en`` and
+  ``test_mode`` therefore change only while ``clk`` is low, at least 35 ns
+  after its last rising edge.
+- The kit has only rising-edge flops, so the MISO register runs on an inverted
+  ``spi_sck``. The inversion sits on the functional input of its clock mux, so
+  in the test modes every flop fires on its group's rising edge.
+- In ``shift`` the functional D pins and the clock gates' enables are not
+  captured, and timing them against a later group's edge would show false hold
+  misses. The ``shift`` constraints set false paths to them, and the scan shift
+  simulation proves that every flop captures its scan input.
+- In the test modes the SRAMs are disabled by ``test_mode``.
+
+Floorplan
+---------
+
+The core is an L whose north-east quarter stays empty for the coil front end
+of the next revision: a hard placement blockage, a routing blockage on Metal1
+to Metal5 and no grid. The west side has 22 pads (the ADC bus, its frame and
+clock, and two core VDD and VSS pairs), so with 80 um pads, 180 um corners and
+the 140 um of bond pad and seal ring outside them the die is at least 22 x 80
++ 2 x 180 + 2 x 140 = 2,400 um wide. The core box follows from 52%
+utilization of the area that the SRAMs, their halos and the notch leave free,
+and the die is the larger of that box plus 2 x 360 um and the pad-limited
+2,400 um.
+
+Each comb canceller's two 512x32 SRAMs face each other across a channel of
+about 150 um that holds that axis's comb datapath and register ports. The X
+and Y clusters sit side by side along the inner edge of the east arm and the
+Z cluster along the inner edge of the north arm. The MRC histories form a
+second row behind them with their pins toward the logic, and the symbol buffer
+sits beside the register file near the south pads. The SRAMs are placed only
+in R0, MX, MY or R180, with their pin edge running east-west, because their
+supply pins are upright Metal4 stripes that the Metal5 straps must cross.
+
+.. include:: units/floorplan.rst
+
+Power grid and IR drop
+----------------------
+
+The grid has Metal1 follow-pins, Metal5 horizontal straps, TopMetal1 vertical
+straps and TopMetal2 horizontal straps over the cells, and Metal5 and TopMetal1
+only over the SRAMs. A TopMetal1 and TopMetal2 ring around the L is fed from
+the six core VDD and six core VSS pads alone. The limit is 24 mV (2% of
+1.2 V) per rail at 1.25 times the sustained functional power and at 1.25 times
+the shift power with half the scan flops toggling each cycle. Static drop
+scales with current, so the limit at the workload's own power is 1.6%, which
+the sign-off command checks. The shift case is a script of the project that
+runs the grid analysis with shift activity at 40 MHz and 1.25 times its power.
+
+Unit details
+------------
+
+.. include:: units/clocking.rst
+
+.. include:: units/engine.rst
+
+.. include:: units/comb_mixer_mrc.rst
+
+.. include:: units/loops.rst
+
+Verification and sign-off
+-------------------------
+
+The Python model in ``model/`` is bit-true for the CIC and channel filter
+outputs, which the testbench compares through the snapshot registers, and
+behavioural for the later stages, whose result the testbench checks as decided
+bits. The sign-off command (``signoff``) checks the testbench on RTL and
+netlists, coverage and mutants, equivalence, crossings, timing in every mode
+and corner, the layout, the grid and static IR drop, DRC and LVS. The project's
+own scripts measure the rest.
+
+.. table:: Targets that the project's scripts measure
+
+   ==============================================================  ==================================
+   Target                                                          Measured by
+   ==============================================================  ==================================
+   utilization, keep-outs, pin sides, macro orientation, layers    floorplan check (also in CI)
+   six chains, lengths within 5%                                   chain check on the stitched layout
+   group edges 3 ns apart, skew within a group at most 0.6 ns      stagger script, slow and fast
+   hold buffers under 8% of cell area                              hold buffer script
+   shift IR drop at 1.25 times shift power                         shift IR script
+   every chain shifts a pattern through                            scan shift simulation
+   no control output unknown after reset                           four-state simulation
+   ==============================================================  ==================================
