@@ -31,6 +31,7 @@ package touladi_pkg;
   localparam logic [6:0] ADDR_SNAP_Z          = 7'h13;
   localparam logic [6:0] ADDR_SNAP_SET        = 7'h14;
   localparam logic [6:0] ADDR_CARRIER_OFFSET  = 7'h15;
+  localparam logic [6:0] ADDR_ENGINE_SPAN     = 7'h16;
 
   localparam logic [15:0] CHIP_ID = 16'h7D01;
 
@@ -38,9 +39,9 @@ package touladi_pkg;
   localparam logic [15:0] DEFAULT_CARRIER_STEP_HI = 16'h0020;
   localparam logic [15:0] DEFAULT_CARRIER_STEP_LO = 16'h0000;
   localparam logic [15:0] DEFAULT_SYMBOL_STEP     = 16'h1400;
-  localparam logic [15:0] DEFAULT_LOOP_GAINS      = 16'h6363;
+  localparam logic [15:0] DEFAULT_LOOP_GAINS      = 16'h7332;
   localparam logic [15:0] DEFAULT_COMB_CFG        = 16'h0084;
-  localparam logic [15:0] DEFAULT_LOCK_CFG        = 16'h4040;
+  localparam logic [15:0] DEFAULT_LOCK_CFG        = 16'h2028;
   localparam logic [15:0] DEFAULT_SYM_LEVEL       = 16'h0001;
 
 endpackage

@@ -1,0 +1,474 @@
+// Mains hum canceller for one axis. A 512-bin template of one mains period is read at
+// the two bins around the mains phase, interpolated, subtracted from the input and
+// updated with the error. A sign-sign loop tracks the mains frequency by comparing the
+// input with the input one estimated period earlier, kept in the previous-period memory.
+// Both memories are swept to zero after reset, and the unit is clock-gated between sets.
+module comb_canceller (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        mains60,
+  input  logic        comb_bypass,
+  input  logic [15:0] comb_cfg,
+  input  logic        channel_valid,
+  input  logic [15:0] channel,
+  output logic        comb_valid,
+  output logic [15:0] comb,
+  output logic [15:0] mains_step,
+  output logic        clearing
+);
+
+  // Step limits in 2.24 bins per sample
+  localparam logic [25:0] STEP_50HZ = 26'd16777216;
+  localparam logic [25:0] STEP_60HZ = 26'd20132659;
+  localparam logic [25:0] STEP_45HZ = 26'd15099494;
+  localparam logic [25:0] STEP_55HZ = 26'd18454938;
+  localparam logic [25:0] STEP_54HZ = 26'd18119393;
+  localparam logic [25:0] STEP_66HZ = 26'd22145925;
+
+  logic        gated_clock;
+  logic        clock_enable;
+
+  logic        sweeping;
+  logic        swept;
+  logic [8:0]  sweep_address;
+  logic        pass_through;
+
+  logic [10:0] pipe;
+  logic [15:0] sample;
+
+  logic [22:0] phase;
+  logic [25:0] step;
+  logic [9:0]  write_pointer;
+  logic [8:0]  bin;
+  logic [7:0]  fraction;
+  logic [7:0]  delay_fraction;
+  logic        delay_odd;
+  logic [17:0] read_position;
+
+  logic        dividing;
+  logic [4:0]  divide_count;
+  logic [15:0] remainder;
+  logic [16:0] remainder_doubled;
+  logic [17:0] period;
+
+  logic        template_enable;
+  logic        template_write;
+  logic [8:0]  template_address;
+  logic [31:0] template_data;
+  logic [31:0] template_read;
+  logic [31:0] template_word;
+  logic [31:0] bin_low_saved;
+
+  logic        previous_enable;
+  logic        previous_write;
+  logic [8:0]  previous_address;
+  logic [15:0] previous_data;
+  logic        previous_mask_high;
+  logic        previous_mask_low;
+  logic [31:0] previous_read;
+  logic [31:0] previous_word;
+
+  logic signed [16:0] delayed_slope;
+  logic signed [16:0] delayed_offset;
+  logic signed [16:0] slope_old;
+  logic signed [16:0] slope_older;
+  logic signed [26:0] period_error;
+  logic               error_negative;
+  logic               error_zero;
+
+  logic signed [16:0] template_slope;
+  logic signed [16:0] input_offset;
+  logic signed [26:0] error_full;
+  logic signed [18:0] error_rounded;
+  logic signed [15:0] error_next;
+  logic signed [15:0] error;
+
+  logic signed [16:0] multiplicand;
+  logic        [8:0]  multiplier;
+  logic signed [25:0] product;
+
+  logic signed [31:0] update_bin;
+  logic signed [33:0] update_delta;
+  logic signed [34:0] update_sum;
+  logic signed [31:0] updated_bin;
+
+  logic               track_enable;
+  logic               track_up;
+  logic [25:0]        track_delta;
+  logic [26:0]        step_moved;
+  logic [25:0]        step_low;
+  logic [25:0]        step_high;
+  logic [25:0]        step_next;
+
+  // Clock gate
+  assign clock_enable = channel_valid | (|pipe) | pass_through | comb_valid | sweeping | ~swept
+                      | dividing | template_enable | previous_enable;
+
+  clock_gate u_clock_gate (
+    .clock(clk),
+    .enable(clock_enable),
+    .scan_enable(scan_en),
+    .gated_clock(gated_clock)
+  );
+
+  // Zero sweep after reset
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sweeping <= 1'b0;
+      swept <= 1'b0;
+      sweep_address <= 9'd0;
+    end else if (!swept && !sweeping) begin
+      sweeping <= 1'b1;
+    end else if (sweeping) begin
+      sweep_address <= sweep_address + 9'd1;
+      if (sweep_address == 9'd511) begin
+        sweeping <= 1'b0;
+        swept <= 1'b1;
+      end
+    end
+  end
+
+  assign clearing = sweeping;
+
+  // Input and sequence
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= 16'd0;
+      pipe <= 11'd0;
+      pass_through <= 1'b0;
+    end else begin
+      if (channel_valid) begin
+        sample <= channel;
+      end
+      pipe <= {pipe[9:0], channel_valid & swept & ~sweeping};
+      pass_through <= channel_valid & (sweeping | ~swept);
+    end
+  end
+
+  // Template and delay positions
+  assign read_position = {write_pointer, 8'd0} - period;
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bin <= 9'd0;
+      fraction <= 8'd0;
+      delay_fraction <= 8'd0;
+      delay_odd <= 1'b0;
+    end else if (pipe[0]) begin
+      bin <= phase[22:14];
+      fraction <= phase[13:6];
+      delay_fraction <= read_position[7:0];
+      delay_odd <= read_position[8];
+    end
+  end
+
+  // Template port
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      template_enable <= 1'b0;
+      template_write <= 1'b0;
+      template_address <= 9'd0;
+      template_data <= 32'd0;
+    end else if (sweeping) begin
+      template_enable <= 1'b1;
+      template_write <= 1'b1;
+      template_address <= sweep_address;
+    end else if (pipe[0]) begin
+      template_enable <= 1'b1;
+      template_write <= 1'b0;
+      template_address <= phase[22:14];
+    end else if (pipe[1]) begin
+      template_enable <= 1'b1;
+      template_write <= 1'b0;
+      template_address <= bin + 9'd1;
+    end else if (pipe[8]) begin
+      template_enable <= 1'b1;
+      template_write <= 1'b1;
+      template_address <= bin;
+      template_data <= updated_bin;
+    end else if (pipe[9]) begin
+      template_enable <= 1'b1;
+      template_write <= 1'b1;
+      template_address <= bin + 9'd1;
+      template_data <= updated_bin;
+    end else begin
+      template_enable <= 1'b0;
+      template_write <= 1'b0;
+    end
+  end
+
+  sram_512x32 u_template (
+    .clock(gated_clock),
+    .test_mode(test_mode),
+    .enable(template_enable),
+    .write(template_write),
+    .address(template_address),
+    .write_data(template_data),
+    .write_mask(32'hFFFF_FFFF),
+    .read_data(template_word)
+  );
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      template_read <= 32'd0;
+    end else if (pipe[2] || pipe[3]) begin
+      template_read <= template_word;
+    end
+  end
+
+  // Previous-period port
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_enable <= 1'b0;
+      previous_write <= 1'b0;
+      previous_address <= 9'd0;
+      previous_data <= 16'd0;
+      previous_mask_high <= 1'b0;
+      previous_mask_low <= 1'b0;
+    end else if (sweeping) begin
+      previous_enable <= 1'b1;
+      previous_write <= 1'b1;
+      previous_address <= sweep_address;
+      previous_mask_high <= 1'b1;
+      previous_mask_low <= 1'b1;
+    end else if (pipe[0]) begin
+      previous_enable <= 1'b1;
+      previous_write <= 1'b0;
+      previous_address <= read_position[17:9];
+    end else if (pipe[1]) begin
+      previous_enable <= 1'b1;
+      previous_write <= 1'b1;
+      previous_address <= write_pointer[9:1];
+      previous_data <= sample;
+      previous_mask_high <= write_pointer[0];
+      previous_mask_low <= ~write_pointer[0];
+    end else begin
+      previous_enable <= 1'b0;
+      previous_write <= 1'b0;
+    end
+  end
+
+  sram_512x32 u_previous (
+    .clock(gated_clock),
+    .test_mode(test_mode),
+    .enable(previous_enable),
+    .write(previous_write),
+    .address(previous_address),
+    .write_data({previous_data, previous_data}),
+    .write_mask({{16{previous_mask_high}}, {16{previous_mask_low}}}),
+    .read_data(previous_word)
+  );
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_read <= 32'd0;
+    end else if (pipe[2]) begin
+      previous_read <= previous_word;
+    end
+  end
+
+  // Period error detector
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed_slope <= 17'sd0;
+      delayed_offset <= 17'sd0;
+      error_negative <= 1'b0;
+      error_zero <= 1'b1;
+    end else begin
+      if (pipe[3]) begin
+        delayed_slope <= signed'({previous_read[31], previous_read[31:16]}) - signed'({previous_read[15], previous_read[15:0]});
+        if (delay_odd) begin
+          delayed_offset <= signed'({sample[15], sample}) - signed'({previous_read[31], previous_read[31:16]});
+        end else begin
+          delayed_offset <= signed'({sample[15], sample}) - signed'({previous_read[15], previous_read[15:0]});
+        end
+      end
+      if (pipe[5]) begin
+        error_negative <= period_error[26];
+        error_zero <= (period_error == 27'sd0);
+      end
+    end
+  end
+
+  // The slope comes from the word read two sets earlier, because the current word shares
+  // its samples, and so its noise, with the delayed input. That correlation biased the
+  // loop towards low frequencies.
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      slope_old <= 17'sd0;
+      slope_older <= 17'sd0;
+    end else if (pipe[6]) begin
+      slope_old <= delayed_slope;
+      slope_older <= slope_old;
+    end
+  end
+
+  assign period_error = signed'({{2{delayed_offset[16]}}, delayed_offset, 8'd0}) - signed'({product[25], product});
+
+  // Shared multiplier
+  always_comb begin
+    if (pipe[4]) begin
+      multiplicand = delayed_slope;
+      multiplier = {1'b0, delay_fraction};
+    end else if (pipe[5]) begin
+      multiplicand = template_slope;
+      multiplier = {1'b0, fraction};
+    end else if (pipe[7]) begin
+      multiplicand = {error[15], error};
+      multiplier = 9'd256 - {1'b0, fraction};
+    end else begin
+      multiplicand = {error[15], error};
+      multiplier = {1'b0, fraction};
+    end
+  end
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= 26'sd0;
+    end else if (pipe[4] || pipe[5] || pipe[7] || pipe[8]) begin
+      product <= multiplicand * signed'({1'b0, multiplier});
+    end
+  end
+
+  // Interpolation and error
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_low_saved <= 32'd0;
+    end else if (pipe[3]) begin
+      bin_low_saved <= template_read;
+    end
+  end
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      template_slope <= 17'sd0;
+      input_offset <= 17'sd0;
+      error <= 16'sd0;
+    end else begin
+      if (pipe[4]) begin
+        template_slope <= signed'({template_read[31], template_read[31:16]}) - signed'({bin_low_saved[31], bin_low_saved[31:16]});
+        input_offset <= signed'({sample[15], sample}) - signed'({bin_low_saved[31], bin_low_saved[31:16]});
+      end
+      if (pipe[6]) begin
+        error <= error_next;
+      end
+    end
+  end
+
+  assign error_full = signed'({{2{input_offset[16]}}, input_offset, 8'd0}) - signed'({product[25], product}) + 27'sd128;
+  assign error_rounded = error_full[26:8];
+
+  always_comb begin
+    if (error_rounded > 19'sd32767) begin
+      error_next = 16'sh7FFF;
+    end else if (error_rounded < -19'sd32768) begin
+      error_next = -16'sh8000;
+    end else begin
+      error_next = error_rounded[15:0];
+    end
+  end
+
+  // Output
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      comb_valid <= 1'b0;
+      comb <= 16'd0;
+    end else if (pipe[6]) begin
+      comb_valid <= 1'b1;
+      comb <= comb_bypass ? sample : error_next;
+    end else if (pass_through) begin
+      comb_valid <= 1'b1;
+      comb <= sample;
+    end else begin
+      comb_valid <= 1'b0;
+    end
+  end
+
+  // Template update
+  assign update_bin = pipe[8] ? bin_low_saved : template_read;
+  assign update_delta = signed'({product, 8'd0}) >>> comb_cfg[3:0];
+  assign update_sum = signed'({{3{update_bin[31]}}, update_bin}) + signed'({update_delta[33], update_delta});
+
+  always_comb begin
+    if (update_sum > 35'sh7FFF_FFFF) begin
+      updated_bin = 32'sh7FFF_FFFF;
+    end else if (update_sum < -35'sh8000_0000) begin
+      updated_bin = -32'sh8000_0000;
+    end else begin
+      updated_bin = update_sum[31:0];
+    end
+  end
+
+  // Mains tracking
+  assign track_enable = !error_zero && (slope_older != 17'sd0) && (comb_cfg[7:4] != 4'd15);
+  assign track_up = error_negative == slope_older[16];
+  assign track_delta = 26'd1 << (4'd14 - comb_cfg[7:4]);
+  assign step_low = mains60 ? STEP_54HZ : STEP_45HZ;
+  assign step_high = mains60 ? STEP_66HZ : STEP_55HZ;
+
+  always_comb begin
+    if (!track_enable) begin
+      step_moved = {1'b0, step};
+    end else if (track_up) begin
+      step_moved = {1'b0, step} + {1'b0, track_delta};
+    end else begin
+      step_moved = {1'b0, step} - {1'b0, track_delta};
+    end
+    if (step_moved > {1'b0, step_high}) begin
+      step_next = step_high;
+    end else if (step_moved < {1'b0, step_low}) begin
+      step_next = step_low;
+    end else begin
+      step_next = step_moved[25:0];
+    end
+  end
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 26'd0;
+      phase <= 23'd0;
+      write_pointer <= 10'd0;
+    end else if (sweeping) begin
+      step <= mains60 ? STEP_60HZ : STEP_50HZ;
+      phase <= 23'd0;
+      write_pointer <= 10'd0;
+    end else if (pipe[6]) begin
+      step <= step_next;
+      phase <= phase + {7'd0, step[25:10]};
+      write_pointer <= write_pointer + 10'd1;
+    end
+  end
+
+  assign mains_step = step[25:10];
+
+  // Period divider, 2^31 / step in 10.8
+  assign remainder_doubled = {remainder, 1'b0};
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dividing <= 1'b0;
+      divide_count <= 5'd0;
+      remainder <= 16'd0;
+      period <= 18'd0;
+    end else if (pipe[7] || (sweeping && sweep_address == 9'd511)) begin
+      dividing <= 1'b1;
+      divide_count <= 5'd0;
+      remainder <= 16'd8192;
+    end else if (dividing) begin
+      if (remainder_doubled >= {1'b0, step[25:10]}) begin
+        remainder <= remainder_doubled[15:0] - step[25:10];
+        period <= {period[16:0], 1'b1};
+      end else begin
+        remainder <= remainder_doubled[15:0];
+        period <= {period[16:0], 1'b0};
+      end
+      divide_count <= divide_count + 5'd1;
+      if (divide_count == 5'd17) begin
+        dividing <= 1'b0;
+      end
+    end
+  end
+
+endmodule
