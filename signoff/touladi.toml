@@ -1,0 +1,52 @@
+# touladi, one flat level: pad ring, core and ten SRAMs
+include = "signoff/touladi.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/touladi.v"
+def = "build/final/touladi.def"
+gds = "build/final/touladi.gds"
+
+# Pad views at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/touladi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/touladi_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/touladi_capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in to the stitching"

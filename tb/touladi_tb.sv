@@ -1,0 +1,1281 @@
+`timescale 1ns/1ps
+
+// Chip-level testbench, driving touladi through its pads as the board does
+module touladi_tb;
+
+  import touladi_pkg::*;
+
+  localparam real ADC_PERIOD_NS = 325.5;
+  localparam real SET_NS = 39062.5;
+  localparam real RESET_NS = 1300.0;
+  localparam real SCK_HALF_NS = 25.0;
+  localparam real TRIPLE_RATE = 1.024e6;
+  localparam real TWO_PI = 6.283185307179586;
+  localparam real CIC_GAIN = 102400000.0 / 134217728.0;
+
+  // Pins
+  logic        clk = 1'b0;
+  logic        adc_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [15:0] adc_data = 16'h0000;
+  logic        adc_frame = 1'b0;
+  logic        spi_sck = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        strap_mains60 = 1'b0;
+  logic        strap_fsk = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [5:0]  scan_in = 6'b000000;
+  wire         spi_miso;
+  wire         stat_carrier_lock;
+  wire         stat_timing_lock;
+  wire         stat_data_ready;
+  wire         irq;
+  wire  [5:0]  scan_out;
+
+  touladi dut (
+    .adc_data(adc_data),
+    .adc_frame(adc_frame),
+    .adc_clk(adc_clk),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .strap_mains60(strap_mains60),
+    .strap_fsk(strap_fsk),
+    .stat_carrier_lock(stat_carrier_lock),
+    .stat_timing_lock(stat_timing_lock),
+    .stat_data_ready(stat_data_ready),
+    .irq(irq),
+    .rst_n(rst_n),
+    .clk(clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real clk_period_ns = 8.68;
+  real adc_start_ns = 3.0;
+  int errors = 0;
+  string first_error = "";
+
+  function automatic void read_arguments();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 8.68;
+    adc_start_ns = 1.0 + real'((seed * 37) % 300) / 10.0;
+  endfunction
+
+  // Clocks
+  initial begin
+    read_arguments();
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    read_arguments();
+    #(adc_start_ns);
+    forever begin
+      adc_clk = 1'b1;
+      #(ADC_PERIOD_NS / 2.0);
+      adc_clk = 1'b0;
+      #(ADC_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Pseudo-random streams
+  // Our own generators keep the stimulus the same whatever seeds the
+  // simulator gives $urandom, and the source stream can be replayed.
+  int unsigned test_state = 32'h1234_5678;
+  int unsigned source_state = 32'h8765_4321;
+  int unsigned source_seed = 32'h8765_4321;
+
+  function automatic int unsigned xorshift(int unsigned value);
+    int unsigned next = value;
+    next = next ^ (next << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic int unsigned test_random();
+    test_state = xorshift(test_state);
+    return test_state;
+  endfunction
+
+  function automatic int test_range(int low, int high);
+    return low + int'(test_random() % 32'(high - low + 1));
+  endfunction
+
+  function automatic int unsigned source_random();
+    source_state = xorshift(source_state);
+    return source_state;
+  endfunction
+
+  // Checking
+  task automatic fail(input string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= 30) $display("ERROR %0.1f ns: %s", $realtime, message);
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) fail(message);
+  endtask
+
+  task automatic check_equal(input string what, input logic [15:0] got, input logic [15:0] expected);
+    if (got !== expected) fail($sformatf("%s read 0x%04h, expected 0x%04h", what, got, expected));
+  endtask
+
+  task automatic wait_ns(input real delay);
+    if (delay > 0.0) #(delay);
+  endtask
+
+  task automatic wait_sets(input real sets);
+    #(sets * SET_NS);
+  endtask
+
+  // Waits on a pin with a time limit
+  // The pin is polled every 200 ns, as a host would, and the exact time of
+  // its last rising edge is kept beside it.
+  realtime irq_rose_at = 0.0;
+  realtime data_ready_rose_at = 0.0;
+
+  always @(posedge irq) irq_rose_at = $realtime;
+  always @(posedge stat_data_ready) data_ready_rose_at = $realtime;
+
+  task automatic wait_pin(input int pin, input real limit_ns);
+    while ($realtime < limit_ns) begin
+      if (pin == 0 && irq === 1'b1) break;
+      if (pin == 1 && stat_data_ready === 1'b1) break;
+      #200.0;
+    end
+  endtask
+
+  // ADC source
+  typedef enum int {SOURCE_TONES, SOURCE_SIGNAL, SOURCE_FILE} source_kind_t;
+
+  source_kind_t source_kind = SOURCE_TONES;
+  int adc_edges = 0;
+  longint word_index = 0;
+  int axis = 0;
+  longint triple = 0;
+  int sample [3] = '{0, 0, 0};
+  real launch_ns = 20.0;
+  bit launch_random = 1'b0;
+  bit inject_early_frame = 1'b0;
+  bit inject_missing_frame = 1'b0;
+  bit extra_word_pending = 1'b0;
+  longint error_word = -1;
+  longint early_frame_word = -1;
+  longint restart_word = -1;
+
+  // Tone source: a DC level and one common tone per axis
+  real tone_level [3] = '{6000.0, -9000.0, 2000.0};
+  real tone_amplitude [3] = '{4000.0, 6000.0, 8000.0};
+  real tone_hz = 10000.0;
+
+  // Link signal
+  real carrier_hz = 3200.0;
+  real baud_hz = 2000.0;
+  real fsk_shift_hz = 1000.0;
+  bit  fsk_signal = 1'b0;
+  real signal_amplitude [3] = '{3000.0, 2000.0, 1200.0};
+  real signal_phase [3] = '{0.0, 2.1, -1.3};
+  real symbol_start = 0.37;
+  int  noise_amplitude = 300;
+  longint current_symbol = -1;
+  bit  polarity = 1'b0;
+  bit  upper_tone = 1'b0;
+  real fsk_phase = 0.0;
+  bit  tx_bits [$];
+
+  // Mains hum: harmonic numbers and amplitudes on X, scaled per axis
+  real mains_hz = 50.0;
+  int  mains_harmonic [6] = '{1, 3, 59, 63, 65, 71};
+  real mains_amplitude [6] = '{6000.0, 2000.0, 900.0, 1500.0, 1200.0, 700.0};
+  real mains_phase [6] = '{0.0, 1.0, 2.5, 0.4, 4.1, 5.2};
+  real mains_axis_scale [3] = '{1.0, 0.6, 0.8};
+
+  // Bit-true front-end vectors
+  logic [16:0] file_words [0:65535];
+  int file_word_count = 0;
+
+  function automatic int clamp16(real value);
+    if (value > 32767.0) return 32767;
+    if (value < -32768.0) return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic void restart_source();
+    triple = 0;
+    current_symbol = -1;
+    polarity = 1'b0;
+    upper_tone = 1'b0;
+    fsk_phase = 0.0;
+    tx_bits.delete();
+    source_state = source_seed;
+  endfunction
+
+  function automatic void compute_triple();
+    real t = real'(triple) / TRIPLE_RATE;
+    real value;
+    real carrier;
+    real hum;
+    longint symbol_number;
+
+    case (source_kind)
+      SOURCE_TONES: begin
+        for (int a = 0; a < 3; a++) begin
+          sample[a] = clamp16(tone_level[a] + tone_amplitude[a] * $sin(TWO_PI * tone_hz * t));
+        end
+      end
+      SOURCE_FILE: begin
+        for (int a = 0; a < 3; a++) begin
+          longint position = 3 * triple + longint'(a);
+          sample[a] = (position < longint'(file_word_count)) ? int'($signed(file_words[16'(position)][15:0])) : 0;
+        end
+      end
+      default: begin
+        symbol_number = longint'($floor(t * baud_hz + symbol_start));
+        while (current_symbol < symbol_number) begin
+          bit data = source_random() % 2 == 1;
+          current_symbol++;
+          tx_bits.push_back(data);
+          polarity = polarity ^ data;
+          upper_tone = data;
+        end
+        fsk_phase = fsk_phase + TWO_PI * (carrier_hz + (upper_tone ? fsk_shift_hz : -fsk_shift_hz)) / TRIPLE_RATE;
+        if (fsk_phase > TWO_PI) fsk_phase = fsk_phase - TWO_PI;
+        for (int a = 0; a < 3; a++) begin
+          if (fsk_signal) begin
+            carrier = $cos(fsk_phase + signal_phase[a]);
+          end else begin
+            carrier = $cos(TWO_PI * carrier_hz * t + signal_phase[a]);
+            if (polarity) carrier = -carrier;
+          end
+          hum = 0.0;
+          for (int h = 0; h < 6; h++) begin
+            hum = hum + mains_amplitude[h] * $cos(TWO_PI * real'(mains_harmonic[h]) * mains_hz * t + mains_phase[h] + real'(a));
+          end
+          value = signal_amplitude[a] * carrier + mains_axis_scale[a] * hum;
+          if (noise_amplitude > 0) begin
+            value = value + real'(int'(source_random() % (2 * noise_amplitude + 1)) - noise_amplitude);
+          end
+          sample[a] = clamp16(value);
+        end
+      end
+    endcase
+    triple++;
+  endfunction
+
+  // Word k is put on the bus after rising edge k and taken at edge k + 1
+  function automatic void drive_word();
+    if (extra_word_pending) begin
+      extra_word_pending = 1'b0;
+      error_word = word_index;
+      adc_frame = 1'b0;
+      adc_data = 16'(sample[2]);
+      return;
+    end
+    if (axis == 1 && (inject_early_frame || word_index == early_frame_word)) begin
+      inject_early_frame = 1'b0;
+      error_word = word_index;
+      axis = 0;
+    end
+    if (axis == 0) begin
+      if (word_index == restart_word) restart_source();
+      compute_triple();
+    end
+    adc_frame = (axis == 0);
+    adc_data = 16'(sample[axis]);
+    if (axis == 2 && inject_missing_frame) begin
+      inject_missing_frame = 1'b0;
+      extra_word_pending = 1'b1;
+    end
+    axis = (axis + 1) % 3;
+  endfunction
+
+  initial begin
+    drive_word();
+    forever begin
+      @(posedge adc_clk);
+      adc_edges++;
+      if (launch_random) begin
+        #(1.0 + real'(test_random() % 1290) / 10.0);
+      end else begin
+        #(launch_ns);
+      end
+      word_index++;
+      drive_word();
+    end
+  end
+
+  // First word at least ahead words on that carries the wanted axis
+  function automatic longint next_word_of_axis(int wanted, int ahead);
+    longint word = word_index + 1;
+    int position = axis;
+    while (word < word_index + longint'(ahead) || position != wanted) begin
+      word++;
+      position = (position + 1) % 3;
+    end
+    return word;
+  endfunction
+
+  function automatic real edge_time(longint number);
+    return adc_start_ns + real'(number - 1) * ADC_PERIOD_NS;
+  endfunction
+
+  // SPI host
+  real spi_lead_ns = 30.0;
+  real spi_lag_ns = 5.0;
+  real spi_gap_ns = 50.0;
+  real spi_mosi_ns = 5.0;
+  realtime spi_free_at = 0.0;
+  bit spi_busy = 1'b0;
+  logic miso_seen [1:40];
+  realtime last_request_at = 0.0;
+
+  // Clocks at most 40 edges. cut_high > 0 raises spi_cs_n while SCK is
+  // still high after that rising edge, as a host that aborts a frame does.
+  task automatic spi_frame(input logic [31:0] mosi_word, input int clocks, input int cut_high);
+    wait (!spi_busy);
+    spi_busy = 1'b1;
+    if ($realtime < spi_free_at) #(spi_free_at - $realtime);
+    check(spi_miso === 1'b0, "spi_miso not 0 between frames");
+    for (int i = 1; i <= 40; i++) miso_seen[i] = 1'b0;
+    spi_cs_n = 1'b0;
+    spi_mosi = mosi_word[31];
+    #(spi_lead_ns);
+    for (int clock = 1; clock <= clocks; clock++) begin
+      miso_seen[clock] = spi_miso;
+      spi_sck = 1'b1;
+      if (clock == 8) last_request_at = $realtime;
+      if (clock == cut_high) begin
+        #10.0;
+        spi_cs_n = 1'b1;
+        #15.0;
+        spi_sck = 1'b0;
+        spi_mosi = 1'b0;
+        spi_free_at = $realtime + spi_gap_ns;
+        spi_busy = 1'b0;
+        return;
+      end
+      #(spi_mosi_ns);
+      spi_mosi = (clock < 32) ? mosi_word[31 - clock] : 1'b0;
+      #(SCK_HALF_NS - spi_mosi_ns);
+      spi_sck = 1'b0;
+      if (clock < clocks) #(SCK_HALF_NS);
+    end
+    #(spi_lag_ns);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    spi_free_at = $realtime + spi_gap_ns;
+    spi_busy = 1'b0;
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    spi_frame({1'b1, address, 24'h000000}, 32, 0);
+    for (int i = 1; i <= 16; i++) begin
+      if (miso_seen[i] !== 1'b0) begin
+        fail($sformatf("spi_miso not 0 before the data phase of a read of 0x%02h", address));
+        break;
+      end
+    end
+    for (int i = 0; i < 16; i++) data[15 - i] = miso_seen[17 + i];
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
+    spi_frame({1'b0, address, data, 8'h00}, 24, 0);
+    for (int i = 1; i <= 24; i++) begin
+      if (miso_seen[i] !== 1'b0) begin
+        fail($sformatf("spi_miso not 0 during a write of 0x%02h", address));
+        break;
+      end
+    end
+  endtask
+
+  function automatic logic [15:0] read_value();
+    logic [15:0] data;
+    for (int i = 0; i < 16; i++) data[15 - i] = miso_seen[17 + i];
+    return data;
+  endfunction
+
+  task automatic expect_register(input logic [6:0] address, input logic [15:0] expected, input string name);
+    logic [15:0] data;
+    spi_read(address, data);
+    check_equal(name, data, expected);
+  endtask
+
+  // Register map
+  function automatic logic [15:0] writable_bits(input logic [6:0] address);
+    case (address)
+      ADDR_CTRL:            return 16'h000F;
+      ADDR_IRQ_MASK:        return 16'h001F;
+      ADDR_SYM_LEVEL:       return 16'h03FF;
+      ADDR_CARRIER_STEP_HI: return 16'h00FF;
+      ADDR_CARRIER_STEP_LO: return 16'hFFFF;
+      ADDR_SYMBOL_STEP:     return 16'hFFFF;
+      ADDR_LOOP_GAINS:      return 16'hFFFF;
+      ADDR_COMB_CFG:        return 16'h00FF;
+      ADDR_LOCK_CFG:        return 16'hFFFF;
+      ADDR_SNAP_CTRL:       return 16'h0103;
+      default:              return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] reset_value(input logic [6:0] address);
+    case (address)
+      ADDR_ID:              return CHIP_ID;
+      ADDR_CTRL:            return {12'h000, 1'b0, strap_mains60, strap_fsk, 1'b0};
+      ADDR_SYM_LEVEL:       return DEFAULT_SYM_LEVEL;
+      ADDR_CARRIER_STEP_HI: return DEFAULT_CARRIER_STEP_HI;
+      ADDR_CARRIER_STEP_LO: return DEFAULT_CARRIER_STEP_LO;
+      ADDR_SYMBOL_STEP:     return DEFAULT_SYMBOL_STEP;
+      ADDR_LOOP_GAINS:      return DEFAULT_LOOP_GAINS;
+      ADDR_COMB_CFG:        return DEFAULT_COMB_CFG;
+      ADDR_LOCK_CFG:        return DEFAULT_LOCK_CFG;
+      default:              return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic string register_name(input logic [6:0] address);
+    case (address)
+      ADDR_ID:              return "ID";
+      ADDR_CTRL:            return "CTRL";
+      ADDR_STATUS:          return "STATUS";
+      ADDR_IRQ_FLAGS:       return "IRQ_FLAGS";
+      ADDR_IRQ_MASK:        return "IRQ_MASK";
+      ADDR_SYM_COUNT:       return "SYM_COUNT";
+      ADDR_SYM_DATA:        return "SYM_DATA";
+      ADDR_SYM_LEVEL:       return "SYM_LEVEL";
+      ADDR_CARRIER_STEP_HI: return "CARRIER_STEP_HI";
+      ADDR_CARRIER_STEP_LO: return "CARRIER_STEP_LO";
+      ADDR_SYMBOL_STEP:     return "SYMBOL_STEP";
+      ADDR_LOOP_GAINS:      return "LOOP_GAINS";
+      ADDR_COMB_CFG:        return "COMB_CFG";
+      ADDR_LOCK_CFG:        return "LOCK_CFG";
+      ADDR_MAINS_STEP:      return "MAINS_STEP";
+      ADDR_SET_COUNT:       return "SET_COUNT";
+      ADDR_SNAP_CTRL:       return "SNAP_CTRL";
+      ADDR_SNAP_X:          return "SNAP_X";
+      ADDR_SNAP_Y:          return "SNAP_Y";
+      ADDR_SNAP_Z:          return "SNAP_Z";
+      ADDR_SNAP_SET:        return "SNAP_SET";
+      ADDR_CARRIER_OFFSET:  return "CARRIER_OFFSET";
+      ADDR_ENGINE_SPAN:     return "ENGINE_SPAN";
+      default:              return $sformatf("reserved 0x%02h", address);
+    endcase
+  endfunction
+
+  // Host copy of the read-write registers
+  logic [15:0] shadow [0:127];
+
+  function automatic void reset_shadow();
+    for (int a = 0; a < 128; a++) shadow[a] = reset_value(7'(a));
+  endfunction
+
+  task automatic write_register(input logic [6:0] address, input logic [15:0] data);
+    spi_write(address, data);
+    shadow[address] = data & writable_bits(address);
+  endtask
+
+  // Every register that holds a host value still holds it
+  task automatic check_configuration(input string when);
+    logic [6:0] list [9] = '{ADDR_CTRL, ADDR_IRQ_MASK, ADDR_SYM_LEVEL, ADDR_CARRIER_STEP_HI,
+                             ADDR_CARRIER_STEP_LO, ADDR_SYMBOL_STEP, ADDR_LOOP_GAINS, ADDR_COMB_CFG,
+                             ADDR_LOCK_CFG};
+    logic [15:0] data;
+    foreach (list[i]) begin
+      spi_read(list[i], data);
+      check_equal($sformatf("%s %s", register_name(list[i]), when), data, shadow[list[i]]);
+    end
+  endtask
+
+  // Chip reset
+  // The pulse is exactly the minimum length. The first frame may follow
+  // 200 ns after the release.
+  task automatic pulse_reset();
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    reset_shadow();
+    if (spi_free_at < $realtime + 200.0) spi_free_at = $realtime + 200.0;
+  endtask
+
+  // A reset that lands in the middle of a frame the main thread is clocking
+  bit reset_armed = 1'b0;
+  real reset_delay_ns = 0.0;
+
+  initial begin
+    forever begin
+      wait (reset_armed);
+      #(reset_delay_ns);
+      pulse_reset();
+      reset_armed = 1'b0;
+    end
+  end
+
+  task automatic reset_during_frame(input logic [31:0] mosi_word, input int clocks, input int cut_high, input real delay);
+    reset_delay_ns = delay;
+    reset_armed = 1'b1;
+    spi_frame(mosi_word, clocks, cut_high);
+    wait (!reset_armed);
+    if (spi_free_at < $realtime + 200.0) spi_free_at = $realtime + 200.0;
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    #(RESET_NS + 500.0);
+    rst_n = 1'b1;
+    reset_shadow();
+    spi_free_at = $realtime + 200.0;
+  endtask
+
+  // Reset values, read right after a chip reset. SET_COUNT and ENGINE_SPAN
+  // are read first, before the first set can finish.
+  task automatic check_reset_values(input string when);
+    logic [15:0] data;
+    spi_read(ADDR_STATUS, data);
+    check_equal({"STATUS without CLEARING ", when}, data & 16'hFFF7, 16'h0000);
+    check(data[3] === 1'b1, {"STATUS.CLEARING not 1 in the first frame ", when});
+    expect_register(ADDR_SET_COUNT, 16'h0000, {"SET_COUNT ", when});
+    expect_register(ADDR_ENGINE_SPAN, 16'h0000, {"ENGINE_SPAN ", when});
+    for (int a = 0; a <= 22; a++) begin
+      logic [6:0] address = 7'(a);
+      if (address == ADDR_STATUS || address == ADDR_SET_COUNT || address == ADDR_ENGINE_SPAN
+          || address == ADDR_MAINS_STEP || address == ADDR_CARRIER_OFFSET || address == ADDR_SYM_DATA) continue;
+      spi_read(address, data);
+      check_equal($sformatf("%s %s", register_name(7'(a)), when), data, reset_value(7'(a)));
+    end
+  endtask
+
+  // Snapshot
+  logic [15:0] snap [3];
+  logic [15:0] snap_set = 16'h0000;
+
+  task automatic take_snapshot(input int tap);
+    logic [15:0] data;
+    realtime limit;
+    write_register(ADDR_SNAP_CTRL, 16'h0100 | 16'(tap));
+    limit = $realtime + 4.0 * SET_NS;
+    do begin
+      spi_read(ADDR_SNAP_CTRL, data);
+      check_equal("SNAP_CTRL tap", data & 16'h00FF, 16'(tap));
+    end while (data[8] === 1'b1 && $realtime < limit);
+    check(data[8] === 1'b0, $sformatf("snapshot of tap %0d not taken within 4 sets", tap));
+    shadow[ADDR_SNAP_CTRL] = 16'(tap);
+    spi_read(ADDR_SNAP_X, snap[0]);
+    spi_read(ADDR_SNAP_Y, snap[1]);
+    spi_read(ADDR_SNAP_Z, snap[2]);
+    spi_read(ADDR_SNAP_SET, snap_set);
+  endtask
+
+  task automatic read_set_count(output logic [15:0] count);
+    spi_read(ADDR_SET_COUNT, count);
+  endtask
+
+  task automatic wait_for_set(input int set_number);
+    logic [15:0] count;
+    realtime limit = $realtime + real'(set_number + 4) * SET_NS;
+    read_set_count(count);
+    while (int'(count) < set_number && $realtime < limit) begin
+      wait_ns(SET_NS / 2.0);
+      read_set_count(count);
+    end
+    check(int'(count) >= set_number, $sformatf("SET_COUNT stuck at %0d, waiting for set %0d", count, set_number));
+  endtask
+
+  // Axis alignment with the tone source
+  // Every axis carries its own level and the same tone at its own
+  // amplitude. Past the CIC settling, (out - gain * level) / amplitude is
+  // the same on the three axes only when X, Y and Z of a set come from
+  // the same ADC triple; a slip of one word changes it by about 0.02.
+  task automatic check_alignment(input string when);
+    real normalized [3];
+    real spread;
+    logic [15:0] count;
+    logic [15:0] previous;
+    wait_for_set(6);
+    for (int capture = 0; capture < 2; capture++) begin
+      read_set_count(previous);
+      take_snapshot(0);
+      check(snap_set > previous && snap_set <= previous + 16'd3,
+            $sformatf("SNAP_SET %0d after SET_COUNT %0d %s", snap_set, previous, when));
+      for (int a = 0; a < 3; a++) begin
+        normalized[a] = (real'($signed(snap[a])) - CIC_GAIN * tone_level[a]) / tone_amplitude[a];
+        check(normalized[a] < 0.4 && normalized[a] > -0.4,
+              $sformatf("axis %0d CIC output %0d is off its level %s", a, $signed(snap[a]), when));
+      end
+      spread = 0.0;
+      for (int a = 1; a < 3; a++) begin
+        real difference = normalized[a] - normalized[0];
+        if (difference < 0.0) difference = -difference;
+        if (difference > spread) spread = difference;
+      end
+      check(spread < 0.003, $sformatf("axes of set %0d not from one triple (spread %f, X %0d Y %0d Z %0d) %s",
+                                      snap_set, spread, $signed(snap[0]), $signed(snap[1]), $signed(snap[2]), when));
+    end
+  endtask
+
+  // Signal-path reset released just before an X word
+  // The write lands 180 ns before the edge that takes the marked X word.
+  // Whatever the capture latency (zero to two ADC periods), the release then
+  // reaches the router about 150 ns after the previous X word and about
+  // 150 ns before the marked one, so the marked word is the first taken.
+  task automatic aligned_dsp_release(input logic [15:0] control);
+    longint word;
+    real write_edge;
+    real frame_start;
+    word = next_word_of_axis(0, 12);
+    if (word % 2 != 0) word = word + 3;
+    restart_word = word;
+    write_edge = edge_time(word + 1) - 180.0;
+    frame_start = write_edge - spi_lead_ns - 23.0 * 2.0 * SCK_HALF_NS;
+    wait (!spi_busy);
+    check(frame_start > $realtime && frame_start > spi_free_at, "no room for the aligned release frame");
+    wait_ns(frame_start - $realtime);
+    write_register(ADDR_CTRL, control & 16'hFFFE);
+  endtask
+
+  // Symbol words
+  logic [15:0] rx_words [$];
+  realtime rx_times [$];
+
+  task automatic read_symbols(output int count);
+    logic [15:0] data;
+    spi_read(ADDR_SYM_COUNT, data);
+    count = int'(data[9:0]);
+    for (int i = 0; i < count; i++) begin
+      spi_read(ADDR_SYM_DATA, data);
+      rx_words.push_back(data);
+      rx_times.push_back($realtime);
+    end
+  endtask
+
+  // Host service loop, as a board's interrupt routine does it
+  task automatic service_until(input real end_ns);
+    logic [15:0] flags;
+    int count;
+    while ($realtime < end_ns) begin
+      wait_pin(0, end_ns);
+      if (irq !== 1'b1) break;
+      spi_read(ADDR_IRQ_FLAGS, flags);
+      check(flags[0] === 1'b1, "irq high without the data-ready flag");
+      read_symbols(count);
+      spi_write(ADDR_IRQ_FLAGS, flags);
+    end
+  endtask
+
+  // Decoded bits against the transmitted ones
+  task automatic compare_bits(input string mode, input int minimum_checked);
+    int lock_index = -1;
+    int start;
+    int offset = 0;
+    int match_count = 0;
+    int bit_errors = 0;
+    int checked = 0;
+    for (int k = 0; k < rx_words.size(); k++) begin
+      if (rx_words[k][14] && rx_words[k][13]) begin
+        lock_index = k;
+        break;
+      end
+    end
+    if (lock_index < 0) begin
+      fail($sformatf("%s: no symbol word with both locks in %0d words", mode, rx_words.size()));
+      return;
+    end
+    $display("%s: %0d symbol words, first with both locks is %0d at %0.1f us", mode, rx_words.size(),
+             lock_index, rx_times[lock_index] / 1000.0);
+    start = lock_index + 4;
+    if (start + 16 > rx_words.size()) begin
+      fail($sformatf("%s: too few symbols after lock to align", mode));
+      return;
+    end
+    for (int candidate = -start; candidate + start + 16 <= tx_bits.size(); candidate++) begin
+      bit same = 1'b1;
+      for (int k = start; k < start + 16; k++) begin
+        if (rx_words[k][15] != tx_bits[k + candidate]) begin
+          same = 1'b0;
+          break;
+        end
+      end
+      if (same) begin
+        offset = candidate;
+        match_count++;
+      end
+    end
+    if (match_count != 1) begin
+      fail($sformatf("%s: %0d alignments of the decoded bits with the sent ones", mode, match_count));
+      return;
+    end
+    for (int k = start; k < rx_words.size() && k + offset < tx_bits.size(); k++) begin
+      checked++;
+      if (rx_words[k][15] != tx_bits[k + offset]) begin
+        bit_errors++;
+        if (bit_errors <= 5) fail($sformatf("%s: symbol %0d decided %0d, sent %0d", mode, k, rx_words[k][15], tx_bits[k + offset]));
+      end
+      if (!(rx_words[k][14] && rx_words[k][13])) fail($sformatf("%s: lock lost at symbol %0d", mode, k));
+    end
+    $display("%s: offset %0d, %0d bits checked after alignment, %0d errors", mode, offset, checked, bit_errors);
+    check(checked >= minimum_checked, $sformatf("%s: only %0d bits checked", mode, checked));
+  endtask
+
+  // Runs
+  real workload_ns = 30.0e6;
+
+  task automatic setup_link(input bit fsk);
+    source_kind = SOURCE_SIGNAL;
+    fsk_signal = fsk;
+    carrier_hz = 3201.5;
+    baud_hz = 2000.0 * (1.0 + 40.0e-6);
+    mains_hz = 50.0;
+    for (int h = 2; h < 6; h++) mains_amplitude[h] = mains_amplitude[h] / 3.0;
+    source_seed = seed * 32'h9E37_79B9 + 32'h0BAD_5EED;
+    restart_source();
+  endtask
+
+  task automatic run_link(input bit fsk);
+    logic [15:0] data;
+    string mode = fsk ? "fsk" : "bpsk";
+    strap_fsk = fsk;
+    strap_mains60 = 1'b0;
+    setup_link(fsk);
+    launch_random = 1'b1;
+    power_up();
+
+    spi_read(ADDR_CTRL, data);
+    check_equal("CTRL from the straps", data, {12'h000, 2'b00, fsk, 1'b0});
+    write_register(ADDR_IRQ_MASK, 16'h0001);
+    write_register(ADDR_IRQ_FLAGS, 16'h001F);
+
+    service_until(workload_ns);
+
+    spi_read(ADDR_STATUS, data);
+    check(data[0] === stat_carrier_lock && data[1] === stat_timing_lock,
+          "STATUS locks differ from the status pins");
+    check(data[1:0] === 2'b11, $sformatf("%s: not locked at the end, STATUS 0x%04h", mode, data));
+    spi_read(ADDR_IRQ_FLAGS, data);
+    check(data[4] === 1'b0 && data[1] === 1'b0, $sformatf("%s: framing or overflow flag set, 0x%04h", mode, data));
+    compare_bits(mode, 16);
+
+    spi_read(ADDR_ENGINE_SPAN, data);
+    check(data > 16'd0 && data <= 16'(CYCLES_PER_SET), $sformatf("ENGINE_SPAN %0d", data));
+    if (!fsk) $display("FIGURE engine_cycles %0d", data);
+  endtask
+
+  // Front end, bit-true through the snapshot registers
+  logic [95:0] expected_sets [0:4095];
+  int expected_count = 0;
+
+  task automatic run_frontend();
+    logic [15:0] count;
+    int compared [2] = '{0, 0};
+    int line;
+    for (int i = 0; i < 4096; i++) expected_sets[i] = 96'h0;
+    for (int i = 0; i < 65536; i++) file_words[i] = 17'h10000;
+    $readmemh("tests/cases/frontend_adc.hex", file_words);
+    $readmemh("tests/cases/frontend_expected.hex", expected_sets);
+    file_word_count = 0;
+    while (file_word_count < 65536 && file_words[file_word_count][16] == 1'b0) file_word_count++;
+    expected_count = 0;
+    while (expected_count < 4096 && expected_sets[expected_count] != 96'h0) expected_count++;
+    check(file_word_count >= 3 * 40 && expected_count > 0, "front-end vectors missing");
+    $display("frontend: %0d ADC words, %0d expected sets", file_word_count, expected_count);
+
+    source_kind = SOURCE_FILE;
+    restart_source();
+    power_up();
+    write_register(ADDR_CTRL, 16'h0001);
+    wait_ns(2000.0);
+    aligned_dsp_release(16'h0000);
+
+    for (int capture = 0; ; capture++) begin
+      int tap = capture % 2;
+      take_snapshot(tap);
+      line = int'(snap_set) - 1;
+      if (line < 0 || line >= expected_count) break;
+      for (int a = 0; a < 3; a++) begin
+        logic [15:0] expected = expected_sets[line][95 - 48 * tap - 16 * a -: 16];
+        if (snap[a] !== expected) begin
+          fail($sformatf("set %0d tap %0d axis %0d: 0x%04h, expected 0x%04h", snap_set, tap, a, snap[a], expected));
+        end
+      end
+      compared[tap]++;
+      if (int'(snap_set) + 2 > expected_count) break;
+    end
+    $display("frontend: %0d CIC and %0d channel filter sets compared", compared[0], compared[1]);
+    check(compared[0] >= 4 && compared[1] >= 4, "too few front-end sets compared");
+  endtask
+
+  // Mains tracking and cancellation
+  task automatic run_mains(input bit sixty, input real frequency);
+    logic [15:0] step;
+    real expected_step;
+    real error_bins;
+    real power [2] = '{0.0, 0.0};
+    real ratio;
+    strap_mains60 = sixty;
+    strap_fsk = 1'b0;
+    source_kind = SOURCE_SIGNAL;
+    fsk_signal = 1'b0;
+    mains_hz = frequency;
+    for (int a = 0; a < 3; a++) signal_amplitude[a] = 0.0;
+    noise_amplitude = 100;
+    source_seed = seed + 32'h5555;
+    restart_source();
+    power_up();
+    write_register(ADDR_COMB_CFG, 16'h0041);
+
+    wait_ns(4.0 / frequency * 1.0e9);
+    spi_read(ADDR_MAINS_STEP, step);
+    expected_step = 512.0 * frequency / 25600.0 * 16384.0;
+    error_bins = (real'(step) - expected_step) / 16384.0;
+    $display("mains %0.1f Hz: MAINS_STEP 0x%04h, expected %0.1f, error %0.5f bins per sample",
+             frequency, step, expected_step, error_bins);
+    check(error_bins < 0.002 && error_bins > -0.002, "MAINS_STEP off the mains frequency");
+
+    for (int capture = 0; capture < 32; capture++) begin
+      int tap = 1 + (capture % 2);
+      take_snapshot(tap);
+      for (int a = 0; a < 3; a++) power[tap - 1] = power[tap - 1] + real'($signed(snap[a])) ** 2;
+    end
+    ratio = (power[1] > 0.0 && power[0] > 0.0) ? $sqrt(power[1] / power[0]) : 1.0;
+    $display("mains %0.1f Hz: comb output hum is %0.4f of its input", frequency, ratio);
+    check(power[0] > 0.0, "no hum at the channel filter output");
+    check(ratio < 0.1, "hum not cancelled");
+  endtask
+
+  // SPI port
+  task automatic run_spi();
+    logic [15:0] data;
+    logic [15:0] pattern;
+    logic [6:0] rw [10] = '{ADDR_CTRL, ADDR_IRQ_MASK, ADDR_SYM_LEVEL, ADDR_CARRIER_STEP_HI, ADDR_CARRIER_STEP_LO,
+                           ADDR_SYMBOL_STEP, ADDR_LOOP_GAINS, ADDR_COMB_CFG, ADDR_LOCK_CFG, ADDR_SNAP_CTRL};
+    logic [6:0] ro [11] = '{ADDR_ID, ADDR_STATUS, ADDR_IRQ_FLAGS, ADDR_SYM_COUNT, ADDR_SYM_DATA, ADDR_MAINS_STEP,
+                           ADDR_SET_COUNT, ADDR_SNAP_X, ADDR_SNAP_SET, ADDR_CARRIER_OFFSET, ADDR_ENGINE_SPAN};
+    logic [15:0] patterns [4] = '{16'hFFFF, 16'hA5A5, 16'h5A5A, 16'h0000};
+    int cuts [6] = '{1, 7, 8, 9, 16, 23};
+    int outcome [$];
+
+    strap_mains60 = 1'b1;
+    strap_fsk = 1'b0;
+    source_kind = SOURCE_TONES;
+    power_up();
+
+    // First frame after reset, a write
+    write_register(ADDR_IRQ_MASK, 16'h0015);
+    expect_register(ADDR_IRQ_MASK, 16'h0015, "IRQ_MASK written in the first frame");
+    pulse_reset();
+    check_reset_values("after the second chip reset");
+
+    // Hold the signal path so nothing but the host moves the registers
+    write_register(ADDR_CTRL, 16'h0005);
+    spi_read(ADDR_STATUS, data);
+    check(data[4] === 1'b1, "STATUS.DSP_IN_RESET not 1 with CTRL.DSP_RESET set");
+
+    // Empty buffer
+    expect_register(ADDR_SYM_DATA, 16'h0000, "SYM_DATA of an empty buffer");
+    expect_register(ADDR_SYM_COUNT, 16'h0000, "SYM_COUNT after a read of an empty buffer");
+
+    // Masks and patterns
+    foreach (rw[i]) begin
+      if (rw[i] == ADDR_CTRL) continue;
+      foreach (patterns[j]) begin
+        pattern = patterns[j];
+        if (rw[i] == ADDR_SNAP_CTRL) pattern = pattern & 16'hFEFF;
+        write_register(rw[i], pattern);
+        expect_register(rw[i], pattern & writable_bits(rw[i]), $sformatf("%s after writing 0x%04h", register_name(rw[i]), pattern));
+      end
+    end
+    write_register(ADDR_SNAP_CTRL, 16'hFFFE);
+    expect_register(ADDR_SNAP_CTRL, 16'h0102, "SNAP_CTRL armed with no set coming");
+    write_register(ADDR_SNAP_CTRL, 16'h0000);
+    expect_register(ADDR_SNAP_CTRL, 16'h0000, "SNAP_CTRL after a write of 0 cancels ARM");
+    write_register(ADDR_CTRL, 16'h000F);
+    expect_register(ADDR_CTRL, 16'h000F, "CTRL after writing 0x000F");
+    write_register(ADDR_CTRL, 16'hFFF1);
+    expect_register(ADDR_CTRL, 16'h0001, "CTRL after writing 0xFFF1");
+
+    // Read-only and reserved addresses
+    foreach (ro[i]) begin
+      logic [15:0] previous;
+      spi_read(ro[i], previous);
+      write_register(ro[i], 16'hFFFF);
+      write_register(ro[i], 16'h0000);
+      if (ro[i] == ADDR_STATUS || ro[i] == ADDR_IRQ_FLAGS) continue;
+      expect_register(ro[i], previous, $sformatf("%s after writes", register_name(ro[i])));
+    end
+    for (int a = 23; a < 128; a += (a < 32 ? 1 : 13)) begin
+      write_register(7'(a), 16'hFFFF);
+      expect_register(7'(a), 16'h0000, register_name(7'(a)));
+    end
+    check_configuration("after writes to other addresses");
+
+    // Frames cut short
+    write_register(ADDR_SYMBOL_STEP, 16'h1234);
+    foreach (cuts[i]) begin
+      int edges = cuts[i];
+      spi_frame({1'b0, ADDR_SYMBOL_STEP, 16'hBEEF, 8'h00}, edges, 0);
+      spi_frame({1'b0, ADDR_SYMBOL_STEP, 16'hBEEF, 8'h00}, 24, edges);
+      expect_register(ADDR_SYMBOL_STEP, 16'h1234, $sformatf("SYMBOL_STEP after a write cut at edge %0d", edges));
+      spi_frame({1'b1, ADDR_ID, 24'h000000}, edges + 9, 0);
+    end
+    spi_frame({1'b0, ADDR_SYMBOL_STEP, 16'h4321, 8'h00}, 24, 24);
+    shadow[ADDR_SYMBOL_STEP] = 16'h4321;
+    expect_register(ADDR_SYMBOL_STEP, 16'h4321, "SYMBOL_STEP after a write cut after its 24th edge");
+    spi_frame({1'b0, ADDR_SYMBOL_STEP, 16'h2468, 8'h00}, 40, 0);
+    shadow[ADDR_SYMBOL_STEP] = 16'h2468;
+    expect_register(ADDR_SYMBOL_STEP, 16'h2468, "SYMBOL_STEP after a write with 16 extra edges");
+    foreach (miso_seen[i]) check(miso_seen[i] === 1'b0, $sformatf("spi_miso not 0 at edge %0d of a long write frame", i));
+    spi_frame({1'b1, ADDR_ID, 24'h000000}, 40, 0);
+    check_equal("ID from a read with extra edges", read_value(), CHIP_ID);
+    for (int i = 33; i <= 40; i++) check(miso_seen[i] === 1'b0, "spi_miso not 0 after bit 0");
+
+    // Chip select rising 0 ns and 18 ns after the last edge, at every clock phase, back to back
+    spi_gap_ns = 50.0;
+    for (int phase = 0; phase < 18; phase++) begin
+      logic [15:0] value = 16'(16'h0100 * phase + 16'h0011);
+      @(posedge clk);
+      wait_ns(real'(phase) * clk_period_ns / 9.0);
+      spi_lag_ns = (phase % 2 == 0) ? 0.0 : 18.0;
+      spi_free_at = $realtime;
+      write_register(ADDR_LOCK_CFG, value);
+      write_register(ADDR_CARRIER_STEP_LO, ~value);
+      spi_read(ADDR_LOCK_CFG, data);
+      check_equal($sformatf("LOCK_CFG back to back, phase %0d", phase), data, value);
+      spi_read(ADDR_CARRIER_STEP_LO, data);
+      check_equal($sformatf("CARRIER_STEP_LO back to back, phase %0d", phase), data, ~value);
+    end
+    spi_lag_ns = 5.0;
+
+    // Interrupt flags and pin
+    write_register(ADDR_CTRL, 16'h0000);
+    wait_ns(3000.0);
+    write_register(ADDR_IRQ_FLAGS, 16'h001F);
+    expect_register(ADDR_IRQ_FLAGS, 16'h0000, "IRQ_FLAGS cleared with a steady ADC stream");
+    write_register(ADDR_IRQ_MASK, 16'h0000);
+    inject_early_frame = 1'b1;
+    wait_ns(4.0 * ADC_PERIOD_NS);
+    expect_register(ADDR_IRQ_FLAGS, 16'h0010, "IRQ_FLAGS after a frame bit on a Y word");
+    check(irq === 1'b0, "irq high with every flag masked");
+    write_register(ADDR_IRQ_MASK, 16'h000F);
+    #(3.0 * clk_period_ns);
+    check(irq === 1'b0, "irq high with the framing flag masked");
+    write_register(ADDR_IRQ_MASK, 16'h0010);
+    #(3.0 * clk_period_ns);
+    check(irq === 1'b1, "irq low with the framing flag set and enabled");
+    write_register(ADDR_IRQ_FLAGS, 16'h000F);
+    expect_register(ADDR_IRQ_FLAGS, 16'h0010, "IRQ_FLAGS after writing 1 to the other flags");
+    write_register(ADDR_IRQ_FLAGS, 16'h0010);
+    expect_register(ADDR_IRQ_FLAGS, 16'h0000, "IRQ_FLAGS after writing 1 to the framing flag");
+    #(3.0 * clk_period_ns);
+    check(irq === 1'b0, "irq high after the flag was cleared");
+    inject_missing_frame = 1'b1;
+    wait_ns(6.0 * ADC_PERIOD_NS);
+    expect_register(ADDR_IRQ_FLAGS, 16'h0010, "IRQ_FLAGS after a fourth word without a frame bit");
+    check(irq === 1'b1, "irq low after a missing frame bit");
+    write_register(ADDR_IRQ_FLAGS, 16'h0010);
+
+    // Set against clear: the clear write sweeps across the framing event.
+    // A flag must survive a clear made before its event, and the outcome
+    // must change only once along the sweep.
+    for (int step = 0; step < 32; step++) begin
+      real offset = -400.0 + 25.0 * real'(step);
+      longint word;
+      real event_edge;
+      real frame_start;
+      wait_ns(2000.0);
+      word = next_word_of_axis(1, 8);
+      event_edge = edge_time(word + 1);
+      frame_start = event_edge + offset - spi_lead_ns - 23.0 * 2.0 * SCK_HALF_NS;
+      early_frame_word = word;
+      wait_ns(frame_start - $realtime);
+      spi_write(ADDR_IRQ_FLAGS, 16'h0010);
+      wait_ns(4.0 * ADC_PERIOD_NS);
+      spi_read(ADDR_IRQ_FLAGS, data);
+      outcome.push_back(int'(data[4]));
+      if (offset < -150.0) check(data[4] === 1'b1, $sformatf("framing flag lost by a clear %0.0f ns before its event", -offset));
+      if (offset > 250.0) check(data[4] === 1'b0, $sformatf("framing flag kept by a clear %0.0f ns after its event", offset));
+      if (data[4]) write_register(ADDR_IRQ_FLAGS, 16'h0010);
+    end
+    for (int i = 2; i < outcome.size(); i++) begin
+      check(!(outcome[i] == 1 && outcome[i - 1] == 0), "set against clear changes outcome more than once");
+    end
+    check_configuration("at the end");
+  endtask
+
+  // Symbol buffer
+  logic [15:0] reference [$];
+  real write_instant [$];
+
+  task automatic pop_word(output logic [15:0] data);
+    spi_read(ADDR_SYM_DATA, data);
+  endtask
+
+  task automatic run_symbols();
+    logic [15:0] data;
+    logic [15:0] count;
+    logic [15:0] level;
+    realtime start;
+    realtime limit;
+    int index;
+    int empty_pops;
+    real delay;
+    int sweep;
+
+    strap_mains60 = 1'b0;
+    strap_fsk = 1'b0;
+    setup_link(1'b0);
+    launch_ns = 30.0;
+    power_up();
+    write_register(ADDR_SYMBOL_STEP, 16'h7F00);
+    write_register(ADDR_CTRL, 16'h0001);
+
+    // Reference pass: every write instant is found with SYM_LEVEL
+    wait_ns(3000.0);
+    aligned_dsp_release(16'h0000);
+    start = edge_time(restart_word + 1);
+    level = 16'd1;
+    write_register(ADDR_SYM_LEVEL, level);
+    limit = $realtime + 1100.0 * SET_NS;
+    while (int'(level) <= 512 && $realtime < limit) begin
+      wait_pin(1, limit);
+      if (stat_data_ready !== 1'b1) break;
+      write_instant.push_back(data_ready_rose_at - start);
+      level++;
+      write_register(ADDR_SYM_LEVEL, level);
+    end
+    check(write_instant.size() == 512, $sformatf("only %0d symbols in the reference pass", write_instant.size()));
+
+    // Overflow
+    spi_read(ADDR_IRQ_FLAGS, data);
+    check(data[1] === 1'b0, "overflow flag set before the buffer was full");
+    write_register(ADDR_IRQ_MASK, 16'h0002);
+    wait_pin(0, $realtime + 8.0 * SET_NS);
+    check(irq === 1'b1, "no overflow interrupt with a full buffer");
+    expect_register(ADDR_SYM_COUNT, 16'd512, "SYM_COUNT of a full buffer");
+    spi_read(ADDR_IRQ_FLAGS, data);
+    check(data[1] === 1'b1, "IRQ_FLAGS.1 not set by a dropped word");
+    write_register(ADDR_IRQ_FLAGS, 16'h001F);
+    write_register(ADDR_IRQ_MASK, 16'h0000);
+    write_register(ADDR_SYM_LEVEL, 16'h0001);
+
+    // Signal-path reset with unread words
+    write_register(ADDR_CTRL, 16'h0001);
+    spi_read(ADDR_STATUS, data);
+    check(data[4] === 1'b1, "STATUS.DSP_IN_RESET not 1");
+    expect_register(ADDR_SYM_COUNT, 16'd512, "SYM_COUNT as the signal path enters reset");
+    wait_sets(3.0);
+    expect_register(ADDR_SYM_COUNT, 16'd512, "SYM_COUNT during the signal-path reset");
+    expect_register(ADDR_SET_COUNT, 16'd0, "SET_COUNT during the signal-path reset");
+    for (int i = 0; i < 40; i++) begin
+      pop_word(data);
+      reference.push_back(data);
+    end
+    expect_register(ADDR_SYM_COUNT, 16'd472, "SYM_COUNT after 40 reads in the signal-path reset");
+    spi_write(ADDR_SYM_DATA, 16'hFFFF);
+    expect_register(ADDR_SYM_COUNT, 16'd472, "SYM_COUNT after a write to SYM_DATA");
+    write_register(ADDR_CTRL, 16'h0000);
+    for (int i = 0; i < 60; i++) begin
+      pop_word(data);
+      reference.push_back(data);
+    end
+    spi_read(ADDR_SYM_COUNT, count);
+    check(count >= 16'd412 && count <= 16'd415, $sformatf("SYM_COUNT %0d after 100 reads across the reset", count));
+
+    // Drain, then replay the same input with pops swept across the writes
+    write_register(ADDR_CTRL, 16'h0001);
+    spi_read(ADDR_SYM_COUNT, count);
+    for (int i = 0; i < int'(count); i++) pop_word(data);
+    expect_register(ADDR_SYM_COUNT, 16'd0, "SYM_COUNT after draining");
+    aligned_dsp_release(16'h0000);
+    start = edge_time(restart_word + 1);
+
+    // The 8th rising edge of the pop sweeps from 120 ns previous to 40 ns
+    // after the data-ready edge, a quarter clock a step, first with words
+    // waiting and then with the buffer empty.
+    index = 0;
+    empty_pops = 0;
+    sweep = 0;
+    for (int j = 4; j < 100 && j < write_instant.size(); j++) begin
+      bit drain = (j >= 52);
+      delay = -120.0 + real'(sweep % 64) * clk_period_ns / 4.0;
+      sweep++;
+      wait_ns(start + write_instant[j] + delay - 30.0 - 7.0 * 2.0 * SCK_HALF_NS - spi_lead_ns - $realtime);
+      pop_word(data);
+      if (index < reference.size() && data === reference[index]) begin
+        index++;
+      end else if (data === 16'h0000 && drain) begin
+        empty_pops++;
+      end else begin
+        fail($sformatf("pop %0d at %0.1f ns from a write returned 0x%04h, expected 0x%04h", j, delay, data,
+                       index < reference.size() ? reference[index] : 16'h0000));
+      end
+      if (drain) begin
+        spi_read(ADDR_SYM_COUNT, count);
+        for (int i = 0; i < int'(count); i++) begin
+          pop_word(data);
+          check(index < reference.size() && data === reference[index], "word out of order while draining");
+          index++;
+        end
+      end
+    end
+    write_register(ADDR_CTRL, 16'h0001);
+    spi_read(ADDR_SYM_COUNT, count);
+    for (int i = 0; i < int'(count); i++) begin
+      pop_word(data);
+      if (index < reference.size()) begin
+        check_equal($sformatf("symbol word %0d after the sweep", index), data, reference[index]);
+      end
+      index++;
+    end
+    $display("symbols: %0d words replayed, %0d empty pops", index, empty_pops);
+    check(index >= 96, "too few words in the replay");
+    check(empty_pops > 0, "no pop met an empty buffer");
+  endtask
+
+  // Resets
+  task automatic random_configuration();
+    write_register(ADDR_IRQ_MASK, 16'(test_random()));
+    write_register(ADDR_SYM_LEVEL, 16'(test_range(1, 8)));
+    write_register(ADDR_CARRIER_STEP_LO, 16'(test_random()));
+    write_register(ADDR_LOOP_GAINS, 16'(test_random()));
+    write_register(ADDR_LOCK_CFG, 16'(test_random()));
+    write_register(ADDR_CTRL, 16'(test_random() & 32'hE));
+  endtask
+
+  task automatic run_resets();
+    logic [15:0] data;
+    logic [6:0] target;
+    int edges;
+
+    test_state = seed * 32'h2545_F491 + 32'h1;
+    strap_mains60 = test_random() % 2 == 1;
+    strap_fsk = test_random() % 2 == 1;
+    source_kind = SOURCE_TONES;
+    launch_random = 1'b1;
+    spi_mosi_ns = real'(test_range(1, 19));
+    power_up();
+    check_reset_values("after power-up");
+    random_configuration();
+    check_alignment("after power-up");
+
+    // Chip reset alone, in the middle of a write frame
+    wait_ns(real'(test_range(1, 40)) * 1000.0);
+    target = ADDR_LOOP_GAINS;
+    reset_during_frame({1'b0, target, 16'h0F0F, 8'h00}, 24, 0, real'(test_range(100, 1100)));
+    check_reset_values("after a chip reset during a frame");
+    check_alignment("after a chip reset during a frame");
+
+    // Signal-path reset alone, one write long
+    random_configuration();
+    wait_ns(real'(test_range(1, 40)) * 1000.0);
+    write_register(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0001);
+    write_register(ADDR_CTRL, shadow[ADDR_CTRL] & 16'hFFFE);
+    spi_read(ADDR_STATUS, data);
+    check(data[4:3] === 2'b01, $sformatf("STATUS 0x%04h in the first frame after the signal-path reset", data));
+    expect_register(ADDR_SET_COUNT, 16'h0000, "SET_COUNT right after the signal-path reset");
+    check_configuration("after the signal-path reset");
+    check_alignment("after the signal-path reset");
+
+    // Signal-path reset held over sets
+    write_register(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0001);
+    wait_sets(2.0);
+    spi_read(ADDR_STATUS, data);
+    check(data[4] === 1'b1 && data[1:0] === 2'b00, $sformatf("STATUS 0x%04h during the signal-path reset", data));
+    expect_register(ADDR_SET_COUNT, 16'h0000, "SET_COUNT during the signal-path reset");
+    expect_register(ADDR_ENGINE_SPAN, 16'h0000, "ENGINE_SPAN during the signal-path reset");
+    write_register(ADDR_CTRL, shadow[ADDR_CTRL] & 16'hFFFE);
+    check_alignment("after a held signal-path reset");
+
+    // Frame reset alone: chip select raised at a random edge, then a full frame
+    for (int i = 0; i < 6; i++) begin
+      edges = test_range(1, 31);
+      target = (i % 2 == 0) ? ADDR_LOCK_CFG : ADDR_CARRIER_STEP_LO;
+      spi_frame({(i % 3 == 0) ? 1'b1 : 1'b0, target, 16'h6B6B, 8'h00}, edges, (i % 2 == 0) ? edges : 0);
+      if (i % 3 == 0) begin
+        spi_read(ADDR_ID, data);
+        check_equal("ID in the frame after a cut read", data, CHIP_ID);
+      end else begin
+        write_register(target, 16'(test_random()));
+      end
+    end
+    check_configuration("after frame resets");
+
+    // All resets at once
+    write_register(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0001);
+    edges = test_range(2, 20);
+    reset_during_frame({1'b0, ADDR_IRQ_MASK, 16'h001F, 8'h00}, 24, edges, 30.0 + 50.0 * real'(edges) - 40.0);
+    check_reset_values("after all resets together");
+    check_alignment("after all resets together");
+
+    // Chip reset at every phase of an ADC word, in steps of a 12th of a period
+    for (int step = 0; step < 12; step++) begin
+      random_configuration();
+      wait_ns(real'(test_range(1, 20)) * 1000.0);
+      @(posedge adc_clk);
+      wait_ns(real'(step) * ADC_PERIOD_NS / 12.0 + real'(test_range(0, 20)) / 10.0);
+      pulse_reset();
+      spi_read(ADDR_STATUS, data);
+      check(data === 16'h0008, $sformatf("STATUS 0x%04h in the first frame after reset at phase %0d", data, step));
+      check_configuration($sformatf("after reset at phase %0d", step));
+      check_alignment($sformatf("after reset at phase %0d", step));
+    end
+  endtask
+
+  // Run selection and watchdog
+  real watchdog_ns = 1.0e6;
+
+  task automatic run_selected();
+    case (test_name)
+      "workload":   run_link(1'b0);
+      "fsk":        run_link(1'b1);
+      "frontend":   run_frontend();
+      "mains_low":  run_mains(1'b0, 49.5);
+      "mains_high": run_mains(1'b1, 60.5);
+      "spi":        run_spi();
+      "symbols":    run_symbols();
+      "resets":     run_resets();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic finish_run();
+    $display("touladi_tb: %s done at %0.1f us, %0d errors", test_name, $realtime / 1000.0, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s", first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    read_arguments();
+    case (test_name)
+      "workload", "fsk":          watchdog_ns = 60.0e6;
+      "mains_low", "mains_high":  watchdog_ns = 200.0e6;
+      "symbols":                  watchdog_ns = 80.0e6;
+      default:                    watchdog_ns = 30.0e6;
+    endcase
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running at %0.0f us", test_name, watchdog_ns / 1000.0));
+    finish_run();
+  end
+
+  initial begin
+    read_arguments();
+    test_state = seed * 32'h2545_F491 + 32'h1;
+    reset_shadow();
+    $display("touladi_tb: test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period_ns);
+    run_selected();
+    finish_run();
+  end
+
+endmodule
