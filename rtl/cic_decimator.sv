@@ -41,27 +41,19 @@ module cic_decimator (
   assign operand = combing ? ~comb_delay[0] : integrator[0];
   assign result = carry + operand + {{(WIDTH - 1){1'b0}}, combing};
 
-  // Sequence
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step <= STEP_IDLE;
-      set_done <= 1'b0;
-    end else if (sample_valid) begin
-      step <= 4'd1;
-      set_done <= sample_last;
-    end else if (step == STEP_INTEGRATE_LAST && !set_done) begin
-      step <= STEP_IDLE;
-    end else if (step == STEP_OUTPUT) begin
-      step <= STEP_IDLE;
-    end else if (step != STEP_IDLE) begin
-      step <= step + 4'd1;
-    end
-  end
-
   // Clock gates
+  // The sequence runs on a gate too, so that every register of the unit sees the same clock edge.
+  logic control_clock;
   logic carry_clock;
   logic integrator_clock;
   logic comb_clock;
+
+  clock_gate u_control_gate (
+    .clock(clk),
+    .enable(sample_valid | (step != STEP_IDLE) | cic_valid),
+    .scan_enable(scan_en),
+    .gated_clock(control_clock)
+  );
 
   clock_gate u_carry_gate (
     .clock(clk),
@@ -83,6 +75,23 @@ module cic_decimator (
     .scan_enable(scan_en),
     .gated_clock(comb_clock)
   );
+
+  // Sequence
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_IDLE;
+      set_done <= 1'b0;
+    end else if (sample_valid) begin
+      step <= 4'd1;
+      set_done <= sample_last;
+    end else if (step == STEP_INTEGRATE_LAST && !set_done) begin
+      step <= STEP_IDLE;
+    end else if (step == STEP_OUTPUT) begin
+      step <= STEP_IDLE;
+    end else if (step != STEP_IDLE) begin
+      step <= step + 4'd1;
+    end
+  end
 
   // Carry register
   always_ff @(posedge carry_clock or negedge rst_n) begin
@@ -131,7 +140,7 @@ module cic_decimator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       cic_valid <= 1'b0;
       cic_sample <= '0;

@@ -1,8 +1,9 @@
 // Shared parameters and register map
 package touladi_pkg;
 
-  // Engine size, set from the first synthesis (3 to 6 accepted)
-  localparam int ENGINE_SLICES = 4;
+  // Engine size: the first synthesis gave 53,000 cells with four slices, so the
+  // smallest accepted count comes nearest the planned 31,000
+  localparam int ENGINE_SLICES = 3;
 
   // Rates
   localparam int CYCLES_PER_SET = 4500;

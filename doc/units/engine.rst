@@ -23,7 +23,8 @@ Samples of one axis arrive about 112 cycles apart, so we do the work one add per
 adder. A carry register holds the operand that flows down the chain, and the integrators and comb delays
 each form a ring of five registers that rotates by one step per add. The ring head is always the register
 being updated and the new value enters at the tail, so no read multiplexer is needed. Subtraction uses the
-same adder with the head inverted and a carry in.
+same adder with the head inverted and a carry in. The sequence, the carry register and each ring have
+their own clock gate, so the unit only clocks during the dozen cycles of work per sample.
 
 ===========  ==========================================================
 Cycle        Action
@@ -117,6 +118,7 @@ Ports
 Port              Dir  Width  Meaning
 ================  ===  =====  ====================================================
 clk, rst_n        in   1      core clock, signal-path reset
+scan_en           in   1      scan enable of the clock gates
 sample_valid      in   1      one-cycle strobe with ``sample``
 sample            in   16     ADC word of this axis
 sample_last       in   1      with ``sample_valid``, the 40th sample of the set
