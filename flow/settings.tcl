@@ -1,0 +1,64 @@
+# Layout settings by stage
+
+# Kit
+set site CoreSite
+set io_site sg13g2_ioSite
+set io_corner_site pad_corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set scan_flop sg13g2_sdfrbpq_1
+set signal_layers Metal1-Metal5
+
+# Floorplan
+set target_utilization 0.52
+set utilization_growth 0.08
+set macro_halo 10.0
+set comb_channel 150.0
+set pad_ring_depth 360.0
+set pad_limited_die 2400.0
+set io_offset 140.0
+set pad_depth 180.0
+set bond_pad bondpad_70x70
+set bond_pad_size 70.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set rail_width 0.44
+
+# Pads by side, listed west to east on the north and south sides and south to north on the east and west sides
+set pads_west {
+    adc_clk adc_frame adc_data_0 adc_data_1 vss_w1 vdd_w1 adc_data_2 adc_data_3 adc_data_4 adc_data_5
+    adc_data_6 adc_data_7 adc_data_8 adc_data_9 adc_data_10 adc_data_11 vss_w0 vdd_w0
+    adc_data_12 adc_data_13 adc_data_14 adc_data_15
+}
+set pads_south {
+    spi_sck spi_cs_n spi_mosi spi_miso vdd_s0 vss_s0 iovdd_s0 iovss_s0 strap_mains60 strap_fsk
+    stat_carrier_lock iovdd_s1 iovss_s1 vdd_s1 vss_s1 stat_timing_lock stat_data_ready irq rst_n
+}
+set pads_north {
+    vdd_n0 vss_n0 scan_in_5 scan_in_4 scan_in_3 scan_in_2 scan_in_1 scan_in_0 scan_en test_mode clk
+    iovdd_n0 iovss_n0
+}
+set pads_east {
+    scan_out_0 scan_out_1 scan_out_2 vdd_e0 vss_e0 scan_out_3 scan_out_4 scan_out_5 iovdd_e0 iovss_e0
+}
+# Only these may face the empty quarter
+set notch_pads {iovdd_n0 iovss_n0 iovdd_e0 iovss_e0}
+
+# Power grid
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set metal5_strap_width 1.84
+set metal5_strap_pitch 37.8
+set metal5_strap_offset 5.0
+set ring_width 8.0
+set ring_spacing 5.0
+set ring_offset 2.0
+
+# Placement
+set place_density 0.60
+set place_seed 42
+
+# Scan
+set scan_chains 6
+set chains_per_group 2
+set chain_balance 0.05
