@@ -17,10 +17,12 @@ module filter_engine
   input  logic [ENGINE_SLICES-1:0][15:0]   history_x,
   input  logic [ENGINE_SLICES-1:0][15:0]   history_y,
   input  logic [ENGINE_SLICES-1:0][15:0]   history_z,
-  output logic                             lowpass_read,
+  output logic [2:0]                       lowpass_read,
   output logic [2:0]                       lowpass_stream,
   output logic [2:0]                       lowpass_group,
-  input  logic [ENGINE_SLICES-1:0][15:0]   lowpass_taps,
+  input  logic [ENGINE_SLICES-1:0][15:0]   lowpass_x,
+  input  logic [ENGINE_SLICES-1:0][15:0]   lowpass_y,
+  input  logic [ENGINE_SLICES-1:0][15:0]   lowpass_z,
   output logic                             channel_valid,
   output logic [15:0]                      channel_x,
   output logic [15:0]                      channel_y,
@@ -169,7 +171,7 @@ module filter_engine
       output_index <= '0;
       fsk_set <= 1'b0;
       history_read <= '0;
-      lowpass_read <= 1'b0;
+      lowpass_read <= '0;
     end else begin
       state <= state_next;
       group <= group_next;
@@ -180,7 +182,9 @@ module filter_engine
       for (int k = 0; k < 3; k++) begin
         history_read[k] <= state_next == PHASE_A && index_next == 3'(k);
       end
-      lowpass_read <= state_next == PHASE_B;
+      for (int k = 0; k < 3; k++) begin
+        lowpass_read[k] <= state_next == PHASE_B && index_next[2:1] == 2'(k);
+      end
     end
   end
 
@@ -297,7 +301,11 @@ module filter_engine
 
     always_comb begin
       if (operand_phase_b) begin
-        operand = lowpass_taps[s];
+        case (operand_index[2:1])
+          2'd0: operand = lowpass_x[s];
+          2'd1: operand = lowpass_y[s];
+          default: operand = lowpass_z[s];
+        endcase
       end else begin
         case (operand_index)
           3'd0: operand = history_x[s];

@@ -1,6 +1,6 @@
-// Sample histories of the six mixer outputs for the image low-pass: 16 samples each, newest at index 0.
-// Read port s returns tap s + ENGINE_SLICES * tap_group of the stream tap_stream
-// (0 to 5 for XI, XQ, YI, YQ, ZI, ZQ).
+// Sample histories of one axis's two mixer outputs for the image low-pass: 16 samples each, newest at
+// index 0. Read port s returns tap s + ENGINE_SLICES * tap_group of the stream tap_stream (0 for I, 1 for Q).
+// There is one instance per axis, so that each axis's history sits in that axis's scan group.
 module lowpass_history
   import touladi_pkg::*;
 (
@@ -8,26 +8,22 @@ module lowpass_history
   input  logic                             rst_n,
   input  logic                             scan_en,
   input  logic                             mix_valid,
-  input  logic [15:0]                      mix_xi,
-  input  logic [15:0]                      mix_xq,
-  input  logic [15:0]                      mix_yi,
-  input  logic [15:0]                      mix_yq,
-  input  logic [15:0]                      mix_zi,
-  input  logic [15:0]                      mix_zq,
+  input  logic [15:0]                      mix_i,
+  input  logic [15:0]                      mix_q,
   input  logic                             tap_read,
-  input  logic [2:0]                       tap_stream,
+  input  logic                             tap_stream,
   input  logic [2:0]                       tap_group,
   output logic [ENGINE_SLICES-1:0][15:0]   tap_data
 );
 
   localparam int TAPS = 16;
-  localparam int STREAMS = 6;
+  localparam int STREAMS = 2;
   localparam int GROUPS = 8;
 
   logic [STREAMS-1:0][TAPS-1:0][15:0] history;
   logic [STREAMS-1:0][15:0]           incoming;
 
-  assign incoming = {mix_zq, mix_zi, mix_yq, mix_yi, mix_xq, mix_xi};
+  assign incoming = {mix_q, mix_i};
 
   // Clock gates
   logic shift_clock;
@@ -59,14 +55,14 @@ module lowpass_history
   end
 
   // Read ports
-  // Streams 6 and 7 and groups past the last tap read as zero.
+  // Groups past the last tap read as zero.
   for (genvar s = 0; s < ENGINE_SLICES; s++) begin : g_port
-    logic [GROUPS * GROUPS - 1:0][15:0] table_entries;
+    logic [STREAMS * GROUPS - 1:0][15:0] table_entries;
 
     always_comb begin
-      for (int q = 0; q < GROUPS; q++) begin
+      for (int q = 0; q < STREAMS; q++) begin
         for (int j = 0; j < GROUPS; j++) begin
-          if (q < STREAMS && s + ENGINE_SLICES * j < TAPS) begin
+          if (s + ENGINE_SLICES * j < TAPS) begin
             table_entries[q * GROUPS + j] = history[q][s + ENGINE_SLICES * j];
           end else begin
             table_entries[q * GROUPS + j] = '0;

@@ -96,10 +96,12 @@ module touladi_core
   logic [ENGINE_SLICES-1:0][15:0] history_x;
   logic [ENGINE_SLICES-1:0][15:0] history_y;
   logic [ENGINE_SLICES-1:0][15:0] history_z;
-  logic        lowpass_read;
+  logic [2:0]  lowpass_read;
   logic [2:0]  lowpass_stream;
   logic [2:0]  lowpass_group;
-  logic [ENGINE_SLICES-1:0][15:0] lowpass_taps;
+  logic [ENGINE_SLICES-1:0][15:0] lowpass_x;
+  logic [ENGINE_SLICES-1:0][15:0] lowpass_y;
+  logic [ENGINE_SLICES-1:0][15:0] lowpass_z;
   logic        combined_valid;
   logic [15:0] combined_i;
   logic [15:0] combined_q;
@@ -254,21 +256,43 @@ module touladi_core
     .tap_data     (history_z)
   );
 
-  lowpass_history u_lowpass (
+  lowpass_history u_lowpass_x (
+    .clk        (clk_group[0]),
+    .rst_n      (dsp_rst_n),
+    .scan_en    (scan_en),
+    .mix_valid  (mix_valid),
+    .mix_i      (mix_xi),
+    .mix_q      (mix_xq),
+    .tap_read   (lowpass_read[0]),
+    .tap_stream (lowpass_stream[0]),
+    .tap_group  (lowpass_group),
+    .tap_data   (lowpass_x)
+  );
+
+  lowpass_history u_lowpass_y (
     .clk        (clk_group[1]),
     .rst_n      (dsp_rst_n),
     .scan_en    (scan_en),
     .mix_valid  (mix_valid),
-    .mix_xi     (mix_xi),
-    .mix_xq     (mix_xq),
-    .mix_yi     (mix_yi),
-    .mix_yq     (mix_yq),
-    .mix_zi     (mix_zi),
-    .mix_zq     (mix_zq),
-    .tap_read   (lowpass_read),
-    .tap_stream (lowpass_stream),
+    .mix_i      (mix_yi),
+    .mix_q      (mix_yq),
+    .tap_read   (lowpass_read[1]),
+    .tap_stream (lowpass_stream[0]),
     .tap_group  (lowpass_group),
-    .tap_data   (lowpass_taps)
+    .tap_data   (lowpass_y)
+  );
+
+  lowpass_history u_lowpass_z (
+    .clk        (clk_group[2]),
+    .rst_n      (dsp_rst_n),
+    .scan_en    (scan_en),
+    .mix_valid  (mix_valid),
+    .mix_i      (mix_zi),
+    .mix_q      (mix_zq),
+    .tap_read   (lowpass_read[2]),
+    .tap_stream (lowpass_stream[0]),
+    .tap_group  (lowpass_group),
+    .tap_data   (lowpass_z)
   );
 
   filter_engine u_engine (
@@ -286,7 +310,9 @@ module touladi_core
     .lowpass_read   (lowpass_read),
     .lowpass_stream (lowpass_stream),
     .lowpass_group  (lowpass_group),
-    .lowpass_taps   (lowpass_taps),
+    .lowpass_x      (lowpass_x),
+    .lowpass_y      (lowpass_y),
+    .lowpass_z      (lowpass_z),
     .channel_valid  (channel_valid),
     .channel_x      (channel_x),
     .channel_y      (channel_y),
@@ -352,7 +378,7 @@ module touladi_core
 
   // Carrier mixing
   nco_mixer u_mixer (
-    .clk            (clk_group[1]),
+    .clk            (clk_group[0]),
     .rst_n          (dsp_rst_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),

@@ -50,3 +50,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in to the stitching"
+
+# The SPI frame flop is clocked by spi_cs_n falling, which comes at least half an
+# SCK period before the first SCK edge of a frame
+[[timing.clock]]
+name = "spi_frame"
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
