@@ -19,10 +19,12 @@ module engine_tb
   logic [ENGINE_SLICES-1:0][15:0] history_x;
   logic [ENGINE_SLICES-1:0][15:0] history_y;
   logic [ENGINE_SLICES-1:0][15:0] history_z;
-  logic        lowpass_read;
+  logic [2:0]  lowpass_read;
   logic [2:0]  lowpass_stream;
   logic [2:0]  lowpass_group;
-  logic [ENGINE_SLICES-1:0][15:0] lowpass_taps;
+  logic [ENGINE_SLICES-1:0][15:0] lowpass_x;
+  logic [ENGINE_SLICES-1:0][15:0] lowpass_y;
+  logic [ENGINE_SLICES-1:0][15:0] lowpass_z;
   logic        channel_valid;
   logic [15:0] channel_x;
   logic [15:0] channel_y;
@@ -63,15 +65,18 @@ module engine_tb
   filter_history u_history_z (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .sample_valid(cic_valid[2]), .sample(cic_z),
                               .tap_read(history_read[2]), .tap_group(history_group), .tap_data(history_z));
 
-  lowpass_history u_lowpass (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .mix_valid(mix_valid),
-                             .mix_xi(mix[0]), .mix_xq(mix[1]), .mix_yi(mix[2]), .mix_yq(mix[3]), .mix_zi(mix[4]), .mix_zq(mix[5]),
-                             .tap_read(lowpass_read), .tap_stream(lowpass_stream), .tap_group(lowpass_group), .tap_data(lowpass_taps));
+  lowpass_history u_lowpass_x (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .mix_valid(mix_valid), .mix_i(mix[0]), .mix_q(mix[1]),
+                               .tap_read(lowpass_read[0]), .tap_stream(lowpass_stream[0]), .tap_group(lowpass_group), .tap_data(lowpass_x));
+  lowpass_history u_lowpass_y (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .mix_valid(mix_valid), .mix_i(mix[2]), .mix_q(mix[3]),
+                               .tap_read(lowpass_read[1]), .tap_stream(lowpass_stream[0]), .tap_group(lowpass_group), .tap_data(lowpass_y));
+  lowpass_history u_lowpass_z (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .mix_valid(mix_valid), .mix_i(mix[4]), .mix_q(mix[5]),
+                               .tap_read(lowpass_read[2]), .tap_stream(lowpass_stream[0]), .tap_group(lowpass_group), .tap_data(lowpass_z));
 
   filter_engine dut (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .fsk(fsk), .cic_valid(cic_valid), .mix_valid(mix_valid),
     .history_read(history_read), .history_group(history_group),
     .history_x(history_x), .history_y(history_y), .history_z(history_z),
-    .lowpass_read(lowpass_read), .lowpass_stream(lowpass_stream), .lowpass_group(lowpass_group), .lowpass_taps(lowpass_taps),
+    .lowpass_read(lowpass_read), .lowpass_stream(lowpass_stream), .lowpass_group(lowpass_group), .lowpass_x(lowpass_x), .lowpass_y(lowpass_y), .lowpass_z(lowpass_z),
     .channel_valid(channel_valid), .channel_x(channel_x), .channel_y(channel_y), .channel_z(channel_z),
     .lowpass_valid(lowpass_valid), .lowpass_xi(lowpass_xi), .lowpass_xq(lowpass_xq), .lowpass_yi(lowpass_yi),
     .lowpass_yq(lowpass_yq), .lowpass_zi(lowpass_zi), .lowpass_zq(lowpass_zq), .engine_span(engine_span)
