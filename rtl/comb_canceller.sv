@@ -2,6 +2,8 @@
 // the two bins around the mains phase, interpolated, subtracted from the input and
 // updated with the error. A sign-sign loop tracks the mains frequency by comparing the
 // input with the input one estimated period earlier, kept in the previous-period memory.
+// A coarse period measurement on the fundamental, taken before the channel filter, loads
+// the step whenever the fine loop is further off than it can pull in by itself.
 // Both memories are swept to zero after reset, and the unit is clock-gated between sets.
 module comb_canceller (
   input  logic        clk,
@@ -13,6 +15,8 @@ module comb_canceller (
   input  logic [15:0] comb_cfg,
   input  logic        channel_valid,
   input  logic [15:0] channel,
+  input  logic        cic_valid,
+  input  logic [15:0] cic_sample,
   output logic        comb_valid,
   output logic [15:0] comb,
   output logic [15:0] mains_step,
@@ -26,6 +30,19 @@ module comb_canceller (
   localparam logic [25:0] STEP_55HZ = 26'd18454938;
   localparam logic [25:0] STEP_54HZ = 26'd18119393;
   localparam logic [25:0] STEP_66HZ = 26'd22145925;
+
+  // Coarse measurement settings
+  localparam logic signed [16:0] HYSTERESIS = 17'sd128;
+  localparam logic signed [16:0] HANDOVER = 17'sd32;
+  localparam logic [15:0] WINDOW = 16'd4;
+
+  localparam logic [2:0] COARSE_IDLE = 3'd0;
+  localparam logic [2:0] COARSE_FRACTION = 3'd1;
+  localparam logic [2:0] COARSE_PERIOD = 3'd2;
+  localparam logic [2:0] COARSE_SPAN = 3'd3;
+  localparam logic [2:0] COARSE_STEP = 3'd4;
+  localparam logic [2:0] COARSE_CHECK = 3'd5;
+  localparam logic [2:0] COARSE_LOAD = 3'd6;
 
   logic        gated_clock;
   logic        clock_enable;
@@ -102,9 +119,55 @@ module comb_canceller (
   logic [25:0]        step_high;
   logic [25:0]        step_next;
 
+  logic [1:0]         cic_pipe;
+  logic signed [15:0] cic_in;
+  logic signed [21:0] first_sum;
+  logic signed [16:0] first_level;
+  logic signed [21:0] second_sum;
+  logic signed [16:0] level;
+  logic signed [16:0] level_prev;
+  logic               below;
+  logic               above;
+  logic               rise_found;
+  logic               fall_found;
+  logic [15:0]        sample_count;
+  logic               settled;
+
+  logic [2:0]         coarse_state;
+  logic               crossing_rising;
+  logic [15:0]        crossing_sample;
+  logic [4:0]         coarse_count;
+  logic [18:0]        coarse_remainder;
+  logic [19:0]        coarse_doubled;
+  logic [18:0]        coarse_divisor;
+  logic [15:0]        quotient;
+  logic [23:0]        crossing_time;
+  logic [23:0]        elapsed;
+  logic [23:0]        rise_time;
+  logic [23:0]        fall_time;
+  logic               rise_stamped;
+  logic               fall_stamped;
+  logic [17:0]        period_new;
+  logic               period_good;
+  logic [17:0]        rise_period;
+  logic [17:0]        fall_period;
+  logic               rise_good;
+  logic               fall_good;
+  logic [18:0]        span;
+  logic [15:0]        coarse_clamped;
+  logic signed [16:0] coarse_difference;
+  logic [15:0]        coarse_step;
+  logic               load_pending;
+  logic               window_valid;
+  logic [15:0]        window_low;
+  logic [15:0]        window_high;
+  logic [25:0]        step_floor;
+  logic [25:0]        step_ceiling;
+
   // Clock gate
   assign clock_enable = channel_valid | (|pipe) | pass_through | comb_valid | sweeping | ~swept
-                      | dividing | template_enable | previous_enable;
+                      | dividing | template_enable | previous_enable
+                      | cic_valid | (|cic_pipe) | (coarse_state != COARSE_IDLE);
 
   clock_gate u_clock_gate (
     .clock(clk),
@@ -416,10 +479,10 @@ module comb_canceller (
     end else begin
       step_moved = {1'b0, step} - {1'b0, track_delta};
     end
-    if (step_moved > {1'b0, step_high}) begin
-      step_next = step_high;
-    end else if (step_moved < {1'b0, step_low}) begin
-      step_next = step_low;
+    if (step_moved > {1'b0, step_ceiling}) begin
+      step_next = step_ceiling;
+    end else if (step_moved < {1'b0, step_floor}) begin
+      step_next = step_floor;
     end else begin
       step_next = step_moved[25:0];
     end
@@ -435,13 +498,217 @@ module comb_canceller (
       phase <= 23'd0;
       write_pointer <= 10'd0;
     end else if (pipe[6]) begin
-      step <= step_next;
+      step <= load_pending ? {coarse_step, 10'd0} : step_next;
       phase <= phase + {7'd0, step[25:10]};
       write_pointer <= write_pointer + 10'd1;
     end
   end
 
   assign mains_step = step[25:10];
+
+  // Fundamental filter
+  assign first_level = first_sum[21:5];
+  assign level = second_sum[21:5];
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cic_pipe <= 2'd0;
+      cic_in <= 16'sd0;
+      first_sum <= 22'sd0;
+      second_sum <= 22'sd0;
+    end else begin
+      cic_pipe <= {cic_pipe[0], cic_valid};
+      if (cic_valid) begin
+        cic_in <= cic_sample;
+      end
+      if (cic_pipe[0]) begin
+        first_sum <= first_sum + {{6{cic_in[15]}}, cic_in} - {{5{first_level[16]}}, first_level};
+        second_sum <= second_sum + {{5{first_level[16]}}, first_level} - {{5{level[16]}}, level};
+      end
+    end
+  end
+
+  // Zero crossings with hysteresis
+  assign rise_found = below && (level > 17'sd0);
+  assign fall_found = above && (level < 17'sd0);
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      level_prev <= 17'sd0;
+      below <= 1'b0;
+      above <= 1'b0;
+      sample_count <= 16'd0;
+      settled <= 1'b0;
+    end else if (cic_pipe[1]) begin
+      level_prev <= level;
+      sample_count <= sample_count + 16'd1;
+      if (sample_count[8]) begin
+        settled <= 1'b1;
+      end
+      if (level < -HYSTERESIS) begin
+        below <= 1'b1;
+      end else if (rise_found) begin
+        below <= 1'b0;
+      end
+      if (level > HYSTERESIS) begin
+        above <= 1'b1;
+      end else if (fall_found) begin
+        above <= 1'b0;
+      end
+    end
+  end
+
+  // Coarse sequence
+  assign coarse_doubled = {coarse_remainder, 1'b0};
+  assign crossing_time = {crossing_sample, quotient[7:0]};
+  assign elapsed = crossing_time - (crossing_rising ? rise_time : fall_time);
+  assign span = {1'b0, period_new} + (crossing_rising ? (fall_good ? {1'b0, fall_period} : {1'b0, period_new})
+                                                      : (rise_good ? {1'b0, rise_period} : {1'b0, period_new}));
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      coarse_state <= COARSE_IDLE;
+      crossing_rising <= 1'b0;
+      crossing_sample <= 16'd0;
+      coarse_count <= 5'd0;
+      coarse_remainder <= 19'd0;
+      coarse_divisor <= 19'd0;
+      quotient <= 16'd0;
+    end else begin
+      case (coarse_state)
+        COARSE_IDLE: begin
+          if (cic_pipe[1] && settled && (rise_found || fall_found)) begin
+            coarse_state <= COARSE_FRACTION;
+            crossing_rising <= rise_found;
+            crossing_sample <= sample_count - 16'd1;
+            coarse_count <= 5'd7;
+            quotient <= 16'd0;
+            if (rise_found) begin
+              coarse_remainder <= 19'd0 - {{2{level_prev[16]}}, level_prev};
+              coarse_divisor <= {{2{level[16]}}, level} - {{2{level_prev[16]}}, level_prev};
+            end else begin
+              coarse_remainder <= {{2{level_prev[16]}}, level_prev};
+              coarse_divisor <= {{2{level_prev[16]}}, level_prev} - {{2{level[16]}}, level};
+            end
+          end
+        end
+        COARSE_FRACTION, COARSE_STEP: begin
+          if (coarse_doubled >= {1'b0, coarse_divisor}) begin
+            coarse_remainder <= coarse_doubled[18:0] - coarse_divisor;
+            quotient <= {quotient[14:0], 1'b1};
+          end else begin
+            coarse_remainder <= coarse_doubled[18:0];
+            quotient <= {quotient[14:0], 1'b0};
+          end
+          coarse_count <= coarse_count - 5'd1;
+          if (coarse_count == 5'd0) begin
+            coarse_state <= (coarse_state == COARSE_FRACTION) ? COARSE_PERIOD : COARSE_CHECK;
+          end
+        end
+        COARSE_PERIOD: begin
+          coarse_state <= COARSE_SPAN;
+        end
+        COARSE_SPAN: begin
+          if (period_good) begin
+            coarse_state <= COARSE_STEP;
+            coarse_count <= 5'd15;
+            coarse_remainder <= 19'd65536;
+            coarse_divisor <= span;
+          end else begin
+            coarse_state <= COARSE_IDLE;
+          end
+        end
+        COARSE_CHECK: begin
+          coarse_state <= COARSE_LOAD;
+        end
+        default: begin
+          coarse_state <= COARSE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Periods of both polarities
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_time <= 24'd0;
+      fall_time <= 24'd0;
+      rise_stamped <= 1'b0;
+      fall_stamped <= 1'b0;
+      period_new <= 18'd0;
+      period_good <= 1'b0;
+      rise_period <= 18'd0;
+      fall_period <= 18'd0;
+      rise_good <= 1'b0;
+      fall_good <= 1'b0;
+    end else if (coarse_state == COARSE_PERIOD) begin
+      period_new <= elapsed[17:0];
+      period_good <= (crossing_rising ? rise_stamped : fall_stamped) && (elapsed[23:18] == 6'd0) && (elapsed[17:16] != 2'd0);
+      if (crossing_rising) begin
+        rise_time <= crossing_time;
+        rise_stamped <= 1'b1;
+      end else begin
+        fall_time <= crossing_time;
+        fall_stamped <= 1'b1;
+      end
+    end else if (coarse_state == COARSE_SPAN) begin
+      if (crossing_rising) begin
+        rise_period <= period_new;
+        rise_good <= period_good;
+      end else begin
+        fall_period <= period_new;
+        fall_good <= period_good;
+      end
+    end
+  end
+
+  // Hand-over to the fine loop
+  always_comb begin
+    if (quotient > step_high[25:10]) begin
+      coarse_clamped = step_high[25:10];
+    end else if (quotient < step_low[25:10]) begin
+      coarse_clamped = step_low[25:10];
+    end else begin
+      coarse_clamped = quotient;
+    end
+  end
+
+  assign coarse_difference = signed'({1'b0, coarse_step}) - signed'({1'b0, step[25:10]});
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      coarse_step <= 16'd0;
+    end else if (coarse_state == COARSE_CHECK) begin
+      coarse_step <= coarse_clamped;
+    end
+  end
+
+  // The fine loop is kept within a window around the coarse value, because its detector
+  // is pulled by harmonics and carrier near 3 kHz by more than the coarse error.
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+      window_low <= 16'd0;
+      window_high <= 16'd0;
+    end else if (coarse_state == COARSE_LOAD) begin
+      window_valid <= 1'b1;
+      window_low <= coarse_step - WINDOW;
+      window_high <= coarse_step + WINDOW;
+    end
+  end
+
+  assign step_floor = (window_valid && ({window_low, 10'd0} > step_low)) ? {window_low, 10'd0} : step_low;
+  assign step_ceiling = (window_valid && ({window_high, 10'h3FF} < step_high)) ? {window_high, 10'h3FF} : step_high;
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pending <= 1'b0;
+    end else if (coarse_state == COARSE_LOAD) begin
+      load_pending <= ((coarse_difference > HANDOVER) || (coarse_difference < -HANDOVER)) && (comb_cfg[7:4] != 4'd15);
+    end else if (pipe[6] || sweeping) begin
+      load_pending <= 1'b0;
+    end
+  end
 
   // Period divider, 2^31 / step in 10.8
   assign remainder_doubled = {remainder, 1'b0};

@@ -82,10 +82,9 @@ The loop register is 2.24 (26 bits) and ``mains_step`` is its top 16 bits, which
 drive the phase accumulator and the divider. It is a frequency loop, and the template
 absorbs any phase offset. Since the detector is a sign, the loop slews at a fixed rate
 rather than with a linear bandwidth. With ``g`` = 8 (the reset default) one set moves
-the step by 2^-18 bins per sample, which is 4.9 Hz/s when every sign agrees. With the
-hum of the unit testbench (3,000 LSB fundamental, odd harmonics to the ninth, 30 LSB
-noise) about half of the signs agree, and the loop pulls in from 50 Hz to 49.5 Hz, or
-from 60 Hz to 60.5 Hz, in about 5,300 sets (0.21 s). It then stays within 0.013 Hz.
+the step by 2^-18 bins per sample, which is 4.9 Hz/s when every sign agrees. Alone it
+would take about 0.2 s to pull in from 50 Hz to 49.5 Hz, so it is helped by the
+coarse measurement below.
 
 The detector assumes that the hum dominates the channel output. A strong tone that is
 not a mains harmonic and keeps its phase for several samples adds a bias through its own
@@ -93,6 +92,49 @@ slope, while noise and modulated data only slow the loop down.
 
 A change of ``mains60`` while running moves the step to the nearest edge of the new
 range, and the loop pulls in from there.
+
+Coarse period measurement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fine detector above only sees the harmonics near 3 kHz that pass the channel
+filter, so it pulls in only when the period is within about ``P / (4 k)`` samples of
+the truth for harmonic ``k``. That is about 2 samples near 50 Hz, while 49.5 Hz is 5.2
+samples away from the nominal start. We therefore measure the period coarsely on the
+fundamental, taken from the CIC output of the same axis (``cic_valid``,
+``cic_sample``) before the channel filter.
+
+The CIC sample goes through two one-pole low-pass sections, ``s += x - s/32`` each, with
+a corner of 127 Hz. The 150 Hz harmonic is left at 42 % and anything near 3 kHz at
+0.2 %. A constant offset does not move the measured period, so there is no DC
+blocker. Rising and falling zero crossings are found with a hysteresis of 128 LSB.
+The crossing time gets an 8-bit fraction from ``-v0 / (v1 - v0)``, where ``v0`` and
+``v1`` are the filter outputs either side of zero. A sample counter gives the integer
+part. The period of each polarity is the time between two crossings of that polarity,
+and it is accepted between 256 and 1,023 samples (25 to 100 Hz). The span is the sum
+of the newest period and the last period of the other polarity (twice the newest one
+until both exist). The coarse step is ``2^32 / span`` in 2.14, from a 16-step
+sequential division that also makes the 8-step fraction, and it is clamped to the range
+of ``mains60``. Crossings in the first 256 samples after reset are ignored, while the
+filter settles. A new coarse value is thus ready every half period, about 30 cycles
+after the CIC sample.
+
+Each coarse value does two things:
+
+- If it differs from the step by more than 32 (0.002 bins per sample, half the fine
+  capture range), the step is loaded from it at the next step update.
+- It sets a window of +/-4 (0.00024 bins per sample) around itself, to which the fine
+  loop is clamped, inside the range clamp.
+
+We added the window because the fine detector is biased on the signals we tried (by
+about 0.0017 bins per sample with harmonics 59 to 71 alone), while the coarse value
+stays within 0.0002 of the truth without a carrier. With ``g`` = 15 the coarse value
+never loads the step. If the filtered fundamental stays below the hysteresis, no
+crossing is seen and the fine loop runs alone within its range.
+
+A strong data signal is the known weakness. The data spectrum of 2,000 baud BPSK at
+3.2 kHz still has some density at 50 Hz, which the low-pass cannot separate. With a
+3,000 LSB carrier next to a 4,600 LSB fundamental the coarse value wanders by about
++/-0.015 bins per sample, and the step follows it.
 
 Per-set schedule
 ~~~~~~~~~~~~~~~~
@@ -154,6 +196,8 @@ Ports
    ``comb_cfg``       in    16     COMB_CFG ([3:0] template gain, [7:4] tracking gain)
    ``channel_valid``  in    1      channel filter sample strobe
    ``channel``        in    16     channel filter sample
+   ``cic_valid``      in    1      CIC output strobe of the same axis
+   ``cic_sample``     in    16     CIC output sample of the same axis
    ``comb_valid``     out   1      output strobe
    ``comb``           out   16     output sample ``e``
    ``mains_step``     out   16     tracked step, 2.14
@@ -313,7 +357,12 @@ Verification
 Each unit has a short testbench in ``tests/unit/comb/`` (``run.sh`` runs all three),
 driven and checked by a Python script, with the SRAM behavioural models of the PDK.
 The comb canceller gets a hum of five odd harmonics (3,000 LSB fundamental) with 30 LSB
-of noise for 2 s. The mixer and the combiner are compared bit for bit with a Python
+of noise for 2 s on both inputs. For acquisition the CIC input carries a 4,600 LSB
+fundamental, 1,500 LSB at the third harmonic and harmonics 59, 63, 65 and 71, and the
+channel input only those four harmonics, both with 20 LSB of noise, for 0.3 s with
+``COMB_CFG`` = 0x0030. Acquisition is the first set after which the step stays within
+0.002 bins per sample of ``f / 50``, and rejection is taken on the four harmonics over
+the last 0.1 s. The mixer and the combiner are compared bit for bit with a Python
 computation of the algorithms above. The combiner is fed one BPSK signal on two axes at
 different gains and phases, and on three axes with Y strongest, which makes it switch
 its reference from X to Y.
@@ -323,11 +372,12 @@ its reference from X to Y.
    ======================================  ===============================================
    Case                                    Result
    ======================================  ===============================================
-   Comb, 50 Hz hum                         47 dB harmonic rejection over the last 0.5 s
-   Comb, 49.5 Hz hum, ``mains60`` = 0      within 0.05 Hz after 5,342 sets (0.21 s),
-                                           then within 0.013 Hz, 46.5 dB rejection
-   Comb, 60.5 Hz hum, ``mains60`` = 1      within 0.05 Hz after 5,339 sets (0.21 s),
-                                           then within 0.013 Hz, 47 dB rejection
+   Comb, 50 Hz hum, default gains          46 dB harmonic rejection over the last 0.5 s
+   Comb, 49.5 Hz, ``mains60`` = 0          acquired in 37.5 ms, then within 0.0003, 21 dB
+   Comb, 50.5 Hz, ``mains60`` = 0          acquired in 34.6 ms, then within 0.0004, 26 dB
+   Comb, 59.5 Hz, ``mains60`` = 1          acquired in 34.1 ms, then within 0.0005, 36 dB
+   Comb, 60.5 Hz, ``mains60`` = 1          acquired in 33.9 ms, then within 0.0005, 24 dB
+   Comb, 50.5 Hz with a BPSK carrier       not acquired, step within 0.016 of the truth
    Comb, zero sweep                        ``clearing`` high for 512 cycles
    Mixer, 2,000 sets, random steps         no mismatch against the Python computation
    MRC, X and Y at 0.3 and 2.1 rad         no mismatch, output phase 0.300 rad (X),
@@ -347,7 +397,7 @@ the shared multiplier.
    ==================  =======  =====  ===========================  ============
    Unit                Cells    Flops  Cells with inferred gating   Slack (ns)
    ==================  =======  =====  ===========================  ============
-   ``comb_canceller``  3,848    494    2,915                        0.03
+   ``comb_canceller``  6,229    825    not run                      0.09
    ``nco_mixer``       3,206    353    2,573                        0.16
    ``mrc_combiner``    6,732    1,009  5,603                        0.21
    ==================  =======  =====  ===========================  ============

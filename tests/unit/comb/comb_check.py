@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Comb canceller unit checks: cancellation at 50 Hz, tracking to 49.5 Hz and 60.5 Hz."""
+"""Comb canceller unit checks: cancellation at 50 Hz, acquisition near 50 and 60 Hz."""
 import os
 import subprocess
 import sys
@@ -10,26 +10,39 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 BUILD = os.path.join(ROOT, "build", "comb")
 SRAM = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 RATE = 25600.0
+ODD = ((1, 3000.0), (3, 1200.0), (5, 600.0), (7, 300.0), (9, 150.0))
+LOW = ((1, 4600.0), (3, 1500.0))
+HIGH = ((59, 700.0), (63, 1150.0), (65, 900.0), (71, 530.0))
+CARRIER = 3201.5
+BAUD = 2000.0
 
 
-def hum(frequency, count, seed):
-    rng = np.random.default_rng(seed)
+def tones(frequency, harmonics, count, rng):
     t = np.arange(count) / RATE
     signal = np.zeros(count)
-    for harmonic, amplitude in ((1, 3000.0), (3, 1200.0), (5, 600.0), (7, 300.0), (9, 150.0)):
-        phase = rng.uniform(0, 2 * np.pi)
-        signal += amplitude * np.sin(2 * np.pi * harmonic * frequency * t + phase)
-    noise = rng.normal(0, 30.0, count)
-    return np.clip(np.round(signal + noise), -32768, 32767).astype(int), signal
+    for harmonic, amplitude in harmonics:
+        signal += amplitude * np.sin(2 * np.pi * harmonic * frequency * t + rng.uniform(0, 2 * np.pi))
+    return signal
 
 
-def simulate(name, samples, mains60, cfg=0x84):
+def bpsk(amplitude, count, rng):
+    t = np.arange(count) / RATE
+    symbols = np.floor(t * BAUD).astype(int)
+    polarity = np.cumprod(np.where(rng.integers(0, 2, symbols[-1] + 1) == 1, -1.0, 1.0))
+    return amplitude * polarity[symbols] * np.cos(2 * np.pi * CARRIER * t)
+
+
+def word(values):
+    return np.clip(np.round(values), -32768, 32767).astype(int)
+
+
+def simulate(name, cic, channel, mains60, cfg):
     os.makedirs(BUILD, exist_ok=True)
     stimulus = os.path.join(BUILD, name + "_in.hex")
     result = os.path.join(BUILD, name + "_out.txt")
     with open(stimulus, "w") as handle:
-        for value in samples:
-            handle.write("%04x\n" % (int(value) & 0xFFFF))
+        for high, low in zip(cic, channel):
+            handle.write("%04x%04x\n" % (int(high) & 0xFFFF, int(low) & 0xFFFF))
     gate = os.path.join(ROOT, "tests/unit/comb/clock_gate_model.sv")
     command = os.environ["SIMULATE"].split() + ["+define+FUNCTIONAL", "--top", "comb_tb",
                os.path.join(ROOT, "tests/unit/comb/comb_tb.sv"),
@@ -37,7 +50,7 @@ def simulate(name, samples, mains60, cfg=0x84):
                os.path.join(ROOT, "rtl/sram_512x32.sv"), gate,
                os.path.join(SRAM, "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
                os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-               "+input=" + stimulus, "+output=" + result, "+count=%d" % len(samples),
+               "+input=" + stimulus, "+output=" + result, "+count=%d" % len(channel),
                "+mains60=%d" % mains60, "+cfg=%x" % cfg]
     run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     print(run.stdout.strip().splitlines()[-1] if run.stdout.strip() else run.stderr[-2000:])
@@ -48,11 +61,11 @@ def simulate(name, samples, mains60, cfg=0x84):
     return data[:, 0], data[:, 1]
 
 
-def harmonic_power(values, frequency, start):
+def harmonic_power(values, frequency, harmonics, start):
     t = np.arange(start, len(values)) / RATE
     segment = values[start:]
     total = 0.0
-    for harmonic in (1, 3, 5, 7, 9):
+    for harmonic, _ in harmonics:
         basis = np.exp(-2j * np.pi * harmonic * frequency * t)
         total += 2 * abs(np.mean(segment * basis)) ** 2
     return total
@@ -65,34 +78,55 @@ def settle_sets(steps, target, tolerance):
 
 def main():
     failures = 0
-    count = 51200
 
-    samples, _ = hum(50.0, count, 1)
-    output = simulate("cancel50", samples, 0)
+    # Default gains, hum of odd harmonics on both inputs
+    count = 51200
+    rng = np.random.default_rng(1)
+    hum = tones(50.0, ODD, count, rng)
+    samples = word(hum + rng.normal(0, 30.0, count))
+    output = simulate("cancel50", samples, samples, 0, 0x84)
     if output is None:
         return 1
     comb, steps = output
     start = count * 3 // 4
-    rejection = 10 * np.log10(harmonic_power(samples, 50.0, start) / harmonic_power(comb, 50.0, start))
-    print("50 Hz set: harmonic rejection %.1f dB over the last half second, step %.5f" % (rejection, steps[-1] / 16384.0))
+    rejection = 10 * np.log10(harmonic_power(samples, 50.0, ODD, start) / harmonic_power(comb, 50.0, ODD, start))
+    print("50 Hz, default gains: harmonic rejection %.1f dB over the last half second, step %.5f"
+          % (rejection, steps[-1] / 16384.0))
     failures += rejection < 40
 
-    for name, frequency, mains60 in (("track495", 49.5, 0), ("track605", 60.5, 1)):
-        samples, _ = hum(frequency, count, 2)
-        output = simulate(name, samples, mains60)
+    # Bench gains, fundamental before the channel filter and harmonics near 3 kHz after it
+    count = 7680
+    start = count * 2 // 3
+    cases = (("acquire495", 49.5, 0, 0), ("acquire505", 50.5, 0, 0), ("acquire595", 59.5, 1, 0),
+             ("acquire605", 60.5, 1, 0), ("carrier505", 50.5, 0, 3000.0))
+    for name, frequency, mains60, carrier in cases:
+        rng = np.random.default_rng(int(frequency * 10) + (7 if carrier else 0))
+        low = tones(frequency, LOW, count, rng)
+        high = tones(frequency, HIGH, count, rng)
+        data = bpsk(carrier, count, rng) if carrier else np.zeros(count)
+        channel = word(high + data + rng.normal(0, 20.0, count))
+        cic = word(low + high + data + rng.normal(0, 20.0, count))
+        output = simulate(name, cic, channel, mains60, 0x30)
         if output is None:
             return 1
         comb, steps = output
         target = frequency / 50.0
-        sets = settle_sets(steps, target, 0.001)
-        rejection = 10 * np.log10(harmonic_power(samples, frequency, start) / harmonic_power(comb, frequency, start))
-        wander = np.max(np.abs(steps[start:] / 16384.0 - target)) * 50.0
-        print("%.1f Hz: step %.5f (target %.5f), within 0.001 bins (0.05 Hz) from set %d (%.3f s), "
-              "largest error in the last half second %.3f Hz, rejection %.1f dB"
-              % (frequency, steps[-1] / 16384.0, target, sets, sets / RATE, wander, rejection))
+        sets = settle_sets(steps, target, 0.002)
+        wander = np.max(np.abs(steps[start:] / 16384.0 - target))
+        hum_in = harmonic_power(channel, frequency, HIGH, start)
+        rejection = 10 * np.log10(hum_in / harmonic_power(comb, frequency, HIGH, start))
+        print("%s: %.1f Hz, within 0.002 bins from set %d (%.1f ms), largest error after %.0f ms %.5f bins, "
+              "harmonic rejection %.1f dB" % (name, frequency, sets, 1000.0 * sets / RATE,
+                                             1000.0 * start / RATE, wander, rejection))
         np.savetxt(os.path.join(BUILD, name + "_step.txt"), steps, fmt="%d")
-        failures += sets > 12800
-        failures += rejection < 40
+        if carrier:
+            # The data spectrum near the fundamental makes the coarse value wander, so only
+            # the range is checked with a carrier present.
+            failures += wander > 0.03
+        else:
+            failures += sets > 1280
+            failures += wander > 0.001
+            failures += rejection < 20
 
     print("COMB UNIT %s" % ("PASS" if failures == 0 else "FAIL"))
     return 1 if failures else 0

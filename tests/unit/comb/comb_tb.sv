@@ -1,4 +1,4 @@
-// Unit bench for comb_canceller: one sample per set from a file, outputs to a file
+// Unit bench for comb_canceller: one CIC and one channel sample per set from a file
 `timescale 1ns/1ps
 module comb_tb;
 
@@ -6,6 +6,8 @@ module comb_tb;
   logic        rst_n = 1'b0;
   logic        channel_valid = 1'b0;
   logic [15:0] channel = 16'd0;
+  logic        cic_valid = 1'b0;
+  logic [15:0] cic_sample = 16'd0;
   logic        mains60;
   logic        comb_bypass = 1'b0;
   logic [15:0] comb_cfg;
@@ -14,7 +16,7 @@ module comb_tb;
   logic [15:0] mains_step;
   logic        clearing;
 
-  logic [15:0] samples [0:262143];
+  logic [31:0] samples [0:262143];
   integer      count;
   integer      spacing;
   integer      out_file;
@@ -36,6 +38,8 @@ module comb_tb;
     .comb_cfg(comb_cfg),
     .channel_valid(channel_valid),
     .channel(channel),
+    .cic_valid(cic_valid),
+    .cic_sample(cic_sample),
     .comb_valid(comb_valid),
     .comb(comb),
     .mains_step(mains_step),
@@ -58,7 +62,7 @@ module comb_tb;
     if (!$value$plusargs("count=%d", count)) count = 1000;
     if (!$value$plusargs("mains60=%d", mains60)) mains60 = 1'b0;
     if (!$value$plusargs("cfg=%h", comb_cfg)) comb_cfg = 16'h0084;
-    if (!$value$plusargs("spacing=%d", spacing)) spacing = 40;
+    if (!$value$plusargs("spacing=%d", spacing)) spacing = 60;
     $readmemh(input_name, samples);
     out_file = $fopen(output_name, "w");
     sent = 0;
@@ -70,11 +74,16 @@ module comb_tb;
     if (clear_cycles != 512) $display("COMB FAIL clearing lasted %0d cycles", clear_cycles);
     for (sent = 0; sent < count; sent = sent + 1) begin
       @(posedge clk);
+      cic_valid <= 1'b1;
+      cic_sample <= samples[sent][31:16];
+      @(posedge clk);
+      cic_valid <= 1'b0;
+      repeat (10) @(posedge clk);
       channel_valid <= 1'b1;
-      channel <= samples[sent];
+      channel <= samples[sent][15:0];
       @(posedge clk);
       channel_valid <= 1'b0;
-      repeat (spacing - 2) @(posedge clk);
+      repeat (spacing - 13) @(posedge clk);
     end
     repeat (50) @(posedge clk);
     $fclose(out_file);
