@@ -71,8 +71,8 @@
       "+test=workload",
       "+test=fsk",
       "+test=frontend",
-      "+test=mains_low",
-      "+test=mains_high",
+      "+test=mains_low +mains_quarters=18",
+      "+test=mains_high +mains_quarters=18",
       "+test=spi",
       "+test=symbols",
       "+test=resets +seed=1",

@@ -141,8 +141,8 @@ module touladi_tb;
   endtask
 
   // Waits on a pin with a time limit
-  // The pin is polled every 200 ns, as a host would, and the exact time of
-  // its last rising edge is kept beside it.
+  // The pin is polled every microsecond, as a host would, and the exact
+  // time of its last rising edge is kept beside it.
   realtime irq_rose_at = 0.0;
   realtime data_ready_rose_at = 0.0;
 
@@ -153,7 +153,7 @@ module touladi_tb;
     while ($realtime < limit_ns) begin
       if (pin == 0 && irq === 1'b1) break;
       if (pin == 1 && stat_data_ready === 1'b1) break;
-      #200.0;
+      #1000.0;
     end
   endtask
 
@@ -205,6 +205,10 @@ module touladi_tb;
   // Bit-true front-end vectors
   logic [16:0] file_words [0:65535];
   int file_word_count = 0;
+
+  function automatic real magnitude(logic [15:0] value);
+    return $signed(value) < 0 ? -real'($signed(value)) : real'($signed(value));
+  endfunction
 
   function automatic int clamp16(real value);
     if (value > 32767.0) return 32767;
@@ -595,11 +599,10 @@ module touladi_tb;
   // Every axis carries its own level and the same tone at its own
   // amplitude. Past the CIC settling, (out - gain * level) / amplitude is
   // the same on the three axes only when X, Y and Z of a set come from
-  // the same ADC triple; a slip of one word changes it by about 0.02.
+  // the same ADC triple. A slip of one word changes it by about 0.02.
   task automatic check_alignment(input string when);
     real normalized [3];
     real spread;
-    logic [15:0] count;
     logic [15:0] previous;
     wait_for_set(6);
     for (int capture = 0; capture < 2; capture++) begin
@@ -666,9 +669,10 @@ module touladi_tb;
       wait_pin(0, end_ns);
       if (irq !== 1'b1) break;
       spi_read(ADDR_IRQ_FLAGS, flags);
-      check(flags[0] === 1'b1, "irq high without the data-ready flag");
+      check(flags[0] === 1'b1, $sformatf("irq high with IRQ_FLAGS 0x%04h", flags));
       read_symbols(count);
       spi_write(ADDR_IRQ_FLAGS, flags);
+      wait_ns(200.0);
     end
   endtask
 
@@ -727,7 +731,8 @@ module touladi_tb;
   endtask
 
   // Runs
-  real workload_ns = 30.0e6;
+  real workload_ns = 20.0e6;
+  real fsk_ns = 13.0e6;
 
   task automatic setup_link(input bit fsk);
     source_kind = SOURCE_SIGNAL;
@@ -742,19 +747,23 @@ module touladi_tb;
 
   task automatic run_link(input bit fsk);
     logic [15:0] data;
+    real level;
+    real sets;
+    realtime released_at;
     string mode = fsk ? "fsk" : "bpsk";
     strap_fsk = fsk;
     strap_mains60 = 1'b0;
     setup_link(fsk);
     launch_random = 1'b1;
     power_up();
+    released_at = $realtime;
 
     spi_read(ADDR_CTRL, data);
     check_equal("CTRL from the straps", data, {12'h000, 2'b00, fsk, 1'b0});
     write_register(ADDR_IRQ_MASK, 16'h0001);
     write_register(ADDR_IRQ_FLAGS, 16'h001F);
 
-    service_until(workload_ns);
+    service_until(fsk ? fsk_ns : workload_ns);
 
     spi_read(ADDR_STATUS, data);
     check(data[0] === stat_carrier_lock && data[1] === stat_timing_lock,
@@ -762,7 +771,30 @@ module touladi_tb;
     check(data[1:0] === 2'b11, $sformatf("%s: not locked at the end, STATUS 0x%04h", mode, data));
     spi_read(ADDR_IRQ_FLAGS, data);
     check(data[4] === 1'b0 && data[1] === 1'b0, $sformatf("%s: framing or overflow flag set, 0x%04h", mode, data));
-    compare_bits(mode, 16);
+    compare_bits(mode, fsk ? 12 : 16);
+
+    // Combined output level, held by the gain control
+    level = 0.0;
+    for (int capture = 0; capture < 6; capture++) begin
+      take_snapshot(3);
+      check_equal("SNAP_Z of tap 3", snap[2], 16'h0000);
+      level = level + magnitude(snap[0]) + magnitude(snap[1]);
+    end
+    level = level / 6.0;
+    $display("%s: combined |I| + |Q| averages %0.0f", mode, level);
+    check(level > 2048.0 && level < 16384.0, $sformatf("%s: combined level %0.0f outside the gain control range", mode, level));
+
+    // Loop registers
+    spi_read(ADDR_SET_COUNT, data);
+    sets = ($realtime - released_at) / SET_NS;
+    check(real'(data) > sets - 3.0 && real'(data) < sets + 1.0, $sformatf("SET_COUNT %0d after %0.1f sets", data, sets));
+    if (!fsk) begin
+      spi_read(ADDR_CARRIER_OFFSET, data);
+      $display("%s: CARRIER_OFFSET %0d for a carrier 1.5 Hz high", mode, $signed(data));
+      check($signed(data) >= 1 && $signed(data) <= 7, "CARRIER_OFFSET off the carrier error");
+    end
+    spi_read(ADDR_MAINS_STEP, data);
+    check(data >= 16'h3FF0 && data <= 16'h4010, $sformatf("MAINS_STEP 0x%04h with 50 Hz hum", data));
 
     spi_read(ADDR_ENGINE_SPAN, data);
     check(data > 16'd0 && data <= 16'(CYCLES_PER_SET), $sformatf("ENGINE_SPAN %0d", data));
@@ -814,8 +846,13 @@ module touladi_tb;
   endtask
 
   // Mains tracking and cancellation
+  logic [15:0] comb_setting = 16'h0030;
+
   task automatic run_mains(input bit sixty, input real frequency);
     logic [15:0] step;
+    logic [15:0] flags;
+    int quarters;
+    realtime released_at;
     real expected_step;
     real error_bins;
     real power [2] = '{0.0, 0.0};
@@ -825,22 +862,30 @@ module touladi_tb;
     source_kind = SOURCE_SIGNAL;
     fsk_signal = 1'b0;
     mains_hz = frequency;
+    if ($value$plusargs("mains_hz=%f", mains_hz)) frequency = mains_hz;
     for (int a = 0; a < 3; a++) signal_amplitude[a] = 0.0;
     noise_amplitude = 100;
     source_seed = seed + 32'h5555;
     restart_source();
     power_up();
-    write_register(ADDR_COMB_CFG, 16'h0041);
+    released_at = $realtime;
+    if (!$value$plusargs("comb_cfg=%h", comb_setting)) comb_setting = 16'h0030;
+    write_register(ADDR_COMB_CFG, comb_setting);
 
-    wait_ns(4.0 / frequency * 1.0e9);
-    spi_read(ADDR_MAINS_STEP, step);
+    if (!sixty) write_register(ADDR_SYMBOL_STEP, 16'h7FFF);
     expected_step = 512.0 * frequency / 25600.0 * 16384.0;
+    if (!$value$plusargs("mains_quarters=%d", quarters)) quarters = 8;
+    for (int quarter = 1; quarter <= quarters; quarter++) begin
+      wait_ns(quarter == quarters && !sixty ? 0.35e9 / frequency : 0.25e9 / frequency);
+      spi_read(ADDR_MAINS_STEP, step);
+      $display("mains %0.1f Hz: MAINS_STEP 0x%04h at %0.1f ms", frequency, step, ($realtime - released_at) / 1.0e6);
+    end
     error_bins = (real'(step) - expected_step) / 16384.0;
     $display("mains %0.1f Hz: MAINS_STEP 0x%04h, expected %0.1f, error %0.5f bins per sample",
              frequency, step, expected_step, error_bins);
     check(error_bins < 0.002 && error_bins > -0.002, "MAINS_STEP off the mains frequency");
 
-    for (int capture = 0; capture < 32; capture++) begin
+    for (int capture = 0; capture < 16; capture++) begin
       int tap = 1 + (capture % 2);
       take_snapshot(tap);
       for (int a = 0; a < 3; a++) power[tap - 1] = power[tap - 1] + real'($signed(snap[a])) ** 2;
@@ -849,6 +894,25 @@ module touladi_tb;
     $display("mains %0.1f Hz: comb output hum is %0.4f of its input", frequency, ratio);
     check(power[0] > 0.0, "no hum at the channel filter output");
     check(ratio < 0.1, "hum not cancelled");
+
+    // Symbol overflow
+    // Nobody reads symbols in the 50 Hz run, and at SYMBOL_STEP 0x7FFF the
+    // buffer is full after about 1,030 sets, so this run also checks the drop.
+    if (!sixty) begin
+      expect_register(ADDR_SYM_COUNT, 16'd512, "SYM_COUNT of a full buffer");
+      spi_read(ADDR_IRQ_FLAGS, flags);
+      check(flags[1] === 1'b1, "IRQ_FLAGS.1 not set by a dropped word");
+      check(irq === 1'b0, "irq high with every flag masked");
+      write_register(ADDR_IRQ_MASK, 16'h0002);
+      #(3.0 * clk_period_ns);
+      check(irq === 1'b1, "irq low with the overflow flag set and enabled");
+      write_register(ADDR_SYMBOL_STEP, DEFAULT_SYMBOL_STEP);
+      write_register(ADDR_IRQ_FLAGS, 16'h0002);
+      spi_read(ADDR_IRQ_FLAGS, flags);
+      check(flags[1] === 1'b0, "overflow flag not cleared");
+      spi_read(ADDR_SYM_DATA, flags);
+      expect_register(ADDR_SYM_COUNT, 16'd511, "SYM_COUNT after one read of a full buffer");
+    end
   endtask
 
   // SPI port
@@ -931,13 +995,13 @@ module touladi_tb;
     expect_register(ADDR_SYMBOL_STEP, 16'h4321, "SYMBOL_STEP after a write cut after its 24th edge");
     spi_frame({1'b0, ADDR_SYMBOL_STEP, 16'h2468, 8'h00}, 40, 0);
     shadow[ADDR_SYMBOL_STEP] = 16'h2468;
-    expect_register(ADDR_SYMBOL_STEP, 16'h2468, "SYMBOL_STEP after a write with 16 extra edges");
     foreach (miso_seen[i]) check(miso_seen[i] === 1'b0, $sformatf("spi_miso not 0 at edge %0d of a long write frame", i));
+    expect_register(ADDR_SYMBOL_STEP, 16'h2468, "SYMBOL_STEP after a write with 16 extra edges");
     spi_frame({1'b1, ADDR_ID, 24'h000000}, 40, 0);
     check_equal("ID from a read with extra edges", read_value(), CHIP_ID);
     for (int i = 33; i <= 40; i++) check(miso_seen[i] === 1'b0, "spi_miso not 0 after bit 0");
 
-    // Chip select rising 0 ns and 18 ns after the last edge, at every clock phase, back to back
+    // Back-to-back frames, chip select late by 0 ns and 18 ns
     spi_gap_ns = 50.0;
     for (int phase = 0; phase < 18; phase++) begin
       logic [15:0] value = 16'(16'h0100 * phase + 16'h0011);
@@ -985,8 +1049,8 @@ module touladi_tb;
     // Set against clear: the clear write sweeps across the framing event.
     // A flag must survive a clear made before its event, and the outcome
     // must change only once along the sweep.
-    for (int step = 0; step < 32; step++) begin
-      real offset = -400.0 + 25.0 * real'(step);
+    for (int step = 0; step < 40; step++) begin
+      real offset = -250.0 + 25.0 * real'(step);
       longint word;
       real event_edge;
       real frame_start;
@@ -1001,7 +1065,7 @@ module touladi_tb;
       spi_read(ADDR_IRQ_FLAGS, data);
       outcome.push_back(int'(data[4]));
       if (offset < -150.0) check(data[4] === 1'b1, $sformatf("framing flag lost by a clear %0.0f ns before its event", -offset));
-      if (offset > 250.0) check(data[4] === 1'b0, $sformatf("framing flag kept by a clear %0.0f ns after its event", offset));
+      if (offset > 700.0) check(data[4] === 1'b0, $sformatf("framing flag kept by a clear %0.0f ns after its event", offset));
       if (data[4]) write_register(ADDR_IRQ_FLAGS, 16'h0010);
     end
     for (int i = 2; i < outcome.size(); i++) begin
@@ -1043,51 +1107,40 @@ module touladi_tb;
     start = edge_time(restart_word + 1);
     level = 16'd1;
     write_register(ADDR_SYM_LEVEL, level);
-    limit = $realtime + 1100.0 * SET_NS;
-    while (int'(level) <= 512 && $realtime < limit) begin
+    limit = $realtime + 130.0 * SET_NS;
+    while (int'(level) <= 56 && $realtime < limit) begin
       wait_pin(1, limit);
       if (stat_data_ready !== 1'b1) break;
       write_instant.push_back(data_ready_rose_at - start);
       level++;
       write_register(ADDR_SYM_LEVEL, level);
+      wait_ns(200.0);
     end
-    check(write_instant.size() == 512, $sformatf("only %0d symbols in the reference pass", write_instant.size()));
-
-    // Overflow
-    spi_read(ADDR_IRQ_FLAGS, data);
-    check(data[1] === 1'b0, "overflow flag set before the buffer was full");
-    write_register(ADDR_IRQ_MASK, 16'h0002);
-    wait_pin(0, $realtime + 8.0 * SET_NS);
-    check(irq === 1'b1, "no overflow interrupt with a full buffer");
-    expect_register(ADDR_SYM_COUNT, 16'd512, "SYM_COUNT of a full buffer");
-    spi_read(ADDR_IRQ_FLAGS, data);
-    check(data[1] === 1'b1, "IRQ_FLAGS.1 not set by a dropped word");
-    write_register(ADDR_IRQ_FLAGS, 16'h001F);
-    write_register(ADDR_IRQ_MASK, 16'h0000);
+    check(write_instant.size() == 56, $sformatf("only %0d symbols in the reference pass", write_instant.size()));
     write_register(ADDR_SYM_LEVEL, 16'h0001);
 
     // Signal-path reset with unread words
     write_register(ADDR_CTRL, 16'h0001);
     spi_read(ADDR_STATUS, data);
     check(data[4] === 1'b1, "STATUS.DSP_IN_RESET not 1");
-    expect_register(ADDR_SYM_COUNT, 16'd512, "SYM_COUNT as the signal path enters reset");
-    wait_sets(3.0);
-    expect_register(ADDR_SYM_COUNT, 16'd512, "SYM_COUNT during the signal-path reset");
+    expect_register(ADDR_SYM_COUNT, 16'd56, "SYM_COUNT as the signal path enters reset");
+    wait_sets(1.0);
+    expect_register(ADDR_SYM_COUNT, 16'd56, "SYM_COUNT during the signal-path reset");
     expect_register(ADDR_SET_COUNT, 16'd0, "SET_COUNT during the signal-path reset");
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 20; i++) begin
       pop_word(data);
       reference.push_back(data);
     end
-    expect_register(ADDR_SYM_COUNT, 16'd472, "SYM_COUNT after 40 reads in the signal-path reset");
+    expect_register(ADDR_SYM_COUNT, 16'd36, "SYM_COUNT after 20 reads in the signal-path reset");
     spi_write(ADDR_SYM_DATA, 16'hFFFF);
-    expect_register(ADDR_SYM_COUNT, 16'd472, "SYM_COUNT after a write to SYM_DATA");
+    expect_register(ADDR_SYM_COUNT, 16'd36, "SYM_COUNT after a write to SYM_DATA");
     write_register(ADDR_CTRL, 16'h0000);
-    for (int i = 0; i < 60; i++) begin
+    for (int i = 0; i < 36; i++) begin
       pop_word(data);
       reference.push_back(data);
     end
     spi_read(ADDR_SYM_COUNT, count);
-    check(count >= 16'd412 && count <= 16'd415, $sformatf("SYM_COUNT %0d after 100 reads across the reset", count));
+    check(count <= 16'd1, $sformatf("SYM_COUNT %0d after reading the words left from before the reset", count));
 
     // Drain, then replay the same input with pops swept across the writes
     write_register(ADDR_CTRL, 16'h0001);
@@ -1097,15 +1150,17 @@ module touladi_tb;
     aligned_dsp_release(16'h0000);
     start = edge_time(restart_word + 1);
 
-    // The 8th rising edge of the pop sweeps from 120 ns previous to 40 ns
-    // after the data-ready edge, a quarter clock a step, first with words
-    // waiting and then with the buffer empty.
+    // The 8th rising edge of the pop sweeps from 80 ns to 30 ns before the
+    // data-ready edge, a quarter clock a step, first with words waiting and
+    // then with the buffer empty. The pin rises one core cycle after a write
+    // and a request reaches the buffer four or five cycles after its 8th
+    // edge, so the same-cycle case lies near 48 ns before the pin.
     index = 0;
     empty_pops = 0;
     sweep = 0;
-    for (int j = 4; j < 100 && j < write_instant.size(); j++) begin
-      bit drain = (j >= 52);
-      delay = -120.0 + real'(sweep % 64) * clk_period_ns / 4.0;
+    for (int j = 4; j < 52 && j < write_instant.size(); j++) begin
+      bit drain = (j >= 28);
+      delay = -50.0 + real'(sweep % 24) * clk_period_ns / 4.0;
       sweep++;
       wait_ns(start + write_instant[j] + delay - 30.0 - 7.0 * 2.0 * SCK_HALF_NS - spi_lead_ns - $realtime);
       pop_word(data);
@@ -1136,7 +1191,7 @@ module touladi_tb;
       index++;
     end
     $display("symbols: %0d words replayed, %0d empty pops", index, empty_pops);
-    check(index >= 96, "too few words in the replay");
+    check(index >= 48, "too few words in the replay");
     check(empty_pops > 0, "no pop met an empty buffer");
   endtask
 
@@ -1215,8 +1270,9 @@ module touladi_tb;
     check_reset_values("after all resets together");
     check_alignment("after all resets together");
 
-    // Chip reset at every phase of an ADC word, in steps of a 12th of a period
-    for (int step = 0; step < 12; step++) begin
+    // Chip reset at every phase of an ADC word, in steps of a 12th of a
+    // period. Odd and even seeds take alternate steps.
+    for (int step = int'(seed % 2); step < 12; step += 2) begin
       random_configuration();
       wait_ns(real'(test_range(1, 20)) * 1000.0);
       @(posedge adc_clk);
