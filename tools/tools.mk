@@ -18,3 +18,9 @@ OPENROAD ?= openroad
 
 # Warnings of the layout tool's timer when an SDC name or filter matches nothing
 LAYOUT_UNMATCHED := not found|does nothing|keeps nothing
+
+# Equivalence of a netlist with the RTL: the netlist, then a folder for the run
+CHECK_EQUIVALENCE = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) tools/equiv.sh
+
+# Four-state netlist simulation: a file list, the top module, then plusargs
+SIMULATE_NETLIST = SIM_TOOL=$(SIM_TOOL) THREADS=$(THREADS) tools/netlist_sim.sh
