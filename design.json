@@ -72,7 +72,7 @@
       "+test=fsk",
       "+test=frontend",
       "+test=mains_low +mains_quarters=18",
-      "+test=mains_high +mains_quarters=18",
+      "+test=mains_high +mains_quarters=26",
       "+test=spi",
       "+test=symbols",
       "+test=resets +seed=1",
