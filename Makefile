@@ -22,6 +22,9 @@ export IO_SLOW_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 export SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 export SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export IO_FAST_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export SRAM_FAST_LIBS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Synthesis
@@ -44,8 +47,21 @@ export PLACE_DB := $(FLOW_DIR)/4_place.odb
 export STITCH_DB := $(FLOW_DIR)/5_stitch.odb
 export DPLACE_DB := $(FLOW_DIR)/6_dplace.odb
 export CHAIN_FILE := $(FLOW_DIR)/scan_chains.txt
+export STITCH_NETLIST := $(FLOW_DIR)/5_stitch.v
+export CTS_DB := $(FLOW_DIR)/7_cts.odb
+export GROUTE_DB := $(FLOW_DIR)/8_groute.odb
+export ROUTE_DB := $(FLOW_DIR)/9_route.odb
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Final views, where the sign-off reads them
+FINAL_DIR := build/final
+export FINAL_DEF := $(FINAL_DIR)/touladi.def
+export FINAL_NETLIST := $(FINAL_DIR)/touladi.v
+export FINAL_GDS := $(FINAL_DIR)/touladi.gds
 
 .PHONY: synth floorplan scan pdn place stitch dplace ci-flow check-floorplan test-floorplan-check picture clean-flow
+.PHONY: ci signoff-ci equiv-check test-equiv-check early FORCE
+.PHONY: cts route gds final
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -54,28 +70,91 @@ pdn: $(PDN_DB)
 place: $(PLACE_DB)
 stitch: $(STITCH_DB)
 dplace: $(DPLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+gds: $(FINAL_GDS)
+final: gds
 
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(wildcard rtl/*.svh) $(SYNTH_SDC) constraints/touladi_common.sdc tools/synth.tcl
+# Each stage depends on a stamp of its inputs' checksums, which changes only with their content,
+# so a fresh clone beside an existing build redoes nothing
+STAMP_DIR := build/stamps
+STAMP = scripts/stamp.sh $@ $(filter-out FORCE,$^)
+FORCE:
+
+$(STAMP_DIR)/synth: $(RTL_SOURCES) $(wildcard rtl/*.svh) $(SYNTH_SDC) constraints/touladi_common.sdc tools/synth.tcl FORCE
+	@$(STAMP)
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl flow/read_views.tcl Makefile
+$(STAMP_DIR)/floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings.tcl flow/read_views.tcl Makefile FORCE
+	@$(STAMP)
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan
+	mkdir -p $(FLOW_DIR)
 	$(LAYOUT) -log $(FLOW_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl
+$(STAMP_DIR)/scan: $(FLOORPLAN_DB) flow/scan_swap.tcl flow/settings.tcl FORCE
+	@$(STAMP)
+$(SCAN_DB): $(STAMP_DIR)/scan
 	$(LAYOUT) -log $(FLOW_DIR)/2_scan.log flow/scan_swap.tcl
 
-$(PDN_DB): $(SCAN_DB) flow/pdn.tcl
+$(STAMP_DIR)/pdn: $(SCAN_DB) flow/pdn.tcl FORCE
+	@$(STAMP)
+$(PDN_DB): $(STAMP_DIR)/pdn
 	$(LAYOUT) -log $(FLOW_DIR)/3_pdn.log flow/pdn.tcl
 
-$(PLACE_DB): $(PDN_DB) flow/place.tcl
+$(STAMP_DIR)/place: $(PDN_DB) flow/place.tcl flow/settings.tcl FORCE
+	@$(STAMP)
+$(PLACE_DB): $(STAMP_DIR)/place
 	$(LAYOUT) -log $(FLOW_DIR)/4_place.log flow/place.tcl
 
-$(STITCH_DB): $(PLACE_DB) flow/stitch.tcl
+$(STAMP_DIR)/stitch: $(PLACE_DB) flow/stitch.tcl FORCE
+	@$(STAMP)
+$(STITCH_DB): $(STAMP_DIR)/stitch
 	$(LAYOUT) -log $(FLOW_DIR)/5_stitch.log flow/stitch.tcl
 
-$(DPLACE_DB): $(STITCH_DB) flow/detail_place.tcl
+$(STAMP_DIR)/netlist: $(STITCH_DB) flow/write_netlist.tcl FORCE
+	@$(STAMP)
+$(STITCH_NETLIST): $(STAMP_DIR)/netlist
+	$(LAYOUT) -log $(FLOW_DIR)/5_netlist.log flow/write_netlist.tcl
+
+$(STAMP_DIR)/dplace: $(STITCH_DB) flow/detail_place.tcl FORCE
+	@$(STAMP)
+$(DPLACE_DB): $(STAMP_DIR)/dplace
 	$(LAYOUT) -log $(FLOW_DIR)/6_dplace.log flow/detail_place.tcl
+
+$(STAMP_DIR)/cts: $(DPLACE_DB) flow/cts.tcl flow/read_corners.tcl flow/clock_groups.tcl flow/settings.tcl FORCE
+	@$(STAMP)
+$(CTS_DB): $(STAMP_DIR)/cts
+	$(LAYOUT) -log $(FLOW_DIR)/7_cts.log flow/cts.tcl
+
+$(STAMP_DIR)/route: $(CTS_DB) flow/route.tcl FORCE
+	@$(STAMP)
+$(ROUTE_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/route
+	mkdir -p $(FINAL_DIR)
+	$(LAYOUT) -log $(FLOW_DIR)/8_route.log flow/route.tcl
+
+# GDS: the kit's cells, pads and SRAMs in place of their abstracts, then the kit's seal ring and fill
+KLAYOUT ?= klayout
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+export LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+export CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds) $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+export MERGED_GDS := $(FLOW_DIR)/10_merged.gds
+export DIE_SIZE := $(FLOW_DIR)/die.txt
+SEALED_GDS := $(FLOW_DIR)/10_sealed.gds
+FILLED_GDS := $(FLOW_DIR)/10_filled.gds
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+
+$(STAMP_DIR)/gds: $(FINAL_DEF) flow/gds_merge.py flow/gds_fill.py FORCE
+	@$(STAMP)
+$(FINAL_GDS): $(STAMP_DIR)/gds
+	$(KLAYOUT) -zz -r flow/gds_merge.py 2>&1 | grep -v 'No mapping for' | tee $(FLOW_DIR)/10_gds.log
+	read left bottom width height < $(DIE_SIZE); \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
+	  -rd offset_x=$$left -rd offset_y=$$bottom -rd input=$(MERGED_GDS) -rd output=$(SEALED_GDS) 2>&1 | tee -a $(FLOW_DIR)/10_gds.log
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FILLED_GDS) -rd no_activ $(SEALED_GDS) 2>&1 | tee -a $(FLOW_DIR)/10_gds.log
+	FILL_INPUT=$(FILLED_GDS) $(KLAYOUT) -zz -r flow/gds_fill.py 2>&1 | tee -a $(FLOW_DIR)/10_gds.log
 
 # Through global placement and stitching, then the checks on every mode
 CI_MODES := func shift capture
@@ -99,10 +178,162 @@ test-floorplan-check:
 	  --settings flow/settings.tcl --floorplan tests/cases/floorplan_bad/floorplan.txt \
 	  --chains tests/cases/floorplan_bad/chains.txt
 
+# Stitched netlist against the RTL
+equiv-check: $(STITCH_NETLIST)
+	$(CHECK_EQUIVALENCE) $(STITCH_NETLIST) build/equiv/stitch
+
+# The equivalence check must find a single gate changed from NAND to NOR
+test-equiv-check: $(STITCH_NETLIST)
+	mkdir -p build/equiv
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(STITCH_NETLIST) > build/equiv/one_gate.v
+	status=0; $(CHECK_EQUIVALENCE) build/equiv/one_gate.v build/equiv/one_gate || status=$$?; \
+	  echo "exit status $$status, 1 expected"; test $$status -eq 1
+
+# Constraints and taps of the stitched placement in every mode and corner
+early: $(STITCH_DB)
+	signoff run signoff/touladi.toml --early $(FLOW_DIR)/5_stitch.def --out build/signoff_early
+
+# Test command: every step runs whatever the others give, and the last line counts them
+SIGNOFF_CI_CHECKS := lock,design,bench
+CI_STEPS := signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check
+
+signoff-ci:
+	signoff run signoff/touladi.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "ci: $$step $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Project checks
+# Each check prints its own PASS or FAIL line, and a check that cannot run fails. The
+# databases and the chain record can be pointed at another run on the command line.
+CHECKS_DIR := build/checks
+CHECK_NETLIST_DB ?= $(STITCH_DB)
+CHECK_CHAINS ?= $(CHAIN_FILE)
+CHECK_CTS_DB ?= $(CTS_DB)
+CHECK_ROUTE_DB ?= $(ROUTE_DB)
+CHAIN_HANDOFF ?= $(FINAL_DIR)/scan_chains.txt
+IR_MAP_DIR ?= $(CHECKS_DIR)
+export HOLD_PATTERN ?= hold*
+CHECK_NETLIST := $(CHECKS_DIR)/netlist.v
+export IR_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+RUN_CHECK := python3 scripts/run_check.py
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v)
+NETLIST_SIM_FILES := --simulate "$(SIMULATE_NETLIST)" --models tests/netlist/cells.v --library $(KIT_MODELS)
+SCAN_SHIFT := python3 scripts/scan_shift.py $(NETLIST_SIM_FILES) --bench tests/netlist/scan_shift_tb.sv
+RESET_X := python3 scripts/reset_x.py $(NETLIST_SIM_FILES) --bench tests/netlist/reset_x_tb.sv
+
+.PHONY: checks scan-shift reset-x utilization chain-order hold-buffers stagger shift-ir
+.PHONY: test-checks test-scan-shift test-reset-x test-utilization test-chain-order test-hold-buffers test-stagger
+.PHONY: test-shift-ir
+
+# The netlist is written again for every run, so that a failed write leaves none behind
+define write_check_netlist
+@mkdir -p $(CHECKS_DIR)
+@rm -f $(CHECK_NETLIST)
+-@STITCH_DB=$(CHECK_NETLIST_DB) STITCH_NETLIST=$(CHECK_NETLIST) $(LAYOUT) flow/write_netlist.tcl > $(CHECKS_DIR)/netlist.log 2>&1
+endef
+
+# A bad case must fail with the named fault: the target, the expected line, then the make variables
+define expect_failure
+@status=0; $(MAKE) --no-print-directory $(1) $(3) > $(CHECKS_DIR)/$@.log 2>&1 || status=$$?; \
+  grep -E '^$(1): ' $(CHECKS_DIR)/$@.log; \
+  if [ $$status -ne 0 ] && grep -qE '$(2)' $(CHECKS_DIR)/$@.log; then echo "$@: PASS, the bad case failed"; \
+  else echo "$@: FAIL, the bad case was not caught (see $(CHECKS_DIR)/$@.log)"; exit 1; fi
+endef
+
+checks: scan-shift reset-x utilization chain-order hold-buffers stagger shift-ir
+
+scan-shift:
+	$(write_check_netlist)
+	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan_shift
+
+reset-x:
+	$(write_check_netlist)
+	$(RESET_X) --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/reset_x
+
+utilization:
+	@CHECK_DB=$(CHECK_ROUTE_DB) $(RUN_CHECK) utilization $(CHECKS_DIR)/utilization.log $(LAYOUT) scripts/utilization.tcl
+
+chain-order:
+	@mkdir -p $(dir $(CHAIN_HANDOFF))
+	@CHECK_DB=$(CHECK_ROUTE_DB) CHECK_CHAINS=$(CHECK_CHAINS) CHAIN_HANDOFF=$(CHAIN_HANDOFF) \
+	  $(RUN_CHECK) chain-order $(CHECKS_DIR)/chain_order.log $(LAYOUT) scripts/chain_order.tcl
+
+hold-buffers:
+	@CHECK_DB=$(CHECK_ROUTE_DB) $(RUN_CHECK) hold-buffers $(CHECKS_DIR)/hold_buffers.log $(LAYOUT) scripts/hold_buffers.tcl
+
+stagger:
+	@status=0; for corner in slow fast; do \
+	  CHECK_DB=$(CHECK_CTS_DB) CHECK_CORNER=$$corner \
+	    $(RUN_CHECK) stagger $(CHECKS_DIR)/stagger_$$corner.log $(LAYOUT) scripts/stagger.tcl || status=1; \
+	done; exit $$status
+
+shift-ir:
+	@mkdir -p $(IR_MAP_DIR)
+	@CHECK_DB=$(CHECK_ROUTE_DB) IR_MAP_DIR=$(IR_MAP_DIR) $(RUN_CHECK) shift-ir $(CHECKS_DIR)/shift_ir.log $(LAYOUT) scripts/shift_ir.tcl
+
+# Bad cases
+test-checks: test-scan-shift test-reset-x test-utilization test-chain-order test-hold-buffers test-stagger \
+  test-shift-ir
+
+test-scan-shift:
+	$(write_check_netlist)
+	@test -s $(CHECK_NETLIST)
+	sed -f tests/cases/scan_shift_bad/broken_link.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/broken_link.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/broken_link.v
+	@status=0; $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/broken_link.v --chains $(CHECK_CHAINS) --delay-cell-ns 0.6 \
+	  --work $(CHECKS_DIR)/scan_shift_bad > $(CHECKS_DIR)/$@.log || status=$$?; \
+	  grep '^scan-shift: ' $(CHECKS_DIR)/$@.log; \
+	  if [ $$status -ne 0 ] && grep -qE 'chain [0-5] at .* wrong' $(CHECKS_DIR)/$@.log; then \
+	    echo "$@: PASS, the bad case failed"; else echo "$@: FAIL, the bad case was not caught"; exit 1; fi
+
+test-reset-x:
+	$(write_check_netlist)
+	@test -s $(CHECK_NETLIST)
+	sed -f tests/cases/reset_x_bad/no_reset.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/no_reset.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/no_reset.v
+	@status=0; $(RESET_X) --netlist $(CHECKS_DIR)/no_reset.v --work $(CHECKS_DIR)/reset_x_bad \
+	  > $(CHECKS_DIR)/$@.log || status=$$?; \
+	  grep '^reset-x: ' $(CHECKS_DIR)/$@.log; \
+	  if [ $$status -ne 0 ] && grep -q 'irq unknown after reset' $(CHECKS_DIR)/$@.log; then \
+	    echo "$@: PASS, the bad case failed"; else echo "$@: FAIL, the bad case was not caught"; exit 1; fi
+
+test-utilization:
+	$(call expect_failure,utilization,FAIL. [0-9]+ um2 of cells,CHECK_EDIT=tests/cases/utilization_bad/extra_cells.tcl)
+
+test-chain-order:
+	sed -f tests/cases/chain_order_bad/swap_flops.sed $(CHECK_CHAINS) > $(CHECKS_DIR)/swapped_chains.txt
+	$(call expect_failure,chain-order,differs from the record,CHECK_CHAINS=$(CHECKS_DIR)/swapped_chains.txt \
+	  CHAIN_HANDOFF=$(CHECKS_DIR)/swapped_handoff.txt)
+
+test-hold-buffers:
+	$(call expect_failure,hold-buffers,FAIL. [0-9]+ cells named,CHECK_EDIT=tests/cases/hold_buffers_bad/extra_holds.tcl)
+
+test-stagger:
+	$(call expect_failure,stagger,gap 0->1 +[0-2]\.,CHECK_EDIT=tests/cases/stagger_bad/short_line.tcl)
+
+test-shift-ir:
+	$(call expect_failure,shift-ir,shift-ir: FAIL,CHECK_EDIT=tests/cases/shift_ir_bad/no_top_straps.tcl \
+	  IR_MAP_DIR=$(CHECKS_DIR)/shift_ir_bad)
+
 # Picture of the placed design
 picture: $(DPLACE_DB)
 	PICTURE_DEF=$(FLOW_DIR)/6_dplace.def PICTURE_PNG=$(FLOW_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(SYNTH_DIR)
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)

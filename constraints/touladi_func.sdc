@@ -78,20 +78,6 @@ set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 # No hold across the handshake, core to SPI
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 
-# SPI frame flop in the scan chain
-# The frame flop's output reaches core flops only through a scan chain, whose SCD pins scan_en turns
-# away in this mode. One core period bounds that wire like the other crossings.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks spi_frame] -to [get_clocks clk]
-
-# Core to the frame flop, same reason
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_frame]
-
-# No hold from the frame flop to the core
-set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks clk]
-
-# No hold from the core to the frame flop
-set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_frame]
-
 # Scan inputs
 # Outside the test modes the scan inputs only reach SCD pins, which scan_en turns away, and they have
 # no budget in this mode. The bound keeps those paths finite.

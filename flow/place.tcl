@@ -13,6 +13,10 @@ source flow/dont_use.tcl
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Repair buffers from the timing-driven passes are left where the placer put
+# them, some on the edge of the empty quarter, so legalize before stitching.
+detailed_placement
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -15,6 +15,10 @@ foreach inst [$block getInsts] {
     if {![string match "sg13g2_dfrbp*" [$master getName]]} {
         continue
     }
+    if {[lsearch -glob $scan_excluded [$inst getName]] >= 0} {
+        puts "Kept off the chains: [$inst getName]"
+        continue
+    }
     set inverted [$inst findITerm Q_N]
     if {$inverted ne "NULL" && [$inverted getNet] ne "NULL"} {
         error "[$inst getName] uses its inverted output, which the scan flop lacks"

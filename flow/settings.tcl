@@ -6,6 +6,10 @@ set io_site sg13g2_ioSite
 set io_corner_site pad_corner
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set scan_flop sg13g2_sdfrbpq_1
+# The SPI frame flop is clocked by spi_cs_n and always loads 1. In a chain its
+# neighbours would tie its clock to the core clock in functional timing, so it
+# stays a plain flop.
+set scan_excluded {u_core.u_clocks.frame_open*}
 set signal_layers Metal1-Metal5
 
 # Floorplan
@@ -62,3 +66,21 @@ set place_seed 42
 set scan_chains 6
 set chains_per_group 2
 set chain_balance 0.05
+
+# Clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell sg13g2_buf_16
+set hold_margin 0.03
+set sram_hold_margin 0.1
+set hold_uncertainty 0.05
+set hold_setup_margin 0.5
+
+# Routing
+set metal2_adjustment 0.65
+set metal3_adjustment 0.5
+set upper_adjustment 0.15
+set antenna_margin 30
+set route_iterations 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
