@@ -1,0 +1,153 @@
+Project checks
+==============
+
+The sign-off command does not measure the scan, stagger, hold buffer and shift IR
+targets, so the project has its own checks for them. Each one is a make target that
+ends with one line ``NAME: PASS, figure`` or ``NAME: FAIL, figure``. A check that
+cannot run fails as well: a missing database or netlist, a line it cannot parse, a
+crash or a time-out (30 minutes) all give FAIL and a non-zero exit. ``make checks``
+runs them all and ``make test-checks`` feeds each one a bad case from ``tests/cases/``
+and passes only when the check fails on it for the expected reason.
+
+The databases can be given on the command line. By default the netlist checks read
+the stitched placement, the stagger reads the clock tree database and the others
+read the routed database.
+
+.. table:: Make variables of the checks
+
+   ======================  ===================================  ============================
+   Variable                Default                              Used by
+   ======================  ===================================  ============================
+   ``CHECK_NETLIST_DB``    ``5_stitch.odb`` of the flow         ``scan-shift``, ``reset-x``
+   ``CHECK_CHAINS``        ``scan_chains.txt`` of the flow      ``scan-shift``, ``chain-order``
+   ``CHECK_CTS_DB``        ``7_cts.odb`` of the flow            ``stagger``
+   ``CHECK_ROUTE_DB``      ``9_route.odb`` of the flow          the others
+   ``CHAIN_HANDOFF``       ``build/final/scan_chains.txt``      ``chain-order``
+   ``HOLD_PATTERN``        ``hold*``                            ``hold-buffers``
+   ======================  ===================================  ============================
+
+For example, ``make checks CHECK_NETLIST_DB=build/route/9_route.odb`` runs the scan
+shift on the routed netlist.
+
+Checks
+------
+
+.. list-table:: Checks, limits and bad cases
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+     - Bad case
+   * - ``scan-shift``
+     - a random pattern through every chain in shift, at 25 ns
+     - output equals input delayed by the chain length
+     - one flop's scan input tied low
+   * - ``reset-x``
+     - control outputs after reset from all X
+     - never unknown
+     - IRQ flag 0 and mask bit 0 without reset
+   * - ``utilization``
+     - cell area over the free core area
+     - at most 60%
+     - 10,000 extra buffers
+   * - ``chain-order``
+     - chains traced in the database, against the stitching record
+     - same order, lengths within 5%
+     - two flops swapped in the record
+   * - ``hold-buffers``
+     - area of cells named ``hold*`` over the cell area
+     - under 8%
+     - 10,000 extra delay cells
+   * - ``stagger``
+     - clock arrival at every flop in shift, slow and fast corner, 5% derates
+     - gaps at least 3 ns, skew at most 0.6 ns
+     - group 1 clock taken after four delay cells
+   * - ``shift-ir``
+     - static drop of VDD and VSS at 1.25 times the shift power
+     - at most 24 mV a rail
+     - three in four TopMetal1 strap pieces removed
+
+Scan shift
+~~~~~~~~~~
+
+The netlist is written from the database without the physical-only cells and is
+simulated in four states with the kit's cell models. Those models have no delays, so
+``tests/netlist/cells.v`` replaces two of them. The delay cell of the stagger lines
+gets a fixed delay, and the run is made twice, at 0.25 ns and at 0.6 ns a cell, the
+fast and slow ends of its range. The scan flop is built on the kit's own primitives
+with a clock-to-output delay of 0.1 ns. Without it, a flop whose clock passes more
+zero-delay buffers would take its neighbour's new value in the same time step.
+
+The bench starts from all X with ``rst_n`` high and ``test_mode`` at 1, and follows
+the test protocol. The clock runs at 25 ns and is held low for one extra period around
+every change of ``scan_en``. Each run has two shift passes. The first enters shift 35 ns
+after the last rising edge and leaves 40 ns after it, and the second does the reverse
+after one capture edge, so both ends of the window are used in both directions.
+``scan_in`` changes 10 ns after each rising edge and ``scan_out`` is strobed 20 ns after
+it. After edge m, the output of a chain of L flops (tail included) must carry the bit
+taken at edge m - L + 1. The bench also searches the delay that fits, so a chain one
+flop short is reported as such.
+
+Because every flop must take its scan input, this run is the proof of the false paths
+that the shift constraints set to the D pins of the scan flops and to the enables of
+the clock gates.
+
+Reset
+~~~~~
+
+The same netlist and models run in operation (``test_mode`` and ``scan_en`` at 0) with
+``clk`` at 115.2 MHz and ``adc_clk`` at 3.072 MHz, both running from time 0. Every flop,
+latch and memory starts unknown, and ``rst_n`` is low for 1.3 us. ``spi_miso``, the
+``stat_*`` pins, ``irq`` and ``scan_out`` are sampled on every falling edge of ``clk``
+for 3 us after ``rst_n`` rises, and none may be unknown in any sample.
+
+Layout checks
+~~~~~~~~~~~~~
+
+The utilization takes every core cell but fill and decap cells, and the free area is
+the core less the union of the notch, the other placement blockages and the SRAMs
+with their halos. The start is 52%, and the limit is the start plus the growth that
+the floorplan settings allow.
+
+The chain order is traced from each ``scan_out`` pad back through buffers, delay
+cells and the scan flops' SCD pins to its scan input, and written as the hand-off file
+in the format of the stitching record. An odd number of inverters on a chain is a fault.
+
+The stagger check traces the clock of every scan flop back to the group mux of
+``u_core.u_clocks`` (group 1 or 2) or to the ``clk`` pad (group 0). The gaps are the
+earliest arrival of a group with the early derate against the latest arrival of the
+group before it with the late derate, and group 2 is taken against the next group 0
+edge 25 ns later. Skew is the spread of one derate's arrivals within a group, because
+the flops of a group share their delay line. Wire loads are estimated from the
+placement.
+
+The shift IR check computes the cell powers at the typical corner in shift with half
+the scan flops toggling each cycle. The clock is set to 50 MHz (1.25 times 40 MHz) so
+that every dynamic power is 1.25 times its shift value. The sources sit on the supply
+pins of the six core VDD pads and the six core VSS pads. The maps go to
+``build/checks/shift_ir_vdd.png`` and ``shift_ir_vss.png``, with the worst drop of each
+rail at the top of the colour scale.
+
+Results
+-------
+
+.. table:: Results on the routed layout
+
+   ================  ========================================================  ======
+   Target            Figure                                                    Result
+   ================  ========================================================  ======
+   ``scan-shift``    24 of 24 chain passes, chains of 2,042 to 2,101 flops     PASS
+   ``reset-x``       0 of 11 control outputs unknown                           PASS
+   ``utilization``   54.8% of 2,392,023 um2                                    PASS
+   ``chain-order``   2,101, 2,101, 2,098, 2,099, 2,042 and 2,043, spread 2.8%  PASS
+   ``hold-buffers``  859 cells, 0.86%                                          PASS
+   ``stagger``       slow: gaps 8.22, 7.15 and 5.45 ns, skew at most 0.32 ns   PASS
+                     fast: gaps 3.53, 3.07 and 16.53 ns, skew at most 0.13 ns
+   ``shift-ir``      VDD 13.52 mV, VSS 11.50 mV                                PASS
+   ================  ========================================================  ======
+
+Note that the group 1 to group 2 gap at the fast corner has only 66 ps in hand. The
+stagger figures rest on wire estimates from the placement and not on extracted
+parasitics. The shift IR bad case cuts the grid, so it fails on the connectivity check
+before any drop is computed.
