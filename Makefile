@@ -123,12 +123,12 @@ $(STAMP_DIR)/dplace: $(STITCH_DB) flow/detail_place.tcl FORCE
 $(DPLACE_DB): $(STAMP_DIR)/dplace
 	$(LAYOUT) -log $(FLOW_DIR)/6_dplace.log flow/detail_place.tcl
 
-$(STAMP_DIR)/cts: $(DPLACE_DB) flow/cts.tcl flow/read_corners.tcl flow/clock_groups.tcl flow/settings.tcl FORCE
+$(STAMP_DIR)/cts: $(DPLACE_DB) flow/cts.tcl flow/read_corners.tcl flow/reports.tcl flow/settings.tcl FORCE
 	@$(STAMP)
 $(CTS_DB): $(STAMP_DIR)/cts
 	$(LAYOUT) -log $(FLOW_DIR)/7_cts.log flow/cts.tcl
 
-$(STAMP_DIR)/route: $(CTS_DB) flow/route.tcl FORCE
+$(STAMP_DIR)/route: $(CTS_DB) flow/route.tcl flow/reports.tcl flow/settings.tcl FORCE
 	@$(STAMP)
 $(ROUTE_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/route
 	mkdir -p $(FINAL_DIR)

@@ -80,8 +80,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 
 # Scan inputs
 # Outside the test modes the scan inputs only reach SCD pins, which scan_en turns away, and they have
-# no budget in this mode. The bound keeps those paths finite.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# no budget in this mode. The bound keeps those paths finite. It is 25 ns because group 2's inputs
+# pass 32 delay cells of about 0.63 ns at the slow corner before their bypass mux.
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 
 # Scan inputs, no hold
 set_false_path -hold -from [get_ports {scan_in[*]}]

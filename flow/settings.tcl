@@ -75,7 +75,7 @@ set clock_root_cell sg13g2_buf_16
 set hold_margin 0.03
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
-set hold_setup_margin 0.5
+set hold_setup_margin 0.3
 
 # Routing
 set metal2_adjustment 0.65
