@@ -22,7 +22,8 @@ set mux_master [[ord::get_db] findMaster sg13g2_mux2_2]
 set kept {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_core\.u_clocks\..*u_cell$} [$inst getName]]} {
-        if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        set master_name [[$inst getMaster] getName]
+        if {[string match sg13g2_mux2_* $master_name] && $master_name ne "sg13g2_mux2_2"} {
             $inst swapMaster $mux_master
         }
         lappend kept [$inst getName]

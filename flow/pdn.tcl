@@ -20,6 +20,22 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
+# Pad ring supplies
+# Abutment left the pads' core supply buses on nets of their own, which the feeds below would short
+# to VDD and VSS. Their pins move to the core nets.
+foreach {suffix net} {vdd_RING VDD vss_RING VSS} {
+    foreach ring [$block getNets] {
+        if {![string match *.$suffix [$ring getName]]} {
+            continue
+        }
+        foreach iterm [$ring getITerms] {
+            $iterm disconnect
+            $iterm connect [$block findNet $net]
+        }
+        odb::dbNet_destroy $ring
+    }
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
@@ -212,6 +228,9 @@ foreach net {VSS VDD} index {1 0} {
 }
 
 # Straps that stop at the notch run on to the inner ring
+# A strap that meets the notch inside the band of the other ring leg would cross it on its own layer,
+# so it stays where it ends.
+set band [expr {[tcl::mathfunc::max {*}[dict values $ring_far]] + $spacing}]
 foreach net {VDD VSS} {
     set centre [dict get $ring_centre $net]
     set far [dict get $ring_far $net]
@@ -221,11 +240,11 @@ foreach net {VDD VSS} {
                 continue
             }
             set layer [[$box getTechLayer] getName]
-            if {$layer eq "TopMetal1" && [$box yMax] == $notch_y && [$box xMin] > $notch_x} {
+            if {$layer eq "TopMetal1" && [$box yMax] == $notch_y && [$box xMin] > $notch_x + $band} {
                 add_wire $net TopMetal1 [$box xMin] $notch_y [$box xMax] [expr {$notch_y + $far}] STRIPE
                 add_via $net $upright_via [expr {([$box xMin] + [$box xMax]) / 2}] [expr {$notch_y + $centre}]
             }
-            if {$layer eq "TopMetal2" && [$box xMax] == $notch_x && [$box yMin] > $notch_y} {
+            if {$layer eq "TopMetal2" && [$box xMax] == $notch_x && [$box yMin] > $notch_y + $band} {
                 add_wire $net TopMetal2 $notch_x [$box yMin] [expr {$notch_x + $far}] [$box yMax] STRIPE
                 add_via $net $level_via [expr {$notch_x + $centre}] [expr {([$box yMin] + [$box yMax]) / 2}]
             }
@@ -234,9 +253,10 @@ foreach net {VDD VSS} {
 }
 
 # Core supply pads to the ring
-# The pads carry VSS on TopMetal1 next to their inner edge and VDD on TopMetal1 behind it, so a VDD
-# feed enters the pad on TopMetal2 and drops onto its rail. A feed that must pass the other net's ring
-# wire on that wire's layer changes layer in the gap between ring and pads.
+# The pads carry VSS on TopMetal1 next to their inner edge and VDD on TopMetal2 behind it. Their
+# obstructions cover everything else, and the I/O fillers' TopMetal1 obstruction reaches 80 um past
+# them, so each feed stops where it meets its pin's edge and has no via inside the pad. A feed that
+# must pass the other net's ring wire on that wire's layer changes layer in the gap between ring and pads.
 proc shapes_on {layer x0 y0 x1 y1} {
     set found {}
     foreach net {VDD VSS} {
@@ -252,6 +272,19 @@ proc shapes_on {layer x0 y0 x1 y1} {
         }
     }
     return $found
+}
+
+proc has_via {x0 y0 x1 y1} {
+    foreach net {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # A box from depth a to depth b (inward from the pad edge is positive), over the span along the side
@@ -270,13 +303,11 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "sg13g2_IOPadVdd"} {
         set net VDD
-        set bus_near [expr {round(22.0 * $dbu)}]
-        set bus_far [expr {round(40.0 * $dbu)}]
+        set pin_edge [expr {round(23.5 * $dbu)}]
         set pad_layer TopMetal2
     } elseif {$master eq "sg13g2_IOPadVss"} {
         set net VSS
-        set bus_near [expr {round(2.0 * $dbu)}]
-        set bus_far [expr {round(20.0 * $dbu)}]
+        set pin_edge [expr {round(2.0 * $dbu)}]
         set pad_layer TopMetal1
     } else {
         continue
@@ -329,10 +360,18 @@ foreach inst [$block getInsts] {
 
     # Three feeds per pad where the other net leaves room
     set placed 0
-    for {set start [expr {$low + round(6.0 * $dbu)}]} {$placed < 3 && $start + $width <= $low + round(74.0 * $dbu)} {incr start [expr {round(2.0 * $dbu)}]} {
+    for {set start [expr {$low + round(8.0 * $dbu)}]} {$placed < 3 && $start + $width <= $low + round(72.0 * $dbu)} {incr start [expr {round(2.0 * $dbu)}]} {
         set stop [expr {$start + $width}]
+        set middle [expr {$start + $half}]
         set ring_part [across $side $edge $ring_far [expr {$gap_centre + $half}] $start $stop]
-        set pad_part [across $side $edge [expr {$gap_centre - $half}] $bus_far $start $stop]
+        set pad_part [across $side $edge [expr {$gap_centre - $half}] $pin_edge $start $stop]
+        set vias {}
+        if {$feed_layer ne $ring_layer} {
+            lappend vias [expr {($ring_near + $ring_far) / 2}]
+        }
+        if {$feed_layer ne $pad_layer} {
+            lappend vias $gap_centre
+        }
         set blocked 0
         foreach {layer part} [list $feed_layer $ring_part $pad_layer $pad_part] {
             lassign $part fx0 fy0 fx1 fy1
@@ -342,27 +381,24 @@ foreach inst [$block getInsts] {
                 }
             }
         }
+        # A second via array over one that the grid generator placed breaks cut spacing
+        foreach depth $vias {
+            lassign [across $side $edge [expr {$depth - $half - $clearance}] [expr {$depth + $half + $clearance}] \
+                [expr {$start - $clearance}] [expr {$stop + $clearance}]] vx0 vy0 vx1 vy1
+            if {[has_via $vx0 $vy0 $vx1 $vy1]} {
+                set blocked 1
+            }
+        }
         if {$blocked} {
             continue
         }
         add_wire $net $feed_layer {*}$ring_part STRIPE
         add_wire $net $pad_layer {*}$pad_part STRIPE
-        set middle [expr {$start + $half}]
-        set vias {}
-        if {$feed_layer ne $ring_layer} {
-            lappend vias [expr {($ring_near + $ring_far) / 2}]
-        }
-        if {$feed_layer ne $pad_layer} {
-            lappend vias $gap_centre
-        }
-        if {$pad_layer ne "TopMetal1"} {
-            lappend vias [expr {($bus_near + $bus_far) / 2}]
-        }
         foreach depth $vias {
             lassign [across $side $edge $depth $depth $middle $middle] vx vy
             add_via $net $corner_via $vx $vy
         }
-        dict lappend contacts $net [list $pad_layer {*}[across $side $edge $bus_near $bus_far $start $stop]]
+        dict lappend contacts $net [list $pad_layer {*}[across $side $edge [expr {$pin_edge - round(2.0 * $dbu)}] $pin_edge $start $stop]]
         incr placed
         incr feed_count
         incr start [expr {$width + $clearance}]

@@ -17,9 +17,7 @@ while {[gets $chain_file line] >= 0} {
         continue
     }
     set name [string trim $line]
-    if {[regexp {^scan_tail_} $name]} {
-        dict lappend group_pins 0 $name/CLK
-    } elseif {$name ne ""} {
+    if {$name ne ""} {
         dict lappend group_pins $group $name/CLK
     }
 }

@@ -15,7 +15,13 @@ foreach inst [$block getInsts] {
     if {![string match "sg13g2_dfrbp*" [$master getName]]} {
         continue
     }
-    if {[lsearch -glob $scan_excluded [$inst getName]] >= 0} {
+    set excluded 0
+    foreach pattern $scan_excluded {
+        if {[string match $pattern [$inst getName]]} {
+            set excluded 1
+        }
+    }
+    if {$excluded} {
         puts "Kept off the chains: [$inst getName]"
         continue
     }

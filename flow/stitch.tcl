@@ -163,8 +163,19 @@ set record [open $::env(CHAIN_FILE) w]
 set lengths {}
 
 foreach chain $chains index {0 1 2 3 4 5} {
-    set order [concat {*}$chain]
     set previous [scan_input $index]
+
+    # Head at the end nearest the scan input, so that the long delayed input adds no wire
+    lassign [centre [[driver_of $previous] getInst]] source_x source_y
+    set distance {}
+    foreach unit [list [lindex $chain 0] [lindex $chain end]] {
+        lassign [centre [lindex $unit 0]] x y
+        lappend distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    }
+    if {[lindex $distance 1] < [lindex $distance 0]} {
+        set chain [lreverse $chain]
+    }
+    set order [concat {*}$chain]
     foreach flop $order {
         set pin [$flop findITerm SCD]
         $pin disconnect
@@ -172,10 +183,18 @@ foreach chain $chains index {0 1 2 3 4 5} {
         set previous [output_net [$flop findITerm Q] "[$flop getName]_q"]
     }
 
-    # Tail flop on group 0's clock, beside the scan output pad
+    # Tail flop on its chain's group clock, beside the scan output pad
+    # A tail on group 0 behind a group 1 or 2 chain needs up to 4 ns of hold delay towards scan_out
+    # in shift, and that delay is too slow for the capture budget at the slow corner.
     set last [lindex $order end]
     set tail [odb::dbInst_create $block $master "scan_tail_$index"]
-    [$tail findITerm CLK] connect $group_zero_clock
+    set group [expr {$index / $chains_per_group}]
+    if {$group == 0} {
+        set tail_clock $group_zero_clock
+    } else {
+        set tail_clock [[[$block findInst u_core.u_clocks.u_mux_group$group.u_cell] findITerm X] getNet]
+    }
+    [$tail findITerm CLK] connect $tail_clock
     [$tail findITerm SCE] connect $scan_enable
     [$tail findITerm SCD] connect $previous
     [$tail findITerm D] connect $previous
@@ -197,7 +216,7 @@ foreach chain $chains index {0 1 2 3 4 5} {
 
     set length [expr {[llength $order] + 1}]
     lappend lengths $length
-    puts $record "chain $index group [expr {$index / 2}] length $length"
+    puts $record "chain $index group $group length $length"
     foreach flop $order {
         puts $record "  [$flop getName]"
     }
