@@ -10,8 +10,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
 # Static and asynchronous pins
 # rst_n is asynchronous and only reaches synchronisers and the reset bypass of the test modes.
 # One core period keeps the release at every synchroniser within a cycle of the others.

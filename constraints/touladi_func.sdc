@@ -39,16 +39,17 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports {strap_mains60 strap_f
 set_false_path -hold -from [get_ports {strap_mains60 strap_fsk}]
 
 # ADC bus
+# Port delays count from the clock's edge at the pad, as the board sees it.
 set adc_inputs [get_ports {adc_data[*] adc_frame}]
-set_input_delay {*}[at_mean_arrival adc_clk] -max 130.0 $adc_inputs
-set_input_delay {*}[at_mean_arrival adc_clk] -min 0.0 $adc_inputs
+set_input_delay -clock adc_clk -max 130.0 $adc_inputs
+set_input_delay -clock adc_clk -min 0.0 $adc_inputs
 
 # SPI
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}[at_mean_arrival spi_sck] -max 20.0 $spi_inputs
-set_input_delay {*}[at_mean_arrival spi_sck] -min 0.0 $spi_inputs
-set_output_delay {*}[at_mean_arrival spi_sck] -clock_fall -max 10.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival spi_sck] -clock_fall -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -max 20.0 $spi_inputs
+set_input_delay -clock spi_sck -min 0.0 $spi_inputs
+set_output_delay -clock spi_sck -clock_fall -max 10.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -clock_fall -min 0.0 [get_ports spi_miso]
 
 # ADC FIFO crossing
 # The FIFO pointers cross in Gray code through two-flop synchronisers, and a word is read only

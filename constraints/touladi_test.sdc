@@ -3,10 +3,10 @@
 source [file join [file dirname [info script]] touladi_common.sdc]
 
 # Scan ports
-set_input_delay {*}[at_mean_arrival clk] -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival clk] -max 8.75 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -max 8.75 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional pins under test
 # The tester sets the ADC, SPI and strap pins while the clock is stopped ahead of a capture, and

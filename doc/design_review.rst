@@ -47,10 +47,12 @@ are named by their ``+test`` argument.
    S1    No low-pass after the mixer: the image at twice the carrier     high      A 16-tap image low-pass on each axis's I and Q, run by the        bench ``workload`` (axes at different
          has equal power, so two axes 90 degrees apart showed no                   filter engine after the mixer, with its history in                phases)
          average correlation in the MRC.                                           ``lowpass_history``.
-   S2    A reset cleared the MRC's sliding sums but not the history      high      A zero sweep of the nine signal-path SRAMs after every reset of   bench ``resets`` (decoding resumes after
-         SRAMs, leaving a permanent error in the covariance.                       the signal path, before the first set.                            DSP_RESET)
-   S3    The comb canceller could not follow the real mains frequency,   high      A tracking loop with a period-error detector on the previous-     bench ``mains_low``, ``mains_high``
-         so a template at 50.0 Hz averaged to zero at 49.9 Hz.                     period memory corrects the template step.                         (MAINS_STEP converges)
+   S2    A reset cleared the MRC's sliding sums but not the history      high      A zero sweep of the nine signal-path SRAMs after every reset of   bench ``resets`` (CLEARING for the sweep
+         SRAMs, leaving a permanent error in the covariance.                       the signal path, before the first set.                            after each reset); decoding after a reset
+                                                                                                                                                     over stale history is not yet tested
+   S3    The comb canceller could not follow the real mains frequency,   high      A coarse period measurement on the fundamental at the CIC output  bench ``mains_low``, ``mains_high``
+         so a template at 50.0 Hz averaged to zero at 49.9 Hz.                     loads the template step, and a fine loop on the previous-period   (MAINS_STEP within 0.002 bins, hum below
+                                                                                   memory trims it inside a narrow window.                           a tenth)
    S4    A signal-path reset cleared one side of the ADC FIFO, so the    high      The FIFO pointers are outside the signal-path reset; words are    bench ``resets`` (set alignment after
          CICs received different numbers of samples per axis.                      drained while it is active and the CICs restart on an X word.     DSP_RESET through the snapshot)
    S5    Raising ``spi_cs_n`` soon after the last bit erased a write's   medium    The request toggle, address and flag are held in flops that       bench ``spi`` (CS rising 0 ns and 18 ns

@@ -7,8 +7,8 @@ the X, Y and Z axes in turn over one parallel bus. The chip decimates each axis
 to 25.6 kS/s, filters it, removes the mains hum, mixes it to complex baseband,
 combines the three axes into one signal, recovers carrier and symbol timing and
 decides BPSK or two-tone FSK symbols at up to 2 kbaud. A host reads the symbols
-and sets the receiver up over SPI. The ports and registers are specified in
-:doc:`interface`.
+and sets the receiver up over SPI. The ports and registers are given in the
+interface specification.
 
 The design is one flat level, ``touladi``: the pad ring, about 31,000 standard
 cells and ten SRAMs in IHP SG13G2. ``touladi`` holds the 64 pads and
@@ -24,19 +24,19 @@ clock-gated for the rest of it.
 
 .. table:: Stages and cycle budget per set
 
-   =====================  ==============================  ======================================  ========================
-   Stage                  Rate                            Work per set                            Cycles per set
-   =====================  ==============================  ======================================  ========================
-   ADC capture            3.072 MS/s words                120 words into the async FIFO           1 per word
-   CIC, one per axis      1.024 MS/s in, 25.6 kS/s out    40 integrator steps, one comb step      a few per input
-   Channel filter         25.6 kS/s                       3 x 64 taps in the filter engine        about 50 with 4 slices
-   Comb canceller         25.6 kS/s                       read, interpolate, subtract, write back 8 at most, read to write
-   NCO mixer              25.6 kS/s                       3 real-to-complex mixes                 about 10
-   Image low-pass         25.6 kS/s                       6 x 16 taps in the filter engine        about 25 with 4 slices
-   MRC combiner           25.6 kS/s                       sliding covariance, weights, combine    about 100
-   Costas, Gardner        25.6 kS/s in, up to 2 kbaud     loop updates, cubic interpolation       about 30
-   Decision and buffer    up to 2 kbaud                   one 16-bit word per symbol              a few
-   =====================  ==============================  ======================================  ========================
+   ===================  ============================  =======================================  ========================
+   Stage                Rate                          Work per set                             Cycles per set
+   ===================  ============================  =======================================  ========================
+   ADC capture          3.072 MS/s words              120 words into the async FIFO            1 per word
+   CIC, one per axis    1.024 MS/s in, 25.6 kS/s out  40 integrator steps, one comb step       a few per input
+   Channel filter       25.6 kS/s                     3 x 64 taps in the filter engine         66 with 3 slices
+   Comb canceller       25.6 kS/s                     read, interpolate, subtract, write back  8 at most, read to write
+   NCO mixer            25.6 kS/s                     3 real-to-complex mixes                  about 10
+   Image low-pass       25.6 kS/s                     6 x 16 taps in the filter engine         36 with 3 slices
+   MRC combiner         25.6 kS/s                     sliding covariance, weights, combine     about 100
+   Costas, Gardner      25.6 kS/s in, up to 2 kbaud   loop updates, cubic interpolation        about 80
+   Decision and buffer  up to 2 kbaud                 one 16-bit word per symbol               a few
+   ===================  ============================  =======================================  ========================
 
 The filter engine applies a 64-tap FIR per axis that holds both the CIC droop
 compensation and the channel band-pass (one coefficient set for BPSK and one
@@ -53,7 +53,9 @@ prints it as ``FIGURE engine_cycles``; the limit is 4,500.
 
 ``ENGINE_SLICES`` (3 to 6) is the sizing parameter. It is set after the first
 synthesis to bring the cell count nearest 31,000, and nothing is added or cut
-to reach a count.
+to reach a count. The first synthesis gave about 54,000 cells with four slices,
+so the engine has three, and the planned size is corrected to about 51,000
+cells. The engine's busy span is then 134 cycles a set.
 
 Units
 -----
@@ -64,12 +66,12 @@ Units
    Module                Clock       Contents                                                     Cells    Flops
    ====================  ==========  ===========================================================  =======  ======
    adc_capture           ADC         input register, axis tag, frame check, FIFO write side       800      200
-   async_fifo            both        8 words of 18 bits, Gray pointers, synchronizers             in above
+   async_fifo            both        8 words of 18 bits, Gray pointers, synchronizers             above
    sample_router         core        FIFO read side, restart on an X word, decimation count       200      30
    cic_decimator (x3)    core        order 5, R = 40, 43-bit, rounded to 16 bits                  1,200    450
    filter_engine         core        sequencer, coefficient ROM, ENGINE_SLICES MAC slices         7,400    600
    filter_history (x3)   core        one axis's 64 x 16-bit history and tap select                1,700    1,030
-   lowpass_history       core        six 16 x 16-bit I/Q histories and tap select                 2,600    1,540
+   lowpass_history (x3)  core        one axis's two 16 x 16-bit I/Q histories and tap select      870      530
    mac_slice             core        16 x 16 multiply in two stages, 40-bit accumulate            1,600    120
    comb_canceller (x3)   core        mains phase and tracking, template and previous-period SRAM  1,500    350
    nco_mixer             core        carrier NCO, quarter-wave sine ROM, shared multiplier        2,000    250

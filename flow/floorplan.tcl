@@ -186,7 +186,34 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
 }
 connect_by_abutment
 place_bondpad -bond $bond_pad -offset [list 5.0 [expr {-$bond_pad_size}]] u_pad_*
-place_io_terminals u_pad_*/pad
+
+# Port pins on Metal5
+# A pad's pin reaches from Metal2 to TopMetal2, but signals stop at Metal5, so each port's pin is
+# drawn on the Metal5 shape of its pad's pin rather than on the top metal.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm pad]
+    if {![string match u_pad_* [$inst getName]] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set bterms [[$iterm getNet] getBTerms]
+    if {![llength $bterms]} {
+        continue
+    }
+    set transform [$inst getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[$shape getTechLayer] ne $metal5} {
+                continue
+            }
+            set rect [$shape getBox]
+            $transform apply $rect
+            set bpin [odb::dbBPin_create [lindex $bterms 0]]
+            odb::dbBox_create $bpin $metal5 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
 remove_io_rows
 
 # SRAMs by query

@@ -194,6 +194,10 @@ clear_box $notch_x $notch_y $core_x1 $core_y1 {Metal2 Metal3 Metal4 Metal5 TopMe
 # The rail on the notch's south edge also serves the top row of the east arm, so it stays whole
 set rail_half [expr {round($rail_width * $dbu / 2)}]
 clear_box $notch_x [expr {$notch_y + $rail_half}] $core_x1 $core_y1 {Metal1}
+
+# Metal5 straps of the north arm end short of the notch's routing blockage, to keep their spacing to it
+set metal5_gap [expr {round(0.5 * $dbu)}]
+clear_box [expr {$notch_x - $metal5_gap}] [expr {$notch_y + $rail_half}] $core_x1 $core_y1 {Metal5}
 clear_box $notch_x $core_y1 [$die xMax] [$die yMax] {TopMetal1 TopMetal2}
 clear_box $core_x1 $notch_y [$die xMax] [$die yMax] {TopMetal1 TopMetal2}
 

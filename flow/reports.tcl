@@ -17,7 +17,9 @@ while {[gets $chain_file line] >= 0} {
         continue
     }
     set name [string trim $line]
-    if {$name ne ""} {
+    if {[regexp {^scan_tail_} $name]} {
+        dict lappend group_pins 0 $name/CLK
+    } elseif {$name ne ""} {
         dict lappend group_pins $group $name/CLK
     }
 }

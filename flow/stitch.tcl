@@ -176,6 +176,28 @@ foreach chain $chains index {0 1 2 3 4 5} {
         set chain [lreverse $chain]
     }
     set order [concat {*}$chain]
+
+    # Head flop of a late group
+    # Groups 1 and 2 take their scan input through a delay copy that follows their clock, so
+    # their first flop is clocked D or 2D after the pad's edge. A head flop of a fixed name takes
+    # that input, so the timing limits can list the offset registers by name.
+    set group [expr {$index / $chains_per_group}]
+    set heads 0
+    if {$group > 0} {
+        set head [odb::dbInst_create $block $master "scan_head_$index"]
+        set group_clock [[[$block findInst u_core.u_clocks.u_mux_group$group.u_cell] findITerm X] getNet]
+        [$head findITerm CLK] connect $group_clock
+        [$head findITerm SCE] connect $scan_enable
+        [$head findITerm SCD] connect $previous
+        [$head findITerm D] connect $previous
+        [$head findITerm RESET_B] connect [[[lindex $order 0] findITerm RESET_B] getNet]
+        lassign [centre [lindex $order 0]] first_x first_y
+        $head setLocation [expr {round($first_x)}] [expr {round($first_y)}]
+        $head setPlacementStatus PLACED
+        set previous [output_net [$head findITerm Q] "scan_head_${index}_q"]
+        set heads 1
+    }
+
     foreach flop $order {
         set pin [$flop findITerm SCD]
         $pin disconnect
@@ -183,17 +205,12 @@ foreach chain $chains index {0 1 2 3 4 5} {
         set previous [output_net [$flop findITerm Q] "[$flop getName]_q"]
     }
 
-    # Tail flop on its chain's group clock, beside the scan output pad
-    # A tail on group 0 behind a group 1 or 2 chain needs up to 4 ns of hold delay towards scan_out
-    # in shift, and that delay is too slow for the capture budget at the slow corner.
+    # Tail flop on group 0's clock, beside the scan output pad
+    # Scan outputs count from the clock's edge at the pad, and group 2 fires about 20 ns after
+    # it at the slow corner, too late for the 8.75 ns output delay of the 25 ns shift period.
     set last [lindex $order end]
     set tail [odb::dbInst_create $block $master "scan_tail_$index"]
-    set group [expr {$index / $chains_per_group}]
-    if {$group == 0} {
-        set tail_clock $group_zero_clock
-    } else {
-        set tail_clock [[[$block findInst u_core.u_clocks.u_mux_group$group.u_cell] findITerm X] getNet]
-    }
+    set tail_clock $group_zero_clock
     [$tail findITerm CLK] connect $tail_clock
     [$tail findITerm SCE] connect $scan_enable
     [$tail findITerm SCD] connect $previous
@@ -214,9 +231,12 @@ foreach chain $chains index {0 1 2 3 4 5} {
         odb::dbNet_destroy $tied
     }
 
-    set length [expr {[llength $order] + 1}]
+    set length [expr {[llength $order] + 1 + $heads}]
     lappend lengths $length
     puts $record "chain $index group $group length $length"
+    if {$heads} {
+        puts $record "  scan_head_$index"
+    }
     foreach flop $order {
         puts $record "  [$flop getName]"
     }

@@ -67,3 +67,76 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# Crossings in functional mode
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_clocks.u_sync_core.*", "u_core.u_clocks.u_sync_adc.*"]
+reason = "the chip reset is asserted at once and released through a two-flop synchroniser in the core and ADC domains"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_spi.*", "u_core.u_clocks.frame_open"]
+reason = "the SPI clock runs only inside frames, and no frame may start while rst_n is low or within 200 ns after it rises, so the release of the SPI flops never meets an SCK or frame edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["strap_mains60", "strap_fsk"]
+reason = "static strap pins, read through two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.write_gray", "u_core.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc.framing_error_toggle", "u_core.u_spi.request", "u_core.u_regs.acknowledge"]
+reason = "toggles that change once per event, each followed by a synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.storage"]
+reason = "a FIFO word is read only after the write pointer that covers it has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.request_address", "u_core.u_spi.request_read", "u_core.u_spi.request_data"]
+reason = "held by the SPI side until the next frame's header, and copied only after the request toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.read_data"]
+to = ["u_core.u_spi.miso_shift"]
+reason = "held by the register file, and loaded into MISO only when the synchronised acknowledge matches the request"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_clocks.frame_open", "spi_cs_n"]
+reason = "the SPI frame reset: it is released by spi_cs_n falling with SCK low, at least half an SCK period before the first SCK edge, which recovery timing checks"
+
+# Crossings in the test modes
+
+[[crossing]]
+scheme = "other"
+modes = ["capture", "shift"]
+from = ["rst_n", "adc_data", "adc_frame", "spi_mosi", "spi_cs_n", "strap_mains60", "strap_fsk"]
+reason = "in the test modes the flops' resets come straight from rst_n, and the tester holds rst_n and every functional input steady while the test clock runs"
+
+# Board load on the output pads: 10 pF, within the pad's tables (they reach 15 pF)
+# but over the limits its Liberty states
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_stat_carrier_lock/pad", "u_pad_stat_timing_lock/pad", "u_pad_stat_data_ready/pad",
+        "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
+reason = "the 10 pF board load on every output lies inside the output pad's delay tables, which reach 15 pF, but above the capacitance and slew limits of its Liberty"
+
+# Staggered scan clocks
+[[timing.offset]]
+name = ["scan_head_2", "scan_head_3", "scan_head_4", "scan_head_5"]
+reason = "in shift the head registers of clock groups 1 and 2 are clocked D and 2D after group 0 by the stagger delay lines, and their scan inputs pass copies of those lines"

@@ -183,14 +183,22 @@ draws the ring along the two inner edges of the L and runs the straps that end
 at the notch on to that ring.
 
 The ring is fed from the six core VDD and six core VSS pads alone, by three
-8 um feeds per pad. The pads carry VSS on TopMetal1 along their inner edge and
-VDD on TopMetal1 just behind it, so a VDD feed enters the pad on TopMetal2 and
-drops onto the VDD rail through a via. A feed that must cross the other net's
-ring wire on that wire's layer changes layer in the gap between the ring and
-the pads, which is at least 16 um wide. The ring, its offset and the feed width
-were narrowed until that gap holds a via on every side. The supply pins of the layout sit where
-the feeds meet the pads, so the grid is checked as fed from the pads only.
-Static IR drop has not been computed yet.
+8 um feeds per pad. The pads carry VSS on TopMetal1 along their inner edge
+(2 to 20 um deep) and VDD on TopMetal2 behind it (23.5 to 38.5 um deep). Every
+other part of a pad is covered by its obstruction, and the I/O fillers'
+TopMetal1 obstruction reaches 80 um past their own edge, over the next pad. So
+a VSS feed stops on TopMetal1 exactly at the edge of its bus, a VDD feed runs
+over the VSS bus on TopMetal2 and stops at the edge of the VDD bus, and no feed
+has a via inside a pad. A feed that must cross the other net's ring wire on
+that wire's layer changes layer in the gap between the ring and the pads, which
+is at least 16 um wide, and no feed via is placed over a via of the grid. The
+ring, its offset and the feed width were narrowed until that gap holds a via on
+every side. The supply pins of the layout sit where the feeds meet the pads, so
+the grid is checked as fed from the pads only.
+
+Abutment joins the pads' supply buses into nets of their own. The core buses
+are moved onto VDD and VSS before the feeds are drawn, because the feeds would
+otherwise short two nets. Static IR drop has not been computed yet.
 
 Scan chains
 -----------
@@ -203,9 +211,14 @@ input, and clock gates, buffers and delay cells are passed through. Each group
 is split at the median x into two chains, and each chain runs in 40 um bands
 of alternating direction. A synchroniser's first stage is always followed by
 its own second stage, so no chain reads from a first stage. Each chain takes
-its input from the clock block's delayed scan input and ends in a new tail flop
-on group 0's clock, which drives its ``scan_out`` pad. The order is written to
-``scan_chains.txt`` in the build folder.
+its input from the clock block's delayed scan input, and its head is the end of
+the snake nearest that input, so the delayed input adds no long wire.
+
+Chains of groups 1 and 2 start with a new head flop (``scan_head_2`` to
+``scan_head_5``) on their group's clock, which takes the delayed input. Each
+chain ends in a new tail flop on group 0's clock beside its ``scan_out`` pad,
+which drives the pad. The order is written to ``scan_chains.txt`` in the build
+folder.
 
 Results
 -------

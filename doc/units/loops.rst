@@ -103,12 +103,12 @@ one symbol. The bit is 1 for a positive sum (upper tone) and the soft value is `
 Defaults
 --------
 
-=============  =====  ===============================================
-Field          Value  Meaning
-=============  =====  ===============================================
-LOOP_GAINS     0x7332 Costas kp 2, ki 3, Gardner kp 3, ki 7
-LOCK_CFG       0x2028 carrier threshold 40 (2,560), timing 32 (2,048)
-=============  =====  ===============================================
+=============  ======  ===============================================
+Field          Value   Meaning
+=============  ======  ===============================================
+LOOP_GAINS     0x7332  Costas kp 2, ki 3, Gardner kp 3, ki 7
+LOCK_CFG       0x2028  carrier threshold 40 (2,560), timing 32 (2,048)
+=============  ======  ===============================================
 
 Acquisition
 -----------
