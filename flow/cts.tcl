@@ -151,6 +151,13 @@ set ::clock_tree_built 1
 foreach mode {func shift capture} {
     read_mode $mode
 }
+
+# Propagated clocks in every mode, whatever the constraints set, so that repairs see the tree
+foreach mode {func shift capture} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
 set scenes {func_slow func_fast shift_slow shift_fast capture_slow capture_fast}
 estimate_parasitics -placement
 report_group_clocks {func_slow func_fast shift_slow shift_fast}
@@ -158,8 +165,10 @@ report_group_clocks {func_slow func_fast shift_slow shift_fast}
 report_scenes $scenes "After the tree"
 
 # Setup, then hold
-# Setup keeps a margin, because routed and extracted wires took up to 0.55 ns from the multiplier
-# paths of the comb cancellers.
+# Setup repair aims well past zero and may spend area on it, because routed and extracted wires
+# took up to 1.3 ns from the multiplier paths of the comb cancellers. At its default price the
+# repair stopped short of any margin.
+set_opt_config -area_per_period $area_per_period
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 report_scenes $scenes "After setup repair"
 
@@ -192,54 +201,6 @@ foreach inst [$block getInsts] {
 }
 puts [format "Hold repair added %d cells, %.0f um2" $added $added_area]
 report_scenes $scenes "After hold repair"
-
-# Hold delay towards the scan outputs
-# The repair pads a group 0 tail for the shift hold budget with more delay cells than it needs, and
-# at the slow corner that delay eats the capture setup budget of the same port. Cells are taken back
-# one at a time while the shift hold slack at both corners keeps a cell's delay and the margin.
-proc port_slack {scene delay port} {
-    with_output_to_variable text {
-        report_checks -path_delay $delay -scenes $scene -to [get_ports $port] -format end
-    }
-    if {[regexp {\(output\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $text -> slack]} {
-        return $slack
-    }
-    return -1.0
-}
-
-set trimmed 0
-foreach index {0 1 2 3 4 5} {
-    set port "scan_out\[$index\]"
-    while {[port_slack shift_fast min $port] >= $trim_hold_fast && [port_slack shift_slow min $port] >= $trim_hold_slow} {
-        set chain {}
-        set net [[[$block findInst u_pad_scan_out_$index] findITerm c2p] getNet]
-        while {1} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || ![string match hold* [$driver getName]]} {
-                break
-            }
-            set chain [linsert $chain 0 [$driver getName]]
-            set net [[$driver findITerm A] getNet]
-        }
-        if {[llength $chain] < 2} {
-            break
-        }
-        set name [lindex $chain 0]
-        remove_buffers $name
-        if {[$block findInst $name] ne "NULL"} {
-            break
-        }
-        estimate_parasitics -placement
-        incr trimmed
-    }
-}
-puts "Hold cells taken back from the scan outputs: $trimmed"
-report_scenes $scenes "After scan output trim"
 
 detailed_placement
 check_placement -verbose

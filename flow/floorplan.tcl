@@ -189,7 +189,8 @@ place_bondpad -bond $bond_pad -offset [list 5.0 [expr {-$bond_pad_size}]] u_pad_
 
 # Port pins on Metal5
 # A pad's pin reaches from Metal2 to TopMetal2, but signals stop at Metal5, so each port's pin is
-# drawn on the Metal5 shape of its pad's pin rather than on the top metal.
+# drawn on the Metal5 shape of its pad's pin. The bond pad placement leaves a TopMetal2 pin on
+# every port, which goes first.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach inst [[ord::get_db_block] getInsts] {
     set iterm [$inst findITerm pad]
@@ -199,6 +200,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set bterms [[$iterm getNet] getBTerms]
     if {![llength $bterms]} {
         continue
+    }
+    foreach bpin [[lindex $bterms 0] getBPins] {
+        odb::dbBPin_destroy $bpin
     }
     set transform [$inst getTransform]
     foreach mpin [[$iterm getMTerm] getMPins] {

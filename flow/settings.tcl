@@ -72,13 +72,12 @@ set clock_cluster_size 8
 set clock_max_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell sg13g2_buf_16
-set setup_margin 0.5
-set hold_margin 0.05
+set setup_margin 1.5
+set area_per_period 20
+set hold_margin 0.08
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
 set hold_setup_margin 0.3
-set trim_hold_fast 0.55
-set trim_hold_slow 1.0
 
 # Routing
 set metal2_adjustment 0.65

@@ -3,12 +3,21 @@ include = "signoff/touladi.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+synth_dir = "build/synth"
+final_dir = "build/final"
+
 [files]
-synth = "build/synth/touladi.v"
-def = "build/final/touladi.def"
-gds = "build/final/touladi.gds"
+synth = "$synth_dir/touladi.v"
+def = "$final_dir/touladi.def"
+gds = "$final_dir/touladi.gds"
 
 # Pad views at each corner
+# The extra rules run on one core each and take most of an hour at this die size; a release
+# leaves them out above 10,000 cells too
+[decks]
+extra_rules = false
+
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
@@ -121,12 +130,19 @@ modes = ["func"]
 from = ["u_core.u_clocks.frame_open", "spi_cs_n"]
 reason = "the SPI frame reset: it is released by spi_cs_n falling with SCK low, at least half an SCK period before the first SCK edge, which recovery timing checks"
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["scan_head_*"]
+reason = "the head flops of clock groups 1 and 2 feed only the scan input of their chain's first flop, which scan_en turns away outside shift"
+
 # Crossings in the test modes
 
 [[crossing]]
 scheme = "other"
 modes = ["capture", "shift"]
-from = ["rst_n", "adc_data", "adc_frame", "spi_mosi", "spi_cs_n", "strap_mains60", "strap_fsk"]
+from = ["rst_n", "adc_data", "adc_frame", "spi_mosi", "strap_mains60", "strap_fsk"]
 reason = "in the test modes the flops' resets come straight from rst_n, and the tester holds rst_n and every functional input steady while the test clock runs"
 
 # Board load on the output pads: 10 pF, within the pad's tables (they reach 15 pF)
