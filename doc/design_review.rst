@@ -58,3 +58,25 @@ are named by their ``+test`` argument.
    S5    Raising ``spi_cs_n`` soon after the last bit erased a write's   medium    The request toggle, address and flag are held in flops that       bench ``spi`` (CS rising 0 ns and 18 ns
          request and address before the core took them.                            only ``rst_n`` clears.                                            after the last edge)
    ====  ==============================================================  ========  ================================================================  =========================================
+
+Changes during implementation
+-----------------------------
+
+These changes to the plan came from runs of the design. They were checked by
+the runs named, and were not put through a separate review.
+
+.. table:: Changes
+
+   ====  ==================================================================  ==============================================================  ====================================
+   #     Case                                                                Change                                                          Covered by
+   ====  ==================================================================  ==============================================================  ====================================
+   I1    One low-pass history for all six I/Q streams put 1,600 flops in     One history per axis in that axis's group, and the mixer in     chain check: 2.8% spread
+         group 1, so the chains could not come within 5%.                    group 0.
+   I2    The SPI frame flop is clocked by ``spi_cs_n``; in a chain its       The frame flop stays a plain flop.                              sign-off ``exceptions``, ``slack``
+         neighbours tied the frame clock to the core clock.
+   I3    Port budgets at pads count from the pad's clock edge, so the        Groups 1 and 2 get a head flop of fixed name on their own       sign-off ``clocks``, ``slack`` in
+         heads of groups 1 and 2 are clocked D and 2D later by design.       clock, listed as offset registers; tails stay on group 0.       ``shift`` and ``capture``
+   I4    The fine mains detector alone could not pull in from 50 Hz to       A coarse period measurement on the CIC output loads the step.   bench ``mains_low``, ``mains_high``
+         49.5 Hz (S3).
+   I5    The engine with four slices gave 53,000 cells against 31,000.       Three slices; the planned size is corrected to about 51,000.    first synthesis record
+   ====  ==================================================================  ==============================================================  ====================================

@@ -156,3 +156,12 @@ reason = "the 10 pF board load on every output lies inside the output pad's dela
 [[timing.offset]]
 name = ["scan_head_2", "scan_head_3", "scan_head_4", "scan_head_5"]
 reason = "in shift the head registers of clock groups 1 and 2 are clocked D and 2D after group 0 by the stagger delay lines, and their scan inputs pass copies of those lines"
+
+# Mutants
+[[mutants.keep]]
+module = "clock_delay"
+reason = "its delays are its function, and the stagger delay lines act only in the test modes, which the scan shift simulation covers"
+
+[[mutants.keep]]
+module = "clock_mux"
+reason = "a kit mux cell whose second input, the test clock or the delayed scan data, is selected only in the test modes, which the scan shift simulation covers"

@@ -12,6 +12,8 @@ module touladi_tb;
   localparam real TRIPLE_RATE = 1.024e6;
   localparam real TWO_PI = 6.283185307179586;
   localparam real CIC_GAIN = 102400000.0 / 134217728.0;
+  localparam int ENGINE_ISSUE_CYCLES = 3 * ((64 + ENGINE_SLICES - 1) / ENGINE_SLICES)
+                                     + 6 * ((16 + ENGINE_SLICES - 1) / ENGINE_SLICES);
 
   // Pins
   logic        clk = 1'b0;
@@ -504,10 +506,13 @@ module touladi_tb;
   // Chip reset
   // The pulse is exactly the minimum length. The first frame may follow
   // 200 ns after the release.
+  realtime reset_released_at = 0.0;
+
   task automatic pulse_reset();
     rst_n = 1'b0;
     #(RESET_NS);
     rst_n = 1'b1;
+    reset_released_at = $realtime;
     reset_shadow();
     if (spi_free_at < $realtime + 200.0) spi_free_at = $realtime + 200.0;
   endtask
@@ -537,6 +542,7 @@ module touladi_tb;
     rst_n = 1'b0;
     #(RESET_NS + 500.0);
     rst_n = 1'b1;
+    reset_released_at = $realtime;
     reset_shadow();
     spi_free_at = $realtime + 200.0;
   endtask
@@ -548,6 +554,12 @@ module touladi_tb;
     spi_read(ADDR_STATUS, data);
     check_equal({"STATUS without CLEARING ", when}, data & 16'hFFF7, 16'h0000);
     check(data[3] === 1'b1, {"STATUS.CLEARING not 1 in the first frame ", when});
+
+    // The history memories are swept in 256 cycles and the comb memories in
+    // 512, so CLEARING must still be 1 about 390 cycles after the release.
+    wait_ns(reset_released_at + 3400.0 - spi_lead_ns - 7.0 * 2.0 * SCK_HALF_NS - $realtime);
+    spi_read(ADDR_STATUS, data);
+    check(data[3] === 1'b1, {"STATUS.CLEARING not 1 at 3.4 us, within the comb sweep, ", when});
     expect_register(ADDR_SET_COUNT, 16'h0000, {"SET_COUNT ", when});
     expect_register(ADDR_ENGINE_SPAN, 16'h0000, {"ENGINE_SPAN ", when});
     for (int a = 0; a <= 22; a++) begin
@@ -557,6 +569,8 @@ module touladi_tb;
       spi_read(address, data);
       check_equal($sformatf("%s %s", register_name(7'(a)), when), data, reset_value(7'(a)));
     end
+    spi_read(ADDR_STATUS, data);
+    check(data[3] === 1'b0, {"STATUS.CLEARING still 1 after the sweep ", when});
   endtask
 
   // Snapshot
@@ -732,7 +746,7 @@ module touladi_tb;
 
   // Runs
   real workload_ns = 20.0e6;
-  real fsk_ns = 13.0e6;
+  real fsk_ns = 18.0e6;
 
   task automatic setup_link(input bit fsk);
     source_kind = SOURCE_SIGNAL;
@@ -741,6 +755,9 @@ module touladi_tb;
     baud_hz = 2000.0 * (1.0 + 40.0e-6);
     mains_hz = 50.0;
     for (int h = 2; h < 6; h++) mains_amplitude[h] = mains_amplitude[h] / 3.0;
+
+    // Z strongest in FSK, so the combiner must move its reference off X
+    if (fsk) signal_amplitude = '{1200.0, 2000.0, 3000.0};
     source_seed = seed * 32'h9E37_79B9 + 32'h0BAD_5EED;
     restart_source();
   endtask
@@ -749,6 +766,8 @@ module touladi_tb;
     logic [15:0] data;
     real level;
     real sets;
+    real expected_words;
+    int count;
     realtime released_at;
     string mode = fsk ? "fsk" : "bpsk";
     strap_fsk = fsk;
@@ -764,6 +783,13 @@ module touladi_tb;
     write_register(ADDR_IRQ_FLAGS, 16'h001F);
 
     service_until(fsk ? fsk_ns : workload_ns);
+
+    // One word per symbol at the SYMBOL_STEP rate
+    read_symbols(count);
+    expected_words = ($realtime - released_at) * 1.0e-9 * real'(DEFAULT_SYMBOL_STEP) * 25600.0 / 65536.0;
+    $display("%s: %0d symbol words in %0.1f symbol periods", mode, rx_words.size(), expected_words);
+    check(real'(rx_words.size()) > expected_words - 3.0 && real'(rx_words.size()) < expected_words + 0.5,
+          $sformatf("%s: %0d symbol words in %0.1f symbol periods", mode, rx_words.size(), expected_words));
 
     spi_read(ADDR_STATUS, data);
     check(data[0] === stat_carrier_lock && data[1] === stat_timing_lock,
@@ -796,18 +822,52 @@ module touladi_tb;
     spi_read(ADDR_MAINS_STEP, data);
     check(data >= 16'h3FF0 && data <= 16'h4010, $sformatf("MAINS_STEP 0x%04h with 50 Hz hum", data));
 
+    // The span covers at least the issue cycles and both pipelines
     spi_read(ADDR_ENGINE_SPAN, data);
-    check(data > 16'd0 && data <= 16'(CYCLES_PER_SET), $sformatf("ENGINE_SPAN %0d", data));
+    check(data >= 16'(ENGINE_ISSUE_CYCLES + 10) && data <= 16'(CYCLES_PER_SET), $sformatf("ENGINE_SPAN %0d", data));
     if (!fsk) $display("FIGURE engine_cycles %0d", data);
+
+    // Both locks fall in a signal-path reset and set their lost flags
+    if (fsk) begin
+      write_register(ADDR_IRQ_FLAGS, 16'h000C);
+      write_register(ADDR_CTRL, shadow[ADDR_CTRL] | 16'h0001);
+      spi_read(ADDR_STATUS, data);
+      check(data[4] === 1'b1 && data[1:0] === 2'b00, $sformatf("%s: STATUS 0x%04h in the signal-path reset", mode, data));
+      check(stat_carrier_lock === 1'b0 && stat_timing_lock === 1'b0, "lock pins high in the signal-path reset");
+      spi_read(ADDR_IRQ_FLAGS, data);
+      check(data[3:2] === 2'b11, $sformatf("%s: IRQ_FLAGS 0x%04h after both locks fell", mode, data));
+    end
   endtask
 
   // Front end, bit-true through the snapshot registers
   logic [95:0] expected_sets [0:4095];
   int expected_count = 0;
 
+  // ARM written at a set time from the Z word that ends a set
+  // The X, Y and Z outputs of the CIC taps come one ADC word apart, so over
+  // the offsets of the sweep some writes land between them. That set must
+  // then be skipped and the next one captured whole.
+  task automatic timed_snapshot(input int tap, input real offset);
+    logic [15:0] count;
+    longint set_number;
+    real frame_start;
+    read_set_count(count);
+    set_number = longint'(count) + 1;
+    frame_start = edge_time(restart_word + 120 * set_number) + offset - spi_lead_ns - 23.0 * 2.0 * SCK_HALF_NS;
+    if (frame_start < spi_free_at + 100.0) begin
+      set_number++;
+      frame_start = frame_start + SET_NS;
+    end
+    wait_ns(frame_start - $realtime);
+    take_snapshot(tap);
+    check(longint'(snap_set) == set_number || longint'(snap_set) == set_number + 1,
+          $sformatf("ARM written %0.0f ns from the end of set %0d captured set %0d", offset, set_number, snap_set));
+  endtask
+
   task automatic run_frontend();
     logic [15:0] count;
-    int compared [2] = '{0, 0};
+    int compared [3] = '{0, 0, 0};
+    int timed = 0;
     int line;
     for (int i = 0; i < 4096; i++) expected_sets[i] = 96'h0;
     for (int i = 0; i < 65536; i++) file_words[i] = 17'h10000;
@@ -827,13 +887,23 @@ module touladi_tb;
     wait_ns(2000.0);
     aligned_dsp_release(16'h0000);
 
+    // Every fourth channel capture is taken at the comb output with
+    // COMB_BYPASS set, which must give the channel filter values.
     for (int capture = 0; ; capture++) begin
       int tap = capture % 2;
-      take_snapshot(tap);
+      if (tap == 1 && capture % 8 == 7) tap = 2;
+      if (tap == 2) write_register(ADDR_CTRL, 16'h0008);
+      if (tap == 0 && capture >= 4 && timed < 13) begin
+        timed_snapshot(0, -800.0 + 150.0 * real'(timed));
+        timed++;
+      end else begin
+        take_snapshot(tap);
+      end
+      if (tap == 2) write_register(ADDR_CTRL, 16'h0000);
       line = int'(snap_set) - 1;
       if (line < 0 || line >= expected_count) break;
       for (int a = 0; a < 3; a++) begin
-        logic [15:0] expected = expected_sets[line][95 - 48 * tap - 16 * a -: 16];
+        logic [15:0] expected = expected_sets[line][95 - 48 * (tap == 0 ? 0 : 1) - 16 * a -: 16];
         if (snap[a] !== expected) begin
           fail($sformatf("set %0d tap %0d axis %0d: 0x%04h, expected 0x%04h", snap_set, tap, a, snap[a], expected));
         end
@@ -841,8 +911,10 @@ module touladi_tb;
       compared[tap]++;
       if (int'(snap_set) + 2 > expected_count) break;
     end
-    $display("frontend: %0d CIC and %0d channel filter sets compared", compared[0], compared[1]);
-    check(compared[0] >= 4 && compared[1] >= 4, "too few front-end sets compared");
+    $display("frontend: %0d CIC (%0d with timed ARM), %0d channel filter and %0d bypassed comb sets compared",
+             compared[0], timed, compared[1], compared[2]);
+    check(compared[0] >= 4 && compared[1] >= 4 && compared[2] >= 4, "too few front-end sets compared");
+    check(timed == 13, "timed ARM sweep not finished");
   endtask
 
   // Mains tracking and cancellation
@@ -856,6 +928,7 @@ module touladi_tb;
     real expected_step;
     real error_bins;
     real power [2] = '{0.0, 0.0};
+    real axis_power [2][3] = '{'{0.0, 0.0, 0.0}, '{0.0, 0.0, 0.0}};
     real ratio;
     strap_mains60 = sixty;
     strap_fsk = 1'b0;
@@ -873,6 +946,10 @@ module touladi_tb;
     write_register(ADDR_COMB_CFG, comb_setting);
 
     if (!sixty) write_register(ADDR_SYMBOL_STEP, 16'h7FFF);
+
+    // Hum alone must never look like a carrier. With the thresholds at their
+    // top the gain control keeps both lock averages below them.
+    if (sixty) write_register(ADDR_LOCK_CFG, 16'hFFFF);
     expected_step = 512.0 * frequency / 25600.0 * 16384.0;
     if (!$value$plusargs("mains_quarters=%d", quarters)) quarters = 8;
     for (int quarter = 1; quarter <= quarters; quarter++) begin
@@ -888,12 +965,28 @@ module touladi_tb;
     for (int capture = 0; capture < 16; capture++) begin
       int tap = 1 + (capture % 2);
       take_snapshot(tap);
-      for (int a = 0; a < 3; a++) power[tap - 1] = power[tap - 1] + real'($signed(snap[a])) ** 2;
+      for (int a = 0; a < 3; a++) begin
+        power[tap - 1] = power[tap - 1] + real'($signed(snap[a])) ** 2;
+        axis_power[tap - 1][a] = axis_power[tap - 1][a] + real'($signed(snap[a])) ** 2;
+      end
     end
     ratio = (power[1] > 0.0 && power[0] > 0.0) ? $sqrt(power[1] / power[0]) : 1.0;
     $display("mains %0.1f Hz: comb output hum is %0.4f of its input", frequency, ratio);
     check(power[0] > 0.0, "no hum at the channel filter output");
     check(ratio < 0.1, "hum not cancelled");
+    for (int a = 0; a < 3; a++) begin
+      real axis_ratio = axis_power[0][a] > 0.0 ? $sqrt(axis_power[1][a] / axis_power[0][a]) : 1.0;
+      $display("mains %0.1f Hz: axis %0d comb output hum is %0.4f of its input", frequency, a, axis_ratio);
+      check(axis_ratio < 0.15, $sformatf("hum not cancelled on axis %0d", a));
+    end
+
+    if (sixty) begin
+      spi_read(ADDR_STATUS, flags);
+      check(flags[1:0] === 2'b00 && stat_carrier_lock === 1'b0 && stat_timing_lock === 1'b0,
+            $sformatf("lock with hum alone, STATUS 0x%04h", flags));
+      spi_read(ADDR_IRQ_FLAGS, flags);
+      check(flags[3:2] === 2'b00, $sformatf("lock-lost flag set with hum alone, IRQ_FLAGS 0x%04h", flags));
+    end
 
     // Symbol overflow
     // Nobody reads symbols in the 50 Hz run, and at SYMBOL_STEP 0x7FFF the
@@ -1117,6 +1210,14 @@ module touladi_tb;
       wait_ns(200.0);
     end
     check(write_instant.size() == 56, $sformatf("only %0d symbols in the reference pass", write_instant.size()));
+
+    // The timing step is clamped below half a symbol per sample, so no two
+    // words come closer than two samples on average.
+    if (write_instant.size() == 56) begin
+      real spacing = (write_instant[55] - write_instant[0]) / 55.0;
+      $display("symbols: mean word spacing %0.3f us", spacing / 1000.0);
+      check(spacing > 1.995 * SET_NS, $sformatf("symbol words %0.3f us apart on average", spacing / 1000.0));
+    end
     write_register(ADDR_SYM_LEVEL, 16'h0001);
 
     // Signal-path reset with unread words
