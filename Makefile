@@ -194,7 +194,7 @@ early: $(STITCH_DB)
 	signoff run signoff/touladi.toml --early $(FLOW_DIR)/5_stitch.def --out build/signoff_early
 
 # Test command: every step runs whatever the others give, and the last line counts them
-SIGNOFF_CI_CHECKS := lock,design,bench
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check
 
 signoff-ci:

@@ -258,9 +258,10 @@ foreach net {VDD VSS} {
 
 # Core supply pads to the ring
 # The pads carry VSS on TopMetal1 next to their inner edge and VDD on TopMetal2 behind it. Their
-# obstructions cover everything else, and the I/O fillers' TopMetal1 obstruction reaches 80 um past
-# them, so each feed stops where it meets its pin's edge and has no via inside the pad. A feed that
-# must pass the other net's ring wire on that wire's layer changes layer in the gap between ring and pads.
+# obstructions cover everything else, and an I/O filler's TopMetal1 obstruction is 80 um wide whatever
+# its size, so it lies over the next pad. Each feed stops where it meets its pin's edge and has no via
+# inside the pad. A feed that must pass the other net's ring wire on that wire's layer changes layer
+# in the gap between ring and pads.
 proc shapes_on {layer x0 y0 x1 y1} {
     set found {}
     foreach net {VDD VSS} {

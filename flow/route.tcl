@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 foreach mode {func shift capture} {
     read_mode $mode
 }
+
+# Propagated clocks in every mode, whatever the constraints set
+foreach mode {func shift capture} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 set scenes {func_slow func_fast shift_slow shift_fast capture_slow capture_fast}
 
 set_wire_rc -signal -layer Metal3

@@ -177,26 +177,27 @@ foreach chain $chains index {0 1 2 3 4 5} {
     }
     set order [concat {*}$chain]
 
-    # Head flop of a late group
-    # Groups 1 and 2 take their scan input through a delay copy that follows their clock, so
-    # their first flop is clocked D or 2D after the pad's edge. A head flop of a fixed name takes
-    # that input, so the timing limits can list the offset registers by name.
+    # Head flop
+    # In shift the port registers sit apart from the mean clock arrival by the stagger: group 0
+    # fires 2D before group 2, and groups 1 and 2 take their scan input through a delay copy of
+    # their clock. Every chain therefore starts on a head flop of a fixed name on its group's clock,
+    # so the timing limits can list the offset registers by name.
     set group [expr {$index / $chains_per_group}]
-    set heads 0
-    if {$group > 0} {
-        set head [odb::dbInst_create $block $master "scan_head_$index"]
+    set head [odb::dbInst_create $block $master "scan_head_$index"]
+    if {$group == 0} {
+        set group_clock $group_zero_clock
+    } else {
         set group_clock [[[$block findInst u_core.u_clocks.u_mux_group$group.u_cell] findITerm X] getNet]
-        [$head findITerm CLK] connect $group_clock
-        [$head findITerm SCE] connect $scan_enable
-        [$head findITerm SCD] connect $previous
-        [$head findITerm D] connect $previous
-        [$head findITerm RESET_B] connect [[[lindex $order 0] findITerm RESET_B] getNet]
-        lassign [centre [lindex $order 0]] first_x first_y
-        $head setLocation [expr {round($first_x)}] [expr {round($first_y)}]
-        $head setPlacementStatus PLACED
-        set previous [output_net [$head findITerm Q] "scan_head_${index}_q"]
-        set heads 1
     }
+    [$head findITerm CLK] connect $group_clock
+    [$head findITerm SCE] connect $scan_enable
+    [$head findITerm SCD] connect $previous
+    [$head findITerm D] connect $previous
+    [$head findITerm RESET_B] connect [[[lindex $order 0] findITerm RESET_B] getNet]
+    lassign [centre [lindex $order 0]] first_x first_y
+    $head setLocation [expr {round($first_x)}] [expr {round($first_y)}]
+    $head setPlacementStatus PLACED
+    set previous [output_net [$head findITerm Q] "scan_head_${index}_q"]
 
     foreach flop $order {
         set pin [$flop findITerm SCD]
@@ -231,12 +232,10 @@ foreach chain $chains index {0 1 2 3 4 5} {
         odb::dbNet_destroy $tied
     }
 
-    set length [expr {[llength $order] + 1 + $heads}]
+    set length [expr {[llength $order] + 2}]
     lappend lengths $length
     puts $record "chain $index group $group length $length"
-    if {$heads} {
-        puts $record "  scan_head_$index"
-    }
+    puts $record "  scan_head_$index"
     foreach flop $order {
         puts $record "  [$flop getName]"
     }

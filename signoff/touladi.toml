@@ -154,8 +154,8 @@ reason = "the 10 pF board load on every output lies inside the output pad's dela
 
 # Staggered scan clocks
 [[timing.offset]]
-name = ["scan_head_2", "scan_head_3", "scan_head_4", "scan_head_5"]
-reason = "in shift the head registers of clock groups 1 and 2 are clocked D and 2D after group 0 by the stagger delay lines, and their scan inputs pass copies of those lines"
+name = ["scan_head_*", "scan_tail_*"]
+reason = "in shift the stagger delay lines clock the three groups D apart, so every chain's head and tail register lies up to D from the mean clock arrival over all registers; the heads of groups 1 and 2 take their scan inputs through copies of those lines, and the tails all run on group 0"
 
 # Mutants
 [[mutants.keep]]

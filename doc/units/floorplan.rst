@@ -185,8 +185,9 @@ at the notch on to that ring.
 The ring is fed from the six core VDD and six core VSS pads alone, by three
 8 um feeds per pad. The pads carry VSS on TopMetal1 along their inner edge
 (2 to 20 um deep) and VDD on TopMetal2 behind it (23.5 to 38.5 um deep). Every
-other part of a pad is covered by its obstruction, and the I/O fillers'
-TopMetal1 obstruction reaches 80 um past their own edge, over the next pad. So
+other part of a pad is covered by its obstruction, and an I/O filler's
+TopMetal1 obstruction is 80 um wide whatever its size, so it lies over the next
+pad. So
 a VSS feed stops on TopMetal1 exactly at the edge of its bus, a VDD feed runs
 over the VSS bus on TopMetal2 and stops at the edge of the VDD bus, and no feed
 has a via inside a pad. A feed that must cross the other net's ring wire on

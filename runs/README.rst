@@ -1,0 +1,29 @@
+Runs
+====
+
+One row for each run that decided something. Timing is the functional mode at
+the slow corner (1.08 V, 125 C) with 5% derates and the specified uncertainty.
+Until the clock trees exist, clocks are ideal. Area is the standard-cell area
+placed in the core.
+
+.. table:: Run table
+
+   ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
+   Run   Commit   Stage reached             WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC    Area (um2)     Record
+   ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
+   s1    3b31bc2  synthesis, 4 slices       n/a       n/a       n/a         n/a         n/a    969,394        ``first_synthesis.rst``
+   p1    3b31bc2  detailed placement        +1.04     0.00      -0.52       0           n/a    1,136,798      ``scan_balance.rst``
+   b1    3b31bc2  testbench, 9 runs         n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   b3    5861a9d  testbench, 9 runs         n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   p2    5861a9d  detailed placement        +1.07     0.00      -0.54       0           n/a    1,227,532      ``scan_balance.rst``
+   b5    805d754  testbench, 9 runs         n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   b6    fb63855  testbench, 9 runs         n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   r0    6f203a5  detailed route, GDS       -3.390    -8.22     -0.078      0           274    1,310,704      ``first_route.rst``
+   r1    99b599b  detailed route, GDS       -0.254    -2.54     +0.023      0           3      1,310,756      ``first_route.rst``
+   ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
+
+For the placement runs, hold is reported before any hold repair and overflow is
+that of a trial global route. For the routed runs, WNS and TNS are the worst
+over the three modes at the slow corner, hold the worst at either corner, and
+DRC the router's own count of markers; r0 ran its later stages on an older
+placement. The sign-off command's figures are in ``signoff.rst``.

@@ -1,0 +1,48 @@
+Sign-off runs
+=============
+
+The sign-off command (``signoff``) was first run on the routed layout r1
+(commit ``99b599b``). The run was stopped after 31 minutes, while the deck's
+extra rules were still running one core each, so DRC, LVS, IR drop,
+gate-level simulation and mutants gave no verdict in it.
+
+.. table:: Sign-off on r1
+
+   ==============  ===========  =====================================================================
+   Check           Verdict      Detail
+   ==============  ===========  =====================================================================
+   lock, design    pass
+   size            pass
+   structure       pass
+   equiv           pass         scan_en and test_mode held at 0, scan outputs not compared
+   antenna         pass
+   placement       pass
+   parasitics      pass
+   grid, macros    pass
+   corners         pass
+   power           pass
+   bench           pass         14 of 14 items, 60 s of simulation
+   coverage        pass         lines and branches over 90%
+   constrained     pass
+   exceptions      pass
+   crossings       fail         691 crossings in ``func`` had no entry
+   electrical      fail         10 pF board load over the output pads' Liberty limits
+   slack           fail         func setup -0.404 ns, shift setup -0.826 ns at the slow corner
+   clocks          fail         port skew in ``shift`` of 9.1 ns, from the stagger
+   sdc             fail         port delays counted from the mean clock arrival, not the pad's edge
+   routing         fail         two pins on each port, a supply short at the notch, ports on TopMetal2
+   ==============  ===========  =====================================================================
+
+The run showed that at pads the port budgets count from the clock's edge at
+the pad. The constraints had counted them from the mean clock arrival over
+all registers, which in ``shift`` lies near group 1, and that choice had also
+moved the scan tails onto their own groups. With pin timing the tails return to
+group 0 as planned, the heads of groups 1 and 2 get fixed names for the offset
+list, and the crossings, the pads' board load and one Metal5 pin per port were
+added to the configuration and the flow (commits ``eb3e5da`` and ``2b0aeea``).
+
+A partial run on the next layout (r2) then showed hold misses on the scan
+inputs in ``shift`` (-4.30 ns into ``scan_head_4``) and ``capture`` (-2.74 ns
+into a group 0 head). With pin timing the data of a scan input sees the delay
+copy but not the 2.7 ns of clock tree below the group mux, and the 5% derates
+act on both 20 ns delay lines.
