@@ -32,7 +32,9 @@ room = seal.holes().sized(-round(SEAL_CLEARANCE / dbu))
 outlines = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
-    if "sealring" in name or name.startswith("VIA") or "FILL" in name.upper():
+    # The metal fill's own cells stay out of the keep-out, but the standard fill cells count,
+    # since they carry well and substrate layers.
+    if "sealring" in name or name.startswith("VIA") or ("FILL" in name.upper() and not name.startswith("sg13g2_")):
         continue
     outlines.insert(instance.bbox())
 outlines.merge()

@@ -165,3 +165,8 @@ reason = "its delays are its function, and the stagger delay lines act only in t
 [[mutants.keep]]
 module = "clock_mux"
 reason = "a kit mux cell whose second input, the test clock or the delayed scan data, is selected only in the test modes, which the scan shift simulation covers"
+
+# Registers that synthesis joined
+[[retimed]]
+registers = ["u_core.u_mrc.*"]
+reason = "synthesis joins the MRC's per-axis SRAM enable registers, which are equal from reset on, so the register-by-register comparison from a random start sees them differ; the equivalence checker proves the stitched netlist equal to the RTL"
