@@ -337,3 +337,8 @@ picture: $(DPLACE_DB)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)
+
+# Whole sign-off: the layout from a clean checkout, the sign-off command, then the project's checks
+.PHONY: signoff
+signoff: final
+	signoff run signoff/touladi.toml; status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status

@@ -46,3 +46,39 @@ inputs in ``shift`` (-4.30 ns into ``scan_head_4``) and ``capture`` (-2.74 ns
 into a group 0 head). With pin timing the data of a scan input sees the delay
 copy but not the 2.7 ns of clock tree below the group mux, and the 5% derates
 act on both 20 ns delay lines.
+
+Sign-off on r3
+--------------
+
+Layout r3 (commit ``2b0aeea``) was the first with pin timing and one Metal5 pin
+per port. Its run was stopped once DRC, LVS and the RTL comparison had
+reported, while the mutants were still running.
+
+.. table:: Sign-off on r3
+
+   ==============  ===========  =====================================================================
+   Check           Verdict      Detail
+   ==============  ===========  =====================================================================
+   slack           pass         57 of 57 items: setup, hold, recovery and removal in every mode and corner
+   sdc             pass         31 of 31 items, port delays against the pad's clock edge
+   crossings       pass         15 of 15 items
+   routing         pass         no router marker, open, short or wire above Metal5
+   ir              pass         static drop within 1.6% on VDD and VSS, fed at the core supply pads
+   gatesim         pass         every run on both netlists from four start states
+   bench           pass
+   coverage        pass
+   power, macros   pass
+   electrical      fail         one driver at 303.2 fF against 300 fF (``_3099_/Y``)
+   clocks          fail         port skew in shift: group 0's tails and heads 9 ns from the mean arrival
+   drc             fail         own Activ and poly fill too close to cells (AFil.c, AFil.d, GFil.d, GFil.e)
+   drc, density    fail         Metal2 to Metal5 below 25% in 5 to 8 windows of 800 um
+   lvs             fail         supply shorts and device layers over cells, from the same fill
+   rtl             fail         the MRC's joined SRAM enable registers differ from a random start
+   ==============  ===========  =====================================================================
+
+Each miss had a cause that the flow or the configuration could mend: every
+chain now starts on a head flop of fixed name and all heads and tails are
+offset registers (commit ``585de5f``), the fill's keep-out now includes the
+standard fill cells, and the MRC's enables are listed as joined registers
+(commit ``30b4e6b``). The metal density of the 800 um windows is not yet
+mended.
