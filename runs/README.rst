@@ -20,10 +20,14 @@ placed in the core.
    b6    fb63855  testbench, 9 runs         n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    r0    6f203a5  detailed route, GDS       -3.390    -8.22     -0.078      0           274    1,310,704      ``first_route.rst``
    r1    99b599b  detailed route, GDS       -0.254    -2.54     +0.023      0           3      1,310,756      ``first_route.rst``
+   r3    2b0aeea  sign-off, partial         +0.000    0.00      +0.000      0           n/a    1,313,000      ``signoff.rst``
+   r4    30b4e6b  sign-off                  +0.000    0.00      +0.000      0           4      1,313,065      ``signoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
 that of a trial global route. For the routed runs, WNS and TNS are the worst
 over the three modes at the slow corner, hold the worst at either corner, and
 DRC the router's own count of markers; r0 ran its later stages on an older
-placement. The sign-off command's figures are in ``signoff.rst``.
+placement. For r3 and r4 the slack columns only say that the sign-off command
+found no negative slack in any mode or corner, and DRC counts the deck's
+failing rules. The sign-off command's figures are in ``signoff.rst``.

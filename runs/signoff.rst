@@ -82,3 +82,47 @@ offset registers (commit ``585de5f``), the fill's keep-out now includes the
 standard fill cells, and the MRC's enables are listed as joined registers
 (commit ``30b4e6b``). The metal density of the 800 um windows is not yet
 mended.
+
+Sign-off on r4
+--------------
+
+Layout r4 (commit ``30b4e6b``) adds head flops on every chain, the offset
+list for all port registers, the fill's keep-out around the standard fill
+cells and the MRC's joined registers.
+
+.. table:: Sign-off on r4
+
+   ==============  ===========  =====================================================================
+   Check           Verdict      Detail
+   ==============  ===========  =====================================================================
+   slack           pass         57 of 57 items in ``func``, ``shift`` and ``capture`` at three corners
+   clocks          pass         15 of 15 items, with heads and tails as offset registers
+   sdc             pass         31 of 31 items
+   constrained     pass
+   exceptions      pass         the ``shift`` false paths rest on the scan shift simulation
+   electrical      pass         28 of 28 items
+   crossings       pass         15 of 15 items
+   routing         pass         5 of 5 items
+   antenna         pass
+   placement       pass
+   grid            pass
+   ir              pass         static drop within 1.6% on VDD and VSS, fed at the pads
+   power           pass
+   lvs             pass         26 of 26 items
+   rtl             pass         7 of 7 items
+   equiv           pass
+   gatesim         pass         18 of 18 items
+   bench           pass         14 of 14 items
+   coverage        pass         3 of 3 items
+   drc             fail         Metal2 to Metal5 under 25% in 5 to 8 windows of 800 um (M2Fil.h to M5Fil.h)
+   ==============  ===========  =====================================================================
+
+The mutant check of this run is recorded with CI's (``bench.rst``). The DRC
+density misses are listed in ``signoff/pending``. The project's own checks
+all pass on r4: 24 of 24 chain passes, no control output unknown after reset,
+stagger gaps of at least 3.09 ns with skew of at most 0.12 ns, hold buffers at
+0.94% of cell area, shift IR drop of 10.2 mV (VDD) and 9.9 mV (VSS), and 54.9%
+utilization of the free area.
+
+Apart from those windows the deck found nothing; the 795 Pad.fR markers where
+each bond pad meets its I/O cell are noted and not counted by the command.
