@@ -117,8 +117,12 @@ cells and the MRC's joined registers.
    drc             fail         Metal2 to Metal5 under 25% in 5 to 8 windows of 800 um (M2Fil.h to M5Fil.h)
    ==============  ===========  =====================================================================
 
-The mutant check of this run is recorded with CI's (``bench.rst``). The DRC
-density misses are listed in ``signoff/pending``. The project's own checks
+The run ended ``SIGNOFF FAIL``: DRC as above, the mutant score over all
+modules (17 of 30, open on its listed row), and the ``record`` check, which had
+no ``runs/signoff.csv`` to compare with. That file was then written from r4
+with ``--record`` (setup slack 0.697 ns, hold slack 0.068 ns, 58,547
+synthesized cells counting buffers and ties, power 5.39 mW on the workload).
+The DRC density misses are listed in ``signoff/pending``. The project's own checks
 all pass on r4: 24 of 24 chain passes, no control output unknown after reset,
 stagger gaps of at least 3.09 ns with skew of at most 0.12 ns, hold buffers at
 0.94% of cell area, shift IR drop of 10.2 mV (VDD) and 9.9 mV (VSS), and 54.9%
