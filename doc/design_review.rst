@@ -47,9 +47,9 @@ are named by their ``+test`` argument.
    S1    No low-pass after the mixer: the image at twice the carrier     high      A 16-tap image low-pass on each axis's I and Q, run by the        bench ``workload`` (axes at different
          has equal power, so two axes 90 degrees apart showed no                   filter engine after the mixer, with its history in                phases)
          average correlation in the MRC.                                           ``lowpass_history``.
-   S2    A reset cleared the MRC's sliding sums but not the history      high      A zero sweep of the nine signal-path SRAMs after every reset of   bench ``resets`` (CLEARING for the sweep
-         SRAMs, leaving a permanent error in the covariance.                       the signal path, before the first set.                            after each reset); decoding after a reset
-                                                                                                                                                     over stale history is not yet tested
+   S2    A reset cleared the MRC's sliding sums but not the history      high      A zero sweep of the nine signal-path SRAMs after every reset of   bench ``resets`` (CLEARING for the sweep),
+         SRAMs, leaving a permanent error in the covariance.                       the signal path, before the first set.                            bench ``fsk`` (decoding resumes after a
+                                                                                                                                                     signal-path reset in mid-traffic)
    S3    The comb canceller could not follow the real mains frequency,   high      A coarse period measurement on the fundamental at the CIC output  bench ``mains_low``, ``mains_high``
          so a template at 50.0 Hz averaged to zero at 49.9 Hz.                     loads the template step, and a fine loop on the previous-period   (MAINS_STEP within 0.002 bins, hum below
                                                                                    memory trims it inside a narrow window.                           a tenth)

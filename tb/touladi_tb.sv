@@ -836,6 +836,17 @@ module touladi_tb;
       check(stat_carrier_lock === 1'b0 && stat_timing_lock === 1'b0, "lock pins high in the signal-path reset");
       spi_read(ADDR_IRQ_FLAGS, data);
       check(data[3:2] === 2'b11, $sformatf("%s: IRQ_FLAGS 0x%04h after both locks fell", mode, data));
+
+      // Decoding after the reset
+      // The history SRAMs still hold the samples from before the reset, and the sweep
+      // must clear them so that the combiner's sliding sums start clean.
+      read_symbols(count);
+      rx_words.delete();
+      rx_times.delete();
+      write_register(ADDR_CTRL, shadow[ADDR_CTRL] & 16'hFFFE);
+      service_until($realtime + fsk_ns);
+      read_symbols(count);
+      compare_bits({mode, " after a signal-path reset"}, 12);
     end
   endtask
 
