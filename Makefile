@@ -237,7 +237,8 @@ SCAN_SHIFT := python3 scripts/scan_shift.py $(NETLIST_SIM_FILES) --bench tests/n
 RESET_X := python3 scripts/reset_x.py $(NETLIST_SIM_FILES) --bench tests/netlist/reset_x_tb.sv
 
 .PHONY: checks scan-shift reset-x utilization chain-order hold-buffers stagger shift-ir
-.PHONY: test-checks test-scan-shift test-reset-x test-utilization test-chain-order test-hold-buffers test-stagger
+.PHONY: test-checks test-scan-shift test-reset-x test-utilization test-chain-order test-hold-buffers test-stagger \
+  test-shift-ir test-shift-ir-cut
 .PHONY: test-shift-ir
 
 # The netlist is written again for every run, so that a failed write leaves none behind
@@ -326,9 +327,15 @@ test-hold-buffers:
 test-stagger:
 	$(call expect_failure,stagger,gap 0->1 +[0-2]\.,CHECK_EDIT=tests/cases/stagger_bad/short_line.tcl)
 
-test-shift-ir:
-	$(call expect_failure,shift-ir,shift-ir: FAIL,CHECK_EDIT=tests/cases/shift_ir_bad/no_top_straps.tcl \
+test-shift-ir: test-shift-ir-cut
+	$(call expect_failure,shift-ir,shift-ir: FAIL. VDD [0-9.]+ mV,CHECK_EDIT=tests/cases/shift_ir_bad/narrow_top_straps.tcl \
 	  IR_MAP_DIR=$(CHECKS_DIR)/shift_ir_bad)
+
+test-shift-ir-cut:
+	$(call expect_failure,shift-ir,without a PASS line,CHECK_EDIT=tests/cases/shift_ir_bad/no_top_straps.tcl \
+	  IR_MAP_DIR=$(CHECKS_DIR)/shift_ir_bad)
+	@grep -q 'Check connectivity failed' $(CHECKS_DIR)/shift_ir.log || \
+	  { echo "$@: FAIL, the grid was not found cut"; exit 1; }
 
 # Picture of the placed design
 picture: $(DPLACE_DB)

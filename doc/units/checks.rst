@@ -66,7 +66,8 @@ Checks
    * - ``shift-ir``
      - static drop of VDD and VSS at 1.25 times the shift power
      - at most 24 mV a rail
-     - three in four TopMetal1 strap pieces removed
+     - TopMetal1 and TopMetal2 straps a tenth as wide, and three in four
+       TopMetal1 strap pieces removed
 
 Scan shift
 ~~~~~~~~~~
@@ -149,5 +150,8 @@ Results
 
 Note that the group 1 to group 2 gap at the fast corner has only 66 ps in hand. The
 stagger figures rest on wire estimates from the placement and not on extracted
-parasitics. The shift IR bad case cuts the grid, so it fails on the connectivity check
+parasitics. The shift IR check has two bad cases. Narrowing every TopMetal1 and
+TopMetal2 strap to a tenth of its width keeps the grid whole and raises the drop over
+the limit (30.5 mV on VDD and 30.6 mV on VSS on the layout of run r4). Removing three in
+four TopMetal1 strap pieces cuts the grid, so that case fails on the connectivity check
 before any drop is computed.
