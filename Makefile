@@ -342,6 +342,11 @@ picture: $(DPLACE_DB)
 	PICTURE_DEF=$(FLOW_DIR)/6_dplace.def PICTURE_PNG=$(FLOW_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl
 
+# Picture of the routed design
+picture-routed: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl
+
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)
 

@@ -199,7 +199,22 @@ the grid is checked as fed from the pads only.
 
 Abutment joins the pads' supply buses into nets of their own. The core buses
 are moved onto VDD and VSS before the feeds are drawn, because the feeds would
-otherwise short two nets. Static IR drop has not been computed yet.
+otherwise short two nets. The static IR drop is recorded with each sign-off run.
+
+Fill
+----
+
+Fill cells without decap fill the rows before detailed routing. In the GDS, the
+kit's scripts draw the seal ring and the fill of Metal1 to TopMetal2, and our
+own script adds Activ and GatPoly fill in tiles kept 1.5 um clear of every cell
+outline. The kit's metal fill is a fixed grid of 1 um squares 1.5 to 2 um
+apart, so in the routed core of run r4 Metal2 to Metal5 stayed between 12% and 25% in
+some 800 um windows, under the 25% minimum. Our script therefore fills the room
+that stays 0.42 um from every wire and fill shape as well. The room is cut into
+5 um cells 0.42 um apart, because no filler may be wider than 5 um, and parts
+narrower than 1 um are removed. Metal2 takes every cell, Metal3 and Metal4 two
+in three, and Metal5 one in three, to keep each layer's global density under
+the 60% maximum.
 
 Scan chains
 -----------
