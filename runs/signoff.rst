@@ -130,3 +130,52 @@ utilization of the free area.
 
 Apart from those windows the deck found nothing; the 795 Pad.fR markers where
 each bond pad meets its I/O cell are noted and not counted by the command.
+
+Sign-off on r5
+--------------
+
+Layout r5 (commit ``e3ecc12``) is r4 built again from scratch. Synthesis and
+every layout stage gave the same netlist and DEF, byte for byte. Only the GDS
+differs: a fill of our own now goes into the room the kit's metal fill leaves
+on Metal2 to Metal5 (see the floorplan section of the specification). A
+DRC-only run on r4's layout with that fill had already passed every density
+rule before r5 was built.
+
+.. table:: Sign-off on r4 and r5
+
+   ==============  ==========================  ==========================
+   Check           r4                          r5
+   ==============  ==========================  ==========================
+   slack           57 of 57                    57 of 57
+   drc             M2Fil.h to M5Fil.h fail     no violation
+   lvs             pass                        pass
+   ir              0.10%                       0.10% (1.21 mV on VDD)
+   power           5.39 mW                     5.39 mW
+   mutants, all    17 of 30 (open)             17 of 30 (open)
+   record          no csv yet                  6 figures missing from csv
+   ==============  ==========================  ==========================
+
+r5 ended ``SIGNOFF FAIL`` on two items of bookkeeping and one open row. The
+``drc`` check failed only because the pending row for the density windows
+still stood while nothing failed under it; the row was removed after the run.
+The ``record`` check found six figures that the r4 record did not hold
+(``power_mw``, ``timed_endpoints``, ``exceptions`` and others), and the mutant
+score over all modules stayed open on its listed row. Every other check passed,
+with setup slack of 0.697 ns and hold slack of 0.068 ns.
+
+The kit's antenna deck counts a gate as protected when any diode joins its net
+through a higher metal. A stricter copy, in which only a diode already joined
+when each layer is drawn counts, was run by hand once on the GDS of r4, whose
+wiring r5 shares. It took 30 minutes and gave no marker on any layer. It is not
+one of the project's checks, since it has no failing case yet.
+
+The project's own checks (``make checks``) on r5 all passed, with the same
+figures as on r4::
+
+    scan-shift: PASS, 24 of 24 chain passes, chains of 2037 to 2097 flops at 25 ns
+    reset-x: PASS, 0 of 11 control outputs unknown in the 3 us after a 1.3 us reset
+    utilization: PASS, 1313065 um2 of cells, 54.9% of the free area against the 52% start
+    hold-buffers: PASS, 919 cells named hold*, 12345 um2 of 1313065 um2, 0.94% (limit 8%)
+    stagger: PASS, fast corner, gaps 3.54, 3.09 and 16.54 ns, skews 0.06, 0.08 and 0.04 ns
+    shift-ir: PASS, VDD 10.20 mV, VSS 9.89 mV at 1.25 times the shift power
+
