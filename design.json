@@ -63,7 +63,9 @@
     "inc": [],
     "data": [
       "tests/cases/frontend_adc.hex",
-      "tests/cases/frontend_expected.hex"
+      "tests/cases/frontend_expected.hex",
+      "tests/cases/chain_adc.hex",
+      "tests/cases/chain_expected.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -71,6 +73,7 @@
       "+test=workload",
       "+test=fsk",
       "+test=frontend",
+      "+test=chain",
       "+test=mains_low +mains_quarters=18",
       "+test=mains_high +mains_quarters=26",
       "+test=spi",

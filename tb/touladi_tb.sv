@@ -928,6 +928,57 @@ module touladi_tb;
     check(timed == 13, "timed ARM sweep not finished");
   endtask
 
+  // Signal chain, bit-true through the snapshot registers
+  // FSK holds the Costas correction at zero and COMB_CFG 0x00F4 holds the mains
+  // step at one bin per set, so every tap has an exact expected value.
+  logic [175:0] chain_sets [0:4095];
+
+  task automatic run_chain();
+    int compared [4] = '{0, 0, 0, 0};
+    int taps [6] = '{3, 1, 3, 2, 3, 0};
+    int line;
+    for (int i = 0; i < 4096; i++) chain_sets[i] = 176'h0;
+    for (int i = 0; i < 65536; i++) file_words[i] = 17'h10000;
+    $readmemh("tests/cases/chain_adc.hex", file_words);
+    $readmemh("tests/cases/chain_expected.hex", chain_sets);
+    file_word_count = 0;
+    while (file_word_count < 65536 && file_words[file_word_count][16] == 1'b0) file_word_count++;
+    expected_count = 0;
+    while (expected_count < 4096 && chain_sets[expected_count] != 176'h0) expected_count++;
+    check(file_word_count >= 3 * 40 && expected_count > 0, "chain vectors missing");
+    $display("chain: %0d ADC words, %0d expected sets", file_word_count, expected_count);
+
+    strap_fsk = 1'b1;
+    strap_mains60 = 1'b0;
+    source_kind = SOURCE_FILE;
+    restart_source();
+    power_up();
+    write_register(ADDR_CTRL, 16'h0003);
+    write_register(ADDR_COMB_CFG, 16'h00F4);
+    write_register(ADDR_CARRIER_STEP_HI, 16'h0021);
+    write_register(ADDR_CARRIER_STEP_LO, 16'h47AE);
+    wait_ns(1000.0);
+    aligned_dsp_release(16'h0002);
+
+    for (int capture = 0; ; capture++) begin
+      int tap = taps[capture % 6];
+      take_snapshot(tap);
+      line = int'(snap_set) - 1;
+      if (line < 0 || line >= expected_count) break;
+      for (int a = 0; a < 3; a++) begin
+        logic [15:0] expected = (tap == 3 && a == 2) ? 16'h0000 : chain_sets[line][175 - 48 * tap - 16 * a -: 16];
+        if (snap[a] !== expected) begin
+          fail($sformatf("chain set %0d tap %0d axis %0d: 0x%04h, expected 0x%04h", snap_set, tap, a, snap[a], expected));
+        end
+      end
+      compared[tap]++;
+      if (int'(snap_set) + 2 > expected_count) break;
+    end
+    $display("chain: %0d CIC, %0d channel filter, %0d comb and %0d combined sets compared",
+             compared[0], compared[1], compared[2], compared[3]);
+    check(compared[0] >= 4 && compared[1] >= 4 && compared[2] >= 4 && compared[3] >= 16, "too few chain sets compared");
+  endtask
+
   // Mains tracking and cancellation
   logic [15:0] comb_setting = 16'h0030;
 
@@ -1405,6 +1456,7 @@ module touladi_tb;
       "workload":   run_link(1'b0);
       "fsk":        run_link(1'b1);
       "frontend":   run_frontend();
+      "chain":      run_chain();
       "mains_low":  run_mains(1'b0, 49.5);
       "mains_high": run_mains(1'b1, 60.5);
       "spi":        run_spi();
