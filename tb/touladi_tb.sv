@@ -74,9 +74,24 @@ module touladi_tb;
   endfunction
 
   // Clocks
+  // clk_held keeps clk low from its next tick, and clk rises again at once when it
+  // is released, so a mode change can sit in a long low phase.
+  real clk_half_ns = 4.34;
+  bit  clk_held = 1'b0;
+
   initial begin
     read_arguments();
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    clk_half_ns = clk_period_ns / 2.0;
+    forever begin
+      #(clk_half_ns);
+      if (clk_held) begin
+        clk = 1'b0;
+        wait (!clk_held);
+        clk = 1'b1;
+      end else begin
+        clk = ~clk;
+      end
+    end
   end
 
   initial begin
@@ -172,6 +187,7 @@ module touladi_tb;
   bit launch_random = 1'b0;
   bit inject_early_frame = 1'b0;
   bit inject_missing_frame = 1'b0;
+  bit force_frame = 1'b0;
   bit extra_word_pending = 1'b0;
   longint error_word = -1;
   longint early_frame_word = -1;
@@ -298,7 +314,7 @@ module touladi_tb;
       if (word_index == restart_word) restart_source();
       compute_triple();
     end
-    adc_frame = (axis == 0);
+    adc_frame = (axis == 0) || force_frame;
     adc_data = 16'(sample[axis]);
     if (axis == 2 && inject_missing_frame) begin
       inject_missing_frame = 1'b0;
@@ -1173,6 +1189,22 @@ module touladi_tb;
     end
     spi_lag_ns = 5.0;
 
+    // Core clock stopped
+    // A read ends without an answer and returns 0x0000. A write frame with extra
+    // edges keeps the request of its 24th edge, which is made once clk runs again.
+    stop_clock();
+    spi_read(ADDR_LOCK_CFG, data);
+    check_equal("LOCK_CFG read with the core clock stopped", data, 16'h0000);
+    clk_held = 1'b0;
+    wait_ns(1000.0);
+    stop_clock();
+    spi_frame({1'b0, ADDR_IRQ_MASK, 16'h000A, 8'h00}, 32, 0);
+    shadow[ADDR_IRQ_MASK] = 16'h000A;
+    wait_ns(1000.0);
+    clk_held = 1'b0;
+    wait_ns(1000.0);
+    check_configuration("after a write with the core clock stopped");
+
     // Interrupt flags and pin
     write_register(ADDR_CTRL, 16'h0000);
     wait_ns(3000.0);
@@ -1227,6 +1259,45 @@ module touladi_tb;
       check(!(outcome[i] == 1 && outcome[i - 1] == 0), "set against clear changes outcome more than once");
     end
     check_configuration("at the end");
+
+    // Test modes
+    // The ADC logic runs on clk and takes rst_n directly, so a frame bit on every
+    // word must raise the framing flag and irq within a few test clocks.
+    write_register(ADDR_CTRL, 16'h0001);
+    write_register(ADDR_IRQ_MASK, 16'h0010);
+    write_register(ADDR_IRQ_FLAGS, 16'h001F);
+    wait (!spi_busy);
+    wait_ns(spi_free_at - $realtime);
+    #(3.0 * clk_period_ns);
+    check(irq === 1'b0, "irq high before the test mode");
+    change_mode(1'b1, 12.5);
+    force_frame = 1'b1;
+    wait_ns(2000.0);
+    check(irq === 1'b1, "irq low after framing errors in the test mode");
+    force_frame = 1'b0;
+    change_mode(1'b0, clk_period_ns / 2.0);
+    pulse_reset();
+    expect_register(ADDR_ID, CHIP_ID, "ID after leaving the test mode");
+    expect_register(ADDR_IRQ_FLAGS, 16'h0000, "IRQ_FLAGS after leaving the test mode");
+  endtask
+
+  task automatic stop_clock();
+    wait (!spi_busy);
+    @(posedge clk);
+    clk_held = 1'b1;
+  endtask
+
+  // Mode change
+  // test_mode changes 37 ns after a rising edge of clk, which is held low until
+  // 50 ns after that edge, as the tester does it.
+  task automatic change_mode(input bit test, input real half_ns);
+    @(posedge clk);
+    clk_held = 1'b1;
+    #37.0;
+    test_mode = test;
+    clk_half_ns = half_ns;
+    #13.0;
+    clk_held = 1'b0;
   endtask
 
   // Symbol buffer
