@@ -74,7 +74,7 @@
       "+test=fsk",
       "+test=frontend",
       "+test=chain",
-      "+test=mains_low +mains_quarters=18",
+      "+test=mains_low +mains_quarters=16",
       "+test=mains_high +mains_quarters=26",
       "+test=spi",
       "+test=symbols",

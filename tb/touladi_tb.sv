@@ -1008,6 +1008,7 @@ module touladi_tb;
     real power [2] = '{0.0, 0.0};
     real axis_power [2][3] = '{'{0.0, 0.0, 0.0}, '{0.0, 0.0, 0.0}};
     real ratio;
+    int changes;
     strap_mains60 = sixty;
     strap_fsk = 1'b0;
     source_kind = SOURCE_SIGNAL;
@@ -1040,7 +1041,20 @@ module touladi_tb;
              frequency, step, expected_step, error_bins);
     check(error_bins < 0.002 && error_bins > -0.002, "MAINS_STEP off the mains frequency");
 
-    for (int capture = 0; capture < 16; capture++) begin
+    // The sign-sign loop keeps moving the step inside the coarse window, by 2^-13
+    // bins per sample and set at this tracking shift, so one read per set sees it
+    // change. Between coarse values a held loop would read the same step throughout.
+    changes = 0;
+    for (int read = 0; read < 16; read++) begin
+      logic [15:0] previous_step = step;
+      wait_sets(1.0);
+      spi_read(ADDR_MAINS_STEP, step);
+      if (step != previous_step) changes++;
+    end
+    $display("mains %0.1f Hz: MAINS_STEP changed in %0d of 16 sets", frequency, changes);
+    check(changes >= 3, "fine tracking loop not moving the step");
+
+    for (int capture = 0; capture < 32; capture++) begin
       int tap = 1 + (capture % 2);
       take_snapshot(tap);
       for (int a = 0; a < 3; a++) begin
@@ -1528,7 +1542,7 @@ module touladi_tb;
       "fsk":        run_link(1'b1);
       "frontend":   run_frontend();
       "chain":      run_chain();
-      "mains_low":  run_mains(1'b0, 49.5);
+      "mains_low":  run_mains(1'b0, 49.0);
       "mains_high": run_mains(1'b1, 60.5);
       "spi":        run_spi();
       "symbols":    run_symbols();
