@@ -65,7 +65,8 @@
       "tests/cases/frontend_adc.hex",
       "tests/cases/frontend_expected.hex",
       "tests/cases/chain_adc.hex",
-      "tests/cases/chain_expected.hex"
+      "tests/cases/chain_expected.hex",
+      "tests/cases/chain_symbols.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -948,9 +948,13 @@ module touladi_tb;
   // FSK holds the Costas correction at zero and COMB_CFG 0x00F4 holds the mains
   // step at one bin per set, so every tap has an exact expected value.
   logic [175:0] chain_sets [0:4095];
+  logic [16:0] chain_symbols [0:511];
 
   task automatic run_chain();
     int compared [4] = '{0, 0, 0, 0};
+    int symbol_count;
+    logic [15:0] count;
+    logic [15:0] word;
     int taps [6] = '{3, 1, 3, 2, 3, 0};
     int line;
     for (int i = 0; i < 4096; i++) chain_sets[i] = 176'h0;
@@ -961,8 +965,12 @@ module touladi_tb;
     while (file_word_count < 65536 && file_words[file_word_count][16] == 1'b0) file_word_count++;
     expected_count = 0;
     while (expected_count < 4096 && chain_sets[expected_count] != 176'h0) expected_count++;
-    check(file_word_count >= 3 * 40 && expected_count > 0, "chain vectors missing");
-    $display("chain: %0d ADC words, %0d expected sets", file_word_count, expected_count);
+    for (int i = 0; i < 512; i++) chain_symbols[i] = 17'h10000;
+    $readmemh("tests/cases/chain_symbols.hex", chain_symbols);
+    symbol_count = 0;
+    while (symbol_count < 512 && chain_symbols[symbol_count][16] == 1'b0) symbol_count++;
+    check(file_word_count >= 3 * 40 && expected_count > 0 && symbol_count > 0, "chain vectors missing");
+    $display("chain: %0d ADC words, %0d expected sets, %0d symbol words", file_word_count, expected_count, symbol_count);
 
     strap_fsk = 1'b1;
     strap_mains60 = 1'b0;
@@ -973,6 +981,8 @@ module touladi_tb;
     write_register(ADDR_COMB_CFG, 16'h00F4);
     write_register(ADDR_CARRIER_STEP_HI, 16'h0021);
     write_register(ADDR_CARRIER_STEP_LO, 16'h47AE);
+    write_register(ADDR_SYMBOL_STEP, 16'h4000);
+    write_register(ADDR_LOCK_CFG, 16'h0020);
     wait_ns(1000.0);
     aligned_dsp_release(16'h0002);
 
@@ -993,6 +1003,18 @@ module touladi_tb;
     $display("chain: %0d CIC, %0d channel filter, %0d comb and %0d combined sets compared",
              compared[0], compared[1], compared[2], compared[3]);
     check(compared[0] >= 4 && compared[1] >= 4 && compared[2] >= 4 && compared[3] >= 16, "too few chain sets compared");
+
+    // Symbol words of the same sets, in order, once the last set is through
+    wait_for_set(expected_count + 1);
+    spi_read(ADDR_SYM_COUNT, count);
+    check(int'(count) >= symbol_count, $sformatf("chain: %0d symbol words, expected at least %0d", count, symbol_count));
+    for (int k = 0; k < symbol_count; k++) begin
+      spi_read(ADDR_SYM_DATA, word);
+      if (word !== chain_symbols[k][15:0]) begin
+        fail($sformatf("chain symbol word %0d: 0x%04h, expected 0x%04h", k, word, chain_symbols[k][15:0]));
+      end
+    end
+    $display("chain: %0d symbol words compared", symbol_count);
   endtask
 
   // Mains tracking and cancellation

@@ -13,6 +13,7 @@ sys.path.insert(0, str(ROOT / "tests" / "unit" / "comb"))
 
 import mixer_check  # noqa: E402
 import mrc_check  # noqa: E402
+import symbol_path  # noqa: E402
 import touladi_model  # noqa: E402
 
 CASES = pathlib.Path(__file__).resolve().parent
@@ -64,6 +65,9 @@ CHAIN_SEED = 0x1F2E3D4C
 CHAIN_NOISE = 60
 CHAIN_CARRIER_STEP = 0x2147AE
 CHAIN_COMB_CFG = 0x00F4
+CHAIN_SYMBOL_STEP = 0x4000
+CHAIN_LOOP_GAINS = 0x7332
+CHAIN_LOCK_CFG = 0x0020
 CHAIN_TONES = ((3350.0, 1.0), (2725.0, 0.45))
 CHAIN_AXES = (
     (150.0, 0.3, 300.0, (700.0, 100.0)),
@@ -132,6 +136,12 @@ def write_chain(header):
     (CASES / "chain_adc.hex").write_text(header + "".join(hex16(word) + "\n" for word in words))
     lines = ["".join(hex16(value) for value in row) + "\n" for row in rows]
     (CASES / "chain_expected.hex").write_text(header + "".join(lines))
+
+    path = symbol_path.SymbolPath(CHAIN_SYMBOL_STEP, CHAIN_LOOP_GAINS, CHAIN_LOCK_CFG)
+    symbols = [path.push(int(i), int(q)) for i, q in combined]
+    symbols = [word for word in symbols if word is not None]
+    (CASES / "chain_symbols.hex").write_text(header + "".join(hex16(word) + "\n" for word in symbols))
+    print(f"chain_symbols.hex: {len(symbols)} symbol words")
     powers = np.cumsum((baseband.astype(np.float64) ** 2).sum(axis=2), axis=0)
     print(f"chain_adc.hex: {len(words)} words, chain_expected.hex: {len(rows)} sets")
     print(f"peak baseband {int(np.abs(baseband).max())}, peak combined {int(np.abs(combined).max())}, "
