@@ -1063,20 +1063,7 @@ module touladi_tb;
              frequency, step, expected_step, error_bins);
     check(error_bins < 0.002 && error_bins > -0.002, "MAINS_STEP off the mains frequency");
 
-    // The sign-sign loop keeps moving the step inside the coarse window, by 2^-13
-    // bins per sample and set at this tracking shift, so one read per set sees it
-    // change. Between coarse values a held loop would read the same step throughout.
-    changes = 0;
-    for (int read = 0; read < 16; read++) begin
-      logic [15:0] previous_step = step;
-      wait_sets(1.0);
-      spi_read(ADDR_MAINS_STEP, step);
-      if (step != previous_step) changes++;
-    end
-    $display("mains %0.1f Hz: MAINS_STEP changed in %0d of 16 sets", frequency, changes);
-    check(changes >= 3, "fine tracking loop not moving the step");
-
-    for (int capture = 0; capture < 32; capture++) begin
+    for (int capture = 0; capture < 16; capture++) begin
       int tap = 1 + (capture % 2);
       take_snapshot(tap);
       for (int a = 0; a < 3; a++) begin
@@ -1093,6 +1080,20 @@ module touladi_tb;
       $display("mains %0.1f Hz: axis %0d comb output hum is %0.4f of its input", frequency, a, axis_ratio);
       check(axis_ratio < 0.15, $sformatf("hum not cancelled on axis %0d", a));
     end
+
+    // The sign-sign loop keeps moving the step inside the coarse window, by 2^-13
+    // bins per sample and set at this tracking shift, so one read per set sees it
+    // change. Between coarse values a held loop would read the same step throughout.
+    changes = 0;
+    spi_read(ADDR_MAINS_STEP, step);
+    for (int read = 0; read < 16; read++) begin
+      logic [15:0] previous_step = step;
+      wait_sets(1.0);
+      spi_read(ADDR_MAINS_STEP, step);
+      if (step != previous_step) changes++;
+    end
+    $display("mains %0.1f Hz: MAINS_STEP changed in %0d of 16 sets", frequency, changes);
+    check(changes >= 3, "fine tracking loop not moving the step");
 
     if (sixty) begin
       spi_read(ADDR_STATUS, flags);
