@@ -75,8 +75,8 @@
       "+test=fsk",
       "+test=frontend",
       "+test=chain",
-      "+test=mains_low +mains_quarters=16",
-      "+test=mains_high +mains_quarters=26",
+      "+test=mains_low +mains_quarters=16 +core_period_ns=34.72",
+      "+test=mains_high +mains_quarters=26 +core_period_ns=34.72",
       "+test=spi",
       "+test=symbols",
       "+test=resets +seed=1",

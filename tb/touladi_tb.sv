@@ -66,10 +66,13 @@ module touladi_tb;
   int errors = 0;
   string first_error = "";
 
+  // +core_period_ns overrides the clock period for runs that only check per-set results
   function automatic void read_arguments();
+    real core_period_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 8.68;
+    if ($value$plusargs("core_period_ns=%f", core_period_ns)) clk_period_ns = core_period_ns;
     adc_start_ns = 1.0 + real'((seed * 37) % 300) / 10.0;
   endfunction
 
@@ -1111,10 +1114,14 @@ module touladi_tb;
       spi_read(ADDR_IRQ_FLAGS, flags);
       check(flags[1] === 1'b1, "IRQ_FLAGS.1 not set by a dropped word");
       check(irq === 1'b0, "irq high with every flag masked");
+      // The write is made within 9 core cycles of its last edge and irq follows
+      // one cycle later, which the frame's tail covers only at the operating clock.
       write_register(ADDR_IRQ_MASK, 16'h0002);
-      #(3.0 * clk_period_ns);
+      #(10.0 * clk_period_ns);
       check(irq === 1'b1, "irq low with the overflow flag set and enabled");
-      write_register(ADDR_SYMBOL_STEP, DEFAULT_SYMBOL_STEP);
+      // The signal path is held, so no word comes or drops between the clear, the
+      // read and the count. The buffer keeps its words through that reset.
+      write_register(ADDR_CTRL, 16'h0001);
       write_register(ADDR_IRQ_FLAGS, 16'h0002);
       spi_read(ADDR_IRQ_FLAGS, flags);
       check(flags[1] === 1'b0, "overflow flag not cleared");
