@@ -64,7 +64,6 @@ CHAIN_SETS = 112
 CHAIN_SEED = 0x1F2E3D4C
 CHAIN_NOISE = 60
 CHAIN_CARRIER_STEP = 0x2147AE
-CHAIN_COMB_CFG = 0x00F4
 CHAIN_SYMBOL_STEP = 0x4000
 CHAIN_LOOP_GAINS = 0x7332
 CHAIN_LOCK_CFG = 0x0020
@@ -95,10 +94,11 @@ def chain_words():
 def chain_expected(channel):
     """Comb, mixer, image low-pass and combiner outputs of every set.
 
-    COMB_CFG holds the tracking loop (g = 15), so the template step stays at exactly one
-    bin per set with no fraction. Every bin is then read once before its first update
-    within 512 sets, and the comb output equals its input. CTRL.FSK holds the Costas
-    correction at zero, so the carrier phase advances by CARRIER_STEP alone.
+    COMB_CFG 0x00F4 holds the tracking loop, so the template step stays at exactly one
+    bin per set with no fraction. The second bin of each read then gets a zero update,
+    every bin read within 512 sets is still zero, and the comb output equals its input.
+    CTRL.FSK holds the Costas correction at zero, so the carrier phase advances by
+    CARRIER_STEP alone.
     """
     if len(channel) >= 512:
         sys.exit("the comb template is read back after 512 sets, which this computation leaves out")

@@ -1,9 +1,4 @@
-"""Symbol timing, FSK decisions and lock bits of the chain vectors, bit for bit.
-
-The combined samples go through the Gardner loop, the FSK discriminator and the
-Costas lock average with the word widths, digit-serial products and truncations of
-the RTL, one sample at a time. Only the FSK case is written out.
-"""
+"""Gardner loop, FSK decisions and lock bits of the chain vectors, bit for bit (FSK only)."""
 
 
 def wrap(value, bits):
