@@ -1,5 +1,5 @@
-Testbench runs (b1 to b5)
-=========================
+Testbench runs
+==============
 
 The testbench drives the pads as the board does and was written from the
 specification. It runs under the sign-off command's ``bench`` check in
@@ -51,3 +51,110 @@ bench: with a BPSK carrier of 3,000 LSB on the axis, the measured step wanders
 by about 0.015 bins, because the unshaped BPSK of the bench has sidelobes at
 50 Hz. The workload run still decodes, but the hum cancellation with a carrier
 present is not yet shown.
+
+Mutant survivors (m3 to m5)
+---------------------------
+
+The sign-off command's ``mutants`` check draws 30 mutants over all modules and 20
+more in control logic from the RTL text, so every run meets the same ones. Run m3
+repeated the check on the bench as it stood at commit ``b498aff`` and caught 17 of
+30 and 14 of 20, as m2 had. Most survivors sat behind the combined output, where the bench
+only checked decided bits, or needed a condition that no run set up.
+
+We added four things. The ``chain`` run plays generated ADC words in FSK with the
+mains loop held, which gives every snapshot tap and every symbol word an exact
+value, and compares CIC, FSK channel filter, comb, combined I and Q and 27 symbol
+words bit for bit. The expected values come from the model's front end, the bit-exact
+mixer and combiner computations of the unit benches, and a new bit-exact computation
+of the Gardner loop, the FSK discriminator and both lock averages. All of it matched
+the RTL on its first run. The ``spi`` run stops ``clk`` around a read and a write
+frame, and ends in the capture mode with framing errors on the ADC bus. The low mains
+run moved from 49.5 Hz to 49.0 Hz and reads MAINS_STEP once a set for 16 sets after
+the hum measurement, which must show the fine loop moving.
+
+.. table:: Survivors of m3 and what catches them now
+
+   ======  ===========================================================  =======================================
+   Mutant  Change                                                       Caught in m4 and m5 by
+   ======  ===========================================================  =======================================
+   5       mixer Booth 2a rows at digits 000 and 111, not 011 and 100   ``chain``, combined output of set 51
+   9       bit 9 of one covariance ring register stuck at 0             ``chain``, combined output of set 9
+   20      bit 3 of a Y low-pass tap stuck at 1                         ``chain``, combined output of set 11
+   22      ADC reset stuck low in the test modes                        ``spi``, no framing flag in capture
+   27      bit 7 of the Gardner lock metric stuck at 0                  ``chain``, timing lock bit of word 6
+   28      bit 11 of the Y coarse period stuck at 0 in one state        ``mains_low``, Y hum 1.09 of its input
+   12      previous-period memory of X never read                       ``mains_low``, MAINS_STEP never changes
+   90      Gardner ``mu`` never loaded from the divider                 ``chain``, soft value of word 24
+   104     SPI address reloaded after the request                       ``spi``, write with ``clk`` stopped
+   110     X imaginary weight overwritten in the unused weight steps    ``chain``, combined output of set 25
+   ======  ===========================================================  =======================================
+
+Six survivors of the draw over all modules change nothing that a test at the pins
+can see under the specified conditions, and they are left as they are.
+
+- 2 inverts ``u_gardner.crossing``. The inverted value also feeds the register's own
+  hold path, so it toggles on every gated edge, and it is read 35 and 45 edges after
+  each load, an odd count that undoes the inversion. The symbol words of every run
+  are unchanged.
+- 6 lets the engine restart its channel phase while busy once all three CIC strobes
+  have arrived. At any clock the specification allows, the next set's strobes come
+  about 4,400 cycles after the engine goes idle.
+- 15 adds a read to every write of the Y history memory. The written word then
+  appears on ``A_DOUT``, which no flop takes until the next read.
+- 16 forces ``snap_seen_y`` once ARM is set. It matters only if a Z output follows an
+  X output with no Y output between them after ARM, which the axis tags never give.
+- 18 inverts one bit of the read pointer seen by the ADC side of the FIFO. That
+  changes the full flag only, and the FIFO fills only while ``clk`` is stopped with
+  ADC words arriving, a case that the specification leaves open.
+- 23 holds the Y comb canceller's clock gate open in operation. Every register of
+  the unit keeps its value when its own enable is low, so only power changes.
+
+Three control survivors sit in the mains tracking of the comb cancellers. Mutant 96
+stops the fine loop of Z, and 103 and 109 change which pair of periods the coarse
+measurement of X and Y adds up. The runs did not show them: the step of X stayed
+within 0.002 bins per sample and kept moving, and every hum ratio stayed within its
+limit.
+
+A first version of the mains change took 16 snapshots a tap. It moved the instants
+of the 60.5 Hz hum measurement, and in a sign-off between m3 and m4 mutant 29 (Z
+tracking stuck upwards) passed with a hum ratio of 0.089, where 8 snapshots give
+0.102 against the limit of 0.1. The runs keep 8 snapshots a tap, and the fine-loop
+reads follow the hum measurement.
+
+The model and the RTL differ in one place that no check covers. The specification
+interpolates the comb template on bits [31:12] of the bins, and the model does so,
+but the RTL takes the slope and the offset from bits [31:16]. In the ``chain`` run
+every template bin that is read is still zero, where both give the same output.
+
+Bench time
+~~~~~~~~~~
+
+The mains runs take 70% of the simulated time, because the template needs about six
+mains periods to learn at 60.5 Hz, and 22 quarter periods instead of 26 left 0.103
+of the hum (limit 0.1). They now clock the core at 34.72 ns, a quarter of the
+operating rate, since they check only per-set results. The 60.5 Hz run printed the
+same MAINS_STEP values and hum ratios at 8.68, 17.36 and 34.72 ns, and the mutants
+that the two runs catch were caught at 34.72 ns as well. Two checks at the end of
+the 49.0 Hz run had passed by their timing alone and failed at the slower clock. The
+irq check after the overflow now waits the 9 cycles in which a write is made, plus
+one. The pop from the full buffer and the count after it are now taken with the
+signal path held, because at 34.72 ns a new word arrived between them.
+
+.. table:: Sign-off runs of the bench
+
+   ====  ========  ====  =========  ========  =========  ==========  ========  =============
+   Run   Commit    Runs  Simulated  Run time  Mutant     All (bar    Control   Lines and
+                         (ms)       (s)       check (s)  26 of 30)   (bar 14)  branches (%)
+   ====  ========  ====  =========  ========  =========  ==========  ========  =============
+   m3    b498aff   9     279.3      81.7      1,322      17          14        97.7, 97.1
+   m4    87848d3   10    275.9      73.3      1,047      24          17        97.7, 97.2
+   m5    828bfee   10    275.9      33.5      604        24          17        97.7, 97.2
+   ====  ========  ====  =========  ========  =========  ==========  ========  =============
+
+Run time is the simulator time of all runs that the ``bench`` check reports, on a
+shared machine, so the same run can differ by a few seconds between sign-offs (``fsk``
+took 13.0 s in m3 and 8.6 s in m5 for the same simulation). In m5 the two mains runs
+took 7.3 s and 5.8 s, against 29.3 s and 23.7 s in m3. The verdicts of every mutant
+are the same in m4 and m5. The draw over all modules stays below its bar of 26,
+because six of its survivors cannot be seen at the pins, and gate-level simulation of
+the new sections (clock stop, capture mode) was not run here.
