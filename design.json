@@ -63,7 +63,10 @@
     "inc": [],
     "data": [
       "tests/cases/frontend_adc.hex",
-      "tests/cases/frontend_expected.hex"
+      "tests/cases/frontend_expected.hex",
+      "tests/cases/chain_adc.hex",
+      "tests/cases/chain_expected.hex",
+      "tests/cases/chain_symbols.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -71,8 +74,9 @@
       "+test=workload",
       "+test=fsk",
       "+test=frontend",
-      "+test=mains_low +mains_quarters=18",
-      "+test=mains_high +mains_quarters=26",
+      "+test=chain",
+      "+test=mains_low +mains_quarters=16 +core_period_ns=34.72",
+      "+test=mains_high +mains_quarters=26 +core_period_ns=34.72",
       "+test=spi",
       "+test=symbols",
       "+test=resets +seed=1",

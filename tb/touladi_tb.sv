@@ -66,17 +66,35 @@ module touladi_tb;
   int errors = 0;
   string first_error = "";
 
+  // +core_period_ns overrides the clock period for runs that only check per-set results
   function automatic void read_arguments();
+    real core_period_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 8.68;
+    if ($value$plusargs("core_period_ns=%f", core_period_ns)) clk_period_ns = core_period_ns;
     adc_start_ns = 1.0 + real'((seed * 37) % 300) / 10.0;
   endfunction
 
   // Clocks
+  // clk_held keeps clk low from its next tick, and clk rises again at once when it
+  // is released, so a mode change can sit in a long low phase.
+  real clk_half_ns = 4.34;
+  bit  clk_held = 1'b0;
+
   initial begin
     read_arguments();
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    clk_half_ns = clk_period_ns / 2.0;
+    forever begin
+      #(clk_half_ns);
+      if (clk_held) begin
+        clk = 1'b0;
+        wait (!clk_held);
+        clk = 1'b1;
+      end else begin
+        clk = ~clk;
+      end
+    end
   end
 
   initial begin
@@ -172,6 +190,7 @@ module touladi_tb;
   bit launch_random = 1'b0;
   bit inject_early_frame = 1'b0;
   bit inject_missing_frame = 1'b0;
+  bit force_frame = 1'b0;
   bit extra_word_pending = 1'b0;
   longint error_word = -1;
   longint early_frame_word = -1;
@@ -298,7 +317,7 @@ module touladi_tb;
       if (word_index == restart_word) restart_source();
       compute_triple();
     end
-    adc_frame = (axis == 0);
+    adc_frame = (axis == 0) || force_frame;
     adc_data = 16'(sample[axis]);
     if (axis == 2 && inject_missing_frame) begin
       inject_missing_frame = 1'b0;
@@ -928,6 +947,79 @@ module touladi_tb;
     check(timed == 13, "timed ARM sweep not finished");
   endtask
 
+  // Signal chain, bit-true through the snapshot registers
+  // FSK holds the Costas correction at zero and COMB_CFG 0x00F4 holds the mains
+  // step at one bin per set, so every tap has an exact expected value.
+  logic [175:0] chain_sets [0:4095];
+  logic [16:0] chain_symbols [0:511];
+
+  task automatic run_chain();
+    int compared [4] = '{0, 0, 0, 0};
+    int symbol_count;
+    logic [15:0] count;
+    logic [15:0] word;
+    int taps [6] = '{3, 1, 3, 2, 3, 0};
+    int line;
+    for (int i = 0; i < 4096; i++) chain_sets[i] = 176'h0;
+    for (int i = 0; i < 65536; i++) file_words[i] = 17'h10000;
+    $readmemh("tests/cases/chain_adc.hex", file_words);
+    $readmemh("tests/cases/chain_expected.hex", chain_sets);
+    file_word_count = 0;
+    while (file_word_count < 65536 && file_words[file_word_count][16] == 1'b0) file_word_count++;
+    expected_count = 0;
+    while (expected_count < 4096 && chain_sets[expected_count] != 176'h0) expected_count++;
+    for (int i = 0; i < 512; i++) chain_symbols[i] = 17'h10000;
+    $readmemh("tests/cases/chain_symbols.hex", chain_symbols);
+    symbol_count = 0;
+    while (symbol_count < 512 && chain_symbols[symbol_count][16] == 1'b0) symbol_count++;
+    check(file_word_count >= 3 * 40 && expected_count > 0 && symbol_count > 0, "chain vectors missing");
+    $display("chain: %0d ADC words, %0d expected sets, %0d symbol words", file_word_count, expected_count, symbol_count);
+
+    strap_fsk = 1'b1;
+    strap_mains60 = 1'b0;
+    source_kind = SOURCE_FILE;
+    restart_source();
+    power_up();
+    write_register(ADDR_CTRL, 16'h0003);
+    write_register(ADDR_COMB_CFG, 16'h00F4);
+    write_register(ADDR_CARRIER_STEP_HI, 16'h0021);
+    write_register(ADDR_CARRIER_STEP_LO, 16'h47AE);
+    write_register(ADDR_SYMBOL_STEP, 16'h4000);
+    write_register(ADDR_LOCK_CFG, 16'h0020);
+    wait_ns(1000.0);
+    aligned_dsp_release(16'h0002);
+
+    for (int capture = 0; ; capture++) begin
+      int tap = taps[capture % 6];
+      take_snapshot(tap);
+      line = int'(snap_set) - 1;
+      if (line < 0 || line >= expected_count) break;
+      for (int a = 0; a < 3; a++) begin
+        logic [15:0] expected = (tap == 3 && a == 2) ? 16'h0000 : chain_sets[line][175 - 48 * tap - 16 * a -: 16];
+        if (snap[a] !== expected) begin
+          fail($sformatf("chain set %0d tap %0d axis %0d: 0x%04h, expected 0x%04h", snap_set, tap, a, snap[a], expected));
+        end
+      end
+      compared[tap]++;
+      if (int'(snap_set) + 2 > expected_count) break;
+    end
+    $display("chain: %0d CIC, %0d channel filter, %0d comb and %0d combined sets compared",
+             compared[0], compared[1], compared[2], compared[3]);
+    check(compared[0] >= 4 && compared[1] >= 4 && compared[2] >= 4 && compared[3] >= 16, "too few chain sets compared");
+
+    // Symbol words of the same sets, in order, once the last set is through
+    wait_for_set(expected_count + 1);
+    spi_read(ADDR_SYM_COUNT, count);
+    check(int'(count) >= symbol_count, $sformatf("chain: %0d symbol words, expected at least %0d", count, symbol_count));
+    for (int k = 0; k < symbol_count; k++) begin
+      spi_read(ADDR_SYM_DATA, word);
+      if (word !== chain_symbols[k][15:0]) begin
+        fail($sformatf("chain symbol word %0d: 0x%04h, expected 0x%04h", k, word, chain_symbols[k][15:0]));
+      end
+    end
+    $display("chain: %0d symbol words compared", symbol_count);
+  endtask
+
   // Mains tracking and cancellation
   logic [15:0] comb_setting = 16'h0030;
 
@@ -941,6 +1033,7 @@ module touladi_tb;
     real power [2] = '{0.0, 0.0};
     real axis_power [2][3] = '{'{0.0, 0.0, 0.0}, '{0.0, 0.0, 0.0}};
     real ratio;
+    int changes;
     strap_mains60 = sixty;
     strap_fsk = 1'b0;
     source_kind = SOURCE_SIGNAL;
@@ -991,6 +1084,20 @@ module touladi_tb;
       check(axis_ratio < 0.15, $sformatf("hum not cancelled on axis %0d", a));
     end
 
+    // The sign-sign loop keeps moving the step inside the coarse window, by 2^-13
+    // bins per sample and set at this tracking shift, so one read per set sees it
+    // change. Between coarse values a held loop would read the same step throughout.
+    changes = 0;
+    spi_read(ADDR_MAINS_STEP, step);
+    for (int read = 0; read < 16; read++) begin
+      logic [15:0] previous_step = step;
+      wait_sets(1.0);
+      spi_read(ADDR_MAINS_STEP, step);
+      if (step != previous_step) changes++;
+    end
+    $display("mains %0.1f Hz: MAINS_STEP changed in %0d of 16 sets", frequency, changes);
+    check(changes >= 3, "fine tracking loop not moving the step");
+
     if (sixty) begin
       spi_read(ADDR_STATUS, flags);
       check(flags[1:0] === 2'b00 && stat_carrier_lock === 1'b0 && stat_timing_lock === 1'b0,
@@ -1007,10 +1114,14 @@ module touladi_tb;
       spi_read(ADDR_IRQ_FLAGS, flags);
       check(flags[1] === 1'b1, "IRQ_FLAGS.1 not set by a dropped word");
       check(irq === 1'b0, "irq high with every flag masked");
+      // The write is made within 9 core cycles of its last edge and irq follows
+      // one cycle later, which the frame's tail covers only at the operating clock.
       write_register(ADDR_IRQ_MASK, 16'h0002);
-      #(3.0 * clk_period_ns);
+      #(10.0 * clk_period_ns);
       check(irq === 1'b1, "irq low with the overflow flag set and enabled");
-      write_register(ADDR_SYMBOL_STEP, DEFAULT_SYMBOL_STEP);
+      // The signal path is held, so no word comes or drops between the clear, the
+      // read and the count. The buffer keeps its words through that reset.
+      write_register(ADDR_CTRL, 16'h0001);
       write_register(ADDR_IRQ_FLAGS, 16'h0002);
       spi_read(ADDR_IRQ_FLAGS, flags);
       check(flags[1] === 1'b0, "overflow flag not cleared");
@@ -1122,6 +1233,22 @@ module touladi_tb;
     end
     spi_lag_ns = 5.0;
 
+    // Core clock stopped
+    // A read ends without an answer and returns 0x0000. A write frame with extra
+    // edges keeps the request of its 24th edge, which is made once clk runs again.
+    stop_clock();
+    spi_read(ADDR_LOCK_CFG, data);
+    check_equal("LOCK_CFG read with the core clock stopped", data, 16'h0000);
+    clk_held = 1'b0;
+    wait_ns(1000.0);
+    stop_clock();
+    spi_frame({1'b0, ADDR_IRQ_MASK, 16'h000A, 8'h00}, 32, 0);
+    shadow[ADDR_IRQ_MASK] = 16'h000A;
+    wait_ns(1000.0);
+    clk_held = 1'b0;
+    wait_ns(1000.0);
+    check_configuration("after a write with the core clock stopped");
+
     // Interrupt flags and pin
     write_register(ADDR_CTRL, 16'h0000);
     wait_ns(3000.0);
@@ -1176,6 +1303,45 @@ module touladi_tb;
       check(!(outcome[i] == 1 && outcome[i - 1] == 0), "set against clear changes outcome more than once");
     end
     check_configuration("at the end");
+
+    // Test modes
+    // The ADC logic runs on clk and takes rst_n directly, so a frame bit on every
+    // word must raise the framing flag and irq within a few test clocks.
+    write_register(ADDR_CTRL, 16'h0001);
+    write_register(ADDR_IRQ_MASK, 16'h0010);
+    write_register(ADDR_IRQ_FLAGS, 16'h001F);
+    wait (!spi_busy);
+    wait_ns(spi_free_at - $realtime);
+    #(3.0 * clk_period_ns);
+    check(irq === 1'b0, "irq high before the test mode");
+    change_mode(1'b1, 12.5);
+    force_frame = 1'b1;
+    wait_ns(2000.0);
+    check(irq === 1'b1, "irq low after framing errors in the test mode");
+    force_frame = 1'b0;
+    change_mode(1'b0, clk_period_ns / 2.0);
+    pulse_reset();
+    expect_register(ADDR_ID, CHIP_ID, "ID after leaving the test mode");
+    expect_register(ADDR_IRQ_FLAGS, 16'h0000, "IRQ_FLAGS after leaving the test mode");
+  endtask
+
+  task automatic stop_clock();
+    wait (!spi_busy);
+    @(posedge clk);
+    clk_held = 1'b1;
+  endtask
+
+  // Mode change
+  // test_mode changes 37 ns after a rising edge of clk, which is held low until
+  // 50 ns after that edge, as the tester does it.
+  task automatic change_mode(input bit test, input real half_ns);
+    @(posedge clk);
+    clk_held = 1'b1;
+    #37.0;
+    test_mode = test;
+    clk_half_ns = half_ns;
+    #13.0;
+    clk_held = 1'b0;
   endtask
 
   // Symbol buffer
@@ -1405,7 +1571,8 @@ module touladi_tb;
       "workload":   run_link(1'b0);
       "fsk":        run_link(1'b1);
       "frontend":   run_frontend();
-      "mains_low":  run_mains(1'b0, 49.5);
+      "chain":      run_chain();
+      "mains_low":  run_mains(1'b0, 49.0);
       "mains_high": run_mains(1'b1, 60.5);
       "spi":        run_spi();
       "symbols":    run_symbols();
