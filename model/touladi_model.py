@@ -210,11 +210,11 @@ class CombCanceller:
         h0 = self.template[k0]
         h1 = self.template[k1]
 
-        # Interpolated template with 4 fraction bits
-        t0 = h0 >> 12
-        t1 = h1 >> 12
-        estimate = t0 + ((fraction * (t1 - t0)) >> 8)
-        error = sat16(rnd((sample << 4) - estimate, 4))
+        # Interpolated template on the integer parts of the bins
+        t0 = h0 >> 16
+        t1 = h1 >> 16
+        estimate = (t0 << 8) + fraction * (t1 - t0)
+        error = sat16(rnd((sample << 8) - estimate, 8))
         output = sample if self.bypass else error
 
         # Delayed input one estimated period back

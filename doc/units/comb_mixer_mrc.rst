@@ -32,7 +32,7 @@ For each set the integer phase ``k`` and the next bin ``k+1`` (mod 512) are read
 ``f`` = phase bits [13:6] is the fraction. With ``h0`` and ``h1`` the two bins and
 ``x`` the input sample:
 
-- ``h = h0 + f (h1 - h0)``, computed on bits [31:12] of the bins (4 fraction bits),
+- ``h = h0 + f (h1 - h0)``, computed on the integer parts of the bins (bits [31:16]),
 - ``e = sat16(rnd(x - h))``, and the output is ``e`` (``x`` when CTRL.COMB_BYPASS is 1),
 - ``h0 += mu e (1 - f)`` and ``h1 += mu e f``, with ``mu = 2^-n``, ``n = comb_cfg[3:0]``,
   saturated to 32 bits.
