@@ -79,6 +79,6 @@ the runs named, and were not put through a separate review.
    I4    The fine mains detector alone could not pull in from 50 Hz to       A coarse period measurement on the CIC output loads the step.   bench ``mains_low``, ``mains_high``
          49.5 Hz (S3).
    I5    The engine with four slices gave 53,000 cells against 31,000.       Three slices; the planned size is corrected to about 51,000.    first synthesis record
-   I6    The comb canceller's description interpolated the template on      Description and model follow the RTL: the integer parts of the  bench ``chain`` (template zero),
-         bits [31:12] of the bins, the frozen RTL on bits [31:16].           bins, so the estimate can differ by up to one LSB.              model self-check unchanged
+   I6    The comb canceller's description interpolated the template on       Description and model follow the RTL: the integer parts of the  bench ``chain``, model self-check
+         bits [31:12] of the bins, the frozen RTL on bits [31:16].           bins, so the estimate can differ by one LSB.
    ====  ==================================================================  ==============================================================  ====================================

@@ -163,6 +163,26 @@ The ``record`` check found six figures that the r4 record did not hold
 score over all modules stayed open on its listed row. Every other check passed,
 with setup slack of 0.697 ns and hold slack of 0.068 ns.
 
+The worst paths of r5, from the sign-off's timing reports:
+
+.. table:: Worst paths of r5
+
+   =======  ===============  =====  ==========================  ==============================  ========
+   Mode     Corner           Check  Startpoint                  Endpoint                        Slack
+   =======  ===============  =====  ==========================  ==============================  ========
+   func     slow_1p08V_125C  setup  ``u_comb_x.pipe[4]``        ``u_comb_x.product[25]``        0.697 ns
+   func     typ_1p20V_25C    setup  ``spi_cs_n`` (recovery)     ``u_spi.miso_shift[8]``         2.524 ns
+   shift    slow_1p08V_125C  setup  ``rst_n``                   ``scan_tail_3``                 2.261 ns
+   capture  slow_1p08V_125C  setup  ``rst_n``                   ``u_comb_y.previous_data[15]``  2.100 ns
+   func     fast_1p32V_m40C  hold   ``u_engine.channel_x[11]``  ``u_comb_x.sample[12]``         0.068 ns
+   func     slow_1p08V_125C  hold   ``adc_data[13]``            ``u_adc.data_in[13]``           0.225 ns
+   capture  slow_1p08V_125C  hold   ``scan_in[1]``              ``scan_head_1``                 0.146 ns
+   =======  ===============  =====  ==========================  ==============================  ========
+
+The setup path is the comb canceller's fraction times slope product, which runs
+from the pipeline state through the Booth rows to the product register. The
+hold path joins two group 0 registers beside each other.
+
 The kit's antenna deck counts a gate as protected when any diode joins its net
 through a higher metal. A stricter copy, in which only a diode already joined
 when each layer is drawn counts, was run by hand once on the GDS of r4, whose
