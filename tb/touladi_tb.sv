@@ -960,6 +960,8 @@ module touladi_tb;
     logic [15:0] word;
     int taps [6] = '{3, 1, 3, 2, 3, 0};
     int line;
+    longint first_set;
+    longint drop_word;
     for (int i = 0; i < 4096; i++) chain_sets[i] = 176'h0;
     for (int i = 0; i < 65536; i++) file_words[i] = 17'h10000;
     $readmemh("tests/cases/chain_adc.hex", file_words);
@@ -1018,6 +1020,57 @@ module touladi_tb;
       end
     end
     $display("chain: %0d symbol words compared", symbol_count);
+
+    // Core clock stopped with ADC words arriving
+    // The FIFO must keep the first 8 words and drop the rest, and each stop below drops
+    // one whole triple, so every later set ends one triple late. The burst after the
+    // restart leaves the CIC values meaningless, so only the set ends are checked. The
+    // stops are 243 words apart, so a FIFO that took one word too many at the first
+    // meets the second at another read pointer.
+    read_set_count(count);
+    first_set = longint'(count) + 2;
+    check_set_end(first_set, 0, 1'b0);
+    check_set_end(first_set + 1, 0, 1'b1);
+    drop_word = restart_word + 120 * (first_set + 1) + 60;
+    for (int stop = 1; stop <= 2; stop++) begin
+      stop_while_words_arrive(drop_word);
+      check_set_end(first_set + 2 * stop, stop, 1'b0);
+      check_set_end(first_set + 2 * stop + 1, stop, 1'b1);
+      drop_word = drop_word + 243;
+    end
+    $display("chain: set ends checked around two core clock stops of 11 ADC words");
+  endtask
+
+  // A set ends when its last Z word reaches the CIC, three ADC edges after it is put
+  // on the bus and 20 or so core cycles before SET_COUNT steps. A slip of one triple
+  // moves the end by 976 ns, and the reads sample SET_COUNT about 500 ns either side.
+  task automatic check_set_end(input longint set_number, input int drops, input bit after);
+    logic [15:0] count;
+    real request;
+    real frame_start;
+    request = edge_time(restart_word + 120 * set_number + 2 + 3 * drops) + (after ? 480.0 : -500.0);
+    frame_start = request - spi_lead_ns - 7.0 * 2.0 * SCK_HALF_NS;
+    wait (!spi_busy);
+    check(frame_start > $realtime && frame_start > spi_free_at, "no room for a SET_COUNT read at a set end");
+    wait_ns(frame_start - $realtime);
+    read_set_count(count);
+    check_equal($sformatf("SET_COUNT %0s the end of set %0d after %0d clock stops", after ? "after" : "before",
+                          set_number, drops), count, 16'(after ? set_number : set_number - 1));
+  endtask
+
+  // Word D - 9 reaches the FIFO at edge D - 6, where the write side sees the read
+  // pointer of edge D - 8. clk stops once D - 9 has been read and runs again 20 ns after
+  // the edge that brings D. Words D - 8 to D - 1 fill the FIFO, and D to D + 2 still
+  // see the read pointer of the stop and are dropped.
+  task automatic stop_while_words_arrive(input longint word);
+    real stop_at = edge_time(word - 6) + 150.0;
+    real restart_at = edge_time(word + 3) + 20.0;
+    wait (!spi_busy);
+    check(stop_at > $realtime + clk_period_ns, "no room for the core clock stop");
+    wait_ns(stop_at - $realtime);
+    stop_clock();
+    wait_ns(restart_at - $realtime);
+    clk_held = 1'b0;
   endtask
 
   // Mains tracking and cancellation
