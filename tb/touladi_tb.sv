@@ -223,6 +223,11 @@ module touladi_tb;
   real mains_phase [6] = '{0.0, 1.0, 2.5, 0.4, 4.1, 5.2};
   real mains_axis_scale [3] = '{1.0, 0.6, 0.8};
 
+  // Per-axis offset (LSB), offset drift (LSB/s) and scale of the 150 Hz harmonic
+  real axis_offset [3] = '{0.0, 0.0, 0.0};
+  real axis_drift [3] = '{0.0, 0.0, 0.0};
+  real third_scale [3] = '{1.0, 1.0, 1.0};
+
   // Bit-true front-end vectors
   logic [16:0] file_words [0:65535];
   int file_word_count = 0;
@@ -286,9 +291,10 @@ module touladi_tb;
           end
           hum = 0.0;
           for (int h = 0; h < 6; h++) begin
-            hum = hum + mains_amplitude[h] * $cos(TWO_PI * real'(mains_harmonic[h]) * mains_hz * t + mains_phase[h] + real'(a));
+            hum = hum + (h == 1 ? third_scale[a] : 1.0) * mains_amplitude[h]
+                        * $cos(TWO_PI * real'(mains_harmonic[h]) * mains_hz * t + mains_phase[h] + real'(a));
           end
-          value = signal_amplitude[a] * carrier + mains_axis_scale[a] * hum;
+          value = signal_amplitude[a] * carrier + mains_axis_scale[a] * hum + axis_offset[a] + axis_drift[a] * t;
           if (noise_amplitude > 0) begin
             value = value + real'(int'(source_random() % (2 * noise_amplitude + 1)) - noise_amplitude);
           end
@@ -1095,6 +1101,22 @@ module touladi_tb;
     if ($value$plusargs("mains_hz=%f", mains_hz)) frequency = mains_hz;
     for (int a = 0; a < 3; a++) signal_amplitude[a] = 0.0;
     noise_amplitude = 100;
+
+    // Offsets for the coarse period measurement
+    // At 49.0 Hz, X has no 150 Hz harmonic and an offset that drifts by 370 LSB a period.
+    // Its rising zero crossings then come earlier in each period and its falling ones
+    // later, by about 1% of the period, and only the sum of the two periods gives the
+    // true span. At 60.5 Hz, Y sits 3,310 LSB low, so that its filtered fundamental peaks
+    // about 30 LSB above zero and never reaches the hysteresis. Y then has rising
+    // crossings only, and its span must be twice the newest period.
+    if (sixty) begin
+      axis_offset[1] = -3310.0;
+    end else begin
+      third_scale[0] = 0.0;
+      axis_drift[0] = 18000.0;
+    end
+    void'($value$plusargs("x_drift=%f", axis_drift[0]));
+    void'($value$plusargs("y_offset=%f", axis_offset[1]));
     source_seed = seed + 32'h5555;
     restart_source();
     power_up();
