@@ -126,6 +126,59 @@ interpolates the comb template on bits [31:12] of the bins, and the model does s
 but the RTL takes the slope and the offset from bits [31:16]. In the ``chain`` run
 every template bin that is read is still zero, where both give the same output.
 
+Survivors of m5 (m6, m7)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 18 can be seen after all. The unit specification has the FIFO drop a word that
+meets it full, and the FIFO fills whenever ``clk`` stops while ADC words keep coming.
+The inverted bit moves the full flag, so with the read pointer held the FIFO takes 7,
+5, 3 or 1 words, or 15, 13, 11 or 9 (overwriting the oldest), depending on the pointer
+modulo 8, where it must take exactly 8. The ``chain`` run now ends with two stops of
+``clk``, each while 11 words arrive. The 8 words that find room come out one a cycle,
+faster than the CIC may take samples of one axis (6 cycles apart), so its values mean
+nothing afterwards and only the set timing is checked. Each stop must drop one whole
+triple, which makes every later set end 976 ns late, and SET_COUNT is read about
+500 ns either side of the predicted ends. A pointer of 7 modulo 8 would let the mutant
+take 9 words with the same number of Z words as the 8 right ones, so the second stop
+comes 243 words later, where that pointer has moved to 0 modulo 8.
+
+Mutants 103 and 109 need a fundamental whose rising and falling crossings are not
+alike, which steady hum never gives. 103 makes the X span take the falling period
+twice, and 109 lets a rising crossing of Y mark the falling period good. In the
+49.0 Hz run X now has no 150 Hz harmonic and an offset that drifts by 18,000 LSB/s,
+so its two half periods differ by about 1%. In the 60.5 Hz run Y sits 3,310 LSB low
+and shows rising crossings only. The hum checks that were already there catch both.
+We first put the Y offset into the 49.0 Hz run, where 0.081 of the Y hum was left,
+but mutant 28 then passed, because the rising period that it corrupts is only used
+at a falling crossing. The drift also needs the harmonic gone: with it, the slopes at
+the two crossings differ, and the unchanged RTL ended 31 steps off (X hum 0.56).
+
+Mutant 96 is still a survivor. It stops the fine loop of Z, so the Z step moves only
+by coarse loads and by the window of +/-4 around the Z coarse value. The coarse value
+stays within 0.0002 bins per sample of the truth (about 3 steps), and the fine loop is
+held in the same window, so a held step cancels as well as a moving one. With the mutant
+on in a build of the m7 bench, Z kept 0.053 of its hum at 49.0 Hz and 0.044 at
+60.5 Hz, against 0.061 and 0.097 in m7 without it. Without a Z fundamental the fine loop runs
+alone, but a trial at 50.1 Hz left 0.90 of the Z hum (0.79 with the mutant), the
+detector bias that the specification describes. No check that follows from the
+specification tells the two apart, so 96 is left as it is.
+
+.. table:: Survivors of m5 and what catches them in m7
+
+   ======  =================================================  ========================================
+   Mutant  Change                                             Caught in m7 by
+   ======  =================================================  ========================================
+   18      bit 3 of the FIFO read pointer inverted on the     ``chain``, SET_COUNT one high before
+           write side                                         the end of set 118, after the first stop
+   103     X span takes the falling period twice              ``mains_low``, X hum 1.33 of its input
+   109     Y falling period marked good at rising crossings   ``mains_high``, Y hum 1.25 of its input
+   96      Z fine loop never moves                            not caught (Z hum 0.053 and 0.044)
+   ======  =================================================  ========================================
+
+m6 ran on commit ``8dca36c`` for its mutated build. The chain vectors were rewritten
+in the worktree while its mutants check ran, so its mutant verdicts are not counted.
+Its bench and coverage checks had finished before that.
+
 Bench time
 ~~~~~~~~~~
 
@@ -149,6 +202,8 @@ signal path held, because at 34.72 ns a new word arrived between them.
    m3    b498aff   9     279.3      81.7      1,322      17          14        97.7, 97.1
    m4    87848d3   10    275.9      73.3      1,047      24          17        97.7, 97.2
    m5    828bfee   10    275.9      33.5      604        24          17        97.7, 97.2
+   m6    8dca36c   10    275.9      36.4      431        not used    not used  97.7, 97.2
+   m7    d30a730   10    276.2      35.9      580        25          19        97.7, 97.2
    ====  ========  ====  =========  ========  =========  ==========  ========  =============
 
 Run time is the simulator time of all runs that the ``bench`` check reports, on a
