@@ -23,12 +23,16 @@ placed in the core.
    r3    2b0aeea  sign-off, partial         +0.000    0.00      +0.000      0           n/a    1,313,000      ``signoff.rst``
    r4    30b4e6b  sign-off                  +0.000    0.00      +0.000      0           4      1,313,065      ``signoff.rst``
    r5    e3ecc12  sign-off                  +0.000    0.00      +0.000      0           0      1,313,103      ``signoff.rst``
+   m5    828bfee  testbench and mutants     n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   r6    57647bf  sign-off, r5 layout       +0.000    0.00      +0.000      0           0      1,313,103      ``signoff.rst``
+   m7    d30a730  testbench and mutants     n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   r7    209ccf0  sign-off, r5 layout       +0.000    0.00      +0.000      0           0      1,313,103      ``signoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
 that of a trial global route. For the routed runs, WNS and TNS are the worst
 over the three modes at the slow corner, hold the worst at either corner, and
 DRC the router's own count of markers; r0 ran its later stages on an older
-placement. For r3 to r5 the slack columns only say that the sign-off command
+placement. For r3 to r7 the slack columns only say that the sign-off command
 found no negative slack in any mode or corner, and DRC counts the deck's
 failing rules. The sign-off command's figures are in ``signoff.rst``.

@@ -105,7 +105,8 @@ can see under the specified conditions, and they are left as they are.
   X output with no Y output between them after ARM, which the axis tags never give.
 - 18 inverts one bit of the read pointer seen by the ADC side of the FIFO. That
   changes the full flag only, and the FIFO fills only while ``clk`` is stopped with
-  ADC words arriving, a case that the specification leaves open.
+  ADC words arriving, a case that the specification leaves open. The next section
+  shows that the unit specification does settle it, and m7 catches 18.
 - 23 holds the Y comb canceller's clock gate open in operation. Every register of
   the unit keeps its value when its own enable is low, so only power changes.
 
@@ -178,8 +179,8 @@ specification tells the two apart, so 96 is left as it is.
    96      Z fine loop never moves                            not caught (Z hum 0.053 and 0.044)
    ======  =================================================  ========================================
 
-m6 ran on commit ``8dca36c`` for its mutated build. The chain vectors were rewritten
-in the worktree while its mutants check ran, so its mutant verdicts are not counted.
+m6 ran on commit ``8dca36c`` for its mutated build. The chain vectors were written
+again while its mutants check ran, so its mutant verdicts are not counted.
 Its bench and coverage checks had finished before that.
 
 Bench time

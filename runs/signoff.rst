@@ -199,3 +199,35 @@ figures as on r4::
     stagger: PASS, fast corner, gaps 3.54, 3.09 and 16.54 ns, skews 0.06, 0.08 and 0.04 ns
     shift-ir: PASS, VDD 10.20 mV, VSS 9.89 mV at 1.25 times the shift power
 
+Sign-off on r6 and r7
+---------------------
+
+Runs r6 and r7 judged the layout of r5 again, each with ``--record``, after the
+testbench had been extended (runs m3 to m7 in ``bench.rst``) and the stale density
+row removed. r6 ran the bench of m5 (commit ``57647bf``), r7 the bench of m7
+(commit ``209ccf0``). Both ended ``SIGNOFF OPEN``::
+
+    PASS  drc          3 of 3 items passed, 1437 s
+    OPEN  mutants      3 of 4 items passed, 1599 s
+    PASS  lvs          26 of 26 items passed, 1762 s
+    SIGNOFF OPEN touladi (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: Sign-off figures of r6 and r7
+
+   ==========================  ==============  ==============
+   Figure                      r6              r7
+   ==========================  ==============  ==============
+   Mutants, all modules        24 of 30        25 of 30
+   Mutants, control            17 of 20        19 of 20
+   Lines, branches             97.7%, 97.2%    97.7%, 97.2%
+   Simulated run time          not read        42.3 s
+   Setup, hold slack           0.697, 0.068    0.697, 0.068
+   Power on the workload       5.39 mW         5.39 mW
+   ==========================  ==============  ==============
+
+The mutant score over all modules is the one open item, at 83.3% against 85%.
+The five survivors and the reasons why no test at the pins sees them are in
+``bench.rst`` and in ``signoff/pending``. The simulated run time of r7 is the
+simulator's time under the load of the full sign-off run. The same bench gave
+35.9 s in m7.
+
