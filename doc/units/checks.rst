@@ -133,22 +133,22 @@ rail at the top of the colour scale.
 Results
 -------
 
-.. table:: Results on the routed layout
+.. table:: Results on the routed layout of run r5
 
    ================  ========================================================  ======
    Target            Figure                                                    Result
    ================  ========================================================  ======
-   ``scan-shift``    24 of 24 chain passes, chains of 2,042 to 2,101 flops     PASS
+   ``scan-shift``    24 of 24 chain passes, chains of 2,037 to 2,097 flops     PASS
    ``reset-x``       0 of 11 control outputs unknown                           PASS
-   ``utilization``   54.8% of 2,392,023 um2                                    PASS
-   ``chain-order``   2,101, 2,101, 2,098, 2,099, 2,042 and 2,043, spread 2.8%  PASS
-   ``hold-buffers``  859 cells, 0.86%                                          PASS
-   ``stagger``       slow: gaps 8.22, 7.15 and 5.45 ns, skew at most 0.32 ns   PASS
-                     fast: gaps 3.53, 3.07 and 16.53 ns, skew at most 0.13 ns
-   ``shift-ir``      VDD 13.52 mV, VSS 11.50 mV                                PASS
+   ``utilization``   54.9% of the free area, 1,313,065 um2 of cells            PASS
+   ``chain-order``   2,096, 2,097, 2,094, 2,094, 2,037 and 2,038, spread 2.9%  PASS
+   ``hold-buffers``  919 cells, 0.94%                                          PASS
+   ``stagger``       slow: gaps 8.21, 7.24 and 5.53 ns, skew at most 0.12 ns   PASS
+                     fast: gaps 3.54, 3.09 and 16.54 ns, skew at most 0.08 ns
+   ``shift-ir``      VDD 10.20 mV, VSS 9.89 mV                                 PASS
    ================  ========================================================  ======
 
-Note that the group 1 to group 2 gap at the fast corner has only 66 ps in hand. The
+Note that the group 1 to group 2 gap at the fast corner has only 90 ps in hand. The
 stagger figures rest on wire estimates from the placement and not on extracted
 parasitics. The shift IR check has two bad cases. Narrowing every TopMetal1 and
 TopMetal2 strap to a tenth of its width keeps the grid whole and raises the drop over
