@@ -228,7 +228,8 @@ the 140 um of bond pad and seal ring outside them the die is at least 22 x 80
 + 2 x 180 + 2 x 140 = 2,400 um wide. The core box follows from 52%
 utilization of the area that the SRAMs, their halos and the notch leave free,
 and the die is the larger of that box plus 2 x 360 um and the pad-limited
-2,400 um.
+2,400 um. For the netlist of the frozen RTL this gave a core box of 544 rows
+(2,056.3 um) and a die of 2,780 um, and that outline is now fixed.
 
 Each comb canceller's two 512x32 SRAMs face each other across a channel of
 about 150 um that holds that axis's comb datapath and register ports. The X

@@ -76,12 +76,16 @@ foreach inst $macros {
 }
 
 # Core box: the L is three quarters of it
+# The outline was derived once, from the netlist frozen with the RTL, and stays fixed since: a
+# changed netlist moves the utilization, not the box. The derivation is printed beside it.
 set free_area [expr {$scan_area / $target_utilization}]
 set core_side_raw [expr {sqrt(($free_area + $macro_area) / 0.75)}]
-set core_rows [expr {int(ceil($core_side_raw / (2 * $row_height))) * 2}]
+set derived_rows [expr {int(ceil($core_side_raw / (2 * $row_height))) * 2}]
+set derived_die [expr {ceil(max($derived_rows * $row_height + 2 * $pad_ring_depth, $pad_limited_die) / 10.0) * 10.0}]
+set core_rows $fixed_core_rows
 set core_side [expr {$core_rows * $row_height}]
-set die_side [expr {max($core_side + 2 * $pad_ring_depth, $pad_limited_die)}]
-set die_side [expr {ceil($die_side / 10.0) * 10.0}]
+set die_side $fixed_die_side
+set utilization [expr {$scan_area / (0.75 * $core_side * $core_side - $macro_area)}]
 set core_x0 [expr {floor(($die_side - $core_side) / 2 / $site_width) * $site_width}]
 set core_y0 [expr {floor(($die_side - $core_side) / 2 / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + floor($core_side / $site_width) * $site_width}]
@@ -94,9 +98,12 @@ puts [format "  synthesized cell area     %10.0f um2 (%d flops)" $cell_area $flo
 puts [format "  after the scan swap       %10.0f um2" $scan_area]
 puts [format "  free area at %.0f%%         %10.0f um2" [expr {100 * $target_utilization}] $free_area]
 puts [format "  SRAMs with halos          %10.0f um2" $macro_area]
-puts [format "  core box side             %10.1f um (%.1f before snapping, %d rows)" $core_side $core_side_raw $core_rows]
-puts [format "  die side                  %10.1f um (core + 2 x %.0f = %.1f, pad limit %.0f)" \
-    $die_side $pad_ring_depth [expr {$core_side + 2 * $pad_ring_depth}] $pad_limited_die]
+puts [format "  core box side, derived    %10.1f um (%.1f before snapping, %d rows)" \
+    [expr {$derived_rows * $row_height}] $core_side_raw $derived_rows]
+puts [format "  die side, derived         %10.1f um (core + 2 x %.0f, pad limit %.0f)" $derived_die $pad_ring_depth $pad_limited_die]
+puts [format "  core box side, fixed      %10.1f um (%d rows)" $core_side $core_rows]
+puts [format "  die side, fixed           %10.1f um" $die_side]
+puts [format "  utilization of free area  %10.1f%% after the scan swap" [expr {100 * $utilization}]]
 puts [format "  core box                  (%.2f %.2f) (%.2f %.2f), notch from (%.2f %.2f)" \
     $core_x0 $core_y0 $core_x1 $core_y1 $core_xm $core_ym]
 

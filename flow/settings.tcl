@@ -19,6 +19,10 @@ set macro_halo 10.0
 set comb_channel 150.0
 set pad_ring_depth 360.0
 set pad_limited_die 2400.0
+# Outline fixed at RTL freeze: 544 rows of core and a 2,780 um die, which 52% of the free area
+# gave the frozen netlist
+set fixed_core_rows 544
+set fixed_die_side 2780.0
 set io_offset 140.0
 set pad_depth 180.0
 set bond_pad bondpad_70x70

@@ -194,8 +194,9 @@ def check(args):
     planned = record["scan_area"][0] / free_area if free_area > 0 else 1.0
     print(f"utilization: placed {100 * utilization:.1f}%, planned {100 * planned:.1f}%, target {100 * target:.0f}% "
           f"of {free_area:.0f} um2 free")
-    if abs(planned - target) > 0.01:
-        faults.append(f"planned utilization {100 * planned:.1f}% is not the target {100 * target:.0f}%")
+    if not target - 0.02 <= planned <= target + settings["utilization_growth"]:
+        faults.append(f"planned utilization {100 * planned:.1f}% is outside {100 * (target - 0.02):.0f}% "
+                      f"to {100 * (target + settings['utilization_growth']):.0f}% of the fixed outline")
     if not target - 0.02 <= utilization <= target + settings["utilization_growth"]:
         faults.append(f"placed utilization {100 * utilization:.1f}% is outside {100 * (target - 0.02):.0f}% "
                       f"to {100 * (target + settings['utilization_growth']):.0f}%")
@@ -259,6 +260,14 @@ def check(args):
     if missing:
         faults.append(f"{len(missing)} pads missing, such as {missing[0]}")
     print(f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, core box {core[2] - core[0]:.1f} um")
+
+    # Outline fixed at RTL freeze
+    fixed_die = settings["fixed_die_side"]
+    fixed_core = settings["fixed_core_rows"] * 3.78
+    if abs(die[2] - die[0] - fixed_die) > 0.001 or abs(die[3] - die[1] - fixed_die) > 0.001:
+        faults.append(f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um is not the fixed {fixed_die:.1f} um")
+    if abs(core[3] - core[1] - fixed_core) > 0.001:
+        faults.append(f"core box height {core[3] - core[1]:.2f} um is not the fixed {fixed_core:.2f} um")
 
     # Scan chains
     chains = []

@@ -81,3 +81,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_engine_cycles"
 max = 4500
+
+# Outline fixed at RTL freeze: the die that 52% utilization of the free area gives the
+# frozen netlist, 2,780 um square
+[[goal]]
+figure = "die_area_um2"
+max = 7728400

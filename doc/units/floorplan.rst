@@ -8,9 +8,11 @@ there on Metal1 to Metal5, and the power grid stays out of it. The two arms of
 the L meet in the south-west quarter, where the shared logic sits, and the SRAM
 clusters line the inner edges of the arms.
 
-The figures below come from the first synthesis of the full RTL. The floorplan
-stage recomputes all of them from the netlist it reads and prints the
-derivation in its log, so a new netlist moves the die without any edit.
+The outline was derived from the netlist that was synthesized when the RTL was
+frozen (run r5), and it has been fixed since. The floorplan stage takes the die
+side and the number of core rows as settings. It still prints the derivation for
+the netlist it reads, next to the fixed outline and the utilization that follows,
+so a later netlist moves the utilization and not the box.
 
 Die and core
 ------------
@@ -27,18 +29,18 @@ the box.
 
    * - Quantity
      - Value
-   * - Cell area from synthesis (11,533 flops)
-     - 969,394 um2
+   * - Cell area from synthesis (12,445 flops)
+     - 1,049,375 um2
    * - Cell area after the scan swap
-     - 1,136,798 um2
+     - 1,230,016 um2
    * - Free area at 52% utilization
-     - 2,186,150 um2
+     - 2,365,416 um2
    * - Ten SRAMs with 10 um halos
      - 789,740 um2
    * - Core box side, sqrt((free + SRAMs) / 0.75)
-     - 1,991.9 um, 528 rows of 3.78 um = 1,995.8 um
+     - 2,051.1 um, 544 rows of 3.78 um = 2,056.3 um
    * - Die side, max(core + 2 x 360 um, 2,400 um)
-     - 2,715.8 um, rounded up to 2,720 um
+     - 2,776.3 um, rounded up to 2,780 um (7,728,400 um2)
 
 The 360 um on each side is the pad cell (180 um), the bond pad and seal ring
 offset (140 um) and 40 um for the core ring. The pad-limited die of 2,400 um
