@@ -48,8 +48,11 @@ set_input_delay -clock adc_clk -min 0.0 $adc_inputs
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sck -max 20.0 $spi_inputs
 set_input_delay -clock spi_sck -min 0.0 $spi_inputs
-set_output_delay -clock spi_sck -clock_fall -max 10.0 [get_ports spi_miso]
-set_output_delay -clock spi_sck -clock_fall -min 0.0 [get_ports spi_miso]
+
+# MISO is launched by the falling edge and the host samples it on the next rising edge, so the
+# output delay counts back from the rising edge and the path has half a period.
+set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # ADC FIFO crossing
 # The FIFO pointers cross in Gray code through two-flop synchronisers, and a word is read only
@@ -82,7 +85,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 # Scan inputs
 # Outside the test modes the scan inputs only reach SCD pins, which scan_en turns away, and they have
 # no budget in this mode. The bound keeps those paths finite. It is 25 ns because group 2's inputs
-# pass 32 delay cells of about 0.63 ns at the slow corner before their bypass mux.
+# pass 33 delay cells of about 0.63 ns at the slow corner before their bypass mux.
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 
 # Scan inputs, no hold

@@ -192,8 +192,8 @@ turnaround ends without an answer and the frame returns 0x0000.
      - 0 ns or more
    * - ``spi_cs_n`` high between frames
      - at least 50 ns
-   * - ``spi_miso`` output delay budget, from the falling edge
-     - 10 ns
+   * - ``spi_miso`` launched by a falling edge, valid before the next rising edge
+     - at least 10 ns (host setup and board), so the chip has 15 ns at 20 MHz
    * - first frame after ``rst_n`` rises
      - no earlier than 200 ns
 
