@@ -220,7 +220,6 @@ ci:
 CHECKS_DIR := build/checks
 CHECK_NETLIST_DB ?= $(STITCH_DB)
 CHECK_CHAINS ?= $(CHAIN_FILE)
-CHECK_CTS_DB ?= $(CTS_DB)
 CHECK_ROUTE_DB ?= $(ROUTE_DB)
 CHAIN_HANDOFF ?= $(FINAL_DIR)/scan_chains.txt
 IR_MAP_DIR ?= $(CHECKS_DIR)
@@ -279,7 +278,7 @@ hold-buffers:
 
 stagger:
 	@status=0; for corner in slow fast; do \
-	  CHECK_DB=$(CHECK_CTS_DB) CHECK_CORNER=$$corner \
+	  CHECK_DB=$(CHECK_ROUTE_DB) CHECK_CORNER=$$corner \
 	    $(RUN_CHECK) stagger $(CHECKS_DIR)/stagger_$$corner.log $(LAYOUT) scripts/stagger.tcl || status=1; \
 	done; exit $$status
 

@@ -49,7 +49,8 @@ foreach index {2 3 4 5} {
     lassign [$mux getLocation] mux_x mux_y
     set count 0
     foreach line [lrange {scan_once scan_twice} 0 [expr {$group - 1}]] {
-        for {set stage 0} {$stage < 16} {incr stage} {
+        set stages [dict get {scan_once 16 scan_twice 17} $line]
+        for {set stage 0} {$stage < $stages} {incr stage} {
             set name "u_core.u_clocks.$line\\\[$index\\\].u_delay.stage\\\[$stage\\\].u_cell"
             set cell [odb::dbInst_create $block $delay_master $name]
             [$cell findITerm A] connect $previous
@@ -93,7 +94,8 @@ set_dont_touch $root
 
 # Stagger lines beside the root
 # The centre is the corner of the empty quarter, so the lines run west from it in two rows. The
-# first line goes out on the upper row and the second comes back on the lower one.
+# first line (16 cells) goes out on the upper row and the second (17 cells) comes back on the
+# lower one.
 foreach name $kept {
     set inst [$block findInst $name]
     if {[regexp {u_delay_group(\d)\.stage\\?\[(\d+)\\?\]} $name -> line stage]} {
@@ -101,7 +103,7 @@ foreach name $kept {
             set x [expr {$centre_x - 40 * $dbu - $stage * $step}]
             set y [expr {$centre_y - 3 * $row_height}]
         } else {
-            set x [expr {$centre_x - 40 * $dbu - (15 - $stage) * $step}]
+            set x [expr {$centre_x - 40 * $dbu - (16 - $stage) * $step}]
             set y [expr {$centre_y - 4 * $row_height}]
         }
         $inst setLocation $x $y

@@ -24,7 +24,10 @@ module clock_reset (
   output logic [5:0] scan_in_timed
 );
 
+  // The second line has one cell more, because group 2's tree is shorter than group 1's and
+  // the routed gap from group 1 to group 2 at the fast corner kept only 0.04 ns over 3 ns
   localparam int STAGES = 16;
+  localparam int SECOND_STAGES = 17;
 
   logic stagger;
 
@@ -41,7 +44,7 @@ module clock_reset (
   );
 
   (* keep *)
-  clock_delay #(.STAGES(STAGES)) u_delay_group2 (
+  clock_delay #(.STAGES(SECOND_STAGES)) u_delay_group2 (
     .clock   (clock_delayed_once),
     .delayed (clock_delayed_twice)
   );
@@ -80,7 +83,7 @@ module clock_reset (
 
   for (genvar i = 4; i < 6; i++) begin : scan_twice
     (* keep *)
-    clock_delay #(.STAGES(STAGES)) u_delay (
+    clock_delay #(.STAGES(SECOND_STAGES)) u_delay (
       .clock   (scan_delayed_once[i]),
       .delayed (scan_delayed_twice[i])
     );

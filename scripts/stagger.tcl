@@ -1,4 +1,4 @@
-# Clock arrival at every flop in shift, by group, at one corner with the derates
+# Clock arrival at every flop in shift, by group, at one corner with the derates, on the routed database
 
 source scripts/read_check_db.tcl
 
@@ -11,9 +11,9 @@ foreach lib $::env(SRAM_${suffix}_LIBS) {
 }
 read_sdc constraints/touladi_shift.sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
-estimate_parasitics -placement
+
+# Clock wires as routed, extracted with the kit's rules
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 set min_gap 3.0
 set max_skew 0.6

@@ -53,6 +53,20 @@ figure). D is then about 3.9 ns fast and 9.1 to 9.6 ns slow, and group 2 fires a
 derate on the rest of each tree shift these figures slightly, so the count is
 confirmed from extracted timing at both corners.
 
+The routed layout of run r5 showed that the trees below the muxes are not equal. With
+16 cells in each line, the gaps read from the routed extraction were 3.54 ns from
+group 0 to group 1 and 3.04 ns from group 1 to group 2 at the fast corner, and 5.24 ns
+from group 2 to group 0 at the slow corner. A margin of 0.04 ns is smaller than the
+difference between two extractions of the same wires (the estimate from placement
+gave 3.09 ns), so the second line has 17 cells. That adds about 0.23 ns to the fast
+gap and takes about 0.63 ns from the slow one. The upper bound for both lines
+together is
+
+   (N1 + N2) x 0.60 ns x 1.05 <= 25 ns - 3.6 ns, so N1 + N2 <= 33.9,
+
+which 16 + 17 = 33 cells meet. An eighteenth cell would break it, even though the
+measured slow gap would still be about 4 ns.
+
 The synthesized lines, timed without wires at a light load, agree with this.
 
 .. table:: Line delays before layout (``shift``, from ``clk`` to the group clock)
@@ -112,7 +126,7 @@ in every mode. In ``capture`` the copies are bypassed, like the clock delays.
    ==================  ==================  ===========================
    0, 1                0                   direct
    2, 3                1                   16 delay cells
-   4, 5                2                   32 delay cells
+   4, 5                2                   33 delay cells
    ==================  ==================  ===========================
 
 Every delay cell and mux is an instance of ``clock_delay`` or ``clock_mux`` with
