@@ -167,6 +167,8 @@ module = "clock_mux"
 reason = "a kit mux cell whose second input, the test clock or the delayed scan data, is selected only in the test modes, which the scan shift simulation covers"
 
 # Registers that synthesis joined
+# The SRAM enables of the three MRC histories come from registers that are equal from reset on,
+# and synthesis drives the X and Z macros from the Y registers
 [[retimed]]
-registers = ["u_core.u_mrc.*"]
-reason = "synthesis joins the MRC's per-axis SRAM enable registers, which are equal from reset on, so the register-by-register comparison from a random start sees them differ; the equivalence checker proves the stitched netlist equal to the RTL"
+registers = ["u_core.u_mrc.port_enable[0]", "u_core.u_mrc.port_enable[2]", "u_core.u_mrc.port_write[0]", "u_core.u_mrc.port_write[2]"]
+reason = "synthesis drives the X and Z history SRAM enables from the Y axis registers, which are equal to those of X and Z from reset on, so from a random start the macro inputs differ; the equivalence checker proves the stitched netlist equal to the RTL"
