@@ -51,6 +51,7 @@ export STITCH_NETLIST := $(FLOW_DIR)/5_stitch.v
 export CTS_DB := $(FLOW_DIR)/7_cts.odb
 export GROUTE_DB := $(FLOW_DIR)/8_groute.odb
 export ROUTE_DB := $(FLOW_DIR)/9_route.odb
+export ECO_DB := $(FLOW_DIR)/9_eco.odb
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Final views, where the sign-off reads them
@@ -61,7 +62,7 @@ export FINAL_GDS := $(FINAL_DIR)/touladi.gds
 
 .PHONY: synth floorplan scan pdn place stitch dplace ci-flow check-floorplan test-floorplan-check picture clean-flow
 .PHONY: ci signoff-ci equiv-check test-equiv-check early FORCE
-.PHONY: cts route gds final
+.PHONY: cts route eco gds final
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -72,6 +73,7 @@ stitch: $(STITCH_DB)
 dplace: $(DPLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 gds: $(FINAL_GDS)
 final: gds
 
@@ -130,9 +132,14 @@ $(CTS_DB): $(STAMP_DIR)/cts
 
 $(STAMP_DIR)/route: $(CTS_DB) flow/route.tcl flow/reports.tcl flow/settings.tcl FORCE
 	@$(STAMP)
-$(ROUTE_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/route
-	mkdir -p $(FINAL_DIR)
+$(ROUTE_DB): $(STAMP_DIR)/route
 	$(LAYOUT) -log $(FLOW_DIR)/8_route.log flow/route.tcl
+
+$(STAMP_DIR)/eco: $(ROUTE_DB) flow/eco.tcl flow/reports.tcl flow/settings.tcl FORCE
+	@$(STAMP)
+$(ECO_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/eco
+	mkdir -p $(FINAL_DIR)
+	$(LAYOUT) -log $(FLOW_DIR)/9_eco.log flow/eco.tcl
 
 # GDS: the kit's cells, pads and SRAMs in place of their abstracts, then the kit's seal ring and fill
 KLAYOUT ?= klayout
@@ -220,7 +227,7 @@ ci:
 CHECKS_DIR := build/checks
 CHECK_NETLIST_DB ?= $(STITCH_DB)
 CHECK_CHAINS ?= $(CHAIN_FILE)
-CHECK_ROUTE_DB ?= $(ROUTE_DB)
+CHECK_ROUTE_DB ?= $(ECO_DB)
 CHAIN_HANDOFF ?= $(FINAL_DIR)/scan_chains.txt
 IR_MAP_DIR ?= $(CHECKS_DIR)
 export HOLD_PATTERN ?= hold*

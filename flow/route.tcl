@@ -1,4 +1,4 @@
-# Global and detailed routing, fill and the final views
+# Global and detailed routing and fill
 
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
@@ -51,22 +51,10 @@ global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $::env(FLOW_DIR)/final_drc.rpt
 
-# Final views
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
+# Routed database
+# It is written ahead of extraction, which drops the router's patches. The ECO stage writes the
+# final views from it.
 write_db $::env(ROUTE_DB)
-file mkdir [file dirname $::env(FINAL_DEF)]
-write_def $::env(FINAL_DEF)
-
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach cell [$lib getMasters] {
-        if {[string match {COVER*} [$cell getType]] || [string match {*SPACER} [$cell getType]]
-            || [string match {ENDCAP*} [$cell getType]] || [$cell getType] in {CORE_WELLTAP CORE_ANTENNACELL}} {
-            lappend physical [$cell getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $::env(FINAL_NETLIST)
 
 # Timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)

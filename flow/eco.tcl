@@ -1,0 +1,85 @@
+# Timing ECO on the routed database, then fill and the final views
+
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(ROUTE_DB)
+set block [ord::get_db_block]
+source flow/read_corners.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+foreach mode {func shift capture} {
+    read_mode $mode
+}
+foreach mode {func shift capture} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set scenes {func_slow func_fast shift_slow shift_fast capture_slow capture_fast}
+set_routing_layers -signal $signal_layers -clock $signal_layers
+source flow/dont_use.tcl
+
+# Timing on the routed wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_scenes $scenes "Routed"
+
+# Repair
+# Detailed routing took up to 1 ns from long nets that global routing had estimated short, and
+# moved hold on a few paths by tens of picoseconds. Only cells are sized or added here. The
+# clock tree stays as built, because the stagger between the scan groups was measured on it.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
+repair_timing -hold -skip_last_gasp -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+detailed_placement
+
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        incr changed
+    }
+}
+puts "ECO: $added cells added, $changed sized or moved"
+
+# Fill goes in ahead of the router, which then sees the rails that fill cells draw where the
+# grid's own rails stop short, as at the notch corner
+filler_placement $fill_cells
+global_connect
+check_placement
+global_route -end_incremental
+
+detailed_route -output_drc $::env(FLOW_DIR)/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set antennas [check_antennas -report_file $::env(FLOW_DIR)/eco_antenna.rpt]
+puts "Antenna violations after the ECO: $antennas"
+
+check_placement -verbose
+detailed_route -check_only -output_drc $::env(FLOW_DIR)/final_drc.rpt
+
+# Final views
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+write_db $::env(ECO_DB)
+file mkdir [file dirname $::env(FINAL_DEF)]
+write_def $::env(FINAL_DEF)
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+        if {[string match {COVER*} [$cell getType]] || [string match {*SPACER} [$cell getType]]
+            || [string match {ENDCAP*} [$cell getType]] || [$cell getType] in {CORE_WELLTAP CORE_ANTENNACELL}} {
+            lappend physical [$cell getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(FINAL_NETLIST)
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_scenes $scenes "After the ECO"
+report_group_clocks {func_slow func_fast shift_slow shift_fast}
+report_design_area
