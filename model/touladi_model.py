@@ -4,9 +4,11 @@
 The front end is bit-true: the sample router (start on the first X word, count of 40
 triples per set), the three CICs and the channel filter give exactly the words that the
 RTL must give at cic_x/y/z and channel_x/y/z. The image low-pass uses the engine's
-arithmetic and is bit-true for the inputs it is given. The comb canceller, the mixer,
-the MRC combiner, the Costas loop and the symbol decider follow their unit descriptions
-step by step with the same word widths, but they have not been compared with the RTL.
+arithmetic and is bit-true for the inputs it is given. The comb canceller, with its
+coarse period measurement, is bit-true against the unit bench when the CIC sample of a
+set comes before its channel sample. The mixer, the MRC combiner, the Costas loop and
+the symbol decider follow their unit descriptions step by step with the same word
+widths, but they have not been compared with the RTL.
 The Gardner loop is behavioural: its NCO, detectors and lock metric follow the
 description, but the cubic interpolant is computed in floating point and rounded.
 Everything after the channel filter is there to show that the algorithm decodes the
@@ -178,7 +180,38 @@ def front_end_direct(words, fsk=False):
 
 # Comb canceller
 
+STEP_50HZ = 16777216
+STEP_60HZ = 20132659
+STEP_LIMITS = {False: (15099494, 18454938), True: (18119393, 22145925)}
+HYSTERESIS = 128
+HANDOVER = 32
+WINDOW = 4
+
+
+def signed(value, bits):
+    return wrap(value, bits)
+
+
+def fraction_divide(numerator, divisor, count):
+    """Restoring division as the sequential divider does it, count quotient bits."""
+    quotient = 0
+    for _ in range(count):
+        numerator <<= 1
+        quotient <<= 1
+        if numerator >= divisor:
+            numerator -= divisor
+            quotient |= 1
+    return quotient
+
+
 class CombCanceller:
+    """One axis, set by set, as rtl/comb_canceller.sv computes it.
+
+    The CIC sample of a set must be given with push_cic before the channel sample of the
+    same set is given with push, as the filter engine delivers them. The coarse result
+    then acts on the step update of that set.
+    """
+
     def __init__(self, mains60=False, comb_cfg=DEFAULT_COMB_CFG, bypass=False):
         self.template = [0] * 512
         self.previous = [0] * 1024
@@ -186,10 +219,25 @@ class CombCanceller:
         self.bypass = bypass
         self.mu_shift = comb_cfg & 0xF
         self.track_shift = (comb_cfg >> 4) & 0xF
-        self.step = (0x4CCD if mains60 else 0x4000) << 10
+        self.step = STEP_60HZ if mains60 else STEP_50HZ
         self.phase = 0
         self.pointer = 0
         self.period = self.divide()
+        self.slopes = [0, 0]
+
+        # Coarse measurement
+        self.first_sum = 0
+        self.second_sum = 0
+        self.level = 0
+        self.below = False
+        self.above = False
+        self.count = 0
+        self.settled = False
+        self.stamp = {True: None, False: None}
+        self.last_period = {True: None, False: None}
+        self.coarse = 0
+        self.window = None
+        self.load = False
 
     @property
     def mains_step(self):
@@ -199,9 +247,59 @@ class CombCanceller:
         return (1 << 31) // self.mains_step
 
     def limits(self):
-        if self.mains60:
-            return int(1.08 * (1 << 24)), int(1.32 * (1 << 24))
-        return int(0.9 * (1 << 24)), int(1.1 * (1 << 24))
+        low, high = STEP_LIMITS[self.mains60]
+        if self.window is not None:
+            low = max(low, (self.window - WINDOW) << 10)
+            high = min(high, ((self.window + WINDOW) << 10) | 0x3FF)
+        return low, high
+
+    def push_cic(self, sample):
+        # Two one-pole low-pass sections
+        first_level = self.first_sum >> 5
+        self.first_sum = signed(self.first_sum + sample - first_level, 22)
+        self.second_sum = signed(self.second_sum + first_level - self.level, 22)
+        level_prev = self.level
+        self.level = self.second_sum >> 5
+        level = self.level
+
+        # Crossings with hysteresis
+        rise = self.below and level > 0
+        fall = self.above and level < 0
+        count = self.count
+        settled = self.settled
+        self.count = (count + 1) & 0xFFFF
+        if count & 0x100:
+            self.settled = True
+        if level < -HYSTERESIS:
+            self.below = True
+        elif rise:
+            self.below = False
+        if level > HYSTERESIS:
+            self.above = True
+        elif fall:
+            self.above = False
+        if not settled or not (rise or fall):
+            return
+        if rise:
+            fraction = fraction_divide(-level_prev, level - level_prev, 8)
+        else:
+            fraction = fraction_divide(level_prev, level_prev - level, 8)
+        self.crossing(rise, ((((count - 1) & 0xFFFF) << 8) | fraction))
+
+    def crossing(self, rising, time):
+        stamp = self.stamp[rising]
+        elapsed = (time - stamp) & 0xFFFFFF if stamp is not None else 0
+        good = stamp is not None and 256 << 8 <= elapsed < 1024 << 8
+        self.stamp[rising] = time
+        other = self.last_period[not rising]
+        self.last_period[rising] = elapsed if good else None
+        if not good:
+            return
+        span = elapsed + (other if other is not None else elapsed)
+        low, high = STEP_LIMITS[self.mains60]
+        self.coarse = max(low >> 10, min(high >> 10, fraction_divide(1 << 16, span, 16)))
+        self.window = self.coarse
+        self.load = abs(self.coarse - self.mains_step) > HANDOVER and self.track_shift != 15
 
     def push(self, sample):
         k0 = self.phase >> 14
@@ -224,16 +322,20 @@ class CombCanceller:
         low = self.previous[index & ~1]
         high = self.previous[index | 1]
         base = low if index % 2 == 0 else high
-        delayed = (base << 8) + alpha * (high - low)
-        difference = (sample << 8) - delayed
+        difference = ((sample - base) << 8) - alpha * (high - low)
         self.previous[self.pointer] = sample
 
-        # Sign-sign period tracking
+        # Sign-sign period tracking with the slope of two sets earlier
+        slope = self.slopes[0]
+        self.slopes = [self.slopes[1], high - low]
+        step = self.step
         if self.track_shift != 15:
-            product = sign(difference) * sign(t1 - t0)
-            self.step += product << (14 - self.track_shift)
-            low_limit, high_limit = self.limits()
-            self.step = max(low_limit, min(high_limit, self.step))
+            step += (sign(difference) * sign(slope)) << (14 - self.track_shift)
+        low_limit, high_limit = self.limits()
+        step = max(low_limit, min(high_limit, step))
+        if self.load:
+            step = self.coarse << 10
+            self.load = False
 
         # Template update
         weight0 = (error * (256 - fraction)) << 8
@@ -242,6 +344,7 @@ class CombCanceller:
         self.template[k1] = max(-(1 << 31), min((1 << 31) - 1, h1 + (weight1 >> self.mu_shift)))
 
         self.phase = (self.phase + self.mains_step) & ((1 << 23) - 1)
+        self.step = step
         self.pointer = (self.pointer + 1) & 1023
         self.period = self.divide()
         return output
@@ -527,7 +630,10 @@ class Receiver:
         self.decider = SymbolDecider(fsk)
         self.adjust = 0
 
-    def push(self, channel):
+    def push(self, channel, cic=None):
+        if cic is not None:
+            for k in range(3):
+                self.combs[k].push_cic(int(cic[k]))
         comb = [self.combs[k].push(int(channel[k])) for k in range(3)]
         mixed = self.mixer.mix(comb, self.adjust)
         flat = [value for pair in mixed for value in pair]
@@ -543,6 +649,7 @@ class Receiver:
             word = self.decider.decide(symbol, self.costas.lock, self.gardner.lock)
         return {
             "comb": comb,
+            "mains_step": [comb_unit.mains_step for comb_unit in self.combs],
             "combined": combined,
             "adjust": self.adjust,
             "carrier_lock": self.costas.lock,
@@ -554,7 +661,7 @@ class Receiver:
 def run(words, fsk=False, **options):
     cic, channel = front_end(words, fsk)
     receiver = Receiver(fsk=fsk, **options)
-    trace = [receiver.push(row) for row in channel]
+    trace = [receiver.push(row, cic_row) for row, cic_row in zip(channel, cic)]
     return cic, channel, trace, receiver
 
 

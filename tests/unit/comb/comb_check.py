@@ -7,6 +7,10 @@ import sys
 import numpy as np
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.dont_write_bytecode = True
+import touladi_model  # noqa: E402
+
 BUILD = os.path.join(ROOT, "build", "comb")
 SRAM = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 RATE = 25600.0
@@ -15,6 +19,11 @@ LOW = ((1, 4600.0), (3, 1500.0))
 HIGH = ((59, 700.0), (63, 1150.0), (65, 900.0), (71, 530.0))
 CARRIER = 3201.5
 BAUD = 2000.0
+
+# The CIC sample comes 60 cycles before the channel sample of its set, after the coarse
+# sequence has finished, as in the chip where the filter engine runs in between.
+LAG = 60
+SPACING = 120
 
 
 def tones(frequency, harmonics, count, rng):
@@ -51,7 +60,7 @@ def simulate(name, cic, channel, mains60, cfg):
                os.path.join(SRAM, "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
                os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
                "+input=" + stimulus, "+output=" + result, "+count=%d" % len(channel),
-               "+mains60=%d" % mains60, "+cfg=%x" % cfg]
+               "+mains60=%d" % mains60, "+cfg=%x" % cfg, "+lag=%d" % LAG, "+spacing=%d" % SPACING]
     run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     print(run.stdout.strip().splitlines()[-1] if run.stdout.strip() else run.stderr[-2000:])
     if "FAIL" in run.stdout or run.returncode != 0:
@@ -59,6 +68,23 @@ def simulate(name, cic, channel, mains60, cfg):
         return None
     data = np.loadtxt(result, dtype=int)
     return data[:, 0], data[:, 1]
+
+
+def model(cic, channel, mains60, cfg):
+    comb = touladi_model.CombCanceller(bool(mains60), cfg)
+    outputs = []
+    steps = []
+    for high, low in zip(cic, channel):
+        comb.push_cic(int(high))
+        outputs.append(comb.push(int(low)))
+        steps.append(comb.mains_step)
+    return np.array(outputs), np.array(steps)
+
+
+def mismatches(output, expected):
+    count = min(len(output[0]), len(expected[0]))
+    different = (output[0][:count] != expected[0][:count]) | (output[1][:count] != expected[1][:count])
+    return int(np.count_nonzero(different)) + abs(len(output[0]) - len(expected[0]))
 
 
 def harmonic_power(values, frequency, harmonics, start):
@@ -93,6 +119,9 @@ def main():
     print("50 Hz, default gains: harmonic rejection %.1f dB over the last half second, step %.5f"
           % (rejection, steps[-1] / 16384.0))
     failures += rejection < 40
+    different = mismatches(output, model(samples, samples, 0, 0x84))
+    print("cancel50: %d sets differ from the model" % different)
+    failures += different > 0
 
     # Bench gains, fundamental before the channel filter and harmonics near 3 kHz after it
     count = 7680
@@ -119,6 +148,9 @@ def main():
               "harmonic rejection %.1f dB" % (name, frequency, sets, 1000.0 * sets / RATE,
                                              1000.0 * start / RATE, wander, rejection))
         np.savetxt(os.path.join(BUILD, name + "_step.txt"), steps, fmt="%d")
+        different = mismatches(output, model(cic, channel, mains60, 0x30))
+        print("%s: %d sets differ from the model" % (name, different))
+        failures += different > 0
         if carrier:
             # The data spectrum near the fundamental makes the coarse value wander, so only
             # the range is checked with a carrier present.

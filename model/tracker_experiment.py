@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Mains tracking with the workload's BPSK carrier on all three axes.
+
+Runs the workload signal (carrier, hum with harmonics 1, 3, 59, 63, 65 and 71, axis
+scales and noise as the testbench makes them) at 49.5 Hz with the 50 Hz strap and at
+60.5 Hz with the 60 Hz strap, through the bit-true front end and the comb canceller of
+each axis. It prints the step error over time, the hum left at the comb output and the
+decoded bits, and writes the table to build/model/tracker.txt.
+"""
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+MODEL_DIR = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(MODEL_DIR))
+
+import touladi_model as model  # noqa: E402
+import workload  # noqa: E402
+
+RATE = model.OUTPUT_RATE
+CASES = (("49.5 Hz, 50 Hz strap", 49.5, False), ("60.5 Hz, 60 Hz strap", 60.5, True))
+
+
+def true_step(frequency):
+    return 512.0 * frequency / RATE
+
+
+def harmonic_amplitude(values, frequency, start, stop):
+    """Amplitude of each workload harmonic over whole mains periods, by cos and sin projection."""
+    periods = int((stop - start) * frequency / RATE)
+    stop = start + int(round(periods * RATE / frequency))
+    time = np.arange(start, stop) / RATE
+    segment = values[start:stop]
+    return np.array([2.0 * abs(np.mean(segment * np.exp(-2j * np.pi * harmonic * frequency * time)))
+                     for harmonic in workload.MAINS_HARMONIC])
+
+
+def hum_ratio(channel, comb, frequency, start, stop):
+    """Root of the summed harmonic power at the comb output over that at its input."""
+    before = harmonic_amplitude(channel, frequency, start, stop)
+    after = harmonic_amplitude(comb, frequency, start, stop)
+    return float(np.sqrt(np.sum(after ** 2) / np.sum(before ** 2)))
+
+
+def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1):
+    amplitude = workload.SIGNAL_AMPLITUDE if carrier else (0.0, 0.0, 0.0)
+    words, bits = workload.workload(duration, seed=seed, mains=frequency, amplitude=amplitude)
+    cic, channel = model.front_end_direct(words)
+    receiver = model.Receiver(mains60=mains60, comb_cfg=comb_cfg)
+    trace = [receiver.push(row, cic_row) for row, cic_row in zip(channel, cic)]
+    steps = np.array([entry["mains_step"] for entry in trace]) / 16384.0
+    comb = np.array([entry["comb"] for entry in trace])
+    return {"channel": channel, "comb": comb, "steps": steps, "trace": trace, "bits": bits}
+
+
+def summary(result, frequency, window_ms):
+    steps = result["steps"]
+    error = steps - true_step(frequency)
+    sets = len(steps)
+    late = sets - int(window_ms * RATE / 1000)
+    outside = np.nonzero(np.any(np.abs(error) > 0.002, axis=1))[0]
+    acquired = 0 if len(outside) == 0 else int(outside[-1]) + 1
+    ratios = [hum_ratio(result["channel"][:, axis], result["comb"][:, axis], frequency, late, sets)
+              for axis in range(3)]
+    decoded = model.compare_bits(result["trace"], result["bits"], settled=True)
+    return {
+        "acquired_ms": 1000.0 * acquired / RATE if acquired < sets else None,
+        "late_error": np.max(np.abs(error[late:]), axis=0),
+        "late_mean": np.mean(error[late:], axis=0),
+        "ratios": ratios,
+        "errors": decoded["errors"],
+        "checked": decoded["checked"],
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--duration", type=float, default=0.6, help="signal length in seconds")
+    parser.add_argument("--window", type=float, default=200.0, help="final window in ms for the figures")
+    parser.add_argument("--cfg", type=lambda text: int(text, 0), action="append",
+                        help="COMB_CFG values to run (default 0x0030 and 0x0084)")
+    parser.add_argument("--no-carrier", action="store_true", help="hum and noise only")
+    arguments = parser.parse_args()
+    settings = arguments.cfg or [0x0030, 0x0084]
+
+    lines = [f"{arguments.duration:.2f} s of the workload signal, "
+             f"{'no carrier' if arguments.no_carrier else 'BPSK carrier 3000, 2000, 1200 LSB'}, "
+             f"figures over the last {arguments.window:.0f} ms",
+             f"{'case':22} {'COMB_CFG':>8} {'within 0.002':>12} {'largest step error X, Y, Z':>28} "
+             f"{'mean step error X, Y, Z':>28} {'hum out/in X, Y, Z':>20} {'bits':>6} {'errors':>6}"]
+    for name, frequency, mains60 in CASES:
+        for comb_cfg in settings:
+            result = run_case(frequency, mains60, arguments.duration, comb_cfg, not arguments.no_carrier)
+            figures = summary(result, frequency, arguments.window)
+            setting = "0x%04x" % comb_cfg
+            acquired = "never" if figures["acquired_ms"] is None else f"{figures['acquired_ms']:.1f} ms"
+            largest = ", ".join(f"{value:.5f}" for value in figures["late_error"])
+            mean = ", ".join(f"{value:+.5f}" for value in figures["late_mean"])
+            ratios = ", ".join(f"{value:.3f}" for value in figures["ratios"])
+            errors = "-" if figures["errors"] is None else str(figures["errors"])
+            lines.append(f"{name:22} {setting:>8} {acquired:>12} {largest:>28} {mean:>28} {ratios:>20} "
+                         f"{figures['checked']:>6} {errors:>6}")
+            print(lines[-1], flush=True)
+            output = MODEL_DIR.parent / "build" / "model"
+            output.mkdir(parents=True, exist_ok=True)
+            tag = f"{frequency:.1f}_{comb_cfg:04x}{'_hum' if arguments.no_carrier else ''}"
+            np.savetxt(output / f"tracker_steps_{tag}.txt", np.round(result["steps"] * 16384).astype(int), fmt="%d")
+
+    text = "\n".join(lines) + "\n"
+    (MODEL_DIR.parent / "build" / "model" / "tracker.txt").write_text(text)
+    print(text, end="")
+
+
+if __name__ == "__main__":
+    main()
