@@ -53,70 +53,99 @@ mains frequency above 25 Hz.
 Mains tracking
 ~~~~~~~~~~~~~~
 
-The loop estimates the mains period ``P = 512 / step`` samples (10.8 format, from a
-sequential divider, 18 cycles after each step change) and compares the input with the
-input one estimated period earlier. The read position is ``{w, 8'b0} - P``, whose
-integer part ``q`` picks the word and whose fraction ``a`` interpolates. The word holds
-samples ``2j`` and ``2j+1`` with ``j = q[9:1]``. With ``lo`` and ``hi`` the two halves
-the delayed input is ``x' = base + a (hi - lo)``, where ``base`` is ``lo`` for even
-``q`` and ``hi`` for odd ``q``. For odd ``q`` this is a linear extrapolation by up to
-one sample, whose error follows the curvature of the signal and is therefore in phase
-with it, not with its slope.
+The step comes from two places. A coarse measurement of the mains period on the
+fundamental, taken before the channel filter, loads the step and keeps it inside a
+narrow window around the measured value. Inside that window a sign-sign fine loop trims
+the step from the harmonics near 3 kHz, which are the ones that the comb must cancel.
 
-If the true period is ``T``, the difference ``d = x - x'`` is about ``-(T - P) m'``,
-where ``m'`` is the slope of the hum. The slope is taken as ``hi - lo`` of the word read
-two sets earlier. The current word cannot be used, because its samples and their noise
-are also in ``x'``, and that correlation pulled the loop about 0.03 Hz low. The template
-slope cannot be used either, because a template that chases a hum 1% off frequency lags
-it by 40 to 90 degrees per harmonic. The detector is the sign of ``d`` times the sign
-of the slope, and a positive product means that the mains runs faster than the estimate.
-The loop is sign-sign:
+For the fine loop the unit estimates the mains period ``P = 512 / step`` samples (10.8
+format, from a sequential divider, 18 cycles after each step change) and reads the input
+one estimated period earlier. The read position is ``{w, 8'b0} - P``, whose integer part
+``q`` picks the word and whose fraction ``a`` interpolates. The word holds samples
+``2j`` and ``2j+1`` with ``j = q[9:1]``. With ``lo`` and ``hi`` the two halves the
+delayed input is ``x' = floor(base + a (hi - lo))``, an 18-bit integer, where ``base``
+is ``lo`` for even ``q`` and ``hi`` for odd ``q``. For odd ``q`` this is a linear
+extrapolation by up to one sample.
+
+The detector is the sign of the comb error ``e`` of the previous set times the sign of
+``x'(n) - x'(n-2)``, the slope of the delayed input centred on that previous set. When
+the step is too small, the template phase falls behind the hum, ``e`` takes the sign of
+the hum's slope and the product is positive. The loop is sign-sign:
 
 - ``step += 2^-(10 + g)`` bins per sample if the product is positive, the same
   subtracted if it is negative, no change if either factor is zero,
 - ``g = comb_cfg[7:4]``, and ``g`` = 15 holds the loop,
-- the step is then clamped to 0.9 to 1.1 (45 to 55 Hz) with ``mains60`` = 0 and to
-  1.08 to 1.32 (54 to 66 Hz) with ``mains60`` = 1.
+- the step is then clamped to 0.9 to 1.1 (45 to 55 Hz) with ``mains60`` = 0 or 1.08
+  to 1.32 (54 to 66 Hz) with ``mains60`` = 1, narrowed to the window of the coarse
+  measurement once it has one.
+
+Three properties of this detector matter. The error is the quantity that the canceller
+minimizes, so the loop settles where the hum left at the output is smallest. The slope
+comes from the input one period (about 40 symbols) back, so a data signal in the current
+input cannot correlate with it. And the slope is centred on the sample of the error, so
+every in-band harmonic pulls the same way. The previous loop multiplied the sign of
+``x - x'`` by ``hi - lo`` of the word read two sets earlier, whose midpoint lies 1.5 to
+3.5 samples before the delayed sample. At the in-band harmonics (41 to 50 degrees a
+sample) that is 62 to 175 degrees of phase, so near the true step the sign product was
+mostly negative and the loop sat on an edge of the window. That was its bias of about
+0.0017 bins per sample with harmonics alone.
 
 The loop register is 2.24 (26 bits) and ``mains_step`` is its top 16 bits, which also
-drive the phase accumulator and the divider. It is a frequency loop, and the template
-absorbs any phase offset. Since the detector is a sign, the loop slews at a fixed rate
-rather than with a linear bandwidth. With ``g`` = 8 (the reset default) one set moves
-the step by 2^-18 bins per sample, which is 4.9 Hz/s when every sign agrees. Alone it
-would take about 0.2 s to pull in from 50 Hz to 49.5 Hz, so it is helped by the
-coarse measurement below.
+drive the phase accumulator and the divider. With ``g`` = 8 (the reset default) one set
+moves the step by 2^-18 bins per sample, and with ``g`` = 3 by 2^-13, which is 2 LSB of
+``mains_step``. The template follows slow phase changes, so the loop only has to hold
+the frequency.
 
-The detector assumes that the hum dominates the channel output. A strong tone that is
-not a mains harmonic and keeps its phase for several samples adds a bias through its own
-slope, while noise and modulated data only slow the loop down.
+The clamp is exact: the floor is the larger of the range's low end and the window's,
+the ceiling the smaller of the two high ends (the window's with all 10 low bits set), a
+step above the ceiling takes the ceiling, and only otherwise a step below the floor
+takes the floor. Until the first coarse value after reset there is no window. A change
+of ``mains60`` while running keeps the old window, which then lies outside the new
+range. These rules then put the step on one of the four bounds, possibly outside the new
+range, until the next coarse value, clamped to the new range, loads it. The running mean
+below also keeps spans of the old frequency for up to 64 half periods, so ``mains60``
+should only change with the signal path in reset.
 
-A change of ``mains60`` while running moves the step to the nearest edge of the new
-range, and the loop pulls in from there.
+How close the step must be follows from the template update. A step error ``eps``
+slips harmonic ``k`` by ``phi = 2 pi k eps / step`` radians per period, and with a
+template gain of ``2^-n`` the hum left is ``|(1 - z) / (1 - (1 - 2^-n) z)|`` with
+``z = exp(-j phi)``, about ``2^n phi`` for small ``phi``. For a tenth at harmonic 71 the
+step must therefore be within 0.00022 bins per sample with ``n`` = 0 and within 0.000014
+with ``n`` = 4, a quarter of one LSB of ``mains_step``. The fine loop dithers the
+2.24 register across that LSB, so the mean step seen by the phase accumulator is finer.
+With hum alone and ``n`` = 4 the model still leaves 0.09 of the hum at 49.5 and 60.5 Hz
+with a mean step error below 0.000005, and driving the phase accumulator from all 26
+bits (tried in the model) left the same 0.09, so that floor does not come from the step.
 
 Coarse period measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fine detector above only sees the harmonics near 3 kHz that pass the channel
-filter, so it pulls in only when the period is within about ``P / (4 k)`` samples of
-the truth for harmonic ``k``. That is about 2 samples near 50 Hz, while 49.5 Hz is 5.2
-samples away from the nominal start. We therefore measure the period coarsely on the
-fundamental, taken from the CIC output of the same axis (``cic_valid``,
-``cic_sample``) before the channel filter.
+The fine detector only sees the harmonics near 3 kHz, so it pulls in only when the
+period is within about ``P / (4 k)`` samples of the truth for harmonic ``k``, about 2
+samples near 50 Hz, while 49.5 Hz is 5.2 samples away from the nominal start. We
+therefore measure the period coarsely on the fundamental, taken from the CIC output of
+the same axis (``cic_valid``, ``cic_sample``) before the channel filter.
 
 The CIC sample goes through two one-pole low-pass sections, ``s += x - s/32`` each, with
 a corner of 127 Hz. The 150 Hz harmonic is left at 42 % and anything near 3 kHz at
-0.2 %. A constant offset does not move the measured period, so there is no DC
-blocker. Rising and falling zero crossings are found with a hysteresis of 128 LSB.
-The crossing time gets an 8-bit fraction from ``-v0 / (v1 - v0)``, where ``v0`` and
-``v1`` are the filter outputs either side of zero. A sample counter gives the integer
-part. The period of each polarity is the time between two crossings of that polarity,
-and it is accepted between 256 and 1,023 samples (25 to 100 Hz). The span is the sum
-of the newest period and the last period of the other polarity (twice the newest one
-until both exist). The coarse step is ``2^32 / span`` in 2.14, from a 16-step
-sequential division that also makes the 8-step fraction, and it is clamped to the range
-of ``mains60``. Crossings in the first 256 samples after reset are ignored, while the
-filter settles. A new coarse value is thus ready every half period, about 30 cycles
-after the CIC sample.
+0.2 %. A constant offset does not move the measured period, so there is no DC blocker.
+Rising and falling zero crossings are found with a hysteresis of 128 LSB. The crossing
+time gets an 8-bit fraction from ``-v0 / (v1 - v0)``, where ``v0`` and ``v1`` are the
+filter outputs either side of zero. A sample counter gives the integer part. The period
+of each polarity is the time between two crossings of that polarity, and it is accepted
+between 256 and 1,023 samples (25 to 100 Hz). The span is the sum of the newest period
+and the last period of the other polarity (twice the newest one until both exist).
+Crossings in the first 256 samples after reset are ignored, while the filter settles.
+
+Each span goes into a running mean, ``m += (span - m) 2^-k``, with ``k`` = 0 for the
+first span, 1 for the second and third, 2 for the fourth to seventh, and so on up to
+``k`` = 6 from the 64th span on. The mean has 6 more fraction bits than the span (11.14
+in samples, 25 bits), and the divider uses its top 19 bits. The mean starts again
+(``k`` = 0) with the first span made of both polarities, because a span of one polarity
+alone is off by any offset drift (1.1 % in the bench's 49.0 Hz run). The coarse step is
+``2^32 / m`` in 2.14, from a 16-step sequential division that also makes the 8-step
+fraction, and it is clamped to the range of ``mains60``. A new coarse value is ready
+every half period, about 31 cycles after the CIC sample.
 
 Each coarse value does two things:
 
@@ -125,16 +154,54 @@ Each coarse value does two things:
 - It sets a window of +/-4 (0.00024 bins per sample) around itself, to which the fine
   loop is clamped, inside the range clamp.
 
-We added the window because the fine detector is biased on the signals we tried (by
-about 0.0017 bins per sample with harmonics 59 to 71 alone), while the coarse value
-stays within 0.0002 of the truth without a carrier. With ``g`` = 15 the coarse value
-never loads the step. If the filtered fundamental stays below the hysteresis, no
-crossing is seen and the fine loop runs alone within its range.
+With ``g`` = 15 the coarse value never loads the step, but the step is still clamped to
+the window. If the filtered fundamental stays below the hysteresis, no crossing is seen
+and the fine loop runs alone within its range.
 
-A strong data signal is the known weakness. The data spectrum of 2,000 baud BPSK at
-3.2 kHz still has some density at 50 Hz, which the low-pass cannot separate. With a
-3,000 LSB carrier next to a 4,600 LSB fundamental the coarse value wanders by about
-+/-0.015 bins per sample, and the step follows it.
+The mean is needed because a data signal jitters every crossing. BPSK at 2,000 baud on
+a 3.2 kHz carrier has spectral sidelobes at 50 Hz that the low-pass cannot separate. A
+crossing of a fundamental of amplitude ``A`` (at the filter output) moves by
+``sigma / (2 pi f A)`` for a disturbance of rms ``sigma``. One span adds four crossings,
+so its error is about twice the jitter of one crossing. The table gives these figures
+for the workload carrier (3,000, 2,000 and 1,200 LSB on X, Y and Z) with the workload
+hum, from ``python3 model/tracker_experiment.py --jitter`` (1 s, step errors over the
+last half). The predicted jitter uses the fundamental alone; on Y the 150 Hz harmonic
+flattens the crossings and the measured jitter is higher.
+
+.. table:: Crossing jitter and coarse step error with the workload carrier
+
+   ====  =====  ===========  ============  ==========  ==========  ===========  ===========
+   Axis  Mains  Carrier at   Fundamental   Jitter,     Jitter,     Step error,  Step error,
+                the filter   at the        predicted   measured    one span     mean
+                (rms LSB)    filter (LSB)  (samples)   (samples)   (rms)        (rms)
+   ====  =====  ===========  ============  ==========  ==========  ===========  ===========
+   X     49.5   97           4,043         1.98        1.77        0.0036       0.00014
+   Y     49.5   63           2,433         2.14        3.34        0.0062       0.00015
+   Z     49.5   38           3,239         0.97        0.64        0.0014       0.00004
+   X     60.5   97           3,787         1.73        1.58        0.0040       0.00012
+   Y     60.5   63           2,272         1.88        3.28        0.0093       0.00020
+   Z     60.5   38           3,036         0.84        0.65        0.0021       0.00006
+   ====  =====  ===========  ============  ==========  ==========  ===========  ===========
+
+The error of the mean is set mostly by the newest crossings times the gain, so the floor
+of 1/64 cuts the step error by 26 to 46 times, to at most 0.0002 rms. At that floor the
+mean follows a change of the mains frequency with a time constant of 64 half periods
+(0.65 s at 49.5 Hz).
+
+The window of +/-4 is just over the largest rms error of the mean (0.0002), so the fine
+loop can reach the true step. It is kept that narrow for two reasons. With ``g`` = 3 the
+loop moves 2 LSB a set and wanders over any wider window, and with template gain 1
+(``n`` = 0) the template is the previous period itself, carrier included, which pulls
+the detector. With a window of +/-32 the model gave step errors up to 0.0024 bins per
+sample, and at 60.5 Hz with the carrier and ``n`` = 0 a mean step error of -0.0008 and
+up to 0.33 of the hum left (1 s runs of ``tracker_experiment.py``).
+
+Acquisition with a carrier is the remaining weakness. Until the mean has a few spans
+the step can still be loaded 0.002 to 0.01 off, and each such load disturbs the template
+for about a period. In the model runs under Verification the step stayed within 0.002
+only from 69 to 306 ms, and the receiver made 4 bit errors at 60.5 Hz, all between 78
+and 130 ms. With the default gains the template needs about 2 s to bring the hum left
+near a tenth of the input while the carrier is on.
 
 Per-set schedule
 ~~~~~~~~~~~~~~~~
@@ -153,9 +220,9 @@ interpolation and both updates.
    1      read ``k``                                  read word ``q[9:1]``
    2      read ``k+1``                                write ``x`` at ``w`` (half word)
    3      ``h0`` in the read flop                     previous word in the read flop
-   4      ``h1`` in the read flop, ``h0`` saved       ``hi - lo``, ``x - base``
+   4      ``h1`` in the read flop, ``h0`` saved       ``hi - lo``
    5      ``h1 - h0``, ``x - h0``                     product ``a (hi - lo)``
-   6      product ``f (h1 - h0)``                     sign of ``d``
+   6      product ``f (h1 - h0)``                     ``x'`` saved, sign of its slope
    7      ``e`` and the output (``comb_valid``)       step, phase and ``w`` updated
    8      product ``e (1 - f)``                       divider running
    9      write ``k``, product ``e f``
@@ -360,10 +427,14 @@ The comb canceller gets a hum of five odd harmonics (3,000 LSB fundamental) with
 of noise for 2 s on both inputs. For acquisition the CIC input carries a 4,600 LSB
 fundamental, 1,500 LSB at the third harmonic and harmonics 59, 63, 65 and 71, and the
 channel input only those four harmonics, both with 20 LSB of noise, for 0.3 s with
-``COMB_CFG`` = 0x0030. Acquisition is the first set after which the step stays within
-0.002 bins per sample of ``f / 50``, and rejection is taken on the four harmonics over
-the last 0.1 s. The mixer and the combiner are compared bit for bit with a Python
-computation of the algorithms above. The combiner is fed one BPSK signal on two axes at
+``COMB_CFG`` = 0x0030. Two more cases add an unshaped 3,000 LSB BPSK carrier at
+3,201.5 Hz and 2,000 baud to both inputs for 1.2 s. Acquisition is the first set after
+which the step stays within 0.002 bins per sample of ``f / 50``, and rejection is taken
+by projection on the four harmonics over the last 0.1 s, or 0.8 s with the carrier.
+Every comb case is also compared set by set, output and step, with the comb canceller of
+the reference model, with the CIC sample given 60 cycles ahead of the channel sample as
+the filter engine does. The mixer and the combiner are compared bit for bit with a
+Python computation of the algorithms above. The combiner is fed one BPSK signal on two axes at
 different gains and phases, and on three axes with Y strongest, which makes it switch
 its reference from X to Y.
 
@@ -372,12 +443,15 @@ its reference from X to Y.
    ======================================  ===============================================
    Case                                    Result
    ======================================  ===============================================
-   Comb, 50 Hz hum, default gains          46 dB harmonic rejection over the last 0.5 s
-   Comb, 49.5 Hz, ``mains60`` = 0          acquired in 37.5 ms, then within 0.0003, 21 dB
-   Comb, 50.5 Hz, ``mains60`` = 0          acquired in 34.6 ms, then within 0.0004, 26 dB
-   Comb, 59.5 Hz, ``mains60`` = 1          acquired in 34.1 ms, then within 0.0005, 36 dB
-   Comb, 60.5 Hz, ``mains60`` = 1          acquired in 33.9 ms, then within 0.0005, 24 dB
-   Comb, 50.5 Hz with a BPSK carrier       not acquired, step within 0.016 of the truth
+   Comb, 50 Hz hum, default gains          47 dB harmonic rejection over the last 0.5 s
+   Comb, 49.5 Hz, ``mains60`` = 0          acquired in 40.3 ms, then within 0.0003, 56 dB
+   Comb, 50.5 Hz, ``mains60`` = 0          acquired in 34.6 ms, then within 0.0003, 51 dB
+   Comb, 59.5 Hz, ``mains60`` = 1          acquired in 34.1 ms, then within 0.0003, 53 dB
+   Comb, 60.5 Hz, ``mains60`` = 1          acquired in 33.9 ms, then within 0.0003, 51 dB
+   Comb, 50.5 Hz with a BPSK carrier       acquired in 197 ms, then within 0.0012, 17 dB,
+                                           a miss (limit 20 dB)
+   Comb, 60.5 Hz with a BPSK carrier       acquired in 99 ms, then within 0.0009, 34 dB
+   Comb, every case against the model      no set differs
    Comb, zero sweep                        ``clearing`` high for 512 cycles
    Mixer, 2,000 sets, random steps         no mismatch against the Python computation
    MRC, X and Y at 0.3 and 2.1 rad         no mismatch, output phase 0.300 rad (X),
@@ -386,6 +460,46 @@ its reference from X to Y.
    MRC, three axes, Y strongest            no mismatch, output phase 0.695 rad (Y 0.700)
    MRC, zero sweep                         ``clearing`` high for 256 cycles
    ======================================  ===============================================
+
+The mains tracking with the workload signal is run on the reference model by
+``python3 model/tracker_experiment.py`` (1 s, ``--cfg 0x0084 --duration 2`` for the
+default gains). It takes the workload's carrier on all three axes (3,000, 2,000 and
+1,200 LSB), its hum with harmonics 1, 3, 59, 63, 65 and 71 at the axis scales, and its
+noise, through the bit-true front end. The step error is taken over the last 200 ms and
+the hum left is the root of the summed harmonic powers at the comb output over those at
+its input, by projection over whole mains periods in the same 200 ms, so the carrier
+does not count as hum. The decisions are counted as the testbench counts them, from the
+last loss of lock. Before the change the step never stayed within 0.002 in these runs
+(largest errors 0.009, 0.017 and 0.004 on X, Y and Z at 49.5 Hz) and the hum left was up
+to 1.08 with ``COMB_CFG`` = 0x0030.
+
+.. table:: Mains tracking with the workload carrier (reference model)
+
+   =========================  ========  ==========  ==================  ==================  ============
+   Mains, strap               COMB_CFG  Within      Step error, X, Y,   Hum left, X, Y, Z   Bits, errors
+                                        0.002 from  Z (largest)
+   =========================  ========  ==========  ==================  ==================  ============
+   49.5 Hz, ``mains60`` = 0   0x0030    306 ms      0.0004, 0.0004,     0.054, 0.044,       not locked
+                                                    0.0004              0.021
+   60.5 Hz, ``mains60`` = 1   0x0030    177 ms      0.0005, 0.0007,     0.078, 0.043,       not locked
+                                                    0.0004              0.042
+   49.5 Hz, ``mains60`` = 0   0x0084    69 ms       0.0003, 0.0003,     0.143, 0.133,       3,885, 0
+                                                    0.0003              0.056
+   60.5 Hz, ``mains60`` = 1   0x0084    136 ms      0.0003, 0.0003,     0.129, 0.109,       3,877, 4
+                                                    0.0003              0.032
+   =========================  ========  ==========  ==================  ==================  ============
+
+The 0x0084 rows are 2 s runs and the 0x0030 rows 1 s runs. With template gain 1 the
+comb output holds the carrier of the previous period as well as the present one, so the
+receiver cannot decode at 0x0030. The four errors at 60.5 Hz fall between 78 and 130 ms,
+while coarse loads still move the step. With hum alone (``--no-carrier``) the hum left
+is at most 0.003 with 0x0030 and 0.091 with 0x0084, against 0.029 to 0.093 and 0.40 to
+0.94 before the change.
+
+Stopping the fine loop of Z (``--hold-z``, coarse loads still working) leaves Z on the
+coarse value. With hum alone and 0x0030 the hum left on Z then rises from 0.001 to 0.023
+at 49.5 Hz and from 0.003 to 0.098 at 60.5 Hz, and with 0x0084 from 0.09 to 0.29 and
+0.88. With the carrier and 0x0084 at 49.5 Hz it rises from 0.14 to 0.28 (1 s).
 
 A trial synthesis of each unit at the slow corner (1.08 V, 125 C) against the 8.68 ns
 clock gave the figures below, with the SRAM macros counted as cells. These are
@@ -401,3 +515,9 @@ the shared multiplier.
    ``nco_mixer``       3,206    353    2,573                        0.16
    ``mrc_combiner``    6,732    1,009  5,603                        0.21
    ==================  =======  =====  ===========================  ============
+
+The running mean and the new fine detector were measured in the chip synthesis
+(``make synth``) before and after the change. Each comb canceller went from 6,331 cells
+and 829 flops to 6,721 cells and 847 flops, 4,830 um2 more. The mean adds 33 flops and
+the detector's registers 38, and the detector of the previous loop gave up 53. The latest
+path of both syntheses is in the clock and reset unit.
