@@ -186,6 +186,7 @@ STEP_LIMITS = {False: (15099494, 18454938), True: (18119393, 22145925)}
 HYSTERESIS = 128
 HANDOVER = 32
 WINDOW = 4
+MEAN_SHIFT = 6
 
 
 def signed(value, bits):
@@ -223,7 +224,8 @@ class CombCanceller:
         self.phase = 0
         self.pointer = 0
         self.period = self.divide()
-        self.slopes = [0, 0]
+        self.delayed = [0, 0]
+        self.last_error = 0
 
         # Coarse measurement
         self.first_sum = 0
@@ -235,6 +237,9 @@ class CombCanceller:
         self.settled = False
         self.stamp = {True: None, False: None}
         self.last_period = {True: None, False: None}
+        self.mean_span = 0
+        self.mean_count = 0
+        self.mean_paired = False
         self.coarse = 0
         self.window = None
         self.load = False
@@ -296,8 +301,18 @@ class CombCanceller:
         if not good:
             return
         span = elapsed + (other if other is not None else elapsed)
+
+        # Running mean of the span, gain 1/2^k for the values 2^k to 2^(k+1) - 1. It starts
+        # again with the first span of both polarities.
+        if other is not None and not self.mean_paired:
+            self.mean_count = 0
+            self.mean_paired = True
+        self.mean_count = min(self.mean_count + 1, 1 << MEAN_SHIFT)
+        gain = self.mean_count.bit_length() - 1
+        self.mean_span += ((span << MEAN_SHIFT) - self.mean_span) >> gain
         low, high = STEP_LIMITS[self.mains60]
-        self.coarse = max(low >> 10, min(high >> 10, fraction_divide(1 << 16, span, 16)))
+        divisor = self.mean_span >> MEAN_SHIFT
+        self.coarse = max(low >> 10, min(high >> 10, fraction_divide(1 << 16, divisor, 16)))
         self.window = self.coarse
         self.load = abs(self.coarse - self.mains_step) > HANDOVER and self.track_shift != 15
 
@@ -322,15 +337,16 @@ class CombCanceller:
         low = self.previous[index & ~1]
         high = self.previous[index | 1]
         base = low if index % 2 == 0 else high
-        difference = ((sample - base) << 8) - alpha * (high - low)
+        delayed = ((base << 8) + alpha * (high - low)) >> 8
         self.previous[self.pointer] = sample
 
-        # Sign-sign period tracking with the slope of two sets earlier
-        slope = self.slopes[0]
-        self.slopes = [self.slopes[1], high - low]
+        # Sign-sign tracking: error of the previous set times the delayed slope around it
+        product = sign(self.last_error) * sign(delayed - self.delayed[1])
+        self.delayed = [delayed, self.delayed[0]]
+        self.last_error = error
         step = self.step
         if self.track_shift != 15:
-            step += (sign(difference) * sign(slope)) << (14 - self.track_shift)
+            step += product << (14 - self.track_shift)
         low_limit, high_limit = self.limits()
         step = max(low_limit, min(high_limit, step))
         if self.load:

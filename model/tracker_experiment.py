@@ -5,7 +5,9 @@ Runs the workload signal (carrier, hum with harmonics 1, 3, 59, 63, 65 and 71, a
 scales and noise as the testbench makes them) at 49.5 Hz with the 50 Hz strap and at
 60.5 Hz with the 60 Hz strap, through the bit-true front end and the comb canceller of
 each axis. It prints the step error over time, the hum left at the comb output and the
-decoded bits, and writes the table to build/model/tracker.txt.
+decoded bits, and writes the table to build/model/tracker.txt (tracker_hum.txt without
+the carrier, tracker_held.txt with the fine loop of Z stopped). With --jitter it measures
+the zero-crossing jitter that the carrier causes in the coarse measurement instead.
 """
 
 import argparse
@@ -23,6 +25,14 @@ import workload  # noqa: E402
 
 RATE = model.OUTPUT_RATE
 CASES = (("49.5 Hz, 50 Hz strap", 49.5, False), ("60.5 Hz, 60 Hz strap", 60.5, True))
+
+
+class HeldFineLoop(model.CombCanceller):
+    """Z with the fine loop stopped and the coarse loads left working."""
+
+    def push(self, sample):
+        self.last_error = 0
+        return super().push(sample)
 
 
 def true_step(frequency):
@@ -46,11 +56,78 @@ def hum_ratio(channel, comb, frequency, start, stop):
     return float(np.sqrt(np.sum(after ** 2) / np.sum(before ** 2)))
 
 
-def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1):
+class CrossingRecorder(model.CombCanceller):
+    """Keeps every crossing time, every span and every coarse value."""
+
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.times = {True: [], False: []}
+        self.spans = []
+        self.coarse_values = []
+
+    def crossing(self, rising, time):
+        self.times[rising].append(time / 256.0)
+        other = self.last_period[not rising]
+        stamp = self.stamp[rising]
+        super().crossing(rising, time)
+        if stamp is not None and self.last_period[rising] is not None:
+            span = self.last_period[rising] + (other if other is not None else self.last_period[rising])
+            self.spans.append(span / 256.0)
+            self.coarse_values.append(self.coarse / 16384.0)
+
+
+def crossing_jitter(duration=1.0, seed=1):
+    """Zero-crossing jitter from the carrier and what the running mean of the span buys."""
+    lines = ["axis  mains   carrier rms  fundamental  predicted  measured  single-span step  mean step",
+             "              at filter    at filter    jitter     jitter    error rms         error rms"]
+    for _, frequency, mains60 in CASES:
+        words, _ = workload.workload(duration, seed=seed, mains=frequency)
+        cic, _ = model.front_end_direct(words)
+        carrier_words, _ = workload.workload(duration, seed=seed, mains=frequency,
+                                            mains_amplitude=(0.0,) * len(workload.MAINS_HARMONIC))
+        carrier_cic, _ = model.front_end_direct(carrier_words)
+        hum_words, _ = workload.workload(duration, seed=seed, mains=frequency, amplitude=(0.0, 0.0, 0.0), noise=0)
+        hum_cic, _ = model.front_end_direct(hum_words)
+        for axis in range(3):
+            levels = {}
+            for label, samples in (("carrier", carrier_cic), ("hum", hum_cic)):
+                unit = model.CombCanceller(mains60)
+                trace = []
+                for value in samples[:, axis]:
+                    unit.push_cic(int(value))
+                    trace.append(unit.level)
+                levels[label] = np.array(trace[len(trace) // 4:], dtype=float)
+            carrier_rms = float(np.std(levels["carrier"]))
+            time = np.arange(len(levels["hum"])) / RATE
+            fundamental = float(2.0 * abs(np.mean(levels["hum"] * np.exp(-2j * np.pi * frequency * time))))
+            predicted = carrier_rms / (2.0 * np.pi * frequency / RATE * fundamental)
+
+            recorder = CrossingRecorder(mains60)
+            for value in cic[:, axis]:
+                recorder.push_cic(int(value))
+            deviations = []
+            for rising in (True, False):
+                times = np.array(recorder.times[rising])
+                times = times + 65536.0 * np.cumsum(np.r_[0, np.diff(times) < 0])
+                index = np.arange(len(times))
+                deviations.append(times - np.polyval(np.polyfit(index, times, 1), index))
+            measured = float(np.sqrt(np.mean(np.concatenate(deviations) ** 2)))
+            half = len(recorder.spans) // 2
+            single = float(np.std(2.0 * RATE / np.array(recorder.spans[half:]) * 512.0 / RATE))
+            mean = float(np.sqrt(np.mean((np.array(recorder.coarse_values[half:]) - true_step(frequency)) ** 2)))
+            lines.append(f"{'XYZ'[axis]:4}  {frequency:4.1f}  {carrier_rms:10.1f}  {fundamental:11.0f}  "
+                         f"{predicted:8.2f}  {measured:8.2f}  {single:16.5f}  {mean:9.5f}")
+            print(lines[-1], flush=True)
+    return lines
+
+
+def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1, hold_z=False):
     amplitude = workload.SIGNAL_AMPLITUDE if carrier else (0.0, 0.0, 0.0)
     words, bits = workload.workload(duration, seed=seed, mains=frequency, amplitude=amplitude)
     cic, channel = model.front_end_direct(words)
     receiver = model.Receiver(mains60=mains60, comb_cfg=comb_cfg)
+    if hold_z:
+        receiver.combs[2] = HeldFineLoop(mains60, comb_cfg)
     trace = [receiver.push(row, cic_row) for row, cic_row in zip(channel, cic)]
     steps = np.array([entry["mains_step"] for entry in trace]) / 16384.0
     comb = np.array([entry["comb"] for entry in trace])
@@ -84,17 +161,27 @@ def main():
     parser.add_argument("--cfg", type=lambda text: int(text, 0), action="append",
                         help="COMB_CFG values to run (default 0x0030 and 0x0084)")
     parser.add_argument("--no-carrier", action="store_true", help="hum and noise only")
+    parser.add_argument("--hold-z", action="store_true", help="stop the fine loop of Z")
+    parser.add_argument("--jitter", action="store_true", help="zero-crossing jitter and the span mean only")
     arguments = parser.parse_args()
     settings = arguments.cfg or [0x0030, 0x0084]
+    output = MODEL_DIR.parent / "build" / "model"
+    output.mkdir(parents=True, exist_ok=True)
+    if arguments.jitter:
+        lines = crossing_jitter(arguments.duration)
+        (output / "tracker_jitter.txt").write_text("\n".join(lines) + "\n")
+        return
 
     lines = [f"{arguments.duration:.2f} s of the workload signal, "
              f"{'no carrier' if arguments.no_carrier else 'BPSK carrier 3000, 2000, 1200 LSB'}, "
+             f"{'Z fine loop held, ' if arguments.hold_z else ''}"
              f"figures over the last {arguments.window:.0f} ms",
              f"{'case':22} {'COMB_CFG':>8} {'within 0.002':>12} {'largest step error X, Y, Z':>28} "
              f"{'mean step error X, Y, Z':>28} {'hum out/in X, Y, Z':>20} {'bits':>6} {'errors':>6}"]
     for name, frequency, mains60 in CASES:
         for comb_cfg in settings:
-            result = run_case(frequency, mains60, arguments.duration, comb_cfg, not arguments.no_carrier)
+            result = run_case(frequency, mains60, arguments.duration, comb_cfg, not arguments.no_carrier,
+                              hold_z=arguments.hold_z)
             figures = summary(result, frequency, arguments.window)
             setting = "0x%04x" % comb_cfg
             acquired = "never" if figures["acquired_ms"] is None else f"{figures['acquired_ms']:.1f} ms"
@@ -105,13 +192,12 @@ def main():
             lines.append(f"{name:22} {setting:>8} {acquired:>12} {largest:>28} {mean:>28} {ratios:>20} "
                          f"{figures['checked']:>6} {errors:>6}")
             print(lines[-1], flush=True)
-            output = MODEL_DIR.parent / "build" / "model"
-            output.mkdir(parents=True, exist_ok=True)
-            tag = f"{frequency:.1f}_{comb_cfg:04x}{'_hum' if arguments.no_carrier else ''}"
+            tag = f"{frequency:.1f}_{comb_cfg:04x}{'_hum' if arguments.no_carrier else ''}{'_held' if arguments.hold_z else ''}"
             np.savetxt(output / f"tracker_steps_{tag}.txt", np.round(result["steps"] * 16384).astype(int), fmt="%d")
 
     text = "\n".join(lines) + "\n"
-    (MODEL_DIR.parent / "build" / "model" / "tracker.txt").write_text(text)
+    name = "tracker" + ("_hum" if arguments.no_carrier else "") + ("_held" if arguments.hold_z else "")
+    (output / (name + ".txt")).write_text(text)
     print(text, end="")
 
 

@@ -175,12 +175,12 @@ flattens the crossings and the measured jitter is higher.
                 the filter   at the        predicted   measured    one span     mean
                 (rms LSB)    filter (LSB)  (samples)   (samples)   (rms)        (rms)
    ====  =====  ===========  ============  ==========  ==========  ===========  ===========
-   X     49.5   97           4,043         1.98        1.77        0.0036       0.00014
-   Y     49.5   63           2,433         2.14        3.34        0.0062       0.00015
-   Z     49.5   38           3,239         0.97        0.64        0.0014       0.00004
-   X     60.5   97           3,787         1.73        1.58        0.0040       0.00012
-   Y     60.5   63           2,272         1.88        3.28        0.0093       0.00020
-   Z     60.5   38           3,036         0.84        0.65        0.0021       0.00006
+   X     49.5   97           3,985         2.01        1.77        0.0036       0.00014
+   Y     49.5   63           2,404         2.17        3.34        0.0062       0.00015
+   Z     49.5   38           3,195         0.98        0.64        0.0014       0.00004
+   X     60.5   97           3,749         1.75        1.58        0.0040       0.00012
+   Y     60.5   63           2,250         1.90        3.28        0.0093       0.00020
+   Z     60.5   38           3,012         0.85        0.65        0.0021       0.00006
    ====  =====  ===========  ============  ==========  ==========  ===========  ===========
 
 The error of the mean is set mostly by the newest crossings times the gain, so the floor
