@@ -1,9 +1,9 @@
 // Mains hum canceller for one axis. A 512-bin template of one mains period is read at
 // the two bins around the mains phase, interpolated, subtracted from the input and
-// updated with the error. A sign-sign loop tracks the mains frequency by comparing the
-// input with the input one estimated period earlier, kept in the previous-period memory.
-// A coarse period measurement on the fundamental, taken before the channel filter, loads
-// the step whenever the fine loop is further off than it can pull in by itself.
+// updated with the error. A sign-sign loop trims the mains frequency from the sign of the
+// error and the slope of the input one estimated period earlier, kept in the
+// previous-period memory. A running mean of the period measured on the fundamental,
+// before the channel filter, loads the step and bounds the fine loop to a narrow window.
 // Both memories are swept to zero after reset, and the unit is clock-gated between sets.
 module comb_canceller (
   input  logic        clk,
@@ -35,6 +35,7 @@ module comb_canceller (
   localparam logic signed [16:0] HYSTERESIS = 17'sd128;
   localparam logic signed [16:0] HANDOVER = 17'sd32;
   localparam logic [15:0] WINDOW = 16'd4;
+  localparam logic [6:0] MEAN_FULL = 7'd64;
 
   localparam logic [2:0] COARSE_IDLE = 3'd0;
   localparam logic [2:0] COARSE_FRACTION = 3'd1;
@@ -43,6 +44,7 @@ module comb_canceller (
   localparam logic [2:0] COARSE_STEP = 3'd4;
   localparam logic [2:0] COARSE_CHECK = 3'd5;
   localparam logic [2:0] COARSE_LOAD = 3'd6;
+  localparam logic [2:0] COARSE_MEAN = 3'd7;
 
   logic        gated_clock;
   logic        clock_enable;
@@ -88,12 +90,14 @@ module comb_canceller (
   logic [31:0] previous_word;
 
   logic signed [16:0] delayed_slope;
-  logic signed [16:0] delayed_offset;
-  logic signed [16:0] slope_old;
-  logic signed [16:0] slope_older;
-  logic signed [26:0] period_error;
-  logic               error_negative;
-  logic               error_zero;
+  logic signed [15:0] delayed_base;
+  logic signed [26:0] delayed_full;
+  logic signed [17:0] delayed_value;
+  logic signed [17:0] delayed_last;
+  logic signed [17:0] delayed_older;
+  logic signed [18:0] delayed_change;
+  logic               slope_negative;
+  logic               slope_zero;
 
   logic signed [16:0] template_slope;
   logic signed [16:0] input_offset;
@@ -154,6 +158,15 @@ module comb_canceller (
   logic               rise_good;
   logic               fall_good;
   logic [18:0]        span;
+  logic [24:0]        mean_span;
+  logic [6:0]         mean_count;
+  logic [6:0]         mean_count_next;
+  logic               mean_paired;
+  logic               span_paired;
+  logic               mean_restart;
+  logic [2:0]         mean_gain;
+  logic signed [25:0] mean_difference;
+  logic [24:0]        mean_next;
   logic [15:0]        coarse_clamped;
   logic signed [16:0] coarse_difference;
   logic [15:0]        coarse_step;
@@ -332,43 +345,35 @@ module comb_canceller (
     end
   end
 
-  // Period error detector
+  // Delayed input and its slope
+  assign delayed_base = delay_odd ? signed'(previous_read[31:16]) : signed'(previous_read[15:0]);
+  assign delayed_full = signed'({{3{delayed_base[15]}}, delayed_base, 8'd0}) + signed'({product[25], product});
+  assign delayed_value = delayed_full[25:8];
+  assign delayed_change = signed'({delayed_value[17], delayed_value}) - signed'({delayed_older[17], delayed_older});
+
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       delayed_slope <= 17'sd0;
-      delayed_offset <= 17'sd0;
-      error_negative <= 1'b0;
-      error_zero <= 1'b1;
-    end else begin
-      if (pipe[3]) begin
-        delayed_slope <= signed'({previous_read[31], previous_read[31:16]}) - signed'({previous_read[15], previous_read[15:0]});
-        if (delay_odd) begin
-          delayed_offset <= signed'({sample[15], sample}) - signed'({previous_read[31], previous_read[31:16]});
-        end else begin
-          delayed_offset <= signed'({sample[15], sample}) - signed'({previous_read[15], previous_read[15:0]});
-        end
-      end
-      if (pipe[5]) begin
-        error_negative <= period_error[26];
-        error_zero <= (period_error == 27'sd0);
-      end
+    end else if (pipe[3]) begin
+      delayed_slope <= signed'({previous_read[31], previous_read[31:16]}) - signed'({previous_read[15], previous_read[15:0]});
     end
   end
 
-  // The slope comes from the word read two sets earlier, because the current word shares
-  // its samples, and so its noise, with the delayed input. That correlation biased the
-  // loop towards low frequencies.
+  // The slope spans the delayed inputs of this set and the one two sets back, so it is
+  // centred on the previous set, whose error the tracking uses.
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
-      slope_old <= 17'sd0;
-      slope_older <= 17'sd0;
-    end else if (pipe[6]) begin
-      slope_old <= delayed_slope;
-      slope_older <= slope_old;
+      delayed_last <= 18'sd0;
+      delayed_older <= 18'sd0;
+      slope_negative <= 1'b0;
+      slope_zero <= 1'b1;
+    end else if (pipe[5]) begin
+      delayed_last <= delayed_value;
+      delayed_older <= delayed_last;
+      slope_negative <= delayed_change[18];
+      slope_zero <= (delayed_change == 19'sd0);
     end
   end
-
-  assign period_error = signed'({{2{delayed_offset[16]}}, delayed_offset, 8'd0}) - signed'({product[25], product});
 
   // Shared multiplier
   always_comb begin
@@ -465,8 +470,10 @@ module comb_canceller (
   end
 
   // Mains tracking
-  assign track_enable = !error_zero && (slope_older != 17'sd0) && (comb_cfg[7:4] != 4'd15);
-  assign track_up = error_negative == slope_older[16];
+  // The error register still holds the previous set's error at the step update, which is
+  // the set that the delayed slope is centred on.
+  assign track_enable = (error != 16'sd0) && !slope_zero && (comb_cfg[7:4] != 4'd15);
+  assign track_up = error[15] == slope_negative;
   assign track_delta = 26'd1 << (4'd14 - comb_cfg[7:4]);
   assign step_low = mains60 ? STEP_54HZ : STEP_45HZ;
   assign step_high = mains60 ? STEP_66HZ : STEP_55HZ;
@@ -609,14 +616,13 @@ module comb_canceller (
           coarse_state <= COARSE_SPAN;
         end
         COARSE_SPAN: begin
-          if (period_good) begin
-            coarse_state <= COARSE_STEP;
-            coarse_count <= 5'd15;
-            coarse_remainder <= 19'd65536;
-            coarse_divisor <= span;
-          end else begin
-            coarse_state <= COARSE_IDLE;
-          end
+          coarse_state <= period_good ? COARSE_MEAN : COARSE_IDLE;
+        end
+        COARSE_MEAN: begin
+          coarse_state <= COARSE_STEP;
+          coarse_count <= 5'd15;
+          coarse_remainder <= 19'd65536;
+          coarse_divisor <= mean_span[24:6];
         end
         COARSE_CHECK: begin
           coarse_state <= COARSE_LOAD;
@@ -662,6 +668,46 @@ module comb_canceller (
     end
   end
 
+  // Running mean of the span
+  // The gain is 1/2^k for the values 2^k to 2^(k+1) - 1 and stays at 1/64 after that,
+  // so the mean is close to a plain mean until then. It starts again with the first span
+  // of both polarities, because a span of one polarity alone is off by the offset drift.
+  assign span_paired = crossing_rising ? fall_good : rise_good;
+  assign mean_restart = span_paired && !mean_paired;
+  assign mean_count_next = mean_restart ? 7'd1 : (mean_count == MEAN_FULL) ? MEAN_FULL : mean_count + 7'd1;
+  assign mean_difference = signed'({1'b0, span, 6'd0}) - signed'({1'b0, mean_span});
+  assign mean_next = mean_span + 25'(mean_difference >>> mean_gain);
+
+  always_comb begin
+    if (mean_count_next[6]) begin
+      mean_gain = 3'd6;
+    end else if (mean_count_next[5]) begin
+      mean_gain = 3'd5;
+    end else if (mean_count_next[4]) begin
+      mean_gain = 3'd4;
+    end else if (mean_count_next[3]) begin
+      mean_gain = 3'd3;
+    end else if (mean_count_next[2]) begin
+      mean_gain = 3'd2;
+    end else if (mean_count_next[1]) begin
+      mean_gain = 3'd1;
+    end else begin
+      mean_gain = 3'd0;
+    end
+  end
+
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mean_span <= 25'd0;
+      mean_count <= 7'd0;
+      mean_paired <= 1'b0;
+    end else if (coarse_state == COARSE_SPAN && period_good) begin
+      mean_span <= mean_next;
+      mean_count <= mean_count_next;
+      mean_paired <= mean_paired | span_paired;
+    end
+  end
+
   // Hand-over to the fine loop
   always_comb begin
     if (quotient > step_high[25:10]) begin
@@ -683,8 +729,8 @@ module comb_canceller (
     end
   end
 
-  // The fine loop is kept within a window around the coarse value, because its detector
-  // is pulled by harmonics and carrier near 3 kHz by more than the coarse error.
+  // The fine loop is kept within a window around the coarse value, because a strong
+  // carrier near 3 kHz still pulls its detector when the template gain is high.
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;

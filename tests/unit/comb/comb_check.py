@@ -124,11 +124,13 @@ def main():
     failures += different > 0
 
     # Bench gains, fundamental before the channel filter and harmonics near 3 kHz after it
-    count = 7680
-    start = count * 2 // 3
     cases = (("acquire495", 49.5, 0, 0), ("acquire505", 50.5, 0, 0), ("acquire595", 59.5, 1, 0),
-             ("acquire605", 60.5, 1, 0), ("carrier505", 50.5, 0, 3000.0))
+             ("acquire605", 60.5, 1, 0), ("carrier505", 50.5, 0, 3000.0), ("carrier605", 60.5, 1, 3000.0))
     for name, frequency, mains60, carrier in cases:
+        # With a carrier the hum is taken over 0.8 s, because over 0.1 s the carrier's own
+        # density at the harmonic frequencies alone would be about a tenth of the hum.
+        count = 30720 if carrier else 7680
+        start = count - (20480 if carrier else 2560)
         rng = np.random.default_rng(int(frequency * 10) + (7 if carrier else 0))
         low = tones(frequency, LOW, count, rng)
         high = tones(frequency, HIGH, count, rng)
@@ -152,9 +154,8 @@ def main():
         print("%s: %d sets differ from the model" % (name, different))
         failures += different > 0
         if carrier:
-            # The data spectrum near the fundamental makes the coarse value wander, so only
-            # the range is checked with a carrier present.
-            failures += wander > 0.03
+            failures += wander > 0.002
+            failures += rejection < 20
         else:
             failures += sets > 1280
             failures += wander > 0.001
