@@ -27,6 +27,8 @@ placed in the core.
    r6    57647bf  sign-off, r5 layout       +0.000    0.00      +0.000      0           0      1,313,103      ``signoff.rst``
    m7    d30a730  testbench and mutants     n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    r7    209ccf0  sign-off, r5 layout       +0.000    0.00      +0.000      0           0      1,313,103      ``signoff.rst``
+   t1    36aa6dc  model, mains, carrier     n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
+   t2    e5a8b54  model, unit bench, bench  n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is

@@ -1,0 +1,123 @@
+Mains tracking with a carrier (t1, t2)
+======================================
+
+The mains tracking of the comb canceller did not hold while a signal was being
+received. We showed it on the reference model first. Its comb canceller was made
+bit-true with the RTL (commit ``36aa6dc``, the unit bench finds no set that
+differs), and ``model/tracker_experiment.py`` runs the workload signal through it:
+the BPSK carrier on all three axes (3,000, 2,000 and 1,200 LSB), the hum with
+harmonics 1, 3, 59, 63, 65 and 71 at the axis scales, and the noise, at 49.5 Hz
+with the 50 Hz strap and at 60.5 Hz with the 60 Hz strap. Step errors are taken
+over the last 200 ms of a 1 s run, and the hum left is the root of the summed
+harmonic powers at the comb output over those at its input, by projection over
+whole mains periods, so the carrier does not count as hum. Run t1 is the model of
+``36aa6dc`` under the experiment script of ``c8a5a54``, and t2 the model and RTL of
+``e5a8b54``.
+
+Cause
+-----
+
+The coarse value was the span of one rising and one falling period, four zero
+crossings of the filtered fundamental. The carrier's sidelobes near 50 Hz pass the
+127 Hz low-pass and move each crossing by 0.6 to 3.3 samples rms, so one span was
+off by 0.0014 to 0.0093 bins per sample rms, and every new span loaded the step or
+moved the window. The fine loop could not correct this. Its slope came from the
+word read two sets earlier, 1.5 to 3.5 samples before the delayed sample, which
+is 62 to 175 degrees at the harmonics near 3 kHz, so its sign product was mostly
+negative near the true step and the loop sat on an edge of the +/-4 window.
+
+.. code-block:: text
+
+   axis  mains   carrier rms  fundamental  predicted  measured  single-span step  mean step
+                 at filter    at filter    jitter     jitter    error rms         error rms
+   X     49.5        97.4         3985      2.01      1.77           0.00358    0.00014
+   Y     49.5        63.3         2404      2.17      3.34           0.00619    0.00015
+   Y     60.5        63.3         2250      1.90      3.28           0.00929    0.00020
+
+Fix
+---
+
+Each span now enters a running mean whose gain steps from 1 down to 1/64 as the
+count doubles, and which starts again with the first span of both polarities. The
+coarse step is divided from the mean. The fine detector multiplies the sign of the
+previous set's comb error by the sign of the delayed input's change over two sets,
+which is centred on that previous set and comes from a period (40 symbols) back,
+so the current carrier cannot correlate with it. The window of +/-4, the hand-over
+at 32 and the ``g`` = 15 behaviour are unchanged, and so are the ports, the
+register map and the per-set schedule (one more cycle in the coarse sequence, now
+about 31 cycles after the CIC sample). The chip synthesis gives 847 flops per comb
+canceller against 829, and 6,721 cells against 6,331. The chip goes from 58,577 to
+59,912 cells, under the ceiling of 62,000.
+
+.. table:: Workload carrier, reference model, last 200 ms of 1 s (0x0084 rows: 2 s)
+
+   ====  ======  ========  ===========  ========================  ====================  ===========
+   Run   Mains   COMB_CFG  Within       Largest step error        Hum left              Bits,
+                           0.002 from   X, Y, Z                   X, Y, Z               errors
+   ====  ======  ========  ===========  ========================  ====================  ===========
+   t1    49.5    0x0030    never        0.0095, 0.0171, 0.0037    0.37, 0.71, 0.16      unlocked
+   t1    60.5    0x0030    never        0.0081, 0.0205, 0.0051    0.34, 1.08, 0.17      unlocked
+   t1    49.5    0x0084    never        0.0060, 0.0113, 0.0034    0.72, 0.80, 0.80      unlocked
+   t1    60.5    0x0084    never        0.0069, 0.0181, 0.0038    1.00, 1.02, 0.66      unlocked
+   t2    49.5    0x0030    306 ms       0.0004, 0.0004, 0.0004    0.054, 0.044, 0.021   unlocked
+   t2    60.5    0x0030    177 ms       0.0005, 0.0007, 0.0004    0.078, 0.043, 0.042   unlocked
+   t2    49.5    0x0084    69 ms        0.0003, 0.0003, 0.0003    0.143, 0.133, 0.056   3,885, 0
+   t2    60.5    0x0084    136 ms       0.0003, 0.0003, 0.0003    0.129, 0.109, 0.032   3,877, 4
+   ====  ======  ========  ===========  ========================  ====================  ===========
+
+With hum alone the hum left with 0x0030 fell from 0.029 to 0.093 (t1) to 0.001 to
+0.003 (t2), and with 0x0084 from 0.40 to 0.94 to 0.090 and 0.091. Stopping the
+fine loop of Z in the model (``--hold-z``) raises its hum with hum alone from 0.001
+to 0.023 (49.5 Hz) and from 0.003 to 0.098 (60.5 Hz) with 0x0030, and from 0.09 to
+0.29 and 0.88 with 0x0084, so the fine loop now carries weight.
+
+The comb unit bench on ``e5a8b54`` (``tests/unit/comb/comb_check.py``):
+
+.. code-block:: text
+
+   acquire495: 49.5 Hz, within 0.002 bins from set 1031 (40.3 ms), largest error after 200 ms 0.00025 bins, harmonic rejection 56.1 dB
+   acquire605: 60.5 Hz, within 0.002 bins from set 867 (33.9 ms), largest error after 200 ms 0.00028 bins, harmonic rejection 51.3 dB
+   carrier505: 50.5 Hz, within 0.002 bins from set 5040 (196.9 ms), largest error after 400 ms 0.00115 bins, harmonic rejection 17.3 dB
+   carrier605: 60.5 Hz, within 0.002 bins from set 2536 (99.1 ms), largest error after 400 ms 0.00088 bins, harmonic rejection 33.5 dB
+   COMB UNIT FAIL
+
+Every comb case matched the model set by set. Before the change the same bench
+gave 21 to 36 dB for the hum-only cases.
+
+The testbench on ``e5a8b54`` (sign-off ``bench``, 14 of 15 runs pass):
+
+.. code-block:: text
+
+   mains 60.5 Hz: MAINS_STEP 0x4d6e, expected 19824.6, error -0.00016 bins per sample
+   mains 60.5 Hz: comb output hum is 0.0502 of its input
+   mains 49.0 Hz: MAINS_STEP 0x3eb1, expected 16056.3, error -0.00045 bins per sample
+   mains 49.0 Hz: comb output hum is 0.1272 of its input
+   mains 49.0 Hz: axis 0 comb output hum is 0.1574 of its input
+   BENCH FAIL: hum not cancelled
+
+Misses and what was not run
+---------------------------
+
+- ``mains_low`` now fails its hum check (0.127 of the input, X 0.157), where it
+  passed at 0.063 before. It reads the hum about 84 ms after release. X's first
+  span is of one polarity and 1.1 % off from its drifting offset, so X learns its
+  template at that step until the first span of both polarities corrects it at
+  49 ms, and the template is still relearning at 84 ms. In the model the X hum
+  over 1.25 ms windows falls from 0.17 at 83 ms to 0.08 at 84 ms and stays under
+  0.11 from then on, where the old fine detector (with the new mean) gave 0.11 at
+  83 ms, 0.05 at 84 ms and 0.12 to 0.18 from 87 to 92 ms. A bench with that
+  combination passed at 0.063.
+- ``carrier505`` of the unit bench misses its 20 dB (17.3 dB): with a 3,000 LSB
+  carrier beside in-band harmonics of 530 to 1,150 LSB the hum left at 50.5 Hz is
+  0.137.
+- With the default ``COMB_CFG`` the hum left with the carrier is still above a
+  tenth on X and Y after 2 s (0.109 to 0.143). With hum alone the floor at
+  ``n`` = 4 is 0.09, and a 9.24 phase accumulator driven by the whole step register
+  (tried in the model) did not lower it.
+- At 60.5 Hz with 0x0084 the receiver made 4 bit errors, all between 78 and
+  130 ms, while coarse loads still moved the step. With 0x0030 nothing decodes,
+  because the comb output then holds the carrier of the previous period too.
+- The top-level runs with a carrier, the gate-level bench, the mutants and the
+  equivalence check were not run on this change, and neither was the layout. The
+  ``lock`` check of the sign-off failed in the same run because the locked limits
+  file differs from the branch's copy, which this change does not touch.
