@@ -239,7 +239,6 @@ class CombCanceller:
         self.last_period = {True: None, False: None}
         self.mean_span = 0
         self.mean_count = 0
-        self.mean_paired = False
         self.coarse = 0
         self.window = None
         self.load = False
@@ -298,15 +297,11 @@ class CombCanceller:
         self.stamp[rising] = time
         other = self.last_period[not rising]
         self.last_period[rising] = elapsed if good else None
-        if not good:
+        if not good or other is None:
             return
-        span = elapsed + (other if other is not None else elapsed)
+        span = elapsed + other
 
-        # Running mean of the span, gain 1/2^k for the values 2^k to 2^(k+1) - 1. It starts
-        # again with the first span of both polarities.
-        if other is not None and not self.mean_paired:
-            self.mean_count = 0
-            self.mean_paired = True
+        # Running mean of the span, gain 1/2^k for the values 2^k to 2^(k+1) - 1
         self.mean_count = min(self.mean_count + 1, 1 << MEAN_SHIFT)
         gain = self.mean_count.bit_length() - 1
         self.mean_span += ((span << MEAN_SHIFT) - self.mean_span) >> gain

@@ -161,9 +161,7 @@ module comb_canceller (
   logic [24:0]        mean_span;
   logic [6:0]         mean_count;
   logic [6:0]         mean_count_next;
-  logic               mean_paired;
   logic               span_paired;
-  logic               mean_restart;
   logic [2:0]         mean_gain;
   logic signed [25:0] mean_difference;
   logic [24:0]        mean_next;
@@ -569,8 +567,7 @@ module comb_canceller (
   assign coarse_doubled = {coarse_remainder, 1'b0};
   assign crossing_time = {crossing_sample, quotient[7:0]};
   assign elapsed = crossing_time - (crossing_rising ? rise_time : fall_time);
-  assign span = {1'b0, period_new} + (crossing_rising ? (fall_good ? {1'b0, fall_period} : {1'b0, period_new})
-                                                      : (rise_good ? {1'b0, rise_period} : {1'b0, period_new}));
+  assign span = {1'b0, period_new} + (crossing_rising ? {1'b0, fall_period} : {1'b0, rise_period});
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -616,7 +613,7 @@ module comb_canceller (
           coarse_state <= COARSE_SPAN;
         end
         COARSE_SPAN: begin
-          coarse_state <= period_good ? COARSE_MEAN : COARSE_IDLE;
+          coarse_state <= (period_good && span_paired) ? COARSE_MEAN : COARSE_IDLE;
         end
         COARSE_MEAN: begin
           coarse_state <= COARSE_STEP;
@@ -670,11 +667,10 @@ module comb_canceller (
 
   // Running mean of the span
   // The gain is 1/2^k for the values 2^k to 2^(k+1) - 1 and stays at 1/64 after that,
-  // so the mean is close to a plain mean until then. It starts again with the first span
-  // of both polarities, because a span of one polarity alone is off by the offset drift.
+  // so the mean is close to a plain mean until then. A period of one polarity alone makes
+  // no span, because the offset drift moves it.
   assign span_paired = crossing_rising ? fall_good : rise_good;
-  assign mean_restart = span_paired && !mean_paired;
-  assign mean_count_next = mean_restart ? 7'd1 : (mean_count == MEAN_FULL) ? MEAN_FULL : mean_count + 7'd1;
+  assign mean_count_next = (mean_count == MEAN_FULL) ? MEAN_FULL : mean_count + 7'd1;
   assign mean_difference = signed'({1'b0, span, 6'd0}) - signed'({1'b0, mean_span});
   assign mean_next = mean_span + 25'(mean_difference >>> mean_gain);
 
@@ -700,11 +696,9 @@ module comb_canceller (
     if (!rst_n) begin
       mean_span <= 25'd0;
       mean_count <= 7'd0;
-      mean_paired <= 1'b0;
-    end else if (coarse_state == COARSE_SPAN && period_good) begin
+    end else if (coarse_state == COARSE_SPAN && period_good && span_paired) begin
       mean_span <= mean_next;
       mean_count <= mean_count_next;
-      mean_paired <= mean_paired | span_paired;
     end
   end
 

@@ -134,15 +134,16 @@ time gets an 8-bit fraction from ``-v0 / (v1 - v0)``, where ``v0`` and ``v1`` ar
 filter outputs either side of zero. A sample counter gives the integer part. The period
 of each polarity is the time between two crossings of that polarity, and it is accepted
 between 256 and 1,023 samples (25 to 100 Hz). The span is the sum of the newest period
-and the last period of the other polarity (twice the newest one until both exist).
-Crossings in the first 256 samples after reset are ignored, while the filter settles.
+and the last period of the other polarity, and there is no span until both exist,
+because a period of one polarity alone is off by any offset drift (1.1 % in the bench's
+49.0 Hz run, where such a span loaded the step of X and its template had to be learned
+again). Crossings in the first 256 samples after reset are ignored, while the filter
+settles.
 
 Each span goes into a running mean, ``m += (span - m) 2^-k``, with ``k`` = 0 for the
 first span, 1 for the second and third, 2 for the fourth to seventh, and so on up to
 ``k`` = 6 from the 64th span on. The mean has 6 more fraction bits than the span (11.14
-in samples, 25 bits), and the divider uses its top 19 bits. The mean starts again
-(``k`` = 0) with the first span made of both polarities, because a span of one polarity
-alone is off by any offset drift (1.1 % in the bench's 49.0 Hz run). The coarse step is
+in samples, 25 bits), and the divider uses its top 19 bits. The coarse step is
 ``2^32 / m`` in 2.14, from a 16-step sequential division that also makes the 8-step
 fraction, and it is clamped to the range of ``mains60``. A new coarse value is ready
 every half period, about 31 cycles after the CIC sample.
