@@ -47,6 +47,7 @@ module comb_canceller (
   localparam logic [2:0] COARSE_MEAN = 3'd7;
 
   logic        gated_clock;
+  logic [7:0]  settings;
   logic        clock_enable;
 
   logic        sweeping;
@@ -452,9 +453,20 @@ module comb_canceller (
     end
   end
 
+  // Settings, registered at the unit
+  // COMB_CFG comes from the register file up to a millimetre away, and its gain bits select
+  // the shifters of every update. A write takes effect from the next set.
+  always_ff @(posedge gated_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      settings <= touladi_pkg::DEFAULT_COMB_CFG[7:0];
+    end else begin
+      settings <= comb_cfg[7:0];
+    end
+  end
+
   // Template update
   assign update_bin = pipe[8] ? bin_low_saved : template_read;
-  assign update_delta = signed'({product, 8'd0}) >>> comb_cfg[3:0];
+  assign update_delta = signed'({product, 8'd0}) >>> settings[3:0];
   assign update_sum = signed'({{3{update_bin[31]}}, update_bin}) + signed'({update_delta[33], update_delta});
 
   always_comb begin
@@ -470,9 +482,9 @@ module comb_canceller (
   // Mains tracking
   // The error register still holds the previous set's error at the step update, which is
   // the set that the delayed slope is centred on.
-  assign track_enable = (error != 16'sd0) && !slope_zero && (comb_cfg[7:4] != 4'd15);
+  assign track_enable = (error != 16'sd0) && !slope_zero && (settings[7:4] != 4'd15);
   assign track_up = error[15] == slope_negative;
-  assign track_delta = 26'd1 << (4'd14 - comb_cfg[7:4]);
+  assign track_delta = 26'd1 << (4'd14 - settings[7:4]);
   assign step_low = mains60 ? STEP_54HZ : STEP_45HZ;
   assign step_high = mains60 ? STEP_66HZ : STEP_55HZ;
 
@@ -744,7 +756,7 @@ module comb_canceller (
     if (!rst_n) begin
       load_pending <= 1'b0;
     end else if (coarse_state == COARSE_LOAD) begin
-      load_pending <= ((coarse_difference > HANDOVER) || (coarse_difference < -HANDOVER)) && (comb_cfg[7:4] != 4'd15);
+      load_pending <= ((coarse_difference > HANDOVER) || (coarse_difference < -HANDOVER)) && (settings[7:4] != 4'd15);
     end else if (pipe[6] || sweeping) begin
       load_pending <= 1'b0;
     end

@@ -11,7 +11,9 @@ three work once per output set and are clock-gated for the rest of its 4,500 cyc
 Every SRAM pin is driven by a flop placed at the macro, and every ``A_DOUT`` goes
 straight into a flop. The ports of ``comb_canceller`` and the history ports of
 ``mrc_combiner`` are registered at both ends, because those clusters are placed up to a
-millimetre from the central logic. The SRAM wrappers ``sram_512x32`` and
+millimetre from the central logic. Each comb canceller also keeps its own copy of
+COMB_CFG, taken on every edge of its gated clock, so a write takes effect from the
+next set. The SRAM wrappers ``sram_512x32`` and
 ``sram_256x32`` tie ``A_DLY`` to 1 and every ``A_BIST_*`` pin to 0, drive ``A_BM``
 from ``write_mask``, and hold ``A_MEN``, ``A_REN`` and ``A_WEN`` at 0 while
 ``test_mode`` is 1.

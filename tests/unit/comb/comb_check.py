@@ -55,7 +55,7 @@ def simulate(name, cic, channel, mains60, cfg):
     gate = os.path.join(ROOT, "tests/unit/comb/clock_gate_model.sv")
     command = os.environ["SIMULATE"].split() + ["+define+FUNCTIONAL", "--top", "comb_tb",
                os.path.join(ROOT, "tests/unit/comb/comb_tb.sv"),
-               os.path.join(ROOT, "rtl/comb_canceller.sv"),
+               os.path.join(ROOT, "rtl/touladi_pkg.sv"), os.path.join(ROOT, "rtl/comb_canceller.sv"),
                os.path.join(ROOT, "rtl/sram_512x32.sv"), gate,
                os.path.join(SRAM, "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
                os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
