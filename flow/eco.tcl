@@ -24,7 +24,8 @@ report_scenes $scenes "Routed"
 
 # Repair
 # Detailed routing took up to 1 ns from long nets that global routing had estimated short, and
-# moved hold on a few paths by tens of picoseconds. Only cells are sized or added here. The
+# moved hold on a few paths by tens of picoseconds, and long nets can exceed the slew limit
+# on extracted wires. Only cells are sized or added here. The
 # clock tree stays as built, because the stagger between the scan groups was measured on it.
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -32,6 +33,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 repair_timing -hold -skip_last_gasp -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 detailed_placement
