@@ -350,7 +350,11 @@ picture-routed: $(FINAL_DEF)
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)
 
-# Whole sign-off: the layout from a clean checkout, the sign-off command, then the project's checks
+# Whole sign-off: the layout from a clean checkout, the sign-off command, the project's checks, then
+# the hand-off views and their read-back
 .PHONY: signoff
 signoff: final
-	signoff run signoff/touladi.toml; status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+	signoff run signoff/touladi.toml; status=$$?; $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
+
+include flow/handoff.mk
