@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 WORKLOADS = [("function", "function-ir", "functional workload at 1.25 times its power"),
-             ("shift", "shift-ir", "scan shift at 1.25 times its power, half the scan flops toggling")]
+             ("shift", "shift-ir", "scan shift at 1.25 times its power with half the scan flops toggling")]
 
 
 def main():
