@@ -13,5 +13,7 @@ read_sdc $::env(HANDOFF_DIR)/touladi_func.sdc
 source flow/handoff/port_slacks.tcl
 set results [open $::env(RESULTS) w]
 puts $results "view\tcorner\tcheck\tslack_ns"
+write_port_slacks $results "model_derated\t$corner"
+remove_derates
 write_port_slacks $results "model\t$corner"
 close $results

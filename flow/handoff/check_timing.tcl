@@ -20,9 +20,11 @@ puts $results "$::env(MODE)\t$::env(CORNER)\tunannotated\t$unannotated"
 puts $results "$::env(MODE)\t$::env(CORNER)\tinstances\t[llength [get_cells *]]"
 puts $results "$::env(MODE)\t$::env(CORNER)\tports\t[llength [concat [all_inputs] [all_outputs]]]"
 
-# Ports without derates, for the comparison with the chip model
+# Ports with and without derates, for the comparison with the chip model
 if {$::env(MODE) eq "func"} {
     source flow/handoff/port_slacks.tcl
+    write_port_slacks $results "netlist_derated\t$::env(CORNER)"
+    remove_derates
     write_port_slacks $results "netlist\t$::env(CORNER)"
 }
 close $results

@@ -25,6 +25,9 @@ class Table:
     def add(self, view, figure, value, reference, passed, note=""):
         self.rows.append([view, figure, value, reference, "pass" if passed else "FAIL", note])
 
+    def note(self, view, figure, value, reference, note):
+        self.rows.append([view, figure, value, reference, "not judged", note])
+
     def fail(self, view, figure, reason):
         self.rows.append([view, figure, "unreadable", "", "FAIL", reason])
 
@@ -114,6 +117,14 @@ def check_model(table, handoff):
         table.add("Liberty, LEF", f"port slack {corner}, {len(differences)} checks", f"{worst:.3f} ns apart",
                   "netlist, no derates", worst <= MODEL_NS and not missing and bool(differences),
                   f"worst at {where}" + (f", {len(missing)} missing" if missing else ""))
+
+        # The model carries no derates, so with the constraints' derates it reads optimistic
+        gaps = [(model[("model_derated", corner, check)] - value, check) for (view, _, check), value in netlist.items()
+                if view == "netlist_derated" and ("model_derated", corner, check) in model]
+        if gaps:
+            gap, where = max(gaps)
+            table.note("Liberty, LEF", f"model optimism with derates {corner}", f"{gap:.3f} ns",
+                       "netlist, derated", f"worst at {where}")
 
 
 def check_layout(table, handoff, settings):
@@ -231,7 +242,8 @@ def main():
     lines = [f"Read-back of {handoff} against {signoff}, run {report.get('name', '')}",
              f"Tolerances: slack {SLACK_NS} ns against the sign-off, {MODEL_NS} ns between model and netlist, "
              f"{100 * POWER_SHARE:.0f}% on power", "", text, "",
-             f"{len(table.rows) - len(failures)} passed, {len(failures)} failed"]
+             f"{sum(row[4] == 'pass' for row in table.rows)} passed, {len(failures)} failed, "
+             f"{sum(row[4] == 'not judged' for row in table.rows)} not judged"]
     (handoff / "readback.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if failures else 0

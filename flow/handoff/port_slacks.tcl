@@ -1,13 +1,8 @@
-# Worst setup and hold from or to each port, without derates
-# The timer writes its chip model without the derates of the constraints, so the model and the
-# netlist are compared without them. Ports timed only by set_max_delay are left out, because a
-# model holds the clock latency inside its arcs, which -ignore_clock_latency cannot take off.
+# Worst setup and hold from or to each port
+# Ports timed only by set_max_delay are left out, because a model holds the clock latency inside its
+# arcs, which -ignore_clock_latency cannot take off.
 
 proc write_port_slacks {results label} {
-    foreach derate {early late} {
-        set_timing_derate -$derate 1.0 -cell_delay
-        set_timing_derate -$derate 1.0 -net_delay
-    }
     foreach port [concat [all_inputs] [all_outputs]] {
         set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
         foreach side {max min} check {setup hold} {
@@ -17,5 +12,14 @@ proc write_port_slacks {results label} {
             }
             puts $results "$label\t$check [get_full_name $port]\t[get_property $path slack]"
         }
+    }
+}
+
+# The timer writes its chip model without the derates of the constraints, so the model and the
+# netlist are compared without them as well
+proc remove_derates {} {
+    foreach derate {early late} {
+        set_timing_derate -$derate 1.0 -cell_delay
+        set_timing_derate -$derate 1.0 -net_delay
     }
 }
