@@ -146,13 +146,13 @@ def check_layout(table, handoff, settings):
         pads = list(csv.DictReader(table_file))
     absent = sorted({pad["pin"] for pad in pads} - pins)
     table.add("pinout", "pads, each with its pin in the LEF", str(len(pads)), f"{len(pins)} LEF pins",
-              not absent and pads, " ".join(absent))
-    expected = settings_pads(settings)
-    for side, names in expected.items():
+              bool(pads) and not absent, " ".join(absent))
+    for side, names in settings_pads(settings).items():
         order = [pad["pad"].removeprefix("u_pad_") for pad in sorted(pads, key=lambda pad: int(pad["position"]))
                  if pad["side"] == side]
-        table.add("pinout", f"{side} side order", f"{len(order)} pads", "floorplan settings", order == names,
-                  "" if order == names else f"first difference at {next((i for i, (a, b) in enumerate(zip(order, names)) if a != b), min(len(order), len(names))) + 1}")
+        differences = [place for place, (found, wanted) in enumerate(zip(order, names), 1) if found != wanted]
+        note = f"first difference at place {differences[0]}" if differences else ""
+        table.add("pinout", f"{side} side order", f"{len(order)} pads", "floorplan settings", order == names, note)
 
 
 def check_netlists(table, handoff, timing_rows):
