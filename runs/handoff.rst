@@ -1,0 +1,109 @@
+Hand-off of r5 (h1)
+===================
+
+Run h1 is a ``make handoff`` on the layout of r5 against the reports of
+sign-off run r7, at commit ``bd8ce76``::
+
+    make handoff FINAL_DIR=/var/cache/touladi-build/final_r5 FLOW_DIR=/var/cache/touladi-build/flow_r5 \
+        SIGNOFF_DIR=/var/cache/touladi-build/signoff_r7 THREADS=4
+
+It took 6 minutes 19 seconds and ended with ``44 passed, 0 failed, 3 not
+judged``. It wrote the GDS, the netlist with and without supply pins, the LEF
+abstract, Liberty models and SPEF at the slow, typical and fast corners, the
+SDC of the three modes, the chain order, the pinout and the IR maps of both
+workloads.
+
+First attempts
+--------------
+
+The views were first made with the layout tool alone. Its extraction and
+timer did not give the sign-off's slack on the same layout, and its power
+gave the scan flop half the sign-off's figure on the same activity. OpenROAD,
+which the sign-off runs, gave the sign-off's SPEF and slacks exactly and its
+power within 4%, so it now extracts, writes the models, times the read-back
+and computes the functional power. Every row below takes the slow corner's
+capacitance, 1.12 times the nominal extraction.
+
+.. table:: Functional mode, slow corner, layout of r5
+
+   =======================================  ==================  ===============
+   Tool and parasitics                      Setup WNS (ns)      Hold WNS (ns)
+   =======================================  ==================  ===============
+   layout tool, its own extraction          0.373               0.216
+   layout tool, the sign-off's SPEF         0.444               0.216
+   OpenROAD, its own extraction             0.697               0.225
+   sign-off (r7)                            0.697               0.225
+   =======================================  ==================  ===============
+
+On the sign-off's workload activity the layout tool gave 4.26 mW in all and
+2.46 uW for ``scan_head_0``, against 5.39 mW and 4.96 uW in the sign-off's
+power report. The two clock buffers compared agreed to three digits. A copy
+of the shift IR check that reads the DEF, run once in OpenROAD on the same
+layout, gave 11.45 mV on VDD and 11.20 mV on VSS against the check's 10.20 and
+9.89 mV. The check itself is unchanged and still runs in the layout tool.
+
+The timer writes its Liberty model without the constraints' derates. The
+read-back therefore compares the model with the flat netlist without derates
+on either side, and lists the model's optimism with derates apart.
+
+Read-back
+---------
+
+The hand-off netlist, SPEF and SDC, timed one mode and corner a session, gave
+the sign-off's worst slack in all 18 figures, every one within 0.0005 ns
+(tolerance 0.010 ns).
+
+.. table:: Worst slack in ns, hand-off and sign-off alike
+
+   =======  ===============  =====  =====
+   Mode     Corner           Setup  Hold
+   =======  ===============  =====  =====
+   func     slow_1p08V_125C  0.697  0.225
+   func     typ_1p20V_25C    2.524  0.122
+   func     fast_1p32V_m40C  3.215  0.069
+   shift    slow_1p08V_125C  2.100  0.146
+   shift    typ_1p20V_25C    4.645  0.094
+   shift    fast_1p32V_m40C  6.087  0.068
+   capture  slow_1p08V_125C  2.100  0.146
+   capture  typ_1p20V_25C    4.645  0.094
+   capture  fast_1p32V_m40C  6.087  0.069
+   =======  ===============  =====  =====
+
+.. table:: Other comparisons
+
+   ==================================================  ============================  ============================  ==========
+   Figure                                              Hand-off                      Reference                     Result
+   ==================================================  ============================  ============================  ==========
+   SPEF, three corners, line by line                   same                          sign-off's, date line aside   pass
+   Unannotated drivers                                 44                            44 port nets                  pass
+   Model at a board top, 40 port checks a corner       0.027, 0.020, 0.016 ns apart  netlist, 0.050 ns             pass
+   Model optimism with derates, slow, typical, fast    0.373, 0.262, 0.197 ns        flat netlist, derated         not judged
+   GDS top cell and box, read by KLayout               touladi, 0 0 2780 2780        LEF macro and size            pass
+   LEF pins without a shape                            0                             0                             pass
+   Pads in the pinout, each with a LEF pin             64                            48 LEF pins                   pass
+   Pad order on each side                              22, 19, 13, 10                floorplan settings            pass
+   Instances, netlist with and without supplies        68,008                        68,008                        pass
+   Supply pins left open in the netlist                0                             0                             pass
+   Scan flops on the traced chains                     12,456                        12,456 in the layout          pass
+   Scan shift simulation with the chain file           24 of 24 chain passes         every chain                   pass
+   Functional IR drop at 1.25 times, VDD and VSS       1.49 and 1.26 mV              24 mV                         pass
+   Shift IR drop at 1.25 times, VDD and VSS            10.20 and 9.89 mV             24 mV                         pass
+   Four IR maps                                        650 by 600 PNG                PNG                           pass
+   Workload power at 1.25 times                        6.49 mW                       6.73 mW, tolerance 5%         pass
+   ==================================================  ============================  ============================  ==========
+
+Not compared
+------------
+
+- Ports timed by ``set_max_delay`` alone (``rst_n``, the straps, the status
+  pins, ``irq`` and the scan ports in operation), because the model keeps the
+  clock latency inside its arcs. The model covers operation only, so the test
+  modes were not timed through it.
+- The IR drop against the sign-off's own figure (0.10% on the workload),
+  because the sign-off feeds the grid at the ring's feed points and the maps
+  at the pads. Only the power was compared.
+- The GDS beyond its top cell and box. It is a copy of the signed-off file,
+  whose DRC and LVS the sign-off judged.
+- The LEF's obstructions and antenna figures, which no tool read back.
+- The netlist with supply pins was linked against the cells' LEFs, not run
+  through LVS.
