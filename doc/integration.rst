@@ -1,0 +1,288 @@
+Integration notes
+=================
+
+touladi is a complete die: a 2,780 um square in IHP SG13G2 with a ring of 64
+pads, ten SRAMs and about 52,000 standard cells in an L-shaped core. The board
+or package reaches it only at its bond pads. The core runs on one 1.2 V supply
+and the pads on a separate I/O supply. Ports, registers and their behaviour
+are in the interface specification. Each figure below names the run that made
+it, and ``runs/`` keeps the records.
+
+Supplies and pads
+-----------------
+
+The core supply VDD and its ground VSS come in through six ``sg13g2_IOPadVdd``
+and six ``sg13g2_IOPadVss`` pads, two pairs each on the west and south sides and
+one pair each on the north and east sides. These twelve pads feed the core
+ring, and the core takes its supply from them alone. The pad ring has its own
+supply, brought in by four ``sg13g2_IOPadIOVdd`` and four
+``sg13g2_IOPadIOVss`` pads, two pairs on the south side and one pair each on
+the north and east sides. The pads abut, so that supply is one net around the
+die, named ``IO_CORNER_NORTH_WEST_INST.iovdd_RING`` and ``..iovss_RING`` in
+the netlist and the LEF.
+
+.. table:: Supplies
+
+   ======  ========================================  =====  ======================
+   Supply  Pins in the netlist and LEF               Pads   Voltage at sign-off
+   ======  ========================================  =====  ======================
+   core    ``VDD``, ``VSS``                          6 + 6  1.08, 1.20 and 1.32 V
+   I/O     ``..iovdd_RING``, ``..iovss_RING``        4 + 4  3.0, 3.3 and 3.6 V
+   ======  ========================================  =====  ======================
+
+The voltages are those of the sign-off's slow, typical and fast corners. Every
+signal pad is an ``sg13g2_IOPadIn`` or an ``sg13g2_IOPadOut16mA`` and sits on
+both supplies. The order of the pads along each side is in the pinout file
+and in the floorplan section of the specification.
+
+The static drop of the core grid, fed at the core supply pads, was 0.10%
+(1.21 mV on VDD) on the testbench's sustained workload, which draws 5.39 mW
+(sign-off run r7, layout r5). At 1.25 times that workload's power the
+hand-off maps give 1.49 mV on VDD and 1.26 mV on VSS, and in scan shift at
+1.25 times its power, with half the scan flops toggling, 10.20 mV and 9.89 mV
+(h1, the hand-off of r5). The limit is 24 mV a rail. The shift figures come
+from the layout tool's power, which reads low (see Known limitations).
+
+Board timing
+------------
+
+The timing assumes a 10 pF load on every output and a 1.0 ns transition on
+every input. Port delays count from the clock's edge at its pad, as the board
+sees it.
+
+.. table:: Clocks
+
+   ===========  ===================  =============================  ===================================
+   Clock        Pin                  Period                         Note
+   ===========  ===================  =============================  ===================================
+   ``clk``      core clock pad       8.68 ns (115.2 MHz)            25 ns (40 MHz) in the test modes
+   ``adc_clk``  forwarded ADC clock  325.5 ns (3.072 MHz)           asynchronous to ``clk``
+   ``spi_sck``  SPI clock            50 ns or longer (20 MHz)       runs only inside a frame
+   ===========  ===================  =============================  ===================================
+
+Setup uncertainty is 0.26 ns in operation and 0.75 ns in the test modes, and
+hold uncertainty is 0.05 ns, with 5% on-chip variation on cells and wires.
+The constraints also define ``spi_frame`` on the output of the SPI frame clock
+mux, which ``spi_cs_n`` falling clocks. It times the release of the frame
+reset against the first rising edge of ``spi_sck``.
+
+.. table:: Port budgets
+
+   =========================================  ===========  =========================================
+   Ports                                      Clock        Budget
+   =========================================  ===========  =========================================
+   ``adc_data[15:0]``, ``adc_frame``          ``adc_clk``  valid from 130 ns after a rising edge
+                                                           to the next rising edge
+   ``spi_mosi``, ``spi_cs_n``                 ``spi_sck``  0 to 20 ns after the rising edge
+   ``spi_miso``                               ``spi_sck``  10 ns output delay from the falling edge
+   ``scan_in[5:0]`` (test modes)              ``clk``      10 ns input delay
+   ``scan_out[5:0]`` (test modes)             ``clk``      8.75 ns output delay
+   ``stat_*``, ``irq``                        none         levels, at most 20 ns from their flops
+   ``strap_mains60``, ``strap_fsk``           none         static while the chip runs
+   ``rst_n``                                  none         asynchronous, see below
+   =========================================  ===========  =========================================
+
+The status pins and ``irq`` come from flops on ``clk`` and never glitch, so
+the host may sample them at any time. The SPI frame rules (chip select to
+clock, time between frames) are in the interface specification, SPI frames.
+
+Every mode and corner closed on the layout of r5 (sign-off run r7). The worst
+setup slack is 0.697 ns (functional mode, slow corner) and the worst hold
+slack 0.068 ns (shift, fast corner).
+
+Reset
+-----
+
+``rst_n`` is the chip reset, active low and asynchronous. It must stay low for
+at least 1.3 us, which is four periods of ``adc_clk``, so that the reset
+synchronizer of each clock domain sees its clock while the reset is low. After ``rst_n``
+rises, the first SPI frame may start 200 ns later, and the signal-path
+memories are swept to zero for 512 core cycles (4.4 us) before the first
+output set. The register bit CTRL.DSP_RESET resets the signal path alone, and
+any length of one core cycle or more is enough. The SPI frame logic is held in
+reset while ``spi_cs_n`` is high, which must last at least 50 ns between
+frames. The interface specification, Resets, gives what each reset clears.
+
+Modes and test
+--------------
+
+Two pins select the mode.
+
+.. table:: Mode pins
+
+   ===========  =============  ===========  ===============================================
+   Mode         ``test_mode``  ``scan_en``  Clocks
+   ===========  =============  ===========  ===============================================
+   operation    0              0            ``clk``, ``adc_clk`` and ``spi_sck``
+   shift        1              1            ``clk`` at 40 MHz, three groups staggered
+   capture      1              0            ``clk`` at 40 MHz, three groups aligned
+   ===========  =============  ===========  ===============================================
+
+In both test modes ``clk`` also clocks the ADC and SPI logic, every flop takes
+its reset straight from ``rst_n``, and the SRAMs are disabled. The tester sets
+the ADC, SPI and strap inputs while the clock is stopped ahead of a capture,
+and strobes ``spi_miso`` after it.
+
+The flops form six chains, two on each of three clock groups. In shift, group
+1 is clocked a delay D after group 0 and group 2 a delay 2D after it, where D
+is a line of 16 delay cells, 3.9 ns to 9.3 ns depending on the corner. The
+scan inputs of groups 1 and 2 pass through a copy of their group's delay, and
+every chain ends in a tail flop on group 0, so the tester drives and strobes
+every chain against the same edge of ``clk``. The stagger check on r5 found
+the groups' edges at least 3.09 ns apart (fast corner) and the skew within a
+group at most 0.12 ns.
+
+.. table:: Chains (h1)
+
+   =====  ===============  ================  =====  ======
+   Chain  Input            Output            Group  Flops
+   =====  ===============  ================  =====  ======
+   0      ``scan_in[0]``   ``scan_out[0]``   0      2,096
+   1      ``scan_in[1]``   ``scan_out[1]``   0      2,097
+   2      ``scan_in[2]``   ``scan_out[2]``   1      2,094
+   3      ``scan_in[3]``   ``scan_out[3]``   1      2,094
+   4      ``scan_in[4]``   ``scan_out[4]``   2      2,037
+   5      ``scan_in[5]``   ``scan_out[5]``   2      2,038
+   =====  ===============  ================  =====  ======
+
+The counts include the head and tail flops. After rising edge m, a chain of L
+flops shows at its output the bit that its input took at edge m - L + 1.
+
+``test_mode`` and ``scan_en`` may change only while ``clk`` is low, at least
+35 ns after its last rising edge, because delayed copies of that edge stay in
+the stagger lines for up to about 32 ns. The change must also leave the
+``scan_en`` tree 10 ns before the next rising edge. The tester therefore holds
+``clk`` low for one extra period around each change, so the two rising edges
+on either side are 50 ns apart and the change falls between 35 and 40 ns after
+the first. A usual pattern is:
+
+#. ``test_mode`` = 1 and ``scan_en`` = 1, ``rst_n`` high, with ``clk`` held
+   low for one extra period around the change of ``scan_en``.
+#. Shift in at 40 MHz, ``scan_in`` changing 10 ns after each rising edge,
+   for the length of the longest chain.
+#. ``scan_en`` = 0 in the same kind of window, then a capture edge.
+#. ``scan_en`` = 1 again and shift out, strobing ``scan_out`` 20 ns after each
+   rising edge.
+
+The project's scan shift simulation follows this protocol, and it passed on
+every chain of the hand-off netlist with the delay cells at 0.25 and 0.6 ns
+(h1).
+
+The reserved quarter
+--------------------
+
+The north-east quarter of the core box is kept for the coil front end of the
+next revision. On r5 it is the box from (1,389.6, 1,387.3) to (2,417.8,
+2,415.4) um, about 1,028 um on a side. It holds no cell, no signal wire and no
+power grid. The routing blockage covers Metal1 to Metal5, and the layout has
+no signal wire above Metal5 anywhere.
+
+Only these cross into it or lie in it:
+
+- the core ring along its west and south edges, on TopMetal1 and TopMetal2,
+  in a band 2 to 23 um wide, with the ends of the straps that meet it;
+- the metal fill of Metal1 to TopMetal2 and the Activ and GatPoly fill of the
+  GDS, spread over the rest of the quarter;
+- the pad ring along its north and east die edges, where only the I/O supply
+  pads (``iovdd_n0``, ``iovss_n0``, ``iovdd_e0``, ``iovss_e0``) face it.
+
+Nothing else may be placed or routed there. The floorplan section of the
+specification gives how the flow keeps it clear.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/handoff`` from the
+routed database, the final DEF and GDS, and the committed constraints. It
+takes ``FINAL_DIR``, ``FLOW_DIR`` and ``SIGNOFF_DIR`` on the command line, for
+example::
+
+    make handoff FINAL_DIR=build/final FLOW_DIR=build/flow SIGNOFF_DIR=build/signoff/touladi THREADS=4
+
+It then reads every view back and writes ``readback.txt``. ``make signoff``
+runs it as its last step.
+
+.. table:: Views
+
+   ===================================  ==========================================================
+   File                                 Use
+   ===================================  ==========================================================
+   ``touladi.gds``                      the layout as signed off, with seal ring and fill; top
+                                        cell ``touladi``, origin at the die's lower left corner
+   ``touladi.v``, ``touladi.pg.v``      the routed netlist without and with supply pins; fill
+                                        and pad fillers are left out, bond pads and antenna
+                                        diodes stay, as in the sign-off's netlist
+   ``touladi.lef``                      abstract of the die: the 44 signal pins, the supply pins,
+                                        and obstructions on Metal1 to TopMetal2
+   ``touladi_<corner>.lib``             timing model of the die in operation, one per corner
+   ``touladi_<corner>.spef``            parasitics of the routed nets, one per corner
+   ``touladi_func.sdc``,                constraints of each mode as the sign-off timed them, in
+   ``..shift.sdc``, ``..capture.sdc``   one file each, with propagated clocks
+   ``touladi_scan_chains.txt``          the six chains in shift order with their pads and group
+   ``touladi_pinout.csv``               every pad with side, place, bond pad centre, cell, pin,
+                                        domain and function
+   ``ir/``                              IR maps and the table of the worst drop of each rail
+   ``readback.txt``                     the read-back against the sign-off's report
+   ===================================  ==========================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. Time the netlist and a SPEF with the flow platform's
+copy of the standard cell Liberty and the kit's pad and SRAM views of the same
+corner, since those are the views that the sign-off reads. With them, the
+hand-off netlist, SPEF and SDC give the sign-off's worst setup and hold in
+every mode and corner to the picosecond. Enable recovery and removal checks as
+the sign-off does.
+
+In the LEF, each signal pin is a 3 by 70 um Metal5 shape against the inner
+edge of its bond pad, and the bond pad itself is an obstruction. VDD and VSS
+have pins where the core ring's feeds meet the pads (TopMetal2 for VDD,
+TopMetal1 for VSS) and on the bond pads of their twelve pads, and the I/O
+supply has its pins on the bond pads of its eight pads. Bond to the bond
+pads, whose centres the pinout gives.
+
+The scan chain file lists, for each chain, a line ``chain N group G length
+L``, a comment line with its input and output pins and pads, and then its
+flops in shift order, the first after the scan input first. The project's
+scan shift simulation reads it as it is.
+
+The extraction rules of the kit hold one nominal model. As at sign-off, the
+slow and fast SPEF take its capacitance times 1.12 and 0.88, which they carry
+in their ``*C_UNIT`` line, and the resistance is the same at every corner.
+
+Known limitations
+-----------------
+
+.. table:: Limitations
+
+   ==========================================================  ==================================  =========
+   Limitation                                                  Figure                              Run
+   ==========================================================  ==================================  =========
+   Not signed off: the mutant score over all modules is open   25 of 30 caught, bar 26             r7
+   The timing model has no on-chip variation in it, so with
+   the constraints' derates it reads optimistic at the ports   up to 0.373 ns (slow corner)        h1
+   The timing model covers operation only, and ports timed
+   by ``set_max_delay`` alone (``rst_n``, straps, status,
+   ``irq``, scan ports) carry the clock latency in their arcs  not compared                        h1
+   Output pads: 10 pF is inside their delay tables (15 pF)
+   but over their Liberty's capacitance and slew limits        listed at sign-off                  r7
+   Gap from group 1 to group 2 at the fast corner, from
+   wires estimated on the placement, not extracted             3.09 ns against 3 ns                r5
+   The shift IR check takes its power from the layout tool,
+   which gives the scan flop half of OpenROAD's figure         10.20 mV, 11.45 mV with OpenROAD    h1
+   DRC without the kit's extra rules, and 795 markers where
+   each bond pad meets its I/O cell not counted                0 violations otherwise              r7
+   ==========================================================  ==================================  =========
+
+The model's optimism is the gap between its port slack and the flat netlist's
+when both are timed with the constraints' 5% derates. In h1 it was at most
+0.373 ns at the slow corner, 0.262 ns at the typical and 0.197 ns at the fast
+one, each time at the recovery check of ``spi_cs_n``. Without
+derates on either side the two agree within 0.027 ns. Where a port has less
+margin than that, time the die from the netlist and SPEF instead.
+
+The scan flop's power was compared on the functional workload: for
+``scan_head_0`` the layout tool gives 2.46 uW and OpenROAD, as at sign-off,
+4.96 uW. The functional maps therefore come from OpenROAD. A copy of the shift
+check run once in OpenROAD on the same layout gave 11.45 mV on VDD and
+11.20 mV on VSS, against the check's 10.20 and 9.89 mV, still well within the
+24 mV limit. The hand-off keeps the check's own maps.
