@@ -63,7 +63,7 @@ handoff-views:
 	  $(HANDOFF_WORK)/nominal.spef > $(HANDOFF_DIR)/touladi_$(corner).spef;)
 	rm $(HANDOFF_WORK)/nominal.spef
 
-# Chip model of each corner, one session a corner
+# Chip model of each corner, one timer run a corner
 	$(foreach corner,$(HANDOFF_CORNERS),CORNER=$(corner) CORNER_LIBS="$(call corner_libs,$(corner))" \
 	  HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/handoff/timing_model.tcl \
 	  > $(HANDOFF_WORK)/model_$(corner).log 2>&1 || { echo "handoff: model of $(corner) failed"; exit 1; };)
@@ -77,7 +77,7 @@ handoff-views:
 	python3 flow/handoff/ir_table.py $(HANDOFF_WORK)/function_ir.log $(HANDOFF_WORK)/shift_ir.log \
 	  $(HANDOFF_DIR)/ir/ir_drop.csv
 
-# Each view read back by the tool that uses it, then compared with the sign-off's report. A session
+# Each view read back by the tool that uses it, then compared with the sign-off's report. A run
 # that fails leaves its results missing, which the comparison counts as a failure.
 handoff-check:
 	mkdir -p $(HANDOFF_WORK)

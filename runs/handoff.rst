@@ -49,7 +49,7 @@ on either side, and lists the model's optimism with derates apart.
 Read-back
 ---------
 
-The hand-off netlist, SPEF and SDC, timed one mode and corner a session, gave
+The hand-off netlist, SPEF and SDC, timed one mode and corner a run, gave
 the sign-off's worst slack in all 18 figures, every one within 0.0005 ns
 (tolerance 0.010 ns).
 
