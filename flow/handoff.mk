@@ -27,7 +27,7 @@ cap_scale_slow_1p08V_125C := 1.12
 cap_scale_typ_1p20V_25C := 1
 cap_scale_fast_1p32V_m40C := 0.88
 
-HANDOFF_INPUTS = $(ROUTE_DB) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/activity/activity.tcl
+HANDOFF_INPUTS = $(ECO_DB) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/activity/activity.tcl
 HANDOFF_SCAN_SHIFT = python3 scripts/scan_shift.py --simulate "$(SIMULATE_NETLIST)" \
   --models tests/netlist/cells.v tests/netlist/bondpad.v --library $(KIT_MODELS) --bench tests/netlist/scan_shift_tb.sv
 
@@ -72,7 +72,7 @@ handoff-views:
 	CORNER=typ_1p20V_25C CORNER_LIBS="$(call corner_libs,typ_1p20V_25C)" HANDOFF_DIR=$(HANDOFF_DIR) \
 	  IR_MAP_DIR=$(HANDOFF_DIR)/ir ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl \
 	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/handoff/function_ir.tcl > $(HANDOFF_WORK)/function_ir.log 2>&1
-	$(MAKE) --no-print-directory shift-ir CHECK_ROUTE_DB=$(ROUTE_DB) IR_MAP_DIR=$(HANDOFF_DIR)/ir \
+	$(MAKE) --no-print-directory shift-ir CHECK_ROUTE_DB=$(ECO_DB) IR_MAP_DIR=$(HANDOFF_DIR)/ir \
 	  > $(HANDOFF_WORK)/shift_ir.log 2>&1
 	python3 flow/handoff/ir_table.py $(HANDOFF_WORK)/function_ir.log $(HANDOFF_WORK)/shift_ir.log \
 	  $(HANDOFF_DIR)/ir/ir_drop.csv

@@ -1,7 +1,7 @@
 # Pinout of the die: every pad with its side, place along the side, bond pad, cell, domain and function
 
 source flow/settings.tcl
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]

@@ -1,7 +1,7 @@
 # Scan chains traced in the routed database, each from its scan input pad to its scan output pad
 
 source flow/settings.tcl
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
 proc driver_of {net} {

@@ -1,7 +1,7 @@
 # Netlists and LEF abstract of the routed layout
 
 source flow/settings.tcl
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set views $::env(HANDOFF_DIR)
 
