@@ -19,7 +19,11 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 source flow/dont_use.tcl
 
 # Timing on the routed wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# The extraction rules hold one nominal model, and the sign-off times the slow corner with 1.12
+# times its capacitance and the fast one with 0.88 times. The ECO times late paths with 12% more
+# capacitance and early ones with 6% less, which covered the long nets that the nominal wires
+# passed and the sign-off failed by 0.02 ns on r8.
+extract_parasitics -for_timing -roughly $eco_capacitance_share -ext_model_file $::env(RCX_RULES)
 report_scenes $scenes "Routed"
 
 # Repair
@@ -81,7 +85,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $::env(FINAL_NETLIST)
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -roughly $eco_capacitance_share -ext_model_file $::env(RCX_RULES)
 report_scenes $scenes "After the ECO"
 report_group_clocks {func_slow func_fast shift_slow shift_fast}
 report_design_area

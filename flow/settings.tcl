@@ -95,3 +95,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The sign-off's extraction read setup within 0.05 ns and hold within 0.02 ns of the router's on r5.
 set eco_setup_margin 0.15
 set eco_hold_margin 0.06
+set eco_capacitance_share 0.12
