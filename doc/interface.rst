@@ -287,7 +287,7 @@ bits are cleared by writing 1 and keep their value when 0 is written.
    * - 0x0C
      - COMB_CFG
      - RW
-     - 0x0084
+     - 0x00B3
      - [3:0] template gain shift, the gain is 2^-n. [7:4] tracking gain shift
    * - 0x0D
      - LOCK_CFG

@@ -41,7 +41,7 @@ package touladi_pkg;
   localparam logic [15:0] DEFAULT_CARRIER_STEP_LO = 16'h0000;
   localparam logic [15:0] DEFAULT_SYMBOL_STEP     = 16'h1400;
   localparam logic [15:0] DEFAULT_LOOP_GAINS      = 16'h7332;
-  localparam logic [15:0] DEFAULT_COMB_CFG        = 16'h0084;
+  localparam logic [15:0] DEFAULT_COMB_CFG        = 16'h00B3;
   localparam logic [15:0] DEFAULT_LOCK_CFG        = 16'h2028;
   localparam logic [15:0] DEFAULT_SYM_LEVEL       = 16'h0001;
 

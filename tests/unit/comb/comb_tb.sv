@@ -62,7 +62,7 @@ module comb_tb;
     if (!$value$plusargs("output=%s", output_name)) output_name = "build/comb/comb_out.txt";
     if (!$value$plusargs("count=%d", count)) count = 1000;
     if (!$value$plusargs("mains60=%d", mains60)) mains60 = 1'b0;
-    if (!$value$plusargs("cfg=%h", comb_cfg)) comb_cfg = 16'h0084;
+    if (!$value$plusargs("cfg=%h", comb_cfg)) comb_cfg = 16'h00B3;
     if (!$value$plusargs("spacing=%d", spacing)) spacing = 60;
     if (!$value$plusargs("lag=%d", lag)) lag = 10;
     $readmemh(input_name, samples);
