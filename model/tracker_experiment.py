@@ -49,10 +49,17 @@ def harmonic_amplitude(values, frequency, start, stop):
                      for harmonic in workload.MAINS_HARMONIC])
 
 
-def hum_ratio(channel, comb, frequency, start, stop):
-    """Root of the summed harmonic power at the comb output over that at its input."""
-    before = harmonic_amplitude(channel, frequency, start, stop)
-    after = harmonic_amplitude(comb, frequency, start, stop)
+def hum_ratio(channel, comb, quiet, frequency, start, stop):
+    """Root of the summed harmonic power at the comb output over that at its input.
+
+    The channel output of the same carrier and noise without hum (quiet) is taken off both
+    before the projection, because the harmonics in the channel lie inside the carrier's main
+    lobe and a projection over a few hundred milliseconds would count its spectrum as hum.
+    What is left at the output is the hum that the template misses, together with the share
+    of the carrier that the template learned, which is periodic in the mains period too.
+    """
+    before = harmonic_amplitude(channel - quiet, frequency, start, stop)
+    after = harmonic_amplitude(comb - quiet, frequency, start, stop)
     return float(np.sqrt(np.sum(after ** 2) / np.sum(before ** 2)))
 
 
@@ -125,13 +132,17 @@ def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1, hold_
     amplitude = workload.SIGNAL_AMPLITUDE if carrier else (0.0, 0.0, 0.0)
     words, bits = workload.workload(duration, seed=seed, mains=frequency, amplitude=amplitude)
     cic, channel = model.front_end_direct(words)
+    quiet_words, _ = workload.workload(duration, seed=seed, mains=frequency, amplitude=amplitude,
+                                       mains_amplitude=tuple(0.0 for _ in workload.MAINS_AMPLITUDE))
+    _, quiet = model.front_end_direct(quiet_words)
     receiver = model.Receiver(mains60=mains60, comb_cfg=comb_cfg)
     if hold_z:
         receiver.combs[2] = HeldFineLoop(mains60, comb_cfg)
     trace = [receiver.push(row, cic_row) for row, cic_row in zip(channel, cic)]
     steps = np.array([entry["mains_step"] for entry in trace]) / 16384.0
     comb = np.array([entry["comb"] for entry in trace])
-    return {"channel": channel, "comb": comb, "steps": steps, "trace": trace, "bits": bits}
+    return {"channel": channel, "comb": comb, "quiet": np.asarray(quiet), "steps": steps, "trace": trace,
+            "bits": bits}
 
 
 def summary(result, frequency, window_ms):
@@ -141,7 +152,8 @@ def summary(result, frequency, window_ms):
     late = sets - int(window_ms * RATE / 1000)
     outside = np.nonzero(np.any(np.abs(error) > 0.002, axis=1))[0]
     acquired = 0 if len(outside) == 0 else int(outside[-1]) + 1
-    ratios = [hum_ratio(result["channel"][:, axis], result["comb"][:, axis], frequency, late, sets)
+    ratios = [hum_ratio(result["channel"][:, axis], result["comb"][:, axis], result["quiet"][:, axis],
+                        frequency, late, sets)
               for axis in range(3)]
     decoded = model.compare_bits(result["trace"], result["bits"], settled=True)
     return {
@@ -159,12 +171,12 @@ def main():
     parser.add_argument("--duration", type=float, default=0.6, help="signal length in seconds")
     parser.add_argument("--window", type=float, default=200.0, help="final window in ms for the figures")
     parser.add_argument("--cfg", type=lambda text: int(text, 0), action="append",
-                        help="COMB_CFG values to run (default 0x0030 and 0x0084)")
+                        help="COMB_CFG values to run (default 0x0030, 0x00B3 and 0x0084)")
     parser.add_argument("--no-carrier", action="store_true", help="hum and noise only")
     parser.add_argument("--hold-z", action="store_true", help="stop the fine loop of Z")
     parser.add_argument("--jitter", action="store_true", help="zero-crossing jitter and the span mean only")
     arguments = parser.parse_args()
-    settings = arguments.cfg or [0x0030, 0x0084]
+    settings = arguments.cfg or [0x0030, 0x00B3, 0x0084]
     output = MODEL_DIR.parent / "build" / "model"
     output.mkdir(parents=True, exist_ok=True)
     if arguments.jitter:

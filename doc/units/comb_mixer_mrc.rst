@@ -41,7 +41,7 @@ For each set the integer phase ``k`` and the next bin ``k+1`` (mod 512) are read
 
 The template keeps learning while the bypass is set, so clearing the bypass needs no
 new convergence. Each bin is updated once per period on average, so with the default
-``n`` = 4 the template settles with a time constant of about 16 mains periods (0.32 s
+``n`` = 3 the template settles with a time constant of about 8 mains periods (0.16 s
 at 50 Hz).
 
 Previous-period memory
@@ -93,8 +93,8 @@ mostly negative and the loop sat on an edge of the window. That was its bias of 
 0.0017 bins per sample with harmonics alone.
 
 The loop register is 2.24 (26 bits) and ``mains_step`` is its top 16 bits, which also
-drive the phase accumulator and the divider. With ``g`` = 8 (the reset default) one set
-moves the step by 2^-18 bins per sample, and with ``g`` = 3 by 2^-13, which is 2 LSB of
+drive the phase accumulator and the divider. With ``g`` = 11 (the reset default) one set
+moves the step by 2^-21 bins per sample, and with ``g`` = 3 by 2^-13, which is 2 LSB of
 ``mains_step``. The template follows slow phase changes, so the loop only has to hold
 the frequency.
 
@@ -104,20 +104,22 @@ step above the ceiling takes the ceiling, and only otherwise a step below the fl
 takes the floor. Until the first coarse value after reset there is no window. A change
 of ``mains60`` while running keeps the old window, which then lies outside the new
 range. These rules then put the step on one of the four bounds, possibly outside the new
-range, until the next coarse value, clamped to the new range, loads it. The running mean
-below also keeps spans of the old frequency for up to 64 half periods, so ``mains60``
-should only change with the signal path in reset.
+range, until the next coarse value, clamped to the new range, loads it. The spans are
+measured on the mains itself whatever ``mains60`` says, so that value comes at most half
+a period after the change.
 
 How close the step must be follows from the template update. A step error ``eps``
 slips harmonic ``k`` by ``phi = 2 pi k eps / step`` radians per period, and with a
 template gain of ``2^-n`` the hum left is ``|(1 - z) / (1 - (1 - 2^-n) z)|`` with
 ``z = exp(-j phi)``, about ``2^n phi`` for small ``phi``. For a tenth at harmonic 71 the
-step must therefore be within 0.00022 bins per sample with ``n`` = 0 and within 0.000014
-with ``n`` = 4, a quarter of one LSB of ``mains_step``. The fine loop dithers the
-2.24 register across that LSB, so the mean step seen by the phase accumulator is finer.
-With hum alone and ``n`` = 4 the model still leaves 0.09 of the hum at 49.5 and 60.5 Hz
-with a mean step error below 0.000005, and driving the phase accumulator from all 26
-bits (tried in the model) left the same 0.09, so that floor does not come from the step.
+step must therefore be within 0.00022 bins per sample with ``n`` = 0, within 0.000028
+with ``n`` = 3 and within 0.000014 with ``n`` = 4, a quarter of one LSB of
+``mains_step``. The fine loop dithers the 2.24 register across that LSB, so the mean
+step seen by the phase accumulator is finer. With hum alone and ``n`` = 4, ``g`` = 8
+the model still leaves 0.09 of the hum at 49.5 and 60.5 Hz with a mean step error below
+0.000005. Driving the phase accumulator from all 26 bits (tried in the model) left the
+same 0.09, and the cause of that floor was not found. With ``n`` = 3 and ``g`` = 11, the
+reset value, the model leaves 0.008, which is why the reset value was moved there.
 
 Coarse period measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,12 +201,28 @@ the detector. With a window of +/-32 the model gave step errors up to 0.0024 bin
 sample, and at 60.5 Hz with the carrier and ``n`` = 0 a mean step error of -0.0008 and
 up to 0.33 of the hum left (1 s runs of ``tracker_experiment.py``).
 
-Acquisition with a carrier is the remaining weakness. Until the mean has a few spans
-the step can still be loaded 0.002 to 0.01 off, and each such load disturbs the template
-for about a period. In the model runs under Verification the step stayed within 0.002
-only from 69 to 306 ms, and the receiver made 4 bit errors at 60.5 Hz, all between 78
-and 130 ms. With the default gains the template needs about 2 s to bring the hum left
-near a tenth of the input while the carrier is on.
+Known limits
+~~~~~~~~~~~~
+
+Three weaknesses remain with a strong carrier in the channel.
+
+- The template learns the carrier too. Its bins average the input at each mains phase,
+  so they hold an average of the carrier over about ``2^(n+1)`` periods, and that
+  average is periodic in the mains period like the hum. The harmonics in the channel lie
+  inside the carrier's main lobe, so this share lands on them. With the workload carrier
+  and the reset value it leaves 0.07 to 0.18 of the hum's level at the harmonics after
+  1 s in the model (table under Verification), above the tenth that the hum limit asks
+  on X and Y. A smaller template gain lowers it but needs a closer step (see above), so
+  no single setting meets a tenth on every axis. An averaging fine detector that moves
+  the step once per period, with a longer template memory, is the next step.
+- Until the mean has a few spans the step can still be loaded 0.002 to 0.01 off, and
+  each load disturbs the template for about a period. In the model the step stays within
+  0.002 from 69 ms (49.5 Hz) and 136 ms (60.5 Hz) with the reset value.
+- A long run of zero bits is an unmodulated carrier, because the BPSK is differential.
+  The comb error and the delayed input then both hold the carrier at a fixed phase one
+  period apart, and the fine detector gets a steady bias. A review model with ``n`` = 4
+  and ``g`` = 8 pinned the step on the window's edge within 0.1 s of such a run and left
+  most of the hum after 0.4 s. No run of the model or the testbench covers this case.
 
 Per-set schedule
 ~~~~~~~~~~~~~~~~
@@ -433,7 +451,9 @@ channel input only those four harmonics, both with 20 LSB of noise, for 0.3 s wi
 ``COMB_CFG`` = 0x0030. Two more cases add an unshaped 3,000 LSB BPSK carrier at
 3,201.5 Hz and 2,000 baud to both inputs for 1.2 s. Acquisition is the first set after
 which the step stays within 0.002 bins per sample of ``f / 50``, and rejection is taken
-by projection on the four harmonics over the last 0.1 s, or 0.8 s with the carrier.
+by projection on the four harmonics over the last 0.1 s, or 0.8 s with the carrier. With
+the carrier that projection also counts the carrier's spectrum near the harmonics (about
+0.06 of their level over 0.8 s), so those two rejection figures are pessimistic.
 Every comb case is also compared set by set, output and step, with the comb canceller of
 the reference model, with the CIC sample given 60 cycles ahead of the channel sample as
 the filter engine does. The mixer and the combiner are compared bit for bit with a
@@ -446,11 +466,11 @@ its reference from X to Y.
    ======================================  ===============================================
    Case                                    Result
    ======================================  ===============================================
-   Comb, 50 Hz hum, default gains          47 dB harmonic rejection over the last 0.5 s
-   Comb, 49.5 Hz, ``mains60`` = 0          acquired in 40.3 ms, then within 0.0003, 56 dB
-   Comb, 50.5 Hz, ``mains60`` = 0          acquired in 34.6 ms, then within 0.0003, 51 dB
-   Comb, 59.5 Hz, ``mains60`` = 1          acquired in 34.1 ms, then within 0.0003, 53 dB
-   Comb, 60.5 Hz, ``mains60`` = 1          acquired in 33.9 ms, then within 0.0003, 51 dB
+   Comb, 50 Hz hum, reset gains (0x00B3)   71 dB harmonic rejection over the last 0.5 s
+   Comb, 49.5 Hz, ``mains60`` = 0          acquired in 50.4 ms, then within 0.0003, 60 dB
+   Comb, 50.5 Hz, ``mains60`` = 0          acquired in 44.5 ms, then within 0.0003, 50 dB
+   Comb, 59.5 Hz, ``mains60`` = 1          acquired in 34.1 ms, then within 0.0003, 54 dB
+   Comb, 60.5 Hz, ``mains60`` = 1          acquired in 42.1 ms, then within 0.0003, 50 dB
    Comb, 50.5 Hz with a BPSK carrier       acquired in 197 ms, then within 0.0012, 17 dB,
                                            a miss (limit 20 dB)
    Comb, 60.5 Hz with a BPSK carrier       acquired in 99 ms, then within 0.0009, 34 dB
@@ -465,44 +485,47 @@ its reference from X to Y.
    ======================================  ===============================================
 
 The mains tracking with the workload signal is run on the reference model by
-``python3 model/tracker_experiment.py`` (1 s, ``--cfg 0x0084 --duration 2`` for the
-default gains). It takes the workload's carrier on all three axes (3,000, 2,000 and
-1,200 LSB), its hum with harmonics 1, 3, 59, 63, 65 and 71 at the axis scales, and its
-noise, through the bit-true front end. The step error is taken over the last 200 ms and
-the hum left is the root of the summed harmonic powers at the comb output over those at
-its input, by projection over whole mains periods in the same 200 ms, so the carrier
-does not count as hum. The decisions are counted as the testbench counts them, from the
-last loss of lock. Before the change the step never stayed within 0.002 in these runs
-(largest errors 0.009, 0.017 and 0.004 on X, Y and Z at 49.5 Hz) and the hum left was up
-to 1.08 with ``COMB_CFG`` = 0x0030.
+``python3 model/tracker_experiment.py`` (1 s, one ``--cfg`` at a time). It takes the
+workload's carrier on all three axes (3,000, 2,000 and 1,200 LSB), its hum with harmonics
+1, 3, 59, 63, 65 and 71 at the axis scales, and its noise, through the bit-true front
+end. The step error is taken over the last 200 ms. The hum left is the root of the summed
+harmonic powers at the comb output over those at its input, over whole mains periods in
+the same 200 ms, after the channel output of the same carrier and noise without hum has
+been taken off both. Without that, the carrier's own spectrum near the harmonics reads
+as 0.1 to 0.2 of the hum. What is left still counts the share of the carrier that the
+template learned (Known limits). The decisions are counted as the testbench counts them,
+from the last loss of lock. Before the change the step never stayed within 0.002 in these
+runs (largest errors 0.009, 0.017 and 0.004 on X, Y and Z at 49.5 Hz).
 
-.. table:: Mains tracking with the workload carrier (reference model)
+.. table:: Mains tracking with the workload carrier (reference model, 1 s)
 
    =========================  ========  ==========  ==================  ==================  ============
    Mains, strap               COMB_CFG  Within      Step error, X, Y,   Hum left, X, Y, Z   Bits, errors
                                         0.002 from  Z (largest)
    =========================  ========  ==========  ==================  ==================  ============
-   49.5 Hz, ``mains60`` = 0   0x0030    306 ms      0.0004, 0.0004,     0.054, 0.044,       not locked
-                                                    0.0004              0.021
-   60.5 Hz, ``mains60`` = 1   0x0030    177 ms      0.0005, 0.0007,     0.078, 0.043,       not locked
-                                                    0.0004              0.042
-   49.5 Hz, ``mains60`` = 0   0x0084    69 ms       0.0003, 0.0003,     0.143, 0.133,       3,885, 0
-                                                    0.0003              0.056
-   60.5 Hz, ``mains60`` = 1   0x0084    136 ms      0.0003, 0.0003,     0.129, 0.109,       3,877, 4
-                                                    0.0003              0.032
+   49.5 Hz, ``mains60`` = 0   0x0030    306 ms      0.0004, 0.0004,     0.177, 0.177,       not locked
+                                                    0.0004              0.076
+   60.5 Hz, ``mains60`` = 1   0x0030    177 ms      0.0005, 0.0007,     0.145, 0.130,       not locked
+                                                    0.0004              0.079
+   49.5 Hz, ``mains60`` = 0   0x00B3    69 ms       0.0001, 0.0001,     0.110, 0.183,       1,872, 0
+                                                    0.0001              0.073
+   60.5 Hz, ``mains60`` = 1   0x00B3    136 ms      0.0000, 0.0002,     0.115, 0.101,       1,824, 0
+                                                    0.0000              0.080
+   49.5 Hz, ``mains60`` = 0   0x0084    69 ms       0.0002, 0.0003,     0.123, 0.363,       1,890, 0
+                                                    0.0003              0.116
+   60.5 Hz, ``mains60`` = 1   0x0084    136 ms      0.0002, 0.0003,     0.092, 0.113,       1,724, 0
+                                                    0.0003              0.155
    =========================  ========  ==========  ==================  ==================  ============
 
-The 0x0084 rows are 2 s runs and the 0x0030 rows 1 s runs. With template gain 1 the
-comb output holds the carrier of the previous period as well as the present one, so the
-receiver cannot decode at 0x0030. The four errors at 60.5 Hz fall between 78 and 130 ms,
-while coarse loads still move the step. With hum alone (``--no-carrier``) the hum left
-is at most 0.003 with 0x0030 and 0.091 with 0x0084, against 0.029 to 0.093 and 0.40 to
-0.94 before the change.
+With template gain 1 the comb output holds the carrier of the previous period as well as
+the present one, so the receiver cannot decode at 0x0030. With hum alone
+(``--no-carrier``) the hum left is at most 0.003 with 0x0030, 0.009 with 0x00B3 and
+0.095 with 0x0084, against 0.029 to 0.093 and 0.40 to 0.94 before the change.
 
 Stopping the fine loop of Z (``--hold-z``, coarse loads still working) leaves Z on the
-coarse value. With hum alone and 0x0030 the hum left on Z then rises from 0.001 to 0.023
-at 49.5 Hz and from 0.003 to 0.098 at 60.5 Hz, and with 0x0084 from 0.09 to 0.29 and
-0.88. With the carrier and 0x0084 at 49.5 Hz it rises from 0.14 to 0.28 (1 s).
+coarse value. With hum alone and 0x00B3 the hum left on Z then rises from 0.009 to 0.033
+at 49.5 Hz and from 0.008 to 0.50 at 60.5 Hz, and with the carrier from 0.073 to 0.188
+and from 0.080 to 0.140, so the fine loop carries weight.
 
 A trial synthesis of each unit at the slow corner (1.08 V, 125 C) against the 8.68 ns
 clock gave the figures below, with the SRAM macros counted as cells. These are

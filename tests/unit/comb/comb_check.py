@@ -110,7 +110,7 @@ def main():
     rng = np.random.default_rng(1)
     hum = tones(50.0, ODD, count, rng)
     samples = word(hum + rng.normal(0, 30.0, count))
-    output = simulate("cancel50", samples, samples, 0, 0x84)
+    output = simulate("cancel50", samples, samples, 0, 0xB3)
     if output is None:
         return 1
     comb, steps = output
@@ -119,7 +119,7 @@ def main():
     print("50 Hz, default gains: harmonic rejection %.1f dB over the last half second, step %.5f"
           % (rejection, steps[-1] / 16384.0))
     failures += rejection < 40
-    different = mismatches(output, model(samples, samples, 0, 0x84))
+    different = mismatches(output, model(samples, samples, 0, 0xB3))
     print("cancel50: %d sets differ from the model" % different)
     failures += different > 0
 
