@@ -63,14 +63,15 @@ Changes during implementation
 -----------------------------
 
 These changes to the plan came from runs of the design. They were checked by
-the runs named, and were not put through a separate review.
+the runs named, and later reviewed with the tracker change of F2 (C1 to C13
+below).
 
 .. table:: Changes
 
    ====  ==================================================================  ==============================================================  ====================================
    #     Case                                                                Change                                                          Covered by
    ====  ==================================================================  ==============================================================  ====================================
-   I1    One low-pass history for all six I/Q streams put 1,600 flops in     One history per axis in that axis's group, and the mixer in     chain check: 2.8% spread
+   I1    One low-pass history for all six I/Q streams put 1,600 flops in     One history per axis in that axis's group, and the mixer in     chain check: 2.9%, r5
          group 1, so the chains could not come within 5%.                    group 0.
    I2    The SPI frame flop is clocked by ``spi_cs_n``; in a chain its       The frame flop stays a plain flop.                              sign-off ``exceptions``, ``slack``
          neighbours tied the frame clock to the core clock.
@@ -82,3 +83,192 @@ the runs named, and were not put through a separate review.
    I6    The comb canceller's description interpolated the template on       Description and model follow the RTL: the integer parts of the  bench ``chain``, model self-check
          bits [31:12] of the bins, the frozen RTL on bits [31:16].           bins, so the estimate can differ by one LSB.
    ====  ==================================================================  ==============================================================  ====================================
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (sign-off run r7, layout r5) was read again against the
+requirements, together with its constraints, flow, checks and records. Each
+finding was first shown by a run or a test, then fixed at its cause. The figures
+before and after are in ``runs/closure.rst``.
+
+.. list-table:: Findings on the first full pass
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``spi_miso`` had its output delay on the falling edge of ``spi_sck``. The
+       register launches on a falling edge, so the timer captured at the next
+       falling edge and allowed 40 ns, where a mode 0 host samples on the next
+       rising edge and leaves 15 ns. MISO setup slack read 31.68 ns at the slow
+       corner on r5.
+     - high
+     - The output delay counts from the rising edge. Setup slack on r5 became
+       6.68, 9.50 and 10.97 ns at the slow, typical and fast corners. The ADC,
+       SPI input and scan ports were checked for the same error: each is already
+       timed from the edge that samples it.
+     - sign-off ``slack``; ``scripts/port_slack.tcl``
+   * - F2
+     - With the workload carrier beside the hum, the coarse mains value wandered
+       by up to 0.017 bins per sample and the step followed it, so the harmonics
+       in the channel were not cancelled (up to 1.08 of the hum left in the
+       model). The fine detector had the wrong sign near the truth (C1).
+     - high
+     - A running mean of the coarse span from periods of both polarities, a fine
+       detector from the comb error and a centred slope, COMB_CFG registered at
+       each unit, and a reset value of 0x00B3. The step stays within 0.0002 and
+       the receiver decodes without error in the model. The hum left with the
+       carrier is still 0.07 to 0.18 (limit 0.1), because the template learns a
+       periodic share of the carrier. That is listed as open.
+     - model ``tracker_experiment.py``; comb unit bench; bench ``mains_low``,
+       ``mains_high`` and the carrier runs
+   * - F3
+     - The stagger check estimated wires from placement while judging the
+       routed layout. Read from the routed extraction, the fast-corner gap from
+       group 1 to group 2 was 3.04 ns on r5, 0.04 ns over the 3 ns bar.
+     - medium
+     - The check extracts the routed database at each corner. The second delay
+       line has 17 cells, within the bound that the slow group 2 to group 0 gap
+       sets (section Sizing the delay line).
+     - ``make stagger`` on the final layout
+   * - F4
+     - The retimed list named every register of the MRC combiner, which took all
+       of them out of the register-by-register comparison.
+     - medium
+     - Only the four enable registers that synthesis joined are named. The
+       ``rtl`` check passes with that list.
+     - sign-off ``rtl``
+   * - F5
+     - Five mutants over all modules survived the testbench (25 of 30 caught).
+     - medium
+     - Recorded in ``runs/bench.rst``: what now catches each survivor, or why
+       none can.
+     - sign-off ``mutants``
+   * - F6
+     - The changes made during implementation (I1 to I6) and the tracker change
+       of F2 had no review of their own.
+     - medium
+     - Reviewed from the requirements and the specification alone (C1 to C13
+       below).
+     - this table
+   * - F7
+     - The README gave 51,346 synthesized cells while the sign-off recorded
+       58,547.
+     - low
+     - The README names both counts and their runs: the first is the first
+       synthesis of run p2, the second the sign-off's count of the frozen netlist.
+     - README
+
+Review of the changes during implementation
+-------------------------------------------
+
+The changes I1 to I6 and the tracker change of F2 (T) were reviewed by a
+reviewer who had no part in them and read only the requirements and the
+specification. The reviewer worked cases through models written from the
+specification's text.
+
+.. list-table:: Findings on the changes
+   :header-rows: 1
+   :widths: 5 6 38 8 43
+
+   * - #
+     - Change
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - C1
+     - I4
+     - The fine detector took its slope from the word read two sets earlier,
+       62 to 175 degrees late at the harmonics in the channel, so near the true
+       step it pulled the wrong way and sat on the window's edge.
+     - high
+     - New detector (T): the previous set's comb error times a slope of the
+       delayed input centred on that set. Model and comb unit bench.
+   * - C2
+     - I4
+     - The accuracy needed for a tenth of the hum was not derived. At the old
+       reset value (``n`` = 4) the step must be within 0.000014, a quarter of an
+       LSB of ``mains_step``.
+     - high
+     - Derived in the specification for ``n`` = 0, 3 and 4. The reset value is
+       now 0x00B3, where the model leaves 0.008 of the hum alone against 0.09.
+       A phase accumulator fed from all 26 bits was tried in the model and did
+       not lower the ``n`` = 4 floor, whose cause is not found.
+   * - C3
+     - I4
+     - With a carrier the coarse value missed 0.002 by two to eight times.
+     - high
+     - Running mean of the span (T). Model and comb unit bench.
+   * - C4
+     - I4
+     - The window had no defined value before the first coarse value, after a
+       MAINS60 change or with ``g`` = 15.
+     - low
+     - Defined in the specification (T).
+   * - C5
+     - I1
+     - The engine's page still described one low-pass history for six streams.
+     - medium
+     - Rewritten for three per-axis histories, with the engine's ports.
+   * - C6
+     - I5
+     - The corrected size (about 51,000 cells) was not supported by the later
+       netlists, and figures disagreed between pages.
+     - medium
+     - The plan's unit table now gives the synthesized cells of each unit
+       beside the estimates, and the size of the latest netlist with its run.
+       The count stays well above 31,000: the comb cancellers, the MRC combiner
+       and the Gardner loop came out two to four times their estimates.
+   * - C7
+     - I2
+     - The scan pages did not say how the SPI frame flop is kept out of the
+       chains.
+     - low
+     - Stated in the floorplan's scan section: excluded from the swap by name,
+       clocked by group 2 in the test modes, and loading 1.
+   * - C8
+     - I1
+     - The chain spread was given as 2.8% in one place and 2.9% in another,
+       with no run.
+     - low
+     - One figure, (longest - shortest) / shortest, with its run.
+   * - C9
+     - T
+     - No COMB_CFG met the hum limit with the carrier in the tracker change's
+       own table, and 60.5 Hz had 4 bit errors at 0x0084.
+     - high
+     - Partly fixed. With 0x00B3 the model decodes without error at both
+       frequencies and holds the step within 0.0002, but leaves 0.07 to 0.18 of
+       the hum with the carrier. Open, listed; an averaging detector that moves
+       the step once per period is the next step.
+   * - C10
+     - T
+     - The hum measurement counted the carrier's spectrum near the harmonics as
+       hum (0.1 to 0.2 of the hum's level over 200 ms).
+     - high
+     - The model takes the channel output of the same carrier and noise without
+       hum off before projecting. The testbench's method is described in
+       ``runs/bench.rst``.
+   * - C11
+     - T
+     - A long run of zero bits (an unmodulated carrier) biases the fine detector
+       and pins the step on the window's edge within 0.1 s.
+     - medium
+     - Not fixed. Listed as a known limit in the specification; no run covers it.
+   * - C12
+     - T
+     - The MAINS60 rule gave a wrong reason (spans do not depend on MAINS60).
+     - low
+     - Rule dropped; the text now says that the next coarse value, at most half a
+       period later, loads the step.
+   * - C13
+     - T
+     - The hum-alone floor of 0.09 at ``n`` = 4 was unexplained.
+     - low
+     - Still unexplained. The reset value moved to ``n`` = 3, ``g`` = 11, where
+       the floor is 0.008.

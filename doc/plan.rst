@@ -46,44 +46,53 @@ multiplier slices are three quarters busy, which is about 13,500
 multiply-accumulates a set. That load would be a 4,500-tap filter per axis with
 about 72 kbit of history per axis, which no listed memory holds and which would
 cost over 4 mm2 as flip-flops. We keep the program at 288 multiply-accumulates
-a set, so the engine is busy for under 100 of the 4,500 cycles and clock-gated
+a set, so the engine is busy for about 130 of the 4,500 cycles and clock-gated
 for the rest. The taps of every output are spread over all slices. The
 testbench reads the longest busy span from the register ``ENGINE_SPAN`` and
 prints it as ``FIGURE engine_cycles``; the limit is 4,500.
 
 ``ENGINE_SLICES`` (3 to 6) is the sizing parameter. It is set after the first
 synthesis to bring the cell count nearest 31,000, and nothing is added or cut
-to reach a count. The first synthesis gave about 54,000 cells with four slices,
-so the engine has three, and the planned size is corrected to about 51,000
-cells. The engine's busy span is then 134 cycles a set.
+to reach a count. The first synthesis gave 54,169 cells with four slices, so
+the engine has three, and its busy span is 134 cycles a set. Three slices gave
+51,346 cells in the first synthesis (run p2), and the netlist of run r9, with
+the registers kept for the equivalence checks and the tracker of the comb
+cancellers, has 59,666 cells in synthesis's own count (12,520 flops, pads and
+SRAMs included). The count is well above 31,000 because the comb cancellers,
+the MRC combiner and the Gardner loop came out two to four times their
+estimates (table below), not because of the engine.
 
 Units
 -----
 
-.. table:: Units of touladi_core (planning estimates)
+.. table:: Units of touladi_core (planning estimates, and cells after synthesis in run r9)
 
-   ====================  ==========  ===========================================================  =======  ======
-   Module                Clock       Contents                                                     Cells    Flops
-   ====================  ==========  ===========================================================  =======  ======
-   adc_capture           ADC         input register, axis tag, frame check, FIFO write side       800      200
-   async_fifo            both        8 words of 18 bits, Gray pointers, synchronizers             above
-   sample_router         core        FIFO read side, restart on an X word, decimation count       200      30
-   cic_decimator (x3)    core        order 5, R = 40, 43-bit, rounded to 16 bits                  1,200    450
-   filter_engine         core        sequencer, coefficient ROM, ENGINE_SLICES MAC slices         7,400    600
-   filter_history (x3)   core        one axis's 64 x 16-bit history and tap select                1,700    1,030
-   lowpass_history (x3)  core        one axis's two 16 x 16-bit I/Q histories and tap select      870      530
-   mac_slice             core        16 x 16 multiply in two stages, 40-bit accumulate            1,600    120
-   comb_canceller (x3)   core        mains phase and tracking, template and previous-period SRAM  1,500    350
-   nco_mixer             core        carrier NCO, quarter-wave sine ROM, shared multiplier        2,000    250
-   mrc_combiner          core        history SRAM ports, sliding covariance, weights, combining   3,000    600
-   costas_loop           core        phase detector, PI loop filter, carrier lock                 1,000    200
-   gardner_timing        core        cubic Farrow interpolator, Gardner detector, timing lock     2,000    400
-   symbol_decider        core        BPSK or FSK decision, symbol word                            700      120
-   symbol_buffer         core        symbol SRAM port, pointers, count, arbitration               300      60
-   spi_slave             SPI         mode 0 shifter, frame decode, request and acknowledge        600      150
-   reg_file              core        control and status registers, snapshot, interrupt            1,300    520
-   clock_reset           all         reset synchronizers, clock muxes, stagger delays             300      50
-   ====================  ==========  ===========================================================  =======  ======
+   ====================  ==========  ===========================================================  =======  ======  ==========
+   Module                Clock       Contents                                                     Cells    Flops   Cells, r9
+   ====================  ==========  ===========================================================  =======  ======  ==========
+   adc_capture           ADC         input register, axis tag, frame check, FIFO write side       800      200     51
+   async_fifo            both        8 words of 18 bits, Gray pointers, synchronizers             above            577
+   sample_router         core        FIFO read side, restart on an X word, decimation count       200      30      217
+   cic_decimator (x3)    core        order 5, R = 40, 43-bit, rounded to 16 bits                  1,200    450     1,040
+   filter_engine         core        sequencer, coefficient ROM, ENGINE_SLICES MAC slices         7,400    600     6,514
+   filter_history (x3)   core        one axis's 64 x 16-bit history and tap select                1,700    1,030   1,800
+   lowpass_history (x3)  core        one axis's two 16 x 16-bit I/Q histories and tap select      870      530     925
+   mac_slice             core        16 x 16 multiply in two stages, 40-bit accumulate            1,600    120     in engine
+   comb_canceller (x3)   core        mains phase and tracking, template and previous-period SRAM  1,500    350     6,830
+   nco_mixer             core        carrier NCO, quarter-wave sine ROM, shared multiplier        2,000    250     3,120
+   mrc_combiner          core        history SRAM ports, sliding covariance, weights, combining   3,000    600     6,695
+   costas_loop           core        phase detector, PI loop filter, carrier lock                 1,000    200     1,264
+   gardner_timing        core        cubic Farrow interpolator, Gardner detector, timing lock     2,000    400     4,849
+   symbol_decider        core        BPSK or FSK decision, symbol word                            700      120     1,274
+   symbol_buffer         core        symbol SRAM port, pointers, count, arbitration               300      60      345
+   spi_slave             SPI         mode 0 shifter, frame decode, request and acknowledge        600      150     247
+   reg_file              core        control and status registers, snapshot, interrupt            1,300    520     1,277
+   clock_reset           all         reset synchronizers, clock muxes, stagger delays             300      50      159
+   ====================  ==========  ===========================================================  =======  ======  ==========
+
+The r9 column is the floorplan stage's count of each unit's cells, an average over
+the three copies where there are three. Pads and top-level cells make up the
+remaining 1,229.
 
 SRAMs, clock gates, synchronizers, clock muxes and delay lines appear only
 inside the wrappers ``sram_512x32``, ``sram_256x32``, ``sram_512x16``,

@@ -3,7 +3,7 @@ Decimation and filter engine
 
 Each axis has its own CIC decimator. Its outputs go into three 64-sample histories, and one shared engine
 of ``ENGINE_SLICES`` multiply-accumulate slices runs the channel filter on all three axes (phase A). Later in
-the same set it runs the image low-pass on the six mixer outputs (phase B), reading a second history.
+the same set it runs the image low-pass on the six mixer outputs (phase B), reading the low-pass history of each axis.
 All units run on the core clock and are reset by the signal-path reset.
 
 CIC decimator
@@ -65,20 +65,23 @@ S           Phase A issues   Phase B issues    Issue cycles per set  Busy span p
 ==========  ===============  ================  ====================  ========================
 
 The busy span adds the pipeline (five cycles per phase) and the wait between phases, in which the comb
-canceller and the mixer produce the phase B inputs (about 25 cycles). The engine is therefore busy for
-about 100 of the 4,500 cycles of a set and clock-gated for the rest. The first estimate of about 13,500
-multiply-accumulates a set would mean a 4,500-tap filter per axis and about 72 kbit of history per axis,
-which none of the listed memories can hold and flip-flops cannot afford. The slice count is a sizing choice
-and not a throughput need, since a single slice would finish within the set.
+canceller and the mixer produce the phase B inputs (about 25 cycles). The engine is therefore busy for about
+130 of the 4,500 cycles of a set with three slices (134 measured) and clock-gated for the rest. The first
+estimate of about 13,500 multiply-accumulates a set would mean a 4,500-tap filter per axis and about 72 kbit
+of history per axis, which none of the listed memories can hold and flip-flops cannot afford. The slice
+count is a sizing choice and not a throughput need, since a single slice would finish within the set.
 
 Histories
 ---------
 
 ``filter_history`` holds one axis's 64 x 16-bit samples, newest at index 0. It shifts on ``sample_valid``
-(the CIC strobe) through its own clock gate. ``lowpass_history`` does the same for the six mixer outputs
-with 16 samples each, shifting on ``mix_valid``. Each has S registered read ports that share one tap group
-j: port s returns tap s + S·j (of the stream ``tap_stream`` in the low-pass history). The port registers
-have a second clock gate that opens only on ``tap_read``.
+(the CIC strobe) through its own clock gate. There are three ``lowpass_history`` instances, one per axis
+in that axis's clock group, each holding the axis's two mixer outputs (I and Q) with 16 samples each and
+shifting on ``mix_valid``. Each history has S registered read ports that share one tap group j: port s
+returns tap s + S·j (of stream ``tap_stream``, 0 for I and 1 for Q, in a low-pass history). The port
+registers have a second clock gate that opens only on ``tap_read``. The engine reads one axis's low-pass
+history at a time, raising that axis's bit of ``lowpass_read``, and selects its tap bus by the output
+index.
 
 Pipeline
 --------
@@ -126,7 +129,7 @@ cic_valid         out  1      one-cycle strobe with ``cic_sample``
 cic_sample        out  16     decimated sample, held until the next one
 ================  ===  =====  ====================================================
 
-``filter_history`` (``lowpass_history`` has ``mix_valid`` and ``mix_xi`` to ``mix_zq`` in place of
+``filter_history`` (``lowpass_history`` has ``mix_valid``, ``mix_i`` and ``mix_q`` of its axis in place of
 ``sample_valid`` and ``sample``, and also ``tap_stream``)
 
 ================  ===  ========  ==================================================
@@ -138,7 +141,7 @@ sample_valid      in   1         shifts ``sample`` in at index 0
 sample            in   16        new CIC sample
 tap_read          in   1         loads the port registers
 tap_group         in   5 (3)     tap group j
-tap_stream        in   3         stream 0 to 5 (XI, XQ, YI, YQ, ZI, ZQ), low-pass only
+tap_stream        in   1         stream 0 (I) or 1 (Q), low-pass only
 tap_data          out  S x 16    port s holds tap s + S·j
 ================  ===  ========  ==================================================
 
@@ -155,10 +158,10 @@ mix_valid           in   1         mixer strobe, phase B starts after it
 history_read        out  3         ``tap_read`` of the X, Y and Z histories
 history_group       out  5         ``tap_group`` of the three histories
 history_x/y/z       in   S x 16    ``tap_data`` of the three histories
-lowpass_read        out  1         ``tap_read`` of the low-pass history
-lowpass_stream      out  3         ``tap_stream`` of the low-pass history
-lowpass_group       out  3         ``tap_group`` of the low-pass history
-lowpass_taps        in   S x 16    ``tap_data`` of the low-pass history
+lowpass_read        out  3         ``tap_read`` of the X, Y and Z low-pass histories
+lowpass_stream      out  3         output index 0 to 5 (XI, XQ, YI, YQ, ZI, ZQ), bit 0 is ``tap_stream``
+lowpass_group       out  3         ``tap_group`` of the three low-pass histories
+lowpass_x/y/z       in   S x 16    ``tap_data`` of the three low-pass histories
 channel_valid       out  1         strobe after the Z output of phase A
 channel_x/y/z       out  16        channel filter outputs
 lowpass_valid       out  1         strobe after the ZQ output of phase B

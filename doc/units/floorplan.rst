@@ -221,8 +221,12 @@ the 60% maximum.
 Scan chains
 -----------
 
-Every flop is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan, with SCE on
-``scan_en``. After global placement each flop's clock is traced back to its
+Every flop but one is swapped for ``sg13g2_sdfrbpq_1`` after the floorplan, with
+SCE on ``scan_en``. The exception is the SPI frame flop ``u_core.u_clocks.frame_open``,
+which the swap skips by name (``scan_excluded`` in the settings). Its clock mux gives
+it ``spi_cs_n`` in ``func`` and group 2 in the test modes, and it always loads 1, so it
+has no place in a chain. In a chain its neighbours would tie its functional clock to the
+core clock. After global placement each flop's clock is traced back to its
 group: a path through a group mux of the clock block gives groups 1 and 2, and
 the ``clk`` pad gives group 0. Test clock muxes are followed on their test-mode
 input, and clock gates, buffers and delay cells are passed through. Each group
