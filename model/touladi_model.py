@@ -237,6 +237,7 @@ class CombCanceller:
         self.settled = False
         self.stamp = {True: None, False: None}
         self.last_period = {True: None, False: None}
+        self.alone = {True: False, False: False}
         self.mean_span = 0
         self.mean_count = 0
         self.coarse = 0
@@ -297,9 +298,13 @@ class CombCanceller:
         self.stamp[rising] = time
         other = self.last_period[not rising]
         self.last_period[rising] = elapsed if good else None
-        if not good or other is None:
+
+        # Both polarities, or twice the newest period once a second one comes alone
+        alone = self.alone[rising]
+        self.alone[rising] = good and other is None
+        if not good or (other is None and not alone):
             return
-        span = elapsed + other
+        span = elapsed + (elapsed if other is None else other)
 
         # Running mean of the span, gain 1/2^k for the values 2^k to 2^(k+1) - 1
         self.mean_count = min(self.mean_count + 1, 1 << MEAN_SHIFT)

@@ -163,6 +163,10 @@ module comb_canceller (
   logic [6:0]         mean_count;
   logic [6:0]         mean_count_next;
   logic               span_paired;
+  logic               span_alone;
+  logic               span_taken;
+  logic               rise_alone;
+  logic               fall_alone;
   logic [2:0]         mean_gain;
   logic signed [25:0] mean_difference;
   logic [24:0]        mean_next;
@@ -579,7 +583,8 @@ module comb_canceller (
   assign coarse_doubled = {coarse_remainder, 1'b0};
   assign crossing_time = {crossing_sample, quotient[7:0]};
   assign elapsed = crossing_time - (crossing_rising ? rise_time : fall_time);
-  assign span = {1'b0, period_new} + (crossing_rising ? {1'b0, fall_period} : {1'b0, rise_period});
+  assign span = {1'b0, period_new} + (!span_paired ? {1'b0, period_new} :
+                                      crossing_rising ? {1'b0, fall_period} : {1'b0, rise_period});
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -625,7 +630,7 @@ module comb_canceller (
           coarse_state <= COARSE_SPAN;
         end
         COARSE_SPAN: begin
-          coarse_state <= (period_good && span_paired) ? COARSE_MEAN : COARSE_IDLE;
+          coarse_state <= span_taken ? COARSE_MEAN : COARSE_IDLE;
         end
         COARSE_MEAN: begin
           coarse_state <= COARSE_STEP;
@@ -656,6 +661,8 @@ module comb_canceller (
       fall_period <= 18'd0;
       rise_good <= 1'b0;
       fall_good <= 1'b0;
+      rise_alone <= 1'b0;
+      fall_alone <= 1'b0;
     end else if (coarse_state == COARSE_PERIOD) begin
       period_new <= elapsed[17:0];
       period_good <= (crossing_rising ? rise_stamped : fall_stamped) && (elapsed[23:18] == 6'd0) && (elapsed[17:16] != 2'd0);
@@ -670,18 +677,24 @@ module comb_canceller (
       if (crossing_rising) begin
         rise_period <= period_new;
         rise_good <= period_good;
+        rise_alone <= period_good && !fall_good;
       end else begin
         fall_period <= period_new;
         fall_good <= period_good;
+        fall_alone <= period_good && !rise_good;
       end
     end
   end
 
   // Running mean of the span
   // The gain is 1/2^k for the values 2^k to 2^(k+1) - 1 and stays at 1/64 after that,
-  // so the mean is close to a plain mean until then. A period of one polarity alone makes
-  // no span, because the offset drift moves it.
+  // so the mean is close to a plain mean until then. A span takes one period of each
+  // polarity, since offset drift moves a period of one polarity. Where an offset keeps one
+  // polarity below the hysteresis, the second period in a row without the other makes a
+  // span of twice itself.
   assign span_paired = crossing_rising ? fall_good : rise_good;
+  assign span_alone = crossing_rising ? rise_alone : fall_alone;
+  assign span_taken = period_good && (span_paired || span_alone);
   assign mean_count_next = (mean_count == MEAN_FULL) ? MEAN_FULL : mean_count + 7'd1;
   assign mean_difference = signed'({1'b0, span, 6'd0}) - signed'({1'b0, mean_span});
   assign mean_next = mean_span + 25'(mean_difference >>> mean_gain);
@@ -708,7 +721,7 @@ module comb_canceller (
     if (!rst_n) begin
       mean_span <= 25'd0;
       mean_count <= 7'd0;
-    end else if (coarse_state == COARSE_SPAN && period_good && span_paired) begin
+    end else if (coarse_state == COARSE_SPAN && span_taken) begin
       mean_span <= mean_next;
       mean_count <= mean_count_next;
     end

@@ -138,10 +138,15 @@ time gets an 8-bit fraction from ``-v0 / (v1 - v0)``, where ``v0`` and ``v1`` ar
 filter outputs either side of zero. A sample counter gives the integer part. The period
 of each polarity is the time between two crossings of that polarity, and it is accepted
 between 256 and 1,023 samples (25 to 100 Hz). The span is the sum of the newest period
-and the last period of the other polarity, and there is no span until both exist,
-because a period of one polarity alone is off by any offset drift (1.1 % in the bench's
-49.0 Hz run, where such a span loaded the step of X and its template had to be learned
-again). Crossings in the first 256 samples after reset are ignored, while the filter
+and the last period of the other polarity, if that period was accepted, because a
+period of one polarity alone is off by any offset drift (1.1 % in the bench's 49.0 Hz
+run, where such a span loaded the step of X and its template had to be learned again).
+An offset close to the fundamental's amplitude can keep one polarity from ever passing
+the hysteresis, as in the bench's 60.5 Hz run, where Y peaks about 30 LSB above zero.
+So when a second accepted period of one polarity comes in a row with no accepted period
+of the other, the span is twice the newest period. A fundamental with both polarities
+always has the other polarity's period within the same period, so it never takes that
+branch. Crossings in the first 256 samples after reset are ignored, while the filter
 settles.
 
 Each span goes into a running mean, ``m += (span - m) 2^-k``, with ``k`` = 0 for the

@@ -97,6 +97,32 @@ def harmonic_power(values, frequency, harmonics, start):
     return total
 
 
+def one_polarity_offset(cic, mains60):
+    """Offset that leaves the filtered fundamental peaking 40 LSB above zero, so that the
+    hysteresis sees rising crossings only."""
+    comb = touladi_model.CombCanceller(bool(mains60), 0x30)
+    levels = []
+    for value in cic:
+        comb.push_cic(int(value))
+        levels.append(comb.level)
+    return 40 - max(levels[len(levels) // 4:])
+
+
+def crossing_count(cic, mains60):
+    """Crossings of each polarity that the model's coarse measurement takes."""
+    counts = {True: 0, False: 0}
+
+    class Counter(touladi_model.CombCanceller):
+        def crossing(self, rising, time):
+            counts[rising] += 1
+            super().crossing(rising, time)
+
+    comb = Counter(bool(mains60), 0x30)
+    for value in cic:
+        comb.push_cic(int(value))
+    return counts[True], counts[False]
+
+
 def settle_sets(steps, target, tolerance):
     outside = np.nonzero(np.abs(steps / 16384.0 - target) > tolerance)[0]
     return 0 if len(outside) == 0 else int(outside[-1]) + 1
@@ -124,8 +150,10 @@ def main():
     failures += different > 0
 
     # Bench gains, fundamental before the channel filter and harmonics near 3 kHz after it
+    # offset605 sits low enough that its fundamental has rising crossings only
     cases = (("acquire495", 49.5, 0, 0), ("acquire505", 50.5, 0, 0), ("acquire595", 59.5, 1, 0),
-             ("acquire605", 60.5, 1, 0), ("carrier505", 50.5, 0, 3000.0), ("carrier605", 60.5, 1, 3000.0))
+             ("acquire605", 60.5, 1, 0), ("offset605", 60.5, 1, 0),
+             ("carrier505", 50.5, 0, 3000.0), ("carrier605", 60.5, 1, 3000.0))
     for name, frequency, mains60, carrier in cases:
         # With a carrier the hum is taken over 0.8 s, because over 0.1 s the carrier's own
         # density at the harmonic frequencies alone would be about a tenth of the hum.
@@ -137,6 +165,11 @@ def main():
         data = bpsk(carrier, count, rng) if carrier else np.zeros(count)
         channel = word(high + data + rng.normal(0, 20.0, count))
         cic = word(low + high + data + rng.normal(0, 20.0, count))
+        if name.startswith("offset"):
+            cic = word(cic + one_polarity_offset(cic, mains60))
+            rising, falling = crossing_count(cic, mains60)
+            print("%s: %d rising and %d falling crossings" % (name, rising, falling))
+            failures += rising < 4 or falling > 0
         output = simulate(name, cic, channel, mains60, 0x30)
         if output is None:
             return 1
