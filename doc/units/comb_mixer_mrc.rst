@@ -522,6 +522,19 @@ runs (largest errors 0.009, 0.017 and 0.004 on X, Y and Z at 49.5 Hz).
                                                     0.0003              0.155
    =========================  ========  ==========  ==================  ==================  ============
 
+Acquisition with hum alone. The first span needs a period of each polarity (or two of
+one), and the first crossings are taken 256 samples after the signal path starts, so the
+first coarse value comes about two periods after the start and loads the step. The
+template, learned until then at the wrong step, needs about two more periods at template
+gain 1 (``COMB_CFG`` 0x0030). In the model, with the testbench's hum (49.0 Hz with a
+drifting offset on X, and 60.5 Hz with Y offset so far that it crosses upwards only) and
+six noise seeds, the hum left over 6 ms was 0.064 to 0.117 at 84 ms, at most 0.065 from
+95 ms and at most 0.039 from 102 ms at 49.0 Hz, and 0.083 to 0.088 at 95 ms and at most
+0.049 from 108 ms at 60.5 Hz (0.058 to 0.062 at 102 ms). The hum left is therefore
+specified under a tenth of its input from 100 ms after the signal path starts, at 0x0030
+with hum alone at either strap. Before spans needed both polarities the first coarse value
+came about half a period earlier, and the testbench's 49.0 Hz run measured at 84 ms.
+
 With template gain 1 the comb output holds the carrier of the previous period as well as
 the present one, so the receiver cannot decode at 0x0030. With hum alone
 (``--no-carrier``) the hum left is at most 0.003 with 0x0030, 0.009 with 0x00B3 and
