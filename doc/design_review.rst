@@ -124,8 +124,11 @@ before and after are in ``runs/closure.rst``.
        each unit, and a reset value of 0x00B3. The step stays within 0.0002 and
        the receiver decodes without error in the model. The hum left with the
        carrier is still 0.07 to 0.18 (limit 0.1), because the template learns a
-       periodic share of the carrier. That is listed as open.
-     - model ``tracker_experiment.py``; comb unit bench; bench ``mains_low``,
+       periodic share of the carrier. That is listed as open. The testbench then
+       showed that an axis whose offset keeps one polarity under the hysteresis
+       got no span at all (Y hum 1.30 at 60.5 Hz), so two periods of one
+       polarity in a row now make a span of twice the newest.
+     - model ``tracker_experiment.py``; comb unit bench (``offset605``); bench ``mains_low``,
        ``mains_high`` and the carrier runs
    * - F3
      - The stagger check estimated wires from placement while judging the
