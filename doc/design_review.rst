@@ -275,3 +275,60 @@ specification's text.
      - low
      - Still unexplained. The reset value moved to ``n`` = 3, ``g`` = 11, where
        the floor is 0.008.
+
+Review of the span rule
+-----------------------
+
+The testbench showed that an axis with one polarity got no span (F2), and the rule
+then took a span of twice the newest period after two periods of one polarity in a
+row (S). That change was reviewed like the others, from the requirements and the
+comb specification alone, with a float model of the rule written from the text.
+
+.. list-table:: Findings on the span rule
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - S1
+     - Periods were accepted from 256 to 1,023 samples, so above 50.05 Hz a
+       missed crossing gave a doubled period that was taken. On an axis with one
+       polarity at 60.5 Hz one miss made a span of four periods, loaded the step
+       0.019 off and kept the truth out of reach for about 4.5 s.
+     - high
+     - Periods are accepted from 366 to 640 samples (40 to 70 Hz), which refuses
+       twice and half of every mains period in 45 to 66 Hz. Comb unit bench
+       ``missed605`` (one rising crossing dropped): never within 0.002 and 0.9 dB
+       with the old range, within 0.002 from 53.6 ms and 53.3 dB with the new.
+   * - S2
+     - On an axis with one polarity an offset drift is not cancelled: 200 LSB/s
+       at 49.0 Hz left the coarse value outside the window.
+     - medium
+     - Not fixed. Known limit in the specification, with the drift it allows.
+   * - S3
+     - On an axis with one polarity the carrier's crossing jitter grows as the
+       slope falls, several times the window.
+     - medium
+     - Not fixed. Known limit in the specification.
+   * - S4
+     - The mean never restarts: after a 1 Hz jump or a change of ``mains60`` the
+       coarse value takes 2 to 4 s to reach the window, and ramps above about
+       0.02 Hz/s are left behind.
+     - medium
+     - Not fixed. Known limit in the specification, with the restart that would
+       answer it.
+   * - S5
+     - The acquisition time was taken at one start phase of the mains.
+     - medium
+     - The model now sweeps eight start phases; the specified time moved from
+       100 to 104 ms, where the worst axis has 0.113 and all axes 0.062.
+   * - S6
+     - The text left unstated how the hysteresis arms, which rule takes
+       precedence, whether an ignored crossing starts a period, and that an axis
+       with one polarity gives one coarse value a period; it also said that a
+       fundamental with both polarities never takes the doubled branch, which a
+       refused period makes false.
+     - low
+     - Each is now stated in the specification.

@@ -184,6 +184,8 @@ STEP_50HZ = 16777216
 STEP_60HZ = 20132659
 STEP_LIMITS = {False: (15099494, 18454938), True: (18119393, 22145925)}
 HYSTERESIS = 128
+PERIOD_SHORTEST = 366
+PERIOD_LONGEST = 640
 HANDOVER = 32
 WINDOW = 4
 MEAN_SHIFT = 6
@@ -294,7 +296,7 @@ class CombCanceller:
     def crossing(self, rising, time):
         stamp = self.stamp[rising]
         elapsed = (time - stamp) & 0xFFFFFF if stamp is not None else 0
-        good = stamp is not None and 256 << 8 <= elapsed < 1024 << 8
+        good = stamp is not None and PERIOD_SHORTEST << 8 <= elapsed < (PERIOD_LONGEST + 1) << 8
         self.stamp[rising] = time
         other = self.last_period[not rising]
         self.last_period[rising] = elapsed if good else None

@@ -35,6 +35,8 @@ module comb_canceller (
   localparam logic signed [16:0] HYSTERESIS = 17'sd128;
   localparam logic signed [16:0] HANDOVER = 17'sd32;
   localparam logic [15:0] WINDOW = 16'd4;
+  localparam logic [15:0] PERIOD_SHORTEST = 16'd366;
+  localparam logic [15:0] PERIOD_LONGEST = 16'd640;
   localparam logic [6:0] MEAN_FULL = 7'd64;
 
   localparam logic [2:0] COARSE_IDLE = 3'd0;
@@ -665,7 +667,8 @@ module comb_canceller (
       fall_alone <= 1'b0;
     end else if (coarse_state == COARSE_PERIOD) begin
       period_new <= elapsed[17:0];
-      period_good <= (crossing_rising ? rise_stamped : fall_stamped) && (elapsed[23:18] == 6'd0) && (elapsed[17:16] != 2'd0);
+      period_good <= (crossing_rising ? rise_stamped : fall_stamped) &&
+                     (elapsed[23:8] >= PERIOD_SHORTEST) && (elapsed[23:8] <= PERIOD_LONGEST);
       if (crossing_rising) begin
         rise_time <= crossing_time;
         rise_stamped <= 1'b1;

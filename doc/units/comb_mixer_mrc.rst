@@ -133,21 +133,28 @@ the same axis (``cic_valid``, ``cic_sample``) before the channel filter.
 The CIC sample goes through two one-pole low-pass sections, ``s += x - s/32`` each, with
 a corner of 127 Hz. The 150 Hz harmonic is left at 42 % and anything near 3 kHz at
 0.2 %. A constant offset does not move the measured period, so there is no DC blocker.
-Rising and falling zero crossings are found with a hysteresis of 128 LSB. The crossing
+Rising and falling zero crossings are found with a hysteresis of 128 LSB: a rising
+crossing is armed once the filter output has been below -128 and is taken where it next
+passes zero upwards, and a falling one likewise from above +128. The crossing
 time gets an 8-bit fraction from ``-v0 / (v1 - v0)``, where ``v0`` and ``v1`` are the
 filter outputs either side of zero. A sample counter gives the integer part. The period
 of each polarity is the time between two crossings of that polarity, and it is accepted
-between 256 and 1,023 samples (25 to 100 Hz). The span is the sum of the newest period
-and the last period of the other polarity, if that period was accepted, because a
+between 366 and 640 samples (40 to 70 Hz). That takes every mains frequency of both
+ranges (45 to 66 Hz) and refuses both twice and half the period of any of them, so a
+missed crossing gives a refused period, not a doubled one. A crossing in the first 256
+samples after reset starts no period. The span is the sum of the newest period and the
+last period of the other polarity, if that period was accepted, because a
 period of one polarity alone is off by any offset drift (1.1 % in the bench's 49.0 Hz
 run, where such a span loaded the step of X and its template had to be learned again).
 An offset close to the fundamental's amplitude can keep one polarity from ever passing
 the hysteresis, as in the bench's 60.5 Hz run, where Y peaks about 30 LSB above zero.
 So when a second accepted period of one polarity comes in a row with no accepted period
-of the other, the span is twice the newest period. A fundamental with both polarities
-always has the other polarity's period within the same period, so it never takes that
-branch. Crossings in the first 256 samples after reset are ignored, while the filter
-settles.
+of the other, the span is twice the newest period. The sum takes precedence: after an
+accepted falling period F1 and rising periods R1 and R2, the span at R2 is R2 + F1.
+A fundamental with both polarities has the other polarity's period within the same
+period, so it takes the doubled branch only after a refused period of the other
+polarity, where twice the newest is still right. Crossings in the first 256 samples
+after reset are ignored, while the filter settles.
 
 Each span goes into a running mean, ``m += (span - m) 2^-k``, with ``k`` = 0 for the
 first span, 1 for the second and third, 2 for the fourth to seventh, and so on up to
@@ -155,7 +162,8 @@ first span, 1 for the second and third, 2 for the fourth to seventh, and so on u
 in samples, 25 bits), and the divider uses its top 19 bits. The coarse step is
 ``2^32 / m`` in 2.14, from a 16-step sequential division that also makes the 8-step
 fraction, and it is clamped to the range of ``mains60``. A new coarse value is ready
-every half period, about 31 cycles after the CIC sample.
+every half period (every period on an axis with one polarity), about 31 cycles after the
+CIC sample.
 
 Each coarse value does two things:
 
@@ -228,6 +236,24 @@ Three weaknesses remain with a strong carrier in the channel.
   period apart, and the fine detector gets a steady bias. A review model with ``n`` = 4
   and ``g`` = 8 pinned the step on the window's edge within 0.1 s of such a run and left
   most of the hum after 0.4 s. No run of the model or the testbench covers this case.
+
+Three more follow from the span rule and the mean, found by working cases through a float
+model of the rule (not the bit-true model), and no testbench run covers them.
+
+- On an axis with one polarity, each span carries the whole error of an offset drift,
+  which the sum of both polarities cancels, and near the edge of that regime the
+  crossing slope is a quarter of its value without offset. At 49.0 Hz a drift of 200
+  LSB/s left the coarse value about 0.0004 off, outside the window of +/-4, so the fine
+  loop cannot reach the truth and 0.5 to 0.65 of the hum is left. Up to about 80 LSB/s
+  the coarse value stays inside the window.
+- On such an axis the crossing jitter from a carrier grows as the slope falls, and the
+  doubled spans add to it, so with the workload carrier the coarse value can wander by
+  several times the window.
+- The mean never starts again. After a jump of the mains frequency of 1 Hz, or a change
+  of ``mains60``, the coarse value reaches the window only after 2 to 4 s, and a ramp of
+  the mains frequency faster than about 0.02 Hz/s leaves the mean behind by more than
+  the window. Restarting the gain schedule on a change of ``mains60`` and after a run of
+  spans far from the mean would answer both.
 
 Per-set schedule
 ~~~~~~~~~~~~~~~~
@@ -524,15 +550,18 @@ runs (largest errors 0.009, 0.017 and 0.004 on X, Y and Z at 49.5 Hz).
 
 Acquisition with hum alone. The first span needs a period of each polarity (or two of
 one), and the first crossings are taken 256 samples after the signal path starts, so the
-first coarse value comes about two periods after the start and loads the step. The
+first coarse value comes about two periods after the start (2.6 to 3.6 periods on an
+axis with one polarity) and loads the step. The
 template, learned until then at the wrong step, needs about two more periods at template
 gain 1 (``COMB_CFG`` 0x0030). In the model, with the testbench's hum (49.0 Hz with a
 drifting offset on X, and 60.5 Hz with Y offset so far that it crosses upwards only) and
-six noise seeds, the hum left over 6 ms was 0.064 to 0.117 at 84 ms, at most 0.065 from
-95 ms and at most 0.039 from 102 ms at 49.0 Hz, and 0.083 to 0.088 at 95 ms and at most
-0.049 from 108 ms at 60.5 Hz (0.058 to 0.062 at 102 ms). The hum left is therefore
-specified under a tenth of its input from 100 ms after the signal path starts, at 0x0030
-with hum alone at either strap. Before spans needed both polarities the first coarse value
+eight start phases of the mains, the hum left over 6 ms, all axes together, was 0.057
+to 0.161 at 84 ms and at most 0.053 from 100 ms at 49.0 Hz, and 0.107 to 0.212 at 84 ms,
+at most 0.088 at 100 ms and at most 0.062 from 104 ms at 60.5 Hz. The worst single axis
+was 0.169 at 100 ms and at most 0.113 from 104 ms, on the axis with one polarity. The
+hum left is therefore specified under a tenth of its input over the three axes, and
+under 0.15 on each axis, from 104 ms after the signal path starts, at 0x0030 with hum
+alone at either strap. Before spans needed both polarities the first coarse value
 came about half a period earlier, and the testbench's 49.0 Hz run measured at 84 ms.
 
 With template gain 1 the comb output holds the carrier of the previous period as well as

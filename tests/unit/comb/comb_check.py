@@ -150,9 +150,11 @@ def main():
     failures += different > 0
 
     # Bench gains, fundamental before the channel filter and harmonics near 3 kHz after it
-    # offset605 sits low enough that its fundamental has rising crossings only
+    # offset605 sits low enough that its fundamental has rising crossings only, and
+    # missed605 also drops one rising crossing at 100 ms, which leaves a period of twice
+    # the mains period that must not be taken
     cases = (("acquire495", 49.5, 0, 0), ("acquire505", 50.5, 0, 0), ("acquire595", 59.5, 1, 0),
-             ("acquire605", 60.5, 1, 0), ("offset605", 60.5, 1, 0),
+             ("acquire605", 60.5, 1, 0), ("offset605", 60.5, 1, 0), ("missed605", 60.5, 1, 0),
              ("carrier505", 50.5, 0, 3000.0), ("carrier605", 60.5, 1, 3000.0))
     for name, frequency, mains60, carrier in cases:
         # With a carrier the hum is taken over 0.8 s, because over 0.1 s the carrier's own
@@ -165,9 +167,16 @@ def main():
         data = bpsk(carrier, count, rng) if carrier else np.zeros(count)
         channel = word(high + data + rng.normal(0, 20.0, count))
         cic = word(low + high + data + rng.normal(0, 20.0, count))
-        if name.startswith("offset"):
+        one_polarity = name.startswith(("offset", "missed"))
+        if one_polarity:
             cic = word(cic + one_polarity_offset(cic, mains60))
             rising, falling = crossing_count(cic, mains60)
+            if name.startswith("missed"):
+                period = int(round(RATE / frequency))
+                cic[2560:2560 + period] -= 100
+                missed, _ = crossing_count(cic, mains60)
+                print("%s: %d rising crossings, %d without the dip" % (name, missed, rising))
+                failures += missed != rising - 1
             print("%s: %d rising and %d falling crossings" % (name, rising, falling))
             failures += rising < 4 or falling > 0
         output = simulate(name, cic, channel, mains60, 0x30)
@@ -190,7 +199,9 @@ def main():
             failures += wander > 0.002
             failures += rejection < 20
         else:
-            failures += sets > 1280
+            # One polarity gives its first span at the third crossing after the 256
+            # ignored samples, up to 3.6 periods after the start at 60.5 Hz
+            failures += sets > (2048 if one_polarity else 1280)
             failures += wander > 0.001
             failures += rejection < 20
 
