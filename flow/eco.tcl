@@ -29,7 +29,9 @@ report_scenes $scenes "Routed"
 # Repair
 # Detailed routing took up to 1 ns from long nets that global routing had estimated short, and
 # moved hold on a few paths by tens of picoseconds, and long nets can exceed the slew limit
-# on extracted wires. Only cells are sized or added here. The
+# on extracted wires. The capacitance and slew limits are checked on the nominal wires, so they
+# are held with a margin above the 12% that the slow corner adds (r11: 305.6 fF against 300 on
+# one MRC register output at sign-off). Only cells are sized or added here. The
 # clock tree stays as built, because the stagger between the scan groups was measured on it.
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 repair_timing -hold -skip_last_gasp -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 detailed_placement
