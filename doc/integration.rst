@@ -74,7 +74,8 @@ reset against the first rising edge of ``spi_sck``.
    ``adc_data[15:0]``, ``adc_frame``          ``adc_clk``  valid from 130 ns after a rising edge
                                                            to the next rising edge
    ``spi_mosi``, ``spi_cs_n``                 ``spi_sck``  0 to 20 ns after the rising edge
-   ``spi_miso``                               ``spi_sck``  10 ns output delay from the falling edge
+   ``spi_miso``                               ``spi_sck``  launched on the falling edge, valid 10 ns
+                                                           before the next rising edge
    ``scan_in[5:0]`` (test modes)              ``clk``      10 ns input delay
    ``scan_out[5:0]`` (test modes)             ``clk``      8.75 ns output delay
    ``stat_*``, ``irq``                        none         levels, at most 20 ns from their flops

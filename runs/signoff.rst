@@ -231,3 +231,42 @@ The five survivors and the reasons why no test at the pins sees them are in
 simulator's time under the load of the full sign-off run. The same bench gave
 35.9 s in m7.
 
+
+Sign-off on r10 and r11
+-----------------------
+
+r10 judged the layout of commit ``78be06a`` (the tracker change, ``COMB_CFG`` at
+0x00B3) and was stopped after its layout checks, once the testbench had shown the
+mains faults described in ``tracker.rst``. Everything it reached passed except the
+bench: lock, design, size, structure, equiv, crossings, placement, parasitics,
+electrical, corners, slack (57 of 57), antenna, grid, exceptions, clocks,
+constrained and sdc.
+
+r11 judged the layout of commit ``1215ad8`` (one-polarity spans) to the end, while
+later commits changed the RTL under its ``rtl`` and ``equiv`` checks; both passed.
+It ended ``SIGNOFF FAIL``::
+
+    FAIL  bench        14 of 15 items passed, 145 s
+    FAIL  electrical   25 of 28 items passed, 545 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_mrc.new_sample[2][17]$_DFFE_PN0P_/Q 305.6 fF (at most 300)
+    FAIL  gatesim      18 of 20 items passed, 1117 s
+    FAIL  record       11 of 16 items passed, 0 s
+
+The bench and gate-level failures are the 49.0 Hz run, which still read the hum at
+84 ms (``bench.rst``). The record held the figures of r7's layout (cell area, power,
+setup slack and excepted endpoints moved by more than 2%). The capacitance miss is a
+register output in the MRC combiner with a long net: the ECO stage repaired
+capacitance on the nominal wires, which the sign-off scales by 1.12 at the slow corner.
+The ECO now holds capacitance and slew 15% inside their limits. Every other check
+passed: slack 57 of 57 with 0.974 ns of setup slack, drc, lvs, ir (0.096%, 1.15 mV),
+power (5.62 mW on the workload), routing, grid, rtl, equiv and crossings. The
+project's checks (``make checks``) passed on r11 too::
+
+    scan-shift: PASS, 24 of 24 chain passes, chains of 2051 to 2110 flops at 25 ns
+    reset-x: PASS, 0 of 11 control outputs unknown in the 3 us after a 1.3 us reset
+    utilization: PASS, 1340678 um2 of cells, 56.0% of the free area against the 52% start (at most 60%)
+    chain-order: PASS, 6 chains of 2110 2110 2107 2108 2051 2051 flops, spread 2.8% (limit 5%)
+    hold-buffers: PASS, 1714 cells named hold*, 18911 um2 of 1340678 um2, 1.41% (limit 8%)
+    stagger: PASS, slow corner, gaps 8.26, 7.73 and 4.71 ns (at least 3.0), skews 0.14, 0.12 and 0.17 ns
+    stagger: PASS, fast corner, gaps 3.55, 3.29 and 16.15 ns (at least 3.0), skews 0.07, 0.09 and 0.12 ns
+    shift-ir: PASS, VDD 11.19 mV, VSS 10.82 mV at 1.25 times the shift power (limit 24 mV a rail)
