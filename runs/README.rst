@@ -29,6 +29,13 @@ placed in the core.
    r7    209ccf0  sign-off, r5 layout       +0.000    0.00      +0.000      0           0      1,313,103      ``signoff.rst``
    t1    36aa6dc  model, mains, carrier     n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
    t2    e5a8b54  model, unit bench, bench  n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
+   r8    e434e20  detailed route, ECO       +0.203    0.00      +0.107      0           0      n/a            ``closure.rst``
+   t3    57c75b1  model, mains, carrier     n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
+   r9    78be06a  ECO, GDS                  +0.198    0.00      +0.107      0           0      n/a            ``closure.rst``
+   m8    78be06a  testbench and mutants     n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   r10   78be06a  sign-off, stopped         +0.000    0.00      +0.000      0           n/a    n/a            ``signoff.rst``
+   t4    1215ad8  unit bench, bench         n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
+   r11   1215ad8  sign-off                  +0.974    0.00      +0.115      0           0      1,340,695      ``signoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -37,4 +44,6 @@ over the three modes at the slow corner, hold the worst at either corner, and
 DRC the router's own count of markers; r0 ran its later stages on an older
 placement. For r3 to r7 the slack columns only say that the sign-off command
 found no negative slack in any mode or corner, and DRC counts the deck's
-failing rules. The sign-off command's figures are in ``signoff.rst``.
+failing rules. From r11 on the sign-off's own worst setup and hold slack over
+all modes and corners are given. r8 and r9 give the ECO stage's own timing on
+the extracted wires, and r10 was stopped after its timing checks. The sign-off command's figures are in ``signoff.rst``.
