@@ -72,10 +72,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=fsk",
+      "+test=fsk +core_period_ns=34.72",
       "+test=frontend",
       "+test=chain",
-      "+test=mains_low +mains_quarters=16 +core_period_ns=34.72",
+      "+test=mains_low +mains_quarters=21 +core_period_ns=34.72",
       "+test=mains_high +mains_quarters=26 +core_period_ns=34.72",
       "+test=spi",
       "+test=symbols",
