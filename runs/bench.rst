@@ -233,14 +233,15 @@ mutants checks counted nothing.
    mains 60.5 Hz: MAINS_STEP 0x4d72, expected 19824.6, error 0.00008 bins per sample
    mains 60.5 Hz: axis 1 comb output hum is 1.3010 of its input
 
-At 60.5 Hz the fault was in the bench. A span is now made only from periods of both
-polarities, and the Y axis of that run sat 3,310 LSB low, so that its filtered
-fundamental never passed the upper hysteresis and only rising crossings were found. Y
+At 60.5 Hz the fault was in the design. A span was made only from periods of both
+polarities, and the Y axis of that run sits 3,310 LSB low, so that its filtered
+fundamental never passes the upper hysteresis and only rising crossings are found. Y
 then never had a span, and its step stayed with the fine loop alone, which cannot pull
-in from 60 Hz. The comb canceller of the reference model, fed the same hum, behaves the
-same way (Y step error -0.019 bins per sample at the start, -0.043 at 75 ms). Y now sits
-2,000 LSB low, peaks about 700 LSB above zero and sees both polarities, while its
-crossings are still far from evenly spaced.
+in from 60 Hz. For a while the bench moved Y to 2,000 LSB low (commit ``9248d05``, where
+Y sees both polarities and kept 0.066 of its hum); that eased the test and was undone.
+The comb canceller now makes a span of twice the newest period when two periods of one
+polarity come in a row (commit ``1215ad8``, ``tracker.rst``), and with Y back at 3,310
+LSB the 60.5 Hz run passes (run b7 below).
 
 At 49.0 Hz the step now reaches the truth later, because the mean needs several spans,
 and each load makes the template learn again. In the model the hum left over 2.5 ms
@@ -250,16 +251,22 @@ COMB_CFG of both runs stays 0x0030, because at 0x00B3 the template takes about 1
 periods to learn the hum to a tenth. The FSK run also moved to the quarter clock. It
 decodes without an error there, and its time fell from 19.5 s to 3.9 s.
 
-.. table:: Mains runs before and after (m8 on ``78be06a``, m9 on ``9248d05``)
+.. table:: Mains runs before and after (m8 on ``78be06a``, m9 on ``9248d05``, b7 on the merge of the bench with ``eb62aae``)
 
-   ====  ===============  ===========  ===========  ====================  ======
+   ====  ===============  ===========  ===========  ====================  ===============
    Run   Mains, strap     Hum read at  Step error   Hum left, X, Y, Z     Result
-   ====  ===============  ===========  ===========  ====================  ======
+   ====  ===============  ===========  ===========  ====================  ===============
    m8    49.0 Hz, 50 Hz   84 ms        -0.00020     0.256, 0.125, 0.064   fail
    m8    60.5 Hz, 60 Hz   107 ms       0.00008      0.045, 1.301, 0.041   fail
    m9    49.0 Hz, 50 Hz   109 ms       0.00010      0.039, 0.027, 0.044   pass
-   m9    60.5 Hz, 60 Hz   107 ms       0.00008      0.045, 0.066, 0.041   pass
-   ====  ===============  ===========  ===========  ====================  ======
+   m9    60.5 Hz, 60 Hz   107 ms       0.00008      0.045, 0.066, 0.041   pass (Y eased)
+   b7    49.0 Hz, 50 Hz   109 ms       0.00010      0.039, 0.027, 0.044   pass
+   b7    60.5 Hz, 60 Hz   107 ms       0.00008      0.045, 0.083, 0.041   pass
+   ====  ===============  ===========  ===========  ====================  ===============
+
+Run b7 is the sign-off's ``bench`` check alone on the RTL of ``eb62aae`` (one-polarity
+spans, periods accepted from 366 to 640 samples) with Y at 3,310 LSB: 15 of 15 runs
+pass, in 64 s of run time on a loaded machine.
 
 Sign-off m9 ran ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on commit
 ``9248d05``, with the synthesis netlist and the final netlist of the current RTL. All

@@ -1106,11 +1106,11 @@ module touladi_tb;
     // At 49.0 Hz, X has no 150 Hz harmonic and an offset that drifts by 370 LSB a period.
     // Its rising zero crossings then come earlier in each period and its falling ones
     // later, by about 1% of the period, and only the sum of the two periods gives the
-    // true span. At 60.5 Hz, Y sits 2,000 LSB low, so that its filtered fundamental
-    // peaks about 700 LSB above zero and 3,800 LSB below. Both polarities pass the
-    // hysteresis, but the falling crossing comes well before the middle of the period.
+    // true span. At 60.5 Hz, Y sits 3,310 LSB low, so that its filtered fundamental
+    // peaks about 30 LSB above zero and never reaches the hysteresis. Y then has rising
+    // crossings only, and its span must be twice the newest period.
     if (sixty) begin
-      axis_offset[1] = -2000.0;
+      axis_offset[1] = -3310.0;
     end else begin
       third_scale[0] = 0.0;
       axis_drift[0] = 18000.0;
