@@ -277,3 +277,22 @@ The runs took 61 s in all, against the aim of 40 s, with the three checks sharin
 machine: the mains runs 14.8 s and 15.3 s, ``workload`` 8.6 s, ``fsk`` 6.6 s and the other
 six 16.3 s together. Run alone on the same machine, the two mains runs took about 12 s
 each, against 7.3 s and 5.8 s in m5 on the earlier RTL. The cause was not looked into.
+
+The ``mutants`` check of m9 caught 23 of 30 over all modules (bar 26) and 18 of 20 in
+control logic (bar 14). No survivor has a new test yet.
+
+.. table:: Survivors of m9
+
+   ======  ===================================================  ==========================================
+   Mutant  Change                                               Reason it is not seen
+   ======  ===================================================  ==========================================
+   1       ``u_gardner.crossing`` inverted                      toggles back before each read, as in m7
+   6       clock into the group 2 stagger delay stuck at 0      that delay is selected only in shift
+   7       engine ``start_a`` set whenever the mixer arrives    needs the next set during a busy engine
+   16      Y history read enable stuck at 1                     extra read that no flop takes (power)
+   17      ``snap_seen_y`` set once ARM is set                  the X, Y, Z order makes it redundant
+   23      comb Y clock gate test enable inverted               gate held open, power only
+   25      bit 2 of Y mean gain constant 4 inverted             not analysed
+   96      Z previous-period write pipe stuck at 0              not analysed
+   103     X rise period marked good at every crossing          not analysed
+   ======  ===================================================  ==========================================
