@@ -24,3 +24,6 @@ CHECK_EQUIVALENCE = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) tools/equi
 
 # Four-state netlist simulation: a file list, the top module, then plusargs
 SIMULATE_NETLIST = SIM_TOOL=$(SIM_TOOL) THREADS=$(THREADS) tools/netlist_sim.sh
+
+# Top-level bench on the RTL outside the sign-off: the simulator with a file list, models and plusargs
+SIMULATE_RTL = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps
