@@ -343,6 +343,25 @@ test-shift-ir-cut:
 	@grep -q 'Check connectivity failed' $(CHECKS_DIR)/shift_ir.log || \
 	  { echo "$@: FAIL, the grid was not found cut"; exit 1; }
 
+# Mains tracking with the workload carrier: two runs of the top-level bench kept out of the
+# sign-off's list, because they fail the hum limit (signoff/pending) and a failing run there
+# stops the coverage, mutant and gate-level checks from counting anything
+CARRIER_DIR := build/carrier
+CARRIER_RUNS := carrier_low carrier_high
+.PHONY: carrier-runs
+carrier-runs:
+	@mkdir -p $(CARRIER_DIR)
+	@python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join(["+incdir+" + i for i in d["inc"] + d["bench"]["inc"]] + d["files"] + d["bench"]["files"]))' \
+	  > $(CARRIER_DIR)/files.f
+	@status=0; for run in $(CARRIER_RUNS); do \
+	  $(SIMULATE_RTL) -f $(CARRIER_DIR)/files.f $(foreach m,$(KIT_MODELS),-v $(m)) --top touladi_tb \
+	    +test=$$run +core_period_ns=69.44 +sck_half_ns=62.5 +period_ns=8.68 > $(CARRIER_DIR)/$$run.log 2>&1; \
+	  grep -E 'hum is|bits checked|MAINS_STEP reads' $(CARRIER_DIR)/$$run.log; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(CARRIER_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then echo "$$run: PASS"; \
+	  else echo "$$run: FAIL (see $(CARRIER_DIR)/$$run.log)"; status=1; fi; \
+	done; exit $$status
+
 # Picture of the placed design
 picture: $(DPLACE_DB)
 	PICTURE_DEF=$(FLOW_DIR)/6_dplace.def PICTURE_PNG=$(FLOW_DIR)/placed.png QT_QPA_PLATFORM=offscreen \

@@ -303,3 +303,61 @@ control logic (bar 14). No survivor has a new test yet.
    96      Z previous-period write pipe stuck at 0              not analysed
    103     X rise period marked good at every crossing          not analysed
    ======  ===================================================  ==========================================
+
+Mains tracking with a carrier (b8)
+----------------------------------
+
+Two runs put the workload's BPSK carrier (3,000, 2,000 and 1,200 LSB on X, Y and Z,
+3,201.5 Hz, 2,000 baud) and its noise on all three axes, together with the full hum of
+the mains runs (harmonics 1, 3, 59, 63, 65 and 71 at the axis scales): ``carrier_low``
+at 49.5 Hz with the 50 Hz strap and ``carrier_high`` at 60.5 Hz with the 60 Hz strap.
+COMB_CFG keeps its reset value 0x00B3, because at 0x0030 the comb output holds the
+carrier of the previous period and nothing decodes. The signal path is released with the
+first X word of the source, so set ``n`` of the chip is set ``n`` of the reference
+model's tracker experiment with the same seed. The runs clock the core at 69.44 ns and
+SCK at 125 ns. After 140 ms of acquisition the bench takes one snapshot a set, taps 1 and
+2 in turn, over four whole mains periods, reads MAINS_STEP after each and reads the
+symbols. The limits are those of the mains runs: MAINS_STEP within 0.002 bins per
+sample, hum left under a tenth of the input over the three axes and under 0.15 on each,
+and every bit after lock decoded.
+
+The hum is measured by difference. The bench runs the carrier and noise of every ADC
+word, without the hum, through an integer copy of the CIC and the BPSK channel filter,
+and takes that value off each snapshot of tap 1 and tap 2. A least-squares fit of a
+level and the six harmonics then gives the hum at the comb input and output. What it
+measures at the output is the hum that the template misses plus the share of the
+carrier that the template has learned at those six frequencies, since that share is
+periodic in the mains period. It does not count the carrier's own spectrum near the
+harmonics, which a projection over 200 ms reads as 0.1 to 0.2 of the hum, nor the learned
+carrier at other multiples of the mains frequency. The bench also prints the fit without
+the difference (as read).
+
+.. table:: Carrier runs, b8 (bench of ``9248d05`` with the two runs added)
+
+   =============  ==============  ==========  ====================  ===========  ====
+   Run            Window          Step error  Hum left, X, Y, Z     Bits,        Time
+                                  (largest)   (total)               errors       (s)
+   =============  ==============  ==========  ====================  ===========  ====
+   carrier_low    143 to 224 ms   -0.00086    0.532, 0.612, 0.472   159, 0       24.1
+                                              (0.529)
+   carrier_high   142 to 208 ms   0.00124     0.632, 0.635, 0.448   128, 0       22.6
+                                              (0.580)
+   =============  ==============  ==========  ====================  ===========  ====
+
+Both runs fail their hum check and pass the step and decoding checks. The reference
+model, run over the same sets with the same signal, gives 0.532, 0.612 and 0.472 at
+49.5 Hz and 0.634, 0.637 and 0.448 at 60.5 Hz, and the same largest step errors, so the
+figures are the design's. At 0x00B3 the template settles with a time constant of about
+eight periods, and each coarse load in the first 100 ms makes it learn again, so
+200 ms is far from the settled state. In 50 ms windows between 0.5 and 0.6 s the model
+still leaves 0.13 to 0.21 on X, 0.28 to 0.38 on Y and 0.06 to 0.14 on Z, and after 1 s
+0.07 to 0.18 (comb specification, Verification), above a tenth on X and Y at both
+frequencies. No run length that the bench can afford would meet the limit.
+
+The two runs are kept out of the sign-off's list of bench runs, since one failing run
+there stops the coverage, mutant and gate-level checks from counting anything. They stay
+in the bench and run with ``make carrier-runs``, which prints each run's figures and its
+verdict and fails while they fail; the miss is listed in ``signoff/pending`` under its
+own key. The same two runs under the simulator (``make carrier-runs`` on ``f74643c``
+with the runs added) printed the figures of b8 again, both ``BENCH FAIL`` on the hum,
+159 and 128 bits without error.

@@ -8,7 +8,6 @@ module touladi_tb;
   localparam real ADC_PERIOD_NS = 325.5;
   localparam real SET_NS = 39062.5;
   localparam real RESET_NS = 1300.0;
-  localparam real SCK_HALF_NS = 25.0;
   localparam real TRIPLE_RATE = 1.024e6;
   localparam real TWO_PI = 6.283185307179586;
   localparam real CIC_GAIN = 102400000.0 / 134217728.0;
@@ -62,17 +61,21 @@ module touladi_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   real clk_period_ns = 8.68;
+  real sck_half_ns = 25.0;
   real adc_start_ns = 3.0;
   int errors = 0;
   string first_error = "";
 
-  // +core_period_ns overrides the clock period for runs that only check per-set results
+  // +core_period_ns overrides the clock period for runs that only check per-set results.
+  // A read is answered within 9 core cycles, so a run at an eighth of the rate also
+  // needs SCK slowed with +sck_half_ns.
   function automatic void read_arguments();
     real core_period_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 8.68;
     if ($value$plusargs("core_period_ns=%f", core_period_ns)) clk_period_ns = core_period_ns;
+    if (!$value$plusargs("sck_half_ns=%f", sck_half_ns)) sck_half_ns = 25.0;
     adc_start_ns = 1.0 + real'((seed * 37) % 300) / 10.0;
   endfunction
 
@@ -228,6 +231,69 @@ module touladi_tb;
   real axis_drift [3] = '{0.0, 0.0, 0.0};
   real third_scale [3] = '{1.0, 1.0, 1.0};
 
+  // Link signal alone through the front end
+  // The carrier and noise of every ADC word, without the hum, go through the same
+  // integer CIC and BPSK channel filter as the chip's, so that the carrier can be
+  // taken out of the snapshots before the hum is measured. quiet_channel[a][n] is
+  // the value of set n (SNAP_SET numbering) after the source restarts with the
+  // first X word of the signal path.
+  `include "filter_coefficients.svh"
+
+  localparam int QUIET_SETS = 8192;
+
+  // Loop bounds held in variables, so that the simulator does not unroll the loops
+  int quiet_taps = 64;
+  int quiet_stages = 5;
+
+  bit     quiet_record = 1'b0;
+  longint quiet_integrator [3][5];
+  longint quiet_comb [3][5];
+  int     quiet_cic [3][64];
+  int     quiet_channel [3][QUIET_SETS];
+
+  function automatic void clear_quiet();
+    for (int a = 0; a < 3; a++) begin
+      for (int s = 0; s < quiet_stages; s++) begin
+        quiet_integrator[a][s] = 0;
+        quiet_comb[a][s] = 0;
+      end
+      for (int k = 0; k < quiet_taps; k++) quiet_cic[a][k] = 0;
+    end
+  endfunction
+
+  function automatic int clip16(longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic void quiet_word(int a, int word);
+    quiet_integrator[a][0] += longint'(word);
+    for (int s = 1; s < quiet_stages; s++) quiet_integrator[a][s] += quiet_integrator[a][s - 1];
+  endfunction
+
+  // Five combs at the set rate, the 43-bit CIC word and its rounding to 16 bits,
+  // then the 64 channel taps with Q1.15 rounding
+  function automatic void quiet_set(int number);
+    longint value;
+    longint difference;
+    longint total;
+    for (int a = 0; a < 3; a++) begin
+      value = quiet_integrator[a][4];
+      for (int s = 0; s < quiet_stages; s++) begin
+        difference = value - quiet_comb[a][s];
+        quiet_comb[a][s] = value;
+        value = difference;
+      end
+      value = ((value + (64'sd1 <<< 42)) & ((64'sd1 <<< 43) - 1)) - (64'sd1 <<< 42);
+      for (int k = quiet_taps - 1; k > 0; k--) quiet_cic[a][k] = quiet_cic[a][k - 1];
+      quiet_cic[a][0] = clip16((value + (64'sd1 <<< 26)) >>> 27);
+      total = 0;
+      for (int k = 0; k < quiet_taps; k++) total += longint'(CHANNEL_BPSK[k]) * longint'(quiet_cic[a][k]);
+      if (number < QUIET_SETS) quiet_channel[a][number] = clip16((total + 64'sd16384) >>> 15);
+    end
+  endfunction
+
   // Bit-true front-end vectors
   logic [16:0] file_words [0:65535];
   int file_word_count = 0;
@@ -250,6 +316,7 @@ module touladi_tb;
     fsk_phase = 0.0;
     tx_bits.delete();
     source_state = source_seed;
+    clear_quiet();
   endfunction
 
   function automatic void compute_triple();
@@ -257,6 +324,7 @@ module touladi_tb;
     real value;
     real carrier;
     real hum;
+    int noise;
     longint symbol_number;
 
     case (source_kind)
@@ -295,10 +363,16 @@ module touladi_tb;
                         * $cos(TWO_PI * real'(mains_harmonic[h]) * mains_hz * t + mains_phase[h] + real'(a));
           end
           value = signal_amplitude[a] * carrier + mains_axis_scale[a] * hum + axis_offset[a] + axis_drift[a] * t;
+          noise = 0;
           if (noise_amplitude > 0) begin
-            value = value + real'(int'(source_random() % (2 * noise_amplitude + 1)) - noise_amplitude);
+            noise = int'(source_random() % (2 * noise_amplitude + 1)) - noise_amplitude;
+            value = value + real'(noise);
           end
           sample[a] = clamp16(value);
+          if (quiet_record) quiet_word(a, clamp16(signal_amplitude[a] * carrier + real'(noise)));
+        end
+        if (quiet_record && triple % longint'(DECIMATION) == longint'(DECIMATION - 1)) begin
+          quiet_set(int'(triple / longint'(DECIMATION)) + 1);
         end
       end
     endcase
@@ -399,9 +473,9 @@ module touladi_tb;
       end
       #(spi_mosi_ns);
       spi_mosi = (clock < 32) ? mosi_word[31 - clock] : 1'b0;
-      #(SCK_HALF_NS - spi_mosi_ns);
+      #(sck_half_ns - spi_mosi_ns);
       spi_sck = 1'b0;
-      if (clock < clocks) #(SCK_HALF_NS);
+      if (clock < clocks) #(sck_half_ns);
     end
     #(spi_lag_ns);
     spi_cs_n = 1'b1;
@@ -582,7 +656,7 @@ module touladi_tb;
 
     // The history memories are swept in 256 cycles and the comb memories in
     // 512, so CLEARING must still be 1 about 390 cycles after the release.
-    wait_ns(reset_released_at + 3400.0 - spi_lead_ns - 7.0 * 2.0 * SCK_HALF_NS - $realtime);
+    wait_ns(reset_released_at + 3400.0 - spi_lead_ns - 7.0 * 2.0 * sck_half_ns - $realtime);
     spi_read(ADDR_STATUS, data);
     check(data[3] === 1'b1, {"STATUS.CLEARING not 1 at 3.4 us, within the comb sweep, ", when});
     expect_register(ADDR_SET_COUNT, 16'h0000, {"SET_COUNT ", when});
@@ -678,7 +752,7 @@ module touladi_tb;
     if (word % 2 != 0) word = word + 3;
     restart_word = word;
     write_edge = edge_time(word + 1) - 180.0;
-    frame_start = write_edge - spi_lead_ns - 23.0 * 2.0 * SCK_HALF_NS;
+    frame_start = write_edge - spi_lead_ns - 23.0 * 2.0 * sck_half_ns;
     wait (!spi_busy);
     check(frame_start > $realtime && frame_start > spi_free_at, "no room for the aligned release frame");
     wait_ns(frame_start - $realtime);
@@ -889,7 +963,7 @@ module touladi_tb;
     real frame_start;
     read_set_count(count);
     set_number = longint'(count) + 1;
-    frame_start = edge_time(restart_word + 120 * set_number) + offset - spi_lead_ns - 23.0 * 2.0 * SCK_HALF_NS;
+    frame_start = edge_time(restart_word + 120 * set_number) + offset - spi_lead_ns - 23.0 * 2.0 * sck_half_ns;
     if (frame_start < spi_free_at + 100.0) begin
       set_number++;
       frame_start = frame_start + SET_NS;
@@ -1055,7 +1129,7 @@ module touladi_tb;
     real request;
     real frame_start;
     request = edge_time(restart_word + 120 * set_number + 2 + 3 * drops) + (after ? 480.0 : -500.0);
-    frame_start = request - spi_lead_ns - 7.0 * 2.0 * SCK_HALF_NS;
+    frame_start = request - spi_lead_ns - 7.0 * 2.0 * sck_half_ns;
     wait (!spi_busy);
     check(frame_start > $realtime && frame_start > spi_free_at, "no room for a SET_COUNT read at a set end");
     wait_ns(frame_start - $realtime);
@@ -1203,6 +1277,199 @@ module touladi_tb;
       spi_read(ADDR_SYM_DATA, flags);
       expect_register(ADDR_SYM_COUNT, 16'd511, "SYM_COUNT after one read of a full buffer");
     end
+  endtask
+
+  // Hum at the mains harmonics, by least squares
+  // The fit takes a level and a cosine and sine at each harmonic of the hum, with the
+  // time of each value from its set number, and returns the summed power of the six
+  // harmonics. The sets of one tap are every other set with gaps, which a projection
+  // over whole periods would not allow for.
+  localparam int FIT_TERMS = 13;
+  localparam int WINDOW_SETS = 4096;
+
+  int fit_terms = FIT_TERMS;
+  int fit_harmonics = 6;
+
+  function automatic real absolute(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  real fit_values [2][3][2][WINDOW_SETS];
+  int  fit_sets [2][WINDOW_SETS];
+  int  fit_count [2] = '{0, 0};
+
+  function automatic real harmonic_power(input int tap, input int a, input int kind, input real frequency);
+    real normal [FIT_TERMS][FIT_TERMS + 1];
+    real basis [FIT_TERMS];
+    real factor;
+    real swap;
+    real power = 0.0;
+    int pivot;
+    for (int i = 0; i < fit_terms; i++) begin
+      for (int j = 0; j <= fit_terms; j++) normal[i][j] = 0.0;
+    end
+    for (int n = 0; n < fit_count[tap]; n++) begin
+      real t = real'(fit_sets[tap][n]) / 25600.0;
+      basis[0] = 1.0;
+      for (int h = 0; h < fit_harmonics; h++) begin
+        basis[1 + 2 * h] = $cos(TWO_PI * real'(mains_harmonic[h]) * frequency * t);
+        basis[2 + 2 * h] = $sin(TWO_PI * real'(mains_harmonic[h]) * frequency * t);
+      end
+      for (int i = 0; i < fit_terms; i++) begin
+        for (int j = 0; j < fit_terms; j++) normal[i][j] += basis[i] * basis[j];
+        normal[i][fit_terms] += basis[i] * fit_values[tap][a][kind][n];
+      end
+    end
+
+    // Gauss-Jordan elimination with partial pivoting
+    for (int column = 0; column < fit_terms; column++) begin
+      pivot = column;
+      for (int row = column + 1; row < fit_terms; row++) begin
+        if (absolute(normal[row][column]) > absolute(normal[pivot][column])) pivot = row;
+      end
+      for (int j = 0; j <= fit_terms; j++) begin
+        swap = normal[column][j];
+        normal[column][j] = normal[pivot][j];
+        normal[pivot][j] = swap;
+      end
+      if (absolute(normal[column][column]) < 1.0e-9) return -1.0;
+      for (int row = 0; row < fit_terms; row++) begin
+        if (row == column) continue;
+        factor = normal[row][column] / normal[column][column];
+        for (int j = column; j <= fit_terms; j++) normal[row][j] -= factor * normal[column][j];
+      end
+    end
+    for (int h = 0; h < fit_harmonics; h++) begin
+      real cosine = normal[1 + 2 * h][fit_terms] / normal[1 + 2 * h][1 + 2 * h];
+      real sine = normal[2 + 2 * h][fit_terms] / normal[2 + 2 * h][2 + 2 * h];
+      power += (cosine * cosine + sine * sine) / 2.0;
+    end
+    return power;
+  endfunction
+
+  // Mains tracking with the link signal
+  // The workload's BPSK carrier on all three axes shares the channel with the full hum
+  // of the mains runs, at the reset COMB_CFG. The harmonics in the channel lie inside
+  // the carrier's main lobe, so the channel output of the carrier and noise alone is
+  // taken off every snapshot before the hum is fitted at tap 1 (comb input) and tap 2
+  // (comb output). What is left at tap 2 still holds the share of the carrier that the
+  // template has learned.
+
+  task automatic run_mains_carrier(input bit sixty, input real frequency);
+    logic [15:0] step;
+    logic [15:0] flags;
+    logic [15:0] control;
+    int count;
+    real acquire_ms;
+    int periods;
+    int first_set;
+    int last_set;
+    int reads = 0;
+    realtime released_at;
+    real expected_step;
+    real error_bins;
+    real worst_error = 0.0;
+    real power [2][3][2];
+    real total [2] = '{0.0, 0.0};
+    real ratio;
+    string name;
+
+    strap_mains60 = sixty;
+    strap_fsk = 1'b0;
+    source_kind = SOURCE_SIGNAL;
+    fsk_signal = 1'b0;
+    carrier_hz = 3201.5;
+    baud_hz = 2000.0 * (1.0 + 40.0e-6);
+    mains_hz = frequency;
+    if ($value$plusargs("mains_hz=%f", mains_hz)) frequency = mains_hz;
+    name = $sformatf("carrier %0.1f Hz", frequency);
+    source_seed = seed * 32'h9E37_79B9 + 32'h0BAD_5EED;
+    quiet_record = 1'b1;
+    restart_source();
+    power_up();
+
+    // Release with the first X word of the source, so that set n of the chip is set n
+    // of the bench's own front end
+    control = sixty ? 16'h0004 : 16'h0000;
+    write_register(ADDR_CTRL, control | 16'h0001);
+    if ($value$plusargs("comb_cfg=%h", comb_setting)) write_register(ADDR_COMB_CFG, comb_setting);
+    write_register(ADDR_IRQ_MASK, 16'h0001);
+    wait_ns(2000.0);
+    aligned_dsp_release(control);
+    released_at = edge_time(restart_word + 1);
+    write_register(ADDR_IRQ_FLAGS, 16'h001F);
+
+    // Acquisition, symbols read and dropped
+    expected_step = 512.0 * frequency / 25600.0 * 16384.0;
+    if (!$value$plusargs("acquire_ms=%f", acquire_ms)) acquire_ms = 140.0;
+    while ($realtime - released_at < acquire_ms * 1.0e6) begin
+      wait_ns(0.25e9 / frequency);
+      spi_read(ADDR_MAINS_STEP, step);
+      $display("%s: MAINS_STEP 0x%04h at %0.1f ms", name, step, ($realtime - released_at) / 1.0e6);
+      read_symbols(count);
+    end
+    rx_words.delete();
+    rx_times.delete();
+    write_register(ADDR_IRQ_FLAGS, 16'h001F);
+
+    // Whole mains periods, one snapshot a set with taps 1 and 2 in turn. MAINS_STEP
+    // is read after every snapshot and the symbols whenever irq asks.
+    if (!$value$plusargs("window_periods=%d", periods)) periods = 4;
+    read_set_count(step);
+    first_set = int'(step) + 2;
+    last_set = first_set + int'($floor(real'(periods) * 25600.0 / frequency + 0.5)) - 1;
+    check(last_set < QUIET_SETS && last_set - first_set < WINDOW_SETS, "measurement window past the bench's record");
+    fit_count = '{0, 0};
+    for (int capture = 0; ; capture++) begin
+      int tap = 1 + capture % 2;
+      take_snapshot(tap);
+      if (int'(snap_set) > last_set) break;
+      if (int'(snap_set) >= first_set) begin
+        for (int a = 0; a < 3; a++) begin
+          fit_values[tap - 1][a][0][fit_count[tap - 1]] = real'($signed(snap[a]));
+          fit_values[tap - 1][a][1][fit_count[tap - 1]] = real'($signed(snap[a])) - real'(quiet_channel[a][snap_set]);
+        end
+        fit_sets[tap - 1][fit_count[tap - 1]] = int'(snap_set);
+        fit_count[tap - 1]++;
+      end
+      spi_read(ADDR_MAINS_STEP, step);
+      reads++;
+      error_bins = (real'(step) - expected_step) / 16384.0;
+      if (absolute(error_bins) > absolute(worst_error)) worst_error = error_bins;
+      if (irq === 1'b1) begin
+        spi_read(ADDR_IRQ_FLAGS, flags);
+        read_symbols(count);
+        spi_write(ADDR_IRQ_FLAGS, flags);
+      end
+    end
+    read_symbols(count);
+
+    $display("%s: %0d MAINS_STEP reads in sets %0d to %0d (%0.1f to %0.1f ms), largest error %0.5f bins per sample",
+             name, reads, first_set, last_set, real'(first_set) / 25.6, real'(last_set) / 25.6, worst_error);
+    check(absolute(worst_error) < 0.002, $sformatf("%s: MAINS_STEP %0.5f bins per sample off the mains frequency",
+                                                   name, worst_error));
+
+    // Hum in and out per axis, with the carrier taken off (1) and as read (0)
+    for (int tap = 0; tap < 2; tap++) begin
+      for (int a = 0; a < 3; a++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          power[tap][a][kind] = harmonic_power(tap, a, kind, frequency);
+        end
+        total[tap] += power[tap][a][1];
+      end
+    end
+    for (int a = 0; a < 3; a++) begin
+      ratio = power[0][a][1] > 0.0 ? $sqrt(absolute(power[1][a][1]) / power[0][a][1]) : 1.0;
+      $display("%s: axis %0d hum %0.1f LSB in, %0.1f LSB out, %0.4f of its input (as read: %0.1f in, %0.1f out, %0d and %0d sets)",
+               name, a, $sqrt(absolute(power[0][a][1])), $sqrt(absolute(power[1][a][1])), ratio,
+               $sqrt(absolute(power[0][a][0])), $sqrt(absolute(power[1][a][0])), fit_count[0], fit_count[1]);
+      check(ratio < 0.15, $sformatf("%s: hum not cancelled on axis %0d", name, a));
+    end
+    ratio = total[0] > 0.0 ? $sqrt(absolute(total[1]) / total[0]) : 1.0;
+    $display("%s: comb output hum is %0.4f of its input", name, ratio);
+    check(ratio < 0.1, $sformatf("%s: hum not cancelled", name));
+
+    compare_bits(name, 100);
   endtask
 
   // SPI port
@@ -1363,7 +1630,7 @@ module touladi_tb;
       wait_ns(2000.0);
       word = next_word_of_axis(1, 8);
       event_edge = edge_time(word + 1);
-      frame_start = event_edge + offset - spi_lead_ns - 23.0 * 2.0 * SCK_HALF_NS;
+      frame_start = event_edge + offset - spi_lead_ns - 23.0 * 2.0 * sck_half_ns;
       early_frame_word = word;
       wait_ns(frame_start - $realtime);
       spi_write(ADDR_IRQ_FLAGS, 16'h0010);
@@ -1515,7 +1782,7 @@ module touladi_tb;
       bit drain = (j >= 28);
       delay = -50.0 + real'(sweep % 24) * clk_period_ns / 4.0;
       sweep++;
-      wait_ns(start + write_instant[j] + delay - 30.0 - 7.0 * 2.0 * SCK_HALF_NS - spi_lead_ns - $realtime);
+      wait_ns(start + write_instant[j] + delay - 30.0 - 7.0 * 2.0 * sck_half_ns - spi_lead_ns - $realtime);
       pop_word(data);
       if (index < reference.size() && data === reference[index]) begin
         index++;
@@ -1649,6 +1916,8 @@ module touladi_tb;
       "chain":      run_chain();
       "mains_low":  run_mains(1'b0, 49.0);
       "mains_high": run_mains(1'b1, 60.5);
+      "carrier_low":  run_mains_carrier(1'b0, 49.5);
+      "carrier_high": run_mains_carrier(1'b1, 60.5);
       "spi":        run_spi();
       "symbols":    run_symbols();
       "resets":     run_resets();
@@ -1671,6 +1940,7 @@ module touladi_tb;
     case (test_name)
       "workload", "fsk":          watchdog_ns = 60.0e6;
       "mains_low", "mains_high":  watchdog_ns = 200.0e6;
+      "carrier_low", "carrier_high": watchdog_ns = 400.0e6;
       "symbols":                  watchdog_ns = 80.0e6;
       default:                    watchdog_ns = 30.0e6;
     endcase
