@@ -124,7 +124,9 @@ before and after are in ``runs/closure.rst``.
        each unit, and a reset value of 0x00B3. The step stays within 0.0002 and
        the receiver decodes without error in the model. The hum left with the
        carrier is still 0.07 to 0.18 (limit 0.1), because the template learns a
-       periodic share of the carrier. That is listed as open. The testbench then
+       periodic share of the carrier. The bench's carrier runs (b8) leave 0.45 to
+       0.64 at 140 to 225 ms, with the step within 0.002 and no bit error; listed
+       as open. The testbench then
        showed that an axis whose offset keeps one polarity under the hysteresis
        got no span at all (Y hum 1.30 at 60.5 Hz), so two periods of one
        polarity in a row now make a span of twice the newest.
@@ -149,8 +151,11 @@ before and after are in ``runs/closure.rst``.
    * - F5
      - Five mutants over all modules survived the testbench (25 of 30 caught).
      - medium
-     - Recorded in ``runs/bench.rst``: what now catches each survivor, or why
-       none can.
+     - Not met. After the tracker changes the draw moved, and 23 of 30 are
+       caught (run m10; 17 of 20 in control logic). Survivors 1, 6, 7, 16, 17 and
+       23 change nothing seen at the pins under the specified conditions, two of
+       them (16, 23) power alone, which the bench may not observe inside the chip;
+       25 has no test yet. Listed in ``signoff/pending`` and ``runs/bench.rst``.
      - sign-off ``mutants``
    * - F6
      - The changes made during implementation (I1 to I6) and the tracker change

@@ -258,7 +258,9 @@ Known limitations
    ==========================================================  ==================================  =========
    Limitation                                                  Figure                              Run
    ==========================================================  ==================================  =========
-   Not signed off: the mutant score over all modules is open   25 of 30 caught, bar 26             r7
+   Not signed off: the mutant score over all modules is open   23 of 30 caught, bar 26             s1
+   Hum left with the workload carrier on all axes (limit 0.1)  0.45 to 0.64 at 140 to 225 ms;     b8
+                                                               0.07 to 0.18 after 1 s (model)
    The timing model has no on-chip variation in it, so with
    the constraints' derates it reads optimistic at the ports   up to 0.373 ns (slow corner)        h1
    The timing model covers operation only, and ports timed
@@ -266,8 +268,8 @@ Known limitations
    ``irq``, scan ports) carry the clock latency in their arcs  not compared                        h1
    Output pads: 10 pF is inside their delay tables (15 pF)
    but over their Liberty's capacitance and slew limits        listed at sign-off                  r7
-   Gap from group 1 to group 2 at the fast corner, from
-   wires estimated on the placement, not extracted             3.09 ns against 3 ns                r5
+   Gap from group 1 to group 2 at the fast corner, on the
+   routed extraction                                           3.25 ns against 3 ns                s1
    The shift IR check takes its power from the layout tool,
    which gives the scan flop half of OpenROAD's figure         10.20 mV, 11.45 mV with OpenROAD    h1
    DRC without the kit's extra rules, and 795 markers where

@@ -36,6 +36,12 @@ placed in the core.
    r10   78be06a  sign-off, stopped         +0.000    0.00      +0.000      0           n/a    n/a            ``signoff.rst``
    t4    1215ad8  unit bench, bench         n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
    r11   1215ad8  sign-off                  +0.974    0.00      +0.115      0           0      1,340,695      ``signoff.rst``
+   m9    9248d05  testbench, mutants        n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   r12   3e5aff0  sign-off, record          +0.763    0.00      +0.114      0           0      1,345,448      ``signoff.rst``
+   m10   f74643c  coverage and mutants      n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   b7    f74643c  testbench                 n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   b8    aa66eaf  carrier runs              n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   s1    1c05430  make signoff, clean clone +0.763    0.00      +0.114      0           0      1,345,448      ``signoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is

@@ -102,3 +102,15 @@ corner. The ECO stage added 1,491 cells and left:
    After the ECO          capture_fast  setup WNS   5.580 TNS     0.000   hold WNS   0.107 TNS     0.000
 
 The router's own check found no marker after the ECO.
+
+Closure runs r12 and s1
+-----------------------
+
+r11 left one electrical item (a register output at 305.6 fF against 300 at the slow
+corner), because the ECO repaired capacitance on the nominal wires. With capacitance
+and slew held 15% inside their limits (commit ``3e5aff0``) the ECO resized 18 cells
+more, and r12 passed every layout, timing and electrical check (setup slack 0.763 ns,
+hold 0.114 ns; ``signoff.rst``). Its bench still measured the 49.0 Hz hum at 84 ms.
+Run s1 is ``make signoff`` in a fresh clone of the repository, with the testbench
+that measures from 104 ms and keeps Y with one polarity; its layout came out
+identical to r12 (the project's checks gave the same figures to the last digit).
