@@ -361,3 +361,16 @@ verdict and fails while they fail; the miss is listed in ``signoff/pending`` und
 own key. The same two runs under the simulator (``make carrier-runs`` on ``f74643c``
 with the runs added) printed the figures of b8 again, both ``BENCH FAIL`` on the hum,
 159 and 128 bits without error.
+
+Mutants on the one-polarity RTL (m10, s1)
+-----------------------------------------
+
+Run m10 ran ``coverage`` and ``mutants`` on commit ``f74643c`` (RTL of ``eb62aae``, Y back
+at 3,310 LSB), and the sign-off of s1 repeated them on ``1c05430`` with the same verdicts:
+lines 97.5% and branches 96.8%, 23 of 30 mutants over all modules (bar 26) and 17 of 20
+in control logic (bar 14). The survivors over all modules are those of m9 (1, 6, 7, 16,
+17, 23 and 25). In control logic 96, 103 and 109 survive. 109 holds Y's falling period
+never accepted: since two periods of one polarity now make a span, Y spans from its
+rising periods alone, which without offset drift on Y are as right as the sums, so no
+run sees it. A test for it would need drift on Y, as X has in the 49.0 Hz run. None of
+25, 96, 103 and 109 has a test yet.
