@@ -270,3 +270,46 @@ project's checks (``make checks``) passed on r11 too::
     stagger: PASS, slow corner, gaps 8.26, 7.73 and 4.71 ns (at least 3.0), skews 0.14, 0.12 and 0.17 ns
     stagger: PASS, fast corner, gaps 3.55, 3.29 and 16.15 ns (at least 3.0), skews 0.07, 0.09 and 0.12 ns
     shift-ir: PASS, VDD 11.19 mV, VSS 10.82 mV at 1.25 times the shift power (limit 24 mV a rail)
+
+Sign-off on r12
+---------------
+
+r12 judged the layout of commit ``3e5aff0`` (ECO with the load margin) with ``--record``,
+and wrote ``runs/signoff.csv``. Every layout, timing and electrical check passed: slack 57
+of 57 (setup 0.763 ns in ``func`` at the slow corner, hold 0.114 ns at the fast corner),
+electrical 28 of 28, drc, lvs, ir (0.085%, 1.02 mV), power (5.32 mW on the workload),
+routing, grid, crossings, equiv and rtl. The bench, coverage, mutant and gate-level checks
+failed on the 49.0 Hz run, which its bench still read at 84 ms.
+
+make signoff (s1)
+-----------------
+
+Run s1 is ``make signoff`` in a fresh clone of the repository. The clone of ``aa66eaf``
+built the layout from nothing (synthesis to GDS), and the project's checks passed on it,
+but the sign-off stopped at reading ``signoff/pending``, whose row for the carrier hum
+had a key that the sign-off takes for one of its checks (``SIGNOFF ERROR``). After that
+row got a key of the project's own (commit ``1c05430``), ``make signoff`` in the same clone
+found every layout stage's inputs unchanged, ran the sign-off, the project's checks and
+the hand-off. The layout is the one of r12, figure for figure::
+
+    OPEN  mutants      3 of 4 items passed, 1905 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  lvs          26 of 26 items passed, 3013 s
+    PASS  drc          3 of 3 items passed, 3278 s
+    SIGNOFF OPEN touladi (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed, the record among them (within 2% of ``runs/signoff.csv``), with
+15 of 15 bench runs, gatesim 20 of 20 and coverage 3 of 3. The project's checks on the
+same layout::
+
+    scan-shift: PASS, 24 of 24 chain passes, chains of 2051 to 2110 flops at 25 ns
+    reset-x: PASS, 0 of 11 control outputs unknown in the 3 us after a 1.3 us reset from an all-unknown start
+    utilization: PASS, 1345421 um2 of cells, 56.2% of the free area against the 52% start (at most 60%)
+    chain-order: PASS, 6 chains of 2110 2110 2107 2108 2051 2051 flops, spread 2.8% (limit 5%)
+    hold-buffers: PASS, 2156 cells named hold*, 22633 um2 of 1345421 um2, 1.68% (limit 8%)
+    stagger: PASS, slow corner, gaps 8.25, 7.59 and 4.79 ns (at least 3.0), skews 0.22, 0.13 and 0.17 ns
+    stagger: PASS, fast corner, gaps 3.51, 3.25 and 16.20 ns (at least 3.0), skews 0.13, 0.08 and 0.10 ns
+    shift-ir: PASS, VDD 10.50 mV, VSS 9.89 mV at 1.25 times the shift power (limit 24 mV a rail)
+
+The carrier hum (``make carrier-runs``) is not one of the sign-off's checks and stays
+open on its row of the project's own.
