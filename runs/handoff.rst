@@ -107,3 +107,22 @@ Not compared
 - The LEF's obstructions and antenna figures, which no tool read back.
 - The netlist with supply pins was linked against the cells' LEFs, not run
   through LVS.
+
+h2: make handoff on the layout of s1
+------------------------------------
+
+``make signoff`` of run s1 went on to ``make handoff`` on its own layout (commit
+``1c05430``). Every view was written: GDS, the netlist with and without supply pins,
+the LEF abstract, the Liberty model and SPEF at each corner, the SDC of the three
+modes, the scan chain order, the IR maps and table, and the pinout. The read-back
+ended with 43 comparisons passed, 10 failed and 3 not judged::
+
+    SPEF  unannotated drivers, every mode and corner   47   at most 44 (port nets)   FAIL
+    Liberty, LEF  model optimism with derates slow_1p08V_125C  0.393 ns  netlist, derated  not judged
+
+In each of the nine mode and corner runs the timer found 47 drivers without parasitics
+where the 44 nets between a pad and its bond pad, which are not routed, were expected
+(44 in h1). The three other nets were not identified before this record; they may be
+nets that the ECO stage made. The model's optimism against derated flat timing rose
+from 0.373 to 0.393 ns at the slow corner (0.274 and 0.205 ns at the typical and fast
+corners), at the ``spi_cs_n`` check as before.

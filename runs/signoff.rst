@@ -313,3 +313,12 @@ same layout::
 
 The carrier hum (``make carrier-runs``) is not one of the sign-off's checks and stays
 open on its row of the project's own.
+
+Release run
+-----------
+
+``signoff run signoff/touladi.toml --release`` ran once on the layout of r12 and s1 (from
+the main working copy at ``1c05430``). It ended ``SIGNOFF FAIL touladi (not signed off): 29
+passed; failed: mutants``: a release allows no open item, and the mutant score over all
+modules is 23 of 30 against 26. The kit's extra DRC rules were left out, as a release
+does above 10,000 cells. Every other check passed.
