@@ -10,9 +10,9 @@ decides BPSK or two-tone FSK symbols at up to 2 kbaud. A host reads the symbols
 and sets the receiver up over SPI. The ports and registers are given in the
 interface specification.
 
-The design is one flat level, ``touladi``: the pad ring, about 31,000 standard
-cells and ten SRAMs in IHP SG13G2. ``touladi`` holds the 64 pads and
-``touladi_core``, which holds the logic.
+The design is one flat level, ``touladi``: the pad ring, about 60,000 standard
+cells (31,000 were first planned, see below) and ten SRAMs in IHP SG13G2.
+``touladi`` holds the 64 pads and ``touladi_core``, which holds the logic.
 
 Data path
 ---------
@@ -55,44 +55,45 @@ prints it as ``FIGURE engine_cycles``; the limit is 4,500.
 synthesis to bring the cell count nearest 31,000, and nothing is added or cut
 to reach a count. The first synthesis gave 54,169 cells with four slices, so
 the engine has three, and its busy span is 134 cycles a set. Three slices gave
-51,346 cells in the first synthesis (run p2), and the netlist of run r9, with
-the registers kept for the equivalence checks and the tracker of the comb
-cancellers, has 59,666 cells in synthesis's own count (12,520 flops, pads and
-SRAMs included). The count is well above 31,000 because the comb cancellers,
-the MRC combiner and the Gardner loop came out two to four times their
-estimates (table below), not because of the engine.
+51,346 cells in the first synthesis (run p2), and the released netlist (run
+r12, rebuilt by ``make signoff`` as s1), with the registers kept for the
+equivalence checks and the tracker of the comb cancellers, has 59,878 cells in
+synthesis's own count (12,526 flops, pads and SRAMs included). The count is
+well above 31,000 because the comb cancellers, the MRC combiner and the
+Gardner loop came out two to four times their estimates (table below), not
+because of the engine.
 
 Units
 -----
 
-.. table:: Units of touladi_core (planning estimates, and cells after synthesis in run r9)
+.. table:: Units of touladi_core (planning estimates, and cells after synthesis in run r12)
 
    ====================  ==========  ===========================================================  =======  ======  ==========
-   Module                Clock       Contents                                                     Cells    Flops   Cells, r9
+   Module                Clock       Contents                                                     Cells    Flops   Cells, r12
    ====================  ==========  ===========================================================  =======  ======  ==========
    adc_capture           ADC         input register, axis tag, frame check, FIFO write side       800      200     51
-   async_fifo            both        8 words of 18 bits, Gray pointers, synchronizers             above            577
-   sample_router         core        FIFO read side, restart on an X word, decimation count       200      30      217
-   cic_decimator (x3)    core        order 5, R = 40, 43-bit, rounded to 16 bits                  1,200    450     1,040
-   filter_engine         core        sequencer, coefficient ROM, ENGINE_SLICES MAC slices         7,400    600     6,514
-   filter_history (x3)   core        one axis's 64 x 16-bit history and tap select                1,700    1,030   1,800
-   lowpass_history (x3)  core        one axis's two 16 x 16-bit I/Q histories and tap select      870      530     925
+   async_fifo            both        8 words of 18 bits, Gray pointers, synchronizers             above            588
+   sample_router         core        FIFO read side, restart on an X word, decimation count       200      30      213
+   cic_decimator (x3)    core        order 5, R = 40, 43-bit, rounded to 16 bits                  1,200    450     1,038
+   filter_engine         core        sequencer, coefficient ROM, ENGINE_SLICES MAC slices         7,400    600     6,540
+   filter_history (x3)   core        one axis's 64 x 16-bit history and tap select                1,700    1,030   1,791
+   lowpass_history (x3)  core        one axis's two 16 x 16-bit I/Q histories and tap select      870      530     922
    mac_slice             core        16 x 16 multiply in two stages, 40-bit accumulate            1,600    120     in engine
-   comb_canceller (x3)   core        mains phase and tracking, template and previous-period SRAM  1,500    350     6,830
-   nco_mixer             core        carrier NCO, quarter-wave sine ROM, shared multiplier        2,000    250     3,120
-   mrc_combiner          core        history SRAM ports, sliding covariance, weights, combining   3,000    600     6,695
-   costas_loop           core        phase detector, PI loop filter, carrier lock                 1,000    200     1,264
-   gardner_timing        core        cubic Farrow interpolator, Gardner detector, timing lock     2,000    400     4,849
-   symbol_decider        core        BPSK or FSK decision, symbol word                            700      120     1,274
-   symbol_buffer         core        symbol SRAM port, pointers, count, arbitration               300      60      345
-   spi_slave             SPI         mode 0 shifter, frame decode, request and acknowledge        600      150     247
-   reg_file              core        control and status registers, snapshot, interrupt            1,300    520     1,277
-   clock_reset           all         reset synchronizers, clock muxes, stagger delays             300      50      159
+   comb_canceller (x3)   core        mains phase and tracking, template and previous-period SRAM  1,500    350     6,868
+   nco_mixer             core        carrier NCO, quarter-wave sine ROM, shared multiplier        2,000    250     3,182
+   mrc_combiner          core        history SRAM ports, sliding covariance, weights, combining   3,000    600     6,701
+   costas_loop           core        phase detector, PI loop filter, carrier lock                 1,000    200     1,244
+   gardner_timing        core        cubic Farrow interpolator, Gardner detector, timing lock     2,000    400     4,890
+   symbol_decider        core        BPSK or FSK decision, symbol word                            700      120     1,273
+   symbol_buffer         core        symbol SRAM port, pointers, count, arbitration               300      60      344
+   spi_slave             SPI         mode 0 shifter, frame decode, request and acknowledge        600      150     248
+   reg_file              core        control and status registers, snapshot, interrupt            1,300    520     1,287
+   clock_reset           all         reset synchronizers, clock muxes, stagger delays             300      50      160
    ====================  ==========  ===========================================================  =======  ======  ==========
 
-The r9 column is the floorplan stage's count of each unit's cells, an average over
+The r12 column is the floorplan stage's count of each unit's cells, an average over
 the three copies where there are three. Pads and top-level cells make up the
-remaining 1,229.
+remaining 1,257.
 
 SRAMs, clock gates, synchronizers, clock muxes and delay lines appear only
 inside the wrappers ``sram_512x32``, ``sram_256x32``, ``sram_512x16``,
@@ -202,10 +203,15 @@ to 0.60 ns at the slow one. Sixteen cells give 3.92 ns, or 3.72 ns after the 5%
 derate, which passes, and fifteen give 3.49 ns, which fails. Group 2 fires 2D
 after group 0 and must still be 3.6 ns ahead of group 0's next edge 25 ns
 later: at the slow corner 2D with the late derate is 2 x 16 x 0.60 x 1.05 =
-20.2 ns, which leaves 4.8 ns, and seventeen cells would leave only 3.6 ns. So
-D is 16 abutted cells, confirmed from extracted timing at both corners by the
-stagger script. In ``func`` and ``capture`` the delays are bypassed and the
-three branches are balanced to one insertion delay.
+20.2 ns, which leaves 4.8 ns, and seventeen cells in both lines would leave
+only 3.6 ns. So the first line is 16 abutted cells. The second has 17, because
+group 2's tree is shorter than group 1's and the routed gap from group 1 to
+group 2 at the fast corner kept too little margin with 16. That leaves 33 x
+0.60 x 1.05 = 20.8 ns, or 4.2 ns ahead of group 0's next edge. The stagger
+script confirms both gaps from the routed extraction at both corners (r12:
+3.25 ns at the fast corner, 4.79 ns from group 2 to group 0 at the slow one).
+In ``func`` and ``capture`` the delays are bypassed and the three branches are
+balanced to one insertion delay.
 
 The stagger brings these hazards, each handled in the design.
 
