@@ -337,3 +337,55 @@ comb specification alone, with a float model of the rule written from the text.
        refused period makes false.
      - low
      - Each is now stated in the specification.
+
+Second review of the span rule
+------------------------------
+
+The range of accepted periods (S1) and the span rule were then given to a fresh reviewer
+with the requirements and the comb specification alone. The cases were worked through the
+text and a float model of the rule, without the CIC or fixed point. The range itself holds:
+at 25.6 kS/s it is 40.0 to 69.9 Hz, twice and half of every period in 45 to 66 Hz are
+refused, and one missed crossing on an axis with both polarities pairs again at once.
+
+.. list-table:: Findings of the second review of the span rule
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - R1
+     - An extra crossing splits a period into a refused part and an accepted one. On an
+       axis with one polarity a filtered third harmonic of 0.2 of the fundamental at
+       49.5 Hz gives periods of about 417 samples and a coarse value 0.11 off; the
+       testbench's harmonic with the X carrier gives up to 0.019.
+     - high
+     - Not fixed in this release. Accepting a period only next to an agreeing one of the
+       same polarity removed the hum-alone case in the review model but left 0.004 to
+       0.008 with the carrier. Known limit in the specification; no testbench run.
+   * - R2
+     - The other polarity's period in a sum never ages out, so an axis that stops
+       crossing one way keeps its error: 0.0001 to 0.0012 off with a steady mains,
+       0.0038 after a ramp of 0.05 Hz/s.
+     - high
+     - Not fixed in this release. Summing only with a period that ended during the
+       previous period of the newest polarity is the proposed fix. Known limit in the
+       specification; no testbench run.
+   * - R3
+     - One refused period of the other polarity makes a doubled span on an axis with
+       both polarities, which carries the drift error (0.011 as a first span at 49.0 Hz).
+     - medium
+     - Not fixed. Known limit in the specification.
+   * - R4
+     - The text left unstated whether a refused period breaks a row of one polarity,
+       that reset clears the accepted flags, and whether a crossing in the first 256
+       samples arms the hysteresis.
+     - low
+     - Not changed in this release; the RTL and the model were not compared on these
+       points.
+   * - R5
+     - On an axis with one polarity the workload carrier biases the coarse value by
+       0.0001 to 0.0007 at 60.5 Hz.
+     - low
+     - Added to the known limits.

@@ -255,6 +255,30 @@ model of the rule (not the bit-true model), and no testbench run covers them.
   the window. Restarting the gain schedule on a change of ``mains60`` and after a run of
   spans far from the mean would answer both.
 
+A second review of the span rule, again with a float model of the rule, found four more
+cases that the rule gets wrong. None is covered by a testbench run, and the rule is not
+changed in this release.
+
+- An extra crossing shortens the period after it instead of halving it. On an axis with
+  one polarity the crossings lie near the top of the wave, where a third harmonic can
+  make two humps with a dip between them. At 49.5 Hz with a filtered third harmonic of
+  0.2 of the fundamental, every accepted period was about 417 samples and the coarse
+  value sat on the range clamp, 0.11 off. With the testbench's harmonic and the X
+  carrier about a third of the accepted periods were more than 20 samples off and the
+  coarse value was up to 0.019 off. At 60.5 Hz the shortened period falls below 366
+  samples and is refused.
+- The period of the other polarity in a sum is never aged out. Once an axis stops
+  crossing one way, every later span is a sum with the last period of that polarity, so
+  its error and the mains frequency of its time stay in the mean: 0.0001 to 0.0012 off
+  with a steady mains, up to five times the window, and 0.0038 off after a ramp of
+  0.05 Hz/s. Summing only with a period that ended during the previous period of the
+  newest polarity, and doubling otherwise, would answer it.
+- On an axis with both polarities, one refused period of the other polarity makes a
+  doubled span, which carries the offset drift error that the sum cancels (about 0.011
+  as a first span in the 49.0 Hz case).
+- On an axis with one polarity and the workload carrier the coarse value is also biased,
+  by 0.0001 to 0.0007 over 2 s at 60.5 Hz, so the window can miss the true step.
+
 Per-set schedule
 ~~~~~~~~~~~~~~~~
 
