@@ -231,6 +231,22 @@ module touladi_tb;
   real axis_drift [3] = '{0.0, 0.0, 0.0};
   real third_scale [3] = '{1.0, 1.0, 1.0};
 
+  // Gap in the fundamental and the 150 Hz harmonic
+  // For one mains period from gap_start (s) the two harmonics below the channel fade out
+  // and back with raised-cosine edges of a quarter period, so the harmonics in the
+  // channel and the crossings either side of the gap are left as they were.
+  real gap_start [3] = '{-1.0, -1.0, -1.0};
+
+  function automatic real gap_gain(int a, real t);
+    real phase;
+    if (gap_start[a] < 0.0) return 1.0;
+    phase = (t - gap_start[a]) * mains_hz;
+    if (phase < 0.0 || phase >= 1.0) return 1.0;
+    if (phase < 0.25) return 0.5 + 0.5 * $cos(TWO_PI * 2.0 * phase);
+    if (phase < 0.75) return 0.0;
+    return 0.5 - 0.5 * $cos(TWO_PI * 2.0 * (phase - 0.75));
+  endfunction
+
   // Link signal alone through the front end
   // The carrier and noise of every ADC word, without the hum, go through the same
   // integer CIC and BPSK channel filter as the chip's, so that the carrier can be
@@ -359,7 +375,7 @@ module touladi_tb;
           end
           hum = 0.0;
           for (int h = 0; h < 6; h++) begin
-            hum = hum + (h == 1 ? third_scale[a] : 1.0) * mains_amplitude[h]
+            hum = hum + (h == 1 ? third_scale[a] : 1.0) * (h < 2 ? gap_gain(a, t) : 1.0) * mains_amplitude[h]
                         * $cos(TWO_PI * real'(mains_harmonic[h]) * mains_hz * t + mains_phase[h] + real'(a));
           end
           value = signal_amplitude[a] * carrier + mains_axis_scale[a] * hum + axis_offset[a] + axis_drift[a] * t;
@@ -1189,8 +1205,34 @@ module touladi_tb;
       third_scale[0] = 0.0;
       axis_drift[0] = 18000.0;
     end
+
+    // Y drift at 49.0 Hz
+    // Y drifts by -6,000 LSB/s, so that its rising and falling periods differ by about
+    // 0.6% and a span of two rising periods is off where the paired one is not. Y loses
+    // its 150 Hz harmonic as X did, because with it the crossing slopes of the two
+    // polarities differ, and in a float model of the span rule the drift then moved the
+    // coarse value of Y by 0.0025 bins per sample.
+    if (!sixty) begin
+      third_scale[1] = 0.0;
+      axis_drift[1] = -6000.0;
+    end
+
+    // Missed crossings at 60.5 Hz
+    // X sits 1,000 LSB high and its fundamental drops out for the fourth mains period, so
+    // one rising and one falling crossing are missed and the next period of each polarity
+    // is about twice the mains period. Coarse period measurement refuses both, so the step
+    // must stay within 0.002 bins per sample of the mains once the gap is over. The offset
+    // keeps the filtered level above the hysteresis through the gap, so a falling crossing
+    // comes first after it and the falling period after that must not be paired with the
+    // refused rising one.
+    if (sixty) begin
+      axis_offset[0] = 1000.0;
+      gap_start[0] = 3.0 / frequency;
+    end
     void'($value$plusargs("x_drift=%f", axis_drift[0]));
     void'($value$plusargs("y_offset=%f", axis_offset[1]));
+    void'($value$plusargs("y_drift=%f", axis_drift[1]));
+    void'($value$plusargs("x_gap=%f", gap_start[0]));
     source_seed = seed + 32'h5555;
     restart_source();
     power_up();
@@ -1209,6 +1251,10 @@ module touladi_tb;
       wait_ns(quarter == quarters && !sixty ? 0.35e9 / frequency : 0.25e9 / frequency);
       spi_read(ADDR_MAINS_STEP, step);
       $display("mains %0.1f Hz: MAINS_STEP 0x%04h at %0.1f ms", frequency, step, ($realtime - released_at) / 1.0e6);
+      if (gap_start[0] >= 0.0 && $realtime - released_at > (gap_start[0] + 1.0 / frequency) * 1.0e9) begin
+        error_bins = (real'(step) - expected_step) / 16384.0;
+        check(error_bins < 0.002 && error_bins > -0.002, "MAINS_STEP off the mains frequency after the missed crossings");
+      end
     end
     error_bins = (real'(step) - expected_step) / 16384.0;
     $display("mains %0.1f Hz: MAINS_STEP 0x%04h, expected %0.1f, error %0.5f bins per sample",
