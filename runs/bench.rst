@@ -374,3 +374,82 @@ never accepted: since two periods of one polarity now make a span, Y spans from 
 rising periods alone, which without offset drift on Y are as right as the sums, so no
 run sees it. A test for it would need drift on Y, as X has in the 49.0 Hz run. None of
 25, 96, 103 and 109 has a test yet.
+
+Tests for the control survivors (m11)
+-------------------------------------
+
+Each comb canceller measures the mains period on the filtered fundamental and adds the
+newest period to the last accepted period of the other polarity, because offset drift
+lengthens the periods of one polarity and shortens those of the other by the same amount.
+Periods outside 366 to 640 samples are refused, and two accepted periods of one polarity
+in a row give a span of twice the newest. Mutants 103 and 109 break these rules in ways
+that the mains runs of m10 never exercised. 109 holds the falling period of Y never
+accepted, so every span made at a rising crossing of Y is twice the rising period. 103
+marks every rising period of X accepted, so a refused rising period can be paired at the
+next falling crossing. Both runs were changed in their stimulus only, and no run was added.
+
+- ``mains_low`` (49.0 Hz) now gives Y an offset drift of -6,000 LSB/s and no 150 Hz
+  harmonic, as X has. The rising and falling periods of Y then differ by about 0.6%
+  (525.7 and 519.2 samples in a float model of the span rule), and with both polarities
+  still crossing, a span of two rising periods is off where the paired one is right.
+- ``mains_high`` (60.5 Hz) now puts X 1,000 LSB high and fades its fundamental and 150 Hz
+  harmonic out for the fourth mains period, with raised-cosine edges of a quarter period.
+  X misses one crossing of each polarity, and its next periods of both polarities are
+  about 33 ms, which must be refused. The offset keeps the filtered level above the
+  hysteresis through the gap, so the falling crossing comes first afterwards, and the
+  falling period after it is the one that 103 pairs with the refused rising period. A
+  new check reads MAINS_STEP every quarter period after the gap and needs it within 0.002
+  bins per sample, because coarse period measurement refuses both doubled periods and the
+  step has no reason to move.
+
+Y keeps no 150 Hz harmonic because with it the crossing slopes of the two polarities
+differ, so the drift moves even the paired span. In the float model, a drift of 6,000
+LSB/s with the harmonic left the coarse value of Y 0.0025 bins per sample off, well
+outside the fine window of +/-4 steps. The drift is negative because at +6,000 LSB/s the
+rising period of Y is 519.2 samples, whose bit 3 is clear, and mutant 28 (bit 11 of the
+Y rising period stuck at 0) then passed on a scratch build with every ratio as on the RTL.
+
+Run b9 ran the two changed runs under the simulator, on the RTL and on scratch copies of
+``rtl/`` with one mutant each, built into a second copy of ``comb_canceller`` that only
+the named axis instantiates. The scratch copies were never committed.
+
+.. table:: Mains runs on the RTL before (b7) and after (b9, b10) the change
+
+   ==========  ===========  ===========  ======================  =======  ======
+   Run         Stimulus     Step error   Hum left, X, Y, Z       Hum      Result
+                                                                 left,
+                                                                 all
+   ==========  ===========  ===========  ======================  =======  ======
+   mains_low   before       0.00010      0.039, 0.027, 0.044     0.039    pass
+   mains_low   after        0.00010      0.039, 0.026, 0.044     0.039    pass
+   mains_high  before       0.00008      0.045, 0.083, 0.041     0.055    pass
+   mains_high  after        0.00014      0.029, 0.083, 0.041     0.049    pass
+   ==========  ===========  ===========  ======================  =======  ======
+
+.. table:: Scratch mutants against the changed runs (b9)
+
+   ======  ===========  =============================================================
+   Mutant  Run          Result
+   ======  ===========  =============================================================
+   109     mains_low    fail, Y hum 0.859 of its input (``hum not cancelled on axis 1``)
+   28      mains_low    fail, Y hum 1.295 of its input (``hum not cancelled on axis 1``)
+   103     mains_high   fail at 90.9 ms (``MAINS_STEP off the mains frequency after the
+                        missed crossings``), X 0.130 off at 107 ms and X hum 3.35
+   5       mains_high   fail at 66.1 ms on the same check, X 0.023 off and X hum 1.09
+   96      both         pass, Z hum 0.024 at 49.0 Hz and 0.035 at 60.5 Hz
+   ======  ===========  =============================================================
+
+Mutants 5 and 28 were caught by these runs before, and were tried again because the
+stimulus of X at 60.5 Hz and of Y at 49.0 Hz changed. Mutant 96 ran on the 49.0 Hz run
+with the earlier drift of +6,000 LSB/s on Y, which does not touch Z.
+
+Run b10 is the sign-off's ``bench`` check on commit ``af7895c``: 15 of 15 items pass, and
+the mains runs print the figures of b9. The runs took 42 s in all (``mains_low`` 11.4 s,
+``mains_high`` 10.3 s). The same check on the bench before the change, started right
+after it, took 67 s (16.4 s and 17.3 s), because the machine was more loaded then. The
+two mains runs took 50% of the run time before and 52% after, so the change adds about
+half a second at most, and the bench stays within its 64 to 75 s under load.
+
+Mutant 96 still has no test. It stops the writes of Z's previous-period memory, so the
+fine loop of Z never moves, and as in m7 a held step inside the window of the coarse
+value cancels the hum as well as a moving one.
