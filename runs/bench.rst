@@ -382,11 +382,11 @@ Each comb canceller measures the mains period on the filtered fundamental and ad
 newest period to the last accepted period of the other polarity, because offset drift
 lengthens the periods of one polarity and shortens those of the other by the same amount.
 Periods outside 366 to 640 samples are refused, and two accepted periods of one polarity
-in a row give a span of twice the newest. Mutants 103 and 109 break these rules in ways
-that the mains runs of m10 never exercised. 109 holds the falling period of Y never
-accepted, so every span made at a rising crossing of Y is twice the rising period. 103
-marks every rising period of X accepted, so a refused rising period can be paired at the
-next falling crossing. Both runs were changed in their stimulus only, and no run was added.
+in a row give a span of twice the newest. Mutant 103 marks every rising period of X
+accepted, so a refused rising period can be paired at the next falling crossing. Mutant
+109 was read at first as Y never accepting a falling period, which would make every span
+at a rising crossing of Y twice the rising period. Both mains runs were changed in their
+stimulus only, and no run was added.
 
 - ``mains_low`` (49.0 Hz) now gives Y an offset drift of -6,000 LSB/s and no 150 Hz
   harmonic, as X has. The rising and falling periods of Y then differ by about 0.6%
@@ -428,16 +428,22 @@ the named axis instantiates. The scratch copies were never committed.
 
 .. table:: Scratch mutants against the changed runs (b9)
 
-   ======  ===========  =============================================================
-   Mutant  Run          Result
-   ======  ===========  =============================================================
-   109     mains_low    fail, Y hum 0.859 of its input (``hum not cancelled on axis 1``)
-   28      mains_low    fail, Y hum 1.295 of its input (``hum not cancelled on axis 1``)
-   103     mains_high   fail at 90.9 ms (``MAINS_STEP off the mains frequency after the
-                        missed crossings``), X 0.130 off at 107 ms and X hum 3.35
-   5       mains_high   fail at 66.1 ms on the same check, X 0.023 off and X hum 1.09
-   96      both         pass, Z hum 0.024 at 49.0 Hz and 0.035 at 60.5 Hz
-   ======  ===========  =============================================================
+   ===========  ===========  ==========================================================
+   Mutant       Run          Result
+   ===========  ===========  ==========================================================
+   Y falling    mains_low    fail, Y hum 0.859 of its input (``hum not cancelled on
+   period                    axis 1``)
+   never
+   accepted
+   28           mains_low    fail, Y hum 1.295 of its input (``hum not cancelled on
+                             axis 1``)
+   103          mains_high   fail at 90.9 ms (``MAINS_STEP off the mains frequency
+                             after the missed crossings``), X 0.130 off at 107 ms and
+                             X hum 3.35
+   5            mains_high   fail at 66.1 ms on the same check, X 0.023 off and X hum
+                             1.09
+   96           both         pass, Z hum 0.024 at 49.0 Hz and 0.035 at 60.5 Hz
+   ===========  ===========  ==========================================================
 
 Mutants 5 and 28 were caught by these runs before, and were tried again because the
 stimulus of X at 60.5 Hz and of Y at 49.0 Hz changed. Mutant 96 ran on the 49.0 Hz run
@@ -450,6 +456,56 @@ after it, took 67 s (16.4 s and 17.3 s), because the machine was more loaded the
 two mains runs took 50% of the run time before and 52% after, so the change adds about
 half a second at most, and the bench stays within its 64 to 75 s under load.
 
+Run m11 is the sign-off's ``mutants`` check on the same commit. It caught 18 of 20 in
+control logic (bar 14, 17 in m10) and 23 of 30 over all modules (bar 26, as in m10). 103
+is now caught by ``mains_high``, and 5 and 28 are still caught by their runs. The
+survivors are 96 and 109 in control logic and 1, 6, 7, 16, 17, 23 and 25 over all
+modules.
+
+.. table:: Comb mutants in m10 and m11
+
+   ======  ========  ==========================================================
+   Mutant  m10       m11
+   ======  ========  ==========================================================
+   103     survived  caught by ``mains_high`` at 90.9 ms, ``MAINS_STEP off the
+                     mains frequency after the missed crossings``, X hum 3.35
+   109     survived  survived, every figure as on the RTL
+   96      survived  survived, every figure as on the RTL
+   28      caught    caught by ``mains_low``, ``hum not cancelled``, Y hum 1.30
+   5       caught    caught by ``mains_high`` at 66.1 ms on the new step check,
+                     X hum 1.09
+   ======  ========  ==========================================================
+
+.. code-block:: text
+
+   OPEN  mutants      3 of 4 items passed, 1214 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+           note: survivor 109 (control): rtl/comb_canceller.sv:680: u_core.u_comb_y.fall_good
+           stuck at 0 in 'if (crossing_rising) begin', in the logic of u_core.u_comb_y.fall_good
+
+Mutant 109 survived, with every figure of ``mains_low`` as on the RTL (Y 0.0258). The
+sign-off's mutant is not the one of our scratch build. It sits in the hold path of
+``fall_good`` inside the rising branch, so ``fall_good`` is cleared after each rising
+crossing has used it, where the RTL keeps it until the next falling crossing. While both
+polarities alternate, every rising crossing still finds the falling period of the half
+period before, so the Y drift of ``mains_low`` cannot show it. The two differ only on an
+axis that had an accepted falling period and then crosses upwards only. The RTL then
+keeps pairing each rising period with that last falling period, and the mutant drops
+one span and then doubles the rising period. With a steady offset the two sums are
+equal. With drift on the one-polarity axis the mutant takes the drift error of the
+rising period twice, where the RTL takes it once. The known limits of the comb
+specification put an axis that doubles its rising period outside the fine window from
+about 80 LSB/s at 49.0 Hz, which is the mutant's case, so the RTL leaves the window at
+about twice that drift. With COMB_CFG 0x0030 a step 0.0002 beyond the window edge leaves
+well under 0.15 of the hum, so the margin between the two is too small for the hum
+limits (an estimate from the step tolerance in the specification, not a run). A float
+model of Y switching to one polarity during a gap in its fundamental at 60.5 Hz gave no
+case that settles within the run either. We found no test within the specified limits,
+and the Y drift of ``mains_low`` is kept as a test of paired spans on Y and of mutant 28.
+
 Mutant 96 still has no test. It stops the writes of Z's previous-period memory, so the
 fine loop of Z never moves, and as in m7 a held step inside the window of the coarse
 value cancels the hum as well as a moving one.
+
+Not run here: the ``coverage`` and ``gatesim`` checks on the changed bench. The stimulus
+stays at the pins, and the gap and the drift are computed in the testbench alone.
