@@ -431,10 +431,8 @@ the named axis instantiates. The scratch copies were never committed.
    ===========  ===========  ==========================================================
    Mutant       Run          Result
    ===========  ===========  ==========================================================
-   Y falling    mains_low    fail, Y hum 0.859 of its input (``hum not cancelled on
-   period                    axis 1``)
-   never
-   accepted
+   109 as read  mains_low    Y falling period never accepted: fail, Y hum 0.859 of its
+                             input (``hum not cancelled on axis 1``)
    28           mains_low    fail, Y hum 1.295 of its input (``hum not cancelled on
                              axis 1``)
    103          mains_high   fail at 90.9 ms (``MAINS_STEP off the mains frequency
