@@ -486,20 +486,31 @@ sign-off's mutant is not the one of our scratch build. It sits in the hold path 
 ``fall_good`` inside the rising branch, so ``fall_good`` is cleared after each rising
 crossing has used it, where the RTL keeps it until the next falling crossing. While both
 polarities alternate, every rising crossing still finds the falling period of the half
-period before, so the Y drift of ``mains_low`` cannot show it. The two differ only on an
-axis that had an accepted falling period and then crosses upwards only. The RTL then
-keeps pairing each rising period with that last falling period, and the mutant drops
-one span and then doubles the rising period. With a steady offset the two sums are
-equal. With drift on the one-polarity axis the mutant takes the drift error of the
-rising period twice, where the RTL takes it once. The known limits of the comb
-specification put an axis that doubles its rising period outside the fine window from
-about 80 LSB/s at 49.0 Hz, which is the mutant's case, so the RTL leaves the window at
-about twice that drift. With COMB_CFG 0x0030 a step 0.0002 beyond the window edge leaves
-well under 0.15 of the hum, so the margin between the two is too small for the hum
-limits (an estimate from the step tolerance in the specification, not a run). A float
-model of Y switching to one polarity during a gap in its fundamental at 60.5 Hz gave no
-case that settles within the run either. We found no test within the specified limits,
-and the Y drift of ``mains_low`` is kept as a test of paired spans on Y and of mutant 28.
+period before, so the Y drift of ``mains_low`` cannot show it. The two differ only after
+two rising crossings in a row.
+
+- On an axis that had an accepted falling period and then crosses upwards only, the RTL
+  keeps pairing each rising period with that last falling period, and the mutant drops
+  one span and then doubles the rising period. With a steady offset the sums are equal.
+  With drift the mutant takes the drift error of the rising period twice and the RTL
+  once. The known limits of the comb specification put an axis that doubles its rising
+  period outside the fine window from about 80 LSB/s at 49.0 Hz, so the RTL leaves the
+  window at about twice that drift. At COMB_CFG 0x0030 a step 0.0002 beyond the window
+  edge leaves well under 0.15 of the hum, so the margin between the two is too small for
+  the hum limits (an estimate from the step tolerance in the specification, not a run).
+  A float model of Y switching to one polarity during a gap in its fundamental at
+  60.5 Hz gave no case that settles within the run either.
+- After a single missed falling crossing on an axis with drift, the mutant takes one
+  span of twice the next rising period where the RTL takes none, which with the Y drift
+  of ``mains_low`` would be 0.6% long. The level must then stay under the hysteresis for
+  one positive half wave while the rising crossing before it keeps its time. At full
+  slope the level passes 128 LSB within about 0.2 ms of that crossing, and an envelope
+  fast enough to stop it delays the crossing through the filter, by several samples in
+  our estimate, so the RTL's paired span is hit as hard as the mutant's (reasoned, not
+  run).
+
+We found no test within the specified limits, and the Y drift of ``mains_low`` is kept as
+a test of paired spans on Y and of mutant 28.
 
 Mutant 96 still has no test. It stops the writes of Z's previous-period memory, so the
 fine loop of Z never moves, and as in m7 a held step inside the window of the coarse
