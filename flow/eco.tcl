@@ -42,6 +42,52 @@ global_route -start_incremental
 repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 repair_timing -hold -skip_last_gasp -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Cells that drive nothing
+# Timing repair after the clock tree left three buffers whose outputs had lost every load on r12,
+# so their nets were the only driven nets without parasitics in the hand-off SPEF. They are
+# removed, and the wires of the nets that fed them are rerouted.
+set unloaded {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            incr loaded
+        }
+    }
+    if {$outputs > 0 && $loaded == 0} {
+        lappend unloaded $inst
+    }
+}
+set unloaded_names {}
+foreach inst $unloaded {
+    lappend unloaded_names [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        } elseif {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "ECO: [llength $unloaded_names] cells without loads removed: $unloaded_names"
 detailed_placement
 
 set added 0
