@@ -42,6 +42,10 @@ placed in the core.
    b7    f74643c  testbench                 n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    b8    aa66eaf  carrier runs              n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    s1    1c05430  make signoff, clean clone +0.763    0.00      +0.114      0           0      1,345,448      ``signoff.rst``
+   b10   af7895c  testbench                 n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   m11   af7895c  mutants                   n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   r13   4be2d19  sign-off                  +0.763    0.00      +0.114      0           0      1,345,430      ``signoff.rst``
+   h3    4be2d19  hand-off, r13 layout      n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -52,4 +56,7 @@ placement. For r3 to r7 the slack columns only say that the sign-off command
 found no negative slack in any mode or corner, and DRC counts the deck's
 failing rules. From r11 on the sign-off's own worst setup and hold slack over
 all modes and corners are given. r8 and r9 give the ECO stage's own timing on
-the extracted wires, and r10 was stopped after its timing checks. The sign-off command's figures are in ``signoff.rst``.
+the extracted wires, and r10 was stopped after its timing checks. The sign-off
+command's figures are in ``signoff.rst``. b10 and m11 ran the sign-off's bench and
+mutant checks alone, on the bench with the changed mains runs, and h3 is the
+hand-off of r13.

@@ -114,3 +114,30 @@ hold 0.114 ns; ``signoff.rst``). Its bench still measured the 49.0 Hz hum at 84 
 Run s1 is ``make signoff`` in a fresh clone of the repository, with the testbench
 that measures from 104 ms and keeps Y with one polarity; its layout came out
 identical to r12 (the project's checks gave the same figures to the last digit).
+
+Layout r13: cells without loads
+-------------------------------
+
+The hand-off read-back of s1 (h2) found 47 drivers without parasitics in the SPEF,
+where only the 44 nets from a pad to its bond pad are expected. Listing them in the
+timer gave three cells of the post-tree timing repair, ``rebuffer2936``,
+``rebuffer4694`` and ``rebuffer5332``, whose outputs drive nothing. They were already
+there in the tree stage's database of r12, and with no load their nets get no wire.
+The ECO stage now removes every core cell without a load after its repairs and
+destroys the wires of the nets that fed them, which the incremental route then
+routes again (commit ``4be2d19``). In r13 it printed::
+
+   ECO: 3 cells without loads removed: rebuffer2936 rebuffer4694 rebuffer5332
+
+.. table:: r12 and r13 after the ECO (ECO stage's own timing on the extracted wires)
+
+   =======  ===============  ===============  =================  =================
+   Run      func_slow setup  func_slow hold   func_fast hold     Cells in the
+            WNS (ns)         WNS (ns)         WNS (ns)           hand-off netlist
+   =======  ===============  ===============  =================  =================
+   r12      0.127            0.257            0.107              70,843
+   r13      0.127            0.258            0.107              70,840
+   =======  ===============  ===============  =================  =================
+
+The sign-off of r13 (``signoff.rst``) gave the figures of r12, and its hand-off (h3,
+``handoff.rst``) found 44 unannotated drivers in every mode and corner.

@@ -126,3 +126,19 @@ where the 44 nets between a pad and its bond pad, which are not routed, were exp
 nets that the ECO stage made. The model's optimism against derated flat timing rose
 from 0.373 to 0.393 ns at the slow corner (0.274 and 0.205 ns at the typical and fast
 corners), at the ``spi_cs_n`` check as before.
+
+h3: make handoff on r13
+-----------------------
+
+After the ECO stage removed the three cells without loads (``closure.rst``, r13),
+``make handoff`` on r13 (commit ``4be2d19``, against the sign-off of r13) ended with 44
+comparisons passed, none failed and 3 not judged::
+
+    SPEF  unannotated drivers, every mode and corner   44   at most 44 (port nets)   pass   pad to bond pad, not routed
+    netlist  instances, with and without supply pins   70840   70840   pass
+
+The nine mode and corner runs each gave 44 unannotated drivers, so those rows are no
+longer printed one by one. Setup and hold from the hand-off views equal the sign-off's
+in every mode and corner. The model's optimism with derates is unchanged (0.393, 0.274
+and 0.205 ns), and is still not judged, since the model carries no derates
+(``doc/integration.rst``).

@@ -322,3 +322,21 @@ the main working copy at ``1c05430``). It ended ``SIGNOFF FAIL touladi (not sign
 passed; failed: mutants``: a release allows no open item, and the mutant score over all
 modules is 23 of 30 against 26. The kit's extra DRC rules were left out, as a release
 does above 10,000 cells. Every other check passed.
+
+Sign-off on r13
+---------------
+
+r13 judged the layout of commit ``4be2d19`` (the ECO stage removing three cells without
+loads) from the main working copy, with the bench of m10 until the merge of the changed
+mains runs, which landed while its mutant check ran. Every layout, timing and
+electrical check passed with the figures of r12 (setup 0.763 ns, hold 0.114 ns, cell
+area 1,345,430 um2, 5.32 mW), and the record passed against ``runs/signoff.csv``::
+
+    PASS  bench        15 of 15 items passed, 183 s
+            note: the runs took 81 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      20 of 20 items passed, 2589 s
+    PASS  lvs          26 of 26 items passed, 3451 s
+    SIGNOFF OPEN touladi (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Its mutant verdicts are not counted, since the bench changed under the check; m11
+(``bench.rst``) has the verdicts of the changed bench.
