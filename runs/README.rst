@@ -41,11 +41,13 @@ placed in the core.
    m10   f74643c  coverage and mutants      n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    b7    f74643c  testbench                 n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    b8    aa66eaf  carrier runs              n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
-   s1    1c05430  make signoff, clean clone +0.763    0.00      +0.114      0           0      1,345,448      ``signoff.rst``
+   s1    1c05430  make signoff, new clone   +0.763    0.00      +0.114      0           0      1,345,448      ``signoff.rst``
    b10   af7895c  testbench                 n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    m11   af7895c  mutants                   n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    r13   4be2d19  sign-off                  +0.763    0.00      +0.114      0           0      1,345,430      ``signoff.rst``
    h3    4be2d19  hand-off, r13 layout      n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
+   s2    ef633cd  make signoff, new clone   +0.763    0.00      +0.114      0           0      1,345,430      ``signoff.rst``
+   h4    ef633cd  hand-off, s2 layout       n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is

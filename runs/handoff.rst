@@ -142,3 +142,14 @@ longer printed one by one. Setup and hold from the hand-off views equal the sign
 in every mode and corner. The model's optimism with derates is unchanged (0.393, 0.274
 and 0.205 ns), and is still not judged, since the model carries no derates
 (``doc/integration.rst``).
+
+h4: make handoff in s2
+----------------------
+
+``make signoff`` of s2 (commit ``ef633cd``) went on to ``make handoff`` on its own layout.
+Every view was written, and the read-back gave the result of h3: 44 comparisons passed,
+none failed, and the model's optimism with derates (0.393, 0.274 and 0.205 ns at the
+slow, typical and fast corners) not judged. The timer found 44 unannotated drivers, the
+pad to bond pad nets, in each of the nine mode and corner runs, and 70,840 instances in
+both netlists.
+

@@ -340,3 +340,37 @@ area 1,345,430 um2, 5.32 mW), and the record passed against ``runs/signoff.csv``
 
 Its mutant verdicts are not counted, since the bench changed under the check; m11
 (``bench.rst``) has the verdicts of the changed bench.
+
+make signoff (s2)
+-----------------
+
+Run s2 is ``make signoff`` in a fresh clone of commit ``ef633cd``, with an empty build
+folder: synthesis to GDS, the sign-off, the project's checks and the hand-off (h4,
+``handoff.rst``). The layout is the one of r13, with the ECO stage's three unloaded cells
+removed, and the bench has the changed mains runs of m11. It ended::
+
+    PASS  bench        15 of 15 items passed, 186 s
+            note: the runs took 65 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      20 of 20 items passed, 819 s
+    OPEN  mutants      3 of 4 items passed, 1347 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  lvs          26 of 26 items passed, 2232 s
+    PASS  drc          3 of 3 items passed, 2320 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN touladi (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Setup slack 0.763 ns, hold 0.114 ns, 5.32 mW on the workload, IR drop 0.085% (1.02 mV),
+59,878 synthesized cells, coverage 97.5% of lines and 96.8% of branches, and 18 of 20
+mutants in control logic (103 now caught, 96 and 109 survive). The seven survivors over
+all modules are those of m10, each with its reason in ``signoff/pending``. The project's
+checks on the same layout::
+
+    scan-shift: PASS, 24 of 24 chain passes, chains of 2051 to 2110 flops at 25 ns, delay cells at 0.25 and 0.6 ns
+    reset-x: PASS, 0 of 11 control outputs unknown in the 3 us after a 1.3 us reset from an all-unknown start, on the netlist
+    utilization: PASS, 1345403 um2 of cells, 56.2% of the free area against the 52% start (at most 60%)
+    chain-order: PASS, 6 chains of 2110 2110 2107 2108 2051 2051 flops, spread 2.8% (limit 5%)
+    hold-buffers: PASS, 2156 cells named hold*, 22633 um2 of 1345403 um2, 1.68% (limit 8%)
+    stagger: PASS, slow corner, gaps 8.25, 7.59 and 4.79 ns (at least 3.0), skews 0.22, 0.13 and 0.17 ns (at most 0.6)
+    stagger: PASS, fast corner, gaps 3.51, 3.25 and 16.20 ns (at least 3.0), skews 0.13, 0.08 and 0.10 ns (at most 0.6)
+    shift-ir: PASS, VDD 10.50 mV, VSS 9.89 mV at 1.25 times the shift power (limit 24 mV a rail)
+
