@@ -258,18 +258,21 @@ Known limitations
    ==========================================================  ==================================  =========
    Limitation                                                  Figure                              Run
    ==========================================================  ==================================  =========
-   Not signed off: the mutant score over all modules is open   23 of 30 caught, bar 26             s1
-   Hum left with the workload carrier on all axes (limit 0.1)  0.45 to 0.64 at 140 to 225 ms;     b8
+   Not signed off: the mutant score over all modules is open   23 of 30 caught, bar 26             s2
+   Hum left with the workload carrier on all axes (limit 0.1)  0.45 to 0.64 at 140 to 225 ms;      b8
                                                                0.07 to 0.18 after 1 s (model)
+   Mains tracking on an axis whose offset keeps one polarity:
+   an extra crossing or a stale period of the other polarity   coarse value up to 0.11 off         review
+   (comb specification, Known limits)                          (float model of the rule)
    The timing model has no on-chip variation in it, so with
-   the constraints' derates it reads optimistic at the ports   up to 0.373 ns (slow corner)        h1
+   the constraints' derates it reads optimistic at the ports   up to 0.393 ns (slow corner)        h4
    The timing model covers operation only, and ports timed
    by ``set_max_delay`` alone (``rst_n``, straps, status,
    ``irq``, scan ports) carry the clock latency in their arcs  not compared                        h1
    Output pads: 10 pF is inside their delay tables (15 pF)
    but over their Liberty's capacitance and slew limits        listed at sign-off                  r7
    Gap from group 1 to group 2 at the fast corner, on the
-   routed extraction                                           3.25 ns against 3 ns                s1
+   routed extraction                                           3.25 ns against 3 ns                s2
    The shift IR check takes its power from the layout tool,
    which gives the scan flop half of OpenROAD's figure         10.20 mV, 11.45 mV with OpenROAD    h1
    DRC without the kit's extra rules, and 795 markers where
@@ -277,9 +280,10 @@ Known limitations
    ==========================================================  ==================================  =========
 
 The model's optimism is the gap between its port slack and the flat netlist's
-when both are timed with the constraints' 5% derates. In h1 it was at most
-0.373 ns at the slow corner, 0.262 ns at the typical and 0.197 ns at the fast
-one, each time at the recovery check of ``spi_cs_n``. Without
+when both are timed with the constraints' 5% derates. In h4 (the hand-off of
+s2) it was at most 0.393 ns at the slow corner, 0.274 ns at the typical and
+0.205 ns at the fast one, each time at the check of ``spi_cs_n`` (0.373, 0.262
+and 0.197 ns in h1). Without
 derates on either side the two agree within 0.027 ns. Where a port has less
 margin than that, time the die from the netlist and SPEF instead.
 
