@@ -374,3 +374,18 @@ checks on the same layout::
     stagger: PASS, fast corner, gaps 3.51, 3.25 and 16.20 ns (at least 3.0), skews 0.13, 0.08 and 0.10 ns (at most 0.6)
     shift-ir: PASS, VDD 10.50 mV, VSS 9.89 mV at 1.25 times the shift power (limit 24 mV a rail)
 
+Release run on s2
+-----------------
+
+``signoff run signoff/touladi.toml --release`` ran once more, on the layout of s2 in its
+clone (commit ``ef633cd``), since the released layout is now that of s2 with the hand-off
+fault fixed. It ended as the release run on s1::
+
+    FAIL  mutants      3 of 4 items passed, 3439 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL touladi (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+A release allows no open item, so the mutant score over all modules fails it. The kit's
+extra DRC rules were left out, as a release does above 10,000 cells. Every other check
+passed, gatesim 20 of 20 and the record among them.
+
