@@ -341,9 +341,9 @@ comb specification alone, with a float model of the rule written from the text.
 Second review of the span rule
 ------------------------------
 
-The range of accepted periods (S1) and the span rule were then given to a fresh reviewer
-with the requirements and the comb specification alone. The cases were worked through the
-text and a float model of the rule, without the CIC or fixed point. The range itself holds:
+The range of accepted periods (S1) and the span rule were then reviewed again, from the
+requirements and the comb specification alone. The cases were worked through the text and a float model of the rule, without the CIC or
+fixed point. The range itself holds:
 at 25.6 kS/s it is 40.0 to 69.9 Hz, twice and half of every period in 45 to 66 Hz are
 refused, and one missed crossing on an axis with both polarities pairs again at once.
 
