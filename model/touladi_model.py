@@ -300,6 +300,7 @@ class CombCanceller:
         self.stamp[rising] = time
         other = self.last_period[not rising]
         self.last_period[rising] = elapsed if good else None
+        self.last_period[not rising] = None
 
         # Both polarities, or twice the newest period once a second one comes alone
         alone = self.alone[rising]

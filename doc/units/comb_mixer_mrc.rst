@@ -143,17 +143,21 @@ between 366 and 640 samples (40 to 70 Hz). That takes every mains frequency of b
 ranges (45 to 66 Hz) and refuses both twice and half the period of any of them, so a
 missed crossing gives a refused period, not a doubled one. A crossing in the first 256
 samples after reset starts no period. The span is the sum of the newest period and the
-last period of the other polarity, if that period was accepted, because a
+last period of the other polarity, if that period was accepted and ended after the
+previous crossing of the newest polarity, because a
 period of one polarity alone is off by any offset drift (1.1 % in the bench's 49.0 Hz
 run, where such a span loaded the step of X and its template had to be learned again).
 An offset close to the fundamental's amplitude can keep one polarity from ever passing
 the hysteresis, as in the bench's 60.5 Hz run, where Y peaks about 30 LSB above zero.
-So when a second accepted period of one polarity comes in a row with no accepted period
-of the other, the span is twice the newest period. The sum takes precedence: after an
-accepted falling period F1 and rising periods R1 and R2, the span at R2 is R2 + F1.
-A fundamental with both polarities has the other polarity's period within the same
-period, so it takes the doubled branch only after a refused period of the other
-polarity, where twice the newest is still right. Crossings in the first 256 samples
+So when a second accepted period of one polarity comes in a row with no such period
+of the other, the span is twice the newest period. A period of the other polarity is
+therefore paired once at most with each polarity's next period, and every crossing of
+one polarity retires the other polarity's period. For example, after an accepted
+falling period F1 and then accepted rising periods R1, R2 and R3 with no falling
+crossing between them, the span at R1 is R1 + F1, R2 gives no span, and the span at R3
+is twice R3. A fundamental with both polarities has the other polarity's period within
+the same period, so it takes the doubled branch only after a refused or missed period
+of the other polarity, where twice the newest is still right. Crossings in the first 256 samples
 after reset are ignored, while the filter settles.
 
 Each span goes into a running mean, ``m += (span - m) 2^-k``, with ``k`` = 0 for the
@@ -256,8 +260,9 @@ model of the rule (not the bit-true model), and no testbench run covers them.
   spans far from the mean would answer both.
 
 A second review of the span rule, again with a float model of the rule, found four more
-cases that the rule gets wrong. None is covered by a testbench run, and the rule is not
-changed in this release.
+cases that the rule gets wrong. The second of them (a period of the other polarity that
+was never retired) is fixed by the pairing rule above, and the unit testbench covers it.
+The other three are not covered by a testbench run and remain.
 
 - An extra crossing shortens the period after it instead of halving it. On an axis with
   one polarity the crossings lie near the top of the wave, where a third harmonic can
@@ -267,12 +272,15 @@ changed in this release.
   carrier about a third of the accepted periods were more than 20 samples off and the
   coarse value was up to 0.019 off. At 60.5 Hz the shortened period falls below 366
   samples and is refused.
-- The period of the other polarity in a sum is never aged out. Once an axis stops
-  crossing one way, every later span is a sum with the last period of that polarity, so
-  its error and the mains frequency of its time stay in the mean: 0.0001 to 0.0012 off
-  with a steady mains, up to five times the window, and 0.0038 off after a ramp of
-  0.05 Hz/s. Summing only with a period that ended during the previous period of the
-  newest polarity, and doubling otherwise, would answer it.
+- Fixed: the period of the other polarity in a sum was never retired. Once an axis
+  stopped crossing one way, every later span was a sum with the last period of that
+  polarity, so its error and the mains frequency of its time stayed in the mean. In the
+  unit cases ``stale495`` and ``stale605``, where the offset drifts for 300 ms until
+  only rising crossings are left and then holds, the step was 0.0079 and 0.0113 off
+  after 1.5 s with the old rule and drifting further away, and is 0.0004 and 0.0011 off
+  with the pairing rule above and still closing. What is left is the spans taken during
+  the drift, because the drift moves the two polarities' crossings by different amounts
+  where their slopes differ, and the mean forgets them at its gain of 1/64.
 - On an axis with both polarities, one refused period of the other polarity makes a
   doubled span, which carries the offset drift error that the sum cancels (about 0.011
   as a first span in the 49.0 Hz case).
@@ -504,7 +512,10 @@ of noise for 2 s on both inputs. For acquisition the CIC input carries a 4,600 L
 fundamental, 1,500 LSB at the third harmonic and harmonics 59, 63, 65 and 71, and the
 channel input only those four harmonics, both with 20 LSB of noise, for 0.3 s with
 ``COMB_CFG`` = 0x0030. Two more cases add an unshaped 3,000 LSB BPSK carrier at
-3,201.5 Hz and 2,000 baud to both inputs for 1.2 s. Acquisition is the first set after
+3,201.5 Hz and 2,000 baud to both inputs for 1.2 s. Two last cases run the acquisition
+signal for 1.5 s with an offset on the CIC input that drifts for 300 ms, until the
+filtered fundamental peaks 40 LSB above zero, and then holds, and the step must be
+within 0.002 from 1.4 to 1.5 s. Acquisition is the first set after
 which the step stays within 0.002 bins per sample of ``f / 50``, and rejection is taken
 by projection on the four harmonics over the last 0.1 s, or 0.8 s with the carrier. With
 the carrier that projection also counts the carrier's spectrum near the harmonics (about
@@ -529,6 +540,10 @@ its reference from X to Y.
    Comb, 50.5 Hz with a BPSK carrier       acquired in 197 ms, then within 0.0012, 17 dB,
                                            a miss (limit 20 dB)
    Comb, 60.5 Hz with a BPSK carrier       acquired in 99 ms, then within 0.0009, 34 dB
+   Comb, 49.5 Hz, offset drift to one      within 0.0004 from 1.4 to 1.5 s
+   polarity (``stale495``)
+   Comb, 60.5 Hz, offset drift to one      within 0.0011 from 1.4 to 1.5 s
+   polarity (``stale605``)
    Comb, every case against the model      no set differs
    Comb, zero sweep                        ``clearing`` high for 512 cycles
    Mixer, 2,000 sets, random steps         no mismatch against the Python computation
