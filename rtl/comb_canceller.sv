@@ -677,14 +677,18 @@ module comb_canceller (
         fall_stamped <= 1'b1;
       end
     end else if (coarse_state == COARSE_SPAN) begin
+      // The other polarity's period pairs only with the next period of this one, so a
+      // polarity that stops crossing leaves no stale period in the spans
       if (crossing_rising) begin
         rise_period <= period_new;
         rise_good <= period_good;
         rise_alone <= period_good && !fall_good;
+        fall_good <= 1'b0;
       end else begin
         fall_period <= period_new;
         fall_good <= period_good;
         fall_alone <= period_good && !rise_good;
+        rise_good <= 1'b0;
       end
     end
   end
