@@ -205,6 +205,37 @@ def main():
             failures += wander > 0.001
             failures += rejection < 20
 
+    # The offset drifts for 300 ms until only rising crossings are left, then holds. The
+    # last falling period was measured while the offset drifted, so it must not stay paired
+    # with the rising periods that follow. The mean still holds the spans of the drift, so
+    # the step is judged after 1.5 s.
+    for name, frequency, mains60 in (("stale495", 49.5, 0), ("stale605", 60.5, 1)):
+        count = 38400
+        start = count - 2560
+        rng = np.random.default_rng(int(frequency * 10) + 11)
+        low = tones(frequency, LOW, count, rng)
+        high = tones(frequency, HIGH, count, rng)
+        channel = word(high + rng.normal(0, 20.0, count))
+        cic = word(low + high + rng.normal(0, 20.0, count))
+        drift = one_polarity_offset(cic, mains60) * np.minimum(np.arange(count) / (0.3 * RATE), 1.0)
+        cic = word(cic + drift)
+        rising, falling = crossing_count(cic[start:], mains60)
+        print("%s: %d rising and %d falling crossings in the last 100 ms" % (name, rising, falling))
+        failures += rising < 4 or falling > 0
+        output = simulate(name, cic, channel, mains60, 0x30)
+        if output is None:
+            return 1
+        comb, steps = output
+        target = frequency / 50.0
+        wander = np.max(np.abs(steps[start:] / 16384.0 - target))
+        print("%s: %.1f Hz, offset drift of %.0f LSB/s for 300 ms, largest error from 1.4 to 1.5 s %.5f bins"
+              % (name, frequency, drift[-1] / 0.3, wander))
+        np.savetxt(os.path.join(BUILD, name + "_step.txt"), steps, fmt="%d")
+        different = mismatches(output, model(cic, channel, mains60, 0x30))
+        print("%s: %d sets differ from the model" % (name, different))
+        failures += different > 0
+        failures += wander > 0.002
+
     print("COMB UNIT %s" % ("PASS" if failures == 0 else "FAIL"))
     return 1 if failures else 0
 

@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../../.."
 if [ -z "$SIMULATE" ]; then
-  SIMULATE=$(printf 'show:\n\t@echo $(SIMULATE)\n' | make -s --no-print-directory -f tools/tools.mk -f - show)
+  SIMULATE=$(printf 'show:\n\t@echo $(SIMULATE_RTL)\n' | make -s --no-print-directory -f tools/tools.mk -f - show)
 fi
 if [ -z "$SIMULATE" ]; then
   echo "SIMULATE is not set: give the simulator command line that compiles and runs a bench" >&2
