@@ -369,9 +369,12 @@ refused, and one missed crossing on an axis with both polarities pairs again at 
        crossing one way keeps its error: 0.0001 to 0.0012 off with a steady mains,
        0.0038 after a ramp of 0.05 Hz/s.
      - high
-     - Not fixed in this release. Summing only with a period that ended during the
-       previous period of the newest polarity is the proposed fix. Known limit in the
-       specification; no testbench run.
+     - Fixed: a period of the other polarity now pairs only if it ended after the
+       previous crossing of the newest polarity, in the specification, the model and the
+       RTL. Unit cases ``stale495`` and ``stale605`` (offset drift to one polarity, then
+       held) fail on the old rule, 0.0079 and 0.0113 off after 1.5 s, and pass on the
+       new one, 0.0004 and 0.0011 (limit 0.002). In model runs with one missed crossing
+       of each polarity, with and without drift, both rules gave the same step.
    * - R3
      - One refused period of the other polarity makes a doubled span on an axis with
        both polarities, which carries the drift error (0.011 as a first span at 49.0 Hz).

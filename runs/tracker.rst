@@ -173,3 +173,57 @@ reads of m8), about half a period later than before, and at template gain 1 the
 template is still relearning at 84 ms. The comb specification now states the
 acquisition with hum alone (under a tenth from 100 ms after the start), from the model
 with six noise seeds, and the testbench measures after that (``bench.rst``).
+
+Pairing rule (t5)
+-----------------
+
+The second review of the span rule found that the period of the other polarity in a
+sum was never retired: once an axis stopped crossing one way, every later span was a
+sum with the last period of that polarity. We showed it with two new cases of the comb
+unit bench, ``stale495`` and ``stale605``. They run the acquisition signal for 1.5 s
+with an offset on the CIC input that drifts for 300 ms (about -15,000 and -13,000
+LSB/s), until the filtered fundamental peaks 40 LSB above zero, and then holds. The
+last falling period was measured during the drift, so with the old rule it stays in
+every span, and the step moves further away the longer the run lasts. On ``e8067cf``
+(the old rule, RTL and model)::
+
+    stale495: 49.5 Hz, offset drift of -15353 LSB/s for 300 ms, largest error from 1.4 to 1.5 s 0.00786 bins
+    stale605: 60.5 Hz, offset drift of -12923 LSB/s for 300 ms, largest error from 1.4 to 1.5 s 0.01125 bins
+
+The fix is the pairing rule of the comb specification: a period of the other polarity
+pairs only if it ended after the previous crossing of the newest polarity, so each
+crossing retires the other polarity's period, and two periods of one polarity in a row
+without such a period give a span of twice the newest. In the RTL each branch of the
+span step now clears the other polarity's accepted flag, and the model forgets the
+other polarity's period at each crossing. On ``2895fdd``::
+
+    stale495: 49.5 Hz, offset drift of -15353 LSB/s for 300 ms, largest error from 1.4 to 1.5 s 0.00042 bins
+    stale605: 60.5 Hz, offset drift of -12923 LSB/s for 300 ms, largest error from 1.4 to 1.5 s 0.00106 bins
+
+Every case of the unit bench still matches the model set by set, and the other cases
+give the figures of t4 (``carrier505`` still misses its 20 dB at 17.2 dB). What is
+left in the stale cases comes from the spans taken during the drift, since the drift
+moves the crossings of the two polarities by different amounts where their slopes
+differ, and the mean forgets them at its gain.
+
+Before the change, scratch copies of the model compared the two rules; they were not
+committed. With three noise seeds of the stale signal, the old rule left 0.0050 to
+0.0109 after 1.5 s, growing, and the new rule 0.0004 to 0.0015, falling. Where the
+fundamental fades out for one mains period (one missed crossing of each polarity), at
+49.0 and 60.5 Hz with offset drifts of 0, 6,000 and 18,000 LSB/s, both rules gave the
+same step in all ten cases, so the new rule gave up nothing there. Some of those cases
+are far off with either rule (up to 0.031 at 18,000 LSB/s), which is the known limit of
+doubled spans under drift in the comb specification, not changed here.
+
+The testbench on the RTL of ``6473475`` (the sign-off's ``bench`` check, 15 of 15 items) printed
+the figures of b10 in both mains runs: MAINS_STEP 0.00014 and 0.00010 bins per sample
+off, and hum left 0.0493 and 0.0385 of the input. No testbench run holds an axis that
+stops crossing one way, so only the unit bench covers the change. The extra-crossing
+case of the review (R1) is not changed: the bit-true model with the testbench's and the
+unit bench's hum at 49.5 and 60.5 Hz, and offsets that keep one polarity, showed no
+extra crossing in any case we ran.
+
+With the workload carrier the three axes cross both ways, and the model's tracker
+experiment on ``2895fdd`` (``--duration 1.0 --cfg 0x00B3``) gives the figures of the
+comb specification's table unchanged: hum left 0.110, 0.183 and 0.073 at 49.5 Hz and
+0.115, 0.101 and 0.080 at 60.5 Hz, and 1,872 and 1,824 bits without error.
