@@ -29,9 +29,11 @@ report_scenes $scenes "Routed"
 # Repair
 # Detailed routing took up to 1 ns from long nets that global routing had estimated short, and
 # moved hold on a few paths by tens of picoseconds, and long nets can exceed the slew limit
-# on extracted wires. The capacitance and slew limits are checked on the nominal wires, so they
-# are held with a margin above the 12% that the slow corner adds (r11: 305.6 fF against 300 on
-# one MRC register output at sign-off). Only cells are sized or added here. The
+# on extracted wires. The repair estimates wires from global routing with the layers' nominal
+# capacitance, so limits are held with a margin that covers both the 12% that the slow corner
+# adds and the estimate's shortfall against the routed extraction (r11: 305.6 fF against 300 on
+# one MRC register output at 15% margin; r14: 316.9 fF on a 1.2 mm COMB_CFG net, at least 11% more
+# than the estimate that the 15% margin left). Only cells are sized or added here. The
 # clock tree stays as built, because the stagger between the scan groups was measured on it.
 set before [dict create]
 foreach inst [$block getInsts] {
