@@ -298,8 +298,9 @@ bits are cleared by writing 1 and keep their value when 0 is written.
      - MAINS_STEP
      - RO
      - signal path
-     - [15:0] tracked template step in bins per sample, 2.14 fixed point
-       (1.0 is 0x4000)
+     - [15:0] tracked template step of the X axis in bins per sample, 2.14
+       fixed point (1.0 is 0x4000). The Y and Z cancellers track their own
+       steps, which no register shows
    * - 0x0F
      - SET_COUNT
      - RO
