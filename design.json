@@ -80,7 +80,8 @@
       "+test=spi",
       "+test=symbols",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=carrier_low +core_period_ns=69.44 +sck_half_ns=62.5 +hum_limit=0"
     ]
   },
   "spec": "doc/plan.rst",
