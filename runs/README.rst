@@ -48,6 +48,8 @@ placed in the core.
    h3    4be2d19  hand-off, r13 layout      n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
    s2    ef633cd  make signoff, new clone   +0.763    0.00      +0.114      0           0      1,345,430      ``signoff.rst``
    h4    ef633cd  hand-off, s2 layout       n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
+   b11   6906cdd  testbench                 n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   m12   6906cdd  mutants                   n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -61,4 +63,5 @@ all modes and corners are given. r8 and r9 give the ECO stage's own timing on
 the extracted wires, and r10 was stopped after its timing checks. The sign-off
 command's figures are in ``signoff.rst``. b10 and m11 ran the sign-off's bench and
 mutant checks alone, on the bench with the changed mains runs, and h3 is the
-hand-off of r13.
+hand-off of r13. b11 and m12 ran the same two checks with ``carrier_low`` added to the
+sign-off's list without its hum limits.

@@ -518,3 +518,111 @@ value cancels the hum as well as a moving one.
 
 Not run here: the ``coverage`` and ``gatesim`` checks on the changed bench. The stimulus
 stays at the pins, and the gap and the drift are computed in the testbench alone.
+
+Carrier tracking in the sign-off's list (b11, m12)
+--------------------------------------------------
+
+No run in the sign-off's list checked MAINS_STEP with a carrier on the axes, and mutant
+25 of the draw was expected to show there. It inverts bit 2 of the constant in
+``mean_gain = 3'd4;`` in the Y comb, so that the running mean of the span takes gain 1
+instead of 1/16 for the 16th to 31st span. In a bit-true model run with the
+``carrier_low`` signal, the Y step error with this mutant was 0.0089 bins per sample
+between 180 and 225 ms, against 0.00103 on the RTL.
+
+The bench now takes ``+hum_limit=0``, with which a carrier run still fits and prints the
+hum at the comb input and output but applies neither hum limit, and prints ``hum limit
+not applied in this run``. The step check, the decoding check and the watchdog stay. The
+sign-off's list gained ``carrier_low`` in that form, at the clocks of ``make
+carrier-runs`` (``+core_period_ns=69.44 +sck_half_ns=62.5``), as its eleventh entry. ``make
+carrier-runs`` is unchanged and still runs both carrier runs with every limit.
+
+Run b11 is the sign-off's ``design`` and ``bench`` checks on commit ``6906cdd``. All 14
+and 16 items pass, and the new run prints the figures of b8 (largest step error -0.00086
+bins per sample, hum left 0.532, 0.612 and 0.471, 0.529 in all, 159 bits without error).
+It ends:
+
+.. code-block:: text
+
+   carrier 49.5 Hz: comb output hum is 0.5294 of its input
+   carrier 49.5 Hz: hum limit not applied in this run
+   carrier 49.5 Hz: offset 282, 159 bits checked after alignment, 0 errors
+   BENCH PASS
+
+.. table:: Run times of b11 (Verilator wall time from each run's log, idle machine)
+
+   ===============================  ========
+   Run                              Time (s)
+   ===============================  ========
+   workload                         2.97
+   fsk                              1.59
+   frontend                         0.68
+   chain                            0.88
+   mains_low                        4.74
+   mains_high                       4.90
+   spi                              0.21
+   symbols                          1.30
+   resets, seed 1                   0.62
+   resets, seed 2                   0.64
+   carrier_low, hum limit off       7.36
+   all                              25.9
+   ===============================  ========
+
+The ``bench`` check took 34 s with the build. The machine was idle, so these times are
+not comparable with the 42 s of b10 under load. The ten earlier runs took 18.5 s
+together, and the new one adds 40% to that.
+
+Mutant 25 is not caught. On a scratch copy of ``rtl/`` outside the repository, a second
+copy of the comb canceller with the mutation was instantiated by ``u_comb_y`` alone. The
+bench was built on it with Verilator, as the sign-off builds it, and with the simulator,
+as ``make carrier-runs`` does. The new entry passed in both, with the same figures:
+
+.. code-block:: text
+
+   carrier 49.5 Hz: 2070 MAINS_STEP reads in sets 3657 to 5725 (142.9 to 223.6 ms), largest error -0.00086 bins per sample
+   carrier 49.5 Hz: axis 1 hum 722.6 LSB in, 443.4 LSB out, 0.6136 of its input (as read: 751.7 in, 514.9 out, 1034 and 1035 sets)
+   carrier 49.5 Hz: comb output hum is 0.5298 of its input
+   carrier 49.5 Hz: hum limit not applied in this run
+   carrier 49.5 Hz: offset 282, 159 bits checked after alignment, 0 errors
+   BENCH PASS
+
+The reason is that MAINS_STEP reads the step of the X axis, since the core connects
+``mains_step_x`` to the register file, and the register table of the interface
+specification (Registers) does not say which axis it is. The step check therefore sees
+X alone, whose step is the same with and without the mutant. A scratch copy of the bench
+printed the steps of all three combs from inside the chip every millisecond. The
+sign-off does not allow that in the bench itself, so it was never committed. On the RTL
+the Y step stayed within 0.00103 bins per sample over the window. With the mutant it was
+0.00237 off from 206 ms and -0.00886 from 217 ms, as in the model. Y was thus outside the
+step limit for the last 18 ms of the window, which moved its hum from 0.612 to 0.614. Over
+eight periods (to 304 ms) the mutant's Y step reached 0.022 off and its Y hum 0.849,
+against 0.639 on the RTL, and both decoded 320 bits without an error. That scratch run
+overran the bench's record of fit values and failed on it, so its figures are only a
+guide. The mutant shows in the Y hum alone, whose limit is the listed miss.
+
+Run m12 is the sign-off's ``mutants`` check on the same commit. It took 748 s and gave
+the scores and survivors of m11. The sign-off's run of mutant 25 is the new entry, with
+the figures of the scratch build above.
+
+.. code-block:: text
+
+   OPEN  mutants      3 of 4 items passed, 748 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+           note: survivor 25 (all): rtl/comb_canceller.sv:711: bit 2 of a constant inverted in
+           'mean_gain = 3'd4;', in the logic of u_core.u_comb_y.mean_gain (Yosys's $mux, pin B, bit 2 of 3)
+
+.. table:: Mutants before (m11, ``af7895c``) and after (m12, ``6906cdd``) the new entry
+
+   ===============  ===========  ===========================  ===========  ===========================
+   Draw             m11 caught   m11 survivors                m12 caught   m12 survivors
+   ===============  ===========  ===========================  ===========  ===========================
+   all modules      23 of 30     1, 6, 7, 16, 17, 23, 25      23 of 30     1, 6, 7, 16, 17, 23, 25
+   control logic    18 of 20     96, 109                      18 of 20     96, 109
+   ===============  ===========  ===========================  ===========  ===========================
+
+``make carrier-runs`` on the same tree, under the simulator, printed the figures of b8
+and failed both runs on the hum (``BENCH FAIL: carrier 49.5 Hz: hum not cancelled on axis
+0``, and the same at 60.5 Hz), as it must while the miss stands.
+
+Not run here: the ``coverage`` and ``gatesim`` checks with the new entry. The ``gatesim``
+check repeats every entry of the list on both netlists from four starts, and how long a
+224 ms carrier run takes at gate level was not measured.
