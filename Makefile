@@ -343,9 +343,10 @@ test-shift-ir-cut:
 	@grep -q 'Check connectivity failed' $(CHECKS_DIR)/shift_ir.log || \
 	  { echo "$@: FAIL, the grid was not found cut"; exit 1; }
 
-# Mains tracking with the workload carrier: two runs of the top-level bench kept out of the
-# sign-off's list, because they fail the hum limit (signoff/pending) and a failing run there
-# stops the coverage, mutant and gate-level checks from counting anything
+# Mains tracking with the workload carrier: the two runs of the top-level bench with the hum
+# limit, kept out of the sign-off's list because they fail it (signoff/pending) and a failing
+# run there stops the coverage, mutant and gate-level checks from counting anything. The list
+# holds carrier_low with the hum limit left out.
 CARRIER_DIR := build/carrier
 CARRIER_RUNS := carrier_low carrier_high
 .PHONY: carrier-runs
