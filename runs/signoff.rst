@@ -389,3 +389,72 @@ A release allows no open item, so the mutant score over all modules fails it. Th
 extra DRC rules were left out, as a release does above 10,000 cells. Every other check
 passed, gatesim 20 of 20 and the record among them.
 
+
+make signoff again (s3)
+-----------------------
+
+Run s3 is ``make signoff`` on commit ``e8067cf`` in the main checkout with an empty build
+folder, on a machine whose build caches were empty. It repeated s2 exactly: ``SIGNOFF
+OPEN`` with 29 passed and only the mutant score open (23 of 30), setup 0.76297 ns and
+hold 0.1142 ns, 59,878 synthesized cells, 5.32 mW, and every project check with the
+figures of s2. Its hand-off read-back gave 44 passed, 0 failed and 3 not judged, as h4.
+The whole run took 34 minutes.
+
+New pairing rule (r14)
+----------------------
+
+Run r14 is ``make signoff`` on the RTL of ``6473475`` (the comb canceller's new pairing
+rule, ``tracker.rst`` t5), again in the main checkout. Synthesis gave 59,580 cells (298
+fewer), and the layout closed timing in every mode and corner, but the sign-off failed
+the capacitance limit on one net and the record::
+
+    FAIL  electrical   25 of 28 items passed, 120 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_regs.comb_settings[7]$_DFFE_PN1P_/Q 316.9 fF (at most 300)
+    FAIL  record       14 of 16 items passed, 0 s
+            fail excepted_endpoints: 63315, recorded as 63333 (within 0.02)
+            fail power_mw: 5.5186, recorded as 5.3241 (within 0.106)
+    SIGNOFF FAIL touladi (not signed off): 27 passed; failed: electrical, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The net is the output of COMB_CFG bit 7 in the register file, a scan flop of the
+smallest drive. It feeds an inverter and a flop beside it, a buffer 0.3 mm away and the
+Y canceller's copy of the setting about 1.2 mm away, with no buffer on the long branch.
+The ECO stage repairs capacitance on wires estimated from global routing with the
+layers' nominal capacitance, with a margin of 15%. At 316.9 fF the routed nominal
+capacitance is 283 fF (316.9 / 1.12), while the repair had left at most 255 fF (300 /
+1.15) in its estimate, so the estimate fell at least 11% short. The margin now covers
+the 12% of the slow corner and that shortfall, 25% for capacitance and slew
+(``6a12934``). The record fails because the design changed: power rose 3.7% and the
+excepted endpoints moved by 18, so the next full run is recorded with ``--record``.
+Setup was 0.676 ns and hold 0.113 ns. The project's checks passed on r14 (stagger 3.33
+ns at the fast corner, shift IR 10.57 and 9.95 mV, hold buffers 1.67%, utilization
+56.3%); its hand-off was stopped.
+
+Margin for long nets (r15) and the record
+-----------------------------------------
+
+Run r15 is ``make signoff`` on commit ``4206f13`` in the main checkout: the pairing rule of
+r14, the ECO margin of 25%, and the bench with ``carrier_low`` in the sign-off's list
+(b11). The ECO stage found 11 capacitance violations in its estimate (4 in r14) and
+inserted 37 buffers in 33 nets, and the sign-off passed the capacitance limit::
+
+    PASS  electrical   28 of 28 items passed, 102 s
+    PASS  bench        16 of 16 items passed, 90 s
+    PASS  gatesim      22 of 22 items passed, 371 s
+    OPEN  mutants      3 of 4 items passed, 698 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    FAIL  record       14 of 16 items passed, 0 s
+            fail excepted_endpoints: 63315, recorded as 63333 (within 0.02)
+            fail power_mw: 5.5186, recorded as 5.3241 (within 0.106)
+    SIGNOFF FAIL touladi (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Setup slack 0.676 ns, hold 0.113 ns, 5.52 mW, 59,580 synthesized cells and 1,346,600
+um2 of cells. In control logic 19 of 20 mutants were caught: the drawn mutant 109 now
+sits on the new clear of ``fall_good`` (its constant inverted, so a rising crossing
+marks the falling period accepted) and ``mains_high`` catches it; 96 survives. The
+seven survivors over all modules are those of m12. The project's checks passed with the
+figures of r14, and the hand-off read-back gave 44 passed, 0 failed and 3 not judged.
+
+The figures moved with the design (power by 3.7%, mostly from the new netlist and the
+ECO's buffers; we did not split the two), so ``signoff run signoff/touladi.toml
+--record`` ran once on the same layout and wrote ``runs/signoff.csv``. It ended
+``SIGNOFF OPEN`` with 28 passed and only the mutant score open, with the figures above.
