@@ -454,7 +454,7 @@ marks the falling period accepted) and ``mains_high`` catches it; 96 survives. T
 seven survivors over all modules are those of m12. The project's checks passed with the
 figures of r14, and the hand-off read-back gave 44 passed, 0 failed and 3 not judged.
 
-The figures moved with the design (power by 3.7%, mostly from the new netlist and the
-ECO's buffers; we did not split the two), so ``signoff run signoff/touladi.toml
+The figures moved with the design (power by 3.7%, which r14 already gave before the ECO
+margin changed, so it came with the new netlist; we did not trace it further), so ``signoff run signoff/touladi.toml
 --record`` ran once on the same layout and wrote ``runs/signoff.csv``. It ended
 ``SIGNOFF OPEN`` with 28 passed and only the mutant score open, with the figures above.
