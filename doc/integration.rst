@@ -2,7 +2,7 @@ Integration notes
 =================
 
 touladi is a complete die: a 2,780 um square in IHP SG13G2 with a ring of 64
-pads, ten SRAMs and about 52,000 standard cells in an L-shaped core. The board
+pads, ten SRAMs and about 60,000 standard cells in an L-shaped core. The board
 or package reaches it only at its bond pads. The core runs on one 1.2 V supply
 and the pads on a separate I/O supply. Ports, registers and their behaviour
 are in the interface specification. Each figure below names the run that made
@@ -35,12 +35,12 @@ signal pad is an ``sg13g2_IOPadIn`` or an ``sg13g2_IOPadOut16mA`` and sits on
 both supplies. The order of the pads along each side is in the pinout file
 and in the floorplan section of the specification.
 
-The static drop of the core grid, fed at the core supply pads, was 0.10%
-(1.21 mV on VDD) on the testbench's sustained workload, which draws 5.39 mW
-(sign-off run r7, layout r5). At 1.25 times that workload's power the
-hand-off maps give 1.49 mV on VDD and 1.26 mV on VSS, and in scan shift at
-1.25 times its power, with half the scan flops toggling, 10.20 mV and 9.89 mV
-(h1, the hand-off of r5). The limit is 24 mV a rail. The shift figures come
+The static drop of the core grid, fed at the core supply pads, was 0.106%
+(1.27 mV on VDD) on the testbench's sustained workload, which draws 5.52 mW
+(run s4). At 1.25 times that workload's power the
+hand-off maps give 1.43 mV on VDD and 1.25 mV on VSS, and in scan shift at
+1.25 times its power, with half the scan flops toggling, 10.57 mV and 9.95 mV
+(h5, the hand-off of s4). The limit is 24 mV a rail. The shift figures come
 from the layout tool's power, which reads low (see Known limitations).
 
 Board timing
@@ -87,9 +87,9 @@ The status pins and ``irq`` come from flops on ``clk`` and never glitch, so
 the host may sample them at any time. The SPI frame rules (chip select to
 clock, time between frames) are in the interface specification, SPI frames.
 
-Every mode and corner closed on the layout of r5 (sign-off run r7). The worst
-setup slack is 0.697 ns (functional mode, slow corner) and the worst hold
-slack 0.068 ns (shift, fast corner).
+Every mode and corner closed on the layout of s4. The worst setup slack is
+0.676 ns (functional mode, slow corner) and the worst hold slack 0.113 ns
+(functional mode, fast corner).
 
 Reset
 -----
@@ -258,21 +258,22 @@ Known limitations
    ==========================================================  ==================================  =========
    Limitation                                                  Figure                              Run
    ==========================================================  ==================================  =========
-   Not signed off: the mutant score over all modules is open   23 of 30 caught, bar 26             s2
+   Not signed off: the mutant score over all modules is open   23 of 30 caught, bar 26             s4
    Hum left with the workload carrier on all axes (limit 0.1)  0.45 to 0.64 at 140 to 225 ms;      b8
                                                                0.07 to 0.18 after 1 s (model)
    Mains tracking on an axis whose offset keeps one polarity:
-   an extra crossing or a stale period of the other polarity   coarse value up to 0.11 off         review
+   an extra crossing from a strong third harmonic              coarse value up to 0.11 off         review
    (comb specification, Known limits)                          (float model of the rule)
+   MAINS_STEP shows the step of X alone                        Y and Z seen only by their hum      b11
    The timing model has no on-chip variation in it, so with
-   the constraints' derates it reads optimistic at the ports   up to 0.393 ns (slow corner)        h4
+   the constraints' derates it reads optimistic at the ports   up to 0.335 ns (slow corner)        h5
    The timing model covers operation only, and ports timed
    by ``set_max_delay`` alone (``rst_n``, straps, status,
    ``irq``, scan ports) carry the clock latency in their arcs  not compared                        h1
    Output pads: 10 pF is inside their delay tables (15 pF)
    but over their Liberty's capacitance and slew limits        listed at sign-off                  r7
    Gap from group 1 to group 2 at the fast corner, on the
-   routed extraction                                           3.25 ns against 3 ns                s2
+   routed extraction                                           3.33 ns against 3 ns                s4
    The shift IR check takes its power from the layout tool,
    which gives the scan flop half of OpenROAD's figure         10.20 mV, 11.45 mV with OpenROAD    h1
    DRC without the kit's extra rules, and 795 markers where
@@ -280,10 +281,10 @@ Known limitations
    ==========================================================  ==================================  =========
 
 The model's optimism is the gap between its port slack and the flat netlist's
-when both are timed with the constraints' 5% derates. In h4 (the hand-off of
-s2) it was at most 0.393 ns at the slow corner, 0.274 ns at the typical and
-0.205 ns at the fast one, each time at the check of ``spi_cs_n`` (0.373, 0.262
-and 0.197 ns in h1). Without
+when both are timed with the constraints' 5% derates. In h5 (the hand-off of
+s4) it was at most 0.335 ns at the slow corner, 0.237 ns at the typical and
+0.180 ns at the fast one, each time at the check of ``spi_cs_n`` (0.393, 0.274
+and 0.205 ns in h4). Without
 derates on either side the two agree within 0.027 ns. Where a port has less
 margin than that, time the die from the netlist and SPEF instead.
 

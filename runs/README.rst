@@ -50,6 +50,12 @@ placed in the core.
    h4    ef633cd  hand-off, s2 layout       n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
    b11   6906cdd  testbench                 n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    m12   6906cdd  mutants                   n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   s3    e8067cf  make signoff, repeat      +0.763    0.00      +0.114      0           0      1,345,430      ``signoff.rst``
+   t5    2895fdd  unit bench, bench         n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
+   r14   2895fdd  sign-off                  +0.676    0.00      +0.113      0           0      1,346,500      ``signoff.rst``
+   r15   4206f13  sign-off, record          +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
+   s4    e2a1ccd  make signoff, new clone   +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
+   h5    e2a1ccd  hand-off, s4 layout       n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -64,4 +70,6 @@ the extracted wires, and r10 was stopped after its timing checks. The sign-off
 command's figures are in ``signoff.rst``. b10 and m11 ran the sign-off's bench and
 mutant checks alone, on the bench with the changed mains runs, and h3 is the
 hand-off of r13. b11 and m12 ran the same two checks with ``carrier_low`` added to the
-sign-off's list without its hum limits.
+sign-off's list without its hum limits. s3 repeated s2 on a machine with empty build
+caches, in the main checkout. r14 failed the capacitance limit on one net and the record;
+its area is rounded, since its report was not kept.

@@ -153,3 +153,18 @@ slow, typical and fast corners) not judged. The timer found 44 unannotated drive
 pad to bond pad nets, in each of the nine mode and corner runs, and 70,840 instances in
 both netlists.
 
+
+h5: make handoff in s4
+----------------------
+
+``make signoff`` of s4 (commit ``e2a1ccd``, the comb canceller's new pairing rule and
+the ECO margin of 25%) went on to ``make handoff`` on its own layout. Every view was
+written, and the read-back gave 44 comparisons passed, none failed, and 3 not judged:
+the model's optimism with derates, now 0.335, 0.237 and 0.180 ns at the slow, typical
+and fast corners (0.393, 0.274 and 0.205 ns in h4), each at the setup check of
+``spi_cs_n``. Without derates the model and the netlist agree within 0.026 ns at the
+ports. Both netlists hold 70,707 instances, the SPEF of each corner equals the
+sign-off's line by line (the date line aside), the 12,537 scan flops are all on the
+chains and the shift simulation passes 24 of 24 chain passes. The IR maps give 1.43 mV
+on VDD and 1.25 mV on VSS at 1.25 times the workload's power, and 10.57 and 9.95 mV in
+shift. We did not look into why the optimism fell with the new layout.

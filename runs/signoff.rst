@@ -458,3 +458,36 @@ The figures moved with the design (power by 3.7%, which r14 already gave before 
 margin changed, so it came with the new netlist; we did not trace it further), so ``signoff run signoff/touladi.toml
 --record`` ran once on the same layout and wrote ``runs/signoff.csv``. It ended
 ``SIGNOFF OPEN`` with 28 passed and only the mutant score open, with the figures above.
+
+make signoff (s4)
+-----------------
+
+Run s4 is ``make signoff`` in a fresh clone of commit ``e2a1ccd``, with an empty build
+folder: synthesis to GDS, the sign-off, the project's checks and the hand-off (h5,
+``handoff.rst``). It rebuilt the layout of r15 and ended::
+
+    PASS  bench        16 of 16 items passed, 87 s
+            note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+    PASS  electrical   28 of 28 items passed, 102 s
+    PASS  gatesim      22 of 22 items passed, 444 s
+    OPEN  mutants      3 of 4 items passed, 832 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 1227 s
+    PASS  lvs          26 of 26 items passed, 1420 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN touladi (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Setup slack 0.676 ns, hold 0.113 ns, 5.52 mW on the workload, IR drop 0.106% (1.27 mV),
+59,580 synthesized cells, coverage 97.6% of lines and 96.9% of branches, and 19 of 20
+mutants in control logic (96 survives). The seven survivors over all modules are those
+of m12, each with its reason in ``signoff/pending``. The project's checks on the same
+layout::
+
+    scan-shift: PASS, 24 of 24 chain passes, chains of 2051 to 2110 flops at 25 ns, delay cells at 0.25 and 0.6 ns
+    reset-x: PASS, 0 of 11 control outputs unknown in the 3 us after a 1.3 us reset from an all-unknown start, on the netlist
+    utilization: PASS, 1346537 um2 of cells, 56.3% of the free area against the 52% start (at most 60%)
+    chain-order: PASS, 6 chains of 2110 2110 2107 2108 2051 2051 flops, spread 2.8% (limit 5%)
+    hold-buffers: PASS, 2152 cells named hold*, 22450 um2 of 1346537 um2, 1.67% (limit 8%)
+    stagger: PASS, slow corner, gaps 8.27, 7.88 and 4.47 ns (at least 3.0), skews 0.22, 0.15 and 0.16 ns (at most 0.6)
+    stagger: PASS, fast corner, gaps 3.53, 3.33 and 16.07 ns (at least 3.0), skews 0.11, 0.11 and 0.11 ns (at most 0.6)
+    shift-ir: PASS, VDD 10.57 mV, VSS 9.95 mV at 1.25 times the shift power (limit 24 mV a rail)
