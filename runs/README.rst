@@ -56,6 +56,7 @@ placed in the core.
    r15   4206f13  sign-off, record          +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
    s4    e2a1ccd  make signoff, new clone   +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
    h5    e2a1ccd  hand-off, s4 layout       n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
+   v4    e2a1ccd  release run, s4 layout    +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -72,4 +73,5 @@ mutant checks alone, on the bench with the changed mains runs, and h3 is the
 hand-off of r13. b11 and m12 ran the same two checks with ``carrier_low`` added to the
 sign-off's list without its hum limits. s3 repeated s2 on a machine with empty build
 caches, in the main checkout. r14 failed the capacitance limit on one net and the record;
-its area is rounded, since its report was not kept.
+its area is rounded, since its report was not kept. v4 is the release run
+(``--release``) on the layout of s4.

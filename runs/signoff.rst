@@ -491,3 +491,22 @@ layout::
     stagger: PASS, slow corner, gaps 8.27, 7.88 and 4.47 ns (at least 3.0), skews 0.22, 0.15 and 0.16 ns (at most 0.6)
     stagger: PASS, fast corner, gaps 3.53, 3.33 and 16.07 ns (at least 3.0), skews 0.11, 0.11 and 0.11 ns (at most 0.6)
     shift-ir: PASS, VDD 10.57 mV, VSS 9.95 mV at 1.25 times the shift power (limit 24 mV a rail)
+
+Release run on s4
+-----------------
+
+``signoff run signoff/touladi.toml --release`` ran once on the layout of s4 in its clone
+(commit ``e2a1ccd``). It ended as the release runs on s1 and s2::
+
+    PASS  bench        16 of 16 items passed, 302 s
+            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      22 of 22 items passed, 1201 s
+    FAIL  mutants      3 of 4 items passed, 1640 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL touladi (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+A release allows no open item, so the mutant score over all modules fails it. Every other
+check passed. The kit's extra DRC rules were left out, as a release does above 10,000
+cells. The run took 34 minutes, beside a run of the CI on a clean clone, and its bench
+runs took 45 s in all.
