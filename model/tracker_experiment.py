@@ -128,8 +128,8 @@ def crossing_jitter(duration=1.0, seed=1):
     return lines
 
 
-def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1, hold_z=False):
-    amplitude = workload.SIGNAL_AMPLITUDE if carrier else (0.0, 0.0, 0.0)
+def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1, hold_z=False, scale=1.0):
+    amplitude = tuple(scale * value for value in workload.SIGNAL_AMPLITUDE) if carrier else (0.0, 0.0, 0.0)
     words, bits = workload.workload(duration, seed=seed, mains=frequency, amplitude=amplitude)
     cic, channel = model.front_end_direct(words)
     quiet_words, _ = workload.workload(duration, seed=seed, mains=frequency, amplitude=amplitude,
@@ -174,6 +174,7 @@ def main():
                         help="COMB_CFG values to run (default 0x0030, 0x00B3 and 0x0084)")
     parser.add_argument("--no-carrier", action="store_true", help="hum and noise only")
     parser.add_argument("--hold-z", action="store_true", help="stop the fine loop of Z")
+    parser.add_argument("--carrier-scale", type=float, default=1.0, help="carrier amplitude relative to the workload's")
     parser.add_argument("--jitter", action="store_true", help="zero-crossing jitter and the span mean only")
     arguments = parser.parse_args()
     settings = arguments.cfg or [0x0030, 0x00B3, 0x0084]
@@ -185,7 +186,7 @@ def main():
         return
 
     lines = [f"{arguments.duration:.2f} s of the workload signal, "
-             f"{'no carrier' if arguments.no_carrier else 'BPSK carrier 3000, 2000, 1200 LSB'}, "
+             f"{'no carrier' if arguments.no_carrier else 'BPSK carrier %.0f, %.0f, %.0f LSB' % tuple(arguments.carrier_scale * value for value in workload.SIGNAL_AMPLITUDE)}, "
              f"{'Z fine loop held, ' if arguments.hold_z else ''}"
              f"figures over the last {arguments.window:.0f} ms",
              f"{'case':22} {'COMB_CFG':>8} {'within 0.002':>12} {'largest step error X, Y, Z':>28} "
@@ -193,7 +194,7 @@ def main():
     for name, frequency, mains60 in CASES:
         for comb_cfg in settings:
             result = run_case(frequency, mains60, arguments.duration, comb_cfg, not arguments.no_carrier,
-                              hold_z=arguments.hold_z)
+                              hold_z=arguments.hold_z, scale=arguments.carrier_scale)
             figures = summary(result, frequency, arguments.window)
             setting = "0x%04x" % comb_cfg
             acquired = "never" if figures["acquired_ms"] is None else f"{figures['acquired_ms']:.1f} ms"
@@ -204,11 +205,13 @@ def main():
             lines.append(f"{name:22} {setting:>8} {acquired:>12} {largest:>28} {mean:>28} {ratios:>20} "
                          f"{figures['checked']:>6} {errors:>6}")
             print(lines[-1], flush=True)
-            tag = f"{frequency:.1f}_{comb_cfg:04x}{'_hum' if arguments.no_carrier else ''}{'_held' if arguments.hold_z else ''}"
+            tag = (f"{frequency:.1f}_{comb_cfg:04x}{'_hum' if arguments.no_carrier else ''}"
+                   f"{'_held' if arguments.hold_z else ''}{'' if arguments.carrier_scale == 1.0 else '_scaled'}")
             np.savetxt(output / f"tracker_steps_{tag}.txt", np.round(result["steps"] * 16384).astype(int), fmt="%d")
 
     text = "\n".join(lines) + "\n"
-    name = "tracker" + ("_hum" if arguments.no_carrier else "") + ("_held" if arguments.hold_z else "")
+    name = ("tracker" + ("_hum" if arguments.no_carrier else "") + ("_held" if arguments.hold_z else "")
+            + ("" if arguments.carrier_scale == 1.0 else "_scaled"))
     (output / (name + ".txt")).write_text(text)
     print(text, end="")
 
