@@ -56,6 +56,7 @@ placed in the core.
    r15   4206f13  sign-off, record          +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
    s4    e2a1ccd  make signoff, new clone   +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
    h5    e2a1ccd  hand-off, s4 layout       n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
+   t6    71a9223  model, carrier level      n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
    v4    e2a1ccd  release run, s4 layout    +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 

@@ -227,3 +227,38 @@ With the workload carrier the three axes cross both ways, and the model's tracke
 experiment on ``2895fdd`` (``--duration 1.0 --cfg 0x00B3``) gives the figures of the
 comb specification's table unchanged: hum left 0.110, 0.183 and 0.073 at 49.5 Hz and
 0.115, 0.101 and 0.080 at 60.5 Hz, and 1,872 and 1,824 bits without error.
+
+Hum left against the carrier's level (t6)
+-----------------------------------------
+
+The carrier runs of the testbench miss the hum limit with the workload carrier (b8,
+0.45 to 0.64 between 140 and 225 ms). To separate the template's settling from the
+carrier share that it learns, the model's tracker experiment on ``71a9223`` ran the same
+signal with the carrier at an eighth of its level (375, 250 and 150 LSB) and at full
+level, at ``COMB_CFG`` 0x00B3::
+
+    python3 model/tracker_experiment.py --duration 0.225 --window 85 --cfg 0x00B3 [--carrier-scale 0.125]
+    python3 model/tracker_experiment.py --duration 1.0 --cfg 0x00B3 --carrier-scale 0.125
+
+.. table:: Hum left at the comb output, X, Y and Z (reference model)
+
+   ==============  ======  ===========================  ===========================  ==============
+   Carrier         Mains   140 to 225 ms                last 200 ms of 1 s           Bits, errors
+                                                                                     (1 s)
+   ==============  ======  ===========================  ===========================  ==============
+   workload        49.5    0.534, 0.610, 0.474          0.110, 0.183, 0.073          1,872, 0
+   workload        60.5    0.607, 0.622, 0.430          0.115, 0.101, 0.080          1,824, 0
+   an eighth       49.5    0.510, 0.462, 0.473          0.011, 0.007, 0.009          1,110, 0
+   an eighth       60.5    0.481, 0.462, 0.466          0.016, 0.016, 0.015          639, 0
+   ==============  ======  ===========================  ===========================  ==============
+
+The full-level figures at 1 s are those of the comb specification. In the testbench's
+window the hum left hardly depends on the carrier's level, so there it measures the
+template still settling at a gain of 2^-3 after the coarse loads of the first 100 ms.
+After 1 s it scales with the carrier, as the share that the template learns should:
+a link an eighth of the workload's level meets the limit of a tenth on every axis and
+decodes without error, while the workload's level leaves up to 0.18 on Y. The miss
+therefore has two parts, the settling time, which no run that the testbench can afford
+covers, and the learned carrier at the workload's level. Neither is changed here. With
+an eighth of the carrier the model decoded no bit within 225 ms, so the testbench's
+carrier runs keep the workload's level.
