@@ -626,3 +626,9 @@ and failed both runs on the hum (``BENCH FAIL: carrier 49.5 Hz: hum not cancelle
 Not run here: the ``coverage`` and ``gatesim`` checks with the new entry. The ``gatesim``
 check repeats every entry of the list on both netlists from four starts, and how long a
 224 ms carrier run takes at gate level was not measured.
+
+The later full runs took the new entry through every check: in r15 and s4
+(``signoff.rst``) ``gatesim`` passed 22 of 22 items in 371 and 444 s, ``coverage``
+passed (97.6% of lines, 96.9% of branches), and the bench's runs took 41 s in all
+beside the other checks of s4. The interface specification now says that MAINS_STEP is
+the step of X.
