@@ -262,11 +262,11 @@ class CombCanceller:
 
     def push_cic(self, sample):
         # Two one-pole low-pass sections
-        first_level = self.first_sum >> 5
-        self.first_sum = signed(self.first_sum + sample - first_level, 22)
-        self.second_sum = signed(self.second_sum + first_level - self.level, 22)
+        first_level = self.first_sum >> 6
+        self.first_sum = signed(self.first_sum + sample - first_level, 23)
+        self.second_sum = signed(self.second_sum + first_level - self.level, 23)
         level_prev = self.level
-        self.level = self.second_sum >> 5
+        self.level = self.second_sum >> 6
         level = self.level
 
         # Crossings with hysteresis

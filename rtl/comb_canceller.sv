@@ -128,9 +128,9 @@ module comb_canceller (
 
   logic [1:0]         cic_pipe;
   logic signed [15:0] cic_in;
-  logic signed [21:0] first_sum;
+  logic signed [22:0] first_sum;
   logic signed [16:0] first_level;
-  logic signed [21:0] second_sum;
+  logic signed [22:0] second_sum;
   logic signed [16:0] level;
   logic signed [16:0] level_prev;
   logic               below;
@@ -530,23 +530,23 @@ module comb_canceller (
   assign mains_step = step[25:10];
 
   // Fundamental filter
-  assign first_level = first_sum[21:5];
-  assign level = second_sum[21:5];
+  assign first_level = first_sum[22:6];
+  assign level = second_sum[22:6];
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       cic_pipe <= 2'd0;
       cic_in <= 16'sd0;
-      first_sum <= 22'sd0;
-      second_sum <= 22'sd0;
+      first_sum <= 23'sd0;
+      second_sum <= 23'sd0;
     end else begin
       cic_pipe <= {cic_pipe[0], cic_valid};
       if (cic_valid) begin
         cic_in <= cic_sample;
       end
       if (cic_pipe[0]) begin
-        first_sum <= first_sum + {{6{cic_in[15]}}, cic_in} - {{5{first_level[16]}}, first_level};
-        second_sum <= second_sum + {{5{first_level[16]}}, first_level} - {{5{level[16]}}, level};
+        first_sum <= first_sum + {{7{cic_in[15]}}, cic_in} - {{6{first_level[16]}}, first_level};
+        second_sum <= second_sum + {{6{first_level[16]}}, first_level} - {{6{level[16]}}, level};
       end
     end
   end

@@ -108,19 +108,38 @@ def one_polarity_offset(cic, mains60):
     return 40 - max(levels[len(levels) // 4:])
 
 
-def crossing_count(cic, mains60):
-    """Crossings of each polarity that the model's coarse measurement takes."""
+def crossing_count(cic, mains60, start=0):
+    """Crossings of each polarity that the model's coarse measurement takes from sample start on."""
     counts = {True: 0, False: 0}
 
     class Counter(touladi_model.CombCanceller):
         def crossing(self, rising, time):
-            counts[rising] += 1
+            counts[rising] += time >> 8 >= start
             super().crossing(rising, time)
 
     comb = Counter(bool(mains60), 0x30)
     for value in cic:
         comb.push_cic(int(value))
     return counts[True], counts[False]
+
+
+def worst_third_phase(frequency, mains60, ratio):
+    """Phase of a third harmonic, in 1 degree steps, that leaves the model's coarse value
+    furthest from the truth after 0.6 s on an axis with rising crossings only."""
+    count = 15360
+    t = np.arange(count) / RATE
+    fundamental = LOW[0][1] * np.sin(2 * np.pi * frequency * t)
+    worst = (-1.0, 0.0)
+    for degree in range(360):
+        phase = np.radians(degree)
+        cic = word(fundamental + ratio * LOW[0][1] * np.sin(6 * np.pi * frequency * t + phase))
+        cic = word(cic + one_polarity_offset(cic, mains60))
+        comb = touladi_model.CombCanceller(bool(mains60), 0x30)
+        for value in cic:
+            comb.push_cic(int(value))
+        error = abs(comb.coarse / 16384.0 - frequency / 50.0)
+        worst = max(worst, (error, phase))
+    return worst[1]
 
 
 def settle_sets(steps, target, tolerance):
@@ -172,8 +191,9 @@ def main():
             cic = word(cic + one_polarity_offset(cic, mains60))
             rising, falling = crossing_count(cic, mains60)
             if name.startswith("missed"):
+                # Half a period, because the filter's lag spreads a longer dip over two crossings
                 period = int(round(RATE / frequency))
-                cic[2560:2560 + period] -= 100
+                cic[2560:2560 + period // 2] -= 100
                 missed, _ = crossing_count(cic, mains60)
                 print("%s: %d rising crossings, %d without the dip" % (name, missed, rising))
                 failures += missed != rising - 1
@@ -235,6 +255,44 @@ def main():
         print("%s: %d sets differ from the model" % (name, different))
         failures += different > 0
         failures += wander > 0.002
+
+    # A flat-topped mains on an axis with one polarity: the third harmonic can make two humps
+    # with a dip between them at the top of the filtered wave, and a dip below the hysteresis
+    # re-arms the detector for an extra crossing on the second hump. The harmonic phase is the
+    # one at which the model's coarse value ends furthest from the truth.
+    for name, frequency, mains60, ratio in (("third495", 49.5, 0, 0.36), ("third605", 60.5, 1, 0.33)):
+        count = 25600
+        start = count - 2560
+        rng = np.random.default_rng(int(frequency * 10) + 13)
+        phase = worst_third_phase(frequency, mains60, ratio)
+        t = np.arange(count) / RATE
+        low = LOW[0][1] * (np.sin(2 * np.pi * frequency * t) + ratio * np.sin(6 * np.pi * frequency * t + phase))
+        high = tones(frequency, HIGH, count, rng)
+        channel = word(high + rng.normal(0, 20.0, count))
+        cic = word(low + high + rng.normal(0, 20.0, count))
+        cic = word(cic + one_polarity_offset(cic, mains60))
+        rising, falling = crossing_count(cic, mains60, 2560)
+        periods = (count - 2560) * frequency / RATE
+        print("%s: third harmonic %.2f of the fundamental at %.0f degrees, %d rising and %d falling crossings "
+              "in %.1f periods after 100 ms" % (name, ratio, np.degrees(phase), rising, falling, periods))
+        failures += falling > 0 or rising > periods + 1
+        output = simulate(name, cic, channel, mains60, 0x30)
+        if output is None:
+            return 1
+        comb, steps = output
+        target = frequency / 50.0
+        sets = settle_sets(steps, target, 0.002)
+        wander = np.max(np.abs(steps[start:] / 16384.0 - target))
+        rejection = 10 * np.log10(harmonic_power(channel, frequency, HIGH, start)
+                                  / harmonic_power(comb, frequency, HIGH, start))
+        print("%s: within 0.002 bins from set %d (%.1f ms), largest error after %.0f ms %.5f bins, "
+              "harmonic rejection %.1f dB" % (name, sets, 1000.0 * sets / RATE, 1000.0 * start / RATE,
+                                             wander, rejection))
+        np.savetxt(os.path.join(BUILD, name + "_step.txt"), steps, fmt="%d")
+        different = mismatches(output, model(cic, channel, mains60, 0x30))
+        print("%s: %d sets differ from the model" % (name, different))
+        failures += different > 0
+        failures += sets > 2048 or wander > 0.001 or rejection < 20
 
     print("COMB UNIT %s" % ("PASS" if failures == 0 else "FAIL"))
     return 1 if failures else 0
