@@ -262,11 +262,11 @@ class CombCanceller:
 
     def push_cic(self, sample):
         # Two one-pole low-pass sections
-        first_level = self.first_sum >> 6
-        self.first_sum = signed(self.first_sum + sample - first_level, 23)
-        self.second_sum = signed(self.second_sum + first_level - self.level, 23)
+        first_level = self.first_sum >> 5
+        self.first_sum = signed(self.first_sum + sample - first_level, 22)
+        self.second_sum = signed(self.second_sum + first_level - self.level, 22)
         level_prev = self.level
-        self.level = self.second_sum >> 6
+        self.level = self.second_sum >> 5
         level = self.level
 
         # Crossings with hysteresis
@@ -296,6 +296,8 @@ class CombCanceller:
     def crossing(self, rising, time):
         stamp = self.stamp[rising]
         elapsed = (time - stamp) & 0xFFFFFF if stamp is not None else 0
+        if stamp is not None and elapsed < PERIOD_SHORTEST << 8:
+            return
         good = stamp is not None and PERIOD_SHORTEST << 8 <= elapsed < (PERIOD_LONGEST + 1) << 8
         self.stamp[rising] = time
         other = self.last_period[not rising]

@@ -128,9 +128,9 @@ module comb_canceller (
 
   logic [1:0]         cic_pipe;
   logic signed [15:0] cic_in;
-  logic signed [22:0] first_sum;
+  logic signed [21:0] first_sum;
   logic signed [16:0] first_level;
-  logic signed [22:0] second_sum;
+  logic signed [21:0] second_sum;
   logic signed [16:0] level;
   logic signed [16:0] level_prev;
   logic               below;
@@ -156,6 +156,9 @@ module comb_canceller (
   logic               fall_stamped;
   logic [17:0]        period_new;
   logic               period_good;
+  logic               period_short;
+  logic               period_ignored;
+  logic               crossing_early;
   logic [17:0]        rise_period;
   logic [17:0]        fall_period;
   logic               rise_good;
@@ -530,23 +533,23 @@ module comb_canceller (
   assign mains_step = step[25:10];
 
   // Fundamental filter
-  assign first_level = first_sum[22:6];
-  assign level = second_sum[22:6];
+  assign first_level = first_sum[21:5];
+  assign level = second_sum[21:5];
 
   always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       cic_pipe <= 2'd0;
       cic_in <= 16'sd0;
-      first_sum <= 23'sd0;
-      second_sum <= 23'sd0;
+      first_sum <= 22'sd0;
+      second_sum <= 22'sd0;
     end else begin
       cic_pipe <= {cic_pipe[0], cic_valid};
       if (cic_valid) begin
         cic_in <= cic_sample;
       end
       if (cic_pipe[0]) begin
-        first_sum <= first_sum + {{7{cic_in[15]}}, cic_in} - {{6{first_level[16]}}, first_level};
-        second_sum <= second_sum + {{6{first_level[16]}}, first_level} - {{6{level[16]}}, level};
+        first_sum <= first_sum + {{6{cic_in[15]}}, cic_in} - {{5{first_level[16]}}, first_level};
+        second_sum <= second_sum + {{5{first_level[16]}}, first_level} - {{5{level[16]}}, level};
       end
     end
   end
@@ -585,6 +588,8 @@ module comb_canceller (
   assign coarse_doubled = {coarse_remainder, 1'b0};
   assign crossing_time = {crossing_sample, quotient[7:0]};
   assign elapsed = crossing_time - (crossing_rising ? rise_time : fall_time);
+  assign period_short = elapsed[23:8] < PERIOD_SHORTEST;
+  assign crossing_early = (crossing_rising ? rise_stamped : fall_stamped) && period_short;
   assign span = {1'b0, period_new} + (!span_paired ? {1'b0, period_new} :
                                       crossing_rising ? {1'b0, fall_period} : {1'b0, rise_period});
 
@@ -659,6 +664,7 @@ module comb_canceller (
       fall_stamped <= 1'b0;
       period_new <= 18'd0;
       period_good <= 1'b0;
+      period_ignored <= 1'b0;
       rise_period <= 18'd0;
       fall_period <= 18'd0;
       rise_good <= 1'b0;
@@ -666,17 +672,21 @@ module comb_canceller (
       rise_alone <= 1'b0;
       fall_alone <= 1'b0;
     end else if (coarse_state == COARSE_PERIOD) begin
+      // A crossing sooner than the shortest period after the last one of its polarity is
+      // ignored, so that a dip in a flat-topped wave cannot split a period
       period_new <= elapsed[17:0];
       period_good <= (crossing_rising ? rise_stamped : fall_stamped) &&
-                     (elapsed[23:8] >= PERIOD_SHORTEST) && (elapsed[23:8] <= PERIOD_LONGEST);
-      if (crossing_rising) begin
+                     !period_short && (elapsed[23:8] <= PERIOD_LONGEST);
+      period_ignored <= crossing_early;
+      if (crossing_rising && !crossing_early) begin
         rise_time <= crossing_time;
         rise_stamped <= 1'b1;
-      end else begin
+      end
+      if (!crossing_rising && !crossing_early) begin
         fall_time <= crossing_time;
         fall_stamped <= 1'b1;
       end
-    end else if (coarse_state == COARSE_SPAN) begin
+    end else if (coarse_state == COARSE_SPAN && !period_ignored) begin
       // The other polarity's period pairs only with the next period of this one, so a
       // polarity that stops crossing leaves no stale period in the spans
       if (crossing_rising) begin

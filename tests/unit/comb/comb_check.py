@@ -123,25 +123,6 @@ def crossing_count(cic, mains60, start=0):
     return counts[True], counts[False]
 
 
-def worst_third_phase(frequency, mains60, ratio):
-    """Phase of a third harmonic, in 1 degree steps, that leaves the model's coarse value
-    furthest from the truth after 0.6 s on an axis with rising crossings only."""
-    count = 15360
-    t = np.arange(count) / RATE
-    fundamental = LOW[0][1] * np.sin(2 * np.pi * frequency * t)
-    worst = (-1.0, 0.0)
-    for degree in range(360):
-        phase = np.radians(degree)
-        cic = word(fundamental + ratio * LOW[0][1] * np.sin(6 * np.pi * frequency * t + phase))
-        cic = word(cic + one_polarity_offset(cic, mains60))
-        comb = touladi_model.CombCanceller(bool(mains60), 0x30)
-        for value in cic:
-            comb.push_cic(int(value))
-        error = abs(comb.coarse / 16384.0 - frequency / 50.0)
-        worst = max(worst, (error, phase))
-    return worst[1]
-
-
 def settle_sets(steps, target, tolerance):
     outside = np.nonzero(np.abs(steps / 16384.0 - target) > tolerance)[0]
     return 0 if len(outside) == 0 else int(outside[-1]) + 1
@@ -191,9 +172,8 @@ def main():
             cic = word(cic + one_polarity_offset(cic, mains60))
             rising, falling = crossing_count(cic, mains60)
             if name.startswith("missed"):
-                # Half a period, because the filter's lag spreads a longer dip over two crossings
                 period = int(round(RATE / frequency))
-                cic[2560:2560 + period // 2] -= 100
+                cic[2560:2560 + period] -= 100
                 missed, _ = crossing_count(cic, mains60)
                 print("%s: %d rising crossings, %d without the dip" % (name, missed, rising))
                 failures += missed != rising - 1
@@ -258,24 +238,30 @@ def main():
 
     # A flat-topped mains on an axis with one polarity: the third harmonic can make two humps
     # with a dip between them at the top of the filtered wave, and a dip below the hysteresis
-    # re-arms the detector for an extra crossing on the second hump. The harmonic phase is the
-    # one at which the model's coarse value ends furthest from the truth.
-    for name, frequency, mains60, ratio in (("third495", 49.5, 0, 0.36), ("third605", 60.5, 1, 0.33)):
+    # re-arms the detector for a second crossing on the second hump. Each case takes the
+    # harmonic phase, in 1 degree steps, at which the detector sees the most crossings, and
+    # must see at least one and a half a period.
+    for name, frequency, mains60, ratio in (("third495", 49.5, 0, 0.36), ("third605", 60.5, 1, 0.5)):
         count = 25600
         start = count - 2560
         rng = np.random.default_rng(int(frequency * 10) + 13)
-        phase = worst_third_phase(frequency, mains60, ratio)
         t = np.arange(count) / RATE
-        low = LOW[0][1] * (np.sin(2 * np.pi * frequency * t) + ratio * np.sin(6 * np.pi * frequency * t + phase))
         high = tones(frequency, HIGH, count, rng)
         channel = word(high + rng.normal(0, 20.0, count))
-        cic = word(low + high + rng.normal(0, 20.0, count))
-        cic = word(cic + one_polarity_offset(cic, mains60))
-        rising, falling = crossing_count(cic, mains60, 2560)
+        noise = rng.normal(0, 20.0, count)
         periods = (count - 2560) * frequency / RATE
-        print("%s: third harmonic %.2f of the fundamental at %.0f degrees, %d rising and %d falling crossings "
-              "in %.1f periods after 100 ms" % (name, ratio, np.degrees(phase), rising, falling, periods))
-        failures += falling > 0 or rising > periods + 1
+        found = []
+        for degree in range(360):
+            wave = np.sin(2 * np.pi * frequency * t) + ratio * np.sin(6 * np.pi * frequency * t + np.radians(degree))
+            cic = word(LOW[0][1] * wave + high + noise)
+            cic = word(cic + one_polarity_offset(cic[:15360], mains60))
+            rising, falling = crossing_count(cic[:15360], mains60, 2560)
+            found.append((rising, -degree, cic))
+        rising, degree, cic = max(found, key=lambda entry: entry[:2])
+        rising, falling = crossing_count(cic, mains60, 2560)
+        print("%s: third harmonic %.2f of the fundamental at %d degrees, %d rising and %d falling crossings "
+              "in %.1f periods after 100 ms" % (name, ratio, -degree, rising, falling, periods))
+        failures += falling > 0 or rising < 1.5 * periods
         output = simulate(name, cic, channel, mains60, 0x30)
         if output is None:
             return 1
