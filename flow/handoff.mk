@@ -63,10 +63,15 @@ handoff-views:
 	  $(HANDOFF_WORK)/nominal.spef > $(HANDOFF_DIR)/touladi_$(corner).spef;)
 	rm $(HANDOFF_WORK)/nominal.spef
 
-# Chip model of each corner, one timer run a corner
+# Chip model of each corner, one timer run a corner, then the derates put into its setup and hold arcs
 	$(foreach corner,$(HANDOFF_CORNERS),CORNER=$(corner) CORNER_LIBS="$(call corner_libs,$(corner))" \
-	  HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/handoff/timing_model.tcl \
-	  > $(HANDOFF_WORK)/model_$(corner).log 2>&1 || { echo "handoff: model of $(corner) failed"; exit 1; };)
+	  HANDOFF_DIR=$(HANDOFF_DIR) PLAIN_MODEL=$(HANDOFF_WORK)/model_$(corner)_plain.lib \
+	  CHECK_SLACKS=$(HANDOFF_WORK)/model_$(corner)_arcs.txt \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/handoff/timing_model.tcl \
+	  > $(HANDOFF_WORK)/model_$(corner).log 2>&1 && \
+	  python3 flow/handoff/derate_model.py $(HANDOFF_WORK)/model_$(corner)_plain.lib \
+	  $(HANDOFF_WORK)/model_$(corner)_arcs.txt $(HANDOFF_DIR)/touladi_$(corner).lib >> $(HANDOFF_WORK)/model_$(corner).log \
+	  || { echo "handoff: model of $(corner) failed"; exit 1; };)
 
 # IR drop of both workloads
 	CORNER=typ_1p20V_25C CORNER_LIBS="$(call corner_libs,typ_1p20V_25C)" HANDOFF_DIR=$(HANDOFF_DIR) \
