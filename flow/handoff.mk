@@ -93,8 +93,13 @@ handoff-check:
 	  flow/handoff/check_timing.tcl > $(HANDOFF_WORK)/timing_$(mode)_$(corner).log 2>&1;))
 	python3 flow/handoff/board.py $(HANDOFF_DIR)/touladi.lef $(HANDOFF_WORK)/board.v
 	-$(foreach corner,$(HANDOFF_CORNERS),CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) BOARD_NETLIST=$(HANDOFF_WORK)/board.v \
-	  RESULTS=$(HANDOFF_WORK)/model_$(corner).tsv $(OPENROAD) -threads $(THREADS) -no_splash -exit \
-	  flow/handoff/check_model.tcl > $(HANDOFF_WORK)/check_model_$(corner).log 2>&1;)
+	  MODEL_LIB=$(HANDOFF_DIR)/touladi_$(corner).lib MODEL_VIEW=model_derated RESULTS=$(HANDOFF_WORK)/model_$(corner).tsv \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/handoff/check_model.tcl \
+	  > $(HANDOFF_WORK)/check_model_$(corner).log 2>&1; \
+	  CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) BOARD_NETLIST=$(HANDOFF_WORK)/board.v \
+	  MODEL_LIB=$(HANDOFF_WORK)/model_$(corner)_plain.lib MODEL_VIEW=model RESULTS=$(HANDOFF_WORK)/model_plain_$(corner).tsv \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/handoff/check_model.tcl \
+	  > $(HANDOFF_WORK)/check_model_plain_$(corner).log 2>&1;)
 	-HANDOFF_DIR=$(HANDOFF_DIR) RESULTS=$(HANDOFF_WORK)/netlist_pg.tsv $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  flow/handoff/check_netlist.tcl > $(HANDOFF_WORK)/netlist_pg.log 2>&1
 	HANDOFF_GDS=$(HANDOFF_DIR)/touladi.gds $(KLAYOUT) -zz -r flow/handoff/read_gds.py > $(HANDOFF_WORK)/gds.log 2>&1

@@ -25,9 +25,6 @@ class Table:
     def add(self, view, figure, value, reference, passed, note=""):
         self.rows.append([view, figure, value, reference, "pass" if passed else "FAIL", note])
 
-    def note(self, view, figure, value, reference, note):
-        self.rows.append([view, figure, value, reference, "not judged", note])
-
     def fail(self, view, figure, reason):
         self.rows.append([view, figure, "unreadable", "", "FAIL", reason])
 
@@ -106,25 +103,36 @@ def check_model(table, handoff):
         try:
             netlist = read_tsv(handoff / "work" / f"timing_func_{corner}.tsv")
             model = read_tsv(handoff / "work" / f"model_{corner}.tsv")
+            model.update(read_tsv(handoff / "work" / f"model_plain_{corner}.tsv"))
         except (OSError, ValueError, KeyError) as error:
             table.fail("Liberty, LEF", f"ports {corner}", str(error))
             continue
+
+        # The writer's model and the netlist, both without derates
         pairs = [(check, value, model.get(("model", corner, check))) for (view, _, check), value in netlist.items()
                  if view == "netlist"]
         missing = [check for check, _, value in pairs if value is None]
         differences = [(abs(value - reference), check) for check, reference, value in pairs if value is not None]
         worst, where = max(differences) if differences else (float("inf"), "none")
-        table.add("Liberty, LEF", f"port slack {corner}, {len(differences)} checks", f"{worst:.3f} ns apart",
+        table.add("Liberty, LEF", f"writer's model {corner}, {len(differences)} checks", f"{worst:.3f} ns apart",
                   "netlist, no derates", worst <= MODEL_NS and not missing and bool(differences),
                   f"worst at {where}" + (f", {len(missing)} missing" if missing else ""))
 
-        # The model carries no derates, so with the constraints' derates it reads optimistic
-        gaps = [(model[("model_derated", corner, check)] - value, check) for (view, _, check), value in netlist.items()
-                if view == "netlist_derated" and ("model_derated", corner, check) in model]
-        if gaps:
-            gap, where = max(gaps)
-            table.note("Liberty, LEF", f"model optimism with derates {corner}", f"{gap:.3f} ns",
-                       "netlist, derated", f"worst at {where}")
+        # The hand-off model as an integrator times it, against the derated netlist. Only optimism fails.
+        for side in ("setup", "hold"):
+            pairs = [(check, value, model.get(("model_derated", corner, check)))
+                     for (view, _, check), value in netlist.items()
+                     if view == "netlist_derated" and check.startswith(side + " ")]
+            missing = [check for check, _, value in pairs if value is None]
+            gaps = [(value - reference, check) for check, reference, value in pairs if value is not None]
+            optimism, where = max(gaps) if gaps else (float("inf"), "none")
+            pessimism, there = max((-gap, check) for gap, check in gaps) if gaps else (0.0, "none")
+            note = f"worst at {where}, " + (f"pessimism up to {pessimism:.3f} ns at {there}" if pessimism >= 0.0005
+                                            else "no pessimism")
+            table.add("Liberty, LEF", f"model optimism with derates, {side} {corner}",
+                      f"{round(optimism, 3) + 0.0:.3f} ns", f"netlist, derated, {len(gaps)} ports",
+                      optimism <= MODEL_NS and not missing and bool(gaps),
+                      note + (f", {len(missing)} missing" if missing else ""))
 
 
 def check_layout(table, handoff, settings):
@@ -242,8 +250,7 @@ def main():
     lines = [f"Read-back of {handoff} against {signoff}, run {report.get('name', '')}",
              f"Tolerances: slack {SLACK_NS} ns against the sign-off, {MODEL_NS} ns between model and netlist, "
              f"{100 * POWER_SHARE:.0f}% on power", "", text, "",
-             f"{sum(row[4] == 'pass' for row in table.rows)} passed, {len(failures)} failed, "
-             f"{sum(row[4] == 'not judged' for row in table.rows)} not judged"]
+             f"{sum(row[4] == 'pass' for row in table.rows)} passed, {len(failures)} failed"]
     (handoff / "readback.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if failures else 0
