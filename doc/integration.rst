@@ -250,6 +250,62 @@ The extraction rules of the kit hold one nominal model. As at sign-off, the
 slow and fast SPEF take its capacitance times 1.12 and 0.88, which they carry
 in their ``*C_UNIT`` line, and the resistance is the same at every corner.
 
+Timing model
+~~~~~~~~~~~~
+
+Each ``touladi_<corner>.lib`` holds the die as one cell in operation. The
+data inputs have setup and hold arcs to the clock pins that capture them, and
+every output has a clock-to-output arc over loads of 1 to 15 pF. The arcs are
+taken at the constraints' 1.0 ns input transition, at the clock pins as well,
+and do not follow the board's slew.
+
+The setup and hold arcs already hold the sign-off's 5% on-chip variation. The
+timer writes its model without derates whatever the session sets, so each of
+these arcs is then moved by the slack that the derates take off the flat paths
+behind it, for each data edge and clock edge. The clock-to-output arcs carry
+no derates, because one table serves both the early and the late path, and
+take them at the board. Time the model with the chip's own derates on its
+cell delays, whatever the board uses for its own cells and wires, and with
+none on its checks::
+
+    set chip [get_lib_cells touladi_slow_1p08V_125C/touladi]
+    set_timing_derate -early 0.95 -cell_delay $chip
+    set_timing_derate -late 1.05 -cell_delay $chip
+    set_timing_derate -early 1.0 -cell_check $chip
+    set_timing_derate -late 1.0 -cell_check $chip
+
+The chip's functional constraints, read at the board, set the same. A board
+that derates its checks must still leave the chip's at 1.0, or the setup and
+hold arcs are derated twice. Without the cell delay derates the model reads
+0.38 ns optimistic at ``spi_miso`` (slow corner).
+
+Timed this way at a board-level top with the functional constraints, the model
+gave the port slacks of the flat netlist with SPEF and the same derates, as
+the table shows. The figures come from run h6-model, ``make handoff-views``
+and ``make handoff-check`` on the s4 layout (commit ``e2a1ccd``) with the
+hand-off scripts of commit ``a5c7c8e``. Optimism is the model's slack less the
+netlist's, and the read-back fails a corner and check whose optimism exceeds
+0.05 ns.
+
+.. table:: Chip model against the flat netlist, both with derates, 20 ports a check (h6-model)
+
+   ===============  ==============  =============  =================
+   Corner           Setup optimism  Hold optimism  Largest pessimism
+   ===============  ==============  =============  =================
+   slow_1p08V_125C  0.000 ns        0.024 ns       below 0.001 ns
+   typ_1p20V_25C    0.000 ns        0.019 ns       below 0.001 ns
+   fast_1p32V_m40C  0.000 ns        0.016 ns       below 0.001 ns
+   ===============  ==============  =============  =================
+
+The setup and hold arcs agree to the picosecond because each was moved by the
+flat slack of its own paths, so the comparison mainly shows that the arcs, the
+clock edges and the board's derates fit together. The shift does not depend
+on the board's input delays, which are never derated. The hold optimism is at
+``spi_miso`` in every corner, where the early path reads the same table as
+the late one (0.026, 0.020 and 0.016 ns without derates). The writer's own
+model stays in the hand-off's ``work/`` folder and agrees with the netlist
+within 0.026 ns when neither has derates.
+
 Known limitations
 -----------------
 
@@ -265,8 +321,8 @@ Known limitations
    an extra crossing from a strong third harmonic              coarse value up to 0.11 off         review
    (comb specification, Known limits)                          (float model of the rule)
    MAINS_STEP shows the step of X alone                        Y and Z seen only by their hum      b11
-   The timing model has no on-chip variation in it, so with
-   the constraints' derates it reads optimistic at the ports   up to 0.335 ns (slow corner)        h5
+   The timing model's arcs hold the 1.0 ns input transition
+   of the constraints and do not follow the board's slew       not measured                        h6-model
    The timing model covers operation only, and ports timed
    by ``set_max_delay`` alone (``rst_n``, straps, status,
    ``irq``, scan ports) carry the clock latency in their arcs  not compared                        h1
@@ -279,14 +335,6 @@ Known limitations
    DRC without the kit's extra rules, and 795 markers where
    each bond pad meets its I/O cell not counted                0 violations otherwise              r7
    ==========================================================  ==================================  =========
-
-The model's optimism is the gap between its port slack and the flat netlist's
-when both are timed with the constraints' 5% derates. In h5 (the hand-off of
-s4) it was at most 0.335 ns at the slow corner, 0.237 ns at the typical and
-0.180 ns at the fast one, each time at the check of ``spi_cs_n`` (0.393, 0.274
-and 0.205 ns in h4). Without
-derates on either side the two agree within 0.027 ns. Where a port has less
-margin than that, time the die from the netlist and SPEF instead.
 
 The scan flop's power was compared on the functional workload: for
 ``scan_head_0`` the layout tool gives 2.46 uW and OpenROAD, as at sign-off,

@@ -168,3 +168,71 @@ sign-off's line by line (the date line aside), the 12,537 scan flops are all on 
 chains and the shift simulation passes 24 of 24 chain passes. The IR maps give 1.43 mV
 on VDD and 1.25 mV on VSS at 1.25 times the workload's power, and 10.57 and 9.95 mV in
 shift. We did not look into why the optimism fell with the new layout.
+
+
+h6-model: the chip model with derates
+-------------------------------------
+
+Run h6-model is ``make handoff-views`` and ``make handoff-check`` on the s4 layout
+(commit ``e2a1ccd``, read from its release build) with the hand-off scripts of
+commit ``a5c7c8e``, into a folder of its own::
+
+    make handoff-views HANDOFF_DIR=/var/cache/touladi-model/handoff \
+        FINAL_DIR=/var/cache/touladi-release4/main/build/final \
+        FLOW_DIR=/var/cache/touladi-release4/main/build/flow \
+        SIGNOFF_DIR=/var/cache/touladi-release4/main/build/signoff/touladi THREADS=4
+
+and ``make handoff-check`` with the same variables.
+
+The views took 4 minutes 35 seconds and the read-back 3 minutes 39 seconds.
+
+Up to h5 the model's optimism against derated flat timing was only listed. Its cause
+is that a setup or hold arc is one number, the data path less the clock latency, and
+a cell delay derate at the board does not touch a check arc at all. In h5 the model
+timed with and without derates gave the same slack at every input. The timer's model
+writer also drops every ``set_timing_derate`` of its session: a typical-corner model
+written with 2.0 and 0.5 derates on cells, wires and checks held exactly the values of
+the one without. Each setup and hold arc is therefore moved after writing by the
+slack that the derates take off the flat paths behind it, for each data edge and
+clock edge (95 tables a corner, at most 0.525, 0.341 and 0.238 ns at the slow, typical
+and fast corners, each at ``scan_in[5]``). The clock-to-output arcs are left as
+written, since one table serves early and late paths, and take the 5% at the board.
+The functional SDC the model is written from has no ``set_driving_cell``; its 1.0 ns
+input transition at every input, clocks included, goes into the arcs, and the board
+times with the same constraints, so it biases none of the figures below.
+
+The read-back now times the hand-off model as an integrator does (5% cell delay
+derates on the chip, none on its checks) and compares it port by port with the derated
+netlist, setup and hold apart. Optimism over 0.05 ns fails. The writer's model is still
+compared without derates.
+
+.. table:: Worst optimism of the model against the derated netlist, 20 ports a check
+
+   ===============  ============  ============  ===================  ===================
+   Corner           Setup, h5     Hold, h5      Setup, h6-model      Hold, h6-model
+   ===============  ============  ============  ===================  ===================
+   slow_1p08V_125C  0.335 ns      0.285 ns      0.000 ns             0.024 ns
+   typ_1p20V_25C    0.237 ns      0.192 ns      0.000 ns             0.019 ns
+   fast_1p32V_m40C  0.180 ns      0.139 ns      0.000 ns             0.016 ns
+   ===============  ============  ============  ===================  ===================
+
+In h6-model no port reads more than 0.001 ns pessimistic, and the hold figure is at
+``spi_miso`` in each corner, as without derates. The h5 columns are the new comparison
+run on the results of h5 (a copy of its views, its ``model_<corner>.tsv`` also standing
+for the writer's model), which failed as it should::
+
+    Liberty, LEF  model optimism with derates, setup slow_1p08V_125C  0.335 ns  netlist, derated, 20 ports  FAIL  worst at setup spi_cs_n, no pessimism
+    44 passed, 6 failed
+
+The read-back of h6-model ends with 50 comparisons passed and none failed::
+
+    Liberty, LEF  writer's model slow_1p08V_125C, 40 checks           0.026 ns apart  netlist, no derates         pass  worst at hold spi_miso
+    Liberty, LEF  model optimism with derates, setup slow_1p08V_125C  0.000 ns        netlist, derated, 20 ports  pass  worst at setup adc_data[2], no pessimism
+    Liberty, LEF  model optimism with derates, hold slow_1p08V_125C   0.024 ns        netlist, derated, 20 ports  pass  worst at hold spi_miso, no pessimism
+    50 passed, 0 failed
+
+Timed with no derate on its cell delays, the same model read 0.384 ns optimistic at
+the setup of ``spi_miso`` (slow corner), so the board's derate on the chip is needed.
+Every other row equals h5's. Not checked: the ports timed by ``set_max_delay`` alone,
+whose arcs were moved in the same way but are still not compared, and a board whose
+input transition differs from the constraints' 1.0 ns.
