@@ -361,9 +361,18 @@ refused, and one missed crossing on an axis with both polarities pairs again at 
        49.5 Hz gives periods of about 417 samples and a coarse value 0.11 off; the
        testbench's harmonic with the X carrier gives up to 0.019.
      - high
-     - Not fixed in this release. Accepting a period only next to an agreeing one of the
-       same polarity removed the hum-alone case in the review model but left 0.004 to
-       0.008 with the carrier. Known limit in the specification; no testbench run.
+     - Fixed: a crossing sooner than the shortest accepted period (366 samples) after the
+       last taken crossing of its polarity is ignored, in the specification, the model
+       and the RTL. In the bit-true model the split came from a third harmonic of 0.4 of
+       the fundamental at 49.5 Hz and 0.5 at 60.5 Hz in a narrow band of phases, and
+       then no span was ever taken (the coarse value was never set). Comb unit cases
+       ``third495`` (0.36) and ``third605`` (0.50), at the phase with the most
+       crossings, failed on the old rule (0.110 and 0.079 off after 1 s) and pass on the
+       new (acquired in 66 and 54 ms). Left: where the humps are nearly equal, noise picks
+       the hump (one phase of 180 at 0.3 and 49.5 Hz, 0.0070 off at times), and with the
+       workload carrier an axis with one polarity fails at nearly every phase whatever
+       the harmonic, which is S3. The top-level testbench has no such case (its 40 s
+       budget is spent), so the unit testbench covers it.
    * - R2
      - The other polarity's period in a sum never ages out, so an axis that stops
        crossing one way keeps its error: 0.0001 to 0.0012 off with a steady mains,

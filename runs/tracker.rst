@@ -262,3 +262,65 @@ therefore has two parts, the settling time, which no run that the testbench can 
 covers, and the learned carrier at the workload's level. Neither is changed here. With
 an eighth of the carrier the model decoded no bit within 225 ms, so the testbench's
 carrier runs keep the workload's level.
+
+Extra crossings on a flat-topped wave (t8)
+------------------------------------------
+
+The second review of the span rule (R1) found with a float model that on an axis with
+one polarity a third harmonic splits each period. We ran the case in the bit-true model
+first. ``model/crossing_experiment.py`` puts a 4,600 LSB fundamental, a third harmonic
+of 0.1 to 0.5 of it at 180 phases, 20 LSB of noise and an offset that leaves the
+filtered fundamental 40 LSB above zero on one axis, for 1 s, and counts the phases
+whose coarse value is more than 0.002 off at any time in the second half. On the model
+of ``427bde3`` (the old rule)::
+
+    mains  ratio  phases off  worst phase  rising  falling  periods  coarse error
+     49.5   0.30           1          334      49        0     49.5        0.0070
+     49.5   0.40           1          332      98        0     49.5        0.9900
+     49.5   0.50           1          332      98        0     49.5        0.9900
+     60.5   0.50           2          318     120        0     60.5        1.2100
+
+At 0.4 and 0.5 the detector found two crossings a period, the period split into one of
+about 100 samples, refused, and one of about 417, and since a refused period breaks a
+row of one polarity no span was ever taken. The coarse value stayed at zero, shown as
+0.99 and 1.21 off. The fault needs the two humps close to equal height, so only 2 to 4
+degrees of phase show it. The workload's own ratio (0.33 at the ADC) is just under it.
+
+A filter that keeps the dip from forming was tried first (``37c6219``, two sections at
+64 Hz). It removed the split up to 0.5, but it also lowers the fundamental against a
+constant offset, from 0.82 to 0.53 of it at 60.5 Hz, and in the testbench's 60.5 Hz
+run the one-polarity Y axis then crossed nowhere and kept 1.30 of its hum. The fix
+that went in (``6a2a559``) acts on the split itself: a crossing less than 366 samples
+after the last taken crossing of its polarity is ignored. The same run on it gives
+no split and no phase off from 0.4 up::
+
+     49.5   0.30           1          334      49        0     49.5        0.0070
+     49.5   0.40           0            0      49        0     49.5        0.0001
+     49.5   0.50           0            0      49        0     49.5        0.0001
+     60.5   0.50           0          320     120        0     60.5        0.0002
+
+The phase left at 0.3 and 49.5 Hz has no extra crossing. There the humps are nearly
+equal and the noise decides on which of them the crossing falls, so the old and the
+new rule give the same 0.0070. Two comb unit cases keep the fault: ``third495`` (0.36)
+and ``third605`` (0.50), at the phase where the detector finds the most crossings (90
+and 110 in 44.5 and 54.5 periods).
+
+.. table:: Comb unit cases with a flat-topped wave
+
+   ===========  ===================================  ===================================
+   Case         Old rule (``427bde3``)               New rule (``6a2a559``)
+   ===========  ===================================  ===================================
+   third495     never within 0.002, 0.110 off after  within 0.002 from 65.9 ms, 0.00025
+                1 s, 1.7 dB                          after 900 ms, 57.8 dB
+   third605     never within 0.002, 0.079 off after  within 0.002 from 54.1 ms, 0.00028
+                1 s, 2.2 dB                          after 900 ms, 61.1 dB
+   ===========  ===================================  ===================================
+
+Every other unit case gives its old figures and matches the model set by set
+(``carrier505`` still misses at 17.2 dB), and the testbench passes 16 of 16, its mains
+runs unchanged (hum left 0.0493 and 0.0385). With the unshaped 3,000 LSB carrier
+(``--carrier 3000``) an axis with one polarity fails at nearly every phase under both
+rules, with coarse errors of 0.006 to 0.018 at a ratio of 0.1 and up to 0.095 (new) or
+0.113 (old) at 0.5, because the carrier at the filter output is larger than the 40 LSB
+margin. That is the known limit S3 and is not changed. The top-level testbench has no
+flat-topped case, since its 40 s are spent.

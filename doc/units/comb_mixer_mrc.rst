@@ -141,7 +141,12 @@ filter outputs either side of zero. A sample counter gives the integer part. The
 of each polarity is the time between two crossings of that polarity, and it is accepted
 between 366 and 640 samples (40 to 70 Hz). That takes every mains frequency of both
 ranges (45 to 66 Hz) and refuses both twice and half the period of any of them, so a
-missed crossing gives a refused period, not a doubled one. A crossing in the first 256
+missed crossing gives a refused period, not a doubled one. A crossing that comes less
+than 366 samples after the last taken crossing of its polarity is ignored. It starts no
+period and retires no period of the other polarity. On an axis with one polarity the
+crossings lie near the top of the wave, where a third harmonic can make two humps with a
+dip between them, and a dip below the hysteresis would otherwise give a second crossing
+100 to 150 samples after the first and split the period. A crossing in the first 256
 samples after reset starts no period. The span is the sum of the newest period and the
 last period of the other polarity, if that period was accepted and ended after the
 previous crossing of the newest polarity, because a
@@ -151,8 +156,8 @@ An offset close to the fundamental's amplitude can keep one polarity from ever p
 the hysteresis, as in the bench's 60.5 Hz run, where Y peaks about 30 LSB above zero.
 So when a second accepted period of one polarity comes in a row with no such period
 of the other, the span is twice the newest period. A period of the other polarity is
-therefore paired once at most with each polarity's next period, and every crossing of
-one polarity retires the other polarity's period. For example, after an accepted
+therefore paired once at most with each polarity's next period, and every taken crossing
+of one polarity retires the other polarity's period. For example, after an accepted
 falling period F1 and then accepted rising periods R1, R2 and R3 with no falling
 crossing between them, the span at R1 is R1 + F1, R2 gives no span, and the span at R3
 is twice R3. A fundamental with both polarities has the other polarity's period within
@@ -260,18 +265,23 @@ model of the rule (not the bit-true model), and no testbench run covers them.
   spans far from the mean would answer both.
 
 A second review of the span rule, again with a float model of the rule, found four more
-cases that the rule gets wrong. The second of them (a period of the other polarity that
-was never retired) is fixed by the pairing rule above, and the unit testbench covers it.
-The other three are not covered by a testbench run and remain.
+cases that the rule gets wrong. The first two (an extra crossing, and a period of the
+other polarity that was never retired) are fixed by the rules above, and the unit
+testbench covers them. The other two are not covered by a testbench run and remain.
 
-- An extra crossing shortens the period after it instead of halving it. On an axis with
-  one polarity the crossings lie near the top of the wave, where a third harmonic can
-  make two humps with a dip between them. At 49.5 Hz with a filtered third harmonic of
-  0.2 of the fundamental, every accepted period was about 417 samples and the coarse
-  value sat on the range clamp, 0.11 off. With the testbench's harmonic and the X
-  carrier about a third of the accepted periods were more than 20 samples off and the
-  coarse value was up to 0.019 off. At 60.5 Hz the shortened period falls below 366
-  samples and is refused.
+- Fixed: an extra crossing split a period. On an axis with one polarity a flat-topped
+  wave puts two humps at the top of the filtered fundamental, and a dip between them
+  below the hysteresis re-armed the detector for a second crossing, so every period
+  was split into one of about 100 samples, refused, and one of about 417. With no span
+  of that polarity ever taken, the coarse value was never set. The bit-true model
+  (``python3 model/crossing_experiment.py``, 1 s, 180 harmonic phases) showed it from a
+  third harmonic of 0.4 of the fundamental at 49.5 Hz and 0.5 at 60.5 Hz, in a narrow
+  band of phases, and the unit cases ``third495`` (0.36) and ``third605`` (0.50) never
+  acquired, 0.110 and 0.079 off after 1 s. A crossing sooner than the shortest period
+  is now ignored, and both cases acquire in 66 and 54 ms. Where the two humps are
+  nearly equal, noise still decides on which of them a crossing is taken, which moves
+  it by the spacing of the humps. In the model that left one phase of 180 at a ratio of
+  0.3 and 49.5 Hz 0.0070 off at times.
 - Fixed: the period of the other polarity in a sum was never retired. Once an axis
   stopped crossing one way, every later span was a sum with the last period of that
   polarity, so its error and the mains frequency of its time stayed in the mean. In the
@@ -286,6 +296,11 @@ The other three are not covered by a testbench run and remain.
   as a first span in the 49.0 Hz case).
 - On an axis with one polarity and the workload carrier the coarse value is also biased,
   by 0.0001 to 0.0007 over 2 s at 60.5 Hz, so the window can miss the true step.
+  Where the fundamental peaks only 40 LSB above zero, the carrier (about 97 LSB rms at
+  the filter output for 3,000 LSB at the input) is larger than that margin. The detector
+  then misses crossings and takes crossings of the other polarity at nearly every
+  harmonic phase, and the coarse value was 0.006 to 0.018 off with a third harmonic of
+  0.1 and up to 0.095 off with 0.5 (``crossing_experiment.py --carrier 3000``).
 
 Per-set schedule
 ~~~~~~~~~~~~~~~~
@@ -515,7 +530,11 @@ channel input only those four harmonics, both with 20 LSB of noise, for 0.3 s wi
 3,201.5 Hz and 2,000 baud to both inputs for 1.2 s. Two last cases run the acquisition
 signal for 1.5 s with an offset on the CIC input that drifts for 300 ms, until the
 filtered fundamental peaks 40 LSB above zero, and then holds, and the step must be
-within 0.002 from 1.4 to 1.5 s. Acquisition is the first set after
+within 0.002 from 1.4 to 1.5 s. Two more run 1 s of a flat-topped fundamental with the
+same offset, a third harmonic of 0.36 of it at 49.5 Hz and of 0.50 at 60.5 Hz, at the
+harmonic phase (in 1 degree steps) where the model's detector finds the most crossings.
+The detector must find at least one and a half crossings a period there, and the step
+must acquire within 80 ms and stay within 0.001. Acquisition is the first set after
 which the step stays within 0.002 bins per sample of ``f / 50``, and rejection is taken
 by projection on the four harmonics over the last 0.1 s, or 0.8 s with the carrier. With
 the carrier that projection also counts the carrier's spectrum near the harmonics (about
@@ -544,6 +563,10 @@ its reference from X to Y.
    polarity (``stale495``)
    Comb, 60.5 Hz, offset drift to one      within 0.0011 from 1.4 to 1.5 s
    polarity (``stale605``)
+   Comb, 49.5 Hz, flat top, one polarity   90 crossings in 44.5 periods, acquired in
+   (``third495``)                          65.9 ms, then within 0.0003, 58 dB
+   Comb, 60.5 Hz, flat top, one polarity   110 crossings in 54.5 periods, acquired in
+   (``third605``)                          54.1 ms, then within 0.0003, 61 dB
    Comb, every case against the model      no set differs
    Comb, zero sweep                        ``clearing`` high for 512 cycles
    Mixer, 2,000 sets, random steps         no mismatch against the Python computation
