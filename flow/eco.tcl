@@ -33,7 +33,8 @@ report_scenes $scenes "Routed"
 # capacitance, so limits are held with a margin that covers both the 12% that the slow corner
 # adds and the estimate's shortfall against the routed extraction (r11: 305.6 fF against 300 on
 # one MRC register output at 15% margin; r14: 316.9 fF on a 1.2 mm COMB_CFG net, at least 11% more
-# than the estimate that the 15% margin left). Only cells are sized or added here. The
+# than the estimate that the 15% margin left; s5: 309.6 fF on an MRC history register output at
+# 25%, 15% over the estimate after the corner's 12%). Only cells are sized or added here. The
 # clock tree stays as built, because the stagger between the scan groups was measured on it.
 set before [dict create]
 foreach inst [$block getInsts] {

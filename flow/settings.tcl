@@ -96,4 +96,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.15
 set eco_hold_margin 0.06
 set eco_capacitance_share 0.12
-set eco_load_margin 25
+set eco_load_margin 35
