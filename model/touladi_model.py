@@ -240,6 +240,7 @@ class CombCanceller:
         self.stamp = {True: None, False: None}
         self.last_period = {True: None, False: None}
         self.alone = {True: False, False: False}
+        self.previous_period = {True: 0, False: 0}
         self.mean_span = 0
         self.mean_count = 0
         self.coarse = 0
@@ -301,13 +302,17 @@ class CombCanceller:
         good = stamp is not None and PERIOD_SHORTEST << 8 <= elapsed < (PERIOD_LONGEST + 1) << 8
         self.stamp[rising] = time
         other = self.last_period[not rising]
+        previous = self.previous_period[rising]
+        self.previous_period[rising] = elapsed
         self.last_period[rising] = elapsed if good else None
         self.last_period[not rising] = None
 
-        # Both polarities, or twice the newest period once a second one comes alone
+        # Both polarities, or twice the newest period once a second one comes alone and
+        # within 1/16 of the one before it
         alone = self.alone[rising]
         self.alone[rising] = good and other is None
-        if not good or (other is None and not alone):
+        agree = abs(elapsed - previous) < previous >> 4
+        if not good or (other is None and not (alone and agree)):
             return
         span = elapsed + (elapsed if other is None else other)
 

@@ -161,6 +161,9 @@ module comb_canceller (
   logic               crossing_early;
   logic [17:0]        rise_period;
   logic [17:0]        fall_period;
+  logic [17:0]        period_previous;
+  logic [17:0]        period_gap;
+  logic               periods_agree;
   logic               rise_good;
   logic               fall_good;
   logic [18:0]        span;
@@ -708,10 +711,14 @@ module comb_canceller (
   // so the mean is close to a plain mean until then. A span takes one period of each
   // polarity, since offset drift moves a period of one polarity. Where an offset keeps one
   // polarity below the hysteresis, the second period in a row without the other makes a
-  // span of twice itself.
+  // span of twice itself, if it is within 1/16 of the period before it. Where a flat top
+  // lets noise pick either of two humps, a period one hump short would otherwise be doubled.
   assign span_paired = crossing_rising ? fall_good : rise_good;
   assign span_alone = crossing_rising ? rise_alone : fall_alone;
-  assign span_taken = period_good && (span_paired || span_alone);
+  assign period_previous = crossing_rising ? rise_period : fall_period;
+  assign period_gap = (period_new > period_previous) ? period_new - period_previous : period_previous - period_new;
+  assign periods_agree = period_gap < {4'd0, period_previous[17:4]};
+  assign span_taken = period_good && (span_paired || (span_alone && periods_agree));
   assign mean_count_next = (mean_count == MEAN_FULL) ? MEAN_FULL : mean_count + 7'd1;
   assign mean_difference = signed'({1'b0, span, 6'd0}) - signed'({1'b0, mean_span});
   assign mean_next = mean_span + 25'(mean_difference >>> mean_gain);

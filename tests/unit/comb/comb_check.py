@@ -123,6 +123,22 @@ def crossing_count(cic, mains60, start=0):
     return counts[True], counts[False]
 
 
+def taken_crossings(cic, mains60):
+    """Times in samples of the crossings that the model's coarse measurement takes."""
+    times = []
+
+    class Recorder(touladi_model.CombCanceller):
+        def crossing(self, rising, time):
+            super().crossing(rising, time)
+            if self.stamp[rising] == time:
+                times.append(time / 256.0)
+
+    comb = Recorder(bool(mains60), 0x30)
+    for value in cic:
+        comb.push_cic(int(value))
+    return np.array(times)
+
+
 def settle_sets(steps, target, tolerance):
     outside = np.nonzero(np.abs(steps / 16384.0 - target) > tolerance)[0]
     return 0 if len(outside) == 0 else int(outside[-1]) + 1
@@ -240,8 +256,13 @@ def main():
     # with a dip between them at the top of the filtered wave, and a dip below the hysteresis
     # re-arms the detector for a second crossing on the second hump. Each case takes the
     # harmonic phase, in 1 degree steps, at which the detector sees the most crossings, and
-    # must see at least one and a half a period.
-    for name, frequency, mains60, ratio in (("third495", 49.5, 0, 0.36), ("third605", 60.5, 1, 0.5)):
+    # must see at least one and a half a period. In third455 a dip ahead of the first hump's
+    # crossing in two periods in a row, every ten periods, moves the crossing to the second
+    # hump, as noise can. That gives a refused period one hump long and then an accepted
+    # period one hump short after an accepted one of the right length, which must not be
+    # doubled.
+    for name, frequency, mains60, ratio in (("third495", 49.5, 0, 0.36), ("third605", 60.5, 1, 0.5),
+                                            ("third455", 45.5, 0, 0.6)):
         count = 25600
         start = count - 2560
         rng = np.random.default_rng(int(frequency * 10) + 13)
@@ -262,6 +283,20 @@ def main():
         print("%s: third harmonic %.2f of the fundamental at %d degrees, %d rising and %d falling crossings "
               "in %.1f periods after 100 ms" % (name, ratio, -degree, rising, falling, periods))
         failures += falling > 0 or rising < 1.5 * periods
+        if name == "third455":
+            times = taken_crossings(cic, mains60)
+            pairs = range(6, len(times) - 2, 10)
+            for first in pairs:
+                for index in (first, first + 1):
+                    position = int(times[index])
+                    cic[position - 120:position - 40] -= 150
+            times = taken_crossings(cic, mains60)
+            lengths = np.diff(times)[times[1:] > 2560]
+            long_periods = int(np.count_nonzero(lengths > touladi_model.PERIOD_LONGEST))
+            short_periods = int(np.count_nonzero(lengths < 0.85 * RATE / frequency))
+            print("%s: %d dips in pairs, %d periods refused as long and %d accepted one hump short"
+                  % (name, 2 * len(pairs), long_periods, short_periods))
+            failures += long_periods != len(pairs) or short_periods != len(pairs)
         output = simulate(name, cic, channel, mains60, 0x30)
         if output is None:
             return 1
