@@ -401,3 +401,67 @@ refused, and one missed crossing on an axis with both polarities pairs again at 
        0.0001 to 0.0007 at 60.5 Hz.
      - low
      - Added to the known limits.
+
+Review of the crossing rule
+---------------------------
+
+The rule that answers R1 (a crossing sooner than the shortest period is ignored) was
+reviewed from the requirements and the comb specification alone, with a float model of
+the rule written from the text, over mains frequencies from 45 to 66 Hz, missed and
+spurious crossings, noise, offset drift, axes switching between one and two
+polarities, start-up and the counter's wrap. The rule was found to fix the split
+periods, to lose no legitimate crossing below 66 Hz, and to change nothing where no
+crossing is early.
+
+.. list-table:: Findings on the crossing rule
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - C1
+     - Near 45 Hz on a flat-topped wave with one polarity, noise at times moves a
+       crossing to the second hump. Two such moves in a row give a refused period a hump
+       long, an accepted one and one a hump short, and the short one was doubled: 0.027
+       to 0.046 off in the float model.
+     - high
+     - Fixed: a period is doubled alone only if it is within 1/16 of the period before
+       it, in the specification, the model and the RTL. In the bit-true model at 45.5
+       Hz with 200 to 300 LSB of noise the worst phase went from 0.05 to 0.09 off to
+       0.013 at most (``crossing_experiment.py``). Unit case ``third455`` moves two
+       crossings in a row every ten periods: 0.032 off after 1 s without the check,
+       within 0.0004 with it.
+   * - C2
+     - The 16-bit sample counter wraps every 2.56 s, so a polarity that returns after a
+       longer absence is measured modulo 65,536 samples: at 60 Hz after 153 periods two
+       spans of 1,024 samples instead of 853 loaded the step 0.0074 off.
+     - low
+     - Not fixed: such a return is rare and the mean forgets it. Known limit in the
+       specification; no testbench run.
+   * - C3
+     - "A second accepted period in a row" could be read three ways (every later period
+       doubled, every second one, or the second one already), with different figures.
+     - medium
+     - The specification now says what the RTL does: an accepted period that finds no
+       period of the other polarity is kept as alone, the next one of the same polarity
+       is doubled if it also finds none, a refused period ends the row, and R3 and R4
+       of the example both give doubled spans. The unit cases ``offset605`` and
+       ``missed605`` compare the RTL with the model set by set.
+   * - C4
+     - The text said both that crossings in the first 256 samples are ignored and that
+       they start no period, which differ where the next crossing is early (20 ms apart
+       in first-span time in a worked case).
+     - low
+     - The specification now says that they are not passed on at all, so they are not a
+       last taken crossing, which is what the RTL does.
+   * - C5
+     - Smaller points left open: whether the 366-sample test uses the fraction, whether
+       the bounds are inclusive, whether the fraction can reach one, whether the pairing
+       rule counts ignored crossings, whether an ignored crossing disarms its polarity,
+       and each section's output scaling.
+     - low
+     - Each is now stated in the specification as the RTL has it: integer parts, both
+       bounds included, the first sample beyond zero (fraction below one), taken
+       crossings only, every crossing found disarms, and the sum shifted right by 5.

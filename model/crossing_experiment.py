@@ -2,7 +2,7 @@
 """Coarse period measurement on an axis with one polarity and a third harmonic.
 
 The CIC input of one axis carries a 4,600 LSB fundamental, a third harmonic of the given
-ratio at every phase in 2 degree steps, 20 LSB of noise and, with --carrier, an unshaped
+ratio at every phase in 2 degree steps, noise (20 LSB rms unless --noise) and, with --carrier, an unshaped
 BPSK carrier at 3,201.5 Hz and 2,000 baud. An offset leaves the filtered fundamental
 peaking 40 LSB above zero, so that only rising crossings pass the hysteresis. For each
 ratio the table gives the phases whose coarse value is more than 0.002 bins per sample off
@@ -55,14 +55,14 @@ def bpsk(amplitude, time, rng):
     return amplitude * polarity[symbols] * np.cos(2 * np.pi * 3201.5 * time)
 
 
-def run(frequency, ratio, phase, carrier, duration, seed=1):
+def run(frequency, ratio, phase, carrier, duration, noise=20.0, seed=1):
     mains60 = frequency > 55.0
     count = int(duration * RATE)
     time = np.arange(count) / RATE
     hum = FUNDAMENTAL * (np.sin(2 * np.pi * frequency * time) + ratio * np.sin(6 * np.pi * frequency * time + phase))
     offset = 40 - levels(np.round(hum), mains60)[count // 4:].max()
     rng = np.random.default_rng(seed)
-    signal = hum + offset + rng.normal(0, 20.0, count)
+    signal = hum + offset + rng.normal(0, noise, count)
     if carrier:
         signal = signal + bpsk(carrier, time, rng)
     recorder = Recorder(mains60, 0x30)
@@ -77,13 +77,17 @@ def main():
     parser.add_argument("--duration", type=float, default=1.0, help="signal length in seconds")
     parser.add_argument("--carrier", type=float, default=0.0, help="BPSK amplitude in LSB")
     parser.add_argument("--ratio", type=float, action="append", help="third harmonic against the fundamental")
+    parser.add_argument("--mains", type=float, action="append", help="mains frequencies in Hz (49.5 and 60.5)")
+    parser.add_argument("--noise", type=float, default=20.0, help="noise in LSB rms at the input")
     arguments = parser.parse_args()
     ratios = arguments.ratio or [0.1, 0.2, 0.3, 0.4, 0.5]
-    lines = [f"{arguments.duration:.1f} s, one polarity, carrier {arguments.carrier:.0f} LSB, 180 phases",
+    lines = [f"{arguments.duration:.1f} s, one polarity, carrier {arguments.carrier:.0f} LSB, "
+             f"noise {arguments.noise:.0f} LSB, 180 phases",
              "mains  ratio  phases off  worst phase  rising  falling  periods  coarse error"]
-    for frequency in (49.5, 60.5):
+    for frequency in arguments.mains or [49.5, 60.5]:
         for ratio in ratios:
-            results = [(degree,) + run(frequency, ratio, np.radians(degree), arguments.carrier, arguments.duration)
+            results = [(degree,) + run(frequency, ratio, np.radians(degree), arguments.carrier, arguments.duration,
+                                       arguments.noise)
                        for degree in range(0, 360, 2)]
             failing = [result for result in results if result[3] > 0.002]
             degree, rising, falling, error = max(results, key=lambda result: result[3])
@@ -93,6 +97,7 @@ def main():
     output = MODEL_DIR.parent / "build" / "model"
     output.mkdir(parents=True, exist_ok=True)
     name = "crossing_carrier.txt" if arguments.carrier else "crossing.txt"
+    print(lines[0])
     (output / name).write_text("\n".join(lines) + "\n")
 
 

@@ -324,3 +324,33 @@ rules, with coarse errors of 0.006 to 0.018 at a ratio of 0.1 and up to 0.095 (n
 0.113 (old) at 0.5, because the carrier at the filter output is larger than the 40 LSB
 margin. That is the known limit S3 and is not changed. The top-level testbench has no
 flat-topped case, since its 40 s are spent.
+
+A review of the new rule (finding C1) then showed that near 45 Hz, where the humps lie
+far apart, noise that moves the crossing to the second hump in two periods in a row
+gives a refused period a hump long, an accepted one of the right length and one a hump
+short, and the short one was doubled. With stronger noise the same experiment shows it
+on ``6a2a559``::
+
+    python3 model/crossing_experiment.py --mains 45.5 --mains 46.5 --ratio 0.4 --ratio 0.6 --noise 200
+    python3 model/crossing_experiment.py --mains 45.5 --mains 46.5 --ratio 0.4 --ratio 0.6 --noise 300
+
+.. table:: Worst coarse error over 180 phases, one polarity, 1 s (reference model)
+
+   ======  =====  ======================  ======================  ======================  ======================
+   Mains   Ratio  200 LSB, ``6a2a559``    200 LSB, ``1070d06``    300 LSB, ``6a2a559``    300 LSB, ``1070d06``
+   ======  =====  ======================  ======================  ======================  ======================
+   45.5    0.4    0.0602                  0.0128                  0.0327                  0.0041
+   45.5    0.6    0.0514                  0.0019                  0.0905                  0.0035
+   46.5    0.4    0.0180                  0.0014                  0.0443                  0.0034
+   46.5    0.6    0.0147                  0.0009                  0.0292                  0.0015
+   ======  =====  ======================  ======================  ======================  ======================
+
+Commit ``1070d06`` doubles a period alone only if it is within 1/16 of the period
+before it. In every row the worst phase is one or two of 180, and what is left comes
+from noise moving single crossings. The unit case ``third455`` makes the fault without
+relying on noise: a dip of 150 LSB ahead of the first hump's crossing in two periods in
+a row, every ten periods, at 45.5 Hz with 0.60 of third harmonic, gives four periods
+refused as long and four accepted a hump short. On ``6a2a559`` the step was 0.032 off
+after 1 s with 5.4 dB of rejection, on ``1070d06`` it is within 0.002 from 70.9 ms and
+0.0004 after 900 ms with 41.5 dB. Every unit case matches the model, and the testbench
+passes 16 of 16 with the mains figures of b10.

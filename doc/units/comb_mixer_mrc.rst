@@ -131,39 +131,50 @@ therefore measure the period coarsely on the fundamental, taken from the CIC out
 the same axis (``cic_valid``, ``cic_sample``) before the channel filter.
 
 The CIC sample goes through two one-pole low-pass sections, ``s += x - s/32`` each, with
-a corner of 127 Hz. The 150 Hz harmonic is left at 42 % and anything near 3 kHz at
-0.2 %. A constant offset does not move the measured period, so there is no DC blocker.
-Rising and falling zero crossings are found with a hysteresis of 128 LSB: a rising
-crossing is armed once the filter output has been below -128 and is taken where it next
-passes zero upwards, and a falling one likewise from above +128. The crossing
-time gets an 8-bit fraction from ``-v0 / (v1 - v0)``, where ``v0`` and ``v1`` are the
-filter outputs either side of zero. A sample counter gives the integer part. The period
-of each polarity is the time between two crossings of that polarity, and it is accepted
-between 366 and 640 samples (40 to 70 Hz). That takes every mains frequency of both
-ranges (45 to 66 Hz) and refuses both twice and half the period of any of them, so a
-missed crossing gives a refused period, not a doubled one. A crossing that comes less
-than 366 samples after the last taken crossing of its polarity is ignored. It starts no
-period and retires no period of the other polarity. On an axis with one polarity the
-crossings lie near the top of the wave, where a third harmonic can make two humps with a
-dip between them, and a dip below the hysteresis would otherwise give a second crossing
-100 to 150 samples after the first and split the period. A crossing in the first 256
-samples after reset starts no period. The span is the sum of the newest period and the
-last period of the other polarity, if that period was accepted and ended after the
-previous crossing of the newest polarity, because a
-period of one polarity alone is off by any offset drift (1.1 % in the bench's 49.0 Hz
-run, where such a span loaded the step of X and its template had to be learned again).
-An offset close to the fundamental's amplitude can keep one polarity from ever passing
-the hysteresis, as in the bench's 60.5 Hz run, where Y peaks about 30 LSB above zero.
-So when a second accepted period of one polarity comes in a row with no such period
-of the other, the span is twice the newest period. A period of the other polarity is
-therefore paired once at most with each polarity's next period, and every taken crossing
-of one polarity retires the other polarity's period. For example, after an accepted
-falling period F1 and then accepted rising periods R1, R2 and R3 with no falling
-crossing between them, the span at R1 is R1 + F1, R2 gives no span, and the span at R3
-is twice R3. A fundamental with both polarities has the other polarity's period within
-the same period, so it takes the doubled branch only after a refused or missed period
-of the other polarity, where twice the newest is still right. Crossings in the first 256 samples
-after reset are ignored, while the filter settles.
+a corner of 127 Hz. The output of a section is its sum shifted right by 5 bits (rounded
+down), and the first section's output is the second one's input. The 150 Hz harmonic is
+left at 42 % and anything near 3 kHz at 0.2 %. A constant offset does not move the
+measured period, so there is no DC blocker. Rising and falling zero crossings are found
+with a hysteresis of 128 LSB: a rising crossing is armed once the filter output has been
+below -128 and is found at the first sample above zero after that, and a falling one
+likewise from above +128 at the first sample below zero. Every crossing found disarms its
+polarity, also one that the rules below ignore. The crossing time gets an 8-bit fraction
+from ``-v0 / (v1 - v0)``, where ``v0`` and ``v1`` are the filter outputs either side of
+zero, so the fraction is below one. A 16-bit sample counter gives the integer part.
+Crossings in the first 256 samples after reset are not passed on at all while the filter
+settles, so they start no period and are not a last taken crossing.
+
+The period of each polarity is the time between two taken crossings of that polarity,
+and it is accepted if its integer part is 366 to 640 samples (40 to 70 Hz), both
+included. That takes every mains frequency of both ranges (45 to 66 Hz) and refuses both
+twice and half the period of any of them, so a missed crossing gives a refused period,
+not a doubled one. A crossing whose time since the last taken crossing of its polarity
+has an integer part below 366 is ignored. It starts no period, retires no period of the
+other polarity and changes no row. On an axis with one polarity the crossings lie near
+the top of the wave, where a third harmonic can make two humps with a dip between them,
+and a dip below the hysteresis would otherwise give a second crossing 100 to 150 samples
+after the first and split the period.
+
+The span is the sum of the newest period and the last period of the other polarity, if
+that period was accepted and ended after the previous taken crossing of the newest
+polarity, because a period of one polarity alone is off by any offset drift (1.1 % in
+the bench's 49.0 Hz run, where such a span loaded the step of X and its template had to
+be learned again). Every taken crossing of one polarity retires the other polarity's
+period, so a period of the other polarity is paired once at most. An offset close to the
+fundamental's amplitude can keep one polarity from ever passing the hysteresis, as in the
+bench's 60.5 Hz run, where Y peaks about 30 LSB above zero. An accepted period that finds
+no period of the other polarity to pair with is therefore kept as alone, and the next
+accepted period of the same polarity, if it also finds none, gives a span of twice
+itself, provided that the two periods differ by less than 1/16 of the earlier one. A
+refused period ends the row. For example, after an accepted falling period F1 and then
+accepted rising periods R1, R2, R3 and R4 with no falling crossing between them, the span
+at R1 is R1 + F1, R2 gives no span, and R3 and R4 each give twice themselves. The check
+of 1/16 answers a flat-topped wave where noise at times moves a crossing to the second
+hump. Two such crossings in a row give a refused period one hump long, an accepted period
+of the right length and then one a hump short, whose double would be far off. A
+fundamental with both polarities has the other polarity's period within the same period,
+so it takes the doubled branch only after a refused or missed period of the other
+polarity, where twice the newest is still right.
 
 Each span goes into a running mean, ``m += (span - m) 2^-k``, with ``k`` = 0 for the
 first span, 1 for the second and third, 2 for the fourth to seventh, and so on up to
@@ -280,8 +291,13 @@ testbench covers them. The other two are not covered by a testbench run and rema
   acquired, 0.110 and 0.079 off after 1 s. A crossing sooner than the shortest period
   is now ignored, and both cases acquire in 66 and 54 ms. Where the two humps are
   nearly equal, noise still decides on which of them a crossing is taken, which moves
-  it by the spacing of the humps. In the model that left one phase of 180 at a ratio of
-  0.3 and 49.5 Hz 0.0070 off at times.
+  it by the spacing of the humps. Near 45 Hz, where the humps lie far apart, two such
+  moves in a row gave a doubled span of a period a hump short, 0.05 to 0.09 off with
+  200 to 300 LSB of noise at the input; spans are now doubled only from two periods
+  within 1/16, which left at most 0.013 there at one phase of 180, and the unit case
+  ``third455`` moves two crossings in a row every ten periods (0.032 off without the
+  check). In the model one phase of 180 at a ratio of 0.3 and 49.5 Hz with 20 LSB of
+  noise is still 0.0070 off at times.
 - Fixed: the period of the other polarity in a sum was never retired. Once an axis
   stopped crossing one way, every later span was a sum with the last period of that
   polarity, so its error and the mains frequency of its time stayed in the mean. In the
@@ -294,6 +310,12 @@ testbench covers them. The other two are not covered by a testbench run and rema
 - On an axis with both polarities, one refused period of the other polarity makes a
   doubled span, which carries the offset drift error that the sum cancels (about 0.011
   as a first span in the 49.0 Hz case).
+- The crossing times are taken from a 16-bit sample counter that wraps every 2.56 s. If
+  one polarity stops crossing for longer and then comes back, its first period is
+  measured modulo 65,536 samples and can fall inside the accepted range or below 366,
+  where the crossing is then ignored. A review worked a 60 Hz case where a polarity
+  came back after 153 periods and two spans of 1,024 samples instead of 853 loaded the
+  step 0.0074 off. Such a return is rare and the mean forgets it, so this is not changed.
 - On an axis with one polarity and the workload carrier the coarse value is also biased,
   by 0.0001 to 0.0007 over 2 s at 60.5 Hz, so the window can miss the true step.
   Where the fundamental peaks only 40 LSB above zero, the carrier (about 97 LSB rms at
@@ -534,7 +556,10 @@ within 0.002 from 1.4 to 1.5 s. Two more run 1 s of a flat-topped fundamental wi
 same offset, a third harmonic of 0.36 of it at 49.5 Hz and of 0.50 at 60.5 Hz, at the
 harmonic phase (in 1 degree steps) where the model's detector finds the most crossings.
 The detector must find at least one and a half crossings a period there, and the step
-must acquire within 80 ms and stay within 0.001. Acquisition is the first set after
+must acquire within 80 ms and stay within 0.001. A third one does the same at 45.5 Hz
+with 0.60 of it and a dip of 150 LSB ahead of the first hump's crossing in two periods
+in a row, every ten periods, which must give one period refused as long and one a hump
+short for each pair. Acquisition is the first set after
 which the step stays within 0.002 bins per sample of ``f / 50``, and rejection is taken
 by projection on the four harmonics over the last 0.1 s, or 0.8 s with the carrier. With
 the carrier that projection also counts the carrier's spectrum near the harmonics (about
@@ -567,6 +592,8 @@ its reference from X to Y.
    (``third495``)                          65.9 ms, then within 0.0003, 58 dB
    Comb, 60.5 Hz, flat top, one polarity   110 crossings in 54.5 periods, acquired in
    (``third605``)                          54.1 ms, then within 0.0003, 61 dB
+   Comb, 45.5 Hz, flat top, crossings      4 long and 4 short periods, acquired in
+   moved in pairs (``third455``)           70.9 ms, then within 0.0004, 42 dB
    Comb, every case against the model      no set differs
    Comb, zero sweep                        ``clearing`` high for 512 cycles
    Mixer, 2,000 sets, random steps         no mismatch against the Python computation
