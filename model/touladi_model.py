@@ -220,8 +220,7 @@ class CombCanceller:
         self.previous = [0] * 1024
         self.mains60 = mains60
         self.bypass = bypass
-        self.mu_shift = comb_cfg & 0xF
-        self.track_shift = (comb_cfg >> 4) & 0xF
+        self.configure(comb_cfg)
         self.step = STEP_60HZ if mains60 else STEP_50HZ
         self.phase = 0
         self.pointer = 0
@@ -245,6 +244,11 @@ class CombCanceller:
         self.coarse = 0
         self.window = None
         self.load = False
+
+    def configure(self, comb_cfg):
+        """New COMB_CFG, taken between two sets as the unit's own copy takes it."""
+        self.mu_shift = comb_cfg & 0xF
+        self.track_shift = (comb_cfg >> 4) & 0xF
 
     @property
     def mains_step(self):
@@ -648,6 +652,10 @@ class Receiver:
         self.gardner = GardnerTiming(symbol_step, loop_gains, lock_cfg, fsk)
         self.decider = SymbolDecider(fsk)
         self.adjust = 0
+
+    def configure(self, comb_cfg):
+        for comb_unit in self.combs:
+            comb_unit.configure(comb_cfg)
 
     def push(self, channel, cic=None):
         if cic is not None:
