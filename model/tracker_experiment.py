@@ -35,6 +35,29 @@ class HeldFineLoop(model.CombCanceller):
         return super().push(sample)
 
 
+class ExactStep(model.CombCanceller):
+    """Template phase from a 9.24 accumulator at the true step, as a tracker without error would give."""
+
+    def __init__(self, mains60, comb_cfg, frequency):
+        super().__init__(mains60, comb_cfg)
+        self.exact = 0
+        self.exact_step = int(round(true_step(frequency) * (1 << 24)))
+
+    def push(self, sample):
+        self.phase = self.exact >> 10
+        self.exact = (self.exact + self.exact_step) & ((1 << 33) - 1)
+        return super().push(sample)
+
+
+class Follower(model.CombCanceller):
+    """Template of its own on another input, at the phase and gain of the axis that it follows."""
+
+    def follow(self, leader, sample):
+        self.phase = leader.phase
+        self.mu_shift = leader.mu_shift
+        return self.push(sample)
+
+
 def true_step(frequency):
     return 512.0 * frequency / RATE
 
@@ -128,7 +151,17 @@ def crossing_jitter(duration=1.0, seed=1):
     return lines
 
 
-def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1, hold_z=False, scale=1.0):
+def parse_schedule(text):
+    """COMB_CFG writes as VALUE@SECONDS pairs, for example 0x00B3@0,0x00B5@0.5."""
+    writes = []
+    for item in text.split(","):
+        value, _, seconds = item.partition("@")
+        writes.append((float(seconds), int(value, 0)))
+    return sorted(writes)
+
+
+def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1, hold_z=False, scale=1.0,
+             schedule=(), exact=False, split=False):
     amplitude = tuple(scale * value for value in workload.SIGNAL_AMPLITUDE) if carrier else (0.0, 0.0, 0.0)
     words, bits = workload.workload(duration, seed=seed, mains=frequency, amplitude=amplitude)
     cic, channel = model.front_end_direct(words)
@@ -138,11 +171,31 @@ def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1, hold_
     receiver = model.Receiver(mains60=mains60, comb_cfg=comb_cfg)
     if hold_z:
         receiver.combs[2] = HeldFineLoop(mains60, comb_cfg)
-    trace = [receiver.push(row, cic_row) for row, cic_row in zip(channel, cic)]
+    if exact:
+        receiver.combs = [ExactStep(mains60, comb_cfg, frequency) for _ in range(3)]
+
+    # The comb is linear in its input at a given phase, so two followers per axis, one on the
+    # hum alone and one on the carrier and noise alone, split what is left into the hum that
+    # the template misses and the carrier that it learned.
+    hum = channel - quiet
+    followers = [(Follower(mains60, comb_cfg), Follower(mains60, comb_cfg)) for _ in range(3)]
+    parts = np.zeros((len(channel), 3, 2))
+
+    # A write at t seconds after the release acts from the first set that ends after t
+    writes = {int(seconds * RATE): value for seconds, value in schedule}
+    trace = []
+    for index, (row, cic_row) in enumerate(zip(channel, cic)):
+        if index in writes:
+            receiver.configure(writes[index])
+        if split:
+            for axis, (on_hum, on_quiet) in enumerate(followers):
+                parts[index, axis] = (on_hum.follow(receiver.combs[axis], int(hum[index, axis])),
+                                      on_quiet.follow(receiver.combs[axis], int(quiet[index, axis])))
+        trace.append(receiver.push(row, cic_row))
     steps = np.array([entry["mains_step"] for entry in trace]) / 16384.0
     comb = np.array([entry["comb"] for entry in trace])
     return {"channel": channel, "comb": comb, "quiet": np.asarray(quiet), "steps": steps, "trace": trace,
-            "bits": bits}
+            "bits": bits, "parts": parts if split else None}
 
 
 def summary(result, frequency, window_ms):
@@ -156,6 +209,11 @@ def summary(result, frequency, window_ms):
                         frequency, late, sets)
               for axis in range(3)]
     decoded = model.compare_bits(result["trace"], result["bits"], settled=True)
+
+    # Decisions from 140 ms on, as the testbench's carrier runs count them
+    start = int(0.14 * RATE)
+    late_trace = [dict(entry, word=None) if index < start else entry for index, entry in enumerate(result["trace"])]
+    late_decoded = model.compare_bits(late_trace, result["bits"])
     return {
         "acquired_ms": 1000.0 * acquired / RATE if acquired < sets else None,
         "late_error": np.max(np.abs(error[late:]), axis=0),
@@ -163,7 +221,44 @@ def summary(result, frequency, window_ms):
         "ratios": ratios,
         "errors": decoded["errors"],
         "checked": decoded["checked"],
+        "late_errors": late_decoded["errors"],
+        "late_checked": late_decoded["checked"],
+        "late_lost": late_decoded["lock_lost"],
     }
+
+
+def hum_over_time(result, frequency, window_ms):
+    """Hum left per axis over consecutive windows of whole mains periods, and its two parts."""
+    sets = len(result["steps"])
+    length = int(round(round(window_ms * frequency / 1000.0) * RATE / frequency))
+    rows = []
+    for start in range(0, sets - length + 1, length):
+        stop = start + length
+        ratios = [hum_ratio(result["channel"][:, axis], result["comb"][:, axis], result["quiet"][:, axis],
+                            frequency, start, stop)
+                  for axis in range(3)]
+        split = []
+        if result["parts"] is not None:
+            for axis in range(3):
+                hum = result["channel"][:, axis] - result["quiet"][:, axis]
+                level = np.sqrt(np.sum(harmonic_amplitude(hum, frequency, start, stop) ** 2))
+                missed = result["parts"][:, axis, 0]
+                learned = result["parts"][:, axis, 1] - result["quiet"][:, axis]
+                split.append((np.sqrt(np.sum(harmonic_amplitude(missed, frequency, start, stop) ** 2)) / level,
+                              np.sqrt(np.sum(harmonic_amplitude(learned, frequency, start, stop) ** 2)) / level))
+        rows.append((1000.0 * start / RATE, 1000.0 * stop / RATE, ratios, split))
+    return rows
+
+
+def meets_from(rows, limit):
+    """Start of the first window from which every later window is within the limit on every axis."""
+    start = None
+    for begin, _, ratios, _ in rows:
+        if max(ratios) > limit:
+            start = None
+        elif start is None:
+            start = begin
+    return start
 
 
 def main():
@@ -176,8 +271,19 @@ def main():
     parser.add_argument("--hold-z", action="store_true", help="stop the fine loop of Z")
     parser.add_argument("--carrier-scale", type=float, default=1.0, help="carrier amplitude relative to the workload's")
     parser.add_argument("--jitter", action="store_true", help="zero-crossing jitter and the span mean only")
+    parser.add_argument("--schedule", type=parse_schedule, default=(),
+                        help="COMB_CFG writes during the run, as VALUE@SECONDS,... (first value from 0 s "
+                             "replaces --cfg)")
+    parser.add_argument("--hum-windows", type=float, default=0.0,
+                        help="also print the hum left over consecutive windows of about this many ms")
+    parser.add_argument("--split", action="store_true",
+                        help="with --hum-windows, split the hum left into missed hum and learned carrier")
+    parser.add_argument("--exact-step", action="store_true",
+                        help="template phase at the true step on every axis, fine and coarse loops unused")
     arguments = parser.parse_args()
     settings = arguments.cfg or [0x0030, 0x00B3, 0x0084]
+    if arguments.schedule:
+        settings = [arguments.schedule[0][1]]
     output = MODEL_DIR.parent / "build" / "model"
     output.mkdir(parents=True, exist_ok=True)
     if arguments.jitter:
@@ -188,13 +294,16 @@ def main():
     lines = [f"{arguments.duration:.2f} s of the workload signal, "
              f"{'no carrier' if arguments.no_carrier else 'BPSK carrier %.0f, %.0f, %.0f LSB' % tuple(arguments.carrier_scale * value for value in workload.SIGNAL_AMPLITUDE)}, "
              f"{'Z fine loop held, ' if arguments.hold_z else ''}"
+             f"{'COMB_CFG ' + ', '.join('0x%04X at %g s' % (value, seconds) for seconds, value in arguments.schedule) + ', ' if arguments.schedule else ''}"
              f"figures over the last {arguments.window:.0f} ms",
              f"{'case':22} {'COMB_CFG':>8} {'within 0.002':>12} {'largest step error X, Y, Z':>28} "
              f"{'mean step error X, Y, Z':>28} {'hum out/in X, Y, Z':>20} {'bits':>6} {'errors':>6}"]
     for name, frequency, mains60 in CASES:
         for comb_cfg in settings:
             result = run_case(frequency, mains60, arguments.duration, comb_cfg, not arguments.no_carrier,
-                              hold_z=arguments.hold_z, scale=arguments.carrier_scale)
+                              hold_z=arguments.hold_z, scale=arguments.carrier_scale,
+                              schedule=arguments.schedule, exact=arguments.exact_step,
+                              split=arguments.split and arguments.hum_windows > 0.0)
             figures = summary(result, frequency, arguments.window)
             setting = "0x%04x" % comb_cfg
             acquired = "never" if figures["acquired_ms"] is None else f"{figures['acquired_ms']:.1f} ms"
@@ -205,12 +314,29 @@ def main():
             lines.append(f"{name:22} {setting:>8} {acquired:>12} {largest:>28} {mean:>28} {ratios:>20} "
                          f"{figures['checked']:>6} {errors:>6}")
             print(lines[-1], flush=True)
-            tag = (f"{frequency:.1f}_{comb_cfg:04x}{'_hum' if arguments.no_carrier else ''}"
+            if arguments.hum_windows > 0.0:
+                rows = hum_over_time(result, frequency, arguments.hum_windows)
+                windows = [f"  {begin:7.1f} to {end:7.1f} ms  hum out/in {ratios[0]:.3f}, {ratios[1]:.3f}, "
+                           f"{ratios[2]:.3f}"
+                           + ("  missed " + ", ".join(f"{part[0]:.3f}" for part in split)
+                              + "  learned " + ", ".join(f"{part[1]:.3f}" for part in split) if split else "")
+                           for begin, end, ratios, split in rows]
+                start = meets_from(rows, 0.1)
+                lines.extend(windows)
+                lines.append(f"  within a tenth on every axis from {'never' if start is None else '%.1f ms' % start}")
+                late_errors = "-" if figures["late_errors"] is None else str(figures["late_errors"])
+                lines.append(f"  from 140 ms: {figures['late_checked']} bits checked, {late_errors} errors, "
+                             f"lock lost at {figures['late_lost']}")
+                print("\n".join(lines[-len(windows) - 2:]), flush=True)
+            tag = (f"{frequency:.1f}_{comb_cfg:04x}{'_schedule' if arguments.schedule else ''}"
+                   f"{'_exact' if arguments.exact_step else ''}"
+                   f"{'_hum' if arguments.no_carrier else ''}"
                    f"{'_held' if arguments.hold_z else ''}{'' if arguments.carrier_scale == 1.0 else '_scaled'}")
             np.savetxt(output / f"tracker_steps_{tag}.txt", np.round(result["steps"] * 16384).astype(int), fmt="%d")
 
     text = "\n".join(lines) + "\n"
-    name = ("tracker" + ("_hum" if arguments.no_carrier else "") + ("_held" if arguments.hold_z else "")
+    name = ("tracker" + ("_schedule" if arguments.schedule else "") + ("_exact" if arguments.exact_step else "") + ("_hum" if arguments.no_carrier else "")
+            + ("_held" if arguments.hold_z else "")
             + ("" if arguments.carrier_scale == 1.0 else "_scaled"))
     (output / (name + ".txt")).write_text(text)
     print(text, end="")
