@@ -346,9 +346,11 @@ test-shift-ir-cut:
 # Mains tracking with the workload carrier: the two runs of the top-level bench with the hum
 # limit, kept out of the sign-off's list because they fail it (signoff/pending) and a failing
 # run there stops the coverage, mutant and gate-level checks from counting anything. The list
-# holds carrier_low with the hum limit left out.
+# holds carrier_low with the hum limit left out. Both runs apply the host procedure of the
+# interface specification (Programming) and measure the hum after it.
 CARRIER_DIR := build/carrier
 CARRIER_RUNS := carrier_low carrier_high
+CARRIER_PROCEDURE := +comb_cfg1=00B5 +comb_ms1=500 +acquire_ms=1000
 .PHONY: carrier-runs
 carrier-runs:
 	@mkdir -p $(CARRIER_DIR)
@@ -357,8 +359,9 @@ carrier-runs:
 	  > $(CARRIER_DIR)/files.f
 	@status=0; for run in $(CARRIER_RUNS); do \
 	  $(SIMULATE_RTL) -f $(CARRIER_DIR)/files.f $(foreach m,$(KIT_MODELS),-v $(m)) --top touladi_tb \
-	    +test=$$run +core_period_ns=69.44 +sck_half_ns=62.5 +period_ns=8.68 > $(CARRIER_DIR)/$$run.log 2>&1; \
-	  grep -E 'hum is|bits checked|MAINS_STEP reads' $(CARRIER_DIR)/$$run.log; \
+	    +test=$$run +core_period_ns=69.44 +sck_half_ns=62.5 +period_ns=8.68 $(CARRIER_PROCEDURE) \
+	    > $(CARRIER_DIR)/$$run.log 2>&1; \
+	  grep -E 'hum is|bits checked|MAINS_STEP reads|COMB_CFG 0x' $(CARRIER_DIR)/$$run.log; \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(CARRIER_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then echo "$$run: PASS"; \
 	  else echo "$$run: FAIL (see $(CARRIER_DIR)/$$run.log)"; status=1; fi; \
 	done; exit $$status

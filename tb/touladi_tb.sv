@@ -251,8 +251,8 @@ module touladi_tb;
   // The carrier and noise of every ADC word, without the hum, go through the same
   // integer CIC and BPSK channel filter as the chip's, so that the carrier can be
   // taken out of the snapshots before the hum is measured. quiet_channel[a][n] is
-  // the value of set n (SNAP_SET numbering) after the source restarts with the
-  // first X word of the signal path.
+  // the value of set quiet_base + n (SNAP_SET numbering) after the source restarts
+  // with the first X word of the signal path.
   `include "filter_coefficients.svh"
 
   localparam int QUIET_SETS = 8192;
@@ -262,6 +262,7 @@ module touladi_tb;
   int quiet_stages = 5;
 
   bit     quiet_record = 1'b0;
+  int     quiet_base = 0;
   longint quiet_integrator [3][5];
   longint quiet_comb [3][5];
   int     quiet_cic [3][64];
@@ -306,7 +307,9 @@ module touladi_tb;
       quiet_cic[a][0] = clip16((value + (64'sd1 <<< 26)) >>> 27);
       total = 0;
       for (int k = 0; k < quiet_taps; k++) total += longint'(CHANNEL_BPSK[k]) * longint'(quiet_cic[a][k]);
-      if (number < QUIET_SETS) quiet_channel[a][number] = clip16((total + 64'sd16384) >>> 15);
+      if (number >= quiet_base && number - quiet_base < QUIET_SETS) begin
+        quiet_channel[a][number - quiet_base] = clip16((total + 64'sd16384) >>> 15);
+      end
     end
   endfunction
 
@@ -1395,7 +1398,8 @@ module touladi_tb;
 
   // Mains tracking with the link signal
   // The workload's BPSK carrier on all three axes shares the channel with the full hum
-  // of the mains runs, at the reset COMB_CFG. The harmonics in the channel lie inside
+  // of the mains runs, at the reset COMB_CFG or under a host procedure of COMB_CFG writes
+  // given by plusargs. The harmonics in the channel lie inside
   // the carrier's main lobe, so the channel output of the carrier and noise alone is
   // taken off every snapshot before the hum is fitted at tap 1 (comb input) and tap 2
   // (comb output). What is left at tap 2 still holds the share of the carrier that the
@@ -1420,6 +1424,11 @@ module touladi_tb;
     real ratio;
     int hum_limit;
     string name;
+    logic [15:0] tracking_cfg [$];
+    real tracking_ms [$];
+    logic [15:0] setting;
+    real at_ms;
+    bit counting = 1'b0;
 
     strap_mains60 = sixty;
     strap_fsk = 1'b0;
@@ -1430,8 +1439,15 @@ module touladi_tb;
     mains_hz = frequency;
     if ($value$plusargs("mains_hz=%f", mains_hz)) frequency = mains_hz;
     name = $sformatf("carrier %0.1f Hz", frequency);
+    if (!$value$plusargs("acquire_ms=%f", acquire_ms)) acquire_ms = 140.0;
+    if (acquire_ms >= 2400.0) begin
+      fail($sformatf("%s: acquisition of %0.0f ms ends past the wrap of SET_COUNT", name, acquire_ms));
+      return;
+    end
     source_seed = seed * 32'h9E37_79B9 + 32'h0BAD_5EED;
     quiet_record = 1'b1;
+    quiet_base = int'($floor(acquire_ms * 25.6)) - 256;
+    if (quiet_base < 0) quiet_base = 0;
     restart_source();
     power_up();
 
@@ -1446,17 +1462,43 @@ module touladi_tb;
     released_at = edge_time(restart_word + 1);
     write_register(ADDR_IRQ_FLAGS, 16'h001F);
 
-    // Acquisition, symbols read and dropped
+    // Host procedure from acquisition to tracking: COMB_CFG writes at given times after
+    // the release (+comb_cfg1=HEX +comb_ms1=F, up to four)
+    for (int k = 1; k <= 4; k++) begin
+      if ($value$plusargs($sformatf("comb_cfg%0d=%%h", k), setting) &&
+          $value$plusargs($sformatf("comb_ms%0d=%%f", k), at_ms)) begin
+        tracking_cfg.push_back(setting);
+        tracking_ms.push_back(at_ms);
+      end
+    end
+
+    // Acquisition. The symbols are dropped up to 140 ms and checked from then on.
     expected_step = 512.0 * frequency / 25600.0 * 16384.0;
-    if (!$value$plusargs("acquire_ms=%f", acquire_ms)) acquire_ms = 140.0;
     while ($realtime - released_at < acquire_ms * 1.0e6) begin
+      at_ms = ($realtime - released_at) / 1.0e6 + 250.0 / frequency;
+      if (tracking_ms.size() > 0 && tracking_ms[0] <= at_ms) begin
+        wait_ns(released_at + tracking_ms[0] * 1.0e6 - $realtime);
+        write_register(ADDR_COMB_CFG, tracking_cfg[0]);
+        $display("%s: COMB_CFG 0x%04h written at %0.1f ms", name, tracking_cfg[0], ($realtime - released_at) / 1.0e6);
+        void'(tracking_cfg.pop_front());
+        void'(tracking_ms.pop_front());
+        continue;
+      end
       wait_ns(0.25e9 / frequency);
       spi_read(ADDR_MAINS_STEP, step);
       $display("%s: MAINS_STEP 0x%04h at %0.1f ms", name, step, ($realtime - released_at) / 1.0e6);
       read_symbols(count);
+      if (!counting && $realtime - released_at >= 140.0e6) begin
+        counting = 1'b1;
+        rx_words.delete();
+        rx_times.delete();
+      end
     end
-    rx_words.delete();
-    rx_times.delete();
+    if (!counting) begin
+      rx_words.delete();
+      rx_times.delete();
+    end
+    check(tracking_ms.size() == 0, $sformatf("%s: COMB_CFG writes after the acquisition", name));
     write_register(ADDR_IRQ_FLAGS, 16'h001F);
 
     // Whole mains periods, one snapshot a set with taps 1 and 2 in turn. MAINS_STEP
@@ -1465,7 +1507,8 @@ module touladi_tb;
     read_set_count(step);
     first_set = int'(step) + 2;
     last_set = first_set + int'($floor(real'(periods) * 25600.0 / frequency + 0.5)) - 1;
-    check(last_set < QUIET_SETS && last_set - first_set < WINDOW_SETS, "measurement window past the bench's record");
+    check(first_set >= quiet_base && last_set - quiet_base < QUIET_SETS && last_set - first_set < WINDOW_SETS,
+          "measurement window past the bench's record");
     fit_count = '{0, 0};
     for (int capture = 0; ; capture++) begin
       int tap = 1 + capture % 2;
@@ -1474,7 +1517,7 @@ module touladi_tb;
       if (int'(snap_set) >= first_set) begin
         for (int a = 0; a < 3; a++) begin
           fit_values[tap - 1][a][0][fit_count[tap - 1]] = real'($signed(snap[a]));
-          fit_values[tap - 1][a][1][fit_count[tap - 1]] = real'($signed(snap[a])) - real'(quiet_channel[a][snap_set]);
+          fit_values[tap - 1][a][1][fit_count[tap - 1]] = real'($signed(snap[a])) - real'(quiet_channel[a][int'(snap_set) - quiet_base]);
         end
         fit_sets[tap - 1][fit_count[tap - 1]] = int'(snap_set);
         fit_count[tap - 1]++;
@@ -1987,11 +2030,17 @@ module touladi_tb;
   endtask
 
   initial begin
+    real acquire_ms;
     read_arguments();
     case (test_name)
       "workload", "fsk":          watchdog_ns = 60.0e6;
       "mains_low", "mains_high":  watchdog_ns = 200.0e6;
-      "carrier_low", "carrier_high": watchdog_ns = 400.0e6;
+      "carrier_low", "carrier_high": begin
+        watchdog_ns = 400.0e6;
+        if ($value$plusargs("acquire_ms=%f", acquire_ms) && acquire_ms > 140.0) begin
+          watchdog_ns = watchdog_ns + (acquire_ms - 140.0) * 1.0e6;
+        end
+      end
       "symbols":                  watchdog_ns = 80.0e6;
       default:                    watchdog_ns = 30.0e6;
     endcase
