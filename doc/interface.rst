@@ -408,6 +408,41 @@ passes through a two-flop synchroniser, and CTRL.FSK and CTRL.MAINS60 follow
 the synchronised levels from reset until the first host write to CTRL. After
 that write the bits hold what the host wrote, until the next reset.
 
+Programming
+-----------
+
+The mains hum canceller of each axis acquires at the reset value of COMB_CFG
+(0x00B3, template gain 2^-3, tracking shift 11). Its template then settles with a
+time constant of about eight mains periods, and it also learns a share of a strong
+carrier, which falls with the square root of the template gain. For tracking, the
+host lowers the template gain with one write:
+
+.. table:: COMB_CFG from acquisition to tracking
+
+   ==============================  ========  ===================================
+   Time after the signal path      COMB_CFG  Template gain, tracking shift
+   leaves reset
+   ==============================  ========  ===================================
+   0 (reset value)                 0x00B3    2^-3, 11
+   0.5 s                           0x00B5    2^-5, 11
+   ==============================  ========  ===================================
+
+The write takes effect from the next set. The template keeps its contents, since
+the gain only scales the updates. COMB_CFG is not reset by the signal-path reset, so
+the host writes 0x00B3 again before it releases a signal-path reset, and before a
+change of CTRL.MAINS60, because a new acquisition at 2^-5 would take four times as
+long.
+
+With the step of the template held at the mains frequency, this leaves at most
+0.098 of the hum at the comb output on every axis, in every 200 ms window from
+0.4 s on, and at most 0.077 from 1 s, with the workload's carrier (reference model
+with an exact step, run t7). The fine mains tracking of the present design does not hold the step that closely
+while a carrier is received. The hum left is then 0.11 to 0.17 rms over windows
+from 1 s to 3.8 s, up to 0.33 in single windows, about what the reset value leaves
+(run t7, and ``make carrier-runs``, run b12), so the hum limit with a carrier is
+not met (comb canceller specification, Known limits). Decoding is not affected by
+the write.
+
 Where requests meet
 -------------------
 

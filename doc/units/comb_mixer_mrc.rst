@@ -223,15 +223,27 @@ Known limits
 
 Three weaknesses remain with a strong carrier in the channel.
 
-- The template learns the carrier too. Its bins average the input at each mains phase,
-  so they hold an average of the carrier over about ``2^(n+1)`` periods, and that
-  average is periodic in the mains period like the hum. The harmonics in the channel lie
-  inside the carrier's main lobe, so this share lands on them. With the workload carrier
-  and the reset value it leaves 0.07 to 0.18 of the hum's level at the harmonics after
-  1 s in the model (table under Verification), above the tenth that the hum limit asks
-  on X and Y. A smaller template gain lowers it but needs a closer step (see above), so
-  no single setting meets a tenth on every axis. An averaging fine detector that moves
-  the step once per period, with a longer template memory, is the next step.
+- The hum left with the workload carrier has two parts, which the model's tracker
+  experiment separates (``--split``) by running a copy of each template on the hum
+  alone and on the carrier and noise alone, at the same phase and gain. The template
+  learns a share of the carrier, periodic in the mains period like the hum, since its
+  bins average the input at each mains phase over about ``2^(n+1)`` periods. That share
+  falls with the square root of the template gain, from at most 0.14 at the reset value
+  to 0.08 at ``n`` = 5 in 200 ms windows from 1 to 3.8 s (run t7). The larger part is
+  hum that the template misses because the step is not held. With the carrier in the
+  error the sign-sign detector moves the step almost at random, and the step stays up
+  to one LSB of ``mains_step`` (61 x 10^-6 bins per sample) off for hundreds of
+  milliseconds. That leaves up to 0.2 to 0.3 in single windows at ``n`` = 3 and
+  ``n`` = 5 alike, and up to 0.5 at ``n`` = 6 with ``g`` = 14, for every tracking shift
+  tried from 9 to 14. So no value or sequence of COMB_CFG meets a tenth on every axis.
+  With the template at the true step (``--exact-step``) the host procedure of the
+  interface specification (Programming), 0x00B5 from 0.5 s, meets it from 0.4 s (at
+  most 0.098, and 0.077 from 1 s), while the reset value alone still leaves up to 0.14. What is missing is a
+  fine loop that holds the mean step within about 3.5 x 10^-6 bins per sample (a
+  seventeenth of an LSB) over the template's memory of 32 periods while a carrier is
+  received, for example a detector that sums its products over a period before it
+  moves the step and the phase, with the phase accumulator driven by the whole step
+  register.
 - Until the mean has a few spans the step can still be loaded 0.002 to 0.01 off, and
   each load disturbs the template for about a period. In the model the step stays within
   0.002 from 69 ms (49.5 Hz) and 136 ms (60.5 Hz) with the reset value.
