@@ -58,6 +58,8 @@ placed in the core.
    h5    e2a1ccd  hand-off, s4 layout       n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
    t6    71a9223  model, carrier level      n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
    v4    e2a1ccd  release run, s4 layout    +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
+   t7    2b91ff1  model, COMB_CFG schedule  n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
+   b12   0c57e3e  carrier runs, procedure   n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is

@@ -632,3 +632,60 @@ The later full runs took the new entry through every check: in r15 and s4
 passed (97.6% of lines, 96.9% of branches), and the bench's runs took 41 s in all
 beside the other checks of s4. The interface specification now says that MAINS_STEP is
 the step of X.
+
+Carrier runs under the host procedure (b12)
+-------------------------------------------
+
+The carrier runs now apply the host procedure of the interface specification
+(Programming): COMB_CFG 0x00B5 written 0.5 s after the release, after acquisition at
+the reset value. ``make carrier-runs`` passes ``+comb_cfg1=00B5 +comb_ms1=500
++acquire_ms=1000``, so the bench writes COMB_CFG at 500.0 ms, reads MAINS_STEP and the
+symbols every quarter period, checks the bits from 140 ms on and fits the hum over four
+mains periods from about 1.0 s. The record of the carrier alone starts 256 sets before
+the window, so it still holds 8,192 sets. The sign-off's ``carrier_low`` entry passes
+none of these plusargs and printed the same log as on ``37c6219``, line for line. Two
+bad inputs showed the new checks failing: a write at 200 ms with the acquisition
+ending at 140 ms (``COMB_CFG writes after the acquisition``), and ``+acquire_ms=3000``
+(``acquisition of 3000 ms ends past the wrap of SET_COUNT``, at once). Run b12 is ``make
+carrier-runs`` on ``0c57e3e``:
+
+.. code-block:: text
+
+   carrier 49.5 Hz: COMB_CFG 0x00b5 written at 500.0 ms
+   carrier 49.5 Hz: 1908 MAINS_STEP reads in sets 25728 to 27796 (1005.0 to 1085.8 ms), largest error -0.00007 bins per sample
+   carrier 49.5 Hz: axis 2 hum 963.4 LSB in, 208.0 LSB out, 0.2159 of its input (as read: 990.7 in, 201.0 out, 953 and 954 sets)
+   carrier 49.5 Hz: comb output hum is 0.1637 of its input
+   carrier 49.5 Hz: offset 282, 1883 bits checked after alignment, 0 errors
+   carrier_low: FAIL (see build/carrier/carrier_low.log)
+   carrier 60.5 Hz: comb output hum is 0.0857 of its input
+   carrier_high: PASS
+
+.. table:: Carrier runs, b8 (reset value, 140 to 225 ms) and b12 (0x00B5 from 0.5 s, from 1.0 s)
+
+   =============  ===  ================  ==========  ====================  ===========  ========
+   Run            Rec  Window            Step error  Hum left, X, Y, Z     Bits,        Time (s)
+                                         (largest)   (total)               errors
+   =============  ===  ================  ==========  ====================  ===========  ========
+   carrier_low    b8   143 to 224 ms     -0.00086    0.532, 0.612, 0.472   159, 0       24.1
+                                                     (0.529)
+   carrier_low    b12  1005 to 1086 ms   -0.00007    0.141, 0.105, 0.216   1,883, 0     198
+                                                     (0.164)
+   carrier_high   b8   142 to 208 ms     0.00124     0.632, 0.635, 0.448   128, 0       22.6
+                                                     (0.580)
+   carrier_high   b12  1001 to 1067 ms   0.00008     0.083, 0.101, 0.081   1,846, 0     180
+                                                     (0.086)
+   =============  ===  ================  ==========  ====================  ===========  ========
+
+The times of b12 are wall times of each run under the simulator with 6 threads on an
+idle machine (378 s for both). An earlier run of the same bench with 4 threads, beside
+two model processes, took 321 s and printed the same figures. The model over the same
+sets, by projection, gives 0.140, 0.104 and 0.216 at 49.5 Hz and 0.081, 0.099 and 0.078
+at 60.5 Hz, so the figures are the design's.
+
+``carrier_high`` passes the bench's limits (a tenth over the three axes, 0.15 on each),
+with Y at 0.1006. That window is a fortunate one: in the model's 200 ms windows at
+60.5 Hz under the procedure (t7, ``tracker.rst``) the hum left is 0.06 to 0.13 from
+0.8 to 1.2 s, but 0.22 on Y just before and on X from 1.4 s. ``carrier_low`` fails on Z (0.216) and in
+total. The cause is the fine loop's hold of the step with a carrier, not the template
+gain (t7), and it stays a listed miss (``signoff/pending``). Not run: the gate-level
+bench, coverage and mutants, which do not use these plusargs, and other seeds.

@@ -262,3 +262,79 @@ therefore has two parts, the settling time, which no run that the testbench can 
 covers, and the learned carrier at the workload's level. Neither is changed here. With
 an eighth of the carrier the model decoded no bit within 225 ms, so the testbench's
 carrier runs keep the workload's level.
+
+Template gain from acquisition to tracking (t7)
+-----------------------------------------------
+
+At the reset value the template learns up to 0.18 of the carrier (t6), and the learned
+share should fall with the square root of the template gain. We looked for a host
+procedure on COMB_CFG that lowers the gain once the hum has been learned. The model's
+comb canceller now takes a new COMB_CFG between two sets (``configure``), as the RTL's
+registered copy does from the set after a write, and the tracker experiment writes it
+at given times (``--schedule``). It gives the hum left in 200 ms windows over the run
+(``--hum-windows``), splits it into the hum that the template misses and the carrier
+that it learned (``--split``, one copy of each template on the hum alone and one on the
+carrier and noise alone, at the same phase and gain), and can run every template at the
+true step (``--exact-step``). The runs are on the model of ``2b91ff1``, which has the
+64 Hz coarse filter of ``37c6219``, with the workload carrier for 3.6 or 4 s::
+
+    python3 model/tracker_experiment.py --duration 4.0 --cfg 0x00B3 --hum-windows 200 --split
+    python3 model/tracker_experiment.py --duration 4.0 --schedule "0x00B3@0,0x00B5@0.5" --hum-windows 200 --split
+    python3 model/tracker_experiment.py --duration 4.0 [--cfg 0x00B3 | --schedule ...] --hum-windows 200 --exact-step
+    python3 model/tracker_experiment.py --duration 3.6 --schedule "0x00B3@0,VALUE@0.6" --hum-windows 200 --split
+
+The last line ran for 0x0093, 0x00A3, 0x00C3, 0x00B4, 0x00A5, 0x00C5, 0x00D5, 0x00A6,
+0x00B6 and 0x00E6. The table gives the hum left over the windows from 1 s to the end.
+
+.. table:: Hum left with the workload carrier, 200 ms windows from 1 s (reference model, t7)
+
+   ===============================  ======  =====================  =====================  ==================
+   COMB_CFG                         Mains   RMS over windows,      Largest window,        Learned carrier,
+                                            X, Y, Z                X, Y, Z                largest, X, Y, Z
+   ===============================  ======  =====================  =====================  ==================
+   0x00B3 throughout                49.5    0.140, 0.140, 0.080    0.313, 0.207, 0.165    0.13, 0.14, 0.06
+   0x00B3 throughout                60.5    0.186, 0.191, 0.077    0.273, 0.301, 0.156    0.11, 0.11, 0.05
+   0x00B5 from 0.5 s                49.5    0.165, 0.153, 0.118    0.313, 0.252, 0.214    0.08, 0.08, 0.04
+   0x00B5 from 0.5 s                60.5    0.147, 0.155, 0.111    0.292, 0.329, 0.188    0.06, 0.06, 0.03
+   0x00C3 from 0.6 s                49.5    0.111, 0.126, 0.088    0.173, 0.185, 0.141    0.13, 0.14, 0.06
+   0x00C3 from 0.6 s                60.5    0.168, 0.174, 0.063    0.231, 0.242, 0.120    0.09, 0.10, 0.04
+   0x00E6 from 0.6 s                49.5    0.131, 0.218, 0.086    0.171, 0.333, 0.148    0.07, 0.08, 0.04
+   0x00E6 from 0.6 s                60.5    0.119, 0.233, 0.081    0.270, 0.507, 0.131    0.06, 0.07, 0.03
+   0x00B3, exact step               49.5    0.084, 0.093, 0.042    0.124, 0.139, 0.062    n/a
+   0x00B3, exact step               60.5    0.071, 0.077, 0.035    0.108, 0.113, 0.052    n/a
+   0x00B5 from 0.5 s, exact step    49.5    0.052, 0.050, 0.024    0.077, 0.066, 0.040    n/a
+   0x00B5 from 0.5 s, exact step    60.5    0.036, 0.039, 0.020    0.058, 0.059, 0.034    n/a
+   ===============================  ======  =====================  =====================  ==================
+
+The learned carrier falls with the gain as expected, to about half at ``n`` = 5. But
+at every setting the larger part of what is left is hum that the template misses,
+0.2 to 0.5 in the worst windows, and no setting meets a tenth. The best of the ten,
+0x00C3 (the reset gain with a slower fine loop), is a little better than the reset
+value on most axes and still reaches 0.24. The step traces show why. With the carrier in the comb
+error the sign-sign detector moves the step nearly at random, and ``mains_step`` stays
+on one value for hundreds of milliseconds, up to one LSB (61 x 10^-6 bins per
+sample) off, at 60.5 Hz for example on 19,824 (39 x 10^-6 low) on Y from 2.8 to 3.6 s
+at 0x00E6. The hum left from such a step grows as ``2^n`` times the slip, so a smaller
+gain needs a closer step, and a larger ``g`` moves the step too slowly to dither it
+between two values. With the template at the true step the same procedure, 0x00B5
+from 0.5 s, meets a tenth on every axis in every window from 0.4 s (largest 0.098, and
+0.077 from 1 s), where the reset value alone still reaches 0.14. The procedure is now
+stated in the interface specification (Programming), with this miss, and the comb
+specification's known limit says what the fine loop would have to hold (about
+3.5 x 10^-6 bins per sample over 32 periods).
+
+Decoding is not affected by any of the settings: every run decoded 6,916 (3.6 s) or
+7,716 (4 s) bits from 140 ms on without an error and without a loss of lock. At the
+reset value, with the 64 Hz coarse filter, the receiver makes 10 (49.5 Hz) and 4
+(60.5 Hz) bit errors before 100 ms while the step is still being loaded, so the count
+from the last loss of lock that the experiment's table gives no longer finds an
+alignment at 49.5 Hz. The testbench counts from 140 ms.
+
+A scratch model of one candidate fine loop, not committed and not tuned, summed the
+sign products over each period and moved the phase and the step once a period, with the
+phase accumulator driven by the whole step register. Under the procedure it left 0.03
+to 0.06 in most windows after 2 s, but still 0.13 to 0.14 in some, so it shows the
+direction and not a design.
+
+Not run: other noise seeds, other carrier levels, a drifting mains frequency, and the
+unit bench. The RTL carrier runs under the procedure are b12 (``bench.rst``).
