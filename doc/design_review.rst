@@ -465,3 +465,60 @@ crossing is early.
      - Each is now stated in the specification as the RTL has it: integer parts, both
        bounds included, the first sample beyond zero (fraction below one), taken
        crossings only, every crossing found disarms, and the sum shifted right by 5.
+
+Review of the doubled-span check
+--------------------------------
+
+The check that answers C1 (a period is doubled alone only within 1/16 of the one
+before it) was reviewed the same way, with a float model of crossing times with
+jitter and hump moves on an axis with one polarity, over 20 s runs and 8 or 16 seeds.
+Frequency jumps and ramps, a change of ``mains60``, missed crossings and start-up
+showed no fault.
+
+.. list-table:: Findings on the doubled-span check
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - D1
+     - With 5 to 8 samples of crossing jitter rms on an axis with one polarity the
+       check refuses 1 to 40 % of good spans, more of the long ones, so the mean is
+       biased: step errors of 2.6 to 13.9 x 10^-4 rms and up to 6 x 10^-4 of bias,
+       against 1.5 to 3.6 x 10^-4 without the check.
+     - high
+     - Not fixed. The suggested rule (the sum of the two periods, checked against the
+       mean) was run in the bit-true model and left the flat-top case near 45 Hz 0.10
+       to 0.13 off, against 0.013 with the check, since the mean can settle on early
+       wrong spans. With the unshaped carrier the bit-true model gave 0.006 to 0.036
+       with the check and 0.006 to 0.038 without it. Known limit in the
+       specification, inside S3; no testbench run.
+   * - D2
+     - Two crossings moved together by just under 1/16 of the period get in, and
+       their partner spans over 1/16 do not: 0.0020 rms at 60.5 Hz for moves of 28
+       samples every ten periods, against 0.0005 with the sum rule.
+     - medium
+     - Not fixed, for the reason of D1. Known limit in the specification.
+   * - D3
+     - Periods that alternate between two lengths every period (a disturbance that
+       repeats every two mains periods) never give a doubled span, so the axis gets
+       no coarse value.
+     - low
+     - Not fixed. Known limit in the specification.
+   * - D4
+     - The floor of 366 samples lies 22 samples under the 66 Hz period, so with 8
+       samples of jitter 3.5 % of the crossings are ignored and the accepted periods
+       are cut short on one side: the step about 10^-3 low.
+     - medium
+     - Not fixed. Such jitter comes only in the S3 case. Lowering the floor to 330
+       would answer it and is left for a later change. Known limit in the
+       specification.
+   * - D5
+     - Seven points of the text could be read two ways: what a failed check does to
+       the row, whether the other polarity ends a row, which row a refused period
+       ends, how the 1/16 is taken, how a period's integer part is taken, whether a
+       crossing in the first 256 samples disarms, and a sample of exactly zero.
+     - low
+     - Each is now stated in the specification as the RTL has it.

@@ -137,8 +137,9 @@ left at 42 % and anything near 3 kHz at 0.2 %. A constant offset does not move t
 measured period, so there is no DC blocker. Rising and falling zero crossings are found
 with a hysteresis of 128 LSB: a rising crossing is armed once the filter output has been
 below -128 and is found at the first sample above zero after that, and a falling one
-likewise from above +128 at the first sample below zero. Every crossing found disarms its
-polarity, also one that the rules below ignore. The crossing time gets an 8-bit fraction
+likewise from above +128 at the first sample below zero. A sample of exactly zero is
+not beyond zero. Every crossing found disarms its polarity, also one in the first 256
+samples and one that the rules below ignore. The crossing time gets an 8-bit fraction
 from ``-v0 / (v1 - v0)``, where ``v0`` and ``v1`` are the filter outputs either side of
 zero, so the fraction is below one. A 16-bit sample counter gives the integer part.
 Crossings in the first 256 samples after reset are not passed on at all while the filter
@@ -146,7 +147,8 @@ settles, so they start no period and are not a last taken crossing.
 
 The period of each polarity is the time between two taken crossings of that polarity,
 and it is accepted if its integer part is 366 to 640 samples (40 to 70 Hz), both
-included. That takes every mains frequency of both ranges (45 to 66 Hz) and refuses both
+included. Times are 16.8 counts of samples, and a period is the difference of two of them
+modulo 2^24, whose integer part is compared. That takes every mains frequency of both ranges (45 to 66 Hz) and refuses both
 twice and half the period of any of them, so a missed crossing gives a refused period,
 not a doubled one. A crossing whose time since the last taken crossing of its polarity
 has an integer part below 366 is ignored. It starts no period, retires no period of the
@@ -165,8 +167,11 @@ fundamental's amplitude can keep one polarity from ever passing the hysteresis, 
 bench's 60.5 Hz run, where Y peaks about 30 LSB above zero. An accepted period that finds
 no period of the other polarity to pair with is therefore kept as alone, and the next
 accepted period of the same polarity, if it also finds none, gives a span of twice
-itself, provided that the two periods differ by less than 1/16 of the earlier one. A
-refused period ends the row. For example, after an accepted falling period F1 and then
+itself, provided that the two periods differ by less than 1/16 of the earlier one. The
+comparison is made on the 16.8 periods, with 1/16 of the earlier one rounded down. A
+period that fails it still becomes the earlier period for the next one and keeps the
+row. A refused period ends the row of its own polarity, and a crossing of the other
+polarity does not end it. For example, after an accepted falling period F1 and then
 accepted rising periods R1, R2, R3 and R4 with no falling crossing between them, the span
 at R1 is R1 + F1, R2 gives no span, and R3 and R4 each give twice themselves. The check
 of 1/16 answers a flat-topped wave where noise at times moves a crossing to the second
@@ -322,6 +327,20 @@ testbench covers them. The other two are not covered by a testbench run and rema
 - On an axis with both polarities, one refused period of the other polarity makes a
   doubled span, which carries the offset drift error that the sum cancels (about 0.011
   as a first span in the 49.0 Hz case).
+- On an axis with one polarity and strong crossing jitter, the check of 1/16 refuses
+  some good doubled spans, and since it is taken against the earlier period it refuses
+  long ones more often than short ones. A float model of the rule with 5 to 8 samples of
+  jitter rms gave step errors of 2.6 to 13.9 x 10^-4 rms with a bias of up to 6 x 10^-4,
+  against 1.5 to 3.6 x 10^-4 without the check, and two crossings moved together by just
+  under 1/16 get in on one side. A period that alternates between two lengths every
+  period gives no doubled span at all, so that axis gets no coarse value. With 5 to 8
+  samples of jitter, 1 to 4 % of the crossings at 66 Hz (387.9 samples) also come less
+  than 366 samples after the last, which leaves the step low by about 10^-3. Taking the
+  sum of the two periods and checking it against the mean instead was tried in the
+  bit-true model and left the flat-top case near 45 Hz 0.10 to 0.13 off, because the
+  mean can settle on the first wrong spans. The bit-true model with the unshaped
+  3,000 LSB carrier gave worst errors of 0.006 to 0.036 with the check and 0.006 to
+  0.038 without it, so in that regime the check is no worse.
 - The crossing times are taken from a 16-bit sample counter that wraps every 2.56 s. If
   one polarity stops crossing for longer and then comes back, its first period is
   measured modulo 65,536 samples and can fall inside the accepted range or below 366,
