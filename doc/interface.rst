@@ -437,9 +437,9 @@ With the step of the template held at the mains frequency, this leaves at most
 0.098 of the hum at the comb output on every axis, in every 200 ms window from
 0.4 s on, and at most 0.077 from 1 s, with the workload's carrier (reference model
 with an exact step, run t7). The fine mains tracking of the present design does not hold the step that closely
-while a carrier is received. The hum left is then 0.11 to 0.17 rms over windows
-from 1 s to 3.8 s, up to 0.33 in single windows, about what the reset value leaves
-(run t7, and ``make carrier-runs``, run b12), so the hum limit with a carrier is
+while a carrier is received. The hum left is then 0.10 to 0.31 rms over windows
+from 1 s to 4 s, up to 0.52 in single windows, about what the reset value leaves
+(run t7, and ``make carrier-runs``, run b13), so the hum limit with a carrier is
 not met (comb canceller specification, Known limits). Decoding is not affected by
 the write.
 

@@ -689,3 +689,38 @@ with Y at 0.1006. That window is a fortunate one: in the model's 200 ms windows 
 total. The cause is the fine loop's hold of the step with a carrier, not the template
 gain (t7), and it stays a listed miss (``signoff/pending``). Not run: the gate-level
 bench, coverage and mutants, which do not use these plusargs, and other seeds.
+
+Carrier runs on the released comb rules (b13)
+---------------------------------------------
+
+Run b12 was made on the 64 Hz coarse filter of ``37c6219``, which was withdrawn. Run b13
+is ``make carrier-runs`` on ``64707cd`` (the 127 Hz filter, crossings sooner than the
+shortest period ignored, doubled spans within 1/16), with the same procedure, in 340 s
+with 4 threads beside a sign-off run:
+
+.. code-block:: text
+
+   carrier 49.5 Hz: 1908 MAINS_STEP reads in sets 25728 to 27796 (1005.0 to 1085.8 ms), largest error 0.00005 bins per sample
+   carrier 49.5 Hz: comb output hum is 0.1665 of its input
+   carrier 49.5 Hz: offset 282, 1883 bits checked after alignment, 0 errors
+   carrier 60.5 Hz: 1562 MAINS_STEP reads in sets 25626 to 27318 (1001.0 to 1067.1 ms), largest error 0.00002 bins per sample
+   carrier 60.5 Hz: comb output hum is 0.1110 of its input
+   carrier 60.5 Hz: offset 281, 1846 bits checked after alignment, 0 errors
+
+.. table:: Carrier runs b13 (0x00B5 from 0.5 s, from 1.0 s)
+
+   =============  ================  ==========  =====================  ===========
+   Run            Window            Step error  Hum left, X, Y, Z      Bits,
+                                    (largest)   (total)                errors
+   =============  ================  ==========  =====================  ===========
+   carrier_low    1005 to 1086 ms   0.00005     0.105, 0.224, 0.203    1,883, 0
+                                                (0.167)
+   carrier_high   1001 to 1067 ms   0.00002     0.137, 0.095, 0.063    1,846, 0
+                                                (0.111)
+   =============  ================  ==========  =====================  ===========
+
+Both runs now fail the hum limits (``carrier_low`` on Y, Z and in total, ``carrier_high``
+in total), and both step and decoding pass. The window of ``carrier_high`` in b12 was a
+fortunate one, as b12 said; the model's windows (t7 on the same rules, ``tracker.rst``)
+range from 0.03 to 0.52 under the procedure. The miss stays listed in
+``signoff/pending`` with these figures.

@@ -430,3 +430,32 @@ refused as long and four accepted a hump short. On ``6a2a559`` the step was 0.03
 after 1 s with 5.4 dB of rejection, on ``1070d06`` it is within 0.002 from 70.9 ms and
 0.0004 after 900 ms with 41.5 dB. Every unit case matches the model, and the testbench
 passes 16 of 16 with the mains figures of b10.
+
+The figures of t7 were made on the 64 Hz coarse filter. On the model of ``64707cd``
+(the released comb rules) the first two command lines of t7 give, over the 200 ms
+windows from 1 s to 3.97 s (14 windows):
+
+.. table:: Hum left with the workload carrier on the released comb rules (reference model, t7)
+
+   ===================  ======  =====================  =====================  ==================
+   COMB_CFG             Mains   RMS over windows,      Largest window,        Learned carrier,
+                                X, Y, Z                X, Y, Z                largest, X, Y, Z
+   ===================  ======  =====================  =====================  ==================
+   0x00B3 throughout    49.5    0.139, 0.125, 0.077    0.303, 0.197, 0.164    0.13, 0.14, 0.06
+   0x00B3 throughout    60.5    0.196, 0.209, 0.078    0.290, 0.298, 0.161    0.11, 0.11, 0.05
+   0x00B5 from 0.5 s    49.5    0.157, 0.146, 0.101    0.306, 0.267, 0.172    0.07, 0.08, 0.04
+   0x00B5 from 0.5 s    60.5    0.174, 0.310, 0.111    0.296, 0.518, 0.199    0.06, 0.06, 0.03
+   ===================  ======  =====================  =====================  ==================
+
+The conclusions of t7 hold: the learned carrier halves under the procedure, the hum
+that the template misses dominates, no window sequence stays under a tenth, and all
+7,716 bits from 140 ms on decoded without error in each run. The runs took 35 s each.
+
+A scratch copy of the model also ran the rule that the review of the doubled-span check
+suggested (D1: the span of two periods alone is their sum, checked against the mean
+within 1/16 once the mean exists), with the crossing experiment at 45.5 and 46.5 Hz.
+It left 0.101 to 0.126 at the worst phase at 45.5 Hz with 200 and 300 LSB of noise,
+against 0.0019 to 0.0128 with the check that went in, because the first spans, taken
+before the mean exists, can be wrong and the mean then refuses the right ones. With
+the 3,000 LSB carrier at ratios 0.1 and 0.3 it gave 0.007 to 0.069 against 0.006 to
+0.036. The scratch copy was not committed.

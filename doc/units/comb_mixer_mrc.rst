@@ -254,9 +254,9 @@ Three weaknesses remain with a strong carrier in the channel.
   hum that the template misses because the step is not held. With the carrier in the
   error the sign-sign detector moves the step almost at random, and the step stays up
   to one LSB of ``mains_step`` (61 x 10^-6 bins per sample) off for hundreds of
-  milliseconds. That leaves up to 0.2 to 0.3 in single windows at ``n`` = 3 and
-  ``n`` = 5 alike, and up to 0.5 at ``n`` = 6 with ``g`` = 14, for every tracking shift
-  tried from 9 to 14. So no value or sequence of COMB_CFG meets a tenth on every axis.
+  milliseconds. That leaves up to 0.3 in single windows at ``n`` = 3 and up to 0.5 at
+  ``n`` = 5 on the released comb rules, and up to 0.5 at ``n`` = 6 with ``g`` = 14, for
+  every tracking shift tried from 9 to 14 (run t7). So no value or sequence of COMB_CFG meets a tenth on every axis.
   With the template at the true step (``--exact-step``) the host procedure of the
   interface specification (Programming), 0x00B5 from 0.5 s, meets it from 0.4 s (at
   most 0.098, and 0.077 from 1 s), while the reset value alone still leaves up to 0.14. What is missing is a
