@@ -60,6 +60,11 @@ placed in the core.
    v4    e2a1ccd  release run, s4 layout    +0.676    0.00      +0.113      0           0      1,346,597      ``signoff.rst``
    t7    2b91ff1  model, COMB_CFG schedule  n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
    b12   0c57e3e  carrier runs, procedure   n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   h6    e2a1ccd  hand-off, derated model   n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
+   t8    6a2a559  model, unit bench, bench  n/a       n/a       n/a         n/a         n/a    n/a            ``tracker.rst``
+   s5    9002a0d  make signoff, new clone   +0.576    0.00      +0.088      0           0      1,348,281      ``signoff.rst``
+   s6    64707cd  make signoff, new clone   +1.020    0.00      +0.117      0           0      1,371,226      ``signoff.rst``
+   b13   64707cd  carrier runs, procedure   n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -77,4 +82,6 @@ hand-off of r13. b11 and m12 ran the same two checks with ``carrier_low`` added 
 sign-off's list without its hum limits. s3 repeated s2 on a machine with empty build
 caches, in the main checkout. r14 failed the capacitance limit on one net and the record;
 its area is rounded, since its report was not kept. v4 is the release run
-(``--release``) on the layout of s4.
+(``--release``) on the layout of s4. h6 (h6-model in ``handoff.rst``) wrote the hand-off
+views of s4 again with the derated chip model. t8 also covers the check of 1/16 on
+``1070d06``, and t7 was run again on the released rules of ``64707cd``.

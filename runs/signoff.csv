@@ -1,15 +1,15 @@
 name,figure,value
 touladi,bench_engine_cycles,134
-touladi,cell_area_um2,1.3466e+06
+touladi,cell_area_um2,1.37123e+06
 touladi,core_area_um2,4.22845e+06
 touladi,die_area_um2,7.7284e+06
-touladi,excepted_endpoints,63315
+touladi,excepted_endpoints,63298
 touladi,exceptions,31
-touladi,hold_slack_ns,0.113493
+touladi,hold_slack_ns,0.117323
 touladi,max_delays_ns,53.68
 touladi,period_ns,8.68
-touladi,power_mw,5.5186
-touladi,setup_slack_ns,0.67644
-touladi,synth_cells,59580
-touladi,timed_endpoints,100957
-touladi,wire_length_um,3.35408e+06
+touladi,power_mw,5.49941
+touladi,setup_slack_ns,1.01971
+touladi,synth_cells,62708
+touladi,timed_endpoints,100969
+touladi,wire_length_um,3.42013e+06

@@ -510,3 +510,52 @@ A release allows no open item, so the mutant score over all modules fails it. Ev
 check passed. The kit's extra DRC rules were left out, as a release does above 10,000
 cells. The run took 34 minutes, beside a run of the CI on a clean clone, and its bench
 runs took 45 s in all.
+
+make signoff on the new crossing rule (s5)
+------------------------------------------
+
+Run s5 is ``make signoff`` in a fresh clone of ``9002a0d`` (the crossing rule of t8 and the
+derated chip model). The new netlist routed with setup slack 0.576 ns and hold 0.088 ns,
+and one net broke the capacitance limit at the slow corner in every mode::
+
+    FAIL  electrical   25 of 28 items passed, 73 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_history_x.history[516]$_DFF_PN0_/Q 309.6 fF (at most 300)
+    FAIL  record       14 of 16 items passed, 0 s
+    SIGNOFF FAIL touladi (not signed off): 27 passed; failed: electrical, record; open: mutants
+
+The ECO repairs capacitance on wires that it estimates from global routing, with a margin
+for the slow corner's 12% and for the estimate's shortfall. Here the shortfall was 15%
+after the corner, more than the 25% margin covered, as on r14 with 15%. The margin is now
+35% (``cef5214``). The record failed on the new netlist's figures (power +2%, excepted
+endpoints). The project's checks and the hand-off passed on that layout.
+
+make signoff (s6)
+-----------------
+
+Run s6 is ``make signoff`` in a fresh clone of ``64707cd``: the crossing rule, the check of
+1/16 on doubled spans, the 35% ECO margin, the derated chip model and the carrier runs'
+procedure. It ended::
+
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  electrical   28 of 28 items passed, 82 s
+    PASS  slack        57 of 57 items passed, 85 s
+    PASS  gatesim      22 of 22 items passed, 348 s
+    OPEN  mutants      3 of 4 items passed, 600 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 849 s
+    PASS  lvs          26 of 26 items passed, 911 s
+    FAIL  record       13 of 16 items passed, 0 s
+            fail excepted_endpoints: 63298, recorded as 63315 (within 0.02)
+            fail setup_slack_ns: 1.0197, recorded as 0.67644 (within 0.174)
+            fail synth_cells: 62708, recorded as 59580 (within 1.19e+03)
+    SIGNOFF FAIL touladi (not signed off): 28 passed; failed: record; open: mutants
+
+Setup slack 1.020 ns, hold 0.117 ns, 5.50 mW, IR drop 0.102% (1.22 mV), coverage 97.6% of
+lines and 96.9% of branches, 19 of 20 mutants in control logic, and the seven survivors
+over all modules are those of m12 (1, 6, 7, 16, 17, 23, 25), so the new rules brought no
+new survivor. The synthesis netlist grew from 59,580 to 62,708 cells, of which about 360
+came with the crossing rule (s5) and the rest with the check of 1/16, whose span step
+synthesis rebuilt around the new compare. The record failed only because the figures
+were recorded from r15, and ``runs/signoff.csv`` was then recorded from this layout. The
+project's checks all passed (utilization 57.3%, hold buffers 1.99%, stagger 3.16 ns fast
+and 4.92 ns slow, shift IR 11.58 and 10.90 mV), and the hand-off read back 50 of 50.
