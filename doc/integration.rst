@@ -35,12 +35,12 @@ signal pad is an ``sg13g2_IOPadIn`` or an ``sg13g2_IOPadOut16mA`` and sits on
 both supplies. The order of the pads along each side is in the pinout file
 and in the floorplan section of the specification.
 
-The static drop of the core grid, fed at the core supply pads, was 0.106%
-(1.27 mV on VDD) on the testbench's sustained workload, which draws 5.52 mW
-(run s4). At 1.25 times that workload's power the
-hand-off maps give 1.43 mV on VDD and 1.25 mV on VSS, and in scan shift at
-1.25 times its power, with half the scan flops toggling, 10.57 mV and 9.95 mV
-(h5, the hand-off of s4). The limit is 24 mV a rail. The shift figures come
+The static drop of the core grid, fed at the core supply pads, was 0.102%
+(1.22 mV on VDD) on the testbench's sustained workload, which draws 5.50 mW
+(run s7). At 1.25 times that workload's power the
+hand-off maps give 1.38 mV on VDD and 1.34 mV on VSS, and in scan shift at
+1.25 times its power, with half the scan flops toggling, 11.58 mV and 10.90 mV
+(h7, the hand-off of s7). The limit is 24 mV a rail. The shift figures come
 from the layout tool's power, which reads low (see Known limitations).
 
 Board timing
@@ -87,8 +87,8 @@ The status pins and ``irq`` come from flops on ``clk`` and never glitch, so
 the host may sample them at any time. The SPI frame rules (chip select to
 clock, time between frames) are in the interface specification, SPI frames.
 
-Every mode and corner closed on the layout of s4. The worst setup slack is
-0.676 ns (functional mode, slow corner) and the worst hold slack 0.113 ns
+Every mode and corner closed on the layout of s7. The worst setup slack is
+1.020 ns (functional mode, slow corner) and the worst hold slack 0.117 ns
 (functional mode, fast corner).
 
 Reset
@@ -281,20 +281,20 @@ hold arcs are derated twice. Without the cell delay derates the model reads
 
 Timed this way at a board-level top with the functional constraints, the model
 gave the port slacks of the flat netlist with SPEF and the same derates, as
-the table shows. The figures come from run h6-model, ``make handoff-views``
-and ``make handoff-check`` on the s4 layout (commit ``e2a1ccd``) with the
-hand-off scripts of commit ``a5c7c8e``. Optimism is the model's slack less the
+the table shows. The figures come from run h7, ``make handoff`` on the layout of
+s7 (commit ``f9a1306``), as part of ``make signoff``. Run h6-model on the s4
+layout gave the same within 0.004 ns. Optimism is the model's slack less the
 netlist's, and the read-back fails a corner and check whose optimism exceeds
 0.05 ns.
 
-.. table:: Chip model against the flat netlist, both with derates, 20 ports a check (h6-model)
+.. table:: Chip model against the flat netlist, both with derates, 20 ports a check (h7)
 
    ===============  ==============  =============  =================
    Corner           Setup optimism  Hold optimism  Largest pessimism
    ===============  ==============  =============  =================
-   slow_1p08V_125C  0.000 ns        0.024 ns       below 0.001 ns
+   slow_1p08V_125C  0.000 ns        0.028 ns       below 0.001 ns
    typ_1p20V_25C    0.000 ns        0.019 ns       below 0.001 ns
-   fast_1p32V_m40C  0.000 ns        0.016 ns       below 0.001 ns
+   fast_1p32V_m40C  0.000 ns        0.015 ns       below 0.001 ns
    ===============  ==============  =============  =================
 
 The setup and hold arcs agree to the picosecond because each was moved by the
@@ -302,9 +302,9 @@ flat slack of its own paths, so the comparison mainly shows that the arcs, the
 clock edges and the board's derates fit together. The shift does not depend
 on the board's input delays, which are never derated. The hold optimism is at
 ``spi_miso`` in every corner, where the early path reads the same table as
-the late one (0.026, 0.020 and 0.016 ns without derates). The writer's own
+the late one (0.029, 0.020 and 0.016 ns without derates). The writer's own
 model stays in the hand-off's ``work/`` folder and agrees with the netlist
-within 0.026 ns when neither has derates.
+within 0.029 ns when neither has derates.
 
 Known limitations
 -----------------
@@ -314,22 +314,23 @@ Known limitations
    ==========================================================  ==================================  =========
    Limitation                                                  Figure                              Run
    ==========================================================  ==================================  =========
-   Not signed off: the mutant score over all modules is open   23 of 30 caught, bar 26             s4
-   Hum left with the workload carrier on all axes (limit 0.1)  0.45 to 0.64 at 140 to 225 ms;      b8
-                                                               0.07 to 0.18 after 1 s (model)
-   Mains tracking on an axis whose offset keeps one polarity:
-   an extra crossing from a strong third harmonic              coarse value up to 0.11 off         review
-   (comb specification, Known limits)                          (float model of the rule)
+   Not signed off: the mutant score over all modules is open   23 of 30 caught, bar 26             s7
+   Hum left with the workload carrier on all axes (limit 0.1)  0.105 to 0.224 from 1 s under the   b13, t7
+   under the host procedure of the interface specification     procedure; 0.10 to 0.31 rms in the
+                                                               model's windows, up to 0.52
+   Mains tracking on an axis whose offset keeps one polarity,
+   with strong crossing jitter or the workload carrier         coarse value 0.006 to 0.036 off     t8
+   (comb specification, Known limits)                          (bit-true model)
    MAINS_STEP shows the step of X alone                        Y and Z seen only by their hum      b11
    The timing model's arcs hold the 1.0 ns input transition
-   of the constraints and do not follow the board's slew       not measured                        h6-model
+   of the constraints and do not follow the board's slew       not measured                        h7
    The timing model covers operation only, and ports timed
    by ``set_max_delay`` alone (``rst_n``, straps, status,
    ``irq``, scan ports) carry the clock latency in their arcs  not compared                        h1
    Output pads: 10 pF is inside their delay tables (15 pF)
    but over their Liberty's capacitance and slew limits        listed at sign-off                  r7
    Gap from group 1 to group 2 at the fast corner, on the
-   routed extraction                                           3.33 ns against 3 ns                s4
+   routed extraction                                           3.16 ns against 3 ns                s7
    The shift IR check takes its power from the layout tool,
    which gives the scan flop half of OpenROAD's figure         10.20 mV, 11.45 mV with OpenROAD    h1
    DRC without the kit's extra rules, and 795 markers where

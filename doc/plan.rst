@@ -56,9 +56,9 @@ synthesis to bring the cell count nearest 31,000, and nothing is added or cut
 to reach a count. The first synthesis gave 54,169 cells with four slices, so
 the engine has three, and its busy span is 134 cycles a set. Three slices gave
 51,346 cells in the first synthesis (run p2), and the released netlist (run
-s4, ``make signoff`` in a fresh clone), with the registers kept for the
-equivalence checks and the tracker of the comb cancellers, has 59,580 cells in
-synthesis's own count (12,526 flops, pads and SRAMs included). The count is
+s7, ``make signoff`` in a fresh clone), with the registers kept for the
+equivalence checks and the tracker of the comb cancellers, has 62,708 cells in
+the sign-off's count (12,529 flops, pads and SRAMs included). The count is
 well above 31,000 because the comb cancellers, the MRC combiner and the
 Gardner loop came out two to four times their estimates (table below), not
 because of the engine.

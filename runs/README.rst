@@ -65,6 +65,9 @@ placed in the core.
    s5    9002a0d  make signoff, new clone   +0.576    0.00      +0.088      0           0      1,348,281      ``signoff.rst``
    s6    64707cd  make signoff, new clone   +1.020    0.00      +0.117      0           0      1,371,226      ``signoff.rst``
    b13   64707cd  carrier runs, procedure   n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
+   s7    f9a1306  make signoff, new clone   +1.020    0.00      +0.117      0           0      1,371,226      ``signoff.rst``
+   h7    f9a1306  hand-off, s7 layout       n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
+   v5    f9a1306  release run, s7 layout    +1.020    0.00      +0.117      0           0      1,371,226      ``signoff.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -84,4 +87,5 @@ caches, in the main checkout. r14 failed the capacitance limit on one net and th
 its area is rounded, since its report was not kept. v4 is the release run
 (``--release``) on the layout of s4. h6 (h6-model in ``handoff.rst``) wrote the hand-off
 views of s4 again with the derated chip model. t8 also covers the check of 1/16 on
-``1070d06``, and t7 was run again on the released rules of ``64707cd``.
+``1070d06``, and t7 was run again on the released rules of ``64707cd``. s7 is release
+1.0, h7 its hand-off and v5 its release run.

@@ -236,3 +236,22 @@ the setup of ``spi_miso`` (slow corner), so the board's derate on the chip is ne
 Every other row equals h5's. Not checked: the ports timed by ``set_max_delay`` alone,
 whose arcs were moved in the same way but are still not compared, and a board whose
 input transition differs from the constraints' 1.0 ns.
+
+Hand-off of the release (h7)
+----------------------------
+
+Run h7 is the ``make handoff`` that ``make signoff`` ran in the fresh clone of
+``f9a1306`` (run s7), on the layout of the released RTL. Every view was written and read
+back, with the chip model derated as in h6-model::
+
+    Liberty, LEF  writer's model slow_1p08V_125C, 40 checks           0.029 ns apart  netlist, no derates         pass  worst at hold spi_miso
+    Liberty, LEF  model optimism with derates, setup slow_1p08V_125C  0.000 ns        netlist, derated, 20 ports  pass  worst at setup adc_data[6], no pessimism
+    Liberty, LEF  model optimism with derates, hold slow_1p08V_125C   0.028 ns        netlist, derated, 20 ports  pass  worst at hold spi_miso, no pessimism
+    IR maps       function, worst drop a rail                         VDD 1.38 mV, VSS 1.34 mV    24 mV     pass
+    IR maps       shift, worst drop a rail                            VDD 11.58 mV, VSS 10.90 mV  24 mV     pass
+    50 passed, 0 failed
+
+The hold optimism is 0.028, 0.019 and 0.015 ns at the slow, typical and fast corners,
+and setup reads none. Run s6 on ``64707cd`` gave the same read-back. The model's arcs
+still hold the constraints' 1.0 ns input transition, and the ports timed by
+``set_max_delay`` alone are still not compared.

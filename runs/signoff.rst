@@ -559,3 +559,58 @@ synthesis rebuilt around the new compare. The record failed only because the fig
 were recorded from r15, and ``runs/signoff.csv`` was then recorded from this layout. The
 project's checks all passed (utilization 57.3%, hold buffers 1.99%, stagger 3.16 ns fast
 and 4.92 ns slow, shift IR 11.58 and 10.90 mV), and the hand-off read back 50 of 50.
+
+Release 1.0 (s7)
+----------------
+
+Run s7 is ``make signoff`` in a fresh clone of ``f9a1306``, with an empty build folder:
+synthesis to GDS, the sign-off, the project's checks and the hand-off (h7,
+``handoff.rst``). It rebuilt the layout of s6 with the same figures and ended::
+
+    PASS  bench        16 of 16 items passed, 83 s
+    PASS  electrical   28 of 28 items passed, 117 s
+    PASS  slack        57 of 57 items passed, 125 s
+    PASS  gatesim      22 of 22 items passed, 350 s
+    OPEN  mutants      3 of 4 items passed, 748 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 1076 s
+    PASS  lvs          26 of 26 items passed, 1155 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN touladi (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Setup slack 1.020 ns, hold 0.117 ns, 5.50 mW on the workload, IR drop 0.102% (1.22 mV),
+62,708 synthesized cells, coverage 97.6% of lines and 96.9% of branches, 19 of 20
+mutants in control logic, and the bench runs took 32 s in all beside a CI run on
+another clone. The seven survivors over all modules are those of m12. The project's
+checks on the same layout::
+
+    scan-shift: PASS, 24 of 24 chain passes, chains of 2051 to 2111 flops at 25 ns, delay cells at 0.25 and 0.6 ns
+    reset-x: PASS, 0 of 11 control outputs unknown in the 3 us after a 1.3 us reset from an all-unknown start, on the netlist
+    utilization: PASS, 1371209 um2 of cells, 57.3% of the free area against the 52% start (at most 60%)
+    chain-order: PASS, 6 chains of 2110 2111 2108 2108 2051 2052 flops, spread 2.8% (limit 5%)
+    hold-buffers: PASS, 2620 cells named hold*, 27276 um2 of 1371209 um2, 1.99% (limit 8%)
+    stagger: PASS, slow corner, gaps 8.16, 7.54 and 4.92 ns (at least 3.0), skews 0.18, 0.20 and 0.18 ns (at most 0.6)
+    stagger: PASS, fast corner, gaps 3.49, 3.16 and 16.27 ns (at least 3.0), skews 0.13, 0.15 and 0.08 ns (at most 0.6)
+    shift-ir: PASS, VDD 11.58 mV, VSS 10.90 mV at 1.25 times the shift power (limit 24 mV a rail)
+
+The run took 38 minutes beside the CI run. The routed picture in ``runs/routed.png`` is
+from this layout.
+
+Release run on s7 (v5)
+----------------------
+
+``signoff run signoff/touladi.toml --release`` ran once on the layout of s7 in its clone
+(commit ``f9a1306``). It ended::
+
+    PASS  bench        16 of 16 items passed, 126 s
+    PASS  gatesim      22 of 22 items passed, 703 s
+    PASS  drc          3 of 3 items passed, 1061 s
+    PASS  lvs          26 of 26 items passed, 1104 s
+    FAIL  mutants      3 of 4 items passed, 1111 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL touladi (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+A release allows no open item, so the mutant score over all modules fails it, and
+every other check passed. The kit's extra DRC rules were left out, as a release does
+above 10,000 cells. The run took 19 minutes, and its bench runs took 31 s in all.
