@@ -126,7 +126,7 @@ before and after are in ``runs/closure.rst``.
        carrier is still 0.07 to 0.18 (limit 0.1), because the template learns a
        periodic share of the carrier. The bench's carrier runs (b8) leave 0.45 to
        0.64 at 140 to 225 ms, with the step within 0.002 and no bit error; listed
-       as open. The testbench then
+       as open (C9 gives the later host procedure and its figures). The testbench then
        showed that an axis whose offset keeps one polarity under the hysteresis
        got no span at all (Y hum 1.30 at 60.5 Hz), so two periods of one
        polarity in a row now make a span of twice the newest.
@@ -252,8 +252,16 @@ specification's text.
      - high
      - Partly fixed. With 0x00B3 the model decodes without error at both
        frequencies and holds the step within 0.0002, but leaves 0.07 to 0.18 of
-       the hum with the carrier. Open, listed; an averaging detector that moves
-       the step once per period is the next step.
+       the hum with the carrier. A host procedure was then specified (interface
+       specification, Programming: 0x00B5 from 0.5 s), which halves the carrier
+       share that the template learns, but the hum that the template misses,
+       because the sign-sign loop does not hold the step with a carrier in the
+       error, leaves 0.10 to 0.31 rms over 200 ms windows in the model (t7) and
+       0.105 to 0.224 per axis in the carrier runs from 1 s (b13). With an exact
+       step the same procedure meets a tenth from 0.4 s. Open, listed in
+       ``signoff/pending``; a fine loop that sums its products over a period
+       before it moves the step is the next step. Covered by ``make
+       carrier-runs`` and ``tracker_experiment.py --schedule``.
    * - C10
      - T
      - The hum measurement counted the carrier's spectrum near the harmonics as
