@@ -429,7 +429,7 @@ crossing is early.
      - Failing case
      - Severity
      - Fix or reason for none, and what covers it
-   * - C1
+   * - X1
      - Near 45 Hz on a flat-topped wave with one polarity, noise at times moves a
        crossing to the second hump. Two such moves in a row give a refused period a hump
        long, an accepted one and one a hump short, and the short one was doubled: 0.027
@@ -441,14 +441,14 @@ crossing is early.
        0.013 at most (``crossing_experiment.py``). Unit case ``third455`` moves two
        crossings in a row every ten periods: 0.032 off after 1 s without the check,
        within 0.0004 with it.
-   * - C2
+   * - X2
      - The 16-bit sample counter wraps every 2.56 s, so a polarity that returns after a
        longer absence is measured modulo 65,536 samples: at 60 Hz after 153 periods two
        spans of 1,024 samples instead of 853 loaded the step 0.0074 off.
      - low
      - Not fixed: such a return is rare and the mean forgets it. Known limit in the
        specification; no testbench run.
-   * - C3
+   * - X3
      - "A second accepted period in a row" could be read three ways (every later period
        doubled, every second one, or the second one already), with different figures.
      - medium
@@ -457,14 +457,14 @@ crossing is early.
        is doubled if it also finds none, a refused period ends the row, and R3 and R4
        of the example both give doubled spans. The unit cases ``offset605`` and
        ``missed605`` compare the RTL with the model set by set.
-   * - C4
+   * - X4
      - The text said both that crossings in the first 256 samples are ignored and that
        they start no period, which differ where the next crossing is early (20 ms apart
        in first-span time in a worked case).
      - low
      - The specification now says that they are not passed on at all, so they are not a
        last taken crossing, which is what the RTL does.
-   * - C5
+   * - X5
      - Smaller points left open: whether the 366-sample test uses the fraction, whether
        the bounds are inclusive, whether the fraction can reach one, whether the pairing
        rule counts ignored crossings, whether an ignored crossing disarms its polarity,
@@ -477,7 +477,7 @@ crossing is early.
 Review of the doubled-span check
 --------------------------------
 
-The check that answers C1 (a period is doubled alone only within 1/16 of the one
+The check that answers X1 (a period is doubled alone only within 1/16 of the one
 before it) was reviewed the same way, with a float model of crossing times with
 jitter and hump moves on an axis with one polarity, over 20 s runs and 8 or 16 seeds.
 Frequency jumps and ramps, a change of ``mains60``, missed crossings and start-up

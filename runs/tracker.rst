@@ -401,7 +401,7 @@ rules, with coarse errors of 0.006 to 0.018 at a ratio of 0.1 and up to 0.095 (n
 margin. That is the known limit S3 and is not changed. The top-level testbench has no
 flat-topped case, since its 40 s are spent.
 
-A review of the new rule (finding C1) then showed that near 45 Hz, where the humps lie
+A review of the new rule (finding X1) then showed that near 45 Hz, where the humps lie
 far apart, noise that moves the crossing to the second hump in two periods in a row
 gives a refused period a hump long, an accepted one of the right length and one a hump
 short, and the short one was doubled. With stronger noise the same experiment shows it
