@@ -11,7 +11,7 @@ placed in the core.
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
    Run   Commit   Stage reached             WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC    Area (um2)     Record
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
-   s1    3b31bc2  synthesis, 4 slices       n/a       n/a       n/a         n/a         n/a    969,394        ``first_synthesis.rst``
+   y1    3b31bc2  synthesis, 4 slices       n/a       n/a       n/a         n/a         n/a    969,394        ``first_synthesis.rst``
    p1    3b31bc2  detailed placement        +1.04     0.00      -0.52       0           n/a    1,136,798      ``scan_balance.rst``
    b1    3b31bc2  testbench, 9 runs         n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
    b3    5861a9d  testbench, 9 runs         n/a       n/a       n/a         n/a         n/a    n/a            ``bench.rst``
@@ -88,4 +88,5 @@ its area is rounded, since its report was not kept. v4 is the release run
 (``--release``) on the layout of s4. h6 (h6-model in ``handoff.rst``) wrote the hand-off
 views of s4 again with the derated chip model. t8 also covers the check of 1/16 on
 ``1070d06``, and t7 was run again on the released rules of ``64707cd``. s7 is release
-1.0, h7 its hand-off and v5 its release run.
+1.0, h7 its hand-off and v5 its release run. The first synthesis, once
+named s1 like the first ``make signoff``, is y1.

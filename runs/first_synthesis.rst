@@ -1,4 +1,4 @@
-First synthesis (s1)
+First synthesis (y1)
 ====================
 
 The full RTL was synthesized flat for the slow corner with four MAC slices. It
@@ -8,7 +8,7 @@ flops. Cell area was 969,394 um2, or 1,136,798 um2 after the scan swap.
 .. table:: Cells by unit, against the plan
 
    ======================  ==========  ==========
-   Unit                    Planned     s1
+   Unit                    Planned     y1
    ======================  ==========  ==========
    filter_engine, slices   7,400       8,488
    mrc_combiner            3,000       6,962
