@@ -189,6 +189,14 @@ PERIOD_LONGEST = 640
 HANDOVER = 32
 WINDOW = 4
 MEAN_SHIFT = 6
+FINE_LOOPS = ("release", "eco1")
+
+# ECO 1 fine loop
+PHASE_BITS = 33
+LOOP_SUM_BITS = 26
+LOOP_WINDOW = 16
+LOOP_FASTEST = 11
+LOOP_TEMPLATE_SHIFT = 3
 
 
 def signed(value, bits):
@@ -207,6 +215,16 @@ def fraction_divide(numerator, divisor, count):
     return quotient
 
 
+def clamp_step(step, floor, ceiling):
+    """The RTL's clamp: a step above the ceiling takes the ceiling, and only otherwise one below
+    the floor takes the floor, which matters when an old window lies outside a new range."""
+    if step > ceiling:
+        return ceiling
+    if step < floor:
+        return floor
+    return step
+
+
 class CombCanceller:
     """One axis, set by set, as rtl/comb_canceller.sv computes it.
 
@@ -215,14 +233,22 @@ class CombCanceller:
     then acts on the step update of that set.
     """
 
-    def __init__(self, mains60=False, comb_cfg=DEFAULT_COMB_CFG, bypass=False):
+    def __init__(self, mains60=False, comb_cfg=DEFAULT_COMB_CFG, bypass=False, fine_loop="release"):
+        if fine_loop not in FINE_LOOPS:
+            raise ValueError(f"fine loop {fine_loop!r} is not one of {', '.join(FINE_LOOPS)}")
         self.template = [0] * 512
         self.previous = [0] * 1024
         self.mains60 = mains60
         self.bypass = bypass
+        self.fine_loop = fine_loop
         self.configure(comb_cfg)
         self.step = STEP_60HZ if mains60 else STEP_50HZ
         self.phase = 0
+        self.loop_sum = 0
+        self.last_term = 0
+        self.wrapped = False
+        self.last_bin = None
+        self.last_high = 0
         self.pointer = 0
         self.period = self.divide()
         self.delayed = [0, 0]
@@ -250,6 +276,13 @@ class CombCanceller:
         """New COMB_CFG, taken between two sets as the unit's own copy takes it."""
         self.mu_shift = comb_cfg & 0xF
         self.track_shift = (comb_cfg >> 4) & 0xF
+        # ECO 1 loop shifts, tracking shifts below 11 taken as 11. Below a template gain shift
+        # of 3 the template keeps fewer periods of lag, so for each step of n the integral path
+        # is doubled and the proportional path halved.
+        tracking = max(self.track_shift, LOOP_FASTEST)
+        boost = LOOP_TEMPLATE_SHIFT - min(self.mu_shift, LOOP_TEMPLATE_SHIFT)
+        self.integral_shift = 2 * tracking - 15 - boost
+        self.proportional_shift = tracking - 15 + boost
 
     @property
     def mains_step(self):
@@ -260,9 +293,12 @@ class CombCanceller:
 
     def limits(self):
         low, high = STEP_LIMITS[self.mains60]
+        # The integrating loop needs the wider window, and the per-set steps of tracking shifts
+        # below 11 keep the released one, over which they would otherwise wander
+        window = LOOP_WINDOW if self.fine_loop == "eco1" and self.track_shift >= LOOP_FASTEST else WINDOW
         if self.window is not None:
-            low = max(low, (self.window - WINDOW) << 10)
-            high = min(high, ((self.window + WINDOW) << 10) | 0x3FF)
+            low = max(low, (self.window - window) << 10)
+            high = min(high, ((self.window + window) << 10) | 0x3FF)
         return low, high
 
     def push_cic(self, sample):
@@ -331,6 +367,8 @@ class CombCanceller:
         self.load = abs(self.coarse - self.mains_step) > HANDOVER and self.track_shift != 15
 
     def push(self, sample):
+        if self.fine_loop == "eco1":
+            return self.push_eco1(sample)
         k0 = self.phase >> 14
         k1 = (k0 + 1) & 511
         fraction = (self.phase >> 6) & 0xFF
@@ -362,7 +400,7 @@ class CombCanceller:
         if self.track_shift != 15:
             step += product << (14 - self.track_shift)
         low_limit, high_limit = self.limits()
-        step = max(low_limit, min(high_limit, step))
+        step = clamp_step(step, low_limit, high_limit)
         if self.load:
             step = self.coarse << 10
             self.load = False
@@ -377,6 +415,76 @@ class CombCanceller:
         self.step = step
         self.pointer = (self.pointer + 1) & 1023
         self.period = self.divide()
+        return output
+
+    def detector_slope(self, k0, t0, t1):
+        # Bin k0 was written by the last set with a share of the error that the present error
+        # still carries, so its value from before that write is taken.
+        if k0 == self.last_bin:
+            t0 = self.last_high
+        return t1 - t0
+
+    def integral(self, total):
+        shift = self.integral_shift
+        return (total + (1 << (shift - 1))) >> shift if shift > 0 else total << -shift
+
+    def proportional(self, total):
+        shift = self.proportional_shift
+        return total >> shift if shift >= 0 else total << -shift
+
+    def push_eco1(self, sample):
+        k0 = self.phase >> 24
+        k1 = (k0 + 1) & 511
+        fraction = (self.phase >> 16) & 0xFF
+        h0 = self.template[k0]
+        h1 = self.template[k1]
+
+        # Interpolated template on the integer parts of the bins
+        t0 = h0 >> 16
+        t1 = h1 >> 16
+        estimate = (t0 << 8) + fraction * (t1 - t0)
+        error = sat16(rnd((sample << 8) - estimate, 8))
+        output = sample if self.bypass else error
+        self.previous[self.pointer] = sample
+        slope = self.detector_slope(k0, t0, t1)
+        self.last_bin = k1
+        self.last_high = t1
+
+        # Step and phase moved once a period by the sum of the period that has just ended
+        step = self.step
+        correction = 0
+        if self.track_shift < LOOP_FASTEST:
+            # Tracking shifts below 11 move the step every set by the sign of the last term,
+            # by 2^-(10+g) bins per sample, as the released sign-sign loop does
+            step += sign(self.last_term) << (14 - self.track_shift)
+        if self.wrapped:
+            if LOOP_FASTEST <= self.track_shift != 15:
+                step += self.integral(self.loop_sum)
+                correction = self.proportional(self.loop_sum)
+            self.loop_sum = 0
+        low_limit, high_limit = self.limits()
+        step = clamp_step(step, low_limit, high_limit)
+        if self.load:
+            step = self.coarse << 10
+            self.load = False
+
+        # Template update
+        weight0 = (error * (256 - fraction)) << 8
+        weight1 = (error * fraction) << 8
+        self.template[k0] = max(-(1 << 31), min((1 << 31) - 1, h0 + (weight0 >> self.mu_shift)))
+        self.template[k1] = max(-(1 << 31), min((1 << 31) - 1, h1 + (weight1 >> self.mu_shift)))
+
+        # A period ends when the bin index passes from 511 to 0
+        phase = (self.phase + self.step + correction) & ((1 << PHASE_BITS) - 1)
+        self.wrapped = bool(self.phase >> (PHASE_BITS - 1)) and not phase >> (PHASE_BITS - 1)
+        self.phase = phase
+        self.step = step
+        self.pointer = (self.pointer + 1) & 1023
+
+        # Detector term, added after the step update of the same set
+        term = error if slope > 0 else -error if slope < 0 else 0
+        self.loop_sum = wrap(self.loop_sum + term, LOOP_SUM_BITS)
+        self.last_term = term
         return output
 
 
@@ -650,8 +758,8 @@ class Receiver:
 
     def __init__(self, fsk=False, mains60=False, comb_cfg=DEFAULT_COMB_CFG, comb_bypass=False,
                  carrier_step=DEFAULT_CARRIER_STEP, symbol_step=DEFAULT_SYMBOL_STEP,
-                 loop_gains=DEFAULT_LOOP_GAINS, lock_cfg=DEFAULT_LOCK_CFG):
-        self.combs = [CombCanceller(mains60, comb_cfg, comb_bypass) for _ in range(3)]
+                 loop_gains=DEFAULT_LOOP_GAINS, lock_cfg=DEFAULT_LOCK_CFG, fine_loop="release"):
+        self.combs = [CombCanceller(mains60, comb_cfg, comb_bypass, fine_loop) for _ in range(3)]
         self.mixer = NcoMixer(carrier_step)
         self.lowpass = [Fir(16) for _ in range(6)]
         self.mrc = MrcCombiner()

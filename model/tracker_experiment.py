@@ -32,19 +32,20 @@ class HeldFineLoop(model.CombCanceller):
 
     def push(self, sample):
         self.last_error = 0
+        self.loop_sum = 0
         return super().push(sample)
 
 
 class ExactStep(model.CombCanceller):
     """Template phase from a 9.24 accumulator at the true step, as a tracker without error would give."""
 
-    def __init__(self, mains60, comb_cfg, frequency):
-        super().__init__(mains60, comb_cfg)
+    def __init__(self, mains60, comb_cfg, frequency, fine_loop="release"):
+        super().__init__(mains60, comb_cfg, fine_loop=fine_loop)
         self.exact = 0
         self.exact_step = int(round(true_step(frequency) * (1 << 24)))
 
     def push(self, sample):
-        self.phase = self.exact >> 10
+        self.phase = self.exact if self.fine_loop == "eco1" else self.exact >> 10
         self.exact = (self.exact + self.exact_step) & ((1 << 33) - 1)
         return super().push(sample)
 
@@ -161,24 +162,25 @@ def parse_schedule(text):
 
 
 def run_case(frequency, mains60, duration, comb_cfg, carrier=True, seed=1, hold_z=False, scale=1.0,
-             schedule=(), exact=False, split=False):
+             schedule=(), exact=False, split=False, fine_loop="release", source=workload.workload):
     amplitude = tuple(scale * value for value in workload.SIGNAL_AMPLITUDE) if carrier else (0.0, 0.0, 0.0)
-    words, bits = workload.workload(duration, seed=seed, mains=frequency, amplitude=amplitude)
+    words, bits = source(duration, seed=seed, mains=frequency, amplitude=amplitude)
     cic, channel = model.front_end_direct(words)
-    quiet_words, _ = workload.workload(duration, seed=seed, mains=frequency, amplitude=amplitude,
-                                       mains_amplitude=tuple(0.0 for _ in workload.MAINS_AMPLITUDE))
+    quiet_words, _ = source(duration, seed=seed, mains=frequency, amplitude=amplitude,
+                            mains_amplitude=tuple(0.0 for _ in workload.MAINS_AMPLITUDE))
     _, quiet = model.front_end_direct(quiet_words)
-    receiver = model.Receiver(mains60=mains60, comb_cfg=comb_cfg)
+    receiver = model.Receiver(mains60=mains60, comb_cfg=comb_cfg, fine_loop=fine_loop)
     if hold_z:
-        receiver.combs[2] = HeldFineLoop(mains60, comb_cfg)
+        receiver.combs[2] = HeldFineLoop(mains60, comb_cfg, fine_loop=fine_loop)
     if exact:
-        receiver.combs = [ExactStep(mains60, comb_cfg, frequency) for _ in range(3)]
+        receiver.combs = [ExactStep(mains60, comb_cfg, frequency, fine_loop) for _ in range(3)]
 
     # The comb is linear in its input at a given phase, so two followers per axis, one on the
     # hum alone and one on the carrier and noise alone, split what is left into the hum that
     # the template misses and the carrier that it learned.
     hum = channel - quiet
-    followers = [(Follower(mains60, comb_cfg), Follower(mains60, comb_cfg)) for _ in range(3)]
+    followers = [(Follower(mains60, comb_cfg, fine_loop=fine_loop), Follower(mains60, comb_cfg, fine_loop=fine_loop))
+                 for _ in range(3)]
     parts = np.zeros((len(channel), 3, 2))
 
     # A write at t seconds after the release acts from the first set that ends after t
@@ -280,6 +282,7 @@ def main():
                         help="with --hum-windows, split the hum left into missed hum and learned carrier")
     parser.add_argument("--exact-step", action="store_true",
                         help="template phase at the true step on every axis, fine and coarse loops unused")
+    parser.add_argument("--eco1", action="store_true", help="the integrating fine loop of ECO 1")
     arguments = parser.parse_args()
     settings = arguments.cfg or [0x0030, 0x00B3, 0x0084]
     if arguments.schedule:
@@ -293,7 +296,7 @@ def main():
 
     lines = [f"{arguments.duration:.2f} s of the workload signal, "
              f"{'no carrier' if arguments.no_carrier else 'BPSK carrier %.0f, %.0f, %.0f LSB' % tuple(arguments.carrier_scale * value for value in workload.SIGNAL_AMPLITUDE)}, "
-             f"{'Z fine loop held, ' if arguments.hold_z else ''}"
+             f"{'Z fine loop held, ' if arguments.hold_z else ''}{'ECO 1 fine loop, ' if arguments.eco1 else ''}"
              f"{'COMB_CFG ' + ', '.join('0x%04X at %g s' % (value, seconds) for seconds, value in arguments.schedule) + ', ' if arguments.schedule else ''}"
              f"figures over the last {arguments.window:.0f} ms",
              f"{'case':22} {'COMB_CFG':>8} {'within 0.002':>12} {'largest step error X, Y, Z':>28} "
@@ -303,6 +306,7 @@ def main():
             result = run_case(frequency, mains60, arguments.duration, comb_cfg, not arguments.no_carrier,
                               hold_z=arguments.hold_z, scale=arguments.carrier_scale,
                               schedule=arguments.schedule, exact=arguments.exact_step,
+                              fine_loop="eco1" if arguments.eco1 else "release",
                               split=arguments.split and arguments.hum_windows > 0.0)
             figures = summary(result, frequency, arguments.window)
             setting = "0x%04x" % comb_cfg
@@ -329,13 +333,14 @@ def main():
                              f"lock lost at {figures['late_lost']}")
                 print("\n".join(lines[-len(windows) - 2:]), flush=True)
             tag = (f"{frequency:.1f}_{comb_cfg:04x}{'_schedule' if arguments.schedule else ''}"
-                   f"{'_exact' if arguments.exact_step else ''}"
+                   f"{'_exact' if arguments.exact_step else ''}{'_eco1' if arguments.eco1 else ''}"
                    f"{'_hum' if arguments.no_carrier else ''}"
                    f"{'_held' if arguments.hold_z else ''}{'' if arguments.carrier_scale == 1.0 else '_scaled'}")
             np.savetxt(output / f"tracker_steps_{tag}.txt", np.round(result["steps"] * 16384).astype(int), fmt="%d")
 
     text = "\n".join(lines) + "\n"
-    name = ("tracker" + ("_schedule" if arguments.schedule else "") + ("_exact" if arguments.exact_step else "") + ("_hum" if arguments.no_carrier else "")
+    name = ("tracker" + ("_schedule" if arguments.schedule else "") + ("_exact" if arguments.exact_step else "")
+            + ("_eco1" if arguments.eco1 else "") + ("_hum" if arguments.no_carrier else "")
             + ("_held" if arguments.hold_z else "")
             + ("" if arguments.carrier_scale == 1.0 else "_scaled"))
     (output / (name + ".txt")).write_text(text)
