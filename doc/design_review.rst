@@ -530,3 +530,111 @@ showed no fault.
        crossing in the first 256 samples disarms, and a sample of exactly zero.
      - low
      - Each is now stated in the specification as the RTL has it.
+
+Review of the ECO 1 fine loop
+-----------------------------
+
+The integrating fine loop of ECO 1 was reviewed by one reviewer from the requirements,
+the changed comb canceller specification and the COMB_CFG register and Programming
+section of the interface specification, without the RTL. The cases were worked by hand,
+with short scripts of the rules and with scratch runs of the reference model (the comb
+canceller with the ECO 1 loop, the workload, the front end and the receiver). The hum
+left is the tracker experiment's measure, given for X, Y and Z. The text changed during
+the review, when the window registers became ``window_centre``, and E8 to E10 concern
+the new text. Other seeds, FSK, the suggested fixes, the RTL and its testbenches were
+not run.
+
+.. list-table:: Findings on the ECO 1 fine loop
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - E1
+     - A mains frequency that drifts after acquisition, under the procedure of ECO 1.
+       From 49.5 Hz the hum left from 2.5 s to 4.8 s is 0.073, 0.089 and 0.082 rms at
+       0.002 Hz/s, and 0.167, 0.245 and 0.172 at 0.005 Hz/s, where the release leaves
+       0.128, 0.214 and 0.052. The integral path follows a drift only from a standing
+       lag, 0.19 bin on X and 0.32 on Y at 0.005 Hz/s.
+     - high
+     - Not fixed. More integral gain against a specified drift rate, or a second
+       integrator, is a loop redesign beyond this ECO, and the steady-state hum with
+       the carrier, which ECO 1 is for, is met. The interface specification says that
+       the procedure assumes a slowly drifting mains. Known limit of ECO 1 in the
+       specification; no testbench run.
+   * - E2
+     - A jump of 0.05 Hz (16 LSB of ``mains_step``) at 0x00D5 is below the load
+       threshold of 32 LSB and inside the window of +/-16, but outside the tracking
+       loop's capture range of about 6 to 7 LSB. From 49.5 to 49.55 Hz the hum left is
+       0.74 to 1.32 on every axis for 2.4 s, and Y still 0.95 after 3.85 s, where the
+       release is back to 0.4 or less within about 2 s. MAINS_STEP shows X only.
+     - high
+     - Not fixed, for the reason of E1. A load threshold that follows the window, or a
+       lock flag per axis, is left for a later change. The interface specification has
+       the host write 0x00B3 again after a change of the mains frequency. Known limit
+       of ECO 1 in the specification; no testbench run.
+   * - E3
+     - The detector is linear in the in-band hum, so both gains scale with it, and no
+       specification bounds the hum. At 0x00B3 with six times the workload's in-band
+       hum and no carrier, X stays at 0.65 with its step 10 LSB off. At 0x00B0 and 3.5
+       times, X is at 0.05 to 0.10 with its step on the window's edge. A weaker hum
+       slows the loop and tightens E1.
+     - medium
+     - Not fixed, for the reason of E1. Normalizing the sum by the template's slope
+       magnitudes is left for a later change. Known limit of ECO 1 in the
+       specification; no testbench run.
+   * - E4
+     - Below 50 Hz with the 50 Hz strap ``k`` repeats in 1 - step of the sets, where
+       ``follows`` is 0 and both bins were written by the set before, so the carrier
+       bias that the rule removes stays. At the true step and ``n`` = 3 it is -0.016
+       and -0.020 bin of lag on X and Y at 45.5 Hz and -0.011 and -0.012 at 47 Hz.
+     - low
+     - Not fixed, for the reason of E1. Keeping the set before's ``t0`` as well is
+       left for a later change. Known limit of ECO 1 in the specification; no
+       testbench run.
+   * - E5
+     - The rounding figure of 0.02 to 0.04 bin came from the shifts of run t9. At 0x00D5 (``a`` = 11) half an LSB is 1,024 in ``loop_sum``, 0.0024 bin
+       on X at 49.5 Hz and 0.0057 on Y at 60.5 Hz.
+     - low
+     - Fixed in the specification.
+   * - E6
+     - The loop-gain table did not follow from the detector gain that the text gave
+       (4.2 x 10^5 a bin on X). Its 0x00C5 and 0x00D5 rows used the gain at template
+       gain shift 5 (3.6 x 10^5, run t9), which the text did not give.
+     - low
+     - Fixed in the specification: the text gives the gains at shifts 3 and 5, and the
+       table the gain of each row.
+   * - E7
+     - Text that ECO 1 made stale: the sweep of the previous-period memories in the
+       interface specification and the zero sweep section, the previous-memory cycles
+       of the per-set schedule, the known limit that a fine loop is missing, 4 x 10^-5
+       called the resolution of ``mains_step`` (it is what truncation to
+       ``mains_step`` leaves at 60.5 Hz), and at most 569 sets a period, where a
+       negative correction after a wrap gives 570.
+     - low
+     - Fixed in the specification. The released text is kept and says what holds until
+       and from ECO 1. With 570 sets ``loop_sum`` still cannot overflow.
+   * - E8
+     - "At the coarse load" could be read as the step loads only, while the register
+       table and the released rule say every coarse value. The two readings give
+       different results. Y at 0.2 to 0.8 s is 0.561, 0.441 and 0.249 with every coarse
+       value and 0.486, 0.103 and 0.113 with the step loads only.
+     - low
+     - Fixed in the specification: ``window_centre`` takes every coarse value, which
+       passes through state ``COARSE_LOAD`` whether or not it loads the step.
+   * - E9
+     - Before the first coarse value ``window_centre`` is 0 and the text marked no
+       window, so taken literally the step would alternate between 0.00104 and 0.9
+       every set for about 50 ms.
+     - low
+     - Fixed in the specification: the window applies only once ``window_valid`` is
+       set by the first coarse value, as released.
+   * - E10
+     - After a change of ``mains60``, with the old window outside the new range, the
+       specification's clamp (the ceiling first) and the model's (the floor wins)
+       differ: 1.08, 1.00104, 1.08 and so on against 1.08 every set.
+     - low
+     - Fixed in the specification, which states the order for both loops, and the
+       model's clamp follows the RTL. No testbench run.

@@ -289,6 +289,8 @@ bits are cleared by writing 1 and keep their value when 0 is written.
      - RW
      - 0x00B3
      - [3:0] template gain shift, the gain is 2^-n. [7:4] tracking gain shift
+       (from ECO 1, 11 to 14 set the integrating fine loop, with gains
+       normalized for n below 3, and 0 to 10 step the loop every set)
    * - 0x0D
      - LOCK_CFG
      - RW
@@ -443,6 +445,41 @@ from 1 s to 4 s, up to 0.52 in single windows, about what the reset value leaves
 not met (comb canceller specification, Known limits). Decoding is not affected by
 the write.
 
+From ECO 1 the tracking shift also sets the bandwidth of the integrating fine loop
+(comb canceller specification, ECO 1: integrating fine loop), and the host lowers it in
+a second write:
+
+.. table:: COMB_CFG from acquisition to tracking, from ECO 1
+
+   ==============================  ========  ===================================
+   Time after the signal path      COMB_CFG  Template gain, tracking shift
+   leaves reset
+   ==============================  ========  ===================================
+   0 (reset value)                 0x00B3    2^-3, 11
+   0.5 s                           0x00C5    2^-5, 12
+   1.0 s                           0x00D5    2^-5, 13
+   ==============================  ========  ===================================
+
+With the workload's carrier the reference model then leaves at most 0.151 of the hum
+on any axis in any 200 ms window from 1 s, and under a tenth in every window from
+2.02 s (49.5 Hz) and 1.19 s (60.5 Hz), run t10. The host writes 0x00B3 again before
+it releases a signal-path reset or changes CTRL.MAINS60, as above.
+
+The procedure assumes a mains frequency that drifts slowly. Already at 0.002 Hz/s the
+model leaves 0.073 to 0.089 rms (comb canceller specification, Known limits of ECO 1).
+After a change of the mains frequency the host also writes 0x00B3 again and repeats the
+procedure. A jump as small as 0.05 Hz needs this too, because the loop at 0x00D5
+neither reloads the step nor pulls it in, and MAINS_STEP shows the step of X only.
+Whether the write recovers that case was not run, and after a jump of 1 Hz it did not
+help (run t12).
+
+Without a carrier, for bring-up and tests, 0x0030 (template gain 1, tracking shift 3)
+acquires fastest, as in release 1.0. Tracking shifts below 11 move the step every set
+with the released window, and the hum left is under a tenth from 104 ms (comb canceller
+specification, ECO 1: integrating fine loop). At template gain 1 the comb output holds
+the carrier of the last period as well, so 0x0030 is not used while a carrier is
+received.
+
 Where requests meet
 -------------------
 
@@ -517,8 +554,9 @@ registers normally.
 
 After ``rst_n`` the nine signal-path memories (comb templates, previous-period
 memories and MRC histories) are swept to zero, one word per core cycle for 512
-cycles (4.4 us), before the first set is processed. STATUS.CLEARING is 1
-during the sweep. The symbol buffer is never swept.
+cycles (4.4 us), before the first set is processed. From ECO 1 the previous-period
+memories are idle and are not swept, so the sweep clears the other six in the same
+512 cycles. STATUS.CLEARING is 1 during the sweep. The symbol buffer is never swept.
 
 Signal-path reset
 ~~~~~~~~~~~~~~~~~

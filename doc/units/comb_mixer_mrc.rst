@@ -121,6 +121,255 @@ the model still leaves 0.09 of the hum at 49.5 and 60.5 Hz with a mean step erro
 same 0.09, and the cause of that floor was not found. With ``n`` = 3 and ``g`` = 11, the
 reset value, the model leaves 0.008, which is why the reset value was moved there.
 
+ECO 1: integrating fine loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ECO 1 this loop replaces the sign-sign rule of the section above. It measures how far
+the template lags the hum over one template period and then moves the step (integral
+path) and the phase (proportional path) once. The phase accumulator is widened to 9.24 and
+driven by all 26 bits of the step, so the step needs no dither. The previous-period memory,
+the delayed input and the divider ``P`` are no longer used by the loop. Tracking shifts
+below 11, which only serve acquisition with hum alone (0x0030), keep a sign-sign rule that
+moves the step every set, with the same detector term in place of the delayed input's
+slope, and the released window of +/-4.
+
+The detector takes the template's own slope at the read phase, ``t1 - t0`` of the two
+bins read for the interpolation (integer parts). The template holds the hum with little
+carrier, so its slope is a clean reference, while the error ``e`` is the quantity that the
+canceller minimizes. When the step is too small the template lags, ``e`` takes the sign of
+the slope and the sum grows. Bin ``k`` was usually written by the set before, with a share
+of that set's error, and the present error still carries the carrier of one sample
+earlier. That correlation biased the sum by up to 0.14 bin of lag at ``n`` = 3 (run t9),
+so bin ``k`` enters the slope with the value that the set before read, whenever this
+set's ``k`` is that set's ``k+1``.
+
+.. table:: Registers of the fine loop (each axis)
+
+   =================  =====  ========================  =============  ==================================
+   Register           Width  Format                    Reset          Meaning
+   =================  =====  ========================  =============  ==================================
+   ``phase``          33     9.24 bins, unsigned       0              template phase (was 23 bits, 9.14)
+   ``step``           26     2.24 bins per sample      as before      loop register, ``mains_step`` =
+                                                                      ``step[25:10]``
+   ``loop_sum``       26     two's complement, LSB     0              detector sum of the period
+                             of ``e``
+   ``wrapped``        1      flag                      0              the last phase update passed
+                                                                      from bin 511 to bin 0
+   ``previous_high``  16     two's complement, LSB     0              integer part of bin ``k+1`` as
+                             of the input                             read by the set before
+   ``follows``        1      flag                      0              this set's ``k`` is the set
+                                                                      before's ``k+1``
+   ``term_negative``  1      flag                      0              the last detector term was
+                                                                      negative
+   ``term_nonzero``   1      flag                      0              the last detector term was not 0
+   ``window_centre``  16     2.14, as ``mains_step``   0              the last coarse value, which the
+                                                                      window is taken around (was
+                                                                      ``window_low`` and
+                                                                      ``window_high``)
+   ``window_valid``   1      flag                      0              a coarse value has come since
+                                                                      reset (as released)
+   =================  =====  ========================  =============  ==================================
+
+The zero sweep loads the step with 1.0 or 1.2 and clears ``phase`` as before. The bins are
+read at ``k = phase[32:24]`` with the fraction ``f = phase[23:16]``, and the template
+datapath is otherwise unchanged. For each set, with ``g' = max(g, 11)`` and
+``d = 3 - min(n, 3)``:
+
+- Cycle 1: ``follows = (phase[32:24] == bin + 1)``, mod 512, with ``bin`` still holding the
+  set before's ``k``.
+- Cycle 3 (edge ending the ``pipe[2]`` cycle): ``previous_high = template_read[31:16]``,
+  which still holds the set before's bin ``k+1`` as it was read.
+- Cycle 7 (the step update of the schedule below). If ``g`` is below 11 and
+  ``term_nonzero`` is 1, ``step_moved = step - 2^(14-g)`` if ``term_negative`` is 1 and
+  ``step + 2^(14-g)`` otherwise (2^-(10+g) bins per sample, in LSBs of the 26-bit
+  register), with no phase correction. Otherwise, if ``wrapped`` is 1 and ``g`` is 11 to
+  14, ``step_moved = step + ((loop_sum + 2^(a-1)) >>> a)`` with ``a = 2 g' - 15 - d`` (4 to 13),
+  and ``correction = (loop_sum * 16) >>> (g' - 11 + d)`` (an arithmetic right shift by 0
+  to 6, rounded down, 30 bits signed).
+  Otherwise ``step_moved = step`` and ``correction = 0``. ``step_moved`` goes through the
+  clamp and the coarse load exactly as before. The window is ``window_centre`` +/-16 for
+  ``g`` of 11 and above and +/-4 below, taken with the ``g`` of the present set. The clamp
+  keeps the released order for both loops. A step above the ceiling takes the ceiling, and
+  otherwise a step below the floor takes the floor. The order matters after a change of
+  ``mains60``, when the old window lies outside the new range, and the reference model
+  follows it.
+  In the same edge ``phase <= phase + step + correction`` modulo 2^33, where ``step`` is
+  the register before this update, zero-extended, and ``correction`` is sign-extended.
+  ``wrapped <= phase[32] & ~phase_next[32]``, and if ``wrapped`` was 1, ``loop_sum <= 0``.
+- Cycle 8: ``slope = t1 - (follows ? previous_high : t0)`` (17 bits signed) from
+  ``template_read[31:16]`` and ``bin_low_saved[31:16]``, which hold this set's bins until
+  cycle 9, and ``loop_sum <= loop_sum + e`` if ``slope`` > 0, ``loop_sum - e`` if
+  ``slope`` < 0, unchanged if 0, with ``e`` from the ``error`` register. In the same edge
+  ``term_nonzero = (slope != 0) & (e != 0)`` and ``term_negative = (slope < 0) ^ (e < 0)``,
+  whatever ``g`` is.
+- Every coarse value passes through state ``COARSE_LOAD``, whether or not it loads the
+  step. There ``window_centre`` takes the coarse value and ``window_valid`` is set. The
+  window applies only while ``window_valid`` is 1, so until the first coarse value after
+  reset the step is clamped to the range alone, as in the release.
+
+``loop_sum`` cannot overflow, because a period has at most 570 sets and ``|e|`` is at most
+32,768, which gives at most 18,677,760. A lap at the floor of the range has 569 sets, and
+a negative correction right after a wrap can add one. The rounding is the same as
+``(loop_sum >>> a) + loop_sum[a-1]``. Rounding down would settle the loop where the mean
+sum is half an LSB of the shifted value. At 0x00D5 (``a`` = 11) that is 1,024, or 0.0024
+bin of lag on X at 49.5 Hz and 0.0057 on Y at 60.5 Hz. The multiplier is not used.
+
+COMB_CFG[7:4] keeps the name tracking shift. From ECO 1, from 11 to 14 it sets both paths
+of the integrating loop: the integral shift is ``2g - 15`` and the proportional gain
+``2^(15-g)``, so a step of ``g`` quarters the integral gain and halves the proportional
+gain, which keeps the damping. Values 0 to 10 select the sign-sign steps of every set
+(``g'`` is then 11, which only matters for the unused shifts), and 15 holds the loop
+(``loop_sum`` is still cleared every period, and the coarse value does not load the step,
+as before). Below a template gain shift ``n`` of 3
+each step of ``n`` doubles the integral gain and halves the proportional gain (``d``
+above). At ``n`` = 3 and above the gains are those of ``g`` alone.
+
+The gains follow from the detector. A lag of ``u`` bins adds ``N E|t1 - t0|`` per bin to
+the sum of a period of ``N`` sets. With the workload hum at 49.5 Hz this detector gain is
+4.2 x 10^5 on X, 2.6 x 10^5 on Y and 3.3 x 10^5 on Z at a template gain shift of 3, and
+3.6, 2.2 and 2.9 x 10^5 at a shift of 5 (run t9). It is about 20 % less at 60.5 Hz. The
+workload carrier adds about 0.2 bin rms of apparent lag per period on X and Y and 0.1 on
+Z. As fractions of the lag removed per period this gives, on X at 49.5 Hz:
+
+.. table:: Loop gains on X at 49.5 Hz with the workload hum
+
+   ======================  =====  =============  ============  ===========  =======
+   COMB_CFG                ``a``  Detector gain  Proportional  Integral     Damping
+                                  (per bin)      (phase)       (step, x N)
+   ======================  =====  =============  ============  ===========  =======
+   0x00B3 (acquisition)    7      4.2 x 10^5     0.40          0.10         0.8
+   0x00C5                  9      3.6 x 10^5     0.17          0.022        0.7
+   0x00D5 (tracking)       11     3.6 x 10^5     0.086         0.0054       0.8
+   ======================  =====  =============  ============  ===========  =======
+
+The gains scale with the in-band hum, since the detector is linear in it. At 0x00B3 the
+loop stays stable up to about five times the workload's in-band hum, and a weaker hum
+gives a slower loop (Known limits of ECO 1 below).
+
+The template gain sets how much lag a step error leaves. With ``n`` = 3 the template
+remembers about eight periods, so a slip of ``x`` bins a period builds a lag of about
+``8x`` before the template catches up. With ``n`` = 0 the template is rewritten every
+period, so the lag is only the slip of the last period, and the sum is about 2^n times
+smaller for the same step error. Without ``d`` the unit bench's acquisition cases at
+0x0030 pulled in at 6 % a period after the coarse load (offset605, 0.43 bin a period at
+67 ms, 0.18 at 298 ms) and ended at 15.8 dB (run t13). The proportional path, on the other
+hand, has no stored lag to remove at ``n`` = 0. Its phase step comes back as lag in the
+next period, and at ``g`` = 10 with the same formula it gives a ringing root near -0.6
+and instability at 1.6 times the bench's hum. With ``d`` the gains at 0x00B0 on the
+bench's hum are 0.52 (integral) and 0.04 (proportional). A loop model in which the lag is
+the mean slip of this and the last period, less this period's phase step, puts the roots
+at 0.47 in magnitude and keeps the loop stable up to 4.6 times the bench's in-band hum
+(2.8 times the workload's on X). In the model the slip after the load falls from 0.43 to
+0.03 bin a period in two periods, with an undershoot to -0.09 that is gone five periods
+later. That undershoot still left 0.17 to 0.27 of the hum at 108 to 110 ms in the
+testbench's mains runs at 0x0030, against the tenth from 104 ms that the verification
+section below specifies, and the rule without ``d`` left 0.11 at 60.5 Hz (RTL runs of the
+patched testbench). So tracking shifts below 11 keep the released per-set sign-sign steps
+and window (run t14), and ``d`` serves only settings such as 0x00B0. The acquisition setting keeps the lag within the detector's range
+(about 2 bins) for a step 1 x 10^-3 off, which the wider window allows. The window is
++/-16 because the coarse value of Y wanders more than +/-4 with the workload carrier, up
+to 16 LSB at 60.5 Hz and 32 LSB early at 49.5 Hz (run t9), and a window that misses the
+mains holds the step off it.
+
+With the procedure of the interface specification from ECO 1 (0x00B3, then 0x00C5 at
+0.5 s and 0x00D5 at 1.0 s) the model leaves, over the 200 ms windows from 1 s to 4 s, an
+rms of 0.077, 0.092 and 0.029 (X, Y, Z) at 49.5 Hz and 0.049, 0.065 and 0.029 at 60.5 Hz,
+at most 0.151 in one window, and every window is under a tenth from 2.02 s and 1.19 s
+(run t10, against 0.10 to 0.31 and never for the release, run t7). These figures hold for
+a constant mains frequency, and a drift is a known limit below. ``mains_step`` stays
+within 1 x 10^-5 (49.5 Hz) and 4 x 10^-5 (60.5 Hz) of the true step, which is what
+cutting the step to the 16 bits of ``mains_step`` leaves at those frequencies (its LSB is
+6.1 x 10^-5). Every bit from 140 ms on is decoded. With hum alone the reset value leaves 0.008 as before, and
+the procedure 0.001 to 0.002. A second of zero bits does not move the step (run t12).
+
+The comb unit cases run at their released COMB_CFG (0x0030, cancel50 at 0x00B3), so the
+cases of hum alone and the two carrier cases run the per-set steps. At ``n`` = 0 the
+template holds the whole carrier of the last period, so the detector's slope follows the
+carrier rather than the hum, and no integrating setting tried there reached 20 dB with
+the bench's carrier (11 to 18 dB, run t13). In the model every case meets its limits
+except two (run t14). carrier505 gives 18.8 dB against its limit of 20 dB, a miss that
+the release has too (17.2 dB). acquire495 acquires at set 1,290 against a limit of
+1,280, at the first coarse load, as the release does.
+
+The new registers are 10 more bits of ``phase``, ``loop_sum`` (26), ``wrapped`` (1),
+``previous_high`` (16), ``follows`` (1), the two term flags and ``window_centre`` (16),
+72 flops per axis, and ``window_low`` and ``window_high`` (32) go. What only the released
+sign-sign detector used is removed too: the divider for ``P``, the read position and write pointer of the
+previous-period memory, its port registers and read register, the delayed input and its
+slope flags, and the multiplier's step for the delayed interpolation (cycle 5 of the
+schedule). The previous-period memory stays in place, idle, with its enable, write enable,
+address, data and mask held at 0, so the zero sweep now clears only the template. In
+synthesis of the patched RTL (run y2) this is 405 flops and 556 cells fewer over the three
+axes.
+
+Known limits of ECO 1
+^^^^^^^^^^^^^^^^^^^^^
+
+ECO 1 meets the hum limit with the workload carrier at a constant mains frequency, which
+is what it was made for. The cases below need a change of the loop itself and are left
+for a later change, and no testbench run covers any of them. The first four were worked
+through in the design review of ECO 1 (design review, Review of the ECO 1 fine loop) with
+the reference model, in short runs that are not kept. The hum left is measured as in the
+tracker experiment, in 200 ms windows (100 ms for the hum level), and is given for X, Y
+and Z.
+
+- A drifting mains frequency. The integral path can only follow a drift from a standing
+  template lag, and at 0x00D5 that lag is large. With the host procedure and a ramp
+  starting at 1.5 s from 49.5 Hz, the rms from 2.5 s to 4.8 s was 0.055, 0.050 and
+  0.030 without drift, 0.073, 0.089 and 0.082 at 0.002 Hz/s (0.141 in the worst window),
+  0.167, 0.245 and 0.172 at 0.005 Hz/s and 0.280, 0.486 and 0.364 at 0.01 Hz/s. At
+  0.005 Hz/s the lag works out at 0.19 bin on X and 0.32 bin on Y, and the release loop
+  leaves 0.128, 0.214 and 0.052, so ECO 1 does worse there on X and Z. At 60.5 Hz and
+  0.005 Hz/s the figures are about the same (0.160, 0.240 and 0.175). Keeping every
+  window under a tenth needs a drift below about 0.003 Hz/s on X and 0.0018 Hz/s on Y.
+  Stopping the procedure at 0x00C5 leaves 0.072, 0.095 and 0.038 at 0.005 Hz/s. A later
+  change could give the tracking setting more integral gain (or a second integrator),
+  against a drift rate that the comb is specified to follow.
+- A small jump of the mains frequency. A jump of 0.05 Hz (about 16 LSB of
+  ``mains_step``) after the procedure has reached 0x00D5 is below the load threshold of
+  32 LSB, so the step is not loaded, and the window of +/-16 lets it stay about 16 LSB
+  off. The tracking loop at 0x00D5 only pulls in from about 6 to 7 LSB, so every error
+  from there to 32 LSB stays. From 49.5 to 49.55 Hz at 2 s the hum left was 0.74 to
+  1.32 on every axis for 2.4 s, and Y still 0.95 at 3.85 s after the jump. From 60.5 to
+  60.45 Hz it was about 1.0 for 2.6 s and 0.14 to 0.19 at 3.9 s after. The release loop
+  is back to 0.4 or less within about 2 s of the 49.55 Hz jump. A jump of 0.02 Hz
+  (6.6 LSB) is pulled in, with X under a tenth about 1.2 s later. The host cannot see
+  this state on Y or Z, because MAINS_STEP shows X only, and writing the procedure again
+  after the jump was not run. A later change could make the load threshold follow the
+  window and the tracking shift (about 6 LSB for ``g`` of 12 and above), or add a lock
+  flag per axis, with the Y and Z steps readable, so that the host can restart the
+  procedure.
+- The in-band hum level. The detector is linear in the hum, so both gains scale with
+  it, and neither the requirements nor the interface specification bound it. Without
+  the carrier at 0x00B3, harmonics 59 to 71 at three times the workload's level left
+  0.002 on every axis, but at six times X stayed at 0.65 from 0.6 s to 1.4 s with its
+  step 10 LSB off. At 0x00B0 and 3.5 times the level X was at 0.05 to 0.10 with its step
+  on the window's edge, against 0.004 at the workload's level. A weaker hum slows the
+  loop in proportion and tightens the drift limit above. At a quarter of the workload's
+  hum, Y keeps a tenth only below about 0.0005 Hz/s. A later change could normalize the
+  sum by the template's slope magnitudes. A second register would sum ``|t1 - t0|`` over
+  the period, and ``loop_sum`` would be shifted right by that register's leading-one
+  position before both paths.
+- Mains below 50 Hz with the 50 Hz strap. The step is then below 1.0, so in a share
+  1 - step of the sets ``k`` is the set before's ``k``, and both bins were last written
+  by that set. ``follows`` is 0 there, so the slope keeps the correlation with the
+  carrier that the rule removes for ``k+1``. At the true step with the loop held
+  (workload carrier, ``n`` = 3, 12 s) this biased the sum by -0.016 bin of lag on X and
+  -0.020 on Y at 45.5 Hz (9 % of the sets), by -0.011 and -0.012 at 47 Hz, and by -0.002
+  at 49.5 Hz. At 45.5 Hz and ``n`` = 5 it was -0.004. A lag of 0.02 bin leaves about
+  0.017 of the hum at harmonic 71. A later change could keep the set before's ``t0`` as
+  well as its ``t1``, and take that set's ``t1 - t0`` as the slope when ``k`` has not
+  moved.
+- A jump of the mains frequency of 1 Hz (runs t12 and t13). The coarse mean follows it
+  with a time constant of about 0.7 s and loads the step while it is more than 32 LSB
+  off, but then the step can sit up to 16 LSB off inside the window, where the lag at
+  0x00D5 is beyond the detector's range. The hum left stays at 0.93 to 1.04 on every
+  axis up to 6 s, and the step is still 8 x 10^-4 off at 5.8 s. Writing the procedure
+  again from 2.2 s does not help. The release loop, whose window of +/-4 drags the step
+  along with the coarse value, gets within 1.1 x 10^-4 by 5.8 s and leaves 0.15 to 0.61
+  of the hum there. This is the case of the small jump above, with a restart of the
+  mean's gain schedule needed as well (Known limits).
+
 Coarse period measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -256,15 +505,18 @@ Three weaknesses remain with a strong carrier in the channel.
   to one LSB of ``mains_step`` (61 x 10^-6 bins per sample) off for hundreds of
   milliseconds. That leaves up to 0.3 in single windows at ``n`` = 3 and up to 0.5 at
   ``n`` = 5 on the released comb rules, and up to 0.5 at ``n`` = 6 with ``g`` = 14, for
-  every tracking shift tried from 9 to 14 (run t7). So no value or sequence of COMB_CFG meets a tenth on every axis.
+  every tracking shift tried from 9 to 14 (run t7). So until ECO 1 no value or sequence of
+  COMB_CFG meets a tenth on every axis.
   With the template at the true step (``--exact-step``) the host procedure of the
   interface specification (Programming), 0x00B5 from 0.5 s, meets it from 0.4 s (at
-  most 0.098, and 0.077 from 1 s), while the reset value alone still leaves up to 0.14. What is missing is a
-  fine loop that holds the mean step within about 3.5 x 10^-6 bins per sample (a
-  seventeenth of an LSB) over the template's memory of 32 periods while a carrier is
-  received, for example a detector that sums its products over a period before it
+  most 0.098, and 0.077 from 1 s), while the reset value alone still leaves up to 0.14.
+  What the release lacks is a fine loop that holds the mean step within about
+  3.5 x 10^-6 bins per sample (a seventeenth of an LSB) over the template's memory of
+  32 periods while a carrier is received, for example a detector that sums its products over a period before it
   moves the step and the phase, with the phase accumulator driven by the whole step
-  register.
+  register. ECO 1 adds such a loop (ECO 1: integrating fine loop), and with its
+  procedure every window is under a tenth from 2.02 s (49.5 Hz) and 1.19 s (60.5 Hz) at
+  a constant mains frequency.
 - Until the mean has a few spans the step can still be loaded 0.002 to 0.01 off, and
   each load disturbs the template for about a period. In the model the step stays within
   0.002 from 69 ms (49.5 Hz) and 136 ms (60.5 Hz) with the reset value.
@@ -361,7 +613,7 @@ Per-set schedule
 Cycle 0 is the first cycle after the edge that samples ``channel_valid``. Each entry is
 what a register holds during that cycle. A macro acts on the edge that ends a cycle in
 which its port flops hold a command. One 17 x 9 multiplier serves the detector, the
-interpolation and both updates.
+interpolation and both updates (from ECO 1 the interpolation and both updates only).
 
 .. table:: Comb canceller cycles per set
 
@@ -388,6 +640,14 @@ and the same holds for ``k+1``. The next access to a bin comes about 4,500 cycle
 so there is no read-after-write hazard. Each set makes two template reads, two template
 writes, one previous read and one half-word previous write.
 
+The right-hand column is the release's. From ECO 1 the previous-period memory is not
+accessed, so each set makes only the two template reads and writes. The previous read
+and write of cycles 1 to 3, ``hi - lo`` in cycle 4, the product ``a (hi - lo)`` in
+cycle 5, ``x'`` and its slope in cycle 6, ``w`` in cycle 7, the divider from cycle 8 and
+the new ``P`` in cycle 26 are gone. The fine loop of ECO 1 takes ``follows`` in cycle 1,
+``previous_high`` in cycle 3, the step and phase in cycle 7 and the detector
+sum in cycle 8 (ECO 1: integrating fine loop).
+
 Zero sweep
 ~~~~~~~~~~
 
@@ -397,6 +657,9 @@ cycles. The step is loaded with 1.0 or 1.2 (from ``mains60``) during the sweep, 
 phase and ``w`` start at 0, and the divider then sets ``P``. The first set reaches the
 canceller more than 4,500 cycles after a reset of the signal path, so the sweep always
 ends first. A set that arrives during the sweep anyway is passed through unchanged.
+
+From ECO 1 the sweep writes the template only, in the same 512 cycles. The
+previous-period memory stays idle and is not swept, and there is no ``w`` or ``P``.
 
 Ports
 ~~~~~
