@@ -1,0 +1,28 @@
+ECO 1
+=====
+
+Release 1.0 is frozen: its RTL, testbench and scripts stay as they are, and make builds its
+routed database exactly as before. ECO 1 replaces the comb cancellers' sign-sign fine mains
+loop by the integrating loop of the comb canceller specification (section ECO 1:
+integrating fine loop), because with the workload carrier the released loop leaves 0.10 to
+0.31 of the hum against a tenth.
+
+``eco1.patch`` holds every change to the released sources, as a unified diff against them:
+
+- ``rtl/comb_canceller.sv``: the integrating loop, the per-set steps kept for tracking
+  shifts below 11, the wider phase accumulator and the window taken around one centre;
+  the divider, the delayed input and the previous-period port are removed and the
+  previous-period memory is held idle.
+- ``tests/unit/comb/``: the comb unit bench compares the RTL with the model's ECO 1 loop,
+  writes COMB_CFG during a case, and adds cases with the workload carrier under the host
+  procedure, which fail on the release's loop.
+- ``tb/touladi_tb.sv``: the mains runs also check the integrating loop at the reset value.
+
+``make eco1-src`` copies ``rtl``, ``tb``, ``tests`` and ``model`` to ``build/eco1/src`` and
+applies the patch there. ``design.json`` in this folder is the design description of that
+copy, which ``signoff/touladi_eco1.toml`` names. ``make eco1-synth`` synthesizes the copy
+with the release's script, and ``make eco1`` applies the change to the release's routed
+database (``flow/eco1.mk``).
+
+The patch was written with ``diff -u`` against the release files, with the paths of the
+repository.
