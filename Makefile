@@ -155,13 +155,20 @@ KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 
 $(STAMP_DIR)/gds: $(FINAL_DEF) flow/gds_merge.py flow/gds_fill.py FORCE
 	@$(STAMP)
+
+# The recipe reads FINAL_DEF and writes FINAL_GDS through the files in FLOW_DIR, which a target
+# of another run may set for itself
+define make_gds
+$(KLAYOUT) -zz -r flow/gds_merge.py 2>&1 | grep -v 'No mapping for' | tee $(FLOW_DIR)/10_gds.log
+read left bottom width height < $(DIE_SIZE); \
+  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
+  -rd offset_x=$$left -rd offset_y=$$bottom -rd input=$(MERGED_GDS) -rd output=$(SEALED_GDS) 2>&1 | tee -a $(FLOW_DIR)/10_gds.log
+$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FILLED_GDS) -rd no_activ $(SEALED_GDS) 2>&1 | tee -a $(FLOW_DIR)/10_gds.log
+FILL_INPUT=$(FILLED_GDS) $(KLAYOUT) -zz -r flow/gds_fill.py 2>&1 | tee -a $(FLOW_DIR)/10_gds.log
+endef
+
 $(FINAL_GDS): $(STAMP_DIR)/gds
-	$(KLAYOUT) -zz -r flow/gds_merge.py 2>&1 | grep -v 'No mapping for' | tee $(FLOW_DIR)/10_gds.log
-	read left bottom width height < $(DIE_SIZE); \
-	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$width -rd height=$$height \
-	  -rd offset_x=$$left -rd offset_y=$$bottom -rd input=$(MERGED_GDS) -rd output=$(SEALED_GDS) 2>&1 | tee -a $(FLOW_DIR)/10_gds.log
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FILLED_GDS) -rd no_activ $(SEALED_GDS) 2>&1 | tee -a $(FLOW_DIR)/10_gds.log
-	FILL_INPUT=$(FILLED_GDS) $(KLAYOUT) -zz -r flow/gds_fill.py 2>&1 | tee -a $(FLOW_DIR)/10_gds.log
+	$(make_gds)
 
 # Through global placement and stitching, then the checks on every mode
 CI_MODES := func shift capture
@@ -201,11 +208,13 @@ early: $(STITCH_DB)
 	signoff run signoff/touladi.toml --early $(FLOW_DIR)/5_stitch.def --out build/signoff_early
 
 # Test command: every step runs whatever the others give, and the last line counts them
+# The bench, coverage and mutants run on the patched copy of ECO 1, the flow and its proofs on the
+# release
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check
+CI_STEPS := eco1-src signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check
 
-signoff-ci:
-	signoff run signoff/touladi.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+signoff-ci: eco1-src
+	signoff run signoff/touladi_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 
 ci:
 	@passed=0; failed=0; \
@@ -348,13 +357,15 @@ test-shift-ir-cut:
 # run there stops the coverage, mutant and gate-level checks from counting anything. The list
 # holds carrier_low with the hum limit left out. Both runs apply the host procedure of the
 # interface specification (Programming) and measure the hum after it.
-CARRIER_DIR := build/carrier
+# make carrier-runs CARRIER_DESIGN=eco/design.json CARRIER_DIR=... runs them on the ECO's copy.
+CARRIER_DIR ?= build/carrier
+CARRIER_DESIGN ?= design.json
 CARRIER_RUNS := carrier_low carrier_high
-CARRIER_PROCEDURE := +comb_cfg1=00B5 +comb_ms1=500 +acquire_ms=1000
+CARRIER_PROCEDURE ?= +comb_cfg1=00B5 +comb_ms1=500 +acquire_ms=1000
 .PHONY: carrier-runs
 carrier-runs:
 	@mkdir -p $(CARRIER_DIR)
-	@python3 -c 'import json; d = json.load(open("design.json")); \
+	@python3 -c 'import json; d = json.load(open("$(CARRIER_DESIGN)")); \
 	  print("\n".join(["+incdir+" + i for i in d["inc"] + d["bench"]["inc"]] + d["files"] + d["bench"]["files"]))' \
 	  > $(CARRIER_DIR)/files.f
 	@status=0; for run in $(CARRIER_RUNS); do \
@@ -379,11 +390,14 @@ picture-routed: $(FINAL_DEF)
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)
 
-# Whole sign-off: the layout from a clean checkout, the sign-off command, the project's checks, then
-# the hand-off views and their read-back
+# Whole sign-off: the release layout from a clean checkout and ECO 1 on it, the sign-off command on
+# both, the project's checks on the layout of the ECO, then its hand-off views and their read-back
 .PHONY: signoff
-signoff: final
-	signoff run signoff/touladi.toml; status=$$?; $(MAKE) --no-print-directory checks || status=1; \
+signoff: final eco1
+	signoff run signoff/touladi.toml; status=$$?; \
+	  signoff run signoff/touladi_eco1.toml || status=1; \
+	  $(MAKE) --no-print-directory eco1-checks || status=1; \
 	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 include flow/handoff.mk
+include flow/eco1.mk

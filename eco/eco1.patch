@@ -79,7 +79,7 @@
    logic signed [16:0] template_slope;
    logic signed [16:0] input_offset;
    logic signed [26:0] error_full;
-@@ -118,10 +95,24 @@
+@@ -118,10 +95,26 @@
    logic signed [34:0] update_sum;
    logic signed [31:0] updated_bin;
  
@@ -90,6 +90,8 @@
 +  logic               follows;
 +  logic signed [15:0] previous_high;
 +  logic signed [16:0] loop_slope;
++  logic               slope_up;
++  logic               slope_down;
 +  logic signed [25:0] loop_sum;
 +  logic signed [25:0] loop_term;
 +  logic               wrapped;
@@ -108,7 +110,7 @@
    logic [25:0]        step_low;
    logic [25:0]        step_high;
    logic [25:0]        step_next;
-@@ -183,6 +174,8 @@
+@@ -183,6 +176,8 @@
    logic [15:0]        coarse_step;
    logic               load_pending;
    logic               window_valid;
@@ -117,7 +119,7 @@
    logic [15:0]        window_low;
    logic [15:0]        window_high;
    logic [25:0]        step_floor;
-@@ -190,7 +183,7 @@
+@@ -190,7 +185,7 @@
  
    // Clock gate
    assign clock_enable = channel_valid | (|pipe) | pass_through | comb_valid | sweeping | ~swept
@@ -126,7 +128,7 @@
                        | cic_valid | (|cic_pipe) | (coarse_state != COARSE_IDLE);
  
    clock_gate u_clock_gate (
-@@ -234,20 +227,18 @@
+@@ -234,20 +229,18 @@
      end
    end
  
@@ -154,7 +156,7 @@
      end
    end
  
-@@ -265,7 +256,7 @@
+@@ -265,7 +258,7 @@
      end else if (pipe[0]) begin
        template_enable <= 1'b1;
        template_write <= 1'b0;
@@ -163,7 +165,7 @@
      end else if (pipe[1]) begin
        template_enable <= 1'b1;
        template_write <= 1'b0;
-@@ -305,93 +296,21 @@
+@@ -305,93 +298,21 @@
      end
    end
  
@@ -264,7 +266,7 @@
        multiplicand = template_slope;
        multiplier = {1'b0, fraction};
      end else if (pipe[7]) begin
-@@ -406,7 +325,7 @@
+@@ -406,7 +327,7 @@
    always_ff @(posedge gated_clock or negedge rst_n) begin
      if (!rst_n) begin
        product <= 26'sd0;
@@ -273,7 +275,7 @@
        product <= multiplicand * signed'({1'b0, multiplier});
      end
    end
-@@ -492,25 +411,44 @@
+@@ -492,25 +413,44 @@
    end
  
    // Mains tracking
@@ -289,7 +291,7 @@
 +  // and the phase by 2^(15-g) of itself, with g the tracking shift, and starts again.
 +  assign loop_slope = signed'({template_read[31], template_read[31:16]})
 +                    - (follows ? signed'({previous_high[15], previous_high}) : signed'({bin_low_saved[31], bin_low_saved[31:16]}));
-+  assign loop_term = (loop_slope > 17'sd0) ? 26'(error) : (loop_slope < 17'sd0) ? -26'(error) : 26'sd0;
++  assign loop_term = slope_up ? 26'(error) : slope_down ? -26'(error) : 26'sd0;
 +  assign per_set = settings[7:4] < TRACK_FASTEST;
 +  assign set_delta = 26'd1 << (4'd14 - settings[7:4]);
 +  assign track_shift = per_set ? TRACK_FASTEST : settings[7:4];
@@ -330,7 +332,7 @@
        step_next = step_floor;
      end else begin
        step_next = step_moved[25:0];
-@@ -519,17 +457,42 @@
+@@ -519,17 +459,54 @@
  
    always_ff @(posedge gated_clock or negedge rst_n) begin
      if (!rst_n) begin
@@ -340,13 +342,25 @@
 +    end
 +  end
 +
++  // The bins and previous_high hold from cycle 4 to cycle 9, so the slope's sign is taken
++  // early and only the sum waits for the error
++  always_ff @(posedge gated_clock or negedge rst_n) begin
++    if (!rst_n) begin
++      slope_up <= 1'b0;
++      slope_down <= 1'b0;
++    end else if (pipe[4]) begin
++      slope_up <= loop_slope > 17'sd0;
++      slope_down <= loop_slope < 17'sd0;
++    end
++  end
++
 +  always_ff @(posedge gated_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      term_negative <= 1'b0;
 +      term_nonzero <= 1'b0;
 +    end else if (pipe[7]) begin
-+      term_negative <= (loop_slope < 17'sd0) != error[15];
-+      term_nonzero <= (loop_slope != 17'sd0) && (error != 16'sd0);
++      term_negative <= slope_down != error[15];
++      term_nonzero <= (slope_up || slope_down) && (error != 16'sd0);
 +    end
 +  end
 +
@@ -379,7 +393,7 @@
      end
    end
  
-@@ -777,15 +740,17 @@
+@@ -777,15 +754,17 @@
    always_ff @(posedge gated_clock or negedge rst_n) begin
      if (!rst_n) begin
        window_valid <= 1'b0;
@@ -401,7 +415,7 @@
    assign step_floor = (window_valid && ({window_low, 10'd0} > step_low)) ? {window_low, 10'd0} : step_low;
    assign step_ceiling = (window_valid && ({window_high, 10'h3FF} < step_high)) ? {window_high, 10'h3FF} : step_high;
  
-@@ -799,32 +764,4 @@
+@@ -799,32 +778,4 @@
      end
    end
  

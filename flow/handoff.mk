@@ -1,7 +1,8 @@
 # Hand-off views of a finished layout, and their read-back
 #
-# make handoff FINAL_DIR=... FLOW_DIR=... SIGNOFF_DIR=... points it at any run. The views come from
-# the routed database, the final DEF and GDS, and the committed constraints alone.
+# make handoff-layout HANDOFF_DB=... HANDOFF_DEF=... HANDOFF_GDS_IN=... SIGNOFF_DIR=... points it at
+# any run. The views come from the routed database, the final DEF and GDS, and the committed
+# constraints alone.
 
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_DIR ?= build/signoff/touladi
@@ -27,13 +28,35 @@ cap_scale_slow_1p08V_125C := 1.12
 cap_scale_typ_1p20V_25C := 1
 cap_scale_fast_1p32V_m40C := 0.88
 
+# The layout read: the release's unless make is given others
+ifndef HANDOFF_DB
+HANDOFF_DB := $(ECO_DB)
+endif
+ifndef HANDOFF_DEF
+HANDOFF_DEF := $(FINAL_DEF)
+endif
+ifndef HANDOFF_GDS_IN
+HANDOFF_GDS_IN := $(FINAL_GDS)
+endif
+handoff-views handoff-check: ECO_DB = $(HANDOFF_DB)
+handoff-views handoff-check: FINAL_DEF = $(HANDOFF_DEF)
+handoff-views handoff-check: FINAL_GDS = $(HANDOFF_GDS_IN)
+
 HANDOFF_INPUTS = $(ECO_DB) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/activity/activity.tcl
 HANDOFF_SCAN_SHIFT = python3 scripts/scan_shift.py --simulate "$(SIMULATE_NETLIST)" \
   --models tests/netlist/cells.v tests/netlist/bondpad.v --library $(KIT_MODELS) --bench tests/netlist/scan_shift_tb.sv
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-release handoff-layout handoff-views handoff-check
 
-handoff: handoff-views
+# make handoff writes the views of release 1.1 (the layout of ECO 1), make handoff-release those of
+# release 1.0
+handoff:
+	$(MAKE) --no-print-directory handoff-layout $(ECO1_LAYOUT_VARS) HANDOFF_DIR=$(ECO1_DIR)/handoff
+
+handoff-release:
+	$(MAKE) --no-print-directory handoff-layout
+
+handoff-layout: handoff-views
 	$(MAKE) --no-print-directory handoff-check
 
 handoff-views:

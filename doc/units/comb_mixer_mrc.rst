@@ -201,7 +201,10 @@ datapath is otherwise unchanged. For each set, with ``g' = max(g, 11)`` and
   cycle 9, and ``loop_sum <= loop_sum + e`` if ``slope`` > 0, ``loop_sum - e`` if
   ``slope`` < 0, unchanged if 0, with ``e`` from the ``error`` register. In the same edge
   ``term_nonzero = (slope != 0) & (e != 0)`` and ``term_negative = (slope < 0) ^ (e < 0)``,
-  whatever ``g`` is.
+  whatever ``g`` is. The bins, ``follows`` and ``previous_high`` already hold their values
+  from cycle 4, so the RTL takes the signs of ``slope`` into two flags (``slope_up``,
+  ``slope_down``) at the edge that ends cycle 5 and adds only the error in cycle 8, which
+  gives the same result and keeps the subtraction out of the adder's cycle.
 - Every coarse value passes through state ``COARSE_LOAD``, whether or not it loads the
   step. There ``window_centre`` takes the coarse value and ``window_valid`` is set. The
   window applies only while ``window_valid`` is 1, so until the first coarse value after
@@ -292,8 +295,8 @@ the release has too (17.2 dB). acquire495 acquires at set 1,290 against a limit 
 1,280, at the first coarse load, as the release does.
 
 The new registers are 10 more bits of ``phase``, ``loop_sum`` (26), ``wrapped`` (1),
-``previous_high`` (16), ``follows`` (1), the two term flags and ``window_centre`` (16),
-72 flops per axis, and ``window_low`` and ``window_high`` (32) go. What only the released
+``previous_high`` (16), ``follows`` (1), the two term flags, the two slope flags and
+``window_centre`` (16), 74 flops per axis, and ``window_low`` and ``window_high`` (32) go. What only the released
 sign-sign detector used is removed too: the divider for ``P``, the read position and write pointer of the
 previous-period memory, its port registers and read register, the delayed input and its
 slope flags, and the multiplier's step for the delayed interpolation (cycle 5 of the

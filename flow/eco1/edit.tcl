@@ -1,0 +1,696 @@
+# ECO 1 on the routed release database: cone copy, sweep, placement, clocks, chains and routing
+
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(ECO1_START_DB)
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# Start cells
+set start [dict create]
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Patch
+set removed {}
+set changed {}
+set registers {}
+set cells {}
+set constants {}
+set connections {}
+set patch [open $::env(ECO1_PATCH_FILE)]
+while {[gets $patch line] >= 0} {
+    set words [split $line " "]
+    switch [lindex $words 0] {
+        removed { lappend removed [lindex $words 1] }
+        changed { lappend changed [lindex $words 1] }
+        register { lappend registers [lrange $words 1 end] }
+        cell { lappend cells [lrange $words 1 end] }
+        constant { lappend constants [lrange $words 1 end] }
+        default { lappend connections $words }
+    }
+}
+close $patch
+puts "ECO1: [llength $changed] registers changed, [llength $registers] new, [llength $removed] removed,\
+    [llength $cells] cone cells"
+
+set touched [dict create]
+proc touch {net} {
+    global touched
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+    }
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name in the database"
+    }
+    return $inst
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Chains as stitched
+set chain_of [dict create]
+set chains [dict create]
+set chain_group [dict create]
+set record [open $::env(ECO1_START_CHAINS)]
+while {[gets $record line] >= 0} {
+    if {[regexp {^chain (\d+) group (\d+)} $line -> chain group]} {
+        dict set chains $chain {}
+        dict set chain_group $chain $group
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        dict lappend chains $chain $name
+        dict set chain_of $name $chain
+    }
+}
+close $record
+
+# Removed registers
+# Each leaves its chain: the next flop takes the scan input that the removed one had, and the
+# buffers between them are swept with the rest.
+set dead_nets {}
+set swept_names {}
+foreach name $removed {
+    set flop [find_inst $name]
+    set scan_in [[$flop findITerm SCD] getNet]
+    set output [[$flop findITerm Q] getNet]
+    set next ""
+    set queue [list $output]
+    while {[llength $queue] && $next eq ""} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD" && $inst ne $flop} {
+                set next $iterm
+            } elseif {[is_buffer $inst] && ![$iterm isOutputSignal]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    if {$next ne ""} {
+        touch [$next getNet]
+        $next disconnect
+        $next connect $scan_in
+        touch $scan_in
+    }
+    foreach iterm [$flop getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            touch $net
+            lappend dead_nets $net
+        }
+    }
+    odb::dbInst_destroy $flop
+    lappend swept_names $name
+    if {[dict exists $chain_of $name]} {
+        set chain [dict get $chain_of $name]
+        dict set chains $chain [lsearch -all -inline -not -exact [dict get $chains $chain] $name]
+    }
+}
+
+# New cells
+set new_cells {}
+foreach entry $cells {
+    lassign $entry name master_name
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    lappend new_cells $inst
+}
+set scan_master [$db findMaster $scan_flop]
+set new_flops {}
+set sibling_of [dict create]
+foreach entry $registers {
+    lassign $entry name master_name sibling
+    set master $scan_master
+    foreach pattern $scan_excluded {
+        if {[string match $pattern $name]} {
+            set master [$db findMaster $master_name]
+        }
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend new_cells $inst
+    lappend new_flops $inst
+    dict set sibling_of $name [find_inst $sibling]
+}
+
+# Nets of the copy, with a tie cell for each constant load
+set eco_nets [dict create]
+proc eco_net {name} {
+    global eco_nets block
+    if {![dict exists $eco_nets $name]} {
+        dict set eco_nets $name [odb::dbNet_create $block $name]
+    }
+    return [dict get $eco_nets $name]
+}
+set constant_value [dict create]
+foreach entry $constants {
+    dict set constant_value [lindex $entry 0] [lindex $entry 1]
+}
+set ties 0
+proc connect_pin {inst pin net_name} {
+    global constant_value ties block db new_cells
+    if {[dict exists $constant_value $net_name]} {
+        set value [dict get $constant_value $net_name]
+        set tie [odb::dbInst_create $block [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] \
+            "eco1_tie_$ties"]
+        lappend new_cells $tie
+        set net [odb::dbNet_create $block "eco1_tie_net_$ties"]
+        [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+        incr ties
+    } else {
+        set net [eco_net $net_name]
+    }
+    [$inst findITerm $pin] connect $net
+}
+
+# Leaves join at the driver's own net, ahead of any buffers that repair put after it
+proc leaf_net {name pin} {
+    set iterm [[find_inst $name] findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "eco1_leaf_[string map {\\ {} [ _ ] _ . _ $ _} $name]_$pin"]
+        $iterm connect $net
+    }
+    touch $net
+    return $net
+}
+
+foreach words $connections {
+    lassign $words kind name pin
+    set inst [find_inst $name]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "$name has no pin $pin"
+    }
+    switch $kind {
+        pin {
+            connect_pin $inst $pin [lindex $words 3]
+        }
+        tap {
+            $iterm connect [leaf_net [lindex $words 3] [lindex $words 4]]
+        }
+        reconnect - retap {
+            set old [$iterm getNet]
+            if {$old ne "NULL"} {
+                touch $old
+                lappend dead_nets $old
+                $iterm disconnect
+            }
+            if {$kind eq "reconnect"} {
+                connect_pin $inst $pin [lindex $words 3]
+            } else {
+                $iterm connect [leaf_net [lindex $words 3] [lindex $words 4]]
+            }
+        }
+        default {
+            error "unknown patch line: $words"
+        }
+    }
+}
+dict for {name net} $eco_nets {
+    touch $net
+}
+
+# Sweep
+# Cells whose outputs no longer reach anything go, and then the cells that fed only them. Flops,
+# clock gates, pads and blocks stay unless the patch removes them.
+set queue $dead_nets
+set swept_cells 0
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[catch {$net getName}] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [expr {[llength [$net getBTerms]]}]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        continue
+    }
+    if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL"} {
+        continue
+    }
+    set busy 0
+    foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {[$iterm isOutputSignal] && $other ne "NULL" && $other ne $net
+            && [llength [$other getITerms]] + [llength [$other getBTerms]] > 1} {
+            set busy 1
+        }
+    }
+    if {$busy} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+            touch $other
+            lappend inputs $other
+        }
+    }
+    lappend swept_names [$inst getName]
+    odb::dbInst_destroy $inst
+    incr swept_cells
+    foreach other $inputs {
+        if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+            odb::dbNet_destroy $other
+        } else {
+            lappend queue $other
+        }
+    }
+}
+puts "ECO1: [llength $swept_names] cells removed ([llength $removed] registers, $swept_cells swept)"
+
+# Every net that the copy reads must have a driver
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [driver_of $net] eq "" && [llength [$net getBTerms]] == 0} {
+            error "net [$net getName] at [$inst getName]/[[$iterm getMTerm] getName] has no driver"
+        }
+    }
+}
+
+# Starting places
+# Each new cell starts at the mean of the placed cells on its nets, and then at the mean of all
+# its neighbours, a few rounds over, so that a chain of new cells spreads between its ends.
+set position [dict create]
+set neighbours [dict create]
+foreach inst $new_cells {
+    set list {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set others [$net getITerms]
+        if {[llength $others] > 50} {
+            continue
+        }
+        foreach other $others {
+            if {[$other getInst] ne $inst} {
+                lappend list [$other getInst]
+            }
+        }
+    }
+    dict set neighbours [$inst getName] $list
+}
+proc mean_of {insts} {
+    global position
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other $insts {
+        set name [$other getName]
+        if {[dict exists $position $name]} {
+            lassign [dict get $position $name] x y
+        } elseif {[$other isPlaced]} {
+            lassign [centre $other] x y
+        } else {
+            continue
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_cells {
+        set mean [mean_of [dict get $neighbours [$inst getName]]]
+        if {$mean ne ""} {
+            dict set position [$inst getName] $mean
+        }
+    }
+}
+foreach inst $new_flops {
+    if {![dict exists $position [$inst getName]]} {
+        dict set position [$inst getName] [centre [dict get $sibling_of [$inst getName]]]
+    }
+}
+foreach inst $new_cells {
+    if {![dict exists $position [$inst getName]]} {
+        error "no place found for [$inst getName]"
+    }
+    lassign [dict get $position [$inst getName]] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Clocks of the new flops
+# A new flop joins the nearest leaf buffer of its sibling's gated clock that has fewer than eight
+# loads, so the tree above keeps its cells and its balance. A leaf further than the distance
+# below broke the sign-off's clock slew limit on the first trial (270 ps on the flop's clock pin), so
+# the flop then gets a leaf buffer of its own beside it, fed from the nearest net that feeds other
+# leaf buffers and has room for one more load, so that the new leaf sits at the depth of the others.
+set fanout_limit 8
+set leaf_distance [expr {round(50.0 * $dbu)}]
+proc clock_root {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+proc leaves_below {root} {
+    global tree_nets
+    set leaves {}
+    set tree_nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend tree_nets $net
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } else {
+                incr sinks
+            }
+        }
+        set driver [driver_of $net]
+        if {$sinks > 0 && $driver ne "" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+set leaf_buffers_added 0
+set clock_buffer [$db findMaster sg13g2_buf_4]
+foreach flop $new_flops {
+    set sibling [dict get $sibling_of [$flop getName]]
+    set root [clock_root [[$sibling findITerm CLK] getNet]]
+    lassign [centre $flop] flop_x flop_y
+    set best ""
+    set best_distance 0
+    set leaves [leaves_below $root]
+    set leaf_parents [lmap leaf $leaves { [[[driver_of $leaf] getInst] findITerm A] getNet }]
+    foreach leaf $leaves {
+        lassign [centre [[driver_of $leaf] getInst]] x y
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {[llength [$leaf getITerms]] - 1 >= $fanout_limit || $distance > $leaf_distance} {
+            continue
+        }
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        set upper ""
+        set upper_distance 0
+        foreach net $tree_nets {
+            if {[llength [$net getITerms]] - 1 >= $fanout_limit || $net ni $leaf_parents} {
+                continue
+            }
+            lassign [centre [[driver_of $net] getInst]] x y
+            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+            if {$upper eq "" || $distance < $upper_distance} {
+                set upper $net
+                set upper_distance $distance
+            }
+        }
+        if {$upper eq ""} {
+            error "the gated clock of [$sibling getName] has no net with room for another load"
+        }
+        set buffer [odb::dbInst_create $block $clock_buffer "eco1_clock_leaf_$leaf_buffers_added"]
+        [$buffer findITerm A] connect $upper
+        set best [odb::dbNet_create $block "eco1_clock_leaf_net_$leaf_buffers_added"]
+        [$buffer findITerm X] connect $best
+        $buffer setLocation [expr {round($flop_x)}] [expr {round($flop_y)}]
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+        touch $upper
+        incr leaf_buffers_added
+    }
+    [$flop findITerm CLK] connect $best
+    touch $best
+    [$flop findITerm SCE] connect [[$sibling findITerm SCE] getNet]
+    touch [[$sibling findITerm SCE] getNet]
+}
+puts "ECO1: [llength $new_flops] new flops clocked, $leaf_buffers_added leaf buffers added"
+
+# Chains
+# A new flop goes into the chain of its group where it adds the least wire, between two flops
+# next to each other, and not where the chains would then differ by more than the balance allows.
+proc spread {lengths} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    return [expr {double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]
+}
+proc chain_lengths {} {
+    global chains
+    return [lmap chain [lsort -integer [dict keys $chains]] { llength [dict get $chains $chain] }]
+}
+set left_out {}
+foreach flop $new_flops {
+    set sibling [dict get $sibling_of [$flop getName]]
+    if {[$flop getMaster] ne $scan_master} {
+        [$flop findITerm SCD] connect [[$flop findITerm Q] getNet]
+        lappend left_out [list [$flop getName] "not a scan flop (scan_excluded)"]
+        continue
+    }
+    if {![dict exists $chain_of [$sibling getName]]} {
+        [$flop findITerm SCD] connect [[$flop findITerm Q] getNet]
+        lappend left_out [list [$flop getName] "its sibling [$sibling getName] is in no chain"]
+        continue
+    }
+    set group [dict get $chain_group [dict get $chain_of [$sibling getName]]]
+    lassign [centre $flop] flop_x flop_y
+    set options {}
+    dict for {chain members} $chains {
+        if {[dict get $chain_group $chain] != $group} {
+            continue
+        }
+        for {set index 1} {$index < [llength $members] - 1} {incr index} {
+            set before [find_inst [lindex $members $index]]
+            set after [find_inst [lindex $members [expr {$index + 1}]]]
+            lassign [centre $before] before_x before_y
+            lassign [centre $after] after_x after_y
+            set cost [expr {abs($before_x - $flop_x) + abs($before_y - $flop_y) + abs($after_x - $flop_x)
+                + abs($after_y - $flop_y) - abs($after_x - $before_x) - abs($after_y - $before_y)}]
+            lappend options [list $cost $chain $index]
+        }
+    }
+    set placed 0
+    foreach option [lsort -real -index 0 $options] {
+        lassign $option cost chain index
+        set trial $chains
+        dict set trial $chain [linsert [dict get $chains $chain] [expr {$index + 1}] [$flop getName]]
+        set lengths [lmap key [lsort -integer [dict keys $trial]] { llength [dict get $trial $key] }]
+        if {[spread $lengths] > $chain_balance && [spread $lengths] > [spread [chain_lengths]]} {
+            continue
+        }
+        # The flop takes the scan input of the one after it, after any hold buffers
+        set after [find_inst [lindex [dict get $chains $chain] [expr {$index + 1}]]]
+        set scan_pin [$after findITerm SCD]
+        set scan_net [$scan_pin getNet]
+        touch $scan_net
+        $scan_pin disconnect
+        [$flop findITerm SCD] connect $scan_net
+        set output [[$flop findITerm Q] getNet]
+        if {$output eq "NULL"} {
+            set output [odb::dbNet_create $block "[$flop getName]_q"]
+            [$flop findITerm Q] connect $output
+        }
+        $scan_pin connect $output
+        touch $output
+        set chains $trial
+        dict set chain_of [$flop getName] $chain
+        set placed 1
+        break
+    }
+    if {!$placed} {
+        [$flop findITerm SCD] connect [[$flop findITerm Q] getNet]
+        lappend left_out [list [$flop getName] "every chain of group $group would break the balance"]
+    }
+}
+set record [open $::env(ECO1_CHAIN_FILE) w]
+dict for {chain members} $chains {
+    puts $record "chain $chain group [dict get $chain_group $chain] length [llength $members]"
+    foreach name $members {
+        puts $record "  $name"
+    }
+}
+close $record
+puts "ECO1: chain lengths [chain_lengths], spread [format %.1f [expr {100.0 * [spread [chain_lengths]]}]]%"
+puts "ECO1: [llength $left_out] new flops left out of the chains"
+foreach entry $left_out {
+    puts "ECO1: left out [lindex $entry 0]: [lindex $entry 1]"
+}
+
+# Legal places
+# Every start cell is held while the new cells are legalised, and released afterwards.
+proc legalize {} {
+    global block start
+    set held 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            incr held
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $start $name] 0]
+        }
+    }
+    check_placement
+    return $held
+}
+set held [legalize]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lrange [dict get $start $name] 2 3] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+puts "ECO1: $held start cells held, $moved moved"
+global_connect
+
+# Setup of the copied cones
+# The copy is synthesis's logic as it came, without the sizing and buffering that the release's
+# tree stage gave the rest, so it is repaired here with that stage's margin, on placement
+# estimates and with the release's cells locked.
+source flow/read_corners.tcl
+set ::clock_tree_built 1
+foreach mode {func shift capture} {
+    read_mode $mode
+}
+foreach mode {func shift capture} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+source flow/dont_use.tcl
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+estimate_parasitics -placement
+set_opt_config -area_per_period $area_per_period
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+legalize
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+}
+
+# Routing of the changed nets
+set rerouted 0
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+write_db $::env(ECO1_EDIT_DB)
+global_route -end_incremental
+
+detailed_route -output_drc $::env(ECO1_FLOW_DIR)/edit_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set antennas [check_antennas -report_file $::env(ECO1_FLOW_DIR)/edit_antenna.rpt]
+for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+    legalize
+    global_connect
+    detailed_route -output_drc $::env(ECO1_FLOW_DIR)/edit_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set antennas [check_antennas -report_file $::env(ECO1_FLOW_DIR)/edit_antenna.rpt]
+}
+puts "ECO1: $rerouted nets rerouted, antenna violations $antennas"
+
+# Stage figures for the summary
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} {
+        incr added
+    }
+}
+set summary [open $::env(ECO1_FLOW_DIR)/edit_figures.txt w]
+puts $summary "registers_changed [llength $changed]"
+puts $summary "registers_new [llength $new_flops]"
+puts $summary "registers_removed [llength $removed]"
+puts $summary "cells_added $added"
+puts $summary "cells_removed [llength $swept_names]"
+puts $summary "clock_leaf_buffers_added $leaf_buffers_added"
+puts $summary "nets_rerouted $rerouted"
+puts $summary "flops_left_out [llength $left_out]"
+close $summary
+set removed_list [open $::env(ECO1_FLOW_DIR)/removed_cells.txt w]
+puts $removed_list [join $swept_names \n]
+close $removed_list
+set added_list [open $::env(ECO1_FLOW_DIR)/added_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} {
+        puts $added_list [$inst getName]
+    }
+}
+close $added_list
+
+write_db $::env(ECO1_ROUTE_DB)
