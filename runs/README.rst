@@ -68,6 +68,17 @@ placed in the core.
    s7    f9a1306  make signoff, new clone   +1.020    0.00      +0.117      0           0      1,371,226      ``signoff.rst``
    h7    f9a1306  hand-off, s7 layout       n/a       n/a       n/a         n/a         n/a    n/a            ``handoff.rst``
    v5    f9a1306  release run, s7 layout    +1.020    0.00      +0.117      0           0      1,371,226      ``signoff.rst``
+   t9    d28ce45  model, ECO 1 detector     n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   t10   d28ce45  model, ECO 1 loop         n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   t11   d28ce45  model, ECO 1 slow loop    n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   t12   d28ce45  model, zero bits, jump    n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   t13   d28ce45  model, gains at n = 0     n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   t14   d28ce45  model, per-set steps      n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   y2    a2c7cff  synthesis, ECO 1 patch    n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   b14   a2c7cff  carrier runs, ECO 1       n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   m13   a2c7cff  bench, coverage, mutants  n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   e1    45aa1bb  ECO layout, scratch       -0.305    n/a       n/a         n/a         0      n/a            ``eco1.rst``
+   e2    45aa1bb  ECO layout, ECO 1 patch   -9.225    -1229.25  +0.108      n/a         0      2,063,530      ``eco1.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -90,3 +101,9 @@ views of s4 again with the derated chip model. t8 also covers the check of 1/16 
 ``1070d06``, and t7 was run again on the released rules of ``64707cd``. s7 is release
 1.0, h7 its hand-off and v5 its release run. The first synthesis, once
 named s1 like the first ``make signoff``, is y1.
+
+t9 to t14 are the model runs of ECO 1, y2 the synthesis of its patched RTL (62,182 cells),
+b14 and m13 the patch's carrier runs and sign-off bench, coverage and mutants on the
+patched copy, and e1 and e2 the ECO's layout stage on the scratch and the real patch.
+e1's WNS is the sign-off's (three endpoints); e2's slack and area are the stage's own
+report on extracted wires, the area being the design area that the layout tool reports.

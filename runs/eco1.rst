@@ -482,3 +482,102 @@ for any missed hum.
 Not run in t13: the RTL and its unit testbench with the new COMB_CFG values, other
 seeds, a hum stronger than the bench's at ``n`` = 0, the decoding at ``n`` = 1 or 2, and
 synthesis.
+
+Review of the loop
+------------------
+
+One reviewer who had no part in the loop read the requirements and the changed comb
+specification and worked cases through it by hand, with short scripts of the rules and
+scratch runs of the reference model. It found ten faults, E1 to E10 in the design review
+(``doc/design_review.rst``, Review of the ECO 1 fine loop). The text faults E5 to E10 are
+fixed in the specification, and the model's clamp now takes the RTL's order (E10). E1 (a
+drifting mains at 0x00D5), E2 (a jump of 0.05 Hz that neither reloads nor pulls in), E3
+(loop gain that follows the in-band hum) and E4 (a repeated bin below 50 Hz) need a
+change of the loop beyond this ECO and are known limits of ECO 1.
+
+RTL and test patch (b14, m13)
+-----------------------------
+
+``eco/eco1.patch`` was run on a copy of the release sources with the patch applied. In the
+comb unit bench every case gives no set that differs from the model's ECO 1 loop. Two
+cases fail as they do in the release (acquire495 at set 1,290 against 1,280, carrier505 at
+18.8 dB against 20 dB). The new cases with the workload carrier under the host procedure
+pass on the patch and fail on the release loop:
+
+.. table:: New comb unit cases, hum left in every 200 ms window from the specified time
+
+   ============  ===========  ======  =============  ============
+   Case          Mains        From    Release 1.0    ECO 1
+   ============  ===========  ======  =============  ============
+   procedure495  49.5 Hz      2.02 s  0.167 (fail)   0.075 (pass)
+   procedure605  60.5 Hz      1.19 s  0.113 (fail)   0.060 (pass)
+   reset605      60.5 Hz      1 s     45.1 dB        45.7 dB
+   ============  ===========  ======  =============  ============
+
+reset605 (hum alone at the reset value, at least 30 dB) fails with the loop held
+(0.1 to 17.2 dB). The top-level bench's mains runs keep the release's check of the
+per-set steps at 0x0030 and add a check of the integrating loop at 0x00B3: a rise of the
+mains by 0.03 Hz must be followed within 2 LSB of ``MAINS_STEP`` in 11 periods. The patch
+passed it by -1.2 and -1.5 LSB, and a held loop failed it by -10.2 and -7.5 LSB.
+
+Carrier runs on the copy (b14, ``make eco1-carrier-runs``: 0x00B3, 0x00C5 at 0.5 s, 0x00D5
+at 1.0 s, hum read from 2.1 s):
+
+.. table:: Hum left with the workload carrier, release 1.0 (b13) and ECO 1 (b14)
+
+   ===============  ======================  ======================  ===========
+   Run              Release 1.0, from 1 s   ECO 1, from 2.1 s       Bit errors
+   ===============  ======================  ======================  ===========
+   carrier_low      0.105, 0.224, 0.203     0.038, 0.036, 0.015     0 of 4,076
+   carrier_high     0.137, 0.095, 0.063     0.052, 0.038, 0.022     0 of 4,049
+   ===============  ======================  ======================  ===========
+
+Read from 1.0 s instead, ECO 1 leaves 0.131/0.127/0.040 and 0.080/0.152/0.061, which is
+why the interface specification gives the time from which the tenth holds. The sign-off
+list's ``carrier_low`` (1 s of signal inside the bench's time) therefore keeps its hum
+limit off, and mutant 25 (the Y mean's gain for spans 16 to 31) still survives.
+
+The sign-off's bench, coverage and mutants ran on the patched copy (m13, ``signoff run
+signoff/touladi_eco1.toml --only lock,design,bench,coverage,mutants`` on commit
+``a2c7cff`` with the RTL of that commit)::
+
+    PASS  bench        16 of 16 items passed, 62 s
+            note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 72 s
+    FAIL  mutants      3 of 4 items passed, 599 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+Lines 97.6 % and branches 97.0 %. The survivors are the release's seven (1, 6, 7, 16, 17,
+23, 25), with no new one, and the control mutants are 20 of 20 (release 19 of 20: the
+held Z fine loop, 96, is now caught). The bench took 50 s against the 40 s aim, because
+each mains run adds 0.2 to 0.25 s of simulated time for the new check.
+
+Layout of the ECO (e1, e2)
+--------------------------
+
+The ECO stage (``flow/eco1.mk``) was first built on a scratch patch (a register added to
+the step path of each comb canceller), run e1: 149 registers changed and 60 new, 4,451
+cells added and 2,103 removed, no start cell moved, 16 clock leaf buffers added, router
+DRC 0, antenna 0, chains 2,051 to 2,131 (3.8 %), and the sign-off passed placement,
+routing and equivalence. Frozen failed on the added leaf buffers, which the except list
+did not name, and timing on three endpoints at -0.305 ns.
+
+On the real patch (e2, the stage of ``45aa1bb`` on the RTL of ``a2c7cff``) the difference
+took 311 changed registers, 216 new and 621 removed, a copied cone of 10,053 cells, and
+12,401 cells added against 8,850 removed, with 32 leaf buffers. Two things fail there:
+
+- The six chains are 1,917 to 2,110 flops (9.1 % apart against 5 %), because the removed
+  registers leave the comb cancellers' chains short and new flops only join their own
+  group.
+- Functional setup at the slow corner is -9.2 ns after repair, on 291 endpoints
+  (``loop_sum``, ``step``, ``phase`` and ``wrapped`` of the three axes, and the shared
+  multiplier's ``product``, whose cone the changed multiplicand select copies whole). The
+  worst path runs from ``template_read`` through the slope subtraction, its sign and the
+  26-bit sum, 34 cells and 16 ns, with slews up to 3 ns on loads of 0.2 pF: the copied
+  cells were placed at the mean of their neighbours and legalised far off with every start
+  cell held, and they carry none of the sizing and buffering that the release's flow gave
+  the cones they replace. Hold, the shift and capture modes and the fast corner pass.
+
+The RTL now takes the slope's sign a cycle early (the bins hold from cycle 4), which is
+bit-true to the model in every comb unit case and shortens the ``loop_sum`` path by the
+subtraction.
