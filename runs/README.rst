@@ -79,6 +79,7 @@ placed in the core.
    m13   a2c7cff  bench, coverage, mutants  n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
    e1    45aa1bb  ECO layout, scratch       -0.305    n/a       n/a         n/a         0      n/a            ``eco1.rst``
    e2    45aa1bb  ECO layout, ECO 1 patch   -9.225    -1229.25  +0.108      n/a         0      2,063,530      ``eco1.rst``
+   e3    HEAD     ECO layout, sign-off      -0.067    n/a       +0.107      n/a         0      2,043,519      ``eco1.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -104,6 +105,8 @@ named s1 like the first ``make signoff``, is y1.
 
 t9 to t14 are the model runs of ECO 1, y2 the synthesis of its patched RTL (62,182 cells),
 b14 and m13 the patch's carrier runs and sign-off bench, coverage and mutants on the
-patched copy, and e1 and e2 the ECO's layout stage on the scratch and the real patch.
+patched copy, e1 and e2 the ECO's layout stage on the scratch and the real patch, and e3 the stage of
+the commit that records it with a partial sign-off (placement, equivalence, frozen, clocks,
+electrical and routing pass, slack fails by 0.067 ns).
 e1's WNS is the sign-off's (three endpoints); e2's slack and area are the stage's own
 report on extracted wires, the area being the design area that the layout tool reports.

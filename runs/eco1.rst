@@ -552,8 +552,8 @@ Lines 97.6 % and branches 97.0 %. The survivors are the release's seven (1, 6, 7
 held Z fine loop, 96, is now caught). The bench took 50 s against the 40 s aim, because
 each mains run adds 0.2 to 0.25 s of simulated time for the new check.
 
-Layout of the ECO (e1, e2)
---------------------------
+Layout of the ECO (e1 to e3)
+----------------------------
 
 The ECO stage (``flow/eco1.mk``) was first built on a scratch patch (a register added to
 the step path of each comb canceller), run e1: 149 registers changed and 60 new, 4,451
@@ -581,3 +581,51 @@ took 311 changed registers, 216 new and 621 removed, a copied cone of 10,053 cel
 The RTL now takes the slope's sign a cycle early (the bins hold from cycle 4), which is
 bit-true to the model in every comb unit case and shortens the ``loop_sum`` path by the
 subtraction.
+
+Run e3 (the stage of this record's commit) places the new cells with the placer, with every
+start cell held (``global_placement -incremental`` at a density of 0.75 after the start at
+the mean of the neighbours), runs ``repair_design`` with the release's ECO margins before
+the setup repair of the copied cones, moves 198 flops between the two chains of each clock
+group (66 a group, each flop whose successor reads it directly, into the slot that adds
+the least wire), follows inverter pairs of the repair on scan paths when a removed register
+is unlinked, and lets a leaf buffer that clocked only removed registers take new flops. The
+``[frozen]`` except list is generated from the run (``scripts/eco1_except.py``: 3,826
+patterns for the 8,881 removed cells, 51 for the 222 new flops, and the new leaf buffers,
+none of them matching a kept start cell). Two trials after reading the worst path made it
+worse and were dropped: ``repair_timing -remap`` (-0.92 ns) and an area per period of 60
+(-1.05 ns).
+
+.. table:: ECO 1 on the release's routed database, before and after e3
+
+   ===========================================  =====================  =========================
+   Figure                                       Release 1.0 (s7)       ECO 1 (e3)
+   ===========================================  =====================  =========================
+   Registers changed, new, removed              n/a                    311, 222, 621
+   Cells added, removed, resized, moved         n/a                    11,374, 8,881, 0, 0
+   Copied cone cells                            n/a                    9,653
+   New clock leaf buffers                       n/a                    23
+   Nets rerouted (edit, sign-off count)         n/a                    13,173, 23,818
+   Setup WNS, func slow (sign-off extraction)   +1.020 ns              -0.067 ns (1 endpoint)
+   Setup WNS, shift and capture slow            above +1.0 ns          +1.493 ns
+   Hold WNS, all modes and corners              +0.117 ns              +0.107 ns
+   Router DRC, antenna                          0, 0                   0, 0
+   Utilization (layout tool's design area)      57.3 % of free area    48 % (2,043,519 um2)
+   Chain lengths                                2,051 to 2,111         1,985 to 2,044 (2.9 %)
+   Skew in a group, func slow                   0.20 ns                0.19 to 0.27 ns
+   Hum with the carrier, per axis               0.063 to 0.224 (b13)   0.015 to 0.052 (b14)
+   ===========================================  =====================  =========================
+
+The sign-off on e3 (``signoff run signoff/touladi_eco1.toml --only
+frozen,placement,routing,equiv,slack,clocks,electrical``) passed placement, equivalence,
+electrical, frozen, clocks and routing, and failed slack on one endpoint::
+
+    func slow setup  -0.067 ns  u_core.u_comb_y.settings[4] -> u_core.u_comb_y.phase[16]
+
+The layout tool's own extraction reads that corner at -0.551 ns on 30 endpoints, all in
+the Y comb canceller (``settings`` to ``step``, ``phase`` and ``wrapped``), where the
+release's two extractions agreed within 0.05 ns. The worst path is now 45 cells of logic
+with loads up to 0.126 pF, and the leaf clock of its launch flops arrives about 0.6 ns
+late. The layout utilization above is the layout tool's figure, not the project's
+utilization check. Not run on e3: the rest of the sign-off (bench on the netlist, decks,
+power, drop, timing model), the goals, the project's checks other than the chain order,
+``make signoff`` and the release run.

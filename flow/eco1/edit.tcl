@@ -93,7 +93,8 @@ close $record
 
 # Removed registers
 # Each leaves its chain: the next flop takes the scan input that the removed one had, and the
-# buffers between them are swept with the rest.
+# buffers between them are swept with the rest. Repair put inverter pairs on some scan paths,
+# so the search goes through inverters too and takes a scan pin only at even parity.
 set dead_nets {}
 set swept_names {}
 foreach name $removed {
@@ -101,21 +102,30 @@ foreach name $removed {
     set scan_in [[$flop findITerm SCD] getNet]
     set output [[$flop findITerm Q] getNet]
     set next ""
-    set queue [list $output]
+    set queue [list [list $output 0]]
     while {[llength $queue] && $next eq ""} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net parity
         set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD" && $inst ne $flop} {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SCD" && $inst ne $flop && $parity == 0} {
                 set next $iterm
-            } elseif {[is_buffer $inst] && ![$iterm isOutputSignal]} {
-                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[is_buffer $inst]} {
+                lappend queue [list [[$inst findITerm X] getNet] $parity]
+            } elseif {[regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
             }
         }
     }
     if {$next ne ""} {
         touch [$next getNet]
+        lappend dead_nets [$next getNet]
         $next disconnect
         $next connect $scan_in
         touch $scan_in
@@ -381,6 +391,66 @@ foreach inst $new_cells {
 }
 global_connect
 
+# Placement of the new cells
+# Legalising straight from the mean of the neighbours put whole cones on one spot and then
+# spread them far from it, so the placer spreads them first, with every start cell locked, at a
+# density that the holes of the removed cells can take.
+proc hold_start {} {
+    global block start
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            incr held
+        }
+    }
+    return $held
+}
+proc release_start {} {
+    global block start
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $start $name] 0]
+        }
+    }
+}
+proc displacement {label from} {
+    global dbu new_cells
+    set total 0.0
+    set largest 0.0
+    set count 0
+    foreach inst $new_cells {
+        if {![dict exists $from [$inst getName]]} {
+            continue
+        }
+        lassign [dict get $from [$inst getName]] x y
+        lassign [$inst getLocation] now_x now_y
+        set distance [expr {double(abs($now_x - $x) + abs($now_y - $y)) / $dbu}]
+        set total [expr {$total + $distance}]
+        set largest [expr {max($largest, $distance)}]
+        incr count
+    }
+    puts [format "ECO1: %s: %d new cells moved %.1f um on average, %.1f um at most" $label $count \
+        [expr {$count ? $total / $count : 0.0}] $largest]
+}
+proc locations {} {
+    global new_cells
+    set result [dict create]
+    foreach inst $new_cells {
+        dict set result [$inst getName] [$inst getLocation]
+    }
+    return $result
+}
+set mean_places [locations]
+hold_start
+# New cells among the locked cells of the release
+set eco1_place_density 0.75
+global_placement -incremental -skip_routability -density $eco1_place_density -random_seed $place_seed
+release_start
+set spread_places [locations]
+displacement "placer against the mean of the neighbours" $mean_places
+
 # Clocks of the new flops
 # A new flop joins the nearest leaf buffer of its sibling's gated clock that has fewer than eight
 # loads, so the tree above keeps its cells and its balance. A leaf further than the distance
@@ -412,6 +482,7 @@ proc leaves_below {root} {
         set queue [lrange $queue 1 end]
         lappend tree_nets $net
         set sinks 0
+        set buffers 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal]} {
@@ -419,12 +490,13 @@ proc leaves_below {root} {
             }
             if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm X] getNet]
+                incr buffers
             } else {
                 incr sinks
             }
         }
         set driver [driver_of $net]
-        if {$sinks > 0 && $driver ne "" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        if {($sinks > 0 || $buffers == 0) && $driver ne "" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
             lappend leaves $net
         }
     }
@@ -484,6 +556,33 @@ foreach flop $new_flops {
     touch [[$sibling findITerm SCE] getNet]
 }
 puts "ECO1: [llength $new_flops] new flops clocked, $leaf_buffers_added leaf buffers added"
+
+# Clock buffers left without loads
+# Some leaf buffers clocked only removed registers. Those that no new flop took up go, and then
+# any buffer above them that drives nothing else.
+set idle_buffers 0
+set idle 1
+while {$idle} {
+    set idle 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm X]
+        if {![dict exists $start [$inst getName]] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+            || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set net [$output getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        touch [[$inst findITerm A] getNet]
+        lappend swept_names [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr idle_buffers
+        set idle 1
+    }
+}
+puts "ECO1: $idle_buffers clock buffers without loads removed"
 
 # Chains
 # A new flop goes into the chain of its group where it adds the least wire, between two flops
@@ -559,6 +658,107 @@ foreach flop $new_flops {
         lappend left_out [list [$flop getName] "every chain of group $group would break the balance"]
     }
 }
+
+# Balance within each clock group
+# The removed registers leave the chains of a group uneven. Flops of the longer chain move to the
+# shorter one, those nearest to it first, each where it adds the least wire. Only flops whose
+# successor takes the scan data straight from their output move, so that no hold buffer is left
+# without a load.
+proc wire_between {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc best_slot {members place} {
+    set best ""
+    set best_cost 0
+    set previous [centre [find_inst [lindex $members 1]]]
+    for {set index 1} {$index < [llength $members] - 1} {incr index} {
+        set next [centre [find_inst [lindex $members [expr {$index + 1}]]]]
+        set cost [expr {[wire_between $previous $place] + [wire_between $place $next] - [wire_between $previous $next]}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $index
+            set best_cost $cost
+        }
+        set previous $next
+    }
+    return [list $best $best_cost]
+}
+set rebalanced 0
+foreach group [lsort -unique [dict values $chain_group]] {
+    set pair {}
+    dict for {chain chain_group_of} $chain_group {
+        if {$chain_group_of == $group} {
+            lappend pair $chain
+        }
+    }
+    lassign [lsort -integer $pair] first second
+    if {[llength [dict get $chains $first]] >= [llength [dict get $chains $second]]} {
+        set long $first
+        set short $second
+    } else {
+        set long $second
+        set short $first
+    }
+    set moves [expr {([llength [dict get $chains $long]] - [llength [dict get $chains $short]]) / 2}]
+    if {$moves == 0} {
+        continue
+    }
+
+    # Flops of the long chain by their distance to the short chain's span in x
+    set short_x [lmap name [lrange [dict get $chains $short] 1 end-1] { lindex [centre [find_inst $name]] 0 }]
+    set low [tcl::mathfunc::min {*}$short_x]
+    set high [tcl::mathfunc::max {*}$short_x]
+    set candidates {}
+    foreach name [lrange [dict get $chains $long] 1 end-2] {
+        set x [lindex [centre [find_inst $name]] 0]
+        lappend candidates [list [expr {max(0, $low - $x, $x - $high)}] $name]
+    }
+    set candidates [lsort -real -index 0 $candidates]
+
+    set done 0
+    foreach candidate $candidates {
+        if {$done >= $moves} {
+            break
+        }
+        set name [lindex $candidate 1]
+        set flop [find_inst $name]
+        set members [dict get $chains $long]
+        set index [lsearch -exact $members $name]
+        set next [find_inst [lindex $members [expr {$index + 1}]]]
+        set output [[$flop findITerm Q] getNet]
+        set next_pin [$next findITerm SCD]
+        if {$output eq "NULL" || [$next_pin getNet] ne $output} {
+            continue
+        }
+
+        # Out of the long chain: the next flop takes this one's scan input
+        set scan_in [[$flop findITerm SCD] getNet]
+        touch $scan_in
+        touch $output
+        $next_pin disconnect
+        $next_pin connect $scan_in
+        [$flop findITerm SCD] disconnect
+        dict set chains $long [lreplace $members $index $index]
+
+        # Into the short chain, ahead of the flop after the cheapest slot
+        set members [dict get $chains $short]
+        lassign [best_slot $members [centre $flop]] slot cost
+        set after [find_inst [lindex $members [expr {$slot + 1}]]]
+        set scan_pin [$after findITerm SCD]
+        set scan_net [$scan_pin getNet]
+        touch $scan_net
+        $scan_pin disconnect
+        [$flop findITerm SCD] connect $scan_net
+        $scan_pin connect $output
+        dict set chains $short [linsert $members [expr {$slot + 1}] $name]
+        dict set chain_of $name $short
+        incr done
+    }
+    puts "ECO1: group $group, $done of $moves flops moved from chain $long to chain $short"
+    incr rebalanced $done
+}
+
 set record [open $::env(ECO1_CHAIN_FILE) w]
 dict for {chain members} $chains {
     puts $record "chain $chain group [dict get $chain_group $chain] length [llength $members]"
@@ -576,26 +776,14 @@ foreach entry $left_out {
 # Legal places
 # Every start cell is held while the new cells are legalised, and released afterwards.
 proc legalize {} {
-    global block start
-    set held 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start $name] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            incr held
-        }
-    }
+    set held [hold_start]
     detailed_placement
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $start $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus [lindex [dict get $start $name] 0]
-        }
-    }
+    release_start
     check_placement
     return $held
 }
 set held [legalize]
+displacement "legalisation against the placer" $spread_places
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -628,9 +816,13 @@ foreach inst [$block getInsts] {
     }
 }
 estimate_parasitics -placement
+report_checks -path_delay max -scenes func_slow -group_path_count 3 -fields {slew cap fanout} -digits 3
 set_opt_config -area_per_period $area_per_period
+repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 legalize
+estimate_parasitics -placement
+report_checks -path_delay max -scenes func_slow -group_path_count 3 -fields {slew cap fanout} -digits 3
 foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]]} {
         foreach iterm [$inst getITerms] {
@@ -681,6 +873,7 @@ puts $summary "cells_removed [llength $swept_names]"
 puts $summary "clock_leaf_buffers_added $leaf_buffers_added"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "flops_left_out [llength $left_out]"
+puts $summary "chain_flops_moved $rebalanced"
 close $summary
 set removed_list [open $::env(ECO1_FLOW_DIR)/removed_cells.txt w]
 puts $removed_list [join $swept_names \n]
