@@ -79,7 +79,7 @@ placed in the core.
    m13   a2c7cff  bench, coverage, mutants  n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
    e1    45aa1bb  ECO layout, scratch       -0.305    n/a       n/a         n/a         0      n/a            ``eco1.rst``
    e2    45aa1bb  ECO layout, ECO 1 patch   -9.225    -1229.25  +0.108      n/a         0      2,063,530      ``eco1.rst``
-   e3    HEAD     ECO layout, sign-off      -0.067    n/a       +0.107      n/a         0      2,043,519      ``eco1.rst``
+   e3    5b2fc91  ECO layout, sign-off      -0.067    n/a       +0.107      n/a         0      2,043,519      ``eco1.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
