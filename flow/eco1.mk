@@ -50,6 +50,8 @@ ECO1_PATCH_FILE := $(ECO1_FLOW_DIR)/patch.txt
 ECO1_EDIT_DB := $(ECO1_FLOW_DIR)/1_edit.odb
 ECO1_ROUTE_DB := $(ECO1_FLOW_DIR)/2_route.odb
 ECO1_REPAIR_DB := $(ECO1_FLOW_DIR)/3_repair.odb
+ECO1_REPAIR_DEF := $(ECO1_FLOW_DIR)/repair_view/touladi.def
+ECO1_CLOSE_DB := $(ECO1_FLOW_DIR)/4_close1.odb
 ECO1_CHAIN_FILE := $(ECO1_FLOW_DIR)/scan_chains.txt
 ECO1_FINAL_DEF := $(ECO1_FINAL_DIR)/touladi.def
 ECO1_FINAL_NETLIST := $(ECO1_FINAL_DIR)/touladi.v
@@ -59,15 +61,16 @@ ECO1_PICTURE := $(ECO1_DIR)/eco1_layout.png
 
 ECO1_ENV = ECO1_START_DB=$(ECO_DB) ECO1_START_CHAINS=$(CHAIN_FILE) ECO1_PATCH_FILE=$(ECO1_PATCH_FILE) \
   ECO1_FLOW_DIR=$(ECO1_FLOW_DIR) ECO1_EDIT_DB=$(ECO1_EDIT_DB) ECO1_ROUTE_DB=$(ECO1_ROUTE_DB) \
-  ECO1_REPAIR_DB=$(ECO1_REPAIR_DB) ECO1_CHAIN_FILE=$(ECO1_CHAIN_FILE) CHAIN_FILE=$(ECO1_CHAIN_FILE) \
+  ECO1_REPAIR_DB=$(ECO1_REPAIR_DB) ECO1_REPAIR_DEF=$(ECO1_REPAIR_DEF) ECO1_CHAIN_FILE=$(ECO1_CHAIN_FILE) CHAIN_FILE=$(ECO1_CHAIN_FILE) \
   ECO1_FINAL_DEF=$(ECO1_FINAL_DEF) ECO1_FINAL_NETLIST=$(ECO1_FINAL_NETLIST)
 
-.PHONY: eco1 eco1-diff eco1-edit eco1-repair eco1-gds eco1-summary eco1-picture
+.PHONY: eco1 eco1-diff eco1-edit eco1-repair eco1-close eco1-gds eco1-summary eco1-picture
 
 eco1: $(ECO1_FINAL_GDS) $(ECO1_SUMMARY)
 eco1-diff: $(ECO1_PATCH_FILE)
 eco1-edit: $(ECO1_ROUTE_DB)
-eco1-repair: $(ECO1_FINAL_DEF)
+eco1-repair: $(ECO1_REPAIR_DEF)
+eco1-close: $(ECO1_FINAL_DEF)
 eco1-gds: $(ECO1_FINAL_GDS)
 eco1-summary: $(ECO1_SUMMARY)
 
@@ -88,13 +91,44 @@ $(ECO1_STAMP)/edit: $(ECO1_PATCH_FILE) flow/eco1/edit.tcl flow/read_corners.tcl 
 $(ECO1_EDIT_DB) $(ECO1_ROUTE_DB) $(ECO1_CHAIN_FILE) &: $(ECO1_STAMP)/edit
 	$(ECO1_ENV) $(LAYOUT) -log $(ECO1_FLOW_DIR)/1_edit.log flow/eco1/edit.tcl
 
-# Timing repair, fill and the final views
+# First timing repair and fill, on this tool's extraction
 $(ECO1_STAMP)/repair: $(ECO1_ROUTE_DB) $(ECO1_CHAIN_FILE) flow/eco1/repair.tcl flow/read_corners.tcl flow/reports.tcl \
   flow/dont_use.tcl flow/settings.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
-$(ECO1_REPAIR_DB) $(ECO1_FINAL_DEF) $(ECO1_FINAL_NETLIST) &: $(ECO1_STAMP)/repair
-	mkdir -p $(ECO1_FINAL_DIR)
+$(ECO1_REPAIR_DB) $(ECO1_REPAIR_DEF) &: $(ECO1_STAMP)/repair
+	mkdir -p $(dir $(ECO1_REPAIR_DEF))
 	$(ECO1_ENV) $(LAYOUT) -log $(ECO1_FLOW_DIR)/3_repair.log flow/eco1/repair.tcl
+
+# Closing round on the sign-off's own parasitics
+# The sign-off extracts the repaired layout, with only its slack check: that check may fail
+# there, so its status is not read, and the two parasitic files must exist and be non-empty
+# instead. The round then mends the late paths on them, reroutes the nets whose pins changed
+# and writes the final database, DEF and netlist. It is written for rounds in turn; one served.
+# $(1) round, $(2) database before it, $(3) DEF before it, $(4) database, $(5) DEF, $(6) log,
+# $(7) netlist (last round only)
+define eco1_close_round
+$$(ECO1_STAMP)/signoff_close$(1): $(3) signoff/touladi_eco1.toml signoff/touladi.limits.toml \
+  constraints/touladi_func.sdc constraints/touladi_shift.sdc constraints/touladi_capture.sdc FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^)
+$$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/slow_1p08V_125C.spef $$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/fast_1p32V_m40C.spef &: \
+  $$(ECO1_STAMP)/signoff_close$(1)
+	rm -rf $$(ECO1_FLOW_DIR)/signoff_close$(1)
+	-signoff run signoff/touladi_eco1.toml --only slack -D final_dir=$$(dir $(3)) \
+	  --out $$(ECO1_FLOW_DIR)/signoff_close$(1) -j $$(THREADS) > $$(ECO1_FLOW_DIR)/signoff_close$(1).log 2>&1
+	grep -E 'SIGNOFF|FAIL|fail ' $$(ECO1_FLOW_DIR)/signoff_close$(1).log | head -20
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do spef=$$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/$$$$corner.spef; \
+	  test -s $$$$spef || { echo "no sign-off parasitics $$$$spef"; exit 1; }; done
+$$(ECO1_STAMP)/close$(1): $(2) $$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/slow_1p08V_125C.spef \
+  $$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/fast_1p32V_m40C.spef $$(ECO1_CHAIN_FILE) flow/eco1/close.tcl \
+  flow/reports.tcl flow/dont_use.tcl flow/settings.tcl FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $$(ECO1_FLOW_DIR)/start_cells.txt
+$(4) $(5) $(7) &: $$(ECO1_STAMP)/close$(1)
+	mkdir -p $$(dir $(5))
+	$$(ECO1_ENV) ECO1_CLOSE_ROUND=$(1) ECO1_CLOSE_IN_DB=$(2) ECO1_SPEF_DIR=$$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics \
+	  ECO1_CLOSE_DB=$(4) ECO1_CLOSE_DEF=$(5) ECO1_CLOSE_NETLIST=$(7) $$(LAYOUT) -log $(6) flow/eco1/close.tcl
+endef
+
+$(eval $(call eco1_close_round,1,$(ECO1_REPAIR_DB),$(ECO1_REPAIR_DEF),$(ECO1_CLOSE_DB),$(ECO1_FINAL_DEF),$(ECO1_FLOW_DIR)/4_close1.log,$(ECO1_FINAL_NETLIST)))
 
 # GDS by the release's recipe, on the files of this run
 $(ECO1_STAMP)/gds: $(ECO1_FINAL_DEF) flow/gds_merge.py flow/gds_fill.py FORCE
@@ -122,9 +156,9 @@ eco1-picture: $(ECO1_SUMMARY)
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/eco1/picture.tcl
 
 # The project's checks and the hand-off views on the layout of the ECO
-ECO1_LAYOUT_VARS = HANDOFF_DB=$(ECO1_REPAIR_DB) HANDOFF_DEF=$(ECO1_FINAL_DEF) HANDOFF_GDS_IN=$(ECO1_FINAL_GDS) \
+ECO1_LAYOUT_VARS = HANDOFF_DB=$(ECO1_CLOSE_DB) HANDOFF_DEF=$(ECO1_FINAL_DEF) HANDOFF_GDS_IN=$(ECO1_FINAL_GDS) \
   SIGNOFF_DIR=build/signoff/touladi_eco1
-ECO1_CHECK_VARS = CHECK_NETLIST_DB=$(ECO1_REPAIR_DB) CHECK_ROUTE_DB=$(ECO1_REPAIR_DB) CHECK_CHAINS=$(ECO1_CHAIN_FILE) \
+ECO1_CHECK_VARS = CHECK_NETLIST_DB=$(ECO1_CLOSE_DB) CHECK_ROUTE_DB=$(ECO1_CLOSE_DB) CHECK_CHAINS=$(ECO1_CHAIN_FILE) \
   CHAIN_HANDOFF=$(ECO1_FINAL_DIR)/scan_chains.txt CHECKS_DIR=$(ECO1_DIR)/checks
 
 .PHONY: eco1-checks eco1-carrier-runs

@@ -61,6 +61,7 @@ def main():
     flow = Path(args.flow)
     edit_log = flow / "1_edit.log"
     repair_log = flow / "3_repair.log"
+    close_log = flow / "4_close1.log"
     figures = {}
     figure_file = flow / "edit_figures.txt"
     if figure_file.exists():
@@ -78,16 +79,21 @@ def main():
     lines.append(f"New flops left out of the chains: {figures.get('flops_left_out', '?')}")
     lines += last_lines(edit_log, r"^ECO1: left out ")
     lines.append("")
-    lines.append("Slack after the ECO (ns, routed and extracted):")
-    lines += last_lines(repair_log, r"^After ECO1 ")
+    lines.append("Slack (ns) after the first repair, on this tool's extraction of the routed layout:")
+    lines += last_lines(repair_log, r"^After ECO1 repair ")
+    lines.append("Slack (ns) on the sign-off's parasitics of that layout, before and after the closing round")
+    lines.append("(changed nets estimated; the routed figures are the sign-off's own):")
+    lines += last_lines(close_log, r"^ECO1 close \d+, (before|repaired) ")
+    lines += last_lines(close_log, r"^ECO1 close \d+: ")
     lines.append("")
-    lines += last_lines(repair_log, r"^Clock \S+ +group ")
+    lines += last_lines(close_log, r"^Clock \S+ +group ")
     lines.append("")
     drc = flow / "final_drc.rpt"
     violations = len(re.findall(r"violation type", drc.read_text(errors="replace"))) if drc.exists() else None
     lines.append(f"Router DRC count: {violations if violations is not None else 'no report'}")
     lines += last_lines(repair_log, r"^Antenna violations after")
-    lines += [f"Utilization: {line}" for line in last_lines(repair_log, r"^Design area")]
+    lines += last_lines(close_log, r"^Antenna violations after")
+    lines += [f"Utilization: {line}" for line in last_lines(close_log, r"^Design area")]
     lines.append("")
     lines.append("Scan chains:")
     for line in Path(args.chains).read_text().splitlines():

@@ -885,5 +885,13 @@ foreach inst [$block getInsts] {
     }
 }
 close $added_list
+# Cells of the release that the edit kept, which later rounds may neither move nor resize
+set start_list [open $::env(ECO1_FLOW_DIR)/start_cells.txt w]
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+        puts $start_list [$inst getName]
+    }
+}
+close $start_list
 
 write_db $::env(ECO1_ROUTE_DB)

@@ -1,4 +1,5 @@
-# Timing repair after ECO 1, with the margins of the release's ECO stage, then fill and the final views
+# Timing repair after ECO 1, with the margins of the release's ECO stage, then fill; the closing round
+# (close.tcl) repairs again on the sign-off's parasitics of this stage's DEF and writes the final views
 
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
@@ -93,24 +94,13 @@ puts "Antenna violations after the ECO1 repair: $antennas"
 check_placement -verbose
 detailed_route -check_only -output_drc $::env(ECO1_FLOW_DIR)/final_drc.rpt
 
-# Final views
-# Database and DEF go out ahead of extraction, which drops the router's patches.
+# Views of this stage
+# Database and DEF go out ahead of extraction, which drops the router's patches. The sign-off
+# extracts this DEF for the closing round.
 write_db $::env(ECO1_REPAIR_DB)
-file mkdir [file dirname $::env(ECO1_FINAL_DEF)]
-write_def $::env(ECO1_FINAL_DEF)
-
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach cell [$lib getMasters] {
-        if {[string match {COVER*} [$cell getType]] || [string match {*SPACER} [$cell getType]]
-            || [string match {ENDCAP*} [$cell getType]] || [$cell getType] in {CORE_WELLTAP CORE_ANTENNACELL}} {
-            lappend physical [$cell getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $::env(ECO1_FINAL_NETLIST)
+file mkdir [file dirname $::env(ECO1_REPAIR_DEF)]
+write_def $::env(ECO1_REPAIR_DEF)
 
 extract_parasitics -for_timing -roughly $eco_capacitance_share -ext_model_file $::env(RCX_RULES)
-report_scenes $scenes "After ECO1"
-report_group_clocks {func_slow func_fast shift_slow shift_fast}
+report_scenes $scenes "After ECO1 repair"
 report_design_area
