@@ -305,3 +305,32 @@ own scripts measure the rest.
    every chain shifts a pattern through                            scan shift simulation
    no control output unknown after reset                           four-state simulation
    ==============================================================  ==================================
+
+ECO 1 on the release layout
+---------------------------
+
+ECO 1 (comb canceller specification, section ECO 1: integrating fine loop) is made on the
+release 1.0 routed database, the output of its timing ECO stage, and not by a new layout.
+The stages are: the netlist difference between the release's synthesized netlist and the
+patched copy's, made with the same synthesis script and settings (registers keep their
+names); the copy of the changed registers' fan-in cones and the removal of the cells that no
+longer drive anything; placement of the new cells with every cell of the release held; clock
+connections to leaf buffers of the comb's gated clock; stitching into the chains of the same
+clock group; incremental routing with antenna repair; the release ECO stage's repair of
+timing, hold, slew and capacitance; and a closing round that repairs on the sign-off's own
+parasitics of that layout, reroutes the nets whose pins changed, and writes the final views.
+
+Goals of the ECO, fixed before its first sign-off run and checked by the sign-off as goals of
+``signoff/touladi_eco1.toml``:
+
+- No cell of the release moves or changes size (``cells_moved`` and ``cells_resized`` at
+  most 0). Removed cells are not counted as moved; the frozen table lists them.
+- Cells added (``cells_added``): at least the 9,653 cells of the copied cones, counted by the
+  netlist difference on the patched synthesis, and at most 25% more (12,066). The release's
+  layout holds 19% more logic cells than its synthesized netlist (74,543 against 62,738: clock
+  tree, timing, hold and slew repair); the new cells stand among locked cells and their wires
+  reach the comb's start registers across its SRAM channel, so 25% is allowed.
+- Cells removed (``cells_removed``): at least the 7,945 cells of the release's synthesized
+  netlist that no longer drive a register or an output of the patched design (among them the
+  621 registers that the patch drops), and at most 25% more (9,931) for the repair buffers of
+  the release that only served them.
