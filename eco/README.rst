@@ -13,6 +13,10 @@ integrating fine loop), because with the workload carrier the released loop leav
   shifts below 11, the wider phase accumulator and the window taken around one centre;
   the divider, the delayed input and the previous-period port are removed and the
   previous-period memory is held idle.
+- ``rtl/sram_512x32.sv``: the macro instance carries ``keep``, so that the idle
+  previous-period memories, which stay on the die, stay in every netlist made from the
+  patched RTL too (the sign-off's RTL comparison otherwise found them only in the final
+  netlist); the patched synthesis is byte-identical with and without it.
 - ``tests/unit/comb/``: the comb unit bench compares the RTL with the model's ECO 1 loop,
   writes COMB_CFG during a case, and adds cases with the workload carrier under the host
   procedure, which fail on the release's loop.

@@ -448,6 +448,18 @@
 -  end
 -
  endmodule
+diff -ruN a/rtl/sram_512x32.sv b/rtl/sram_512x32.sv
+--- a/rtl/sram_512x32.sv
++++ b/rtl/sram_512x32.sv
+@@ -19,7 +19,7 @@
+   assign write_enable = enable & write & ~test_mode;
+   assign read_enable = enable & ~write & ~test_mode;
+ 
+-  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
++  (* keep *) RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (  // kept also where idle: ECO 1 leaves the previous-period memories on the die
+     .A_CLK(clock),
+     .A_MEN(memory_enable),
+     .A_WEN(write_enable),
 diff -ruN a/tb/touladi_tb.sv b/tb/touladi_tb.sv
 --- a/tb/touladi_tb.sv
 +++ b/tb/touladi_tb.sv
