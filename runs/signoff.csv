@@ -13,3 +13,17 @@ touladi,setup_slack_ns,1.01971
 touladi,synth_cells,62708
 touladi,timed_endpoints,100969
 touladi,wire_length_um,3.42013e+06
+touladi_eco1,bench_engine_cycles,134
+touladi_eco1,cell_area_um2,1.37152e+06
+touladi_eco1,core_area_um2,4.22845e+06
+touladi_eco1,die_area_um2,7.7284e+06
+touladi_eco1,excepted_endpoints,61305
+touladi_eco1,exceptions,31
+touladi_eco1,hold_slack_ns,0.125034
+touladi_eco1,max_delays_ns,53.68
+touladi_eco1,period_ns,8.68
+touladi_eco1,power_mw,5.43133
+touladi_eco1,setup_slack_ns,0.055248
+touladi_eco1,synth_cells,61175
+touladi_eco1,timed_endpoints,97550
+touladi_eco1,wire_length_um,3.51044e+06
