@@ -80,6 +80,9 @@ placed in the core.
    e1    45aa1bb  ECO layout, scratch       -0.305    n/a       n/a         n/a         0      n/a            ``eco1.rst``
    e2    45aa1bb  ECO layout, ECO 1 patch   -9.225    -1229.25  +0.108      n/a         0      2,063,530      ``eco1.rst``
    e3    5b2fc91  ECO layout, sign-off      -0.067    n/a       +0.107      n/a         0      2,043,519      ``eco1.rst``
+   e4    a17713c  ECO layout, close round   +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
+   v6    a17713c  release run, e4 layout    +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
+   v7    1073c39  release run, e4 layout    +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -107,6 +110,9 @@ t9 to t14 are the model runs of ECO 1, y2 the synthesis of its patched RTL (62,1
 b14 and m13 the patch's carrier runs and sign-off bench, coverage and mutants on the
 patched copy, e1 and e2 the ECO's layout stage on the scratch and the real patch, and e3 the stage of
 the commit that records it with a partial sign-off (placement, equivalence, frozen, clocks,
-electrical and routing pass, slack fails by 0.067 ns).
+electrical and routing pass, slack fails by 0.067 ns). e4 is the stage with its closing round
+(the sign-off's WNS, hold and cell area; e3's area column was the layout tool's design area,
+macros included), v6 the first release run on it (``rtl`` and ``record`` failed, fixed in
+``42eade2`` and ``1073c39``), and v7 the release run of release 1.1 on the same layout.
 e1's WNS is the sign-off's (three endpoints); e2's slack and area are the stage's own
 report on extracted wires, the area being the design area that the layout tool reports.
