@@ -83,6 +83,8 @@ placed in the core.
    e4    a17713c  ECO layout, close round   +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
    v6    a17713c  release run, e4 layout    +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
    v7    1073c39  release run, e4 layout    +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
+   s8    1073c39  make signoff, new clone   +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
+   h8    1073c39  hand-off, s8 ECO layout   n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -113,6 +115,8 @@ the commit that records it with a partial sign-off (placement, equivalence, froz
 electrical and routing pass, slack fails by 0.067 ns). e4 is the stage with its closing round
 (the sign-off's WNS, hold and cell area; e3's area column was the layout tool's design area,
 macros included), v6 the first release run on it (``rtl`` and ``record`` failed, fixed in
-``42eade2`` and ``1073c39``), and v7 the release run of release 1.1 on the same layout.
+``42eade2`` and ``1073c39``), v7 the release run of release 1.1 on the same layout, s8 its ``make signoff`` in a fresh
+clone (its row gives the ECO layout's figures; release 1.0's layout gave s7's again), and h8
+the hand-off of the ECO layout inside s8 (49 of 50 read-back comparisons).
 e1's WNS is the sign-off's (three endpoints); e2's slack and area are the stage's own
 report on extracted wires, the area being the design area that the layout tool reports.
