@@ -46,7 +46,7 @@ HANDOFF_INPUTS = $(ECO_DB) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_DIR)/report.json 
 HANDOFF_SCAN_SHIFT = python3 scripts/scan_shift.py --simulate "$(SIMULATE_NETLIST)" \
   --models tests/netlist/cells.v tests/netlist/bondpad.v --library $(KIT_MODELS) --bench tests/netlist/scan_shift_tb.sv
 
-.PHONY: handoff handoff-release handoff-layout handoff-views handoff-check
+.PHONY: handoff handoff-release handoff-layout handoff-views handoff-check test-handoff-annotation
 
 # make handoff writes the views of release 1.1 (the layout of ECO 1), make handoff-release those of
 # release 1.0
@@ -129,3 +129,21 @@ handoff-check:
 	-$(HANDOFF_SCAN_SHIFT) --netlist $(HANDOFF_DIR)/touladi.v --chains $(HANDOFF_DIR)/touladi_scan_chains.txt \
 	  --work $(HANDOFF_WORK)/scan_shift > $(HANDOFF_WORK)/scan_shift.log 2>&1
 	python3 flow/handoff/compare.py $(HANDOFF_DIR) $(SIGNOFF_DIR) flow/settings.tcl
+
+# Bad case of the read-back: the slow SPEF without one loaded core net must fail the
+# unannotated-driver check. It reads the views of make handoff (HANDOFF_DIR), which it leaves as
+# they are.
+ANNOTATION_BAD := $(HANDOFF_WORK)/annotation_bad
+test-handoff-annotation:
+	rm -rf $(ANNOTATION_BAD)
+	mkdir -p $(ANNOTATION_BAD)
+	python3 tests/cases/handoff_annotation_bad/drop_net.py $(HANDOFF_DIR)/touladi_slow_1p08V_125C.spef \
+	  $(ANNOTATION_BAD)/touladi_slow_1p08V_125C.spef
+	ln -s $(abspath $(HANDOFF_DIR))/touladi.v $(abspath $(HANDOFF_DIR))/touladi_func.sdc $(ANNOTATION_BAD)/
+	-MODE=func CORNER=slow_1p08V_125C CORNER_LIBS="$(call corner_libs,slow_1p08V_125C)" HANDOFF_DIR=$(ANNOTATION_BAD) \
+	  RESULTS=$(ANNOTATION_BAD)/timing.tsv $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	  flow/handoff/check_timing.tcl > $(ANNOTATION_BAD)/timing.log 2>&1
+	@status=0; python3 flow/handoff/compare.py --annotation $(ANNOTATION_BAD)/timing.tsv \
+	  > $(ANNOTATION_BAD)/compare.txt 2>&1 || status=$$?; cat $(ANNOTATION_BAD)/compare.txt; \
+	  if [ $$status -ne 0 ] && grep -qE 'FAIL .* [1-9][0-9]* on loaded core nets' $(ANNOTATION_BAD)/compare.txt; then \
+	    echo "$@: PASS, the bad case failed"; else echo "$@: FAIL, the bad case was not caught"; exit 1; fi

@@ -87,15 +87,39 @@ def check_timing(table, handoff, report):
                 difference = value - figures[key]
                 table.add("netlist, SPEF, SDC", f"{check} WNS {mode} {corner}", f"{value:.3f}",
                           f"{figures[key]:.3f}", abs(difference) <= SLACK_NS, f"{round(difference, 3) + 0.0:+.3f} ns")
-            unannotated, ports = rows[(mode, corner, "unannotated")], rows[(mode, corner, "ports")]
-            if unannotated > ports:
-                table.add("SPEF", f"unannotated drivers {mode} {corner}", f"{unannotated:.0f}",
-                          f"{ports:.0f} port nets", False)
+            check_annotation(table, rows, mode, corner)
     rows = read_tsv(handoff / "work" / f"timing_func_{CORNERS[0]}.tsv")
-    unannotated, ports = rows[("func", CORNERS[0], "unannotated")], rows[("func", CORNERS[0], "ports")]
-    table.add("SPEF", "unannotated drivers, every mode and corner", f"{unannotated:.0f}",
-              f"at most {ports:.0f} (port nets)", unannotated <= ports, "pad to bond pad, not routed")
+    check_annotation(table, rows, "func", CORNERS[0], "every mode and corner")
     return rows
+
+
+def check_annotation(table, rows, mode, corner, label=None):
+    """Unannotated drivers by their nets, as check_timing.tcl sorts them: those of port nets (pad to
+    bond pad, not routed) up to the number of ports, and those of nets with nothing to drive (unused
+    macro outputs, no wire), pass; any other, or a count that the classes do not add up to, fails.
+    Only a mode and corner that fails gets a row of its own, unless a label is given."""
+    total, ports = rows[(mode, corner, "unannotated")], rows[(mode, corner, "ports")]
+    port, unloaded, other = (rows[(mode, corner, f"unannotated_{kind}")] for kind in ("port", "unloaded", "other"))
+    passed = other == 0 and port <= ports and port + unloaded + other == total
+    if label or not passed:
+        table.add("SPEF", f"unannotated drivers, {label or mode + ' ' + corner}", f"{total:.0f}",
+                  f"at most {ports:.0f} on port nets, others only on unloaded nets", passed,
+                  f"{port:.0f} on port nets (pad to bond pad, not routed), {unloaded:.0f} on unloaded nets"
+                  f" (unused macro outputs), {other:.0f} on loaded core nets")
+    return passed
+
+
+def annotation_only(paths):
+    """compare.py --annotation TSV...: the unannotated-driver check alone, on check_timing.tcl results"""
+    table = Table()
+    for path in paths:
+        rows = read_tsv(path)
+        for mode, corner in sorted({(key[0], key[1]) for key in rows if key[2] == "unannotated"}):
+            check_annotation(table, rows, mode, corner, f"{mode} {corner}")
+    if not table.rows:
+        table.fail("SPEF", "unannotated drivers", "no results read")
+    print(table.text())
+    return 1 if table.failures() else 0
 
 
 def check_model(table, handoff):
@@ -257,4 +281,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(annotation_only(sys.argv[2:]) if sys.argv[1:2] == ["--annotation"] else main())
