@@ -22,6 +22,12 @@ integrating fine loop), because with the workload carrier the released loop leav
   procedure, which fail on the release's loop.
 - ``tb/touladi_tb.sv``: the mains runs also check the integrating loop at the reset value.
 
+The patch adds about 240 ms of signal to each mains run. So that the top-level bench stays
+under 40 s in all, ``design.json`` runs ``mains_low`` and ``mains_high`` with the core clock
+at 69.44 ns and SPI half periods of 62.5 ns, as ``carrier_low`` already runs: the mains runs
+check only per-set results, and the filter engine needs 134 core cycles of the 562 that a
+set then leaves. The release's description keeps its 34.72 ns.
+
 ``make eco1-src`` copies ``rtl``, ``tb``, ``tests`` and ``model`` to ``build/eco1/src`` and
 applies the patch there. ``design.json`` in this folder is the design description of that
 copy, which ``signoff/touladi_eco1.toml`` names. ``make eco1-synth`` synthesizes the copy

@@ -75,8 +75,8 @@
       "+test=fsk +core_period_ns=34.72",
       "+test=frontend",
       "+test=chain",
-      "+test=mains_low +mains_quarters=21 +core_period_ns=34.72",
-      "+test=mains_high +mains_quarters=26 +core_period_ns=34.72",
+      "+test=mains_low +mains_quarters=21 +core_period_ns=69.44 +sck_half_ns=62.5",
+      "+test=mains_high +mains_quarters=26 +core_period_ns=69.44 +sck_half_ns=62.5",
       "+test=spi",
       "+test=symbols",
       "+test=resets +seed=1",
