@@ -638,3 +638,37 @@ not run.
      - low
      - Fixed in the specification, which states the order for both loops, and the
        model's clamp follows the RTL. No testbench run.
+
+Review of the ECO 1 slope flags
+-------------------------------
+
+The RTL of ECO 1 takes the signs of the fine loop's slope into two flags (``slope_up``,
+``slope_down``) at the edge that ends cycle 5 and adds only the error in cycle 8, where
+the comb canceller specification computes the slope in cycle 8 (ECO 1: integrating fine
+loop). A reviewer who had no part in the loop or its RTL read the requirements, that
+section and the patched canceller, and worked through back-to-back sets, a template
+write-back on this set's bin and the next, ``follows`` set and clear, phase wraps, COMB_CFG
+and ``mains60`` writes inside a set, resets inside a set, the first set after reset and
+coarse loads. No fault was shown.
+
+The two forms read the same four registers (``template_read``, ``bin_low_saved``,
+``previous_high`` and ``follows``), which only the next set writes, so they agree whenever
+sets start at least 7 cycles apart. The filter engine starts them at least 67 cycles apart
+(66 cycles of phase A and a pass through its wait state), and 4,500 apart at the data
+rate. This was shown in scratch files that are not part of the repository:
+
+- A lockstep simulation of the patched canceller against a model of the specified rule,
+  three seeds of 200,000 sets each with random spacing from 67 to 200 cycles, random
+  COMB_CFG values, ``mains60`` changes and asynchronous resets: no mismatch in
+  ``loop_sum``, ``term_negative`` or ``term_nonzero``, and no change of the four
+  registers from cycle 6 to cycle 9. With the spacing forced to 5 and 6 cycles, below
+  what the engine can produce, it found 89,182 and 106,311 mismatches.
+- A k-induction proof of the same equality for every spacing of 7 cycles or more, with
+  the template's read data, reset, COMB_CFG, ``mains60`` and the coarse inputs free in
+  every cycle. It fails at 6 and 5 cycles, and with one assertion weakened on purpose.
+  The proof opens the clock gate and takes the reset as synchronous, which only the
+  simulation covers.
+
+The comb unit bench and the reference model were not run for this review. The
+specification's "hold their values from cycle 4 until cycle 9" asks for 8 cycles between
+sets where the rule needs 7; at the engine's spacing this makes no difference.
