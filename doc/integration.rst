@@ -250,6 +250,13 @@ The extraction rules of the kit hold one nominal model. As at sign-off, the
 slow and fast SPEF take its capacitance times 1.12 and 0.88, which they carry
 in their ``*C_UNIT`` line, and the resistance is the same at every corner.
 
+A timer reading the SPEF reports the 44 port nets from pad to bond pad as
+unannotated, since they have no routed wire. In release 1.1 it also reports the
+96 data outputs of the three previous-period memories, which ECO 1 leaves on the
+die idle with nothing reading them, so they have no wire either. The read-back
+of release 1.1's views (h10, ``make handoff`` on the layout of s9) counts both
+kinds apart and fails on any other unannotated driver.
+
 Timing model
 ~~~~~~~~~~~~
 

@@ -85,6 +85,11 @@ placed in the core.
    v7    1073c39  release run, e4 layout    +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
    s8    1073c39  make signoff, new clone   +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
    h8    1073c39  hand-off, s8 ECO layout   n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   h9    87b0923  hand-off read-back, s8    n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   b15   1b4adb5  bench, coverage, mutants  n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   s9    1b4adb5  make signoff, new clone   +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
+   h10   1b4adb5  hand-off, s9 ECO layout   n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
+   v8    1b4adb5  release run, s9 layout    +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -118,5 +123,9 @@ macros included), v6 the first release run on it (``rtl`` and ``record`` failed,
 ``42eade2`` and ``1073c39``), v7 the release run of release 1.1 on the same layout, s8 its ``make signoff`` in a fresh
 clone (its row gives the ECO layout's figures; release 1.0's layout gave s7's again), and h8
 the hand-off of the ECO layout inside s8 (49 of 50 read-back comparisons).
+h9 read s8's hand-off views again with unloaded outputs counted apart (50 of 50), b15
+ran the sign-off's bench, coverage, gate-level and mutant checks on the patched copy's new
+bench list, and s9, h10 and v8 are the fresh-clone ``make signoff``, hand-off and release run
+of release 1.1 (commit ``1b4adb5``).
 e1's WNS is the sign-off's (three endpoints); e2's slack and area are the stage's own
 report on extracted wires, the area being the design area that the layout tool reports.
