@@ -87,9 +87,37 @@ The status pins and ``irq`` come from flops on ``clk`` and never glitch, so
 the host may sample them at any time. The SPI frame rules (chip select to
 clock, time between frames) are in the interface specification, SPI frames.
 
-Every mode and corner closed on the layout of s7. The worst setup slack is
-1.020 ns (functional mode, slow corner) and the worst hold slack 0.117 ns
-(functional mode, fast corner).
+Every mode and corner closed on the ECO 1 layout of release 1.1 (s9, the same
+in its release run v8). The worst setup slack is +0.055 ns in the functional
+mode at the slow corner, against +1.020 ns on release 1.0's layout (s7), and
+the worst hold slack is +0.125 ns in the functional mode at the fast corner
+(+0.117 ns in s7).
+
+The setup margin is set by the Y comb canceller's integrating mains loop, which
+ECO 1 added. Every endpoint within 0.5 ns of failing (38 at this corner) is the Y
+canceller's ``step``, ``phase`` or ``wrapped``, launched from ``settings[4]``
+or ``settings[1]``, the bits of the canceller's copy of COMB_CFG that set the
+loop's shifts. The worst paths in the sign-off's report of s9:
+
+.. table:: Worst setup paths of the ECO layout, functional mode, slow corner (s9)
+
+   ==========================  ==========================  ===========  =========
+   Startpoint (``u_comb_y``)   Endpoint (``u_comb_y``)     Logic cells  Slack
+   ==========================  ==========================  ===========  =========
+   ``settings[4]``             ``step[15]``                42           +0.055 ns
+   ``settings[4]``             ``phase[27]``               41           +0.057 ns
+   ``settings[1]``             ``step[6]``                 44           +0.083 ns
+   ==========================  ==========================  ===========  =========
+
+On the worst path the 42 cells between the flops were all added by ECO 1, most
+of them of drive 1 or 2, and take 7.49 ns of the 8.68 ns period with their
+wires. ``settings[4]`` takes its clock from a leaf buffer that arrives late,
+0.115 ns after the capture flop's clock once the common path's pessimism is
+removed. The rest is the launch flop's 0.38 ns from clock to output, the
+capture flop's 0.38 ns of setup and the 0.26 ns of setup uncertainty. Sizing
+the new cells up moved them among the held cells of the release and lost time
+on the sign-off's extraction (run e3), so the ECO's closing round only adds
+buffers on long wires behind the new cells.
 
 Reset
 -----
@@ -322,6 +350,8 @@ Known limitations
    Limitation                                                  Figure                              Run
    ==========================================================  ==================================  =========
    Not signed off: the mutant score over all modules is open   23 of 30 caught, bar 26             s7
+   Setup margin of the ECO 1 layout (release 1.1), Y comb      +0.055 ns, functional mode, slow
+   canceller ``settings[4]`` to ``step[15]``, 42 cells         corner (+1.020 ns in s7)            s9
    Hum left with the workload carrier on all axes (limit 0.1)  0.105 to 0.224 from 1 s under the   b13, t7
    under the host procedure of the interface specification     procedure; 0.10 to 0.31 rms in the
                                                                model's windows, up to 0.52
