@@ -401,3 +401,4 @@ signoff: final eco1
 
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/spares.mk

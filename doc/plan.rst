@@ -255,6 +255,79 @@ sits beside the register file near the south pads. The SRAMs are placed only
 in R0, MX, MY or R180, with their pin edge running east-west, because their
 supply pins are upright Metal4 stripes that the Metal5 straps must cross.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layers carry a spare population, so that a small fix after tapeout
+changes only metal and via masks. The spares are added to the release 1.1 layout (ECO 1's final
+database) as a base-layer change that moves no cell, and serve no function until an ECO wires
+them in. The cell counts, the utilization figure and the hold-buffer share leave them out and
+report them apart, and the sign-off's goals count them as added cells.
+
+The logic cells of the release 1.1 layout are its standard cells other than fill, tie and antenna
+cells: 75,836. The population is 1,290 spare cells (1.70%) and 431 tie cells. Its mix follows
+the cells that ECO 1 added, by function, with three changes. Every cluster holds an inverter, a
+NAND2 and an AND-OR gate, the smallest set from which any small function can be built, which
+raises the share of inverters and NAND gates. MUX2 cells are added, although synthesis mapped
+none in ECO 1, because a change to a register's read or write path takes one MUX2 a bit, and
+such a change is the likeliest small fix on a register file (ECO 2 is one). Buffers come in two
+sizes, the smaller for hold and short nets and the larger for long rerouted nets, and the
+clusters beside the comb cancellers' step registers hold more of the smaller ones, so that a
+change that reads an axis's loop state far away can drive the long wire from its source, one
+buffer a bit.
+
+.. table:: Spare mix against the cells that ECO 1 added
+
+   ============  =====================================  =======  =======  ============
+   Function      Cells                                  Spares   Share    ECO 1 share
+   ============  =====================================  =======  =======  ============
+   AND-OR        a21oi 227, o21ai 67, a22oi 67          361      28.0%    34.8%
+   NAND          nand2 195, nand3 33                    228      17.7%    17.8%
+   Inverter      inv_1 227                              227      17.6%    13.3%
+   Buffer        buf_2 131, buf_8 33                    164      12.7%    11.5%
+   MUX2          mux2_1 116                             116      9.0%     0.0%
+   NOR           nor2 67, nor3 33                       100      7.8%     13.0%
+   XOR           xor2 34, xnor2 33                      67       5.2%     7.5%
+   Scan flop     sdfrbpq_1 27                           27       2.1%     2.0%
+   ============  =====================================  =======  =======  ============
+
+The ECO 1 shares are of its 11,149 added cells other than tie cells. ANDs and ORs count with
+NANDs and NORs, and delay cells with buffers.
+
+Clusters stand on a 130 um grid over the standard-cell rows. A grid point inside the notch, an
+SRAM or its 10 um halo, or with fewer than 40 logic cells nearer to it than to any other point is
+dropped, and a cluster is then added near any logic cell still more than 100 um from the nearest
+one, until none is. This gives 161 clusters, and every logic cell has a cluster within 98.6 um
+(centre to centre). A cluster's size follows the logic cells nearest to it, with the cells of the
+register file, the three comb cancellers and the Costas and timing loops counted 1.5 times, so
+sizes run from 3 to 24 cells (median 6) before two additions. The 14 clusters that hold register
+file flops share 49 more MUX2 cells, so that the 23 clusters nearest the register file's cells
+hold 59 MUX2 cells and 14 scan flops, and the 9 clusters that hold the comb cancellers' step
+registers share 64 more buf_2 cells. Each spare goes into the free site nearest its cluster's centre, in the rows of
+fill cells, and only the fill cells under a spare are taken out. The rest of their span is filled
+again.
+
+Every input of a spare gate and every spare flop's data input is tied low, and every spare flop's
+reset input is tied high, through the cluster's own tie cells at eight pins at most, which is the
+kit's fanout limit. Outputs stay open. A spare flop's clock pin joins a free-running leaf of any
+group (no clock gate above it) that has room under the fanout limit of 8, clocks at least three
+flops and lies within 50 um of the cluster's centre, because ECO 1 saw 270 ps of clock slew on a
+farther leaf. The flop then goes into the chain just ahead of a chained flop on the same leaf,
+taking that flop's scan input, so it is clocked and shift-tested, its hold to the next flop is a
+clock-to-output on one leaf, and the path into it keeps any hold buffers that the next flop had.
+An ECO that uses a spare flop as a register changes only its data, reset and output wiring, so
+the clock tree and the chains stay as they are. Of the 46 flops that 4% of the spare logic would
+give, 27 found such a leaf, and the chains are then 2,045, 2,044, 2,042, 2,041, 1,988 and 2,008
+flops long (spread 2.8%).
+
+The stage (``make spares``) surveys ECO 1's final database, plans the clusters, places the spare
+and tie cells with every start cell held, connects ties, clocks and chains, and reroutes only the
+nets whose pins changed. The GDS is then made with seal ring and fill by the release's recipe. The
+goals of ``signoff/touladi_spares.toml`` follow from the plan: 1,721 cells added (the spare and
+tie cells), none moved, resized or removed. Timing in every mode and corner, DRC with the density
+windows, LVS, IR drop and the project's checks must pass on this base, with release 1.1's setup
+margin of +0.055 ns (``func``, slow corner) kept, or its loss explained by the reopened nets.
+
 .. include:: units/floorplan.rst
 
 Power grid and IR drop

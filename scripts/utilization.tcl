@@ -58,9 +58,13 @@ foreach blockage [$block getBlockages] {
 }
 
 # SRAMs with their halos, and standard cells without fill
+# Spare cells and their ties serve no function until an ECO uses them, so they are counted apart
 set halo [expr {round($macro_halo * $dbu)}]
 set macro_boxes {}
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
+set spare_pattern spare_*
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -69,7 +73,13 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     } elseif {[$master getType] eq "CORE" && ![string match {sg13g2_fill*} [$master getName]]
               && ![string match {sg13g2_decap*} [$master getName]]} {
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match $spare_pattern [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spares
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
 }
 set macros [llength $macro_boxes]
@@ -86,6 +96,10 @@ puts [format "utilization: core %.0f um2, notch %.0f um2, %d SRAMs with halos %.
     $core_area $notch_area $macros $macro_area $taken_area $free_area]
 set figure [format "%.0f um2 of cells, %.1f%% of the free area against the %.0f%% start (at most %.0f%%)" \
     $cell_area [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $ceiling}]]
+if {$spares} {
+    puts [format "utilization: %d spare and tie cells, %.0f um2 (%.2f%% of the free area), counted apart" \
+        $spares $spare_area [expr {100 * $spare_area / $free_area}]]
+}
 if {$macros != 10 || $notch_area <= 0} {
     puts "utilization: FAIL, $macros SRAMs and a notch of $notch_area um2 found, 10 SRAMs and one notch expected"
 }

@@ -1,0 +1,386 @@
+#!/usr/bin/env python3
+"""Spare cell plan for the base layers, from a survey of the ECO 1 layout (flow/spares/survey.tcl)."""
+
+import argparse
+import math
+import re
+import sys
+
+import numpy
+from collections import Counter, defaultdict
+
+# Cluster grid and reach, in um
+PITCH = 130.0
+REACH = 100.0
+# Clusters with fewer logic cells than this around them are merged into their neighbours
+SPARSE = 40
+# Share of the logic cells given to spare logic, and the weight of the modules that take more
+SHARE = 0.015
+HOT_WEIGHT = 1.5
+HOT = re.compile(r"^u_core\.u_(regs|comb_[xyz]|costas|gardner)\.")
+REGISTER_FILE = re.compile(r"^u_core\.u_regs\.")
+FLOP = re.compile(r"^sg13g2_s?dfrbpq_")
+
+# Every cluster has an inverter, a NAND2 and an AND-OR, and takes the rest of its cells
+# in turn from one sequence that runs on across the clusters, so that the whole population
+# keeps the mix of the sequence (AND-OR 6, NOR 3, buffers 3, inverters 2, MUX2 2, XOR 2, NAND 2)
+KIT = ["inv_1", "nand2_1", "a21oi_1"]
+SEQUENCE = [
+    "o21ai_1", "nor2_1", "mux2_1", "buf_2", "a22oi_1", "xor2_1", "nand2_1", "inv_1", "a21oi_1", "nor2_1",
+    "buf_8", "nand3_1", "o21ai_1", "xnor2_1", "mux2_1", "a22oi_1", "buf_2", "nor3_1", "inv_1", "a21oi_1",
+]
+FAMILY = {
+    "inv_1": "inverter", "buf_2": "buffer", "buf_8": "buffer", "nand2_1": "NAND", "nand3_1": "NAND",
+    "nor2_1": "NOR", "nor3_1": "NOR", "a21oi_1": "AND-OR", "o21ai_1": "AND-OR", "a22oi_1": "AND-OR",
+    "xor2_1": "XOR", "xnor2_1": "XOR", "mux2_1": "MUX2", "sdfrbpq_1": "scan flop",
+}
+INPUTS = {
+    "inv_1": 1, "buf_2": 1, "buf_8": 1, "nand2_1": 2, "nand3_1": 3, "nor2_1": 2, "nor3_1": 3,
+    "a21oi_1": 3, "o21ai_1": 3, "a22oi_1": 4, "xor2_1": 2, "xnor2_1": 2, "mux2_1": 3,
+}
+# Register file extra: the MUX2 cells and flops that a change to a register's read or write
+# path takes, beside the register file
+REGISTER_FILE_MUX = 40
+# Comb canceller extra: buffers beside the step registers of each axis, so that a change that
+# reads an axis's loop state far away (ECO 2 reads each step at the register file) can drive the
+# long wire from its source, one buffer a bit
+STEP_REGISTERS = re.compile(r"^u_core\.u_comb_[xyz]\.step\\?\[")
+STEP_BUFFERS = 60
+# Scan flops: a share of the spare logic, each within this distance of a free-running clock leaf
+# with room for one more load
+FLOP_SHARE = 0.04
+LEAF_REACH = 50.0
+FANOUT = 8
+
+
+def read_survey(path):
+    survey = defaultdict(list)
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words:
+                survey[words[0]].append(words[1:])
+    return survey
+
+
+def centre(words):
+    x0, y0, x1, y1 = map(float, words)
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def lef_widths(path):
+    widths = {}
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif len(words) >= 4 and words[0] == "SIZE" and name:
+                widths[name] = float(words[1])
+    return widths
+
+
+SITE = 0.48
+FILLS = [("sg13g2_fill_8", 8), ("sg13g2_fill_4", 4), ("sg13g2_fill_2", 2), ("sg13g2_fill_1", 1)]
+ROW_SEARCH = 40.0
+X_SEARCH = 90.0
+
+
+def place(clusters, survey, keepouts, lef, path):
+    """Spare and tie cells in the free sites that the fill cells hold, nearest the centre first"""
+    widths = lef_widths(lef)
+    rows = {}
+    for name, x0, y0, x1, y1, orient in survey["row"]:
+        rows.setdefault(round(float(y0), 2), (float(x0), orient))
+    fills = defaultdict(list)
+    for name, master, x0, y0, x1, y1, orient in survey["fill"]:
+        fills[round(float(y0), 2)].append([float(x0), float(x1), name, orient])
+    # Runs of abutting fill cells, and their free intervals in sites
+    segments = []
+    for y, members in fills.items():
+        members.sort()
+        run = [members[0]]
+        for member in members[1:]:
+            if abs(member[0] - run[-1][1]) < 1e-3:
+                run.append(member)
+            else:
+                segments.append((y, run))
+                run = [member]
+        segments.append((y, run))
+    by_row = defaultdict(list)
+    for y, run in segments:
+        by_row[y].append({"y": y, "x0": run[0][0], "x1": run[-1][1], "fills": run, "used": []})
+    row_height = 3.78
+    row_ys = sorted(by_row)
+
+    def blocked(x0, y0, x1, y1):
+        return any(x0 < c and a < x1 and y0 < d and b < y1 for a, b, c, d in keepouts)
+
+    def free_intervals(segment):
+        start = segment["x0"]
+        result = []
+        for a, b in sorted(segment["used"]):
+            if a - start > 1e-3:
+                result.append((start, a))
+            start = max(start, b)
+        if segment["x1"] - start > 1e-3:
+            result.append((start, segment["x1"]))
+        return result
+
+    out = open(path, "w")
+    out.write("# Generated by scripts/spare_plan.py from the survey of the ECO 1 layout\n")
+    touched = []
+    for index, cx, cy, masters, leaves in clusters:
+        counters = Counter()
+        order = sorted(range(len(masters)), key=lambda i: -widths["sg13g2_" + masters[i]])
+        flop_turn = 0
+        for i in order:
+            master = "sg13g2_" + masters[i]
+            width = widths[master]
+            best = None
+            for y in row_ys:
+                if abs(y + row_height / 2 - cy) > ROW_SEARCH:
+                    continue
+                for segment in by_row[y]:
+                    if segment["x1"] < cx - X_SEARCH or segment["x0"] > cx + X_SEARCH:
+                        continue
+                    for a, b in free_intervals(segment):
+                        if b - a < width - 1e-3:
+                            continue
+                        x = min(max(cx - width / 2, a), b - width)
+                        x = a + round((x - a) / SITE) * SITE
+                        if x + width > b + 1e-3:
+                            x -= SITE
+                        if x < a - 1e-3 or blocked(x, y, x + width, y + row_height):
+                            continue
+                        cost = abs(x + width / 2 - cx) + abs(y + row_height / 2 - cy)
+                        if best is None or cost < best[0]:
+                            best = (cost, segment, x)
+            if best is None:
+                sys.exit(f"spare plan: no free site for {master} near cluster {index}")
+            cost, segment, x = best
+            segment["used"].append((x, x + width))
+            if segment not in touched:
+                touched.append(segment)
+            kind = masters[i].split("_")[0]
+            name = f"spare_{index:03d}_{kind}_{counters[kind]}"
+            counters[kind] += 1
+            orient = rows[segment["y"]][1]
+            leaf = ""
+            if masters[i].startswith("sdfrbpq"):
+                leaf = leaves[flop_turn]
+                flop_turn += 1
+            out.write(f"cell {name} {master} {x:.2f} {segment['y']:.2f} {orient} {index} {leaf}\n".rstrip() + "\n")
+    # Fill cells under the spares go, and the rest of their span is filled again
+    filled = 0
+    for segment in touched:
+        for x0, x1, name, orient in segment["fills"]:
+            if not any(a < x1 - 1e-3 and x0 < b - 1e-3 for a, b in segment["used"]):
+                continue
+            out.write(f"unfill {name}\n")
+            gaps = [(x0, x1)]
+            for a, b in segment["used"]:
+                gaps = [piece for g0, g1 in gaps for piece in ((g0, min(g1, a)), (max(g0, b), g1)) if piece[1] - piece[0] > 1e-3]
+            for g0, g1 in gaps:
+                sites = round((g1 - g0) / SITE)
+                x = g0
+                for master, size in FILLS:
+                    while sites >= size:
+                        out.write(f"fill spare_fill_{filled} {master} {x:.2f} {segment['y']:.2f} {orient}\n")
+                        filled += 1
+                        x += size * SITE
+                        sites -= size
+    out.close()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--survey", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--places", required=True)
+    args = parser.parse_args()
+
+    survey = read_survey(args.survey)
+    if not survey["cell"] or not survey["row"] or not survey["leaf"]:
+        sys.exit("spare plan: the survey has no cells, rows or clock leaves")
+    x_low, y_low, x_high, y_high = map(float, survey["core"][0])
+    keepouts = [tuple(map(float, words[:4])) for words in survey["blockage"]]
+    keepouts += [tuple(map(float, words[1:5])) for words in survey["macro"]]
+
+    # Logic cells: every standard cell but fill, tie and antenna cells
+    cells = []
+    for name, master, *box in survey["cell"]:
+        if re.match(r"^sg13g2_tie", master):
+            continue
+        x, y = centre(box)
+        cells.append((name, master, x, y))
+
+    def free(x, y, margin=0.0):
+        if not (x_low + margin <= x <= x_high - margin and y_low + margin <= y <= y_high - margin):
+            return False
+        return not any(a - margin <= x <= c + margin and b - margin <= y <= d + margin for a, b, c, d in keepouts)
+
+    # Grid of centres over the rows, outside keep-outs
+    centres = []
+    steps_x = int((x_high - x_low) // PITCH) + 1
+    steps_y = int((y_high - y_low) // PITCH) + 1
+    for i in range(steps_x):
+        for j in range(steps_y):
+            x = x_low + PITCH / 2 + i * PITCH
+            y = y_low + PITCH / 2 + j * PITCH
+            if free(x, y, 8.0):
+                centres.append((x, y))
+
+    points = numpy.array([(cell[2], cell[3]) for cell in cells])
+
+    def assign(centres):
+        grid = numpy.array(centres)
+        nearest = numpy.empty(len(cells), dtype=int)
+        for start in range(0, len(cells), 8192):
+            chunk = points[start:start + 8192]
+            distance = ((chunk[:, None, :] - grid[None, :, :]) ** 2).sum(axis=2)
+            nearest[start:start + 8192] = distance.argmin(axis=1)
+        groups = defaultdict(list)
+        for cell, k in zip(cells, nearest):
+            groups[int(k)].append(cell)
+        return groups
+
+    # Sparse centres go, then the cells beyond reach get centres of their own
+    groups = assign(centres)
+    centres = [c for k, c in enumerate(centres) if len(groups[k]) >= SPARSE]
+    while True:
+        groups = assign(centres)
+        far = []
+        for k, members in groups.items():
+            cx, cy = centres[k]
+            for cell in members:
+                distance = math.hypot(cell[2] - cx, cell[3] - cy)
+                if distance > REACH:
+                    far.append((distance, cell))
+        if not far:
+            break
+        distance, cell = max(far)
+        # The new centre sits between the far cell and its old centre, inside the rows
+        k = next(k for k, members in groups.items() if cell in members)
+        cx, cy = centres[k]
+        x = cell[2] + (cx - cell[2]) * 0.3
+        y = cell[3] + (cy - cell[3]) * 0.3
+        if not free(x, y, 2.0):
+            x, y = cell[2], cell[3]
+        centres.append((x, y))
+
+    groups = assign(centres)
+    reach = max(math.hypot(cell[2] - centres[k][0], cell[3] - centres[k][1])
+                for k, members in groups.items() for cell in members)
+
+    # Weights and sizes
+    weights = {}
+    for k, members in groups.items():
+        hot = sum(1 for cell in members if HOT.match(cell[0]))
+        weights[k] = len(members) - hot + HOT_WEIGHT * hot
+    total = round(SHARE * len(cells))
+    scale = total / sum(weights.values())
+    sizes = {k: max(len(KIT), round(weights[k] * scale)) for k in weights}
+
+    # Register file clusters: those holding its registers share the extra MUX2 cells
+    register_counts = {k: sum(1 for cell in members if REGISTER_FILE.match(cell[0]) and FLOP.match(cell[1]))
+                       for k, members in groups.items()}
+    register_total = sum(register_counts.values())
+    extra_mux = {}
+    for k, count in register_counts.items():
+        if count:
+            extra_mux[k] = math.ceil(REGISTER_FILE_MUX * count / register_total)
+
+    step_counts = {k: sum(1 for cell in members if STEP_REGISTERS.match(cell[0])) for k, members in groups.items()}
+    step_total = sum(step_counts.values())
+    extra_buffers = {k: math.ceil(STEP_BUFFERS * count / step_total) for k, count in step_counts.items() if count}
+
+    # Free-running leaves with room and flops of the chains
+    leaves = []
+    for name, driver, x, y, sinks, flops, gate, source in survey["leaf"]:
+        # A leaf with fewer flops may clock none in a chain (a head, a tail or an excluded flop)
+        if gate == "none" and int(sinks) < FANOUT and int(flops) >= 3 and source in (
+                "u_pad_clk", "u_core.u_clocks.u_mux_group1.u_cell", "u_core.u_clocks.u_mux_group2.u_cell"):
+            leaves.append([name, float(x), float(y), int(sinks)])
+
+    # Flops: largest clusters first, one each, where a leaf with room is in reach
+    flop_total = round(FLOP_SHARE * total)
+    flops = Counter()
+    flop_leaves = defaultdict(list)
+    order = sorted(groups, key=lambda k: (-(register_counts[k] > 0), -weights[k]))
+    placed = 0
+    for rounds in range(3):
+        for k in order:
+            if placed >= flop_total:
+                break
+            cx, cy = centres[k]
+            reachable = [leaf for leaf in leaves if leaf[3] < FANOUT and math.hypot(leaf[1] - cx, leaf[2] - cy) <= LEAF_REACH]
+            if not reachable:
+                continue
+            leaf = min(reachable, key=lambda leaf: math.hypot(leaf[1] - cx, leaf[2] - cy))
+            leaf[3] += 1
+            flops[k] += 1
+            flop_leaves[k].append(leaf[0])
+            placed += 1
+
+    # Plan
+    mix = Counter()
+    ties_low = ties_high = 0
+    turn = 0
+    clusters = []
+    with open(args.plan, "w") as plan:
+        plan.write("# Generated by scripts/spare_plan.py from the survey of the ECO 1 layout\n")
+        for index, k in enumerate(sorted(groups, key=lambda k: (round(centres[k][1]), round(centres[k][0])))):
+            masters = list(KIT)
+            for i in range(sizes[k] - len(KIT)):
+                masters.append(SEQUENCE[turn % len(SEQUENCE)])
+                turn += 1
+            masters += ["mux2_1"] * extra_mux.get(k, 0)
+            masters += ["buf_2"] * extra_buffers.get(k, 0)
+            masters += ["sdfrbpq_1"] * flops[k]
+            low_inputs = sum(INPUTS.get(m, 1) for m in masters if m != "sdfrbpq_1")
+            low_inputs += flops[k]  # D
+            low = math.ceil(low_inputs / FANOUT)
+            high = math.ceil(flops[k] / FANOUT)
+            ties_low += low
+            ties_high += high
+            mix.update(masters)
+            cx, cy = centres[k]
+            plan.write(f"cluster {index} {cx:.2f} {cy:.2f} logic {len(groups[k])} tielo {low} tiehi {high} "
+                       f"cells {' '.join('sg13g2_' + m for m in masters)}\n")
+            clusters.append((index, cx, cy, masters + ["tielo"] * low + ["tiehi"] * high, flop_leaves[k]))
+
+    spares = sum(mix.values())
+    families = Counter()
+    for master, count in mix.items():
+        families[FAMILY[master]] += count
+    with open(args.summary, "w") as summary:
+        summary.write("# Generated by scripts/spare_plan.py from the survey of the ECO 1 layout\n")
+        summary.write(f"logic_cells {len(cells)}\n")
+        summary.write(f"clusters {len(groups)}\n")
+        summary.write(f"reach_um {reach:.1f}\n")
+        summary.write(f"spares {spares}\n")
+        summary.write(f"spare_share_pct {100.0 * spares / len(cells):.2f}\n")
+        summary.write(f"tielo {ties_low}\ntiehi {ties_high}\n")
+        summary.write(f"cells_added {spares + ties_low + ties_high}\n")
+        for family, count in families.most_common():
+            summary.write(f"family {family.replace(' ', '_')} {count}\n")
+        for master, count in mix.most_common():
+            summary.write(f"master sg13g2_{master} {count}\n")
+        summary.write(f"register_file_clusters {len(extra_mux)} mux2 {sum(extra_mux.values())}\n")
+        summary.write(f"step_register_clusters {len(extra_buffers)} buf_2 {sum(extra_buffers.values())}\n")
+        summary.write(f"free_running_leaves_with_room {len(leaves)}\n")
+        sizes_sorted = sorted(sizes[k] + extra_mux.get(k, 0) + extra_buffers.get(k, 0) + flops[k] for k in groups)
+        summary.write(f"cluster_size min {sizes_sorted[0]} median {sizes_sorted[len(sizes_sorted) // 2]} max {sizes_sorted[-1]}\n")
+    place(clusters, survey, keepouts, args.lef, args.places)
+    if reach > REACH:
+        sys.exit(f"spare plan: a logic cell lies {reach:.1f} um from its cluster, over {REACH}")
+    if placed < flop_total:
+        print(f"spare plan: only {placed} of {flop_total} flops found a leaf with room", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
