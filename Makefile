@@ -208,13 +208,13 @@ early: $(STITCH_DB)
 	signoff run signoff/touladi.toml --early $(FLOW_DIR)/5_stitch.def --out build/signoff_early
 
 # Test command: every step runs whatever the others give, and the last line counts them
-# The bench, coverage and mutants run on the patched copy of ECO 1, the flow and its proofs on the
-# release
+# The bench, coverage and mutants run on the patched copy of ECO 2 (both patches applied), the flow
+# and its proofs on the release
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := eco1-src signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check
+CI_STEPS := eco2-src signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check
 
-signoff-ci: eco1-src
-	signoff run signoff/touladi_eco1.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+signoff-ci: eco2-src
+	signoff run signoff/touladi_eco2.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 
 ci:
 	@passed=0; failed=0; \
@@ -390,15 +390,24 @@ picture-routed: $(FINAL_DEF)
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)
 
-# Whole sign-off: the release layout from a clean checkout and ECO 1 on it, the sign-off command on
-# both, the project's checks on the layout of the ECO, then its hand-off views and their read-back
+# Whole sign-off: the release layout from a clean checkout, ECO 1 on it, the spare base and ECO 2 on
+# that, the sign-off command on all four side by side, the project's checks on the ECO 2 layout,
+# then its hand-off views and their read-back
+SIGNOFF_CONFIGS := touladi touladi_eco1 touladi_spares touladi_eco2
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff
-signoff: final eco1
-	signoff run signoff/touladi.toml; status=$$?; \
-	  signoff run signoff/touladi_eco1.toml || status=1; \
-	  $(MAKE) --no-print-directory eco1-checks || status=1; \
-	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
+signoff: final eco1 spares eco2-synth eco2
+	@status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) > build/signoff_$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 build/signoff_$$config.log)"; done; \
+	$(MAKE) --no-print-directory spares-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/spares.mk
+include flow/eco2.mk

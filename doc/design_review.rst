@@ -672,3 +672,60 @@ rate. This was shown in scratch files that are not part of the repository:
 The comb unit bench and the reference model were not run for this review. The
 specification's "hold their values from cycle 4 until cycle 9" asks for 8 cycles between
 sets where the rule needs 7; at the engine's spacing this makes no difference.
+
+Review of the spare cells and ECO 2
+-----------------------------------
+
+A reviewer who had no part in them read the requirements, the specification's Spare cells and
+ECO 2 sections, the interface specification's MAINS_AXIS text, the RTL change, the gate patch
+and the outputs of the first spare base and ECO 2 layouts (runs e5 and e6). The cases worked
+were each cluster's reach to the Y and Z step registers and to the register file, the spare
+flops' clocks, chain places and chain hold, tie-offs and antennas, placement against the notch,
+the SRAM halos and density, MAINS_AXIS at reset and across the signal-path reset, a COMB_CFG
+write followed by a MAINS_STEP read in the next frame, and the gate patch against the RTL. The
+reviewer's timing figures came from a session of the router on e6's database with its own
+extraction. No fault was shown in the reach (98.6 um at most), the leaves (at most 8 loads, clock
+slew at most 0.138 ns), the chains (the order file matches both netlists, scan hold +0.153 ns at
+worst), the ties (at most 8 pins a tie cell, outputs open), the keep-outs, the resets, the
+consecutive frames (at least 48 cycles of margin) or the patch's functions.
+
+.. list-table:: Findings on the spare cells and ECO 2
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - S1
+     - The spare stage joined each spare flop's scan enable to the net of the flop after it
+       without counting its loads. In e5, 11 scan enable nets had 9 to 11 loads, against
+       a fanout limit of 8 and at most 8 in ECO 1's netlist (one of them ``net1156``, the
+       scan enable of the spare that became MAINS_AXIS bit 0 in e6). The sign-off holds
+       ``scan_en`` constant in every mode, so it does not time or count these nets.
+     - medium
+     - Fixed. A spare flop takes the scan enable net of the flop after it only if that net
+       has room, and otherwise the nearest scan enable net that has. The stage then counts
+       the loads of every scan enable net and stops if any is over 8. A count of the same
+       kind on e5's database found the 11 nets, and on e7 it found none.
+   * - S2
+     - The register file's extra MUX2 cells were planned at one a bit and placed by its
+       flops, while ECO 2 takes two a bit at the read path's gates. Only 23 MUX2 spares lay
+       within 98.6 um of the 16 MAINS_STEP read pins, and 17 of e6's 79 gates were mapped
+       farther than that, up to 196.8 um.
+     - low
+     - Fixed in the plan, whose base was not yet released. The clusters that hold register
+       file cells, its read path included, share 64 extra MUX2 cells and 8 extra buffers
+       by their share of those cells (72 MUX2 and 31 buffers in those clusters). In e8 the
+       farthest gate was mapped 106.0 um away, and two were beyond 98.6 um.
+   * - S3
+     - The specification said that ECO 2's stage repairs timing, hold, slew and
+       capacitance with spares, but the stage had no timing step, and no run timed the
+       layout before the sign-off. The reviewer's own timing found no miss (setup through
+       the Z wires +4.433 ns, hold into MAINS_AXIS +0.282 ns).
+     - low
+     - Fixed. The stage now reports timing, slew, capacitance and fanout on its own
+       extraction after routing (e8: setup through the patch's gates +3.98 ns at the slow
+       corner, only the output pads over their Liberty limits, as at sign-off), and the
+       specification says that the sign-off judges and that a miss would be mended with
+       spares only. The sign-off's slack check passed on e6 and e8.

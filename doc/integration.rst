@@ -341,6 +341,27 @@ the late one (0.029, 0.020 and 0.016 ns without derates). The writer's own
 model stays in the hand-off's ``work/`` folder and agrees with the netlist
 within 0.029 ns when neither has derates.
 
+MAINS_AXIS and the spare cells
+------------------------------
+
+From release 1.2 (ECO 2) COMB_CFG bits 9:8 hold MAINS_AXIS, which selects the axis whose mains
+step MAINS_STEP shows: 0 for X, its reset value, 1 for Y, and 2 or 3 for Z. Only the chip reset
+clears it. A host of release 1.1 that writes 0 there reads the same as before. The interface
+specification gives the field, the ordering of a write and a following read, and the procedure
+after a change of the mains frequency.
+
+The base layers of release 1.2 carry 1,290 spare cells and 431 tie cells (specification, Spare
+cells), so that a later fix can change only metal and via masks. They stand in 161 clusters over
+the standard-cell rows, every logic cell within 98.6 um of one, with more beside the register
+file (MUX2 cells) and beside the comb cancellers' step registers (buffers). Their mix is
+inverters, buffers of two sizes, NAND2 and NAND3, NOR2 and NOR3, AND-OR (a21oi, o21ai, a22oi),
+XOR and XNOR, MUX2, and 27 scan flops with reset. Every spare input is tied low and every spare
+flop's reset high through its cluster's own tie cells, and outputs are open. The spare flops
+are clocked by free-running leaves and sit in the scan chains, so the scan protocol above covers
+them. A later fix is written as gates of this mix on the design's nets, each gate takes the
+nearest free spare of its cell, and only the changed nets are rerouted. ECO 2 used 79 of them.
+The spares take 0.68% of the free core area and no power beyond leakage.
+
 Known limitations
 -----------------
 
@@ -358,7 +379,8 @@ Known limitations
    Mains tracking on an axis whose offset keeps one polarity,
    with strong crossing jitter or the workload carrier         coarse value 0.006 to 0.036 off     t8
    (comb specification, Known limits)                          (bit-true model)
-   MAINS_STEP shows the step of X alone                        Y and Z seen only by their hum      b11
+   Release 1.1 and earlier: MAINS_STEP shows the step of X
+   alone (release 1.2 selects the axis by MAINS_AXIS)          Y and Z seen only by their hum      b11
    The timing model's arcs hold the 1.0 ns input transition
    of the constraints and do not follow the board's slew       not measured                        h7
    The timing model covers operation only, and ports timed

@@ -290,7 +290,10 @@ bits are cleared by writing 1 and keep their value when 0 is written.
      - 0x00B3
      - [3:0] template gain shift, the gain is 2^-n. [7:4] tracking gain shift
        (from ECO 1, 11 to 14 set the integrating fine loop, with gains
-       normalized for n below 3, and 0 to 10 step the loop every set)
+       normalized for n below 3, and 0 to 10 step the loop every set).
+       [9:8] MAINS_AXIS (from ECO 2), the axis that MAINS_STEP shows: 0 X,
+       1 Y, 2 Z, and 3 Z as well. Its reset value is 0, and only ``rst_n``
+       clears it
    * - 0x0D
      - LOCK_CFG
      - RW
@@ -300,9 +303,9 @@ bits are cleared by writing 1 and keep their value when 0 is written.
      - MAINS_STEP
      - RO
      - signal path
-     - [15:0] tracked template step of the X axis in bins per sample, 2.14
-       fixed point (1.0 is 0x4000). The Y and Z cancellers track their own
-       steps, which no register shows
+     - [15:0] tracked template step of the axis that COMB_CFG.MAINS_AXIS
+       selects, in bins per sample, 2.14 fixed point (1.0 is 0x4000). It
+       reads 0 while the signal path is in reset
    * - 0x0F
      - SET_COUNT
      - RO
@@ -351,6 +354,13 @@ bits are cleared by writing 1 and keep their value when 0 is written.
      - RO
      - 0
      - read 0, writes are ignored
+
+Every comb canceller tracks its own step, and MAINS_AXIS only selects the one
+that MAINS_STEP shows. It acts on the next access, while the gain fields of
+COMB_CFG take effect from the next set. The cancellers take the gain fields as
+levels, so a write that repeats their present values leaves the loops as they
+are. To read Y while tracking at 0x00D5, for example, the host writes 0x01D5,
+reads MAINS_STEP and writes 0x00D5 again.
 
 Sets are numbered from 1 after the signal path leaves reset. SET_COUNT steps
 when the CIC output of a set's Z axis appears, and every later stage of the
@@ -467,11 +477,61 @@ it releases a signal-path reset or changes CTRL.MAINS60, as above.
 
 The procedure assumes a mains frequency that drifts slowly. Already at 0.002 Hz/s the
 model leaves 0.073 to 0.089 rms (comb canceller specification, Known limits of ECO 1).
-After a change of the mains frequency the host also writes 0x00B3 again and repeats the
-procedure. A jump as small as 0.05 Hz needs this too, because the loop at 0x00D5
-neither reloads the step nor pulls it in, and MAINS_STEP shows the step of X only.
-Whether the write recovers that case was not run, and after a jump of 1 Hz it did not
-help (run t12).
+After a change of the mains frequency the host writes 0x00B3 again and repeats the
+procedure. Every value of the procedure has MAINS_AXIS 0, so each write also selects X.
+
+A jump of 0.05 Hz shows why the procedure is repeated. It moves the true step by about
+16 LSB of MAINS_STEP, less than the 32 LSB at which the coarse measurement reloads the
+step, and at 0x00D5 the loop takes seconds to bring the step over. We ran the jump at
+2 s with the workload carrier, once with the procedure left at 0x00D5 and once with it
+written again from 2.2 s (0x00B3 at 2.2 s, 0x00C5 at 2.7 s and 0x00D5 at 3.2 s), in the
+model run of ``model/eco2_experiment.py --duration 6.0`` and of the same script with
+``--schedule 0x00B3@0,0x00C5@0.5,0x00D5@1.0``. Before the jump every axis read 16220
+at 49.5 Hz and 19824 at 60.5 Hz. The new steps are 16236.5 at 49.55 Hz and 19808.3 at
+60.45 Hz.
+
+.. table:: Mains jump of 0.05 Hz at 2 s with the workload carrier (model, 6 s)
+
+   ================  =======  =============  =============  ================  ===================  =============
+   Jump              Written  MAINS_STEP     MAINS_STEP     Steps within      Hum out/in in the    Every window
+                     again    X, Y, Z at     X, Y, Z at     2 LSB of the new  last window,         under a tenth
+                              2.19 s         2.69 s         one from          X, Y, Z              from
+   ================  =======  =============  =============  ================  ===================  =============
+   49.5 to 49.55 Hz  no       16221, 16220,  16222, 16220,  4.75, never,      0.170, 0.949, 0.175  never
+                              16221          16221          5.01 s
+   49.5 to 49.55 Hz  yes      16221, 16220,  16236, 16236,  2.52, 2.61,       0.074, 0.067, 0.040  3.63 s
+                              16221          16236          2.54 s
+   60.5 to 60.45 Hz  no       19823, 19823,  19823, 19824,  4.68, 4.76,       0.136, 0.186, 0.138  never
+                              19823          19823          4.73 s
+   60.5 to 60.45 Hz  yes      19823, 19823,  19807, 19808,  2.51, 2.56,       0.042, 0.043, 0.019  2.98 s
+                              19823          19807          2.51 s
+   ================  =======  =============  =============  ================  ===================  =============
+
+The last window is 5.65 to 5.85 s at 49.55 Hz and 5.76 to 5.95 s at 60.45 Hz, and
+"never" means not within the 6 s. Written again, the procedure brought every step to
+within 2 LSB of the new one 0.5 to 0.6 s after the jump, and from 1.6 s (49.55 Hz) and
+1.0 s (60.45 Hz) after it every window was under a tenth, at most 0.099. Before that, at
+49.55 Hz, the write of 0x00D5 at 3.2 s left 0.123 on X and 0.114 on Y for 0.4 s, as on Y
+after the first pass of the procedure. Left at 0x00D5, the loop moved the steps by 2 to
+6 LSB in the first 1.2 s, and no window was under a tenth on every axis within the 6 s.
+From 140 ms on, the receiver made 102 and 107 bit errors in 11,717 decisions with the
+procedure written again, against 320 and 413 without.
+
+With MAINS_AXIS the host reads the step of every axis, as in the example under
+Registers. While the mains frequency holds and COMB_CFG is at 0x00D5, each step stays
+within 1 LSB and the three agree within 1 LSB in the model. A host that knows the mains
+frequency f can compare each step with 512 f / 25,600 bins per sample and with the limit
+of 0.002 bin per sample (33 LSB) that the chip testbench applies. After the procedure
+has been written again, it can check that the three steps have moved to one value before
+it writes 0x00C5, which they had 0.5 s after 0x00B3 in the runs above.
+
+A host cannot reload or pull in a step. No register writes the step, the coarse
+measurement reloads it only beyond 32 LSB, and the gains of COMB_CFG are common to the
+three axes, so the procedure restarts every axis even when one is off. A jump of 0.05 Hz
+stays inside the testbench's 0.002, so the steps do not reveal it to a host that does
+not know the new frequency. The only sign is then the slow common move of the three
+steps, 2 to 6 LSB in the first 1.2 s above, and no run has used it to start the
+procedure. After a jump of 1 Hz, writing the procedure again did not help (run t12).
 
 Without a carrier, for bring-up and tests, 0x0030 (template gain 1, tracking shift 3)
 acquires fastest, as in release 1.0. Tracking shifts below 11 move the step every set
@@ -536,6 +596,63 @@ Where requests meet
      - Cannot happen. Requests are at least 450 ns apart at 20 MHz (the
        shortest case is a write at the 24th edge followed by a read at the
        8th edge of the next frame) and the core answers within 78 ns.
+   * - A write of COMB_CFG that changes MAINS_AXIS, and a read of MAINS_STEP
+       in the next frame
+     - The read shows the step of the newly selected axis, because the write
+       has been made before the read's request reaches the core. A read in
+       any earlier frame shows the old axis.
+   * - A read in the first core cycles after a reset ends
+     - Cannot happen over SPI (below). The first read after each reset gets
+       the values of the table below.
+
+Every access passes the same stages in the core. Edge 1 is the first core
+edge after the rising edge of ``spi_sck`` that toggles the request. The
+two-flop synchroniser passes the toggle at edge 2 (edge 3 if its first flop
+resolves late), edge 3 copies the address, the read flag and the write data,
+and edge 4 makes a write or loads the selected register into the answer
+pipeline. The word then waits four cycles, and the acknowledge toggles at
+edge 8 (9 at most, 78 ns). A write of COMB_CFG therefore changes MAINS_AXIS
+within 5 core cycles (43 ns) of the 24th rising edge of its frame. A read of
+MAINS_STEP takes the step at its own edge 4, through the MAINS_AXIS that
+stands after edge 3, so at least two core cycles after the 8th rising edge of
+its frame. That edge comes at least 450 ns (51 core cycles) after the 24th
+edge of the write frame, which leaves at least 48 core cycles between the
+change and the read. The same holds for any two accesses in consecutive
+frames, since the first is acknowledged before the request of the second is
+taken.
+
+A request needs a frame of its own, so no read reaches the register file in
+the first core cycles after a reset ends.
+
+.. list-table:: First read after each reset
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Reset
+     - Earliest read in the core
+     - COMB_CFG and MAINS_STEP
+   * - ``rst_n``
+     - 580 ns after ``rst_n`` rises (a frame that starts 200 ns after it,
+       read at its 8th rising edge), over 60 core cycles after the register
+       file has left reset, which it does 2 or 3 core cycles after ``rst_n``
+     - COMB_CFG 0x00B3 (MAINS_AXIS 0). MAINS_STEP shows X at the nominal
+       step, 0x4000 with ``strap_mains60`` low and 0x4CCC with it high
+   * - Signal-path reset
+     - 47 core cycles after the reset ends, when the write that clears
+       CTRL.DSP_RESET came in the frame before
+     - COMB_CFG as last written. MAINS_STEP shows the selected axis at the
+       nominal step of CTRL.MAINS60
+   * - SPI frame reset
+     - 380 ns after ``spi_cs_n`` falls (30 ns and 7 SCK periods)
+     - Unchanged, because the register file and the comb cancellers do not
+       see this reset
+
+MAINS_STEP reads 0 while the signal path is in reset and in the first two core
+cycles after it ends. The step register is reset to 0, and the zero sweep loads
+the nominal step at the end of its first cycle and again in each of its 512
+cycles, so every read during the sweep returns the nominal step. Only after the
+sweep does tracking move it. At ``rst_n`` the signal path leaves reset one core
+cycle after the register file.
 
 Resets
 ------

@@ -265,7 +265,7 @@ them in. The cell counts, the utilization figure and the hold-buffer share leave
 report them apart, and the sign-off's goals count them as added cells.
 
 The logic cells of the release 1.1 layout are its standard cells other than fill, tie and antenna
-cells: 75,836. The population is 1,290 spare cells (1.70%) and 431 tie cells. Its mix follows
+cells: 75,836. The population is 1,310 spare cells (1.73%) and 435 tie cells. Its mix follows
 the cells that ECO 1 added, by function, with three changes. Every cluster holds an inverter, a
 NAND2 and an AND-OR gate, the smallest set from which any small function can be built, which
 raises the share of inverters and NAND gates. MUX2 cells are added, although synthesis mapped
@@ -281,13 +281,13 @@ buffer a bit.
    ============  =====================================  =======  =======  ============
    Function      Cells                                  Spares   Share    ECO 1 share
    ============  =====================================  =======  =======  ============
-   AND-OR        a21oi 227, o21ai 67, a22oi 67          361      28.0%    34.8%
-   NAND          nand2 195, nand3 33                    228      17.7%    17.8%
-   Inverter      inv_1 227                              227      17.6%    13.3%
-   Buffer        buf_2 131, buf_8 33                    164      12.7%    11.5%
-   MUX2          mux2_1 116                             116      9.0%     0.0%
-   NOR           nor2 67, nor3 33                       100      7.8%     13.0%
-   XOR           xor2 34, xnor2 33                      67       5.2%     7.5%
+   AND-OR        a21oi 227, o21ai 67, a22oi 67          361      27.6%    34.8%
+   NAND          nand2 195, nand3 33                    228      17.4%    17.8%
+   Inverter      inv_1 227                              227      17.3%    13.3%
+   Buffer        buf_2 138, buf_8 33                    171      13.1%    11.5%
+   MUX2          mux2_1 129                             129      9.8%     0.0%
+   NOR           nor2 67, nor3 33                       100      7.6%     13.0%
+   XOR           xor2 34, xnor2 33                      67       5.1%     7.5%
    Scan flop     sdfrbpq_1 27                           27       2.1%     2.0%
    ============  =====================================  =======  =======  ============
 
@@ -300,9 +300,11 @@ dropped, and a cluster is then added near any logic cell still more than 100 um 
 one, until none is. This gives 161 clusters, and every logic cell has a cluster within 98.6 um
 (centre to centre). A cluster's size follows the logic cells nearest to it, with the cells of the
 register file, the three comb cancellers and the Costas and timing loops counted 1.5 times, so
-sizes run from 3 to 24 cells (median 6) before two additions. The 14 clusters that hold register
-file flops share 49 more MUX2 cells, so that the 23 clusters nearest the register file's cells
-hold 59 MUX2 cells and 14 scan flops, and the 9 clusters that hold the comb cancellers' step
+sizes run from 3 to 24 cells (median 6) before two additions. A change to a register's read path
+takes up to two MUX2 cells for each bit of the 16-bit read word and a buffer for each select that
+drives them, so the 23 clusters that hold register file cells, its read path included, share 64
+more MUX2 cells and 8 more buf_2 cells by their share of those cells, and hold 72 MUX2 cells, 31
+buf_2 cells and 14 scan flops in all. The 9 clusters that hold the comb cancellers' step
 registers share 64 more buf_2 cells. Each spare goes into the free site nearest its cluster's centre, in the rows of
 fill cells, and only the fill cells under a spare are taken out. The rest of their span is filled
 again.
@@ -313,7 +315,9 @@ kit's fanout limit. Outputs stay open. A spare flop's clock pin joins a free-run
 group (no clock gate above it) that has room under the fanout limit of 8, clocks at least three
 flops and lies within 50 um of the cluster's centre, because ECO 1 saw 270 ps of clock slew on a
 farther leaf. The flop then goes into the chain just ahead of a chained flop on the same leaf,
-taking that flop's scan input, so it is clocked and shift-tested, its hold to the next flop is a
+taking that flop's scan input, and its scan enable from that flop's net if it has room under the
+fanout limit, or else from the nearest scan enable net that has. It is then clocked and
+shift-tested, its hold to the next flop is a
 clock-to-output on one leaf, and the path into it keeps any hold buffers that the next flop had.
 An ECO that uses a spare flop as a register changes only its data, reset and output wiring, so
 the clock tree and the chains stay as they are. Of the 46 flops that 4% of the spare logic would
@@ -323,7 +327,7 @@ flops long (spread 2.8%).
 The stage (``make spares``) surveys ECO 1's final database, plans the clusters, places the spare
 and tie cells with every start cell held, connects ties, clocks and chains, and reroutes only the
 nets whose pins changed. The GDS is then made with seal ring and fill by the release's recipe. The
-goals of ``signoff/touladi_spares.toml`` follow from the plan: 1,721 cells added (the spare and
+goals of ``signoff/touladi_spares.toml`` follow from the plan: 1,745 cells added (the spare and
 tie cells), none moved, resized or removed. Timing in every mode and corner, DRC with the density
 windows, LVS, IR drop and the project's checks must pass on this base, with release 1.1's setup
 margin of +0.055 ns (``func``, slow corner) kept, or its loss explained by the reopened nets.
@@ -407,3 +411,48 @@ Goals of the ECO, fixed before its first sign-off run and checked by the sign-of
   netlist that no longer drive a register or an output of the patched design (among them the
   621 registers that the patch drops), and at most 25% more (9,931) for the repair buffers of
   the release that only served them.
+
+ECO 2 on the spare base
+-----------------------
+
+ECO 2 adds the MAINS_AXIS field of COMB_CFG, which selects the axis whose step MAINS_STEP shows
+(interface specification, COMB_CFG and MAINS_STEP). It is made on the spare base's routed
+database and changes only metal and via masks: its gates are spares of the base, rewired, and
+no cell is added, removed, moved or resized.
+
+The ECO copy (``eco/eco1.patch`` and then ``eco/eco2.patch`` on the released sources) is
+synthesized with the release's script and settings and is the netlist that the sign-off proves
+the layout against. Its netlist difference with ECO 1's gives the registers whose next state
+changes: the two new MAINS_AXIS flops and the read register's bits. Resynthesis also moves about
+700 cells in modules whose RTL did not change, so the layout does not copy its cones. The change
+is written instead as a gate-level patch in cells of the spare mix (``scripts/eco2_patch.py``),
+on nets of the spare base that it finds by register name and by the structure beside them:
+
+- MAINS_AXIS is two spare scan flops, each loaded through a MUX2 from the write data when
+  COMB_CFG is written. They keep their free-running clock and their place in the chains, so the
+  clock tree and the chains do not change. Their data and reset pins leave the tie cells for the
+  register file's write path and reset.
+- Each select bit drives 16 MUX2 cells through two buffers, under the fanout limit of 8.
+- Each MAINS_STEP bit takes Y or X in a first MUX2 and then Z or that in a second, beside the
+  register file, and the read path's pin that took the X step takes the result (through an
+  inverter where that pin read the inverted step). The Y and Z steps reach the register file
+  from a buffer beside their step register, or from an inverter on an inverted copy where the
+  register's own net has no room for another load. The Z wire runs about 1.6 mm, which would
+  take it over the 0.3 pF output limit of the register's own flop.
+- The read-back of bits 9:8 ORs MAINS_AXIS, gated by the read enable and the COMB_CFG decode
+  that the read path already has, into what those bits loaded before (0 for COMB_CFG).
+
+That is 79 spares: 2 scan flops, 34 MUX2, 34 buffers, 6 inverters, 2 AND-OR and one NAND2. Each
+gate takes the free spare of its cell nearest to the instance that the patch names for it (the
+step register for a step driver, the read path's pin for a selection), in the patch's order.
+Used spares leave their tie nets, and unused ones stay tied. The stage then takes up the wires
+of the nets whose pins changed and routes them again with the router's incremental global and
+detailed routing, and reports timing, slew, capacitance and fanout on its own extraction. The
+sign-off's timing judges the layout, and a miss there would be mended with spare cells only.
+
+The masks that change are Metal1 to Metal5 and Via1 to Via4. The spares' pins lie on Metal1,
+so their access changes Metal1 and Via1, and the changed nets route on Metal2 to Metal5, the
+signal layers. The contacts, TopMetal1, TopMetal2, their vias and every base layer stay as they
+are. The goals of ``signoff/touladi_eco2.toml`` follow from the patch: no cell added, removed,
+moved or resized, and at most 340 nets rerouted, which is twice the 170 nets whose pins change,
+so that the router may reroute one neighbour for each.

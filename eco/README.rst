@@ -36,3 +36,43 @@ database (``flow/eco1.mk``).
 
 The patch was written with ``diff -u`` against the release files, with the paths of the
 repository.
+
+ECO 2
+=====
+
+ECO 2 adds the field MAINS_AXIS, COMB_CFG[9:8], which selects the axis whose step
+MAINS_STEP shows, so that a host can see whether Y and Z follow the mains (interface
+specification, Registers and Programming). Its reset value 0 shows X, as release 1.1
+does. The field is kept small enough to be made later in metal only on spare cells: two
+flops and two MUX2 cells for each of the 16 bits of MAINS_STEP.
+
+``eco2.patch`` holds every change to the ECO 1 copy, as a unified diff against it:
+
+- ``rtl/reg_file.sv``: the field, written and reset with the comb settings, so that
+  only ``rst_n`` clears it, and the selection of MAINS_STEP.
+- ``rtl/touladi_core.sv``: the steps of Y and Z are routed to the register file.
+- ``model/eco2_experiment.py``: the mains jump of 0.05 Hz under the host procedure,
+  with and without the procedure written again, and the steps of the three axes.
+- ``tb/`` and ``tests/unit/host/``: the checks of the field in the top-level bench,
+  with its description, and in the register file's unit bench.
+
+``make eco2-src`` copies ``rtl``, ``tb``, ``tests`` and ``model`` to ``build/eco2/src``
+and applies ``eco1.patch`` and then ``eco2.patch`` there. ``eco2_design.json`` in this
+folder is the design description of that copy, which ``signoff/touladi_eco2.toml``
+names. ``make eco2-synth`` synthesizes the copy with the release's script.
+
+The layout change is made in metal only, on spare cells that ``make spares`` adds to
+the base layers of the ECO 1 layout (``flow/spares.mk``). ``make eco2`` writes the
+change as a gate-level patch on the spare base's netlist, maps its gates onto free
+spares and reroutes the changed nets (``flow/eco2.mk``). The specification describes
+both, in its sections Spare cells and ECO 2 on the spare base.
+
+In that synthesis the register file has 1,348 cells against 1,287 for ECO 1, two of
+them the new flops, and the design 62,011 against 61,205 (12,132 and 12,130 flops). The
+other 745 cells of the difference lie in modules whose RTL is unchanged, such as the
+three comb cancellers (99 to 132 more) and the MRC combiner (119 more). A second
+synthesis of the ECO 1 copy gave its netlist again, byte for byte, so this is no
+variation between runs.
+
+The patch was written with ``diff -ruN`` against the ECO 1 copy, with the paths of the
+repository.

@@ -38,9 +38,11 @@ INPUTS = {
     "inv_1": 1, "buf_2": 1, "buf_8": 1, "nand2_1": 2, "nand3_1": 3, "nor2_1": 2, "nor3_1": 3,
     "a21oi_1": 3, "o21ai_1": 3, "a22oi_1": 4, "xor2_1": 2, "xnor2_1": 2, "mux2_1": 3,
 }
-# Register file extra: the MUX2 cells and flops that a change to a register's read or write
-# path takes, beside the register file
-REGISTER_FILE_MUX = 40
+# Register file extra: a change to a register's read path takes up to two MUX2 cells a bit of
+# the 16-bit read word and a buffer for each select that drives them, so these go beside the
+# register file's cells, its read path included
+REGISTER_FILE_MUX = 64
+REGISTER_FILE_BUFFERS = 8
 # Comb canceller extra: buffers beside the step registers of each axis, so that a change that
 # reads an axis's loop state far away (ECO 2 reads each step at the register file) can drive the
 # long wire from its source, one buffer a bit
@@ -285,14 +287,15 @@ def main():
     scale = total / sum(weights.values())
     sizes = {k: max(len(KIT), round(weights[k] * scale)) for k in weights}
 
-    # Register file clusters: those holding its registers share the extra MUX2 cells
-    register_counts = {k: sum(1 for cell in members if REGISTER_FILE.match(cell[0]) and FLOP.match(cell[1]))
-                       for k, members in groups.items()}
+    # Register file clusters: those holding its cells share the extra MUX2 cells and buffers
+    register_counts = {k: sum(1 for cell in members if REGISTER_FILE.match(cell[0])) for k, members in groups.items()}
     register_total = sum(register_counts.values())
     extra_mux = {}
+    extra_register_buffers = {}
     for k, count in register_counts.items():
         if count:
-            extra_mux[k] = math.ceil(REGISTER_FILE_MUX * count / register_total)
+            extra_mux[k] = round(REGISTER_FILE_MUX * count / register_total)
+            extra_register_buffers[k] = round(REGISTER_FILE_BUFFERS * count / register_total)
 
     step_counts = {k: sum(1 for cell in members if STEP_REGISTERS.match(cell[0])) for k, members in groups.items()}
     step_total = sum(step_counts.values())
@@ -339,6 +342,7 @@ def main():
                 masters.append(SEQUENCE[turn % len(SEQUENCE)])
                 turn += 1
             masters += ["mux2_1"] * extra_mux.get(k, 0)
+            masters += ["buf_2"] * extra_register_buffers.get(k, 0)
             masters += ["buf_2"] * extra_buffers.get(k, 0)
             masters += ["sdfrbpq_1"] * flops[k]
             low_inputs = sum(INPUTS.get(m, 1) for m in masters if m != "sdfrbpq_1")
@@ -370,10 +374,12 @@ def main():
             summary.write(f"family {family.replace(' ', '_')} {count}\n")
         for master, count in mix.most_common():
             summary.write(f"master sg13g2_{master} {count}\n")
-        summary.write(f"register_file_clusters {len(extra_mux)} mux2 {sum(extra_mux.values())}\n")
+        summary.write(f"register_file_clusters {len(extra_mux)} mux2 {sum(extra_mux.values())} "
+                      f"buf_2 {sum(extra_register_buffers.values())}\n")
         summary.write(f"step_register_clusters {len(extra_buffers)} buf_2 {sum(extra_buffers.values())}\n")
         summary.write(f"free_running_leaves_with_room {len(leaves)}\n")
-        sizes_sorted = sorted(sizes[k] + extra_mux.get(k, 0) + extra_buffers.get(k, 0) + flops[k] for k in groups)
+        sizes_sorted = sorted(sizes[k] + extra_mux.get(k, 0) + extra_register_buffers.get(k, 0) + extra_buffers.get(k, 0)
+                              + flops[k] for k in groups)
         summary.write(f"cluster_size min {sizes_sorted[0]} median {sizes_sorted[len(sizes_sorted) // 2]} max {sizes_sorted[-1]}\n")
     place(clusters, survey, keepouts, args.lef, args.places)
     if reach > REACH:

@@ -199,8 +199,8 @@ reason = "the spare population of the floorplan specification: spare gates with 
 # added, and no cell of the start moved, resized or removed
 [[goal]]
 figure = "cells_added"
-min = 1721
-max = 1721
+min = 1745
+max = 1745
 
 [[goal]]
 figure = "cells_moved"

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 set fanout_limit 8
+set spare_pattern spare_*
 
 # Start cells, held in place throughout
 set start [dict create]
@@ -30,6 +31,10 @@ proc find_inst {name} {
         error "no instance $name in the database"
     }
     return $inst
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc dbu {um} {
     return [expr {round($um * $::dbu)}]
@@ -154,6 +159,55 @@ close $record
 # of a chained flop on that same leaf, taking that flop's scan input. Its own hold to that flop is
 # then a clock-to-output on one leaf, and the path into it keeps the hold buffers that the flop
 # after it had.
+# Scan enable nets of the scan flops, all copies of scan_en (clock gates take test_mode there). A spare flop takes the one of the
+# flop after it if that has room under the fanout limit, or else the nearest that has.
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$inst getMaster] getName] eq $scan_flop
+        && ![string match $spare_pattern [$inst getName]]} {
+        dict set enable_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+}
+proc loads_of {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc scan_enable_net {follower_pin flop} {
+    global enable_nets fanout_limit
+    set own [$follower_pin getNet]
+    if {[loads_of $own] < $fanout_limit} {
+        return $own
+    }
+    lassign [centre $flop] x y
+    set best ""
+    set best_distance 0
+    dict for {name net} $enable_nets {
+        if {[loads_of $net] >= $fanout_limit} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [centre [$iterm getInst]] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no scan enable net has room for [$flop getName]"
+    }
+    return $best
+}
+
 set chained 0
 set followers {}
 foreach inst $spares {
@@ -197,8 +251,9 @@ foreach inst $spares {
     }
     [$inst findITerm CLK] connect $leaf
     touch $leaf
-    [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
-    touch [[$next findITerm SCE] getNet]
+    set enable [scan_enable_net [$next findITerm SCE] $inst]
+    [$inst findITerm SCE] connect $enable
+    touch $enable
     set scan_pin [$next findITerm SCD]
     set scan_net [$scan_pin getNet]
     touch $scan_net
@@ -214,6 +269,19 @@ foreach inst $spares {
     dict set chain_of $name $chain
     incr chained
 }
+# Every scan enable net stays under the fanout limit, which the sign-off does not see on nets that
+# its modes hold constant
+set crowded 0
+dict for {name net} $enable_nets {
+    if {[loads_of $net] > $fanout_limit} {
+        puts "Spares: scan enable net $name has [loads_of $net] loads"
+        incr crowded
+    }
+}
+if {$crowded} {
+    error "$crowded scan enable nets over the fanout limit of $fanout_limit"
+}
+
 proc spread {lengths} {
     set longest [tcl::mathfunc::max {*}$lengths]
     return [expr {double($longest - [tcl::mathfunc::min {*}$lengths]) / $longest}]

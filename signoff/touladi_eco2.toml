@@ -1,0 +1,206 @@
+# touladi with ECO 2: the spare base with the MAINS_STEP axis field, made in metal only
+include = "signoff/touladi.limits.toml"
+design = "eco/eco2_design.json"
+patience = 3
+
+[vars]
+synth_dir = "build/eco2/synth"
+final_dir = "build/eco2/final"
+
+[files]
+synth = "$synth_dir/touladi.v"
+def = "$final_dir/touladi.def"
+gds = "$final_dir/touladi.gds"
+
+# Pad views at each corner
+# The extra rules run on one core each and take most of an hour at this die size; a release
+# leaves them out above 10,000 cells too
+[decks]
+extra_rules = false
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/touladi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/touladi_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/touladi_capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement, so the RTL ties scan_out low and leaves scan_in to the stitching"
+
+# The SPI frame flop is clocked by spi_cs_n falling, which comes at least half an
+# SCK period before the first SCK edge of a frame
+[[timing.clock]]
+name = "spi_frame"
+modes = ["func"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+
+# The kit's views with the pad ring added: the I/O cells and the bond pads outside them
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# Crossings in functional mode
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_clocks.u_sync_core.*", "u_core.u_clocks.u_sync_adc.*"]
+reason = "the chip reset is asserted at once and released through a two-flop synchroniser in the core and ADC domains"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_spi.*", "u_core.u_clocks.frame_open"]
+reason = "the SPI clock runs only inside frames, and no frame may start while rst_n is low or within 200 ns after it rises, so the release of the SPI flops never meets an SCK or frame edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["strap_mains60", "strap_fsk"]
+reason = "static strap pins, read through two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.write_gray", "u_core.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc.framing_error_toggle", "u_core.u_spi.request", "u_core.u_regs.acknowledge"]
+reason = "toggles that change once per event, each followed by a synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.storage"]
+reason = "a FIFO word is read only after the write pointer that covers it has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.request_address", "u_core.u_spi.request_read", "u_core.u_spi.request_data"]
+reason = "held by the SPI side until the next frame's header, and copied only after the request toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.read_data"]
+to = ["u_core.u_spi.miso_shift"]
+reason = "held by the register file, and loaded into MISO only when the synchronised acknowledge matches the request"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_clocks.frame_open", "spi_cs_n"]
+reason = "the SPI frame reset: it is released by spi_cs_n falling with SCK low, at least half an SCK period before the first SCK edge, which recovery timing checks"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["scan_head_*"]
+reason = "the head flops of clock groups 1 and 2 feed only the scan input of their chain's first flop, which scan_en turns away outside shift"
+
+# Crossings in the test modes
+
+[[crossing]]
+scheme = "other"
+modes = ["capture", "shift"]
+from = ["rst_n", "adc_data", "adc_frame", "spi_mosi", "strap_mains60", "strap_fsk"]
+reason = "in the test modes the flops' resets come straight from rst_n, and the tester holds rst_n and every functional input steady while the test clock runs"
+
+# Board load on the output pads: 10 pF, within the pad's tables (they reach 15 pF)
+# but over the limits its Liberty states
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_stat_carrier_lock/pad", "u_pad_stat_timing_lock/pad", "u_pad_stat_data_ready/pad",
+        "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
+reason = "the 10 pF board load on every output lies inside the output pad's delay tables, which reach 15 pF, but above the capacitance and slew limits of its Liberty"
+
+# Staggered scan clocks
+[[timing.offset]]
+name = ["scan_head_*", "scan_tail_*"]
+reason = "in shift the stagger delay lines clock the three groups D apart, so every chain's head and tail register lies up to D from the mean clock arrival over all registers; the heads of groups 1 and 2 take their scan inputs through copies of those lines, and the tails all run on group 0"
+
+# Mutants
+[[mutants.keep]]
+module = "clock_delay"
+reason = "its delays are its function, and the stagger delay lines act only in the test modes, which the scan shift simulation covers"
+
+[[mutants.keep]]
+module = "clock_mux"
+reason = "a kit mux cell whose second input, the test clock or the delayed scan data, is selected only in the test modes, which the scan shift simulation covers"
+
+# Registers that synthesis joined
+# The SRAM enables of the three MRC histories come from registers that are equal from reset on,
+# and synthesis drives the X and Z macros from the Y registers
+[[retimed]]
+registers = ["u_core.u_mrc.port_enable[0]", "u_core.u_mrc.port_enable[2]", "u_core.u_mrc.port_write[0]", "u_core.u_mrc.port_write[2]"]
+reason = "synthesis drives the X and Z history SRAM enables from the Y axis registers, which are equal to those of X and Z from reset on, so from a random start the macro inputs differ; the equivalence checker proves the stitched netlist equal to the RTL"
+
+# ECO 2 starts from the spare base's final layout and changes only metal and via masks: its gates
+# are spares of the base, rewired. The masks that change are Metal1 to Metal5 and Via1 to Via4:
+# the spares' pins lie on Metal1 and the changed nets route on Metal2 to Metal5. The sign-off
+# holds the layers listed here unchanged, with the base layers and every cell.
+[frozen]
+start = "build/spares/final/touladi.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 2 wires free spares of the base in as the MAINS_AXIS field of COMB_CFG and its MAINS_STEP selection, on Metal1 to Metal5 and Via1 to Via4; the contacts, TopMetal1, TopMetal2, their vias and every base layer stay as they are"
+
+# Goals of ECO 2 (specification, section ECO 2 on the spare base): no cell added, removed, moved
+# or resized, and at most 340 nets rerouted, twice the 170 nets whose pins the patch changes
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 340
