@@ -391,17 +391,18 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)
 
 # Whole sign-off: the release layout from a clean checkout, ECO 1 on it, the spare base and ECO 2 on
-# that, the sign-off command on all four side by side, the project's checks on the ECO 2 layout,
-# then its hand-off views and their read-back
-SIGNOFF_CONFIGS := touladi touladi_eco1 touladi_spares touladi_eco2
-SIGNOFF_JOBS ?= 4
+# that, the sign-off command on all four, the project's checks on the spare base and the ECO 2
+# layout, then ECO 2's hand-off views and their read-back. A sign-off run of this design holds about
+# 10 GB, so at most SIGNOFF_PARALLEL of them run at once (four side by side ran out of memory on a
+# 47 GB machine), the release's layouts first.
+SIGNOFF_CONFIGS := touladi_eco2 touladi_spares touladi_eco1 touladi
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS ?= 6
 .PHONY: signoff
 signoff: final eco1 spares eco2-synth eco2
-	@status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) > build/signoff_$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
+	  sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > build/signoff_CONFIG.log 2>&1' || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 build/signoff_$$config.log)"; done; \
 	$(MAKE) --no-print-directory spares-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
