@@ -27,3 +27,31 @@ touladi_eco1,setup_slack_ns,0.055248
 touladi_eco1,synth_cells,61175
 touladi_eco1,timed_endpoints,97550
 touladi_eco1,wire_length_um,3.51044e+06
+touladi_eco2,bench_engine_cycles,134
+touladi_eco2,cell_area_um2,1.38887e+06
+touladi_eco2,core_area_um2,4.22845e+06
+touladi_eco2,die_area_um2,7.7284e+06
+touladi_eco2,excepted_endpoints,61315
+touladi_eco2,exceptions,31
+touladi_eco2,hold_slack_ns,0.125108
+touladi_eco2,max_delays_ns,53.68
+touladi_eco2,period_ns,8.68
+touladi_eco2,power_mw,5.58894
+touladi_eco2,setup_slack_ns,0.02339
+touladi_eco2,synth_cells,61981
+touladi_eco2,timed_endpoints,97641
+touladi_eco2,wire_length_um,3.57672e+06
+touladi_spares,bench_engine_cycles,134
+touladi_spares,cell_area_um2,1.38887e+06
+touladi_spares,core_area_um2,4.22845e+06
+touladi_spares,die_area_um2,7.7284e+06
+touladi_spares,excepted_endpoints,61305
+touladi_spares,exceptions,31
+touladi_spares,hold_slack_ns,0.125108
+touladi_spares,max_delays_ns,53.68
+touladi_spares,period_ns,8.68
+touladi_spares,power_mw,5.58623
+touladi_spares,setup_slack_ns,0.033115
+touladi_spares,synth_cells,61175
+touladi_spares,timed_endpoints,97631
+touladi_spares,wire_length_um,3.52991e+06
