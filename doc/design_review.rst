@@ -728,4 +728,5 @@ consecutive frames (at least 48 cycles of margin) or the patch's functions.
        extraction after routing (e8: setup through the patch's gates +3.98 ns at the slow
        corner, only the output pads over their Liberty limits, as at sign-off), and the
        specification says that the sign-off judges and that a miss would be mended with
-       spares only. The sign-off's slack check passed on e6 and e8.
+       spares only. The sign-off's slack check passed on e6, and on the layout that e8 made
+       as s10 and s11 rebuilt it (v9, s11: setup +0.023 ns, hold +0.125 ns).

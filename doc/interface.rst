@@ -482,15 +482,16 @@ procedure. Every value of the procedure has MAINS_AXIS 0, so each write also sel
 
 A jump of 0.05 Hz shows why the procedure is repeated. It moves the true step by about
 16 LSB of MAINS_STEP, less than the 32 LSB at which the coarse measurement reloads the
-step, and at 0x00D5 the loop takes seconds to bring the step over. We ran the jump at
-2 s with the workload carrier, once with the procedure left at 0x00D5 and once with it
-written again from 2.2 s (0x00B3 at 2.2 s, 0x00C5 at 2.7 s and 0x00D5 at 3.2 s), in the
-model run of ``model/eco2_experiment.py --duration 6.0`` and of the same script with
-``--schedule 0x00B3@0,0x00C5@0.5,0x00D5@1.0``. Before the jump every axis read 16220
+step, and at 0x00D5 the loop takes seconds to bring the step over. The reference model
+ran the jump at 2 s with the workload carrier, once with the procedure left at 0x00D5 and
+once with it written again from 2.2 s (0x00B3 at 2.2 s, 0x00C5 at 2.7 s and 0x00D5 at
+3.2 s), with ``model/eco2_experiment.py --duration 6.0`` and the same script with
+``--schedule 0x00B3@0,0x00C5@0.5,0x00D5@1.0`` (runs t15 and t16, which gave the same
+figures). Before the jump every axis read 16220
 at 49.5 Hz and 19824 at 60.5 Hz. The new steps are 16236.5 at 49.55 Hz and 19808.3 at
 60.45 Hz.
 
-.. table:: Mains jump of 0.05 Hz at 2 s with the workload carrier (model, 6 s)
+.. table:: Mains jump of 0.05 Hz at 2 s with the workload carrier (model, 6 s, runs t15 and t16)
 
    ================  =======  =============  =============  ================  ===================  =============
    Jump              Written  MAINS_STEP     MAINS_STEP     Steps within      Hum out/in in the    Every window

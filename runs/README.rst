@@ -91,6 +91,22 @@ are kept in ``releases.rst``.
    s9    1b4adb5  make signoff, new clone   +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
    h10   1b4adb5  hand-off, s9 ECO layout   n/a       n/a       n/a         n/a         n/a    n/a            ``eco1.rst``
    v8    1b4adb5  release run, s9 layout    +0.055    0.00      +0.125      n/a         0      1,371,523      ``eco1.rst``
+   e5    c7f4280  spare base, partial       +0.033    0.00      +0.124      n/a         0      n/a            ``eco2.rst``
+   e6    c7f4280  ECO 2, first stage        +0.010    0.00      +0.124      n/a         0      n/a            ``eco2.rst``
+   e7    1d7d39d  spare base, revised       n/a       n/a       n/a         n/a         n/a    n/a            ``eco2.rst``
+   e8    1d7d39d  ECO 2 on e7               n/a       n/a       n/a         n/a         n/a    n/a            ``eco2.rst``
+   t15   1d7d39d  model, 0.05 Hz jump       n/a       n/a       n/a         n/a         n/a    n/a            ``eco2.rst``
+   b16   1d7d39d  bench, coverage, mutants  n/a       n/a       n/a         n/a         n/a    n/a            ``eco2.rst``
+   m14   1d7d39d  mutants, ECO 2 copy       n/a       n/a       n/a         n/a         n/a    n/a            ``eco2.rst``
+   t16   ccdf7bc  model, 0.05 Hz jump       n/a       n/a       n/a         n/a         n/a    n/a            ``eco2.rst``
+   s10   ccdf7bc  make signoff, stopped     n/a       n/a       n/a         n/a         n/a    1,388,871      ``eco2.rst``
+   v9    ccdf7bc  release run, s10 ECO 2    +0.023    0.00      +0.125      n/a         0      1,388,871      ``eco2.rst``
+   e9    ccdf7bc  sign-off, s10 spares      n/a       n/a       n/a         n/a         0      1,388,871      ``eco2.rst``
+   s11   2942971  make signoff, new clone   +0.023    0.00      +0.125      n/a         0      1,388,871      ``eco2.rst``
+   h11   2942971  hand-off, s11 ECO 2       n/a       n/a       n/a         n/a         n/a    n/a            ``eco2.rst``
+   e10   ccdf7bc  record, s10 ECO 2         +0.023    0.00      +0.125      n/a         n/a    1,388,871      ``eco2.rst``
+   e11   ccdf7bc  record, s10 spares        +0.033    0.00      +0.125      n/a         n/a    1,388,871      ``eco2.rst``
+   v10   58eaa2a  release run, s10 ECO 2    +0.023    0.00      +0.125      n/a         0      1,388,871      ``eco2.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -130,3 +146,15 @@ bench list, and s9, h10 and v8 are the fresh-clone ``make signoff``, hand-off an
 of release 1.1 (commit ``1b4adb5``).
 e1's WNS is the sign-off's (three endpoints); e2's slack and area are the stage's own
 report on extracted wires, the area being the design area that the layout tool reports.
+e5 and e7 are the spare stage and e6 and e8 ECO 2's stage on them. e5's sign-off was
+partial and e7's and e8's were cut off; e6's WNS and hold are the sign-off's. t15 and t16
+are the model's 0.05 Hz mains jump with the three steps readable, b16 and m14 the
+sign-off's bench, coverage and mutant checks on the ECO 2 copy. s10 was a fresh-clone
+``make signoff`` of ``ccdf7bc`` whose spare base and ECO 2 sign-offs were stopped by the
+out-of-memory killer. Its area column is the sign-off's cell area of the spare base and of
+ECO 2, which are the same, since ECO 2 adds no cell. v9 and v10 are release runs on s10's ECO
+2 layout, e9 a sign-off of s10's spare base stopped at its mutant check with every earlier
+check passed, and e10 and e11 the recording runs that wrote the record rows of ECO 2 and
+the spare base. s11 is release 1.2's fresh-clone ``make signoff``; its row gives the ECO 2
+layout's figures (the spare base read +0.033 ns of setup), and its layouts are
+byte-identical in netlist and DEF to s10's. h11 is the hand-off of s11's ECO 2 layout.

@@ -1,9 +1,95 @@
 Earlier releases
 ================
 
-The README gives the status and targets of the newest release, release 1.1 at commit
-``1b4adb5`` (runs s9, h10 and v8). The releases and release layouts before it are kept
-here, newest first, each with its commit and runs. Neither was signed off.
+The README gives the status and targets of the newest release, release 1.2 (the layout of
+ECO 2 on the spare base, runs s10, h11 and v9). The releases and release layouts before it
+are kept here, newest first, each with its commit and runs. None was signed off.
+
+Release 1.1 at commit 1b4adb5 (s9, h10, v8)
+-------------------------------------------
+
+Release 1.1 is commit ``1b4adb5``: release 1.0 with ECO 1. ``make signoff`` in a
+fresh clone of it (run ``s9``) built release 1.0's layout and ECO 1 on it, ran the sign-off
+on both configurations, the project's checks on the ECO layout and its hand-off (``h10``).
+``signoff run signoff/touladi_eco1.toml --release`` then ran once on that ECO layout (run
+``v8``). The records are in ``eco1.rst``, and the commits after ``1b4adb5`` hold only
+these records and changes to the documents until the work on the spare cells began
+(``c7f4280``). Release 1.1 was not signed off.
+
+ECO 1 replaces the comb cancellers' sign-sign fine mains loop by an integrating loop (comb
+canceller specification, ECO 1: integrating fine loop). The RTL change is a patch in
+``eco/`` that make applies to a copy of the release sources, and the layout change is a
+scripted stage on release 1.0's routed database (``flow/eco1.mk``, described in the
+specification, ECO 1 on the release layout). In s9 the stage added 11,377 cells and
+removed 8,881, moved or resized no cell of the release, kept the six chains within 2.9 %,
+and ended with a closing round that times the layout on the sign-off's parasitics. The RTL
+was frozen at commit ``498e33b``, and every change since then answers a review finding or
+a failing test (``doc/design_review.rst``).
+
+In s9 the sign-off ended ``SIGNOFF OPEN`` on both configurations. On the ECO layout 30
+checks passed, among them the ECO's goals, frozen, equivalence, the RTL comparison, the
+record, timing in three modes at three corners (+0.055 ns of setup, +0.125 ns of hold),
+DRC, LVS, IR drop and the gate-level runs. Release 1.0's layout gave s7's figures again.
+The project's checks passed on the ECO layout, and the read-back of the hand-off views
+passed 50 of 50 comparisons (h10). The SPEF leaves 140 drivers unannotated. These are the
+44 port nets from pad to bond pad and the 96 data outputs of the three idle
+previous-period memories, which drive nothing and which the read-back counts apart.
+
+Two items stay open in ``signoff/pending``:
+
+- The mutant score over all modules is 23 of 30 on the patched copy against a bar of 26
+  (s9). The survivors are release 1.0's seven, with no new one. The release run, which
+  allows nothing open, ended ``SIGNOFF FAIL`` on this score alone (v8).
+- The hum left with the workload carrier, under the host procedure of ECO 1 (COMB_CFG
+  0x00B3, 0x00C5 at 0.5 s, 0x00D5 at 1.0 s), misses the limit of 0.1 when read from
+  1.0 s, as the listed item reads it. The worst axis leaves 0.131 in ``carrier_low``
+  and 0.152 in ``carrier_high`` (run b14). From 2.1 s every axis is within the limit, at
+  0.015 to 0.052, with no bit error.
+
+.. table:: Release 1.1 targets against measured results, commit ``1b4adb5`` (b14 ran the same RTL at ``a2c7cff``)
+
+   ==========================================  =====================  ================================  ===
+   Target                                      Limit                  Measured                          Run
+   ==========================================  =====================  ================================  ===
+   ECO: release cells moved or resized (goal)  0                      0                                 s9
+   ECO: cells added (goal)                     9,653 to 12,066        11,377                            s9
+   ECO: cells removed (goal)                   7,945 to 9,931         8,881                             s9
+   Engine busy span per output set             at most 4,500 cycles   134 cycles                        s9
+   Setup and hold, three modes, three corners  WNS >= 0, 5% OCV       57 of 57 pass; 0.055, 0.125 ns    s9
+   Six scan chains, lengths within 5%          5%                     2.9% (1,985 to 2,044)             s9
+   Group edges 3 ns apart, at every flop       3 ns                   3.15 ns (fast), 4.93 ns (slow)    s9
+   Skew within a group                         0.6 ns                 0.21 ns                           s9
+   Static IR drop, functional                  1.6% at the workload   0.101% (1.21 mV)                  s9
+   Static IR drop, shift, 1.25 x power         24 mV per rail         11.84 mV VDD, 11.19 mV VSS        s9
+   Hold buffers                                under 8% of cell area  1.91%                             s9
+   Utilization of the free area                52% at the start       57.3% routed (at most 60%)        s9
+   Scan shift through every chain              every chain            24 of 24 passes                   s9
+   No control output unknown after reset       none                   0 of 11                           s9
+   Mutants caught, all modules / control       85% / 70%              77% / 95% (open)                  s9
+   Line and branch coverage                    90%                    97.6% lines, 97.0% branches       s9
+   Hum left with the workload carrier          0.1                    0.131 and 0.152 from 1.0 s        b14
+                                                                      (worst axis, open), 0.015 to
+                                                                      0.052 from 2.1 s
+   Testbench, all runs together                40 s                   31.4 s, one run after another     b15
+   Kit DRC deck, density windows included      no violation           0                                 s9
+   Release run (allows nothing open)           SIGNOFF PASS           SIGNOFF FAIL on mutants alone     v8
+   Standard cells                              about 31,000 planned   61,175 synthesized                s9
+   ==========================================  =====================  ================================  ===
+
+The ECO layout keeps +0.055 ns of setup in the functional mode at the slow corner (s9,
+the same in v8), against +1.020 ns on release 1.0's layout (s7). Every endpoint within
+0.5 ns of failing is ``step``, ``phase`` or ``wrapped`` of the Y comb canceller,
+launched from its ``settings[4]`` or ``settings[1]`` (the loop's shift settings). The
+worst path runs from ``settings[4]`` to ``step[15]``, and the path to ``phase[27]``
+follows at +0.057 ns. It is 42 cells of logic between the flops, all added by ECO 1 and
+mostly of drive 1 or 2, which take 7.49 ns of the 8.68 ns period with their wires. The
+launch flop's leaf clock comes 0.115 ns after the capture flop's once the common path's
+pessimism is removed. The closing round only buffers long wires behind the new cells,
+because sizing them up on e3 moved them up to 94 um among the held release cells and
+lost time on the sign-off's extraction (``eco1.rst``, closing round).
+
+Release 1.1's other known limitations stand in the README, except that MAINS_STEP showed
+the step of X alone, which ECO 2 answers.
 
 Release 1.1 at commit 1073c39 (s8, h8, v7)
 ------------------------------------------

@@ -336,12 +336,15 @@ and Z.
   1.32 on every axis for 2.4 s, and Y still 0.95 at 3.85 s after the jump. From 60.5 to
   60.45 Hz it was about 1.0 for 2.6 s and 0.14 to 0.19 at 3.9 s after. The release loop
   is back to 0.4 or less within about 2 s of the 49.55 Hz jump. A jump of 0.02 Hz
-  (6.6 LSB) is pulled in, with X under a tenth about 1.2 s later. The host cannot see
-  this state on Y or Z, because MAINS_STEP shows X only, and writing the procedure again
-  after the jump was not run. A later change could make the load threshold follow the
-  window and the tracking shift (about 6 LSB for ``g`` of 12 and above), or add a lock
-  flag per axis, with the Y and Z steps readable, so that the host can restart the
-  procedure.
+  (6.6 LSB) is pulled in, with X under a tenth about 1.2 s later. From ECO 2 the host
+  reads the Y and Z steps through COMB_CFG.MAINS_AXIS, and writing the procedure again
+  from 0.2 s after a jump of 0.05 Hz brought every step within 2 LSB of the new one 0.5
+  to 0.6 s after the jump and every window under a tenth from 1.6 s (49.55 Hz) and
+  1.0 s (60.45 Hz) after it, in the model (runs t15 and t16, interface specification,
+  Programming). A host that does not know the new frequency still cannot tell such a
+  jump from the steps. A later change could make the load threshold follow the window
+  and the tracking shift (about 6 LSB for ``g`` of 12 and above), or add a lock flag
+  per axis, so that the host can restart the procedure.
 - The in-band hum level. The detector is linear in the hum, so both gains scale with
   it, and neither the requirements nor the interface specification bound it. Without
   the carrier at 0x00B3, harmonics 59 to 71 at three times the workload's level left
