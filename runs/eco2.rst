@@ -186,3 +186,12 @@ v10 is ``signoff run signoff/touladi_eco2.toml --release`` at ``58eaa2a``, with 
 rows, on s10's ECO 2 layout (the layout of s11). It ended ``SIGNOFF FAIL`` on the mutant
 score alone (24 of 30 over all modules, 19 of 20 in control logic), with 30 checks passed,
 the record among them, and the same figures as v9.
+
+h11 is the hand-off of s11's ECO 2 layout (``make handoff`` inside ``make signoff``). It
+wrote every view and read them back with 50 of 50 comparisons passed. The SPEF leaves
+1,355 drivers unannotated: the 44 port nets from pad to bond pad and 1,311 drivers of nets
+that nothing loads, against 140 on release 1.1 (h10). The new ones are the open outputs of
+the unused spares. The read-back's text still calls all of these "unused macro outputs",
+which is out of date for the spares; no loaded core net is left unannotated. ``make
+signoff`` in s11 ended with status 2 after 2 h 55 min, because the two record checks
+failed; every other step passed.
