@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Timing is the functional mode at
 the slow corner (1.08 V, 125 C) with 5% derates and the specified uncertainty.
 Until the clock trees exist, clocks are ideal. Area is the standard-cell area
-placed in the core. The status and targets of the releases before the newest one
-are kept in ``releases.rst``.
+placed in the core. The status, targets and known limitations of every release,
+with the runs that give them, are kept in ``releases.rst``.
 
 .. table:: Run table
 

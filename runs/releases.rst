@@ -1,9 +1,158 @@
-Earlier releases
-================
+Release history
+===============
 
-The README gives the status and targets of the newest release, release 1.2 (the layout of
-ECO 2 on the spare base, runs s10, h11 and v9). The releases and release layouts before it
-are kept here, newest first, each with its commit and runs. None was signed off.
+Every release of touladi is kept here, newest first, with its commit and runs, its status,
+its targets against the measured results and its known limitations. None was signed off.
+The README repeats the newest release's status, its main targets and its limitations in
+short.
+
+Release 1.2 at commit 2942971 (s11, h11, v9, v10)
+-------------------------------------------------
+
+Release 1.2 is release 1.1 (release 1.0 with ECO 1) with a spare population in its base
+layers, and ECO 2 made on it in metal and via masks alone. ``make signoff`` in a fresh clone
+of commit ``2942971`` (run ``s11``) built release 1.0's layout, ECO 1 on it, the spare base on
+ECO 1's layout and ECO 2 on the spare base. It ran the sign-off on all four configurations,
+the project's checks on the spare base and on the ECO 2 layout, and the hand-off of the ECO 2
+layout (``h11``). Its four layouts are byte-identical, in netlist and DEF, to those of s10, on
+which ``signoff run signoff/touladi_eco2.toml --release`` ran (runs ``v9`` and, with the record
+rows of ``58eaa2a``, ``v10``). The records are in *Spare cells and ECO 2*, and the commits
+after ``58eaa2a`` hold only these records and changes to the documents. Release 1.2 is not
+signed off.
+
+The README's picture, ``spares_layout.png``, is the routed spare base of run s10 (commit
+``ccdf7bc``), release 1.1's layout with its 1,745 spare and tie cells picked out in green.
+``eco2_layout.png`` shows the ECO 2 layout with the 79 spares that ECO 2 uses picked out.
+
+The spare population is 1,310 spare cells (1.73% of the 75,836 logic cells) and 435 tie
+cells in 161 clusters, with every logic cell within 98.6 um of a cluster, and 27 spare scan
+flops chained on free-running leaves (*touladi specification*, Floorplan, Spare cells). The
+spare stage (``flow/spares.mk``) placed them in fill sites of release 1.1's final database
+with every cell of it held, and rerouted only the 519 nets whose pins changed, 57 of release
+1.1's nets among the reopened ones. The sign-off counts 1,304 nets rerouted, and the
+difference was not traced net by net. ECO 2 adds COMB_CFG.MAINS_AXIS, which selects the axis
+whose step MAINS_STEP shows, so that a host and the bench can see whether Y and Z follow the
+mains (*Interface*, Registers and Programming). Its RTL change is the second patch in
+``eco/``, and its layout stage (``flow/eco2.mk``) wires 79 spares by a gate-level patch and
+reroutes the 170 changed nets, changing Metal1 to Metal5 and Via1 to Via4 only (*touladi
+specification*, ECO 2 on the spare base).
+
+In s11 the sign-off of the ECO 2 layout passed 29 checks. Among them were the goals (no cell
+added, removed, moved or resized, 209 nets rerouted against at most 340), frozen (the base
+layers, the clock tree, the contacts and the top metals unchanged), equivalence, the RTL
+comparison, timing in three modes at three corners (+0.023 ns of setup, +0.125 ns of hold),
+DRC with the density windows, LVS, IR drop and the gate-level runs. The spare base passed 29
+as well, its goals among them (1,745 cells added, none moved, resized or removed) and frozen
+(placement, clock tree and netlist held but for the spare and tie cells), with +0.033 ns of
+setup. Both ended ``SIGNOFF FAIL`` there only because ``runs/signoff.csv`` had no record row
+for them yet, with the mutant score open. The rows came in ``58eaa2a`` from the sign-off's
+``--record`` (e10, e11). The release run on the ECO 2 layout ended ``SIGNOFF FAIL`` on the
+mutant score alone, with 30 checks passed (v10), and before the rows on the mutant score and
+the record (v9). Releases 1.0 and 1.1 gave ``SIGNOFF OPEN`` in s11, with 29 and 30 checks
+passed and only the mutant score open, as in s9. The project's checks passed on the spare
+base and on the ECO 2 layout, and the read-back of ECO 2's hand-off views passed 50 of 50
+comparisons (h11). ``make signoff`` ended with status 2 after 2 h 55 min, on the two missing
+record rows alone.
+
+Two items stay open in ``signoff/pending``:
+
+- The mutant score over all modules is 24 of 30 on the ECO 2 copy against a bar of 26
+  (s11, v9). Survivor 25 of release 1.1 is caught now that the bench reads the Y and Z
+  steps, and the other six stay with their reasons. The spare base carries the ECO 1 copy
+  unchanged and scores 23 of 30. The release run, which allows nothing open, ended
+  ``SIGNOFF FAIL`` on this score alone (v10).
+- The hum left with the workload carrier, under the host procedure of ECO 1 (COMB_CFG
+  0x00B3, 0x00C5 at 0.5 s, 0x00D5 at 1.0 s), misses the limit of 0.1 when read from
+  1.0 s, as the listed item reads it. The worst axis leaves 0.131 in ``carrier_low``
+  and 0.152 in ``carrier_high`` (run b14, on the ECO 1 RTL, whose signal path ECO 2
+  does not change). From 2.1 s every axis is within the limit, at 0.015 to 0.052, with no
+  bit error.
+
+.. table:: Release 1.2 targets against measured results, ECO 2 layout of s11 (the same layout as v9 and v10)
+
+   ==========================================  =====================  ================================  ========
+   Target                                      Limit                  Measured                          Run
+   ==========================================  =====================  ================================  ========
+   Spare base: cells added (goal)              1,745                  1,745 (1,310 spares, 435 ties)    s11
+   Spare base: cells moved, resized, removed   0                      0                                 s11
+   ECO 2: cells changed (goal)                 0                      0 added, removed, moved, resized  s11
+   ECO 2: nets rerouted (goal)                 at most 340            209                               s11
+   ECO 2: masks changed                        metal and via only     Metal1 to 5, Via1 to 4; base      s11
+                                                                      layers, Cont and top metals held
+   Engine busy span per output set             at most 4,500 cycles   134 cycles                        s11
+   Setup and hold, three modes, three corners  WNS >= 0, 5% OCV       57 of 57 pass; 0.023, 0.125 ns    s11
+   Six scan chains, lengths within 5%          5%                     2.8% (1,988 to 2,045)             s11
+   Group edges 3 ns apart, at every flop       3 ns                   3.15 ns (fast), 4.93 ns (slow)    s11
+   Skew within a group                         0.6 ns                 0.21 ns                           s11
+   Static IR drop, functional                  1.6% at the workload   0.104% (1.25 mV)                  s11
+   Static IR drop, shift, 1.25 x power         24 mV per rail         11.88 mV VDD, 11.24 mV VSS        s11
+   Hold buffers                                under 8% of cell area  1.91%                             s11
+   Utilization of the free area                52% at the start       57.3% routed (at most 60%),       s11
+                                                                      spares 0.73% apart
+   Scan shift through every chain              every chain            24 of 24 passes                   s11
+   No control output unknown after reset       none                   0 of 11                           s11
+   Mutants caught, all modules / control       85% / 70%              80% / 95% (open)                  s11
+   Line and branch coverage                    90%                    97.6% lines, 97.0% branches       s11
+   Hum left with the workload carrier          0.1                    0.131 and 0.152 from 1.0 s        b14
+                                                                      (worst axis, open), 0.015 to
+                                                                      0.052 from 2.1 s
+   Testbench, all runs together                40 s                   31.4 s, one run after another     b16
+   Kit DRC deck, density windows included      no violation           0                                 s11
+   Release run (allows nothing open)           SIGNOFF PASS           SIGNOFF FAIL on mutants alone     v10
+   Standard cells                              about 31,000 planned   61,981 synthesized                s11
+   ==========================================  =====================  ================================  ========
+
+The cell count is well above the plan, for the reason given under Cell counts below.
+
+Known limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ECO 2 layout keeps +0.023 ns of setup in the functional mode at the slow corner
+  (s11), against +0.055 ns on release 1.1 (s9) and +1.020 ns on release 1.0 (s7). The
+  worst path is still ECO 1's, from the Y comb canceller's ``settings[4]`` to
+  ``step[15]``. Its cells and wires are those of release 1.1, and the spares' and ECO 2's
+  new wires beside it add coupling capacitance (*Spare cells and ECO 2*, Setup margin of
+  the spare base). ECO 2's own paths keep +3.98 ns on the stage's own extraction (e8). A
+  later ECO that needs margin here has only spare cells to buffer with.
+- ECO 2's gates were mapped to spares up to 106.0 um from the instance that the patch
+  names for them, two of them beyond the plan's reach of 98.6 um (s10). A later ECO on the
+  register file's read path finds fewer free MUX2 cells near it, because ECO 2 took 34 of
+  the 129 MUX2 spares (the stage lists the spares it used).
+- The project's utilization and hold-buffer checks go by the cells' names, so on the ECO 2
+  layout they still count the 79 spares that ECO 2 uses with the unused ones. Counted with
+  the logic, the utilization reads 57.4% and the hold-buffer share 1.90% (s11, *Spare cells
+  and ECO 2*).
+- After a mains jump below the coarse measurement's reload threshold (32 LSB of
+  MAINS_STEP, about 0.1 Hz), a host that does not know the new frequency cannot tell the
+  jump from the three steps, and the procedure must be written again to recover (model
+  runs t15 and t16, *Interface*, Programming).
+- ECO 1: its review's E1 (drift at COMB_CFG 0x00D5), E2 (a 0.05 Hz mains jump), E3 (gain
+  follows the hum) and E4 (a repeated bin below 50 Hz) are known limits with no testbench
+  run. A 1 Hz mains jump is not recovered within 4 s, which is worse than release 1.0. The
+  comb unit case acquire495 fails on both loops (set 1,290 against 1,280). The slope flags
+  that the RTL took after the review had a review of their own, which showed no fault
+  (*Design review*, Review of the ECO 1 slope flags).
+- The hum with a strong carrier in the channel (above), an unmodulated carrier (a long
+  run of zero bits) that biases the fine mains detector, an axis with one polarity under
+  offset drift, strong crossing jitter or the workload carrier, and mains frequency jumps
+  or ramps faster than about 0.02 Hz/s. *Comb canceller, NCO mixer and MRC combiner*,
+  Known limits, gives the figures.
+- On an axis with both polarities one refused period of the other polarity gives one
+  doubled span with the drift error (R3), and the sample counter's wrap can alias a
+  polarity that returns after more than 2.56 s (X2). No testbench run covers these. R4, R5
+  and D1 to D4 of the same reviews are known limits too (*Design review*).
+- The testbench of the ECO 2 copy takes 31.4 s in all, one run after another on an idle
+  machine (b16), against the 40 s aim. Under load it takes longer. The sign-off's bench
+  check read 99 s in a local CI run beside a ``make signoff``, 43 s was seen beside
+  another ``make signoff`` on the ECO 1 copy (b15) and up to 45 s on release 1.0 (v4).
+- The chip timing model must be timed with the sign-off's 5% derates on its cell delays
+  and none on its checks. So timed, it read hold at ``spi_miso`` up to 0.028 ns optimistic
+  against flat timing with derates (h7), and its arcs keep the constraints' 1.0 ns input
+  transition (*Integration notes*, Timing model).
+- The shift IR check takes its power from the layout tool, whose figure for a scan flop
+  is half of OpenROAD's. Run once in OpenROAD on r5, the drop was 11.45 mV against
+  10.20 mV, well within 24 mV.
+- Gate-level power with glitches is not counted.
 
 Release 1.1 at commit 1b4adb5 (s9, h10, v8)
 -------------------------------------------
@@ -88,8 +237,8 @@ pessimism is removed. The closing round only buffers long wires behind the new c
 because sizing them up on e3 moved them up to 94 um among the held release cells and
 lost time on the sign-off's extraction (``eco1.rst``, closing round).
 
-Release 1.1's other known limitations stand in the README, except that MAINS_STEP showed
-the step of X alone, which ECO 2 answers.
+Release 1.1's other known limitations are among those of release 1.2 above. It had one
+more, that MAINS_STEP showed the step of X alone, which ECO 2 answers.
 
 Release 1.1 at commit 1073c39 (s8, h8, v7)
 ------------------------------------------
@@ -211,4 +360,5 @@ included: 58,547 in r7 for the frozen RTL, 59,878 in s1 and s2 after the tracker
 check on doubled spans. The count is well above the planned 31,000 because the comb
 cancellers, the MRC combiner and the Gardner loop came out two to three times their
 estimates. The engine uses three slices, the fewest accepted, and nothing was added or cut
-to reach a count (``first_synthesis.rst``).
+to reach a count (``first_synthesis.rst``). Release 1.1 counts 61,175 cells (s9) and release
+1.2 counts 61,981 (s11).
