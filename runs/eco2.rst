@@ -175,12 +175,84 @@ limits.
    Synthesized cells                     61,175             61,175             61,981
    ====================================  =================  =================  =================
 
-The spare stage's own count of reopened nets (519 with changed pins, 57 of release 1.1's
-among them) is smaller than the sign-off's count of 1,304 nets rerouted; the difference was not traced
-net by net.
-The setup path is release 1.1's in all three columns (``settings[4]`` to ``step[15]`` of the
-Y comb canceller); its loss is the neighbouring new wires, as under Setup margin of the
-spare base above.
+Nets rerouted on the spare base (s11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage counts the nets whose pins it changed (519, 57 of them release 1.1's with a
+wire); the sign-off's frozen check counts 1,304 nets rerouted. Its count takes every net,
+special nets included, whose wiring on any layer differs between the start, release 1.1's
+final DEF, and the final layout, a new net with wiring counting too. ``scripts/reroute_diff.py``
+compares s11's ``build/eco1/final/touladi.def`` with ``build/spares/final/touladi.def`` in the
+same way, net by net: each net's wire segments, vias and patch rectangles in NETS and
+SPECIALNETS, with the pieces of one track joined as the sign-off joins them. It finds the
+sign-off's 1,304 nets, the same names as the sign-off's own reading of its ``frozen`` files
+gives, and on ECO 2 against the spare base its 209 (77 new, 93 with changed pins, 39
+neighbours). The stage writes no list of changed nets (``build/spares/flow`` holds its counts
+in ``figures.txt``, its log, the added cells and the chain followers), so its 519 were found
+by the comparison: 462 new nets (435 tie nets and the 27 spare flops' outputs) and 57 nets of
+release 1.1 with new pins (18 clock leaves, 21 scan enable nets and the 18 scan inputs of the
+flops that now follow a spare flop, 17 of them also functional nets).
+
+The other 785 are nets of release 1.1 whose pins did not change. None is a power net (the
+special nets are identical), none is fill (neither DEF has fill shapes, and fill cells have no
+nets) and none a tie net: 735 are logic nets, 27 clock nets (connections unchanged, so the
+clock tree check still passes), 22 scan enable nets and one scan data net. The stage's script
+took up the wires of the 57 alone; the detailed router reopened the 785. Its first pass found
+2,418 violations between release 1.1's wires and the new cells and nets (1,289 Metal1
+spacing, 327 Metal1 and 466 Metal2 shorts among them, ``1_spares.log``), and its repair
+rerouted the existing nets involved. By their removed shapes, 464 had a Metal1 or Via1 shape
+over a site that now holds a spare or tie cell (release 1.1 ran Metal1 over fill cells, which
+have no pins), 306 a shape within 1 um of a new or reopened net's new wiring on its own or the
+next layer, 14 a shape within 1 um of another of the 785, and one lay 1.26 um from a reopened
+scan enable net's wiring. Their
+changes reach Metal2 at most on 202 nets, Metal3 on 456, Metal4 on 121 and Metal5 on 6. The
+comparison reads the DEFs alone: the GDS, with the fill that its recipe adds, was not compared,
+and neither was any extraction of the 785 but the path below.
+
+The worst setup path (``func``, slow corner, s11's sign-off reports) of release 1.1 and of
+ECO 2 runs from the Y comb canceller's ``settings[4]`` to ``step[15]`` (+0.0552 and +0.0234
+ns). On the spare base the worst is ``settings[4]`` to ``phase[27]`` (+0.0331 ns), and the
+``step[15]`` path reads +0.0414 ns, its data arriving 0.0141 ns later (ECO 2: 0.0283 ns later,
+0.0017 of it in the launch clock, and required 0.0036 ns earlier). ``scripts/path_caps.py``
+reads that path's 43 nets in the sign-off's slow SPEF of each layout (``parasitics/`` of
+``build/signoff/touladi_eco1``, ``touladi_spares`` and ``touladi_eco2``, all three present):
+wire capacitance is the sum of a net's capacitances to ground, coupling the sum of its
+capacitances to other nets, both with the files' ``*C_UNIT`` of 1.12 pF, in fF. One of the
+path's nets, ``net16731``, is among the 785 (beside new wiring), so the spare stage did change
+a wire on this path; ECO 2 rerouted none of them. The 32 nets not in the table changed by
+less than 0.05 fF in both wire and coupling.
+
+.. table:: Setup path ``settings[4]`` to ``step[15]``: slow-corner capacitance (fF), s11's sign-off SPEF
+
+   =================  ===================  ===============  ===============  ===============
+   Net                Driver               Release 1.1      Spare base       ECO 2
+                                           wire / coupling  wire / coupling  wire / coupling
+   =================  ===================  ===============  ===============  ===============
+   ``eco1_n5873``     ``eco1_5724/Y``      15.598 / 2.304   15.519 / 2.604   15.536 / 2.550
+   ``net16731``       ``rebuffer16731/Y``  11.709 / 6.674   10.131 / 6.014   10.011 / 6.356
+   ``eco1_n6299``     ``eco1_6150/Y``      6.545 / 2.355    6.545 / 2.122    6.502 / 2.479
+   ``net16808``       ``rebuffer16808/Y``  3.645 / 0.477    3.608 / 0.590    3.650 / 0.477
+   ``net16807``       ``rebuffer16807/Y``  9.585 / 2.766    9.525 / 3.158    9.539 / 3.177
+   ``eco1_n6723``     ``eco1_6574/Y``      3.583 / 3.526    3.583 / 3.526    3.690 / 3.250
+   ``eco1_n6781``     ``eco1_6632/Y``      2.451 / 1.713    1.626 / 3.436    1.639 / 3.432
+   ``eco1_n6846``     ``eco1_6697/X``      6.506 / 3.315    6.506 / 3.315    6.341 / 3.877
+   ``eco1_n6894``     ``eco1_6745/X``      7.259 / 1.380    7.259 / 1.380    7.196 / 1.668
+   ``eco1_n6923``     ``eco1_6774/X``      11.429 / 3.636   11.429 / 3.636   11.359 / 3.633
+   ``eco1_n6976``     ``eco1_6827/Y``      8.442 / 0.232    8.464 / 0.232    8.368 / 1.275
+   All 43 nets                             223.010 /        220.436 /        220.208 /
+                                           86.731           88.365           90.536
+   =================  ===================  ===============  ===============  ===============
+
+The path's total falls by 0.94 fF on the spare base (``net16731`` rerouted shorter) and rises
+by 1.00 fF on ECO 2, but the loss of slack follows two weak drivers' nets. ``eco1_n6781``
+(driven by a ``nand3_1``) gains 0.90 fF on the spare base and 0.91 fF on ECO 2, and its stage
+and the next read 0.0141 and 0.0143 ns slower; ``eco1_n6976`` (an ``o21ai_1``, into the
+endpoint) gains 0.97 fF on ECO 2, 0.0110 ns more (stage delays of the s11 reports; the
+shorter ``net16731`` gives back 0.003 ns). The s11 figures are not those of e5 and e6 above,
+which were other layouts.
+
+Release run with the record rows (v10) and hand-off (h11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 v10 is ``signoff run signoff/touladi_eco2.toml --release`` at ``58eaa2a``, with the record
 rows, on s10's ECO 2 layout (the layout of s11). It ended ``SIGNOFF FAIL`` on the mutant
