@@ -240,6 +240,8 @@ CHECK_ROUTE_DB ?= $(ECO_DB)
 CHAIN_HANDOFF ?= $(FINAL_DIR)/scan_chains.txt
 IR_MAP_DIR ?= $(CHECKS_DIR)
 export HOLD_PATTERN ?= hold*
+# The used-spare list that an ECO stage writes, for layouts with spares in use (empty: none)
+USED_SPARES ?=
 CHECK_NETLIST := $(CHECKS_DIR)/netlist.v
 export IR_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
@@ -253,7 +255,8 @@ RESET_X := python3 scripts/reset_x.py $(NETLIST_SIM_FILES) --bench tests/netlist
 
 .PHONY: checks scan-shift reset-x utilization chain-order hold-buffers stagger shift-ir
 .PHONY: test-checks test-scan-shift test-reset-x test-utilization test-chain-order test-hold-buffers test-stagger \
-  test-shift-ir test-shift-ir-cut
+  test-shift-ir test-shift-ir-cut test-utilization-used test-hold-buffers-used test-utilization-used-list \
+  test-hold-buffers-used-list
 .PHONY: test-shift-ir
 
 # The netlist is written again for every run, so that a failed write leaves none behind
@@ -282,7 +285,8 @@ reset-x:
 	$(RESET_X) --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/reset_x
 
 utilization:
-	@CHECK_DB=$(CHECK_ROUTE_DB) $(RUN_CHECK) utilization $(CHECKS_DIR)/utilization.log $(LAYOUT) scripts/utilization.tcl
+	@CHECK_DB=$(CHECK_ROUTE_DB) USED_SPARES=$(USED_SPARES) $(RUN_CHECK) utilization $(CHECKS_DIR)/utilization.log \
+	  $(LAYOUT) scripts/utilization.tcl
 
 chain-order:
 	@mkdir -p $(dir $(CHAIN_HANDOFF))
@@ -290,7 +294,8 @@ chain-order:
 	  $(RUN_CHECK) chain-order $(CHECKS_DIR)/chain_order.log $(LAYOUT) scripts/chain_order.tcl
 
 hold-buffers:
-	@CHECK_DB=$(CHECK_ROUTE_DB) $(RUN_CHECK) hold-buffers $(CHECKS_DIR)/hold_buffers.log $(LAYOUT) scripts/hold_buffers.tcl
+	@CHECK_DB=$(CHECK_ROUTE_DB) USED_SPARES=$(USED_SPARES) $(RUN_CHECK) hold-buffers $(CHECKS_DIR)/hold_buffers.log \
+	  $(LAYOUT) scripts/hold_buffers.tcl
 
 stagger:
 	@status=0; for corner in slow fast; do \
@@ -304,7 +309,7 @@ shift-ir:
 
 # Bad cases
 test-checks: test-scan-shift test-reset-x test-utilization test-chain-order test-hold-buffers test-stagger \
-  test-shift-ir
+  test-shift-ir test-utilization-used test-hold-buffers-used test-utilization-used-list test-hold-buffers-used-list
 
 test-scan-shift:
 	$(write_check_netlist)
@@ -338,6 +343,24 @@ test-chain-order:
 
 test-hold-buffers:
 	$(call expect_failure,hold-buffers,FAIL. [0-9]+ cells named,CHECK_EDIT=tests/cases/hold_buffers_bad/extra_holds.tcl)
+
+# A spare wired into the logic but missing from the used-spare list must not be counted as a spare,
+# and a used-spare list that is named but cannot be read fails both checks
+test-utilization-used:
+	$(call expect_failure,utilization,FAIL. [0-9]+ used spares counted as spares,\
+	  CHECK_EDIT=tests/cases/used_spare_bad/unlisted_spare.tcl)
+
+test-hold-buffers-used:
+	$(call expect_failure,hold-buffers,FAIL. [0-9]+ used spares counted as spares,\
+	  CHECK_EDIT=tests/cases/used_spare_bad/unlisted_spare.tcl)
+
+test-utilization-used-list:
+	$(call expect_failure,utilization,FAIL. the used-spare list .* is missing,\
+	  USED_SPARES=tests/cases/used_spare_bad/no_such_list.txt)
+
+test-hold-buffers-used-list:
+	$(call expect_failure,hold-buffers,FAIL. the used-spare list .* is missing,\
+	  USED_SPARES=tests/cases/used_spare_bad/no_such_list.txt)
 
 test-stagger:
 	$(call expect_failure,stagger,gap 0->1 +[0-2]\.,CHECK_EDIT=tests/cases/stagger_bad/short_line.tcl)

@@ -262,7 +262,10 @@ From release 1.2 the base layers carry a spare population, so that a small fix a
 changes only metal and via masks. The spares are added to the release 1.1 layout (ECO 1's final
 database) as a base-layer change that moves no cell, and serve no function until an ECO wires
 them in. The cell counts, the utilization figure and the hold-buffer share leave them out and
-report them apart, and the sign-off's goals count them as added cells.
+report them apart, and the sign-off's goals count them as added cells. Once an ECO uses a
+spare it is logic: the ECO stage lists the spares it used, and the utilization and hold-buffer
+checks read that list and count them with the logic (on ECO 2's layout of run s11, 57.4% with
+the unused spares 0.68% apart, and 1.90%), and fail on a spare in use that the list leaves out.
 
 The logic cells of the release 1.1 layout are its standard cells other than fill, tie and antenna
 cells: 75,836. The population is 1,310 spare cells (1.73%) and 435 tie cells. Its mix follows

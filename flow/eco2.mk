@@ -88,9 +88,11 @@ $(ECO2_FINAL_GDS): DIE_SIZE := $(ECO2_FLOW_DIR)/die.txt
 $(ECO2_FINAL_GDS): SEALED_GDS := $(ECO2_FLOW_DIR)/10_sealed.gds
 $(ECO2_FINAL_GDS): FILLED_GDS := $(ECO2_FLOW_DIR)/10_filled.gds
 
-# The project's checks on the ECO 2 layout
+# The project's checks on the ECO 2 layout; the utilization and hold-buffer checks count the spares
+# that the stage lists as used with the logic
 ECO2_CHECK_VARS = CHECK_NETLIST_DB=$(ECO2_EDIT_DB) CHECK_ROUTE_DB=$(ECO2_EDIT_DB) CHECK_CHAINS=$(SPARES_CHAIN_FILE) \
-  CHAIN_HANDOFF=$(ECO2_FINAL_DIR)/scan_chains.txt CHECKS_DIR=$(ECO2_DIR)/checks
+  CHAIN_HANDOFF=$(ECO2_FINAL_DIR)/scan_chains.txt CHECKS_DIR=$(ECO2_DIR)/checks \
+  USED_SPARES=$(ECO2_FLOW_DIR)/used_spares.txt
 eco2-checks:
 	$(MAKE) --no-print-directory checks $(ECO2_CHECK_VARS)
 

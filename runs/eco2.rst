@@ -137,11 +137,19 @@ In s11 the sign-off ended ``SIGNOFF FAIL`` on the spare base and on ECO 2, with 
 passed on each, the record failed (the rows were not yet committed) and the mutant score
 open. Release 1.0 and release 1.1 ended ``SIGNOFF OPEN`` with 29 and 30 checks passed and
 only the mutant score open, as in s9. The project's checks passed on the spare base and on
-the ECO 2 layout with the same figures (below). They still count all 1,745 spare and tie
-cells apart on the ECO 2 layout, the 79 that ECO 2 uses among them, because they go by the
-cells' names. The 79 hold 1,110 um2 (0.05% of the free area): counted with the logic, the
-utilization would read 57.4% and the hold-buffer share 1.90%, both still within their
-limits.
+the ECO 2 layout. In s11 the utilization and hold-buffer checks still went by the cells'
+names, so on the ECO 2 layout they counted all 1,745 spare and tie cells apart, the 79 that
+ECO 2 uses among them (57.3%, spares 0.73% apart; hold buffers 1.91%). They now read the
+used-spare list that an ECO stage writes (``USED_SPARES``, ECO 2's ``used_spares.txt`` in
+``make eco2-checks``), count the spares on it with the logic, and fail on a listed name that
+is no spare of the layout, on a list that is named but cannot be read, and on a spare in use
+that the list leaves out. Run again on s11's ECO 2 layout with the list, both pass: the 79
+used spares (1,110 um2, 0.05% of the free area) count with the logic, the utilization reads
+57.4% (1,372,617 um2 of cells in a free area of 2,392,023 um2) with the 1,666 unused spare and
+tie cells (16,237 um2) 0.68% apart, and the hold buffers 1.90% (26,140 of 1,372,617 um2).
+Without the list they fail there, finding the same 79 spares in use by their connections. On
+the spare base, which has no spare in use, the figures are unchanged (57.3%, 0.73% apart,
+1.91%). The table gives these figures.
 
 .. table:: Release 1.1, the spare base and ECO 2 (sign-off and project checks)
 
@@ -164,9 +172,10 @@ limits.
    LVS                                   26 of 26           26 of 26           26 of 26
    IR drop, functional                   0.101%             0.104%             0.104%
    Shift IR, VDD / VSS (mV)              11.84 / 11.19      11.88 / 11.24      11.88 / 11.24
-   Utilization of the free area          57.3%              57.3%, spares      57.3%, spares
-                                                            0.73% apart        0.73% apart
-   Hold buffers                          1.91%              1.91%              1.91%
+   Utilization of the free area          57.3%              57.3%, spares      57.4%, unused
+                                                            0.73% apart        spares 0.68%
+                                                                               apart
+   Hold buffers                          1.91%              1.91%              1.90%
    Chains                                1,985 to 2,044,    1,988 to 2,045,    1,988 to 2,045,
                                          2.9%               2.8%               2.8%
    Stagger gap, fast / slow (ns)         3.15 / 4.93        3.15 / 4.93        3.15 / 4.93

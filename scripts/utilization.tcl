@@ -58,13 +58,18 @@ foreach blockage [$block getBlockages] {
 }
 
 # SRAMs with their halos, and standard cells without fill
-# Spare cells and their ties serve no function until an ECO uses them, so they are counted apart
+# Spare cells and their ties serve no function until an ECO uses them, so they are counted apart;
+# the spares that an ECO uses (the list named by USED_SPARES) count with the logic
+source scripts/used_spares.tcl
+set used_list [used_spares utilization]
 set halo [expr {round($macro_halo * $dbu)}]
 set macro_boxes {}
 set cell_area 0.0
 set spare_area 0.0
 set spares 0
-set spare_pattern spare_*
+set used_area 0.0
+set used 0
+set unlisted {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -74,9 +79,16 @@ foreach inst [$block getInsts] {
     } elseif {[$master getType] eq "CORE" && ![string match {sg13g2_fill*} [$master getName]]
               && ![string match {sg13g2_decap*} [$master getName]]} {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        if {[string match $spare_pattern [$inst getName]]} {
+        if {[dict exists $used_spare [$inst getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+            set used_area [expr {$used_area + $area}]
+            incr used
+        } elseif {[string match $spare_pattern [$inst getName]]} {
             set spare_area [expr {$spare_area + $area}]
             incr spares
+            if {[spare_in_use $inst]} {
+                lappend unlisted [$inst getName]
+            }
         } else {
             set cell_area [expr {$cell_area + $area}]
         }
@@ -100,7 +112,15 @@ if {$spares} {
     puts [format "utilization: %d spare and tie cells, %.0f um2 (%.2f%% of the free area), counted apart" \
         $spares $spare_area [expr {100 * $spare_area / $free_area}]]
 }
+if {$used_list ne ""} {
+    puts [format "utilization: %d used spares, %.0f um2 (%.2f%% of the free area), counted with the logic, from %s" \
+        $used $used_area [expr {100 * $used_area / $free_area}] $used_list]
+}
+if {[llength $unlisted]} {
+    puts "utilization: FAIL, [llength $unlisted] used spares counted as spares, missing from the used-spare list\
+        ([lrange $unlisted 0 2])"
+}
 if {$macros != 10 || $notch_area <= 0} {
     puts "utilization: FAIL, $macros SRAMs and a notch of $notch_area um2 found, 10 SRAMs and one notch expected"
 }
-puts "utilization: [expr {$utilization <= $ceiling ? "PASS" : "FAIL"}], $figure"
+puts "utilization: [expr {$utilization <= $ceiling && !$used_faults && ![llength $unlisted] ? "PASS" : "FAIL"}], $figure"

@@ -24,6 +24,8 @@ read the routed database.
    ``CHECK_ROUTE_DB``      ``9_route.odb`` of the flow          the others
    ``CHAIN_HANDOFF``       ``build/final/scan_chains.txt``      ``chain-order``
    ``HOLD_PATTERN``        ``hold*``                            ``hold-buffers``
+   ``USED_SPARES``         empty (no spare in use)              ``utilization``,
+                                                                ``hold-buffers``
    ======================  ===================================  ============================
 
 For example, ``make checks CHECK_NETLIST_DB=build/route/9_route.odb`` runs the scan
@@ -48,17 +50,19 @@ Checks
      - never unknown
      - IRQ flag 0 and mask bit 0 without reset
    * - ``utilization``
-     - cell area over the free core area
-     - at most 60%
-     - 10,000 extra buffers
+     - cell area over the free core area, unused spare and tie cells apart
+     - at most 60%; every spare in use on the used-spare list
+     - 10,000 extra buffers; a spare wired into the logic but not listed; a named list that
+       cannot be read
    * - ``chain-order``
      - chains traced in the database, against the stitching record
      - same order, lengths within 5%
      - two flops swapped in the record
    * - ``hold-buffers``
-     - area of cells named ``hold*`` over the cell area
-     - under 8%
-     - 10,000 extra delay cells
+     - area of cells named ``hold*`` over the cell area, unused spare and tie cells apart
+     - under 8%; every spare in use on the used-spare list
+     - 10,000 extra delay cells; a spare wired into the logic but not listed; a named list
+       that cannot be read
    * - ``stagger``
      - clock arrival at every flop in shift, slow and fast corner, 5% derates
      - gaps at least 3 ns, skew at most 0.6 ns
@@ -110,6 +114,22 @@ The utilization takes every core cell but fill and decap cells, and the free are
 the core less the union of the notch, the other placement blockages and the SRAMs
 with their halos. The start is 52%, and the limit is the start plus the growth that
 the floorplan settings allow.
+
+Spare and tie cells of the spare population (named ``spare_*``) serve no function until
+an ECO uses them, so the utilization and hold-buffer checks count them apart. The spares
+that an ECO uses are wired into the logic and count with it: the ECO stage lists them
+(ECO 2's ``build/eco2/flow/used_spares.txt``, the instance name first on each line), and
+``USED_SPARES`` names that list (``make eco2-checks`` sets it; empty for layouts with no
+spare in use). Both checks fail when the named list is missing or unreadable or names a
+cell that is no spare of the layout, and when a spare left off it is in use, that is when
+an output of a spare gate or flop drives a pin other than a scan data input (unused spare
+gates have open outputs and unused spare flops drive only the next flop's scan input).
+The bad cases ``test-utilization-used`` and ``test-hold-buffers-used`` wire a new spare
+buffer in front of a hold buffer with no list entry (``tests/cases/used_spare_bad``), and
+``test-utilization-used-list`` and ``test-hold-buffers-used-list`` name a list that does
+not exist. On the ECO 2 layout of run s11, with its list, the 79 used spares (1,110 um2)
+count with the logic: utilization 57.4% with the unused spare and tie cells 0.68% apart,
+hold buffers 1.90%.
 
 The chain order is traced from each ``scan_out`` pad back through buffers, delay
 cells and the scan flops' SCD pins to its scan input, and written as the hand-off file
