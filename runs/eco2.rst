@@ -271,8 +271,14 @@ the record among them, and the same figures as v9.
 h11 is the hand-off of s11's ECO 2 layout (``make handoff`` inside ``make signoff``). It
 wrote every view and read them back with 50 of 50 comparisons passed. The SPEF leaves
 1,355 drivers unannotated: the 44 port nets from pad to bond pad and 1,311 drivers of nets
-that nothing loads, against 140 on release 1.1 (h10). The new ones are the open outputs of
-the unused spares. The read-back's text still calls all of these "unused macro outputs",
-which is out of date for the spares; no loaded core net is left unannotated. ``make
+that nothing loads, against 140 on release 1.1 (h10); no loaded core net is left
+unannotated. Read from the ECO 2 DEF and the hand-off SPEF by the read-back's own rule (an
+output with no net or on a net with no load, and no SPEF net), the 1,311 are the open
+outputs of 1,206 unused spare gates, the 96 data outputs of the three idle previous-period
+memories (as in h10), 8 spare tie cells whose every tied pin went to a spare that ECO 2 uses,
+and one logic inverter, ``_2630_``, whose only load ECO 2 moved to a spare inverter. The
+read-back's label for them, "unused macro outputs", now reads "unused spare outputs, idle
+memories' outputs, ties and cells an ECO left unloaded" (the comparison alone run again on
+h11's views: 50 of 50, only that text changed). ``make
 signoff`` in s11 ended with status 2 after 2 h 55 min, because the two record checks
 failed; every other step passed.

@@ -14,7 +14,8 @@ puts $results "$::env(MODE)\t$::env(CORNER)\tsetup\t[worst_slack -max]"
 puts $results "$::env(MODE)\t$::env(CORNER)\thold\t[worst_slack -min]"
 
 # Unannotated drivers, each sorted by its net: a port net (pad to bond pad, not routed), a net
-# with nothing to drive (an unused macro output, no wire), or any other, which is a fault
+# with nothing to drive (no wire: an unused spare's output, an idle memory's data output, or a tie or
+# logic cell whose loads an ECO moved away), or any other, which is a fault
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "no count of unannotated drivers in the annotation report"

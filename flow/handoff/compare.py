@@ -95,8 +95,10 @@ def check_timing(table, handoff, report):
 
 def check_annotation(table, rows, mode, corner, label=None):
     """Unannotated drivers by their nets, as check_timing.tcl sorts them: those of port nets (pad to
-    bond pad, not routed) up to the number of ports, and those of nets with nothing to drive (unused
-    macro outputs, no wire), pass; any other, or a count that the classes do not add up to, fails.
+    bond pad, not routed) up to the number of ports, and those of nets with nothing to drive (no
+    wire: the open outputs of unused spare cells, the data outputs of the idle previous-period
+    memories, and tie or logic cells whose loads an ECO moved away), pass; any other, or a count
+    that the classes do not add up to, fails.
     Only a mode and corner that fails gets a row of its own, unless a label is given."""
     total, ports = rows[(mode, corner, "unannotated")], rows[(mode, corner, "ports")]
     port, unloaded, other = (rows[(mode, corner, f"unannotated_{kind}")] for kind in ("port", "unloaded", "other"))
@@ -105,7 +107,8 @@ def check_annotation(table, rows, mode, corner, label=None):
         table.add("SPEF", f"unannotated drivers, {label or mode + ' ' + corner}", f"{total:.0f}",
                   f"at most {ports:.0f} on port nets, others only on unloaded nets", passed,
                   f"{port:.0f} on port nets (pad to bond pad, not routed), {unloaded:.0f} on unloaded nets"
-                  f" (unused macro outputs), {other:.0f} on loaded core nets")
+                  f" (unused spare outputs, idle memories' outputs, ties and cells an ECO left unloaded),"
+                  f" {other:.0f} on loaded core nets")
     return passed
 
 
