@@ -235,7 +235,9 @@ bits are cleared by writing 1 and keep their value when 0 is written.
      - 0
      - [0] CARRIER_LOCK. [1] TIMING_LOCK. [2] DATA_READY.
        [3] CLEARING, the signal-path memories are being swept to zero.
-       [4] DSP_IN_RESET, CTRL.DSP_RESET holds the signal path in reset
+       [4] DSP_IN_RESET, CTRL.DSP_RESET holds the signal path in reset.
+       [5] MAINS_LOCK_X, [6] MAINS_LOCK_Y, [7] MAINS_LOCK_Z (from ECO 3),
+       the mains loop of that axis holds the mains
    * - 0x03
      - IRQ_FLAGS
      - RW1C
@@ -290,7 +292,8 @@ bits are cleared by writing 1 and keep their value when 0 is written.
      - 0x00B3
      - [3:0] template gain shift, the gain is 2^-n. [7:4] tracking gain shift
        (from ECO 1, 11 to 14 set the integrating fine loop, with gains
-       normalized for n below 3, and 0 to 10 step the loop every set).
+       normalized for n below 3, and 0 to 10 step the loop every set; from
+       ECO 3, 11 to 14 set the highest gear of the loop, g - 10).
        [9:8] MAINS_AXIS (from ECO 2), the axis that MAINS_STEP shows: 0 X,
        1 Y, 2 Z, and 3 Z as well. Its reset value is 0, and only ``rst_n``
        clears it
@@ -533,6 +536,27 @@ stays inside the testbench's 0.002, so the steps do not reveal it to a host that
 not know the new frequency. The only sign is then the slow common move of the three
 steps, 2 to 6 LSB in the first 1.2 s above, and no run has used it to start the
 procedure. After a jump of 1 Hz, writing the procedure again did not help (run t12).
+
+From ECO 3 the loop of each axis moves through its own gears (comb canceller
+specification, ECO 3: normalized loop with gears, lock and restarts), so a new host
+writes COMB_CFG once, 0x00D5, at any time after reset, and does not write it again after
+a change of the mains frequency, a change of CTRL.MAINS60 or a signal-path reset. The
+tracking shift sets the highest gear. STATUS.MAINS_LOCK_X, _Y and _Z tell the host
+which axes hold the mains.
+
+A MAINS_LOCK bit sets once the loop of its axis has averaged a lag below 1/4 bin for 16
+mains periods in a row (0.3 s at 50 Hz). It clears when that lag reaches 1 bin, when the
+coarse measurement reloads the step, when the step has stayed on a limit of its window
+for 4 periods, when the coarse value lies outside the range of CTRL.MAINS60, when a
+period brings no usable hum, and on any restart (a change of CTRL.MAINS60, a signal-path
+reset or ``rst_n``). With a tracking shift of 15 the bit holds its value. It reads 0
+while the signal path is in reset. A bit that stays 0 for more than a second while hum
+is present means that the axis does not hold the mains (for example, a strap for the
+wrong mains frequency), and the host may then check CTRL.MAINS60.
+
+A host of release 1.2 that writes its procedure (0x00B3, then 0x00C5 and 0x00D5) still
+works, because each value caps the gear at the one that it used to set, and the loop
+reaches that gear on its own once the lag is small.
 
 Without a carrier, for bring-up and tests, 0x0030 (template gain 1, tracking shift 3)
 acquires fastest, as in release 1.0. Tracking shifts below 11 move the step every set

@@ -376,6 +376,257 @@ and Z.
   of the hum there. This is the case of the small jump above, with a restart of the
   mean's gain schedule needed as well (Known limits).
 
+ECO 3: normalized loop with gears, lock and restarts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ECO 3 the integrating loop of ECO 1 measures the template's lag in bins rather than in
+units of the hum, moves through five gears of its own instead of waiting for the host's
+procedure, adds a second integrator that learns a drift of the mains frequency, and tells the
+host per axis whether it holds the mains. The coarse measurement starts its mean again after a
+jump, and a change of ``mains60`` starts the acquisition again. The detector, its sum
+``loop_sum``, the phase accumulator, the window and the tracking shifts below 11 are those of
+ECO 1.
+
+The detector sum of a period is ``u S`` for a lag of ``u`` bins, where ``S`` is the sum of
+``|t1 - t0|`` over the period, so dividing by ``S`` removes the in-band hum level from both
+paths (Known limits of ECO 1). We sum ``|slope|`` next to ``loop_sum`` and divide by a
+power of two close to ``S``, which keeps the gain within -25 % and +12.5 % of the exact
+quotient and needs no divider.
+
+Registers
+^^^^^^^^^
+
+.. table:: Registers added by ECO 3 (each axis)
+
+   =================  =====  ========================  =====  =========================================
+   Register           Width  Format                    Reset  Meaning
+   =================  =====  ========================  =====  =========================================
+   ``slope_sum``      26     unsigned, input LSB       0      sum of ``|slope|`` of the detector over
+                                                              the period, cleared with ``loop_sum``
+   ``lag``            17     signed, 2.14 bins         0      normalized lag of the last period
+   ``rate``           28     signed, 2^-16 LSB of      0      second integrator, added to the step
+                             ``step`` per period              once a period
+   ``lag_average``    17     signed, 2.14 bins         0      lag averaged over about four periods
+   ``gear``           3      0 to 4                    0      gear of the loop
+   ``dwell``          4      0 to 12                   0      quiet periods in the present gear
+   ``strain``         3      0 to 4                    0      periods with the average lag at 1/4 bin
+                                                              or more
+   ``pinned``         3      0 to 4                    0      periods with the step on a limit
+   ``lock_count``     5      0 to 16                   0      quiet periods towards lock
+   ``lock``           1      flag                      0      the loop holds the mains (``mains_lock``)
+   ``outside``        1      flag                      0      the last coarse value was clamped to the
+                                                              range
+   ``mains60_seen``   1      flag                      0      ``mains60`` as at the last step update
+   ``tracking_seen``  4      as COMB_CFG[7:4]          0      tracking shift as at the last step
+                                                              update
+   ``primed``         1      flag                      0      a step update has run since reset
+   ``far_count``      4      0 to 8                    0      spans in a row far from the mean
+   ``far_high``       1      flag                      0      those spans are above the mean
+   =================  =====  ========================  =====  =========================================
+
+``mains60_seen`` and ``tracking_seen`` only take their inputs at the first step update
+after reset (a flag ``primed``, reset 0, sets there), so that this update never counts as
+a change. ``slope_sum`` cannot overflow,
+because a period has at most 570 sets and ``|slope|`` is at most 65,535.
+
+Normalized lag
+^^^^^^^^^^^^^^
+
+With ``S = slope_sum`` and ``L = loop_sum`` of a period that has ended:
+
+- If ``S`` is below 4,096 the period has no usable hum and the lag is invalid.
+- Otherwise ``p`` is the position of the leading one of ``S`` (12 to 25), and
+  ``r = (L << 14) >>> p`` (40 bits, rounded down).
+- If bit ``p - 1`` of ``S`` is set, ``lag = (r >>> 1) + (r >>> 4)``, otherwise
+  ``lag = r - (r >>> 2)``. The result is saturated to +/-65,535 (just under 4 bins).
+
+For example, ``S`` = 300,000 has its leading one at bit 18 and bit 17 clear, so a sum
+``L`` = 30,000 (0.1 bin) gives ``r`` = 1,875 and ``lag`` = 1,407, which is 0.086 bin.
+
+Gears
+^^^^^
+
+.. table:: Gains of the five gears
+
+   ====  ============  ============  ===============  ==============  ============
+   Gear  Proportional  Integral      Second integral  Template shift  Host setting
+         shift ``q``   shift ``i``   shift ``s``                      it resembles
+   ====  ============  ============  ===============  ==============  ============
+   0     0             2             none             min(n, 3)       pull-in
+   1     1             4             none             min(n, 3)       0x00B3
+   2     2             5             7                n               0x00C5
+   3     3             7             9                n               0x00D5
+   4     4             9             11               n               0x00E5
+   ====  ============  ============  ===============  ==============  ============
+
+The proportional term is ``correction = (lag << 9) >>> q`` in LSBs of the phase, the integral
+term ``rnd(lag, i)`` in LSBs of ``step``, and the second integral adds ``(lag << 11) >>> s``
+to ``rate``. ``rnd(lag, i)`` is ``(lag + 2^(i-1)) >>> i``, and every other shift is arithmetic and
+rounds down. In fractions of the lag this is a proportional gain of 1/2, 1/4, 1/8, 1/16
+and 1/32 of the lag per period, an integral gain of 1/8, 1/32, 1/64, 1/256 and 1/1,024
+(step change times the 512 sets of a period), and a second integral gain of 1/8,192,
+1/32,768 and 1/131,072 in gears 2 to 4. Gears 0 and 1 are damped at about 0.7 and gears 2
+to 4 at about 0.5. The
+template shift is ``min(n, 3)`` in gears 0 and 1 only while COMB_CFG allows a gear above 1,
+so that a host that writes 0x00D5 once gets the template of 0x00B3 while the loop acquires.
+
+COMB_CFG[7:4] sets the highest gear: a tracking shift ``g`` of 11 to 14 allows gears up to
+``g - 10``. Shifts 0 to 10 keep the per-set steps of ECO 1 and allow gear 0 only, and 15
+holds the loop and the lock detector.
+
+Update rules
+^^^^^^^^^^^^
+
+All of this happens at the step update (cycle 7) of a set whose ``wrapped`` flag is set,
+except where stated. ``G`` is ``min(gear, g - 10)`` as the registers stand before the
+update, and the template shift of the set is taken from the same ``G``.
+
+1. If ``g`` is 11 to 14 and the lag is valid:
+   ``rate`` takes the second integral of gear ``G`` (if it has one), saturated to 28 bits.
+   ``step_moved = step + rnd(lag, i) + (rate >>> 16)`` with the new ``rate`` and ``i`` of
+   gear ``G``, and ``correction`` is the proportional term, sign-extended to 33 bits.
+2. ``loop_sum`` and ``slope_sum`` are cleared, as in ECO 1.
+3. If ``g`` is not 15, the lock detector runs (next section).
+4. The step is clamped as in ECO 1, with a window of +/-32 instead of +/-16 when ``G`` is 0
+   and ``g`` is 11 or more. A clamped step clears ``rate``.
+5. If the window is valid and the clamped step lies on or beyond either limit, ``pinned``
+   counts up, otherwise it clears. At 4 the loop loses lock (below).
+6. A pending coarse load loads the step as in ECO 1, and the loop loses lock.
+7. If the tracking shift differs from ``tracking_seen``, ``tracking_seen`` takes it, and if
+   ``lock`` is set ``gear`` takes ``g - 10`` (0 for ``g`` below 11 and for 15) and ``dwell``
+   clears. A host of release 1.2 that writes 0x00C5 and then 0x00D5 into a locked loop
+   therefore gets the gear at once, as its write used to set the gains. This step is
+   checked at every step update.
+8. If ``mains60`` differs from ``mains60_seen``, the acquisition restarts: ``mains60_seen``
+   takes ``mains60``, the step takes 1.0 or 1.2 from the new ``mains60``, ``correction`` is
+   0, the loop loses lock, the window becomes invalid, ``outside`` and ``far_count`` clear,
+   a pending coarse load is dropped and the mean starts its gain schedule again. This step
+   is checked at every step update, whether or not ``wrapped`` is set.
+
+Losing lock clears ``rate``, ``pinned``, ``lock``, ``lock_count``, ``gear``, ``dwell``,
+``strain`` and ``lag_average``. The phase update and ``wrapped`` are those of ECO 1, and in
+cycle 8 ``slope_sum`` takes ``|slope|`` in the same edge that ``loop_sum`` takes the term.
+
+Lock detector
+^^^^^^^^^^^^^
+
+If the lag is invalid, ``lag_average``, ``lock``, ``lock_count``, ``gear``, ``dwell`` and
+``strain`` clear. Otherwise ``lag_average += (lag - lag_average) >>> 2``, and with
+``a = |lag_average|``:
+
+- If ``a`` is 1 bin (16,384) or more, the loop loses lock and nothing else happens.
+- ``lock``: if ``outside`` is set, ``lock`` and ``lock_count`` clear. Otherwise, if ``a`` is
+  below 1/4 bin, ``lock_count`` counts up to 16 and ``lock`` sets when it reaches 16, and if
+  ``a`` is 1/4 bin or more ``lock_count`` clears while ``lock`` keeps its value.
+- If ``a`` is 1/2 bin or more, ``gear`` goes to 0 and ``dwell`` and ``strain`` clear.
+- Otherwise, if ``a`` is 1/4 bin or more, ``dwell`` clears and ``strain`` counts up. At 4
+  ``strain`` clears and ``gear`` goes down by one, to 0 at the lowest.
+- Otherwise ``strain`` clears, and if ``gear`` is below ``g - 10``, ``dwell`` counts up and
+  at 12 clears and moves ``gear`` up by one. If ``gear`` is not below ``g - 10``, ``dwell``
+  clears and ``gear`` takes ``min(gear, g - 10)`` (0 for ``g`` below 11).
+
+So the lock flag sets after 16 quiet periods (about 0.3 s), stays through a lag of up to
+1 bin, and clears on a lag of 1 bin, a coarse load, a step held on a limit for 4 periods, a
+coarse value outside the range, a period without hum or a restart. It is a status bit, and
+nothing else in the chip reads it.
+
+Coarse restarts
+^^^^^^^^^^^^^^^
+
+Each span, before it enters the mean, is compared with the mean ``m`` (the mean register
+shifted right by 6, in the span's format) when the mean holds at least one span. It is far
+above if it exceeds ``m + (m >> 7)`` and far below if it is under ``m - (m >> 7)``, about
+0.8 %. A far span counts ``far_count`` up if ``far_count`` is not 0 and it lies on the same
+side as the last (``far_high``), and otherwise sets ``far_count`` to 1 and ``far_high`` to
+its side. A span that is not far clears ``far_count``. When ``far_count`` reaches 8, the
+mean's gain schedule starts again (this span enters with gain 1) and ``far_count`` clears.
+A jump of 1 Hz moves the span by 2 %, and the carrier's single-span error is at most 0.9 %
+rms, so a jump is seen in 8 to 12 spans (40 to 120 ms).
+
+Every coarse value also sets ``outside`` when the quotient ``2^32 / m`` lay outside the
+range of ``mains60`` before its clamp, and clears it otherwise.
+
+Figures of ECO 3
+^^^^^^^^^^^^^^^^
+
+The model ran every case at 49.5 Hz with the 50 Hz strap and at 60.5 Hz with the 60 Hz
+strap, with the workload carrier, noise and hum, and COMB_CFG written once to 0x00D5 at
+reset (``model/eco3_experiment.py``, 5 s, run t19). The same cases ran on the ECO 1 loop
+under its procedure (run t20). The hum left is measured in 200 ms windows of whole periods
+against the mains phase itself, so a drifting frequency is followed, and a window that holds
+a jump, a strap change or a reset is left out. "Tenth from" is the start of the first window
+from which every window on every axis is under a tenth.
+
+.. table:: ECO 3 against ECO 1 with the workload carrier (model, runs t19 and t20)
+
+   ==============================  ====================  ====================
+   Case                            ECO 3, tenth from     ECO 1, tenth from
+   ==============================  ====================  ====================
+   Constant, 49.5 Hz               2.42 s (worst from    2.02 s (0.151)
+                                   1 s 0.144)
+   Constant, 60.5 Hz               1.19 s (0.084)        1.19 s (0.084)
+   Jump +0.02 / -0.02 Hz, 49.5     1.23 s / never        2.24 s / 2.65 s
+   Jump +0.05 / -0.05 Hz, 49.5     1.84 s / 1.03 s       never / never
+   Jump +1 / -1 Hz, 49.5           1.01 s / 1.05 s       never / never
+   Jump +0.02 / -0.02 Hz, 60.5     2.16 s / 1.57 s       2.36 s / 2.36 s
+   Jump +0.05 / -0.05 Hz, 60.5     0.78 s / 2.76 s       never / never
+   Jump +1 / -1 Hz, 60.5           2.72 s / 0.99 s       never / never
+   Strap corrected at 1.5 s        0.92 s / 1.67 s       2.14 s / 1.67 s
+   Signal-path reset at 2.5 s      1.14 s / 0.87 s       never / never
+   ==============================  ====================  ====================
+
+Jump times count from the jump, which comes at 2 s, and "never" means not within the 3 s
+left. The strap and reset rows give 49.5 Hz and then 60.5 Hz. A host of release 1.2 that
+writes its procedure gets 2.42 s (0.160) at 49.5 Hz and 1.19 s (0.085) at 60.5 Hz.
+
+A ramp of the mains frequency from reset at 0.01 Hz/s, either way, left every window under
+a tenth from 6.86 s and 6.87 s at 49.5 Hz and from 7.14 s and 6.35 s at 60.5 Hz in 10 s
+runs (run t22), while the ECO 1 loop left 0.51 to 0.56 in single windows and never met a
+tenth. At 0.005 Hz/s the figures are 5.25 s and 3.77 to 4.36 s, except 49.5 Hz falling,
+where one window at 9.5 s read 0.105. A ramp that starts at 2 s, when the loop has
+settled in gear 3, left 0.28 to 0.40 for the rest of the 5 s run, because the second
+integrator learns the drift only in gears 2 to 4 and gear 3 learns it slowly.
+
+At four times the workload's in-band hum every jump meets a tenth within 0.18 s to 1.54 s
+and a constant frequency from 0.40 s, while ramps leave 0.22 to 0.27 within the 5 s runs.
+At a quarter of the in-band hum no case meets a tenth, with either loop (0.52 to 1.3 in
+single windows, run t21). The carrier's share that the template learns (up to 0.08 of the
+workload's hum at ``n`` = 5, Known limits) is then about 0.3 of the hum, and the
+detector's noise of about 0.2 bin a period grows fourfold.
+
+Over five draws of the workload's noise and bits at a constant frequency (run t23), the
+worst window from 1 s was 0.105 to 0.144 with ECO 3 and 0.098 to 0.153 with ECO 1 at
+49.5 Hz, and 0.065 to 0.099 against 0.077 to 0.111 at 60.5 Hz. The first window from
+which every window is under a tenth came later with ECO 3 in three draws of five at 49.5 Hz
+(2.42 against 2.02 s, 3.43 against 0.81 s, 1.41 against 1.21 s) and no later in any at
+60.5 Hz. In run t19 every axis locked 0.40 to 0.87 s after reset, and in the ten constant
+runs of t23 no lock bit fell once it had set.
+
+Known limits of ECO 3
+^^^^^^^^^^^^^^^^^^^^^
+
+- The drift target of a tenth once settled at 0.01 Hz/s is met only from 6.4 to 7.1 s
+  after reset, and a drift that starts after the loop has settled is followed only after
+  more than 3 s. Learning the drift faster in gear 3 put the detector's noise into the
+  step at a constant frequency (designs A and B, runs t17 and t18).
+- Within 1.6 s of a jump of 0.05 Hz: met for 49.5 Hz falling and 60.5 Hz rising, missed
+  for 49.5 Hz rising (1.84 s) and 60.5 Hz falling (2.76 s). A jump of 0.02 Hz down at
+  49.5 Hz is not under a tenth within 3 s, with single windows of 0.10 to 0.15 in gear 3.
+- At a constant 49.5 Hz the hum is under a tenth later than with ECO 1 in three of five
+  draws, and the comb unit case procedure495 leaves 0.124 from 2.02 s against its limit of
+  0.1 (ECO 1: 0.075).
+- A quarter of the workload's in-band hum meets a tenth in no case.
+
+Timing in the RTL
+^^^^^^^^^^^^^^^^^
+
+``loop_sum`` and ``slope_sum`` are final after cycle 8 of the set in which ``wrapped`` rises,
+and the lag is needed at cycle 7 of the next set, about 4,500 cycles later. The normalization
+therefore runs sequentially in the cycles after cycle 8 of that set, with the clock gate held
+open until it has finished, and ``lag`` holds its result. The lock detector and the
+gains need only shifts, adders and comparators within cycle 7, so no path runs over more
+than one clock cycle and no timing exception is added.
+
 Coarse period measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
