@@ -283,7 +283,10 @@ unannotated, since they have no routed wire. In release 1.1 it also reports the
 96 data outputs of the three previous-period memories, which ECO 1 leaves on the
 die idle with nothing reading them, so they have no wire either. The read-back
 of release 1.1's views (h10, ``make handoff`` on the layout of s9) counts both
-kinds apart and fails on any other unannotated driver.
+kinds apart and fails on any other unannotated driver. In release 1.2 the unloaded
+drivers are 1,311 (h11): 1,206 outputs of unused spares, the 96 memory outputs, 8
+spare tie cells whose every load ECO 2 took, and one inverter whose only load ECO 2
+moved to a spare.
 
 Timing model
 ~~~~~~~~~~~~
@@ -350,7 +353,7 @@ clears it. A host of release 1.1 that writes 0 there reads the same as before. T
 specification gives the field, the ordering of a write and a following read, and the procedure
 after a change of the mains frequency.
 
-The base layers of release 1.2 carry 1,290 spare cells and 431 tie cells (specification, Spare
+The base layers of release 1.2 carry 1,310 spare cells and 435 tie cells (specification, Spare
 cells), so that a later fix can change only metal and via masks. They stand in 161 clusters over
 the standard-cell rows, every logic cell within 98.6 um of one, with more beside the register
 file (MUX2 cells) and beside the comb cancellers' step registers (buffers). Their mix is
@@ -360,7 +363,8 @@ flop's reset high through its cluster's own tie cells, and outputs are open. The
 are clocked by free-running leaves and sit in the scan chains, so the scan protocol above covers
 them. A later fix is written as gates of this mix on the design's nets, each gate takes the
 nearest free spare of its cell, and only the changed nets are rerouted. ECO 2 used 79 of them.
-The spares take 0.68% of the free core area and no power beyond leakage.
+The 1,666 spare and tie cells that ECO 2 left unused take 0.68% of the free core area (s11)
+and no power beyond leakage.
 
 Known limitations
 -----------------

@@ -28,9 +28,10 @@ The spare population is 1,310 spare cells (1.73% of the 75,836 logic cells) and 
 cells in 161 clusters, with every logic cell within 98.6 um of a cluster, and 27 spare scan
 flops chained on free-running leaves (*touladi specification*, Floorplan, Spare cells). The
 spare stage (``flow/spares.mk``) placed them in fill sites of release 1.1's final database
-with every cell of it held, and rerouted only the 519 nets whose pins changed, 57 of release
-1.1's nets among the reopened ones. The sign-off counts 1,304 nets rerouted, and the
-difference was not traced net by net. ECO 2 adds COMB_CFG.MAINS_AXIS, which selects the axis
+with every cell of it held, and reopened only the 519 nets whose pins changed, 57 of release
+1.1's nets among them. The sign-off counts 1,304 nets rerouted: the other 785 kept their pins
+and were rerouted by the detailed router around the new cells (*Spare cells and ECO 2*, Nets
+rerouted on the spare base (s11)). ECO 2 adds COMB_CFG.MAINS_AXIS, which selects the axis
 whose step MAINS_STEP shows, so that a host and the bench can see whether Y and Z follow the
 mains (*Interface*, Registers and Programming). Its RTL change is the second patch in
 ``eco/``, and its layout stage (``flow/eco2.mk``) wires 79 spares by a gate-level patch and
@@ -86,9 +87,9 @@ Two items stay open in ``signoff/pending``:
    Skew within a group                         0.6 ns                 0.21 ns                           s11
    Static IR drop, functional                  1.6% at the workload   0.104% (1.25 mV)                  s11
    Static IR drop, shift, 1.25 x power         24 mV per rail         11.88 mV VDD, 11.24 mV VSS        s11
-   Hold buffers                                under 8% of cell area  1.91%                             s11
-   Utilization of the free area                52% at the start       57.3% routed (at most 60%),       s11
-                                                                      spares 0.73% apart
+   Hold buffers                                under 8% of cell area  1.90%                             s11
+   Utilization of the free area                52% at the start       57.4% routed (at most 60%),       s11
+                                                                      spares 0.68% apart
    Scan shift through every chain              every chain            24 of 24 passes                   s11
    No control output unknown after reset       none                   0 of 11                           s11
    Mutants caught, all modules / control       85% / 70%              80% / 95% (open)                  s11
@@ -118,10 +119,10 @@ Known limitations of release 1.2
   names for them, two of them beyond the plan's reach of 98.6 um (s10). A later ECO on the
   register file's read path finds fewer free MUX2 cells near it, because ECO 2 took 34 of
   the 129 MUX2 spares (the stage lists the spares it used).
-- The project's utilization and hold-buffer checks go by the cells' names, so on the ECO 2
-  layout they still count the 79 spares that ECO 2 uses with the unused ones. Counted with
-  the logic, the utilization reads 57.4% and the hold-buffer share 1.90% (s11, *Spare cells
-  and ECO 2*).
+- The project's utilization and hold-buffer checks went by the cells' names at s11 and
+  counted the 79 spares that ECO 2 uses with the unused ones (57.3%, 0.73% apart, 1.91%).
+  They now read the stage's list of used spares and count those with the logic: 57.4%,
+  0.68% apart, 1.90% on the same layout (*Spare cells and ECO 2*).
 - After a mains jump below the coarse measurement's reload threshold (32 LSB of
   MAINS_STEP, about 0.1 Hz), a host that does not know the new frequency cannot tell the
   jump from the three steps, and the procedure must be written again to recover (model

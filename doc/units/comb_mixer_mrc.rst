@@ -588,7 +588,9 @@ settled in gear 3, left 0.28 to 0.40 for the rest of the 5 s run, because the se
 integrator learns the drift only in gears 2 to 4 and gear 3 learns it slowly.
 
 At four times the workload's in-band hum every jump meets a tenth within 0.18 s to 1.54 s
-and a constant frequency from 0.40 s, while ramps leave 0.22 to 0.27 within the 5 s runs.
+and a constant frequency from 0.40 s. Ramps of 0.01 Hz/s from reset meet it from 4.56 s and
+4.76 s at 60.5 Hz and not within the 5 s runs at 49.5 Hz (0.26 and 0.27), and ramps of
+0.005 Hz/s from reset from 2.78 to 3.43 s.
 At a quarter of the in-band hum no case meets a tenth, with either loop (0.52 to 1.3 in
 single windows, run t21). The carrier's share that the template learns (up to 0.08 of the
 workload's hum at ``n`` = 5, Known limits) is then about 0.3 of the hum, and the
