@@ -409,9 +409,10 @@ Registers
    ``lag_average``    17     signed, 2.14 bins         0      lag averaged over about four periods
    ``gear``           3      0 to 4                    0      gear of the loop
    ``dwell``          4      0 to 12                   0      quiet periods in the present gear
-   ``strain``         3      0 to 4                    0      periods with the average lag at 1/4 bin
-                                                              or more
-   ``pinned``         3      0 to 4                    0      periods with the step on a limit
+   ``strain``         2      0 to 3                    0      periods with the average lag at 1/4 bin
+                                                              or more (clears at the fourth)
+   ``pinned``         2      0 to 3                    0      periods with the step on a limit
+                                                              (clears at the fourth)
    ``lock_count``     5      0 to 16                   0      quiet periods towards lock
    ``lock``           1      flag                      0      the loop holds the mains (``mains_lock``)
    ``outside``        1      flag                      0      the last coarse value was clamped to the
@@ -420,14 +421,19 @@ Registers
    ``tracking_seen``  4      as COMB_CFG[7:4]          0      tracking shift as at the last step
                                                               update
    ``primed``         1      flag                      0      a step update has run since reset
-   ``far_count``      4      0 to 8                    0      spans in a row far from the mean
+   ``far_count``      3      0 to 7                    0      spans in a row far from the mean
+                                                              (clears at the eighth)
    ``far_high``       1      flag                      0      those spans are above the mean
    =================  =====  ========================  =====  =========================================
 
-``mains60_seen`` and ``tracking_seen`` only take their inputs at the first step update
-after reset (a flag ``primed``, reset 0, sets there), so that this update never counts as
-a change. ``slope_sum`` cannot overflow,
-because a period has at most 570 sets and ``|slope|`` is at most 65,535.
+Three more flags serve the RTL's schedule: ``normalizing`` while the lag is being computed,
+``lag_valid`` for a lag that is not invalid, and ``template_limited``, which holds from
+cycle 7 whether the set's template writes take ``min(n, 3)``. ``mains60_seen`` and
+``tracking_seen`` only take their inputs at the first step update after reset (a flag
+``primed``, reset 0, sets there), so that this update never counts as a change.
+``slope_sum`` cannot overflow, because a period has at most 572 sets and ``|slope|`` is at
+most 65,535, which gives at most 37,486,020 (the model saturates it at 2^26 - 1 all the
+same).
 
 Normalized lag
 ^^^^^^^^^^^^^^
@@ -514,7 +520,9 @@ If the lag is invalid, ``lag_average``, ``lock``, ``lock_count``, ``gear``, ``dw
 ``strain`` clear. Otherwise ``lag_average += (lag - lag_average) >>> 2``, and with
 ``a = |lag_average|``:
 
-- If ``a`` is 1 bin (16,384) or more, the loop loses lock and nothing else happens.
+- If ``a`` is 1 bin (16,384) or more, ``lock``, ``lock_count``, ``gear``, ``rate``,
+  ``dwell`` and ``strain`` clear, and nothing else happens. ``lag_average`` and ``pinned``
+  keep their values here.
 - ``lock``: if ``outside`` is set, ``lock`` and ``lock_count`` clear. Otherwise, if ``a`` is
   below 1/4 bin, ``lock_count`` counts up to 16 and ``lock`` sets when it reaches 16, and if
   ``a`` is 1/4 bin or more ``lock_count`` clears while ``lock`` keeps its value.
