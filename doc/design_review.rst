@@ -730,3 +730,142 @@ consecutive frames (at least 48 cycles of margin) or the patch's functions.
        specification says that the sign-off judges and that a miss would be mended with
        spares only. The sign-off's slack check passed on e6, and on the layout that e8 made
        as s10 and s11 rebuilt it (v9, s11: setup +0.023 ns, hold +0.125 ns).
+
+Review of ECO 3
+---------------
+
+A reviewer who had no part in it read the requirements, the comb canceller specification's
+ECO 3 section with the ECO 1 loop and the coarse measurement, and the interface
+specification's STATUS, COMB_CFG and Programming texts, and worked the cases through them and
+through the reference model: drift with the carrier, each jump, a jump during acquisition, a
+change of ``mains60`` and each reset mid-acquisition, one axis without hum or without a
+fundamental while two hold, every counter and accumulator at its limits, and the lock flag at
+its thresholds. The table gives the faults found, and what was done. Figures after a fix come
+from the model runs named (runs/eco3.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - V1
+     - The "tenth from" figures were taken to the end of 5 s runs, so one late window
+       decided them. The 1 Hz jump up at 60.5 Hz read 2.72 s in 5 s and 3.30 s in 6 s, and
+       the 0.01 Hz/s ramp up at 49.5 Hz read 6.86 s in 10 s but had windows of 0.115 to 0.140
+       after 10 s.
+     - high
+     - Fixed in the record. Jumps and restarts run 7 s and ramps 14 s, a case is settled
+       from the first window after which a whole second of windows is under a tenth, and the
+       later windows over a tenth are counted apart (runs t19 to t22; the 1 Hz jump up at
+       60.5 Hz now settles after 1.54 s with the restart of V2, and the ramp's later windows
+       stand in the pending row ``eco3-model:drift``).
+   * - V2
+     - A 1 Hz jump at 60.5 Hz moves the span by 1.63 %, not 2 %. With Y's single-span error
+       of about 0.77 % rms, eight spans in a row beyond 0.78 % came with a chance of about
+       0.27, and on Y the mean did not restart in three of five draws: the step was dragged
+       along the window's edge, 327 to 75 LSB off for 0.8 s, with the hum at 1.01 to 1.05.
+     - high
+     - Fixed. The restart takes twelve spans beyond 1/256 of the mean (0.39 %), about 0.54
+       a try on Y after a 1 Hz jump and 8 x 10^-7 without one (specification, Coarse
+       restarts). ``far_count`` is 4 bits. In t19 the jump up at 60.5 Hz settles after
+       1.54 s and down after 2.61 s.
+   * - V3
+     - A host of release 1.2 does not get release 1.2's figures at 49.5 Hz: a constant
+       frequency settles at 2.42 s against 2.02 s, and the procedure written again after a
+       0.05 Hz jump at 3.84 s against 3.63 s, and the text said it "still works".
+     - high
+     - Not fixed. The slower settling comes from the normalized gains, which give X a lower
+       gain than ECO 1 did and Y about the same, and from the noise of single windows at
+       gear 3 (over five draws the worst window is no worse, run t23). The interface and
+       comb specifications now state the figures, and the pending row ``eco3-model:steady``
+       holds them.
+   * - V4
+     - MAINS_LOCK set on axes that do not hold the mains: on Z without hum, where the carrier
+       that the template learns gives a slope sum about 12 times the floor and the lag is
+       noise of 0.51 bin rms; on Z without a fundamental, where the fine loop settled 0.8 Hz
+       off; and on Y after a 1 Hz jump, where the lag aliases to about 0 while the step is
+       327 to 128 LSB off.
+     - high
+     - Fixed. Lock needs a valid window, that is a coarse value from the axis's own
+       fundamental, and V2's restart reloads the step after a 1 Hz jump, which drops lock. In
+       t19 MAINS_LOCK_Z never set in either case while X and Y locked as usual.
+   * - V5
+     - The interface said that a tracking shift of 15 holds the lock bit, but a held step
+       dragged along the window's edge (0x00F5 with a ramp of 0.1 Hz/s) is pinned and clears
+       it.
+     - medium
+     - Fixed in the text. With 15 the lag no longer moves the bit, while a pinned step, a
+       coarse load and a restart still clear it (interface, Programming).
+   * - V6
+     - At tracking shifts below 11 the per-set steps sit on the window of +/-4 in normal
+       tracking, so the pinned rule cleared the lock bit while the comb left 0.004 of the hum
+       (0x0030, no carrier).
+     - medium
+     - Fixed. The pinned rule applies to tracking shifts of 11 and above only. The comb unit
+       cases at 0x0030 compare the lock bit with the model (run t24 and the unit bench).
+   * - V7
+     - The text said that every rule acts only at the step update of a set that wrapped, but
+       the clamp, the coarse load, the tracking-shift rule and the restart act at every set,
+       as in the model.
+     - medium
+     - Fixed in the text (Update rules).
+   * - V8
+     - ``G = min(gear, g - 10)`` was undefined for a tracking shift of 15 or below 11, where
+       the model takes the highest gear as 0.
+     - medium
+     - Fixed in the text: the highest gear is 0 for every shift outside 11 to 14, which sets
+       the window and the template shift.
+   * - V9
+     - A negative correction larger than the step, right after a wrap, carries the phase back
+       over bin 0, and the forward pass that follows ended a period of two sets. In the model
+       this came at 0.066 s on Y, and five times in 0.08 to 0.16 s at four times the hum,
+       each an invalid lag that cleared lock and gear.
+     - medium
+     - Fixed. A period ends only on a forward pass from the last quarter into the first
+       half, and a backward pass over bin 0 sets a flag that cancels the next forward pass
+       (specification, Update rules). The comb unit bench compares the RTL's output, step
+       and lock bit with the model set by set, so a difference in the flag shows there.
+   * - V10
+     - ``lag_average`` rounds down, so a steady positive lag of 1 bin never clears lock and
+       one of 1/2 bin never drops to gear 0, while the same negative lags do.
+     - medium
+     - Not changed. The average settles at most 3 LSB (0.0002 bin) below a positive lag,
+       far under the detector's noise of about 0.2 bin a period. The specification states
+       it (Lock detector).
+   * - V11
+     - The guidance that a lock bit low for more than a second means the axis does not hold
+       the mains misfires at a quarter of the hum, where Y first locked at 1.10 s (49.5 Hz)
+       and 1.43 s (60.5 Hz).
+     - medium
+     - Fixed in the text: two seconds.
+   * - V12
+     - Under a ramp of 0.01 Hz/s at 49.5 Hz, gear 3 needs a lag of about 0.53 bin to follow it
+       by its integral path alone, which drops it to gear 0, and the loop hunts between gears
+       every 0.6 s while the rate reaches only about half the drift.
+     - medium
+     - Not fixed. This is the drift limit of pending row ``eco3-model:drift`` and Known limits
+       of ECO 3, with the runs t17 and t18 that tried a faster second integrator.
+   * - V13
+     - Jumps of 0.02 Hz had no stated bound, and the jump figures move between draws (0.05 Hz
+       up at 60.5 Hz: 0.78 s in one draw, never within 3.5 s in another).
+     - medium
+     - The record now holds them to 1.6 s, as for 0.05 Hz, and lists the miss (0.02 Hz up at
+       60.5 Hz, 2.16 s) in pending row ``eco3-model:jump``. The jump figures are from one
+       draw, and the record says so.
+   * - V14
+     - A quarter of the hum cannot settle at this template gain: with the step held exact
+       and the loop held (0x00F5) the template alone leaves 0.13 to 0.23 after 2.4 s.
+     - low
+     - Confirms the known limit (pending row ``eco3-model:hum-level``).
+   * - V15
+     - The damping figures of the gears left out the template's memory.
+     - low
+     - Fixed in the text: 0.83 in gear 0, two real roots in gear 1, and 0.57, 0.74 and 0.70
+       in gears 2 to 4, recomputed from the loop with the memory.
+   * - V16
+     - The text said the window is that of ECO 1, but gear 0 uses +/-32.
+     - low
+     - Fixed in the text.

@@ -545,18 +545,23 @@ tracking shift sets the highest gear. STATUS.MAINS_LOCK_X, _Y and _Z tell the ho
 which axes hold the mains.
 
 A MAINS_LOCK bit sets once the loop of its axis has averaged a lag below 1/4 bin for 16
-mains periods in a row (0.3 s at 50 Hz). It clears when that lag reaches 1 bin, when the
-coarse measurement reloads the step, when the step has stayed on a limit of its window
-for 4 periods, when the coarse value lies outside the range of CTRL.MAINS60, when a
+mains periods in a row (0.3 s at 50 Hz) while the coarse measurement of that axis gives a
+value in the range of CTRL.MAINS60. It clears when that lag reaches 1 bin, when the coarse
+measurement reloads the step, when the step has stayed on a limit of its window for 4
+periods (tracking shifts 11 to 15), when the coarse value lies outside the range, when a
 period brings no usable hum, and on any restart (a change of CTRL.MAINS60, a signal-path
-reset or ``rst_n``). With a tracking shift of 15 the bit holds its value. It reads 0
-while the signal path is in reset. A bit that stays 0 for more than a second while hum
-is present means that the axis does not hold the mains (for example, a strap for the
-wrong mains frequency), and the host may then check CTRL.MAINS60.
+reset or ``rst_n``). With a tracking shift of 15 the lag no longer moves the bit, but the
+other events still clear it. It reads 0 while the signal path is in reset. An axis whose
+fundamental is too weak for the coarse measurement never shows lock. A bit that stays 0 for
+more than two seconds while hum is present means that the axis does not hold the mains (for
+example, a strap for the wrong mains frequency), and the host may then check CTRL.MAINS60.
 
 A host of release 1.2 that writes its procedure (0x00B3, then 0x00C5 and 0x00D5) still
-works, because each value caps the gear at the one that it used to set, and the loop
-reaches that gear on its own once the lag is small.
+works, because each value caps the gear at the one that it used to set, and a write into a
+locked loop moves it to that gear at once. At a constant 49.5 Hz it then settles later than
+with release 1.2 (2.42 s against 2.02 s in the reference model), and the same holds after
+the procedure is written again following a jump (comb canceller specification, Figures of
+ECO 3).
 
 Without a carrier, for bring-up and tests, 0x0030 (template gain 1, tracking shift 3)
 acquires fastest, as in release 1.0. Tracking shifts below 11 move the step every set

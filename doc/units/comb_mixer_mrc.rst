@@ -384,8 +384,8 @@ units of the hum, moves through five gears of its own instead of waiting for the
 procedure, adds a second integrator that learns a drift of the mains frequency, and tells the
 host per axis whether it holds the mains. The coarse measurement starts its mean again after a
 jump, and a change of ``mains60`` starts the acquisition again. The detector, its sum
-``loop_sum``, the phase accumulator, the window and the tracking shifts below 11 are those of
-ECO 1.
+``loop_sum``, the phase accumulator and the tracking shifts below 11 are those of ECO 1, and
+so is the window except in gear 0.
 
 The detector sum of a period is ``u S`` for a lag of ``u`` bins, where ``S`` is the sum of
 ``|t1 - t0|`` over the period, so dividing by ``S`` removes the in-band hum level from both
@@ -465,27 +465,33 @@ Gears
    4     4             9             11               n               0x00E5
    ====  ============  ============  ===============  ==============  ============
 
-The proportional term is ``correction = (lag << 9) >>> q`` in LSBs of the phase, the integral
-term ``rnd(lag, i)`` in LSBs of ``step``, and the second integral adds ``(lag << 11) >>> s``
-to ``rate``. ``rnd(lag, i)`` is ``(lag + 2^(i-1)) >>> i``, and every other shift is arithmetic and
-rounds down. In fractions of the lag this is a proportional gain of 1/2, 1/4, 1/8, 1/16
-and 1/32 of the lag per period, an integral gain of 1/8, 1/32, 1/64, 1/256 and 1/1,024
-(step change times the 512 sets of a period), and a second integral gain of 1/8,192,
-1/32,768 and 1/131,072 in gears 2 to 4. Gears 0 and 1 are damped at about 0.7 and gears 2
-to 4 at about 0.5. The
-template shift is ``min(n, 3)`` in gears 0 and 1 only while COMB_CFG allows a gear above 1,
-so that a host that writes 0x00D5 once gets the template of 0x00B3 while the loop acquires.
+The proportional term is ``correction = (lag << 9) >>> q`` in LSBs of the phase, the
+integral term ``rnd(lag, i)`` in LSBs of ``step``, and the second integral adds ``(lag <<
+11) >>> s`` to ``rate``. ``rnd(lag, i)`` is ``(lag + 2^(i-1)) >>> i``, and every other shift
+is arithmetic and rounds down. In fractions of the lag this is a proportional gain of 1/2,
+1/4, 1/8, 1/16 and 1/32 of the lag per period, an integral gain of 1/8, 1/32, 1/64, 1/256
+and 1/1,024 (step change times the 512 sets of a period), and a second integral gain of
+1/8,192, 1/32,768 and 1/131,072 in gears 2 to 4. Without the template's memory gears 0 and 1
+would be damped at about 0.6 and gears 2 to 4 at about 0.4. With the template's memory
+included (2^-3 in gears 0 and 1, 2^-5 above), gear 0 is damped at about 0.83, gear 1 has two
+real roots (0.75 and 0.875 a period), and gears 2 to 4 are damped at about 0.57, 0.74 and
+0.70, with slow roots near 0.99 from the second integrator. The template shift is ``min(n,
+3)`` in gears 0 and 1 only while COMB_CFG allows a gear above 1, so that a host that writes
+0x00D5 once gets the template of 0x00B3 while the loop acquires.
 
 COMB_CFG[7:4] sets the highest gear: a tracking shift ``g`` of 11 to 14 allows gears up to
 ``g - 10``. Shifts 0 to 10 keep the per-set steps of ECO 1 and allow gear 0 only, and 15
-holds the loop and the lock detector.
+holds the loop and the lock detector (Lock detector, below).
 
 Update rules
 ^^^^^^^^^^^^
 
-All of this happens at the step update (cycle 7) of a set whose ``wrapped`` flag is set,
-except where stated. ``G`` is ``min(gear, g - 10)`` as the registers stand before the
-update, and the template shift of the set is taken from the same ``G``.
+Rules 1 to 3 and 5 act at the step update (cycle 7) of a set whose ``wrapped`` flag is set,
+and rules 4, 6, 7 and 8 at the step update of every set. The highest gear is ``g - 10`` for
+a tracking shift ``g`` of 11 to 14 and 0 for every other ``g``, and ``G`` is the smaller of
+``gear`` and the highest gear, as the registers stand before the update. The template shift
+of the set is taken from the same ``G``: ``min(n, 3)`` when ``G`` is 0 or 1 and the highest
+gear is above 1, ``n`` otherwise.
 
 1. If ``g`` is 11 to 14 and the lag is valid:
    ``rate`` takes the second integral of gear ``G`` (if it has one), saturated to 28 bits.
@@ -495,9 +501,12 @@ update, and the template shift of the set is taken from the same ``G``.
 3. If ``g`` is not 15, the lock detector runs (next section).
 4. The step is clamped as in ECO 1, with a window of +/-32 instead of +/-16 when ``G`` is 0
    and ``g`` is 11 or more. A clamped step clears ``rate``.
-5. If the window is valid and the clamped step lies on or beyond either limit, ``pinned``
-   counts up, otherwise it clears. At 4 the loop loses lock (below).
-6. A pending coarse load loads the step as in ECO 1, and the loop loses lock.
+5. If ``g`` is 11 or more (15 included), the window is valid and the clamped step lies on
+   or beyond either limit, ``pinned`` counts up, and otherwise it clears. At 4 the loop
+   loses lock (below). Tracking shifts below 11 skip this rule, because their per-set steps
+   sit on the window of +/-4 in normal tracking.
+6. A pending coarse load loads the step as in ECO 1, at the next set as before, and the loop
+   loses lock.
 7. If the tracking shift differs from ``tracking_seen``, ``tracking_seen`` takes it, and if
    ``lock`` is set ``gear`` takes ``g - 10`` (0 for ``g`` below 11 and for 15) and ``dwell``
    clears. A host of release 1.2 that writes 0x00C5 and then 0x00D5 into a locked loop
@@ -510,8 +519,17 @@ update, and the template shift of the set is taken from the same ``G``.
    is checked at every step update, whether or not ``wrapped`` is set.
 
 Losing lock clears ``rate``, ``pinned``, ``lock``, ``lock_count``, ``gear``, ``dwell``,
-``strain`` and ``lag_average``. The phase update and ``wrapped`` are those of ECO 1, and in
-cycle 8 ``slope_sum`` takes ``|slope|`` in the same edge that ``loop_sum`` takes the term.
+``strain`` and ``lag_average``. In cycle 8 ``slope_sum`` takes ``|slope|`` in the same edge
+that ``loop_sum`` takes the term.
+
+The phase update is that of ECO 1, but a period now ends only when the phase passes forward
+from its last quarter (bins 384 to 511) into its first half, ``wrapped <= phase[32] &
+phase[31] & ~phase_next[32] & ~behind``. A negative correction larger than the step, right
+after a wrap, can carry the phase back over bin 0. That sets a flag ``behind`` (``~phase[32]
+& ~phase[31] & phase_next[32]``), and the forward pass that follows clears it and ends no
+period. In ECO 1 such a pass ended a period of two sets, whose sum was then taken as a
+period's (design review, Review of ECO 3, row V9). ``behind`` resets to 0 and clears during
+the zero sweep.
 
 Lock detector
 ^^^^^^^^^^^^^
@@ -523,7 +541,9 @@ If the lag is invalid, ``lag_average``, ``lock``, ``lock_count``, ``gear``, ``dw
 - If ``a`` is 1 bin (16,384) or more, ``lock``, ``lock_count``, ``gear``, ``rate``,
   ``dwell`` and ``strain`` clear, and nothing else happens. ``lag_average`` and ``pinned``
   keep their values here.
-- ``lock``: if ``outside`` is set, ``lock`` and ``lock_count`` clear. Otherwise, if ``a`` is
+- ``lock``: if ``outside`` is set or the window is not valid, ``lock`` and ``lock_count``
+  clear, so that an axis whose coarse measurement sees no fundamental never shows lock.
+  Otherwise, if ``a`` is
   below 1/4 bin, ``lock_count`` counts up to 16 and ``lock`` sets when it reaches 16, and if
   ``a`` is 1/4 bin or more ``lock_count`` clears while ``lock`` keeps its value.
 - If ``a`` is 1/2 bin or more, ``gear`` goes to 0 and ``dwell`` and ``strain`` clear.
@@ -533,23 +553,38 @@ If the lag is invalid, ``lag_average``, ``lock``, ``lock_count``, ``gear``, ``dw
   at 12 clears and moves ``gear`` up by one. If ``gear`` is not below ``g - 10``, ``dwell``
   clears and ``gear`` takes ``min(gear, g - 10)`` (0 for ``g`` below 11).
 
-So the lock flag sets after 16 quiet periods (about 0.3 s), stays through a lag of up to
-1 bin, and clears on a lag of 1 bin, a coarse load, a step held on a limit for 4 periods, a
-coarse value outside the range, a period without hum or a restart. It is a status bit, and
-nothing else in the chip reads it.
+So the lock flag sets after 16 quiet periods (about 0.3 s) with a coarse value in the range,
+stays through a lag of up to 1 bin, and clears on a lag of 1 bin, a coarse load, a step held
+on a limit for 4 periods (tracking shifts 11 to 15), a coarse value outside the range, a
+period without hum or a restart. With a tracking shift of 15 the lock detector itself holds,
+but rules 5, 6 and 8 still clear the flag. It is a status bit, and nothing else in the chip
+reads it.
+
+``lag_average`` rounds down, so under a steady positive lag it settles up to 3 LSB (0.0002
+bin) below it, while a negative lag is reached exactly. The thresholds of 1/4, 1/2 and 1 bin
+therefore act up to 0.0002 bin later for a positive lag. This is far below the detector's
+noise of about 0.2 bin a period, so it is left as it is.
 
 Coarse restarts
 ^^^^^^^^^^^^^^^
 
 Each span, before it enters the mean, is compared with the mean ``m`` (the mean register
 shifted right by 6, in the span's format) when the mean holds at least one span. It is far
-above if it exceeds ``m + (m >> 7)`` and far below if it is under ``m - (m >> 7)``, about
-0.8 %. A far span counts ``far_count`` up if ``far_count`` is not 0 and it lies on the same
+above if it exceeds ``m + (m >> 8)`` and far below if it is under ``m - (m >> 8)``, about
+0.39 %. A far span counts ``far_count`` up if ``far_count`` is not 0 and it lies on the same
 side as the last (``far_high``), and otherwise sets ``far_count`` to 1 and ``far_high`` to
-its side. A span that is not far clears ``far_count``. When ``far_count`` reaches 8, the
-mean's gain schedule starts again (this span enters with gain 1) and ``far_count`` clears.
-A jump of 1 Hz moves the span by 2 %, and the carrier's single-span error is at most 0.9 %
-rms, so a jump is seen in 8 to 12 spans (40 to 120 ms).
+its side. A span that is not far clears ``far_count``. When ``far_count`` would reach 12,
+the mean's gain schedule starts again (this span enters with gain 1) and ``far_count``
+clears, so ``far_count`` needs 4 bits.
+
+The smallest jump that must restart the mean is 1 Hz at 60.5 Hz, which moves the span by
+1.63 %. The worst single-span error with the workload carrier is Y's at 60.5 Hz, about
+0.77 % rms (Coarse period measurement), so such a span is far with a probability of about
+0.95 and twelve in a row come with about 0.54 at each try. Without a jump a span is far on
+a given side with about 0.31, and twelve in a row with about 8 x 10^-7, less still because
+the jitter of one crossing enters two successive spans with opposite signs. A first design
+with eight spans at 0.8 % missed the 1 Hz jump on Y at 60.5 Hz in three of five draws
+(design review, Review of ECO 3, row V2).
 
 Every coarse value also sets ``outside`` when the quotient ``2^32 / m`` lay outside the
 range of ``mains60`` before its clamp, and clears it otherwise.
@@ -559,73 +594,104 @@ Figures of ECO 3
 
 The model ran every case at 49.5 Hz with the 50 Hz strap and at 60.5 Hz with the 60 Hz
 strap, with the workload carrier, noise and hum, and COMB_CFG written once to 0x00D5 at
-reset (``model/eco3_experiment.py``, 5 s, run t19). The same cases ran on the ECO 1 loop
+reset (``model/eco3_experiment.py``, 7 s, one draw of noise and bits, run t19). The same
+cases ran on the ECO 1 loop
 under its procedure (run t20). The hum left is measured in 200 ms windows of whole periods
 against the mains phase itself, so a drifting frequency is followed, and a window that holds
-a jump, a strap change or a reset is left out. "Tenth from" is the start of the first window
-from which every window on every axis is under a tenth.
+a jump, a strap change or a reset is left out. A case is settled from the first window after
+the event from which every window of the next second is under a tenth on every axis. Both
+loops leave single windows a little over a tenth now and then at a constant frequency, so
+the windows over a tenth after that point are counted apart.
 
 .. table:: ECO 3 against ECO 1 with the workload carrier (model, runs t19 and t20)
 
-   ==============================  ====================  ====================
-   Case                            ECO 3, tenth from     ECO 1, tenth from
-   ==============================  ====================  ====================
-   Constant, 49.5 Hz               2.42 s (worst from    2.02 s (0.151)
-                                   1 s 0.144)
-   Constant, 60.5 Hz               1.19 s (0.084)        1.19 s (0.084)
-   Jump +0.02 / -0.02 Hz, 49.5     1.23 s / never        2.24 s / 2.65 s
-   Jump +0.05 / -0.05 Hz, 49.5     1.84 s / 1.03 s       never / never
-   Jump +1 / -1 Hz, 49.5           1.01 s / 1.05 s       never / never
-   Jump +0.02 / -0.02 Hz, 60.5     2.16 s / 1.57 s       2.36 s / 2.36 s
-   Jump +0.05 / -0.05 Hz, 60.5     0.78 s / 2.76 s       never / never
-   Jump +1 / -1 Hz, 60.5           2.72 s / 0.99 s       never / never
-   Strap corrected at 1.5 s        0.92 s / 1.67 s       2.14 s / 1.67 s
-   Signal-path reset at 2.5 s      1.14 s / 0.87 s       never / never
-   ==============================  ====================  ====================
+   ===============================  ============================  ==================
+   Case                             ECO 3, settled after          ECO 1, settled
+                                    (later windows over 0.1)      after
+   ===============================  ============================  ==================
+   Constant, 49.5 Hz                2.42 s (none)                 2.02 s (1, 0.103)
+   Constant, 60.5 Hz                1.19 s (none)                 1.19 s (none)
+   Jump +0.02 / -0.02 Hz, 49.5      1.23 s / 1.23 s (2, 0.115)    2.24 s / 2.65 s
+   Jump +0.05 / -0.05 Hz, 49.5      1.84 s / 1.03 s               not / not
+   Jump +1 / -1 Hz, 49.5            1.01 s (1, 0.106) / 0.85 s    not / not
+                                    (1, 0.104)
+   Jump +0.02 / -0.02 Hz, 60.5      2.16 s (1, 0.102) / 1.57 s    2.16 s / 2.36 s
+   Jump +0.05 / -0.05 Hz, 60.5      0.78 s / 0.58 s (1, 0.114)    not / not
+   Jump +1 / -1 Hz, 60.5            1.54 s / 2.61 s               not / not
+   Jump at 0.3 s, +0.05 / -1 Hz     1.52 s / 1.96 s               1.52 s / not
+   (49.5)
+   Jump at 0.3 s, +0.05 / -1 Hz     1.48 s / 2.52 s (1, 0.105)    0.89 s / not
+   (60.5)
+   Procedure again after a          1.84 s / 0.58 s (1, 0.102)    1.63 s / 0.98 s
+   0.05 Hz jump, 49.5 / 60.5
+   Strap corrected at 1.5 s         0.92 s / 1.67 s               2.14 s / 1.67 s
+   Signal-path reset at 2.5 s       1.14 s / 0.87 s               2.75 s / 2.66 s
+   ===============================  ============================  ==================
 
-Jump times count from the jump, which comes at 2 s, and "never" means not within the 3 s
-left. The strap and reset rows give 49.5 Hz and then 60.5 Hz. A host of release 1.2 that
-writes its procedure gets 2.42 s (0.160) at 49.5 Hz and 1.19 s (0.085) at 60.5 Hz.
+Times count from reset for the constant rows and from the event otherwise, and "not" means
+not settled within the 5 s after the event. The jumps come at 2 s unless stated, and the
+strap, reset and procedure rows give 49.5 Hz and then 60.5 Hz. A host of release 1.2 that
+writes its procedure gets 2.42 s and 1.19 s at a constant frequency, as the table's first
+rows, and 1.84 s and 0.58 s when it writes the procedure again after a 0.05 Hz jump, where
+release 1.2 gave 2.02 s and 1.19 s, and 1.63 s and 0.98 s. At a constant frequency every
+axis locked 0.40 to 0.87 s after reset. With no hum at all on Z, or no fundamental on Z,
+MAINS_LOCK_Z never set while X and Y locked as usual. Without the fundamental the fine loop
+alone left up to 0.86 (49.5 Hz) and 0.77 (60.5 Hz) of the hum.
 
-A ramp of the mains frequency from reset at 0.01 Hz/s, either way, left every window under
-a tenth from 6.86 s and 6.87 s at 49.5 Hz and from 7.14 s and 6.35 s at 60.5 Hz in 10 s
-runs (run t22), while the ECO 1 loop left 0.51 to 0.56 in single windows and never met a
-tenth. At 0.005 Hz/s the figures are 5.25 s and 3.77 to 4.36 s, except 49.5 Hz falling,
-where one window at 9.5 s read 0.105. A ramp that starts at 2 s, when the loop has
-settled in gear 3, left 0.28 to 0.40 for the rest of the 5 s run, because the second
-integrator learns the drift only in gears 2 to 4 and gear 3 learns it slowly.
+Ramps of the mains frequency ran for 14 s from reset, and from 2 s when the loop has
+settled in gear 3 (run t22). The ECO 1 loop settled in none of them at 0.003, 0.005 or
+0.01 Hz/s.
 
-At four times the workload's in-band hum every jump meets a tenth within 0.18 s to 1.54 s
-and a constant frequency from 0.40 s. Ramps of 0.01 Hz/s from reset meet it from 4.56 s and
-4.76 s at 60.5 Hz and not within the 5 s runs at 49.5 Hz (0.26 and 0.27), and ramps of
-0.005 Hz/s from reset from 2.78 to 3.43 s.
-At a quarter of the in-band hum no case meets a tenth, with either loop (0.52 to 1.3 in
-single windows, run t21). The carrier's share that the template learns (up to 0.08 of the
-workload's hum at ``n`` = 5, Known limits) is then about 0.3 of the hum, and the
-detector's noise of about 0.2 bin a period grows fourfold.
+.. table:: Ramps with ECO 3 (model, 14 s, run t22)
 
-Over five draws of the workload's noise and bits at a constant frequency (run t23), the
-worst window from 1 s was 0.105 to 0.144 with ECO 3 and 0.098 to 0.153 with ECO 1 at
-49.5 Hz, and 0.065 to 0.099 against 0.077 to 0.111 at 60.5 Hz. The first window from
-which every window is under a tenth came later with ECO 3 in three draws of five at 49.5 Hz
-(2.42 against 2.02 s, 3.43 against 0.81 s, 1.41 against 1.21 s) and no later in any at
-60.5 Hz. In run t19 every axis locked 0.40 to 0.87 s after reset, and in the ten constant
-runs of t23 no lock bit fell once it had set.
+   ===========  ==========================  ==========================
+   Rate (Hz/s)  From reset: settled after   From 2 s: settled after
+                49.5 up, down / 60.5 up,    the ramp starts, same
+                down                        order
+   ===========  ==========================  ==========================
+   0.01         6.86 (6 later, 0.140),      6.08 (3, 0.183), 6.29 /
+                6.87 / 7.14, 6.35           4.54, 4.94
+   0.005        3.84 (2, 0.149), 4.24       5.07 (3, 0.121), 4.67
+                (4, 0.133) / 4.36 (1,       (5, 0.153) / 2.96, 3.16
+                0.101), 3.77
+   0.003        2.63, 3.43 (3, 0.123) /     4.87 (2, 0.104), 2.85
+                4.16, 1.98                  (4, 0.120) / 2.17, 2.36
+   ===========  ==========================  ==========================
+
+At 60.5 Hz every ramp settled with no later window over a tenth. At 49.5 Hz the late
+windows reached 0.10 to 0.18 in most ramps, from the steps of rate and phase that the
+carrier's noise leaves when the loop hunts between gears 2 and 3 (design review, Review of
+ECO 3, row V12).
+
+At four times the workload's in-band hum every jump settled within 0.18 s to 1.91 s and a
+constant frequency from 0.40 s, with no later window over a tenth, and a ramp of 0.01 Hz/s
+down at 60.5 Hz settled from 4.96 s, while one up at 49.5 Hz did not within the 7 s run
+(run t21). At a quarter of the in-band hum no case settled, with either
+loop (0.52 to 1.3 in single windows). The carrier's share that the template learns (up to
+0.08 of the workload's hum at ``n`` = 5, Known limits) is then about 0.3 of the hum, and the
+detector's noise of about 0.2 bin a period grows fourfold. Even with the step held exact the
+template alone leaves 0.13 to 0.23 there (design review, Review of ECO 3, row V14).
+
+Over five draws of noise and bits at a constant frequency (5 s, run t23), the worst window
+from 1 s was 0.105 to 0.144 with ECO 3 and 0.098 to 0.153 with ECO 1 at 49.5 Hz, and 0.065
+to 0.099 against 0.077 to 0.111 at 60.5 Hz, and no lock bit fell once it had set.
 
 Known limits of ECO 3
 ^^^^^^^^^^^^^^^^^^^^^
 
-- The drift target of a tenth once settled at 0.01 Hz/s is met only from 6.4 to 7.1 s
-  after reset, and a drift that starts after the loop has settled is followed only after
-  more than 3 s. Learning the drift faster in gear 3 put the detector's noise into the
-  step at a constant frequency (designs A and B, runs t17 and t18).
-- Within 1.6 s of a jump of 0.05 Hz: met for 49.5 Hz falling and 60.5 Hz rising, missed
-  for 49.5 Hz rising (1.84 s) and 60.5 Hz falling (2.76 s). A jump of 0.02 Hz down at
-  49.5 Hz is not under a tenth within 3 s, with single windows of 0.10 to 0.15 in gear 3.
-- At a constant 49.5 Hz the hum is under a tenth later than with ECO 1 in three of five
-  draws, and the comb unit case procedure495 leaves 0.124 from 2.02 s against its limit of
-  0.1 (ECO 1: 0.075).
-- A quarter of the workload's in-band hum meets a tenth in no case.
+- Drift: a ramp of 0.01 Hz/s settles 6.4 to 7.1 s after reset and 4.5 to 6.3 s after it
+  starts in tracking, against a target of a tenth once settled, and at 49.5 Hz single windows
+  of up to 0.18 come later. The second integrator learns a drift only in gears 2 to 4, and
+  learning it faster put the detector's noise into the step at a constant frequency (designs
+  A and B, runs t17 and t18).
+- A jump of 0.05 Hz up at 49.5 Hz settles after 1.84 s, against 1.6 s, and a jump of
+  0.02 Hz up at 60.5 Hz after 2.16 s. Every other jump of 0.02 and 0.05 Hz settles within
+  1.6 s, and every jump of 1 Hz within 3 s.
+- At a constant 49.5 Hz the hum settles at 2.42 s against ECO 1's 2.02 s, for a host of
+  release 1.2 too, and the procedure written again after a 0.05 Hz jump settles at 1.84 s
+  against release 1.2's 1.63 s. The comb unit case procedure495 reads 0.124 from 2.02 s
+  against its limit of 0.1 (ECO 1: 0.075).
+- A quarter of the workload's in-band hum settles in no case, with either loop.
 
 Timing in the RTL
 ^^^^^^^^^^^^^^^^^
