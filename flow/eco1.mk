@@ -104,31 +104,32 @@ $(ECO1_REPAIR_DB) $(ECO1_REPAIR_DEF) &: $(ECO1_STAMP)/repair
 # there, so its status is not read, and the two parasitic files must exist and be non-empty
 # instead. The round then mends the late paths on them, reroutes the nets whose pins changed
 # and writes the final database, DEF and netlist. It is written for rounds in turn; one served.
-# $(1) round, $(2) database before it, $(3) DEF before it, $(4) database, $(5) DEF, $(6) log,
-# $(7) netlist (last round only)
+# A later ECO runs it on its own layout, through its own STAMP, FLOW_DIR, ENV and CHAIN_FILE.
+# $(1) stage (ECO1), $(2) sign-off configuration, $(3) round, $(4) database before it, $(5) DEF
+# before it, $(6) database, $(7) DEF, $(8) log, $(9) netlist (last round only)
 define eco1_close_round
-$$(ECO1_STAMP)/signoff_close$(1): $(3) signoff/touladi_eco1.toml signoff/touladi.limits.toml \
+$$($(1)_STAMP)/signoff_close$(3): $(5) $(2) signoff/touladi.limits.toml \
   constraints/touladi_func.sdc constraints/touladi_shift.sdc constraints/touladi_capture.sdc FORCE
 	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^)
-$$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/slow_1p08V_125C.spef $$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/fast_1p32V_m40C.spef &: \
-  $$(ECO1_STAMP)/signoff_close$(1)
-	rm -rf $$(ECO1_FLOW_DIR)/signoff_close$(1)
-	-signoff run signoff/touladi_eco1.toml --only slack -D final_dir=$$(dir $(3)) \
-	  --out $$(ECO1_FLOW_DIR)/signoff_close$(1) -j $$(THREADS) > $$(ECO1_FLOW_DIR)/signoff_close$(1).log 2>&1
-	grep -E 'SIGNOFF|FAIL|fail ' $$(ECO1_FLOW_DIR)/signoff_close$(1).log | head -20
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do spef=$$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/$$$$corner.spef; \
+$$($(1)_FLOW_DIR)/signoff_close$(3)/parasitics/slow_1p08V_125C.spef $$($(1)_FLOW_DIR)/signoff_close$(3)/parasitics/fast_1p32V_m40C.spef &: \
+  $$($(1)_STAMP)/signoff_close$(3)
+	rm -rf $$($(1)_FLOW_DIR)/signoff_close$(3)
+	-signoff run $(2) --only slack -D final_dir=$$(dir $(5)) \
+	  --out $$($(1)_FLOW_DIR)/signoff_close$(3) -j $$(THREADS) > $$($(1)_FLOW_DIR)/signoff_close$(3).log 2>&1
+	grep -E 'SIGNOFF|FAIL|fail ' $$($(1)_FLOW_DIR)/signoff_close$(3).log | head -20
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do spef=$$($(1)_FLOW_DIR)/signoff_close$(3)/parasitics/$$$$corner.spef; \
 	  test -s $$$$spef || { echo "no sign-off parasitics $$$$spef"; exit 1; }; done
-$$(ECO1_STAMP)/close$(1): $(2) $$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/slow_1p08V_125C.spef \
-  $$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics/fast_1p32V_m40C.spef $$(ECO1_CHAIN_FILE) flow/eco1/close.tcl \
+$$($(1)_STAMP)/close$(3): $(4) $$($(1)_FLOW_DIR)/signoff_close$(3)/parasitics/slow_1p08V_125C.spef \
+  $$($(1)_FLOW_DIR)/signoff_close$(3)/parasitics/fast_1p32V_m40C.spef $$($(1)_CHAIN_FILE) flow/eco1/close.tcl \
   flow/reports.tcl flow/dont_use.tcl flow/settings.tcl FORCE
-	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $$(ECO1_FLOW_DIR)/start_cells.txt
-$(4) $(5) $(7) &: $$(ECO1_STAMP)/close$(1)
-	mkdir -p $$(dir $(5))
-	$$(ECO1_ENV) ECO1_CLOSE_ROUND=$(1) ECO1_CLOSE_IN_DB=$(2) ECO1_SPEF_DIR=$$(ECO1_FLOW_DIR)/signoff_close$(1)/parasitics \
-	  ECO1_CLOSE_DB=$(4) ECO1_CLOSE_DEF=$(5) ECO1_CLOSE_NETLIST=$(7) $$(LAYOUT) -log $(6) flow/eco1/close.tcl
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $$($(1)_FLOW_DIR)/start_cells.txt
+$(6) $(7) $(9) &: $$($(1)_STAMP)/close$(3)
+	mkdir -p $$(dir $(7))
+	$$($(1)_ENV) ECO1_CLOSE_ROUND=$(3) ECO1_CLOSE_IN_DB=$(4) ECO1_SPEF_DIR=$$($(1)_FLOW_DIR)/signoff_close$(3)/parasitics \
+	  ECO1_CLOSE_DB=$(6) ECO1_CLOSE_DEF=$(7) ECO1_CLOSE_NETLIST=$(9) $$(LAYOUT) -log $(8) flow/eco1/close.tcl
 endef
 
-$(eval $(call eco1_close_round,1,$(ECO1_REPAIR_DB),$(ECO1_REPAIR_DEF),$(ECO1_CLOSE_DB),$(ECO1_FINAL_DEF),$(ECO1_FLOW_DIR)/4_close1.log,$(ECO1_FINAL_NETLIST)))
+$(eval $(call eco1_close_round,ECO1,signoff/touladi_eco1.toml,1,$(ECO1_REPAIR_DB),$(ECO1_REPAIR_DEF),$(ECO1_CLOSE_DB),$(ECO1_FINAL_DEF),$(ECO1_FLOW_DIR)/4_close1.log,$(ECO1_FINAL_NETLIST)))
 
 # GDS by the release's recipe, on the files of this run
 $(ECO1_STAMP)/gds: $(ECO1_FINAL_DEF) flow/gds_merge.py flow/gds_fill.py FORCE

@@ -14,9 +14,6 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhd][0-9a-fA-FxzXZ]+|\d+
 # Pins that carry a clock and stay out of the cones
 CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
 
-PREFIX = "eco1_"
-
-
 def read_lef(paths):
     """Class and pin directions of every macro."""
     classes = {}
@@ -78,6 +75,17 @@ def compile_function(text):
 def db_name(name):
     """Instance name as the layout database holds it."""
     return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def read_aliases(path):
+    """Registers of the start netlist that the layout database holds under another name."""
+    aliases = {}
+    if path:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and not line.startswith("#"):
+                aliases[words[0]] = words[1]
+    return aliases
 
 
 class Budget(Exception):
@@ -248,7 +256,15 @@ def main():
     parser.add_argument("--out", required=True, help="patch description for the layout")
     parser.add_argument("--unproven", help="list of the kept pins that the diagrams could not prove equal")
     parser.add_argument("--budget", type=int, default=50000, help="decision diagram nodes for one register's proof")
+    parser.add_argument("--prefix", default="eco1_", help="start of the names of the copied cells and nets")
+    parser.add_argument("--aliases", help="register names of the start netlist and the database's names for them")
     args = parser.parse_args()
+    aliases = read_aliases(args.aliases)
+
+    # A register's synthesis name carries a suffix after '$', which an alias may leave out
+    def layout_name(instance):
+        name = aliases.get(instance, aliases.get(instance.split("$")[0], instance))
+        return db_name(name) if name == instance else name
 
     classes, directions = read_lef(args.lef)
     sequential, functions = read_liberty(args.liberty)
@@ -549,14 +565,14 @@ def main():
                     stack.append(input_net)
 
     # Fresh names for the copy
-    cell_names = {instance: f"{PREFIX}{number}" for number, instance in enumerate(sorted(cone))}
+    cell_names = {instance: f"{args.prefix}{number}" for number, instance in enumerate(sorted(cone))}
     net_names = {}
 
     def eco_net(net):
         if net in leaves and leaves[net][0] == "leaf":
             return None
         if net not in net_names:
-            net_names[net] = f"{PREFIX}n{len(net_names)}"
+            net_names[net] = f"{args.prefix}n{len(net_names)}"
         return net_names[net]
 
     # Clock of each new register: a register of the release on the same clock net
@@ -571,11 +587,11 @@ def main():
 
     lines = []
     for instance in removed:
-        lines.append(f"removed {db_name(instance)}")
+        lines.append(f"removed {layout_name(instance)}")
     for instance in changed:
-        lines.append(f"changed {db_name(instance)}")
+        lines.append(f"changed {layout_name(instance)}")
     for instance in added:
-        lines.append(f"register {db_name(instance)} {new.cells[instance]} {db_name(clock_of[instance])}")
+        lines.append(f"register {db_name(instance)} {new.cells[instance]} {layout_name(clock_of[instance])}")
     for instance in sorted(cone):
         lines.append(f"cell {cell_names[instance]} {new.cells[instance]} {instance}")
     for net, leaf in sorted(leaves.items()):
@@ -589,7 +605,7 @@ def main():
             if pin in CLOCK_PINS or net is None:
                 continue
             if net in leaves and leaves[net][0] == "leaf":
-                lines.append(f"tap {name} {pin} {db_name(leaves[net][1])} {leaves[net][2]}")
+                lines.append(f"tap {name} {pin} {layout_name(leaves[net][1])} {leaves[net][2]}")
             else:
                 lines.append(f"pin {name} {pin} {eco_net(net)}")
     for instance, pin in changed_pins:
@@ -597,9 +613,9 @@ def main():
             continue
         net = new_endpoints[(instance, pin)]
         if net in leaves and leaves[net][0] == "leaf":
-            lines.append(f"retap {db_name(instance)} {pin} {db_name(leaves[net][1])} {leaves[net][2]}")
+            lines.append(f"retap {layout_name(instance)} {pin} {layout_name(leaves[net][1])} {leaves[net][2]}")
         else:
-            lines.append(f"reconnect {db_name(instance)} {pin} {eco_net(net)}")
+            lines.append(f"reconnect {layout_name(instance)} {pin} {eco_net(net)}")
 
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")

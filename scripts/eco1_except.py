@@ -2,10 +2,15 @@
 """Patterns for the [frozen] except list of ECO 1: the removed start cells, the new flops and the new
 clock leaf buffers, each pattern checked to match no kept start cell.
 
-eco1_except.py START_DEF REMOVED_CELLS PATCH ADDED_CELLS
+eco1_except.py START_DEF REMOVED_CELLS PATCH ADDED_CELLS [PREFIX [toml]]
+
+A later ECO gives the prefix of its own cells' names (eco1 for ECO 1), and with 'toml' the
+patterns come as the lines of the except array, 100 characters at most.
 """
 import re, sys
 start_def, removed_file, patch_file, added_file = sys.argv[1:5]
+prefix = sys.argv[5] if len(sys.argv) > 5 else 'eco1'
+as_toml = len(sys.argv) > 6 and sys.argv[6] == 'toml'
 
 def plain(name):
     return name.replace('\\', '')
@@ -23,7 +28,7 @@ with open(start_def) as f:
             start.add(plain(line.split()[1]))
 removed = {plain(n.strip()) for n in open(removed_file) if n.strip()}
 new_flops = [plain(l.split()[1]) for l in open(patch_file) if l.startswith('register ')]
-leaves = sorted(plain(n.strip()) for n in open(added_file) if n.startswith('eco1_clock_leaf_') and 'net' not in n)
+leaves = sorted(plain(n.strip()) for n in open(added_file) if n.startswith(prefix + '_clock_leaf_') and 'net' not in n)
 assert removed <= start, sorted(removed - start)[:5]
 kept = sorted(start - removed)
 
@@ -62,10 +67,24 @@ def check(patterns, names):
         assert not bad, (p, bad[:3])
         assert any(regex.match(n) for n in names), p
 
+headings = {'removed': 'Removed cells', 'flops': 'New registers of the patch', 'leaves': 'Clock leaf buffers added for new registers'}
 for label, names in (('removed', sorted(removed)), ('flops', new_flops), ('leaves', leaves)):
     patterns = compact(names)
     check(patterns, names)
     print('#', label, len(names), 'names', len(patterns), 'patterns', file=sys.stderr)
-    print(label)
+    if not as_toml:
+        print(label)
+        for p in patterns:
+            print('  ' + p)
+        continue
+    if not patterns:
+        continue
+    print('    # ' + headings[label])
+    line = '   '
     for p in patterns:
-        print('  ' + p)
+        item = ' "' + p + '",'
+        if len(line) + len(item) > 100:
+            print(line)
+            line = '   '
+        line += item
+    print(line)

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Figures of ECO 1 against the release layout, from the two DEFs and the stage logs."""
+"""Figures of an ECO against its start layout, from the two DEFs and the stage logs (ECO 1 unless told)."""
 
 import argparse
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 PHYSICAL = re.compile(r"^(sg13g2_(fill|decap|antennanp|Filler|Corner)|bondpad|FILLER)")
@@ -40,9 +41,15 @@ def main():
     parser.add_argument("--final", required=True, help="DEF after the ECO")
     parser.add_argument("--flow", required=True, help="folder of the ECO's stage logs and reports")
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--added", required=True, help="list of the added cells, for the picture")
+    parser.add_argument("--added", required=True, help="list of the added cells and the spares taken, for the picture")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--title", default="ECO 1 on the release 1.0 layout")
+    parser.add_argument("--label", default="ECO1", help="the stage's name in its log lines")
+    parser.add_argument("--spares", help="spares that the stage took for new cells: spare, cell, distance")
+    parser.add_argument("--used", help="spares in use after the stage, with the function of each")
+    parser.add_argument("--reasons", help="removed cells with the reason for each")
     args = parser.parse_args()
+    label = re.escape(args.label)
 
     start = components(args.start)
     final = components(args.final)
@@ -56,12 +63,17 @@ def main():
     kept = set(start_logic) & set(final_logic)
     resized = sorted(name for name in kept if start_logic[name][0] != final_logic[name][0])
     moved = sorted(name for name in kept if start_logic[name][1:] != final_logic[name][1:])
-    Path(args.added).write_text("".join(f"{name}\n" for name in added))
+    taken = []
+    if args.spares:
+        taken = [line.split() for line in Path(args.spares).read_text().splitlines() if line.strip()]
+    Path(args.added).write_text("".join(f"{name}\n" for name in added + [entry[0] for entry in taken]))
 
     flow = Path(args.flow)
     edit_log = flow / "1_edit.log"
     repair_log = flow / "3_repair.log"
-    close_log = flow / "4_close1.log"
+    close_logs = sorted(flow.glob("4_close*.log"))
+    if not close_logs:
+        raise SystemExit(f"eco1_summary: no closing round log in {flow}")
     figures = {}
     figure_file = flow / "edit_figures.txt"
     if figure_file.exists():
@@ -69,7 +81,7 @@ def main():
             key, value = line.split()
             figures[key] = value
 
-    lines = ["ECO 1 on the release 1.0 layout", ""]
+    lines = [args.title, ""]
     lines.append(f"Registers: {figures.get('registers_changed', '?')} changed, {figures.get('registers_new', '?')} new, "
                  f"{figures.get('registers_removed', '?')} removed")
     lines.append(f"Cells (without fill, decap and diodes): {len(added)} added, {len(removed)} removed, "
@@ -77,23 +89,45 @@ def main():
     lines.append(f"Clock leaf buffers added: {figures.get('clock_leaf_buffers_added', '?')}")
     lines.append(f"Nets rerouted by the edit: {figures.get('nets_rerouted', '?')}")
     lines.append(f"New flops left out of the chains: {figures.get('flops_left_out', '?')}")
-    lines += last_lines(edit_log, r"^ECO1: left out ")
+    lines += last_lines(edit_log, rf"^{label}: left out ")
+    if args.used:
+        used = [line for line in Path(args.used).read_text().splitlines() if line.strip()]
+        lines.append(f"Spares in use after the stage: {len(used)}")
+    if args.spares:
+        lines.append(f"Spares taken for new cells: {len(taken)}")
+        lines += [f"  {spare} for {cell}, {distance} um from the placer's place" for spare, cell, distance in taken]
     lines.append("")
     lines.append("Slack (ns) after the first repair, on this tool's extraction of the routed layout:")
-    lines += last_lines(repair_log, r"^After ECO1 repair ")
+    lines += last_lines(repair_log, rf"^After {label} repair ")
     lines.append("Slack (ns) on the sign-off's parasitics of that layout, before and after the closing round")
     lines.append("(changed nets estimated; the routed figures are the sign-off's own):")
-    lines += last_lines(close_log, r"^ECO1 close \d+, (before|repaired) ")
-    lines += last_lines(close_log, r"^ECO1 close \d+: ")
+    for close_log in close_logs:
+        lines += last_lines(close_log, rf"^{label} close \d+, (before|repaired) ")
+        lines += last_lines(close_log, rf"^{label} close \d+: ")
     lines.append("")
-    lines += last_lines(close_log, r"^Clock \S+ +group ")
+    lines += last_lines(close_logs[-1], r"^Clock \S+ +group ")
     lines.append("")
     drc = flow / "final_drc.rpt"
     violations = len(re.findall(r"violation type", drc.read_text(errors="replace"))) if drc.exists() else None
     lines.append(f"Router DRC count: {violations if violations is not None else 'no report'}")
     lines += last_lines(repair_log, r"^Antenna violations after")
-    lines += last_lines(close_log, r"^Antenna violations after")
-    lines += [f"Utilization: {line}" for line in last_lines(close_log, r"^Design area")]
+    for close_log in close_logs:
+        lines += last_lines(close_log, r"^Antenna violations after")
+    lines += [f"Utilization: {line}" for line in last_lines(close_logs[-1], r"^Design area")]
+    if args.reasons:
+        # Reasons shared by many cells are counted, the others listed with their cells
+        by_reason = defaultdict(list)
+        for line in Path(args.reasons).read_text().splitlines():
+            if line.strip():
+                name, reason = line.split("  ", 1)
+                by_reason[reason].append(name)
+        lines.append("")
+        lines.append(f"Removed cells, by reason (each cell in {args.reasons}):")
+        for reason, names in sorted(by_reason.items(), key=lambda item: -len(item[1])):
+            if len(names) > 20:
+                lines.append(f"  {len(names)} cells: {reason}")
+            else:
+                lines += [f"  {name}: {reason}" for name in names]
     lines.append("")
     lines.append("Scan chains:")
     for line in Path(args.chains).read_text().splitlines():

@@ -8,10 +8,15 @@
 # and fast parasitics of the repaired layout, one per corner, mends the late paths on them,
 # and reroutes only the nets whose pins changed. Every cell of the release stays as it is:
 # placed where it was and not resized.
+#
+# A later ECO runs the same round on its own layout, with its own prefix for the names of the
+# buffers (ECO_PREFIX).
 
 source flow/settings.tcl
-# Setup margin kept by the hold repair of this round
-set eco1_close_setup_margin 0.0
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+set label [string toupper $prefix]
+# Setup margin kept by the hold repair of this round; a later ECO may keep its start's margin
+set eco1_close_setup_margin [expr {[info exists ::env(ECO_CLOSE_SLACK)] ? $::env(ECO_CLOSE_SLACK) : 0.0}]
 set_thread_count $::env(THREADS)
 read_db $::env(ECO1_CLOSE_IN_DB)
 set round $::env(ECO1_CLOSE_ROUND)
@@ -27,7 +32,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 foreach {name corner} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
     set spef $::env(ECO1_SPEF_DIR)/$corner.spef
     if {![file exists $spef] || [file size $spef] == 0} {
-        error "ECO1 close: sign-off parasitics $spef are missing"
+        error "$label close: sign-off parasitics $spef are missing"
     }
     read_spef -name $name $spef
 }
@@ -43,7 +48,7 @@ set scenes {func_slow func_fast shift_slow shift_fast capture_slow capture_fast}
 set_routing_layers -signal $signal_layers -clock $signal_layers
 source flow/dont_use.tcl
 source flow/reports.tcl
-report_scenes $scenes "ECO1 close $round, before"
+report_scenes $scenes "$label close $round, before"
 
 # Cells of the release: locked in place and kept from resizing
 set start [dict create]
@@ -55,7 +60,7 @@ foreach name [split [read $list] \n] {
 }
 close $list
 if {[dict size $start] == 0} {
-    error "ECO1 close: the list of the release's cells is empty"
+    error "$label close: the list of the release's cells is empty"
 }
 set before [dict create]
 set held 0
@@ -73,7 +78,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "ECO1 close $round: $kept cells of the release kept from resizing, $held of them locked"
+puts "$label close $round: $kept cells of the release kept from resizing, $held of them locked"
 
 remove_fillers
 global_route -start_incremental
@@ -89,10 +94,13 @@ global_route -start_incremental
 set buffer_cell sg13g2_buf_4
 set long_wire_pf 0.04
 set buffered [dict create]
+# A driver takes one buffer only: its output net has another name once buffered, and the same
+# path comes again in the other modes.
+set buffered_pins [dict create]
 foreach scene {func_slow shift_slow capture_slow} {
     with_output_to_variable paths {
         report_checks -scene $scene -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-            -slack_max 0 -fields {slew cap fanout} -digits 4
+            -slack_max $eco1_close_setup_margin -fields {slew cap fanout} -digits 4
     }
     foreach line [split $paths \n] {
         if {![regexp {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((sg13g2_\w+_1)\)} \
@@ -104,7 +112,8 @@ foreach scene {func_slow shift_slow capture_slow} {
         if {$db_inst eq "NULL"} {
             set db_inst [$block findInst $inst_name]
         }
-        if {$db_inst eq "NULL" || [dict exists $start [$db_inst getName]] || $cap < $long_wire_pf} {
+        if {$db_inst eq "NULL" || [dict exists $start [$db_inst getName]] || $cap < $long_wire_pf
+                || [dict exists $buffered_pins [$db_inst getName]/$pin]} {
             continue
         }
         set iterm [$db_inst findITerm $pin]
@@ -117,22 +126,23 @@ foreach scene {func_slow shift_slow capture_slow} {
         }
         set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} [$net getName]]]]
         if {[llength $sta_net] != 1} {
-            error "ECO1 close: net [$net getName] not found by the timer"
+            error "$label close: net [$net getName] not found by the timer"
         }
         lassign [$db_inst getLocation] x y
         set dbu [$block getDefUnits]
         set count [dict size $buffered]
         insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name eco1_close${round}_buf$count -net_name eco1_close${round}_net$count
+            -buffer_name ${prefix}_close${round}_buf$count -net_name ${prefix}_close${round}_net$count
         dict set buffered [$net getName] [format "%s %s %.1f fF" [$db_inst getName] $master [expr {$cap * 1000}]]
+        dict set buffered_pins [$db_inst getName]/$pin 1
     }
 }
 dict for {name why} $buffered {
-    puts "ECO1 close $round: buffered $name ($why)"
+    puts "$label close $round: buffered $name ($why)"
 }
-puts "ECO1 close $round: [dict size $buffered] long wires behind size-1 new cells buffered"
+puts "$label close $round: [dict size $buffered] long wires behind size-1 new cells buffered"
 repair_timing -hold -skip_last_gasp -hold_margin $eco_hold_margin -setup_margin $eco1_close_setup_margin
-report_scenes $scenes "ECO1 close $round, repaired"
+report_scenes $scenes "$label close $round, repaired"
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -189,10 +199,10 @@ dict for {name net} $nets {
         incr rerouted
     }
 }
-puts "ECO1 close $round: $new cells added, $resized resized, $moved moved ($start_changed of them cells of the release), wires of $rerouted nets taken up"
-puts [format "ECO1 close $round: farthest move %.1f um" $far]
+puts "$label close $round: $new cells added, $resized resized, $moved moved ($start_changed of them cells of the release), wires of $rerouted nets taken up"
+puts [format "$label close $round: farthest move %.1f um" $far]
 if {$start_changed > 0} {
-    error "ECO1 close: $start_changed cells of the release were resized or moved"
+    error "$label close: $start_changed cells of the release were resized or moved"
 }
 
 filler_placement $fill_cells
@@ -202,12 +212,12 @@ global_route -end_incremental
 
 detailed_route -output_drc $::env(ECO1_FLOW_DIR)/close${round}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set antennas [check_antennas -report_file $::env(ECO1_FLOW_DIR)/close${round}_antenna.rpt]
-puts "Antenna violations after ECO1 close round $round: $antennas"
+puts "Antenna violations after $label close round $round: $antennas"
 if {$antennas > 0} {
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
     detailed_route -output_drc $::env(ECO1_FLOW_DIR)/close${round}_drc.rpt -droute_end_iter $route_iterations -verbose 1
     set antennas [check_antennas -report_file $::env(ECO1_FLOW_DIR)/close${round}_antenna.rpt]
-    puts "Antenna violations after ECO1 close round $round's antenna repair: $antennas"
+    puts "Antenna violations after $label close round $round's antenna repair: $antennas"
 }
 
 check_placement -verbose

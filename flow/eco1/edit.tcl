@@ -1,4 +1,6 @@
 # ECO 1 on the routed release database: cone copy, sweep, placement, clocks, chains and routing
+# A later ECO runs it on its own start database, with its own prefix for the names of the cells
+# and nets that it makes (ECO_PREFIX) and, where the start holds spare cells, their list.
 
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
@@ -8,6 +10,27 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+set label [string toupper $prefix]
+
+# Spares of the start: the pattern of their names, the used ones with the function each serves,
+# and the distance from a new cell within which a free spare of its cell takes its place
+set spare_pattern [expr {[info exists ::env(ECO_SPARE_PATTERN)] ? $::env(ECO_SPARE_PATTERN) : ""}]
+set used_spares [dict create]
+if {[info exists ::env(ECO_START_SPARES)]} {
+    set list [open $::env(ECO_START_SPARES)]
+    while {[gets $list line] >= 0} {
+        if {[llength $line] == 2} {
+            dict set used_spares {*}$line
+        }
+    }
+    close $list
+}
+set spare_distance [expr {[info exists ::env(ECO_SPARE_DISTANCE)] ? round($::env(ECO_SPARE_DISTANCE) * $dbu) : -1}]
+proc is_spare {name} {
+    global spare_pattern
+    return [expr {$spare_pattern ne "" && [string match $spare_pattern $name]}]
+}
 
 # Start cells
 set start [dict create]
@@ -38,7 +61,7 @@ while {[gets $patch line] >= 0} {
     }
 }
 close $patch
-puts "ECO1: [llength $changed] registers changed, [llength $registers] new, [llength $removed] removed,\
+puts "$label: [llength $changed] registers changed, [llength $registers] new, [llength $removed] removed,\
     [llength $cells] cone cells"
 
 set touched [dict create]
@@ -97,6 +120,7 @@ close $record
 # so the search goes through inverters too and takes a scan pin only at even parity.
 set dead_nets {}
 set swept_names {}
+set reasons {}
 foreach name $removed {
     set flop [find_inst $name]
     set scan_in [[$flop findITerm SCD] getNet]
@@ -139,6 +163,7 @@ foreach name $removed {
     }
     odb::dbInst_destroy $flop
     lappend swept_names $name
+    lappend reasons [list $name "register that the patch drops"]
     if {[dict exists $chain_of $name]} {
         set chain [dict get $chain_of $name]
         dict set chains $chain [lsearch -all -inline -not -exact [dict get $chains $chain] $name]
@@ -184,13 +209,13 @@ foreach entry $constants {
 }
 set ties 0
 proc connect_pin {inst pin net_name} {
-    global constant_value ties block db new_cells
+    global constant_value ties block db new_cells prefix
     if {[dict exists $constant_value $net_name]} {
         set value [dict get $constant_value $net_name]
         set tie [odb::dbInst_create $block [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] \
-            "eco1_tie_$ties"]
+            "${prefix}_tie_$ties"]
         lappend new_cells $tie
-        set net [odb::dbNet_create $block "eco1_tie_net_$ties"]
+        set net [odb::dbNet_create $block "${prefix}_tie_net_$ties"]
         [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
         incr ties
     } else {
@@ -201,10 +226,11 @@ proc connect_pin {inst pin net_name} {
 
 # Leaves join at the driver's own net, ahead of any buffers that repair put after it
 proc leaf_net {name pin} {
+    global prefix
     set iterm [[find_inst $name] findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "eco1_leaf_[string map {\\ {} [ _ ] _ . _ $ _} $name]_$pin"]
+        set net [odb::dbNet_create [ord::get_db_block] "${prefix}_leaf_[string map {\\ {} [ _ ] _ . _ $ _} $name]_$pin"]
         $iterm connect $net
     }
     touch $net
@@ -249,7 +275,8 @@ dict for {name net} $eco_nets {
 
 # Sweep
 # Cells whose outputs no longer reach anything go, and then the cells that fed only them. Flops,
-# clock gates, pads and blocks stay unless the patch removes them.
+# clock gates, pads and blocks stay unless the patch removes them. A used spare goes like any
+# other cell, and an unused one, whose inputs stay tied, never does.
 set queue $dead_nets
 set swept_cells 0
 while {[llength $queue]} {
@@ -279,6 +306,9 @@ while {[llength $queue]} {
     if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL"} {
         continue
     }
+    if {[is_spare [$inst getName]] && ![dict exists $used_spares [$inst getName]]} {
+        continue
+    }
     set busy 0
     foreach iterm [$inst getITerms] {
         set other [$iterm getNet]
@@ -299,6 +329,12 @@ while {[llength $queue]} {
         }
     }
     lappend swept_names [$inst getName]
+    if {[dict exists $used_spares [$inst getName]]} {
+        lappend reasons [list [$inst getName] "spare used as [dict get $used_spares [$inst getName]], which drives nothing after the patch"]
+        dict unset used_spares [$inst getName]
+    } else {
+        lappend reasons [list [$inst getName] "drives nothing after the patch"]
+    }
     odb::dbInst_destroy $inst
     incr swept_cells
     foreach other $inputs {
@@ -309,7 +345,7 @@ while {[llength $queue]} {
         }
     }
 }
-puts "ECO1: [llength $swept_names] cells removed ([llength $removed] registers, $swept_cells swept)"
+puts "$label: [llength $swept_names] cells removed ([llength $removed] registers, $swept_cells swept)"
 
 # Every net that the copy reads must have a driver
 foreach inst $new_cells {
@@ -415,8 +451,8 @@ proc release_start {} {
         }
     }
 }
-proc displacement {label from} {
-    global dbu new_cells
+proc displacement {what from} {
+    global dbu new_cells label
     set total 0.0
     set largest 0.0
     set count 0
@@ -431,7 +467,7 @@ proc displacement {label from} {
         set largest [expr {max($largest, $distance)}]
         incr count
     }
-    puts [format "ECO1: %s: %d new cells moved %.1f um on average, %.1f um at most" $label $count \
+    puts [format "%s: %s: %d new cells moved %.1f um on average, %.1f um at most" $label $what $count \
         [expr {$count ? $total / $count : 0.0}] $largest]
 }
 proc locations {} {
@@ -450,6 +486,78 @@ global_placement -incremental -skip_routability -density $eco1_place_density -ra
 release_start
 set spread_places [locations]
 displacement "placer against the mean of the neighbours" $mean_places
+
+# Free spares in place of new cells
+# A new logic cell gives way to a free spare of the same cell within the distance set for the
+# stage, nearest first, as long as its cluster keeps another free spare of that cell for a later
+# change in metal only. The spare leaves its tie net and its open output net.
+set spares_taken {}
+if {$spare_distance >= 0} {
+    set free_spares [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[is_spare $name] && ![dict exists $used_spares $name] && [$inst findITerm CLK] eq "NULL"
+                && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            dict lappend free_spares [[$inst getMaster] getName] $inst
+        }
+    }
+    proc cluster_of {name} {
+        return [lindex [split $name _] 1]
+    }
+    set kept_cells {}
+    foreach inst $new_cells {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $free_spares $master] || [$inst findITerm CLK] ne "NULL"} {
+            lappend kept_cells $inst
+            continue
+        }
+        lassign [centre $inst] x y
+        set best ""
+        set best_distance 0
+        foreach spare [dict get $free_spares $master] {
+            lassign [centre $spare] spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {$distance > $spare_distance || ($best ne "" && $distance >= $best_distance)} {
+                continue
+            }
+            set cluster [cluster_of [$spare getName]]
+            set others [llength [lsearch -all [lmap other [dict get $free_spares $master] { cluster_of [$other getName] }] $cluster]]
+            if {$others > 1} {
+                set best $spare
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            lappend kept_cells $inst
+            continue
+        }
+        foreach iterm [$best getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                touch $net
+                $iterm disconnect
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                touch $net
+                set pin [[$iterm getMTerm] getName]
+                $iterm disconnect
+                [$best findITerm $pin] connect $net
+            }
+        }
+        dict set free_spares $master [lsearch -all -inline -not -exact [dict get $free_spares $master] $best]
+        dict set used_spares [$best getName] [$inst getName]
+        lappend spares_taken [list [$best getName] [$inst getName] [expr {double($best_distance) / $dbu}]]
+        odb::dbInst_destroy $inst
+    }
+    set new_cells $kept_cells
+    puts "$label: [llength $spares_taken] new cells placed on free spares within [expr {double($spare_distance) / $dbu}] um"
+}
 
 # Clocks of the new flops
 # A new flop joins the nearest leaf buffer of its sibling's gated clock that has fewer than eight
@@ -538,11 +646,37 @@ foreach flop $new_flops {
             }
         }
         if {$upper eq ""} {
-            error "the gated clock of [$sibling getName] has no net with room for another load"
+            # Every net that feeds leaf buffers is full: a new buffer at that level, fed from the
+            # nearest net one level up with room, keeps the new leaf at the depth of the others
+            set upper_parents [lmap net $leaf_parents { [[[driver_of $net] getInst] findITerm A] getNet }]
+            set grand ""
+            set grand_distance 0
+            foreach net $tree_nets {
+                if {[llength [$net getITerms]] - 1 >= $fanout_limit || $net ni $upper_parents} {
+                    continue
+                }
+                lassign [centre [[driver_of $net] getInst]] x y
+                set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+                if {$grand eq "" || $distance < $grand_distance} {
+                    set grand $net
+                    set grand_distance $distance
+                }
+            }
+            if {$grand eq ""} {
+                error "the gated clock of [$sibling getName] has no net with room for another load"
+            }
+            set middle [odb::dbInst_create $block $clock_buffer "${prefix}_clock_branch_$leaf_buffers_added"]
+            [$middle findITerm A] connect $grand
+            set upper [odb::dbNet_create $block "${prefix}_clock_branch_net_$leaf_buffers_added"]
+            [$middle findITerm X] connect $upper
+            $middle setLocation [expr {round($flop_x)}] [expr {round($flop_y)}]
+            $middle setPlacementStatus PLACED
+            lappend new_cells $middle
+            touch $grand
         }
-        set buffer [odb::dbInst_create $block $clock_buffer "eco1_clock_leaf_$leaf_buffers_added"]
+        set buffer [odb::dbInst_create $block $clock_buffer "${prefix}_clock_leaf_$leaf_buffers_added"]
         [$buffer findITerm A] connect $upper
-        set best [odb::dbNet_create $block "eco1_clock_leaf_net_$leaf_buffers_added"]
+        set best [odb::dbNet_create $block "${prefix}_clock_leaf_net_$leaf_buffers_added"]
         [$buffer findITerm X] connect $best
         $buffer setLocation [expr {round($flop_x)}] [expr {round($flop_y)}]
         $buffer setPlacementStatus PLACED
@@ -555,7 +689,7 @@ foreach flop $new_flops {
     [$flop findITerm SCE] connect [[$sibling findITerm SCE] getNet]
     touch [[$sibling findITerm SCE] getNet]
 }
-puts "ECO1: [llength $new_flops] new flops clocked, $leaf_buffers_added leaf buffers added"
+puts "$label: [llength $new_flops] new flops clocked, $leaf_buffers_added leaf buffers added"
 
 # Clock buffers left without loads
 # Some leaf buffers clocked only removed registers. Those that no new flop took up go, and then
@@ -576,13 +710,14 @@ while {$idle} {
         }
         touch [[$inst findITerm A] getNet]
         lappend swept_names [$inst getName]
+        lappend reasons [list [$inst getName] "clock buffer that clocked only removed registers"]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         incr idle_buffers
         set idle 1
     }
 }
-puts "ECO1: $idle_buffers clock buffers without loads removed"
+puts "$label: $idle_buffers clock buffers without loads removed"
 
 # Chains
 # A new flop goes into the chain of its group where it adds the least wire, between two flops
@@ -596,7 +731,39 @@ proc chain_lengths {} {
     return [lmap chain [lsort -integer [dict keys $chains]] { llength [dict get $chains $chain] }]
 }
 set left_out {}
+
+# A later ECO may take the new flops one clock group after the other in turn (ECO_STITCH_IN_TURN),
+# so that the chains of all groups grow together: ECO 3 adds 498 flops in three groups, and taken
+# group by group the first group's chains ran past the balance and 46 flops were left out
+set stitch_in_turn [expr {[info exists ::env(ECO_STITCH_IN_TURN)] && $::env(ECO_STITCH_IN_TURN)}]
+set by_group [dict create]
 foreach flop $new_flops {
+    set sibling [dict get $sibling_of [$flop getName]]
+    set group -1
+    if {[dict exists $chain_of [$sibling getName]]} {
+        set group [dict get $chain_group [dict get $chain_of [$sibling getName]]]
+    }
+    dict lappend by_group $group $flop
+}
+set stitch_order {}
+set round 0
+set taken 1
+while {$taken} {
+    set taken 0
+    foreach group [lsort -integer [dict keys $by_group]] {
+        set members [dict get $by_group $group]
+        if {$round < [llength $members]} {
+            lappend stitch_order [lindex $members $round]
+            set taken 1
+        }
+    }
+    incr round
+}
+
+if {!$stitch_in_turn} {
+    set stitch_order $new_flops
+}
+foreach flop $stitch_order {
     set sibling [dict get $sibling_of [$flop getName]]
     if {[$flop getMaster] ne $scan_master} {
         [$flop findITerm SCD] connect [[$flop findITerm Q] getNet]
@@ -711,6 +878,9 @@ foreach group [lsort -unique [dict values $chain_group]] {
     set high [tcl::mathfunc::max {*}$short_x]
     set candidates {}
     foreach name [lrange [dict get $chains $long] 1 end-2] {
+        if {[is_spare $name]} {
+            continue
+        }
         set x [lindex [centre [find_inst $name]] 0]
         lappend candidates [list [expr {max(0, $low - $x, $x - $high)}] $name]
     }
@@ -755,7 +925,7 @@ foreach group [lsort -unique [dict values $chain_group]] {
         dict set chain_of $name $short
         incr done
     }
-    puts "ECO1: group $group, $done of $moves flops moved from chain $long to chain $short"
+    puts "$label: group $group, $done of $moves flops moved from chain $long to chain $short"
     incr rebalanced $done
 }
 
@@ -767,10 +937,10 @@ dict for {chain members} $chains {
     }
 }
 close $record
-puts "ECO1: chain lengths [chain_lengths], spread [format %.1f [expr {100.0 * [spread [chain_lengths]]}]]%"
-puts "ECO1: [llength $left_out] new flops left out of the chains"
+puts "$label: chain lengths [chain_lengths], spread [format %.1f [expr {100.0 * [spread [chain_lengths]]}]]%"
+puts "$label: [llength $left_out] new flops left out of the chains"
 foreach entry $left_out {
-    puts "ECO1: left out [lindex $entry 0]: [lindex $entry 1]"
+    puts "$label: left out [lindex $entry 0]: [lindex $entry 1]"
 }
 
 # Legal places
@@ -791,7 +961,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts "ECO1: $held start cells held, $moved moved"
+puts "$label: $held start cells held, $moved moved"
 global_connect
 
 # Setup of the copied cones
@@ -817,9 +987,49 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 report_checks -path_delay max -scenes func_slow -group_path_count 3 -fields {slew cap fanout} -digits 3
-set_opt_config -area_per_period $area_per_period
+# A later ECO whose copied cones start far from the registers that feed them may pay more area
+# for their time (ECO_AREA_PER_PERIOD). Where its start's clock tree is frozen, the repair skips
+# its last steps (ECO_KEEP_CLOCK_TREE), which may change the clock tree on a small miss.
+set eco_area_per_period [expr {[info exists ::env(ECO_AREA_PER_PERIOD)] ? $::env(ECO_AREA_PER_PERIOD) : $area_per_period}]
+set keep_clock_tree [expr {[info exists ::env(ECO_KEEP_CLOCK_TREE)] && $::env(ECO_KEEP_CLOCK_TREE) ? "-skip_last_gasp" : ""}]
+set_opt_config -area_per_period $eco_area_per_period
+# A later ECO may keep this repair off the start's cells and the nets they drive, as the first
+# repair after routing (ECO_HOLD_START)
+set touch_before [dict create]
+set held_nets {}
+if {[info exists ::env(ECO_HOLD_START)] && $::env(ECO_HOLD_START)} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]]} {
+            dict set touch_before [$inst getName] [$inst isDoNotTouch]
+            $inst setDoNotTouch 1
+        }
+    }
+    # Nets between start cells alone too, since the repair buffers a net whose cells it may not touch
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set old 1
+        foreach iterm [$net getITerms] {
+            if {![dict exists $start [[$iterm getInst] getName]]} {
+                set old 0
+                break
+            }
+        }
+        if {$old} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+}
 repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$keep_clock_tree
+dict for {name flag} $touch_before {
+    [$block findInst $name] setDoNotTouch $flag
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 legalize
 estimate_parasitics -placement
 report_checks -path_delay max -scenes func_slow -group_path_count 3 -fields {slew cap fanout} -digits 3
@@ -855,7 +1065,7 @@ for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
     detailed_route -output_drc $::env(ECO1_FLOW_DIR)/edit_drc.rpt -droute_end_iter $route_iterations -verbose 1
     set antennas [check_antennas -report_file $::env(ECO1_FLOW_DIR)/edit_antenna.rpt]
 }
-puts "ECO1: $rerouted nets rerouted, antenna violations $antennas"
+puts "$label: $rerouted nets rerouted, antenna violations $antennas"
 
 # Stage figures for the summary
 set added 0
@@ -878,6 +1088,23 @@ close $summary
 set removed_list [open $::env(ECO1_FLOW_DIR)/removed_cells.txt w]
 puts $removed_list [join $swept_names \n]
 close $removed_list
+set reason_list [open $::env(ECO1_FLOW_DIR)/removed_reasons.txt w]
+foreach entry $reasons {
+    puts $reason_list [join $entry "  "]
+}
+close $reason_list
+if {$spare_pattern ne ""} {
+    set list [open $::env(ECO1_FLOW_DIR)/used_spares.txt w]
+    dict for {name function} $used_spares {
+        puts $list "$name $function"
+    }
+    close $list
+    set list [open $::env(ECO1_FLOW_DIR)/spares_taken.txt w]
+    foreach entry $spares_taken {
+        puts $list [format "%s %s %.1f" {*}$entry]
+    }
+    close $list
+}
 set added_list [open $::env(ECO1_FLOW_DIR)/added_cells.txt w]
 foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]]} {

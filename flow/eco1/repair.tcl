@@ -1,7 +1,10 @@
 # Timing repair after ECO 1, with the margins of the release's ECO stage, then fill; the closing round
 # (close.tcl) repairs again on the sign-off's parasitics of this stage's DEF and writes the final views
+# A later ECO runs it on its own layout, with its own prefix in the report lines (ECO_PREFIX)
 
 source flow/settings.tcl
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+set label [string toupper $prefix]
 set_thread_count $::env(THREADS)
 read_db $::env(ECO1_ROUTE_DB)
 set block [ord::get_db_block]
@@ -36,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 extract_parasitics -for_timing -roughly $eco_capacitance_share -ext_model_file $::env(RCX_RULES)
-report_scenes $scenes "ECO1 routed"
+report_scenes $scenes "$label routed"
 
 # Repair as in the release's ECO stage
 # The release's cells are locked from here to the end of legalisation, since repair also moved
@@ -51,9 +54,49 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_AREA_PER_PERIOD)]} {
+    set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+}
+# A later ECO may keep the repair off the start's cells and the nets they drive (ECO_HOLD_START):
+# this tool's extraction reads their paths worse than the sign-off does, and the buffers that the
+# repair put on them cost the start's worst path 0.1 ns at sign-off on the first trial.
+set hold_start_nets [expr {[info exists ::env(ECO_HOLD_START)] && $::env(ECO_HOLD_START)}]
+set touch_before [dict create]
+set held_nets {}
+if {$hold_start_nets} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]]} {
+            dict set touch_before [$inst getName] [$inst isDoNotTouch]
+            $inst setDoNotTouch 1
+        }
+    }
+    # Nets between start cells alone too, since the repair buffers a net whose cells it may not touch
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set old 1
+        foreach iterm [$net getITerms] {
+            if {![dict exists $start [[$iterm getInst] getName]]} {
+                set old 0
+                break
+            }
+        }
+        if {$old} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+}
 repair_design -cap_margin $eco_load_margin -slew_margin $eco_load_margin
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 repair_timing -hold -skip_last_gasp -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+dict for {name flag} $touch_before {
+    [$block findInst $name] setDoNotTouch $flag
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -80,7 +123,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts "ECO1 repair: $held cells held, $new cells beyond the start, $resized start cells resized, $moved moved"
+puts "$label repair: $held cells held, $new cells beyond the start, $resized start cells resized, $moved moved"
 
 filler_placement $fill_cells
 global_connect
@@ -89,7 +132,7 @@ global_route -end_incremental
 
 detailed_route -output_drc $::env(ECO1_FLOW_DIR)/repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set antennas [check_antennas -report_file $::env(ECO1_FLOW_DIR)/repair_antenna.rpt]
-puts "Antenna violations after the ECO1 repair: $antennas"
+puts "Antenna violations after the $label repair: $antennas"
 
 check_placement -verbose
 detailed_route -check_only -output_drc $::env(ECO1_FLOW_DIR)/final_drc.rpt
@@ -102,5 +145,5 @@ file mkdir [file dirname $::env(ECO1_REPAIR_DEF)]
 write_def $::env(ECO1_REPAIR_DEF)
 
 extract_parasitics -for_timing -roughly $eco_capacitance_share -ext_model_file $::env(RCX_RULES)
-report_scenes $scenes "After ECO1 repair"
+report_scenes $scenes "After $label repair"
 report_design_area
