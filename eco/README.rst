@@ -76,3 +76,46 @@ variation between runs.
 
 The patch was written with ``diff -ruN`` against the ECO 1 copy, with the paths of the
 repository.
+
+ECO 3
+=====
+
+ECO 3 changes the three comb cancellers' mains loop (comb canceller specification, ECO 3:
+normalized loop with gears, lock and restarts) and adds the lock bit of each axis to STATUS.
+Its patch ``eco3.patch`` is a unified diff against the ECO 2 copy, written as ``eco2.patch``
+was:
+
+- ``rtl/comb_canceller.sv``: the normalized lag, the gears, the second integrator, the lock
+  detector, the coarse restarts and the ``mains_lock`` output; ``rtl/touladi_core.sv`` and
+  ``rtl/reg_file.sv``: the lock bits into STATUS[7:5].
+- ``model/touladi_model.py``: the ECO 3 loop as ``fine_loop="eco3"``, and
+  ``model/eco3_experiment.py``, which runs its cases against ECO 1's.
+- ``tests/unit/comb/``: the comb unit bench compares the RTL with the ECO 3 model, lock bit
+  included, and adds the drift, jump, strap and hum-level cases; ``tests/unit/host/``: the
+  register file's new inputs.
+- ``tb/``: the top-level bench reads the lock bits and all three steps through MAINS_AXIS.
+
+``make eco3-src`` copies ``rtl``, ``tb``,
+``tests`` and ``model`` to ``build/eco3/src`` and applies ``eco1.patch``, ``eco2.patch``
+and ``eco3.patch`` there, and ``make eco3-synth`` synthesizes the copy with the release's
+script. ``eco3_design.json`` in this folder is the design description of that copy, which
+``signoff/touladi_eco3.toml`` names; a file that the patch adds must be listed there too.
+
+The change adds a few hundred flops and several thousand cells, far more than the free
+spares of release 1.2, so it is made on all layers on ECO 2's final database, as ECO 1 was
+made on release 1.0's (``flow/eco3.mk``). ``make eco3-count`` counts the netlist
+difference against ECO 2's by cell function, holds it against the free spares within the
+spare plan's reach of the changed modules and stops unless all layers are needed. ``make
+eco3`` then runs the ECO 1 stage's scripts on ECO 2's database with every cell of release
+1.2 held. A spare that ECO 2 used goes only where the patch leaves its output unloaded,
+and a free spare takes the place of a new cell of its own kind only within 10 um of it,
+with another such spare left in its cluster. ``make eco3-reach`` measures the reach of
+the spares that are left, and ``make eco3-except`` writes the frozen table's except list
+for ``signoff/touladi_eco3.toml``, which must be written again after the edit whenever
+the patch changes.
+
+The worst setup path of release 1.2 runs from the Y comb canceller's ``settings[4]`` to
+``step[15]`` with 0.023 ns to spare. ECO 3 changes the step's next value, so the stage copies
+that whole cone. With the whole loop update in cycle 7 the copy, placed among the held cells,
+stayed 0.54 ns short after the repairs, so the RTL registers the learned rate and the integral
+term a cycle early, and the layout then kept 0.35 ns (runs/eco3.rst).

@@ -698,10 +698,16 @@ Timing in the RTL
 
 ``loop_sum`` and ``slope_sum`` are final after cycle 8 of the set in which ``wrapped`` rises,
 and the lag is needed at cycle 7 of the next set, about 4,500 cycles later. The normalization
-therefore runs sequentially in the cycles after cycle 8 of that set, with the clock gate held
-open until it has finished, and ``lag`` holds its result. The lock detector and the
-gains need only shifts, adders and comparators within cycle 7, so no path runs over more
-than one clock cycle and no timing exception is added.
+therefore runs in the cycles after cycle 8 of that set, with the clock gate held open while
+it runs (``normalizing``): while ``slope_sum[25:15]`` is not zero both sums shift right by one
+bit, which takes ``p - 14`` cycles (0 to 11), and one more cycle forms ``lag``, so it is done
+by cycle 20. The lag, the gear and ``rate`` then hold until the next step update, so the
+learned rate and the integral term are registered in cycle 6 (``rate_loop``, 28 bits, and
+``integral_early``, 17 bits). Cycle 7 then only adds them to the step, clamps, compares and
+clears ``rate`` on a clamp. In the first layout with all of it in cycle 7, the path from
+``settings`` through the gear's shifts, the rate, the step sum and the clamp back to ``rate``
+missed the clock by 0.54 ns (runs/eco3.rst). No path runs over more than one clock cycle and
+no timing exception is added.
 
 Coarse period measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
