@@ -47,10 +47,13 @@ Make targets
    ``eco1``                     ECO 1 on the release 1.0 layout (release 1.1)
    ``spares``                   the spare cells on ECO 1's layout (the spare base)
    ``eco2``                     ECO 2 on the spare base, in metal alone (release 1.2)
+   ``eco3``                     ECO 3 on the ECO 2 layout, on all layers (``ECO3_PATCH``
+                                names the patch, ``eco/eco3.patch`` by default)
    ``signoff``                  all four layouts, their sign-off, the project's checks and the
                                 hand-off (below)
    ``spares-checks``            the project's checks on the spare base
    ``eco2-checks``              the project's checks on the ECO 2 layout
+   ``eco3-checks``              the project's checks on the ECO 3 layout
    ``handoff``                  the hand-off views of the ECO 2 layout, written and read back
    ``handoff-eco1``             the same for release 1.1
    ``handoff-release``          the same for release 1.0
@@ -60,6 +63,8 @@ Make targets
    ``eco1-carrier-runs``        the same on the ECO 1 copy
    ``spares-picture``           the spare base with the spares picked out
    ``eco2-picture``             the ECO 2 layout with the used spares picked out
+   ``eco3-picture``             the ECO 3 layout with the added cells and the spares it
+                                took picked out
    ===========================  ==============================================================
 
 ``make signoff`` builds all four layouts and runs the sign-off command on the four
@@ -89,6 +94,6 @@ Folder              Contents
 ``tools/``          everything specific to the synthesis, layout, simulation
                     and equivalence tools
 ``runs/``           run table and records
-``eco/``            ECO 1 and ECO 2: the patches to the release sources and
-                    the design descriptions of the patched copies
+``eco/``            ECO 1, ECO 2 and ECO 3: the patches to the release sources
+                    and the design descriptions of the patched copies
 ==================  ==========================================================
