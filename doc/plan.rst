@@ -459,3 +459,54 @@ signal layers. The contacts, TopMetal1, TopMetal2, their vias and every base lay
 are. The goals of ``signoff/touladi_eco2.toml`` follow from the patch: no cell added, removed,
 moved or resized, and at most 340 nets rerouted, which is twice the 170 nets whose pins change,
 so that the router may reroute one neighbour for each.
+
+ECO 3 on the release 1.2 layout
+-------------------------------
+
+ECO 3 (comb canceller specification, ECO 3: normalized loop with gears, lock and restarts) is
+made on ECO 2's final database, on all layers, as ECO 1 was made on release 1.0's. The netlist
+difference of the ECO 3 copy's synthesis against ECO 2's decided it. ``make eco3-count``
+counts the growth by cell function in the changed modules (the three comb cancellers, their
+clock gates and the register file) and holds it against the unused spares within 98.6 um of
+those modules' cells:
+
+.. table:: Netlist difference of ECO 3 against the spares within reach
+
+   =====================  ======  ======  ======  ===========
+   Cell function          ECO 2   ECO 3   Growth  Free spares
+   =====================  ======  ======  ======  ===========
+   Flops                  2,433   2,931   498     24
+   MUX2                   18      17      -1      76
+   NAND, NOR, AND, OR     15,698  19,120  3,422   467
+   XOR, XNOR              1,767   2,395   628     52
+   Buffers, inverters     3,607   3,844   237     255
+   =====================  ======  ======  ======  ===========
+
+The 498 new flops alone are twenty times the free spare flops within reach, so the change
+cannot be made in metal. The stages are ECO 1's, with three differences. Every cell of
+release 1.2 keeps its place and size, the unused spares among them, which stay tied, and the
+12 spares that ECO 2 used for the Y and Z steps leave with the logic that they served, since
+the register file's read path is copied from the patched netlist, which takes the steps
+without them. New flops join a leaf buffer of
+their comb's gated clock that has room, or a new leaf buffer where none near them has, fed
+from the net that feeds the leaf buffers or, where that is full too, through a new buffer
+from the net above, so that the new leaf sits at the depth of the others. And the new flops
+are stitched into the chains of their own clock group one group after another in turn, so
+that the six chains stay within 5% while they grow.
+
+Goals of ECO 3, fixed before its first sign-off run and checked by the sign-off as goals of
+``signoff/touladi_eco3.toml``:
+
+- No cell of release 1.2 moves or changes size (``cells_moved`` and ``cells_resized`` at
+  most 0).
+- Cells added (``cells_added``): at least the 15,931 cells of the difference (15,433 copied
+  cone cells and 498 new registers), and at most 25% more (19,913), for the clock leaves and
+  the repair of timing, hold, slew and capacitance, as for ECO 1. Synthesis builds the comb
+  cancellers' logic anew, so the difference copies nearly all of it, not only the new loop.
+- Cells removed (``cells_removed``): at least the 11,741 cells that no longer drive a
+  register or an output of the patched design (the 12 spares above among them), and at most
+  25% more (14,676).
+
+The ECO adds logic to a die whose size is fixed, so the utilization of the free area rises
+from release 1.2's 57.4% and can pass the plan's 60% (Floorplan). That is a known limit of
+ECO 3, not a reason to move cells of release 1.2.
