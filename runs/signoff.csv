@@ -41,6 +41,20 @@ touladi_eco2,setup_slack_ns,0.02339
 touladi_eco2,synth_cells,61981
 touladi_eco2,timed_endpoints,97641
 touladi_eco2,wire_length_um,3.57672e+06
+touladi_eco3,bench_engine_cycles,134
+touladi_eco3,cell_area_um2,1.46951e+06
+touladi_eco3,core_area_um2,4.22845e+06
+touladi_eco3,die_area_um2,7.7284e+06
+touladi_eco3,excepted_endpoints,63807
+touladi_eco3,exceptions,31
+touladi_eco3,hold_slack_ns,0.118094
+touladi_eco3,max_delays_ns,53.68
+touladi_eco3,period_ns,8.68
+touladi_eco3,power_mw,5.61605
+touladi_eco3,setup_slack_ns,0.354644
+touladi_eco3,synth_cells,66281
+touladi_eco3,timed_endpoints,101626
+touladi_eco3,wire_length_um,3.85017e+06
 touladi_spares,bench_engine_cycles,134
 touladi_spares,cell_area_um2,1.38887e+06
 touladi_spares,core_area_um2,4.22845e+06
