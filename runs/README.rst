@@ -107,6 +107,22 @@ with the runs that give them, are kept in ``releases.rst``.
    e10   ccdf7bc  record, s10 ECO 2         +0.023    0.00      +0.125      n/a         n/a    1,388,871      ``eco2.rst``
    e11   ccdf7bc  record, s10 spares        +0.033    0.00      +0.125      n/a         n/a    1,388,871      ``eco2.rst``
    v10   58eaa2a  release run, s10 ECO 2    +0.023    0.00      +0.125      n/a         0      1,388,871      ``eco2.rst``
+   d1    920200e  extra DRC rules, s11      n/a       n/a       n/a         n/a         0      n/a            ``eco3.rst``
+   t17   2bc3823  model, ECO 3 design A     n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   t18   2bc3823  model, ECO 3 design B     n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   t19   2bc3823  model, ECO 3 design C     n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   t20   2bc3823  model, ECO 1 same cases   n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   t21   2bc3823  model, hum level          n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   t22   2bc3823  model, ramps 14 s         n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   t23   2bc3823  model, five draws         n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   t24   2bc3823  model, comb unit cases    n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   b20   2bc3823  comb unit bench, ECO 3    n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   e12   65d0adc  ECO 3 stage, GDS          +0.355    0.00      +0.118      n/a         0      1,469,510      ``eco3.rst``
+   e13   fc508bf  sign-off, e12             +0.355    0.00      +0.118      n/a         0      1,469,510      ``eco3.rst``
+   e14   fc508bf  record, e12               +0.355    0.00      +0.118      n/a         n/a    1,469,510      ``eco3.rst``
+   c15   fc508bf  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   m15   7bc2dee  comb unit bench, mutant   n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   b21   7bc2dee  comb unit bench, ECO 3    n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -157,4 +173,10 @@ ECO 2, which are the same, since ECO 2 adds no cell. v9 and v10 are release runs
 check passed, and e10 and e11 the recording runs that wrote the record rows of ECO 2 and
 the spare base. s11 is release 1.2's fresh-clone ``make signoff``; its row gives the ECO 2
 layout's figures (the spare base read +0.033 ns of setup), and its layouts are
-byte-identical in netlist and DEF to s10's. h11 is the hand-off of s11's ECO 2 layout.
+byte-identical in netlist and DEF to s10's. h11 is the hand-off of s11's ECO 2 layout. d1 ran the kit's extra DRC rules once on s11's ECO 2 layout,
+with none flagged outside the kit's cells. t17 to t24 are the model runs of ECO 3's loop
+(designs A and B were model states that the record describes but the patch does not keep),
+b17 to b21 the comb unit bench on the ECO 3 RTL after each change of it, and m15 that bench on
+the RTL with the surviving mutant's line changed. e12 is the ECO 3 stage on ECO 2's final
+database (its WNS and hold are the sign-off's extraction of the repaired layout), e13 its
+sign-off, e14 the run that wrote its record rows and c15 CI on a clean clone.

@@ -81,3 +81,108 @@ windows of up to 0.18 at 49.5 Hz), the 1.6 s for a 0.05 Hz jump up at 49.5 Hz (1
 a quarter of the hum, and ECO 1's settling at a constant 49.5 Hz (2.42 s against 2.02 s) and
 after the procedure written again (1.84 s against 1.63 s). These are pending rows and known
 limits of ECO 3.
+
+Review (V1 to V16)
+------------------
+
+A reviewer with no part in the loop worked the cases of the change through the specifications
+and the model and reported sixteen faults (design review, Review of ECO 3). The high ones were
+figures taken to the end of short runs (V1), a mean restart that missed a 1 Hz jump on Y at
+60.5 Hz (V2), a release 1.2 host that settles later at 49.5 Hz (V3) and a lock bit that set on
+an axis without hum or without a fundamental (V4). V2, V4, V6 and V9 changed the model and the
+RTL, V1 the way the runs are measured, and the rest the texts. V3 and the drift limit V12 stand
+as pending rows.
+
+RTL and bench (b17 to b20)
+--------------------------
+
+The RTL of the ECO 3 copy matched the model set by set in all 21 comb unit cases of ECO 2's
+bench, and then in all 27 once the drift, jump, strap and hum-level cases were added, with the
+lock bit compared too (b17, b19 and b20, each after a change of the RTL). The sign-off's mutants
+(c15) left one survivor in ECO 3's logic, a gear that no longer steps down after a quarter bin of
+lag, which no case reached. The case onset495, a ramp of 0.01 Hz/s that starts in the top gear,
+finds it at 19,493 sets that differ (m15, the RTL with that line changed), and all 28 cases match
+on the unchanged RTL (b21). Every new case but onset495 fails on the ECO 1 loop and passes on
+ECO 3, and onset495 judges the lock and the final step, not the hum. The bench still ends ``COMB UNIT FAIL`` on acquire495 and
+carrier505, as ECO 1 did, and now also on procedure495 (0.124 against 0.1 from 2.02 s).
+
+.. table:: New comb unit cases on the ECO 3 RTL (b20, the bench's own signal without carrier)
+
+   ==========  ======================================  ===========  ==========  ================
+   Case        What happens                            ECO 1 model  ECO 3       Limit
+   ==========  ======================================  ===========  ==========  ================
+   drift495    49.5 Hz rising 0.0015 Hz/s              0.231        0.069       0.1 from 1 s
+   quarter495  the same at a quarter of the hum        0.346        0.070       0.1 from 1 s
+   four495     the same at four times the hum          0.228        0.069       0.1 from 1 s
+   jump495     49.50 to 49.55 Hz at 1 s                never        0.40 s      1.6 s
+   jump605     60.5 to 61.5 Hz at 1 s                  never        0.60 s      3.0 s
+   strap495    wrong strap corrected at 1 s            never        0.40 s      1.0 s
+   onset495    0.01 Hz/s from 1.2 s, in the top gear   n/a          lock held,  lock, 0.002 bin
+                                                                    0.00011
+   ==========  ======================================  ===========  ==========  ================
+
+The top-level bench reads the three steps through MAINS_AXIS 0 to 3 in both mains runs and the
+carrier run, checks that the lock bits read 0 in the first 16 periods, while the signal path is
+held and in the first frame after its release, and waits in the 60.5 Hz run until all three
+set (324 ms after the release). Waiting in the 49.0 Hz run too, where Z locks after 641 ms,
+would add about 17 s to the bench's 40 s, so that run leaves the option out, and so does the
+list for a 1 Hz jump (``+mains_jump_hz``) and a relock after a signal-path reset
+(``+relock``), which passed when run once outside it. All runs ended BENCH PASS.
+
+Layout (e12)
+------------
+
+``make eco3-count`` on the ECO 3 copy decided all layers: the changed modules grow by 498 flops,
+3,422 NAND, NOR, AND and OR cells and 628 XOR cells, against 24, 467 and 52 free spares of those
+kinds within the plan's reach (specification, ECO 3 on the release 1.2 layout). The stage then
+ran on ECO 2's final database three times:
+
+- The first run stopped in the edit: the gated clock trees of the comb cancellers had no net
+  with room for another leaf buffer. A new buffer one level up now takes the new leaf.
+- The second ran through, but left 46 new flops of the X comb out of the chains, because taken
+  group by group the first group's chains ran past the balance of 5% before the others grew,
+  and the closing round ended at -0.813 ns of setup (the sign-off's extraction of the repaired
+  layout read -0.537 ns, 87 endpoints). The worst path ran from the X comb's ``settings[5]``
+  through the gear's shifts, the learned rate, the step sum and the clamp back to ``rate``, 55
+  cells in one cycle. The flops are now stitched one group after another in turn, and the RTL
+  registers the learned rate and the integral term in cycle 6 (45 flops an axis).
+- The third (e12) is the layout of release 1.3.
+
+.. table:: ECO 3 layout, e12 against release 1.2
+
+   =============================  ===========================  ===============================
+   Figure                         Release 1.2 (s11)            ECO 3 (e12)
+   =============================  ===========================  ===============================
+   Cells added, removed           n/a                          17,513, 11,741 (goals 19,913,
+                                                               14,676)
+   Cells of release 1.2 moved,    n/a                          0, 0
+   resized
+   Registers new, changed         n/a                          498, 558
+   Clock leaf buffers added       n/a                          75
+   Spares in use                  79                           104 (37 taken for new cells,
+                                                               12 of ECO 2's left)
+   Nets rerouted by the edit      209                          19,468
+   Setup, sign-off extraction     +0.023 ns                    +0.355 ns (closing round)
+   Hold                           +0.125 ns                    +0.118 ns (closing round)
+   Router DRC, antennas           0, 0                         0, 0
+   Utilization of the free area   57.4%                        60.8% (open)
+   Chains                         1,988 to 2,045 (2.8%)        2,081 to 2,128 (2.2%)
+   Group gaps, slow / fast        4.93 / 3.15 ns               4.80 / 3.13 ns
+   Skew within a group            0.21 ns                      0.31 ns (slow)
+   Hold buffers                   1.90%                        1.87%
+   Shift IR, VDD / VSS            11.88 / 11.24 mV             12.50 / 11.88 mV
+   Scan shift, reset              24 of 24, 0 of 11            24 of 24, 0 of 11
+   =============================  ===========================  ===============================
+
+The worst path of release 1.2, from the Y comb's ``settings[4]`` to ``step[15]``, is part of the
+copied cone, and with the registers of cycle 6 it now keeps +0.355 ns at the sign-off's
+extraction of the repaired layout. Utilization rises to 60.8% against the plan's 60%: synthesis
+builds the comb cancellers anew, so the stage copies 15,433 cone cells for 11,741 removed, and
+the die cannot grow in an ECO. It stands as the pending row ``eco3-checks:utilization``.
+
+The spares' reach was measured again (``make eco3-reach``). On release 1.2 already, 106 logic
+cells lay beyond 98.6 um of a free AND-OR spare and 855 beyond a free inverter, and ECO 3's new
+cells, which stand where the plan placed no spares of their kind, add 1,536 beyond a free MUX2,
+2,101 beyond a free XOR and 670 beyond a free buffer. The population no longer serves every
+logic cell within the plan's reach, so a later metal-only fix on the comb cancellers finds fewer
+spares near it.
