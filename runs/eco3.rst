@@ -186,3 +186,30 @@ cells, which stand where the plan placed no spares of their kind, add 1,536 beyo
 2,101 beyond a free XOR and 670 beyond a free buffer. The population no longer serves every
 logic cell within the plan's reach, so a later metal-only fix on the comb cancellers finds fewer
 spares near it.
+
+Sign-off (e13, e14) and CI (c15)
+--------------------------------
+
+The full sign-off of ``signoff/touladi_eco3.toml`` on e12 (e13, 48 min, run before the pending
+row of its mutant score was written) passed 30 checks and failed only ``mutants``: goals 6 of 6
+(17,513 cells added, 11,741 removed, none moved or resized, 32,867 nets rerouted by its count),
+frozen 7 of 7, equivalence 6 of 6, RTL 7 of 7, bench 16 of 16 (55 s under load), coverage (96.3%
+of lines, 95.8% of branches), timing 57 of 57 (setup +0.355 ns, hold +0.118 ns), DRC 3 of 3,
+LVS 26 of 26, IR drop 0.107% (1.28 mV), power 5.62 mW, and the record of e14, which had written
+the configuration's rows first. Mutants over all modules caught 23 of 30 (76.7%, bar 85%) and
+control mutants 75% (bar 70%), with the same survivors as CI's run on a clean clone (c15,
+27.6 min, which failed on that check alone): survivor 1 in ECO 3's gear logic and release 1.2's
+other six (pending row ``touladi_eco3:mutants:all``).
+
+::
+
+   FAIL  mutants      3 of 4 items passed, 2903 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL touladi_eco3 (not signed off): 30 passed; failed: mutants
+
+The ECO 1 stage's scripts, generalized for ECO 3, were run once more on release 1.0's database
+in a copy of s11's build, and gave ECO 1's final DEF and netlist byte for byte. Not yet run:
+the kit's extra DRC rules on e12 (d2, started beside e13), the hand-off of e12's views, and the
+fresh-clone ``make signoff`` and release run that make release 1.3.
