@@ -239,3 +239,12 @@ test-spare-reach:
 	@grep '^spare reach on no inverter' $(ECO3_DIR)/cases/reach.log
 	@if grep -q '^spare reach on no inverter .*does not serve.*beyond reach of a free inverter' $(ECO3_DIR)/cases/reach.log; then \
 	  echo "$@: PASS, the bad case failed"; else echo "$@: FAIL, the bad case was not caught"; exit 1; fi
+
+# The carrier runs of the top-level bench on the patched copy, for a host that writes 0x00D5 once
+# at the release and the loop's gears do the rest
+.PHONY: eco3-carrier-runs
+ECO3_CARRIER_PROCEDURE ?= +comb_cfg1=00D5 +comb_ms1=1 +acquire_ms=2100
+eco3-carrier-runs: eco3-src
+	$(MAKE) --no-print-directory carrier-runs CARRIER_DESIGN=eco/eco3_design.json CARRIER_DIR=$(ECO3_DIR)/carrier \
+	  CARRIER_PROCEDURE="$(ECO3_CARRIER_PROCEDURE)"
+

@@ -187,6 +187,25 @@ cells, which stand where the plan placed no spares of their kind, add 1,536 beyo
 logic cell within the plan's reach, so a later metal-only fix on the comb cancellers finds fewer
 spares near it.
 
+Carrier runs (b22)
+------------------
+
+``make eco3-carrier-runs`` ran the top-level bench's two carrier runs on the ECO 3 copy for a
+host that writes 0x00D5 once at the release and nothing after, with the hum read from 2.1 s as
+for ECO 1 (b14):
+
+.. table:: Hum left with the workload carrier from 2.1 s, ECO 1 under its procedure and ECO 3
+
+   ===============  ======================  ======================  ===========
+   Run              ECO 1 (b14)             ECO 3 (b22)             Bit errors
+   ===============  ======================  ======================  ===========
+   carrier_low      0.038, 0.036, 0.015     0.077, 0.072, 0.014     0 of 4,075
+   carrier_high     0.052, 0.038, 0.022     0.038, 0.034, 0.025     0 of 4,044
+   ===============  ======================  ======================  ===========
+
+Both runs pass. At 49.5 Hz X and Y leave about twice ECO 1's figure, as the model's slower
+settling at that frequency predicts (pending row ``eco3-model:steady``).
+
 Sign-off (e13, e14) and CI (c15)
 --------------------------------
 
