@@ -185,7 +185,9 @@ cells lay beyond 98.6 um of a free AND-OR spare and 855 beyond a free inverter, 
 cells, which stand where the plan placed no spares of their kind, add 1,536 beyond a free MUX2,
 2,101 beyond a free XOR and 670 beyond a free buffer. The population no longer serves every
 logic cell within the plan's reach, so a later metal-only fix on the comb cancellers finds fewer
-spares near it.
+spares near it. The count's and the reach's failing cases (``make test-eco3-count
+test-spare-reach``: a patch that fits the spares must decide metal only, and a layout with every
+inverter spare taken must not serve) both failed as they should on e12's build.
 
 Carrier runs (b22)
 ------------------
