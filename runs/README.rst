@@ -126,6 +126,7 @@ with the runs that give them, are kept in ``releases.rst``.
    c16   f94097f  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
    b22   f94097f  carrier runs, ECO 3       n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
    h12   f94097f  hand-off, e12 layout      n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   c17   537ee81  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -182,4 +183,4 @@ with none flagged outside the kit's cells. t17 to t24 are the model runs of ECO 
 b17 to b21 the comb unit bench on the ECO 3 RTL after each change of it, and m15 that bench on
 the RTL with the surviving mutant's line changed. e12 is the ECO 3 stage on ECO 2's final
 database (its WNS and hold are the sign-off's extraction of the repaired layout), e13 its
-sign-off, e14 the run that wrote its record rows, c15 and c16 CI on a clean clone (c15 failed on the mutant score before its pending row, c16 passed), b22 the carrier runs on the ECO 3 copy and h12 the hand-off of e12's views.
+sign-off, e14 the run that wrote its record rows, c15 to c17 CI on a clean clone (c15 failed on the mutant score before its pending row, c16 and c17 passed), b22 the carrier runs on the ECO 3 copy and h12 the hand-off of e12's views.

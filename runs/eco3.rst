@@ -237,5 +237,11 @@ shift 12.50 mV). Its 1,319 unannotated drivers are the 44 port nets and 1,275 dr
 unloaded nets, the unused spares' outputs and the idle memories' among them.
 
 The ECO 1 stage's scripts, generalized for ECO 3, were run once more on release 1.0's database
-in a copy of s11's build, and gave ECO 1's final DEF and netlist byte for byte. Not yet run:
-the fresh-clone ``make signoff`` and the release run that make release 1.3.
+in a copy of s11's build, and gave ECO 1's final DEF and netlist byte for byte.
+
+The kit's extra DRC rules ran to completion once on release 1.2's layout (d1, the sign-off's
+``drc`` with ``extra_rules`` on in a configuration copied outside ``signoff/``, 54 min): 3 of 3
+items passed, with 795 markers inside the kit's black boxes, where a bond pad meets its I/O
+cell, left uncounted. The same run on e12 (d2, started at the same time as e13 with two jobs)
+had not finished after 110 minutes, when this record was written, so its result is not given.
+Not yet run: the fresh-clone ``make signoff`` and the release run that make release 1.3.
