@@ -174,8 +174,9 @@ clocks, and a write of 0x0003 to IRQ_MASK is the 24-bit word 0x040003.
 The request reaches the core through a two-flop synchroniser and is answered
 within 9 core cycles (78 ns). The answer must be back by the 15th rising edge,
 which leaves 7 SCK periods (350 ns at 20 MHz), so any SCK rate up to 20 MHz
-works. If the core clock is stopped, or the core is held in reset, the
-turnaround ends without an answer and the frame returns 0x0000.
+works. The SPI port needs the core clock, and the host makes no access while
+it is stopped. A frame made then, read or write, may return 0x0000 or an
+earlier answer, and may be carried out, or lost, when the clock restarts.
 
 .. list-table:: SPI timing
    :header-rows: 1
@@ -550,7 +551,17 @@ value in the range of CTRL.MAINS60. It clears when that lag reaches 1 bin, when 
 measurement reloads the step, when the step has stayed on a limit of its window for 4
 periods (tracking shifts 11 to 15), when the coarse value lies outside the range, when a
 period brings no usable hum, and on any restart (a change of CTRL.MAINS60, a signal-path
-reset or ``rst_n``). With a tracking shift of 15 the lag no longer moves the bit, but the
+reset or ``rst_n``). The lag is measured only within the detector's range of about 2 bins,
+and a larger lag can read as a small one of either sign. After a larger error, such as a
+jump of the mains beyond the window, the bit therefore clears only when the step has stayed
+on a limit of its window for 4 periods (tracking shifts 11 to 15) or when the coarse
+measurement reloads the step, up to about seven mains periods after the jump. After the hum
+stops, the bit clears once the template has decayed below the floor of usable hum (a slope
+sum of 4,096 in a period), or earlier on a lag of 1 bin. The template falls by
+``1 - 2^-n`` a period, so from the workload's hum this takes at most about 35 periods at
+template gain 2^-3 (0.7 s at 50 Hz) and 150 at 2^-5 (3 s). At 0x0030 the template holds
+only the last period's noise, and the bit then clears on the first lag of 1 bin that the
+noise gives, or at once if that noise lies below the floor. With a tracking shift of 15 the lag no longer moves the bit, but the
 other events still clear it. It reads 0 while the signal path is in reset. An axis whose
 fundamental is too weak for the coarse measurement never shows lock. A bit that stays 0 for
 more than two seconds while hum is present means that the axis does not hold the mains (for
@@ -565,8 +576,9 @@ ECO 3).
 
 Without a carrier, for bring-up and tests, 0x0030 (template gain 1, tracking shift 3)
 acquires fastest, as in release 1.0. Tracking shifts below 11 move the step every set
-with the released window, and the hum left is under a tenth from 104 ms (comb canceller
-specification, ECO 1: integrating fine loop). At template gain 1 the comb output holds
+with the released window, and the hum left is under a tenth from 104 ms on every axis
+whose filtered fundamental crosses zero at least one way (comb canceller specification,
+ECO 1: integrating fine loop, and Known limits of ECO 3). At template gain 1 the comb output holds
 the carrier of the last period as well, so 0x0030 is not used while a carrier is
 received.
 
@@ -721,7 +733,9 @@ and count, the SPI port and every register. Symbols decided before the reset
 stay in the buffer and can be read during and after it. ADC words keep
 arriving and are read out of the FIFO and discarded while the reset is held.
 After release the signal-path memories are swept to zero as after ``rst_n``,
-with STATUS.CLEARING high, and processing restarts at the next X word.
+with STATUS.CLEARING high, and processing restarts at the next X word that the
+sample router takes from the ADC FIFO. The capture can have taken that word up to
+two ADC periods (650 ns) before the release takes effect.
 
 Any length of one core cycle or more resets the signal path completely,
 because every flop of the signal path has an asynchronous reset and the

@@ -389,7 +389,13 @@ so is the window except in gear 0.
 
 The detector sum of a period is ``u S`` for a lag of ``u`` bins, where ``S`` is the sum of
 ``|t1 - t0|`` over the period, so dividing by ``S`` removes the in-band hum level from both
-paths (Known limits of ECO 1). We sum ``|slope|`` next to ``loop_sum`` and divide by a
+paths (Known limits of ECO 1). This holds for lags up to about 1 bin and the sum follows
+the lag within the detector's range of about 2 bins. The in-band harmonics near the carrier
+repeat every 5 to 21 bins (8 at 3.2 kHz), so a larger lag folds back and can read as a
+small lag of either sign. After a 1 Hz jump, for example, the template falls about 8 bins
+further behind each period. Such an error is found by the window limit (``pinned``, 4
+periods) or by the coarse measurement, which reloads the step within about seven periods,
+and not by the lag. We sum ``|slope|`` next to ``loop_sum`` and divide by a
 power of two close to ``S``, which keeps the gain within -25 % and +12.5 % of the exact
 quotient and needs no divider.
 
@@ -692,6 +698,10 @@ Known limits of ECO 3
   against release 1.2's 1.63 s. The comb unit case procedure495 reads 0.124 from 2.02 s
   against its limit of 0.1 (ECO 1: 0.075).
 - A quarter of the workload's in-band hum settles in no case, with either loop.
+- An axis whose offset is larger than its filtered fundamental never crosses zero past the
+  128 LSB hysteresis, so its coarse measurement gets no value, its step stays where reset
+  put it and most of its hum stays (0.5 to 1.4 of it from 104 to 116 ms at 0x0030). The
+  hum figure with hum alone covers only axes that cross zero at least one way.
 
 Timing in the RTL
 ^^^^^^^^^^^^^^^^^
@@ -1283,7 +1293,9 @@ at most 0.088 at 100 ms and at most 0.062 from 104 ms at 60.5 Hz. The worst sing
 was 0.169 at 100 ms and at most 0.113 from 104 ms, on the axis with one polarity. The
 hum left is therefore specified under a tenth of its input over the three axes, and
 under 0.15 on each axis, from 104 ms after the signal path starts, at 0x0030 with hum
-alone at either strap. Before spans needed both polarities the first coarse value
+alone at either strap, on every axis whose filtered fundamental crosses zero past the
+128 LSB hysteresis at least one way (an axis that never crosses is a known limit of
+ECO 3). Before spans needed both polarities the first coarse value
 came about half a period earlier, and the testbench's 49.0 Hz run measured at 84 ms.
 
 With template gain 1 the comb output holds the carrier of the previous period as well as

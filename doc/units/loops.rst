@@ -32,7 +32,9 @@ combiner and the 7.5-sample group delay of the image low-pass). With the default
 loop gain is about 0.05 radian per radian and sample at a magnitude of 8,000, so the delay costs about
 0.6 radian of phase at the crossover. At 13,600 the loop still settles without cycle slips. Lowering
 kp by one doubles the gain and should be avoided. ``carrier_offset`` is ``S[31:16]``, so one LSB is
-0.39 Hz (30 Hz reads 76 or 77).
+0.39 Hz. The integrator moves with every phase error, so the figure is the mean of many
+reads (30 Hz averages 76.8), and single reads move by a few LSB around it (-126 to -131
+around -128 for a clean carrier 50 Hz below CARRIER_STEP).
 
 The lock detector averages ``m = |I| - |Q|`` as ``L += (m - L) >> 7`` (128 samples, 5 ms). Lock is
 asserted when ``L > T * 64`` and released when ``L < T * 32``, where ``T = lock_cfg[7:0]``. In FSK mode
@@ -43,7 +45,7 @@ Timing loop
 -----------
 
 A 24-bit timing NCO, in which one symbol is 2^24, advances by ``(symbol_step << 8) + adjust`` on every
-sample, clamped to the range 2^16 to 2^23 - 1. The step must stay below 0x8000 (6.4 kbaud) so that
+sample, clamped to the range 2^16 to 2^23 - 1. The step must stay below 0x8000 (12.8 kbaud) so that
 at most one half-symbol crossing falls between two samples. Each change of phase bit 23 is a crossing.
 It is an on-time crossing when the phase wraps and a mid crossing otherwise. The fractional
 position ``mu = 1 - residual / step`` (14 fraction bits) is found by a 14-cycle restoring divider
@@ -126,6 +128,12 @@ BPSK, 13,600, +50 Hz, offset 0.6 symbol     2.5 ms           9 symbols      0
 FSK, 8,000, +30 Hz                          2.0 ms           2 symbols      0
 FSK, 4,500, -30 Hz                          3.6 ms           35 symbols     0
 ==========================================  ===============  =============  ======
+
+These times are for the loops alone, from a signal at the combiner's output. At the chip's pins
+the carrier also passes the front end, the comb cancellers and the combiner, whose weights and
+gain settle over its 256-sample history. With every register at its reset value, BPSK at 2,000
+baud with 1,500 to 6,500 LSB on the strongest axis and up to 50 Hz of carrier offset brings
+both locks within 8 to 15 ms of the carrier's start at the pins.
 
 Ports
 -----
