@@ -119,3 +119,33 @@ The worst setup path of release 1.2 runs from the Y comb canceller's ``settings[
 that whole cone. With the whole loop update in cycle 7 the copy, placed among the held cells,
 stayed 0.54 ns short after the repairs, so the RTL registers the learned rate and the integral
 term a cycle early, and the layout then kept 0.35 ns (runs/eco3.rst).
+
+ECO 4
+=====
+
+ECO 4 mends three faults of the functions, each at its cause: the FSK carrier lock took the
+average of ``|I| + |Q|``, which the combiner's gain control holds whatever its input, so it
+was up on noise; the comb cancellers' templates replayed their share of a carrier after it
+stopped, and the locks stayed up on the replay; and SNAP_X, SNAP_Y and SNAP_Z took each axis's
+value as it came while ARM was set, so a cancel before the Z value left a mixed record. Its
+patch ``eco4.patch`` is a unified diff against the ECO 3 copy, written with ``git diff``:
+
+- ``rtl/comb_canceller.sv``: the stop flush (comb canceller specification, ECO 4: stop flush).
+- ``rtl/gardner_timing.sv`` and ``rtl/costas_loop.sv``: the FSK presence measure and its
+  average as the carrier lock in FSK; ``rtl/touladi_core.sv``: their wiring, and the timing
+  lock ANDed with the carrier lock (carrier, timing and decision loops specification).
+- ``rtl/reg_file.sv``: the capture registers of X and Y, so that the four snapshot registers
+  change together.
+- ``model/``: the same rules in the reference model, ``model/stop_experiment.py`` (carrier
+  bursts that stop, with and without the flush) and ``model/presence_experiment.py`` (FSK
+  noise and signals).
+- ``tests/``: the comb unit case stop505, the loop unit bench's FSK noise and FSK stop cases,
+  the host unit bench's cancel and re-arm before Z, and the chain vectors regenerated.
+- ``tb/``: the top-level bench's runs fsk_noise, carrier_stop and snap_cancel, each of which
+  fails on the ECO 3 copy.
+
+``make eco4-src`` applies the four patches to ``build/eco4/src``, ``make eco4-synth``
+synthesizes the copy, and ``eco4_design.json`` is its design description, which
+``signoff/touladi_eco4.toml`` names. The change adds 507 flops and about 10,000 copied cone
+cells, far more than the free spares, so ``make eco4`` makes it on all layers on ECO 3's final
+database with the stages of ECO 3 (``flow/eco4.mk``), every cell of ECO 3's layout held.

@@ -79,6 +79,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--release", required=True, help="synthesis netlist of the start (ECO 2)")
     parser.add_argument("--patched", required=True, help="synthesis netlist of ECO 3")
+    parser.add_argument("--labels", nargs=2, default=["ECO 2", "ECO 3"], help="names of the start and of the ECO in the table")
     parser.add_argument("--patch", required=True, help="patch description from eco1_diff.py")
     parser.add_argument("--layout", required=True, help="netlist of the start layout")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the start layout")
@@ -198,7 +199,7 @@ def main():
     lines.append(f"Changed modules: {' '.join(sorted(changed_modules))}")
     lines.append(f"Free spares counted within {reach} um of the changed modules' cells ({len(module_cells)} cells)")
     lines.append("")
-    lines.append(f"{'function':20s} {'ECO 2':>8s} {'ECO 3':>8s} {'growth':>8s} {'free':>6s} {'copied':>7s}  (changed modules)")
+    lines.append(f"{'function':20s} {args.labels[0]:>8s} {args.labels[1]:>8s} {'growth':>8s} {'free':>6s} {'copied':>7s}  (changed modules)")
     for f in FUNCTIONS:
         lines.append(f"{f:20s} {counts['release'][1][f]:8d} {counts['patched'][1][f]:8d} {growth[f]:8d} {free[f]:6d} {copied[f]:7d}")
     whole_release = sum(counts["release"][0].values())

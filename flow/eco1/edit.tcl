@@ -481,7 +481,8 @@ proc locations {} {
 set mean_places [locations]
 hold_start
 # New cells among the locked cells of the release
-set eco1_place_density 0.75
+# A later ECO on a fuller die may let the new cells pack closer to their neighbours
+set eco1_place_density [expr {[info exists ::env(ECO_PLACE_DENSITY)] ? $::env(ECO_PLACE_DENSITY) : 0.75}]
 global_placement -incremental -skip_routability -density $eco1_place_density -random_seed $place_seed
 release_start
 set spread_places [locations]
