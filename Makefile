@@ -413,18 +413,18 @@ picture-routed: $(FINAL_DEF)
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)
 
-# Whole sign-off: the release layout from a clean checkout, ECO 1 on it, the spare base and ECO 2 on
-# that, ECO 3 on ECO 2 and ECO 4 on ECO 3, the sign-off command on ECO 4's layout, which is the chip,
-# the project's checks on it, then its hand-off views and their read-back. The earlier layouts are
-# built as the start of the next and are no longer signed off here: make signoff-earlier signs them
-# off as the release 1.2 records did, at most SIGNOFF_PARALLEL at once, since a sign-off run of this
-# design holds about 10 GB (four side by side ran out of memory on a 47 GB machine).
+# Whole sign-off: from a clean checkout, the ECO 4 copy of the sources laid out by the release's
+# flow and its spare base, which is the chip of release 1.3, the sign-off command on the chip, the
+# project's checks on it, then its hand-off views and their read-back. The ECO stages on the release layout (flow/eco1.mk to
+# flow/eco4.mk and flow/spares.mk), which made releases 1.1 and 1.2 and the ECO 3 and ECO 4
+# trial layouts, are kept for their records but are not part of this build; README names the
+# commit at which they run. A sign-off run of this design holds about 10 GB, so at most
+# SIGNOFF_PARALLEL of them run at once (four side by side ran out of memory on a 47 GB machine).
 SIGNOFF_CONFIGS := touladi_eco4
-SIGNOFF_EARLIER := touladi_eco3 touladi_eco2 touladi_spares touladi_eco1 touladi
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 6
-.PHONY: signoff signoff-earlier
-signoff: final eco1 spares eco2-synth eco2 eco3-synth eco3 eco4-synth eco4
+.PHONY: signoff
+signoff: eco4-layout eco4-spares
 	@status=0; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
 	  sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > build/signoff_CONFIG.log 2>&1' || status=1; \
@@ -432,18 +432,5 @@ signoff: final eco1 spares eco2-synth eco2 eco3-synth eco3 eco4-synth eco4
 	$(MAKE) --no-print-directory eco4-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; exit $$status
 
-signoff-earlier: final eco1 spares eco2-synth eco2 eco3-synth eco3
-	@status=0; \
-	printf '%s\n' $(SIGNOFF_EARLIER) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
-	  sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > build/signoff_CONFIG.log 2>&1' || status=1; \
-	for config in $(SIGNOFF_EARLIER); do echo "$$config: $$(tail -n 1 build/signoff_$$config.log)"; done; \
-	$(MAKE) --no-print-directory spares-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-checks || status=1; \
-	$(MAKE) --no-print-directory eco3-checks || status=1; exit $$status
-
 include flow/handoff.mk
-include flow/eco1.mk
-include flow/spares.mk
-include flow/eco2.mk
-include flow/eco3.mk
-include flow/eco4.mk
+include flow/eco4_layout.mk

@@ -17,15 +17,14 @@ also need OpenROAD, KLayout, Verilator and Python 3 with NumPy. The PDK is found
 Test command
 ------------
 
-The test command is ``make ci``, and CI runs it. It applies the ECO 1 patch and then the
-ECO 2 patch to a copy of the sources (``make eco2-src``) and runs the sign-off checks
-``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on that copy
-(``signoff/touladi_eco2.toml``). On the release it then runs the flow through global
-placement and scan stitching with its checks in every mode, the floorplan check and its
-failing case, the equivalence proof of the stitched netlist against the RTL and its failing
-one-gate case, and the early sign-off run on the stitched layout. Every step runs whatever
-the others give. At the end ``make ci`` prints the count of passed and failed steps, and it
-fails if any step failed.
+The test command is ``make ci``, and CI runs it. It applies the four ECO patches to a copy of
+the sources (``make eco4-src``) and runs the sign-off checks ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` on that copy (``signoff/touladi_eco4.toml``). On the release
+sources it then runs the flow through global placement and scan stitching with its checks in
+every mode, the floorplan check and its failing case, the equivalence proof of the stitched
+netlist against the RTL and its failing one-gate case, and the early sign-off run on the
+stitched layout. Every step runs whatever the others give. At the end ``make ci`` prints the
+count of passed and failed steps, and it fails if any step failed.
 
 CI runs ``.ci/run`` in a clean clone. The script installs make and NumPy if either is
 missing, takes ``$PDK_ROOT`` and ``$FLOW_HOME`` from the environment (``/opt/pdk`` and
@@ -42,35 +41,32 @@ Make targets
    ``ci``                       the test command above
    ``final``                    the release 1.0 layout in ``build/final`` (DEF, netlist, GDS
                                 with seal ring and fill)
-   ``checks``                   the project's own checks
+   ``eco4-src``                 the four ECO patches applied to a copy of the sources in
+                                ``build/eco4/src``
+   ``eco4-layout``              that copy laid out by the same flow in ``build/eco4``
+   ``eco4-spares``              its spare base, the chip of release 1.3, with GDS
+   ``checks``                   the project's own checks on the release 1.0 layout
+   ``eco4-checks``              the same on the chip
    ``test-checks``              the failing cases of those checks
-   ``eco1``                     ECO 1 on the release 1.0 layout (release 1.1)
-   ``spares``                   the spare cells on ECO 1's layout (the spare base)
-   ``eco2``                     ECO 2 on the spare base, in metal alone (release 1.2)
-   ``eco3``                     ECO 3 on the ECO 2 layout, on all layers (``ECO3_PATCH``
-                                names the patch, ``eco/eco3.patch`` by default)
-   ``signoff``                  all four layouts, their sign-off, the project's checks and the
-                                hand-off (below)
-   ``spares-checks``            the project's checks on the spare base
-   ``eco2-checks``              the project's checks on the ECO 2 layout
-   ``eco3-checks``              the project's checks on the ECO 3 layout
-   ``handoff``                  the hand-off views of the ECO 2 layout, written and read back
-   ``handoff-eco1``             the same for release 1.1
+   ``signoff``                  the chip, its sign-off, its project checks and its hand-off
+                                (below)
+   ``handoff``                  the hand-off views of the chip, written and read back
    ``handoff-release``          the same for release 1.0
    ``test-handoff-annotation``  the failing case of the read-back's SPEF comparison
-   ``carrier-runs``             the bench's two carrier runs on the release, outside the
-                                sign-off
-   ``eco1-carrier-runs``        the same on the ECO 1 copy
-   ``spares-picture``           the spare base with the spares picked out
-   ``eco2-picture``             the ECO 2 layout with the used spares picked out
-   ``eco3-picture``             the ECO 3 layout with the added cells and the spares it
-                                took picked out
+   ``carrier-runs``             the bench's two carrier runs on the release sources, outside
+                                the sign-off
+   ``eco4-carrier-runs``        the same on the ECO 4 copy, for a host that writes 0x00D5 once
+   ``eco4-picture``             the chip with the spares picked out
    ===========================  ==============================================================
 
-``make signoff`` builds all four layouts and runs the sign-off command on the four
-configurations (``touladi``, ``touladi_eco1``, ``touladi_spares`` and ``touladi_eco2``)
-side by side, at most ``SIGNOFF_PARALLEL`` of them at once (two by default). It then runs
-``make spares-checks`` and ``make eco2-checks``, and last ``make handoff``.
+``make signoff`` lays out the ECO 4 copy and its spare base, runs the sign-off command on
+``signoff/touladi_eco4.toml``, then ``make eco4-checks`` and last ``make handoff``.
+
+The ECO stages on the release 1.0 layout that made releases 1.1 and 1.2 and the trial
+layouts of ECO 3 and ECO 4 (``flow/eco1.mk`` to ``flow/eco4.mk``, ``flow/spares.mk``,
+``flow/eco1/``, ``flow/eco2/`` and the sign-off configurations ``touladi_eco1``,
+``touladi_spares``, ``touladi_eco2`` and ``touladi_eco3``) are no longer part of the build.
+They run at the commit that README names.
 
 Folders
 -------
@@ -94,6 +90,6 @@ Folder              Contents
 ``tools/``          everything specific to the synthesis, layout, simulation
                     and equivalence tools
 ``runs/``           run table and records
-``eco/``            ECO 1, ECO 2 and ECO 3: the patches to the release sources
-                    and the design descriptions of the patched copies
+``eco/``            ECO 1 to ECO 4: the patches to the release sources and the
+                    design descriptions of the patched copies
 ==================  ==========================================================

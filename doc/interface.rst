@@ -376,6 +376,12 @@ finishes on the Z value and only when the X and Y values of the same set were
 taken after ARM was written. If ARM is written in the middle of a set, that
 set is skipped and the next one is captured whole.
 
+SNAP_X, SNAP_Y, SNAP_Z and SNAP_SET change together, in the cycle in which a
+capture finishes, and hold the last finished record until the next one. A
+cancel (ARM written 0) or a new ARM before the Z value therefore leaves the
+last whole record readable. At tap 2 an axis whose comb canceller is in a stop
+flush reads 0.
+
 Symbol words
 ------------
 
@@ -398,6 +404,17 @@ One 16-bit word is stored per decided symbol.
 
 The buffer holds 512 words. A word decided while it is full is dropped and
 sets IRQ_FLAGS bit 1.
+
+The host can take bits 14 and 13 as the validity of each decision. From ECO 4 the
+carrier lock reports a signal in both modes (in FSK from a measure that noise leaves
+at zero), and the timing lock is asserted only while the carrier lock is (carrier,
+timing and decision loops specification). After the carrier stops at the pins, both
+locks fall within 20 ms, at the reset value of COMB_CFG and at every value of the
+Programming procedure, so a word decided later carries neither bit. The comb
+cancellers mute their outputs for two mains periods after a carrier stops (comb
+canceller specification, ECO 4: stop flush). A carrier that starts within those
+periods at less than three quarters of the last one's level therefore locks only
+after them, up to about 90 ms after its start.
 
 Interrupt and status pins
 -------------------------

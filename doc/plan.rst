@@ -511,43 +511,33 @@ The ECO adds logic to a die whose size is fixed, so the utilization of the free 
 from release 1.2's 57.4% and can pass the plan's 60% (Floorplan). That is a known limit of
 ECO 3, not a reason to move cells of release 1.2.
 
-ECO 4 on the ECO 3 layout
--------------------------
+ECO 4 and release 1.3
+---------------------
 
 ECO 4 mends three faults of the functions: the FSK carrier lock that reported presence on noise,
 the carrier and timing locks that stayed up on the comb cancellers' replay after a carrier
 stopped, and a snapshot record mixed from two sets after a cancel (carrier, timing and decision
 loops specification, Carrier loop and Timing loop; comb canceller specification, ECO 4: stop
-flush; interface specification, Registers and Symbol words). It is made on ECO 3's final
-database, on all layers, with the stages of ECO 3. ``make eco4-count`` counts the growth by cell
-function in the changed modules (the three comb cancellers, the Costas and Gardner loops, the
-decider and the register file):
+flush; interface specification, Registers and Symbol words). It was first made as a functional
+ECO on ECO 3's final database, with the stages of ECO 3. The netlist difference against ECO 3
+came to 510 new flops and 8,146 copied cone cells, twenty times the free spare flops in reach,
+so it had to be made on all layers. The comb channels, however, were full of ECO 3's cells. The
+placer took the copied cones 130 to 141 um from their neighbours on average, and the routed
+layouts missed setup by 4.2 to 4.4 ns on the Y comb, still 2.6 to 3.3 ns after the closing
+round on the sign-off's parasitics (runs e15 and e16, runs/eco4.rst). Muting the comb output
+behind its register, so that its cone stayed, and a denser placement of the new cells gained
+little, because every copied or new path, even a 25-bit add, was spread over 300 to 500 um.
 
-.. table:: Netlist difference of ECO 4 against the spares within reach
+The ECO therefore cannot carry the change, and release 1.3 is a new run. The released sources
+stay frozen, as they must: the four ECO patches are applied to a copy of them, the ECO 4 copy,
+and the flow of release 1.0, unchanged, lays that copy out again in folders of its own
+(``flow/eco4_layout.mk``). The floorplan, pads, macro places, power grid, clock structure and
+scan plan are therefore those of release 1.0. The spare stage of release 1.2 then adds its
+spare population to the result (Spare cells), and that spare base is the chip. The first run
+of the flow on the copy met setup after the flow's own timing ECO, at +0.177 ns on the layout
+tool's extraction (run n1).
 
-   =====================  ======  ======  ======  ===========
-   Cell function          ECO 3   ECO 4   Growth  Free spares
-   =====================  ======  ======  ======  ===========
-   Flops                  3,796   4,303   507     24
-   MUX2                   19      23      4       78
-   NAND, NOR, AND, OR     24,041  25,945  1,904   471
-   XOR, XNOR              3,140   3,735   595     54
-   Buffers, inverters     4,665   6,681   2,016   250
-   =====================  ======  ======  ======  ===========
-
-The 507 new flops are again twenty times the free spare flops within reach, so the change is
-made on all layers. Every cell of the ECO 3 layout keeps its place and size, and the 7 spares
-that ECO 3 used whose outputs the patch leaves unloaded leave with their logic.
-
-Goals of ECO 4, fixed before its first sign-off run and checked by the sign-off as goals of
-``signoff/touladi_eco4.toml``:
-
-- No cell of the ECO 3 layout moves or changes size (``cells_moved`` and ``cells_resized`` at
-  most 0).
-- Cells added (``cells_added``): at least the 10,202 cells of the difference (9,695 copied cone
-  cells and 507 new registers), and at most 25% more (12,753), as for ECO 3.
-- Cells removed (``cells_removed``): at least the 2,820 cells that no longer drive a register or
-  an output of the patched design, and at most 25% more (3,525).
-
-The utilization of the free area rises again on the fixed die, past ECO 3's 60.8%, which stays a
-known limit and not a reason to move cells of the earlier layouts.
+The chip's sign-off configuration, ``signoff/touladi_eco4.toml``, names the ECO 4 copy as its
+design and holds the layout before the spare stage as its frozen start, so that its goals are
+those of the spare stage: the planned spare and tie cells added, and no cell of the new layout
+moved, resized or removed.

@@ -1,5 +1,18 @@
+ECO patches
+===========
+
+The released sources stay frozen, and every change since release 1.0 is a patch here that
+make applies to a copy. Releases 1.1 and 1.2 were made as ECOs on the release layout. From
+release 1.3 the four patches are applied together (``make eco4-src``) and the release's flow
+lays the ECO 4 copy out anew, with the spare stage on the result (``flow/eco4_layout.mk``, plan,
+ECO 4 and release 1.3). The ECO stages ``flow/eco1.mk`` to ``flow/eco4.mk`` and
+``flow/spares.mk``, which worked on the release layout, and their sign-off configurations are
+kept as the records of releases 1.1 and 1.2 and of the ECO 3 and ECO 4 trial layouts. They run
+at commit 9c5ba68, the last one whose Makefile includes them, and the sections below describe
+them as they stood there.
+
 ECO 1
-=====
+-----
 
 Release 1.0 is frozen: its RTL, testbench and scripts stay as they are, and make builds its
 routed database exactly as before. ECO 1 replaces the comb cancellers' sign-sign fine mains
@@ -38,7 +51,7 @@ The patch was written with ``diff -u`` against the release files, with the paths
 repository.
 
 ECO 2
-=====
+-----
 
 ECO 2 adds the field MAINS_AXIS, COMB_CFG[9:8], which selects the axis whose step
 MAINS_STEP shows, so that a host can see whether Y and Z follow the mains (interface
@@ -78,7 +91,7 @@ The patch was written with ``diff -ruN`` against the ECO 1 copy, with the paths 
 repository.
 
 ECO 3
-=====
+-----
 
 ECO 3 changes the three comb cancellers' mains loop (comb canceller specification, ECO 3:
 normalized loop with gears, lock and restarts) and adds the lock bit of each axis to STATUS.
@@ -121,7 +134,7 @@ stayed 0.54 ns short after the repairs, so the RTL registers the learned rate an
 term a cycle early, and the layout then kept 0.35 ns (runs/eco3.rst).
 
 ECO 4
-=====
+-----
 
 ECO 4 mends three faults of the functions, each at its cause: the FSK carrier lock took the
 average of ``|I| + |Q|``, which the combiner's gain control holds whatever its input, so it
@@ -149,3 +162,6 @@ synthesizes the copy, and ``eco4_design.json`` is its design description, which
 ``signoff/touladi_eco4.toml`` names. The change adds 507 flops and about 10,000 copied cone
 cells, far more than the free spares, so ``make eco4`` makes it on all layers on ECO 3's final
 database with the stages of ECO 3 (``flow/eco4.mk``), every cell of ECO 3's layout held.
+Both layout trials missed setup by 2.6 to 4.4 ns, because the copied cones could only be
+placed 130 to 141 um from their neighbours on the full die (runs e15 and e16,
+``runs/eco4.rst``), so release 1.3 lays the patched design out anew instead.

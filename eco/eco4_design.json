@@ -73,8 +73,8 @@
     "plusargs": [
       "+test=workload",
       "+test=fsk +core_period_ns=34.72",
-      "+test=frontend +snap_cancel",
-      "+test=chain",
+      "+test=frontend +snap_cancel +cases_dir=build/eco4/src/tests/cases",
+      "+test=chain +cases_dir=build/eco4/src/tests/cases",
       "+test=mains_low +mains_quarters=21 +core_period_ns=69.44 +sck_half_ns=62.5",
       "+test=mains_high +mains_quarters=26 +core_period_ns=69.44 +sck_half_ns=62.5 +mains_lock",
       "+test=spi",

@@ -46,19 +46,12 @@ HANDOFF_INPUTS = $(ECO_DB) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_DIR)/report.json 
 HANDOFF_SCAN_SHIFT = python3 scripts/scan_shift.py --simulate "$(SIMULATE_NETLIST)" \
   --models tests/netlist/cells.v tests/netlist/bondpad.v --library $(KIT_MODELS) --bench tests/netlist/scan_shift_tb.sv
 
-.PHONY: handoff handoff-eco3 handoff-eco2 handoff-eco1 handoff-release handoff-layout handoff-views handoff-check test-handoff-annotation
+.PHONY: handoff handoff-release handoff-layout handoff-views handoff-check test-handoff-annotation
 
-# make handoff writes the views of release 1.3 (the layout of ECO 4 on ECO 3), make handoff-eco3
-# those of the ECO 3 layout, make handoff-eco2 those of release 1.2 (ECO 2), make handoff-eco1 those
-# of release 1.1 (ECO 1) and make handoff-release those of release 1.0
+# make handoff writes the views of release 1.3 (the ECO 4 copy laid out anew, with spares) and
+# make handoff-release those of release 1.0
 handoff:
-	$(MAKE) --no-print-directory handoff-layout $(ECO4_LAYOUT_VARS) HANDOFF_DIR=$(ECO4_DIR)/handoff
-handoff-eco3:
-	$(MAKE) --no-print-directory handoff-layout $(ECO3_LAYOUT_VARS) HANDOFF_DIR=$(ECO3_DIR)/handoff
-handoff-eco2:
-	$(MAKE) --no-print-directory handoff-layout $(ECO2_LAYOUT_VARS) HANDOFF_DIR=$(ECO2_DIR)/handoff
-handoff-eco1:
-	$(MAKE) --no-print-directory handoff-layout $(ECO1_LAYOUT_VARS) HANDOFF_DIR=$(ECO1_DIR)/handoff
+	$(MAKE) --no-print-directory handoff-layout $(ECO4_HANDOFF_VARS) HANDOFF_DIR=$(ECO4_DIR)/handoff
 
 handoff-release:
 	$(MAKE) --no-print-directory handoff-layout

@@ -719,6 +719,89 @@ clears ``rate`` on a clamp. In the first layout with all of it in cycle 7, the p
 missed the clock by 0.54 ns (runs/eco3.rst). No path runs over more than one clock cycle and
 no timing exception is added.
 
+ECO 4: stop flush
+~~~~~~~~~~~~~~~~~
+
+The template learns a share of the carrier as well as the hum, about ``sqrt(2^-n / 2)`` of it
+in rms (0.26 at ``n`` = 3, 0.13 at ``n`` = 5), because the carrier does not repeat with the mains
+period. When the carrier stops, the comb output is the template's replay of that share, a
+BPSK-like or FSK-like signal that repeats every mains period and decays over ``2^n`` periods.
+The combiner's gain control lifts it to the normal level, and until ECO 4 the carrier and timing
+locks stayed up on it for hundreds of milliseconds. With ECO 3 and no hum on an axis the loop
+stays in gears 0 and 1, so a host that writes 0x00D5 keeps the template at 2^-3 and the larger
+replay.
+
+From ECO 4 each canceller watches the level of its error ``e`` (the value that it outputs
+unless bypassed) with two running averages. When the fast one falls below half the slow one,
+the error has dropped suddenly, as it does when a carrier stops. The canceller then mutes its
+output for two template periods and updates the template at gain 1 over them, so that the
+template holds the last periods of input (hum and noise) and none of the carrier. A single
+period is not enough, because once the loop has moved the fraction ``f`` off zero one pass at
+gain 1 leaves about ``f (1 - f)`` of the old bins (0.05 of the carrier in the unit case
+stop505 against 0.023 after two). The hum learns slowly by comparison, and neither the
+template's acquisition nor the mains loop's convergence trips the detector with a carrier in
+the channel. With hum alone, gear-0 pull-in at template gain 1 can trip it, which only mutes a
+hum residue for two periods and relearns the template.
+
+.. table:: Registers added by ECO 4 (each axis)
+
+   ================  =====  ===================  =====  =============================================
+   Register          Width  Format               Reset  Meaning
+   ================  =====  ===================  =====  =============================================
+   ``error_size``    16     unsigned, input LSB  0      ``|e|`` of the set
+   ``fast_move``     20     signed, 9 fraction   0      ``((|e| << 9) - fast_level) >>> 6``
+   ``slow_move``     17     signed, 9 fraction   0      ``((|e| << 9) - slow_level) >>> 9``
+   ``fast_level``    25     unsigned, 16.9       0      ``|e|`` averaged over about 64 sets
+   ``slow_level``    25     unsigned, 16.9       0      ``|e|`` averaged over about 512 sets, held
+                                                        during a flush
+   ``slow_limit``    25     unsigned, 16.9       0      three quarters of ``slow_level``
+   ``flushing``      1      flag                 0      a flush runs
+   ``flush_bin``     9      bin                  0      bin ``k`` of the set that started the flush
+   ``flush_half``    1      flag                 0      the bin has passed 256 to 383 bins beyond
+                                                        ``flush_bin``
+   ``flush_second``  1      flag                 0      the first of the two periods is over
+   ================  =====  ===================  =====  =============================================
+
+All are cleared by ``rst_n`` and the signal-path reset. In each set:
+
+- Cycle 1, while flushing: with ``d = k - flush_bin`` (mod 512), ``flush_half`` sets when
+  ``d`` is 256 to 383, and clears when it is set and ``d`` is below 256. The second such
+  return ends the flush and clears ``slow_level``, so that the lower error of the fresh
+  template cannot start another one.
+- Cycle 6: the output is the sample under COMB_BYPASS, 0 while flushing, and ``e`` otherwise.
+- Cycles 7 to 9: ``error_size``, then ``fast_move`` and ``slow_move``, then both levels
+  (``slow_level`` only when not flushing).
+- Cycles 8 and 9: the template writes use shift 0 while flushing and the usual shift
+  otherwise.
+- Cycle 10: ``slow_limit`` is updated. If not flushing and ``2 fast_level < slow_level``, a
+  flush starts with the next set (``flush_bin`` takes ``k``). If flushing and
+  ``fast_level > slow_limit``, a new signal has come and the flush ends at once, with
+  ``slow_level`` kept.
+
+The mains loop of ECO 3 runs on the unmuted ``e`` with its rules unchanged, and the snapshot
+tap 2 reads the muted output. Each cycle holds at most one adder or comparator.
+
+In the reference model (``model/stop_experiment.py``) with a BPSK burst of 30 ms or 300 ms
+at 3,220 Hz, 2,000 baud, 4,000, 2,500 and 1,500 LSB on the three axes at 0, +30 and -30
+degrees and 300 LSB rms of noise, no hum, both locks fell 9.6 ms (30 ms burst) and 5.7 ms
+(300 ms) after the stop at 0x00B3, 0x00C5 and 0x00D5 (run t25), against 160 to 540 ms without the
+flush for the 30 ms burst. No word decided 20 to 70 ms after the stop carried a lock bit,
+against 100 of 100 without the flush. Each axis flushed once, muting 40 to 44 ms. Noise alone
+gave no flush in 2 s at any of the three settings, and of the 54 cases of the ECO 3
+experiment only one flushed (Y once, strap 49.5 Hz corrected at 1.5 s), with the same
+settling time (run t26).
+
+Known limits of ECO 4:
+
+- A burst that starts during a flush at less than three quarters of the last one's level is
+  muted for the rest of it, and its first period is learned at gain 1. With gaps of 5 to
+  15 ms, both locks came 60 to 86 ms after a burst at half the level started and 60 to 70 ms
+  after one at a quarter, against 0 to 8 ms without the flush (run t26). A burst at full level ends the
+  flush and locks in 6.7 to 10.7 ms.
+- A bin that a large forward phase correction skips during a flush keeps its old value.
+- In the comb unit cases with hum alone, pull-in in gear 0 flushed up to 7 times (cancel50,
+  which went from 73.2 to 71.2 dB), and jump495 recovered in 0.20 s instead of 0.40 s.
+
 Coarse period measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -37,9 +37,27 @@ reads (30 Hz averages 76.8), and single reads move by a few LSB around it (-126 
 around -128 for a clean carrier 50 Hz below CARRIER_STEP).
 
 The lock detector averages ``m = |I| - |Q|`` as ``L += (m - L) >> 7`` (128 samples, 5 ms). Lock is
-asserted when ``L > T * 64`` and released when ``L < T * 32``, where ``T = lock_cfg[7:0]``. In FSK mode
-``e`` is forced to zero and the integrator is cleared, so ``carrier_adjust`` is 0, and the lock
-detector averages ``|I| + |Q|`` instead, which reports signal presence.
+asserted when ``L > T * 64`` and released when ``L < T * 32``, where ``T = lock_cfg[7:0]``.
+
+In FSK mode ``e`` is forced to zero and the integrator is cleared, so ``carrier_adjust`` is 0, and
+the lock detector reports whether an FSK signal is present. The combiner's gain control holds
+``|I| + |Q|`` between 4,096 and 12,288 for noise as well as for a signal, so the measure must be one
+that noise leaves at zero on average. From ECO 4 the timing loop forms it once per symbol from the
+on-time interpolant ``on`` and those one and two symbols earlier (``prev``, ``prev2``):
+
+``m = ((D1 - U1) + (U2 - D2)) >> 2``, with ``D1 = |on - prev|``, ``U1 = |on + prev|``,
+``D2 = |on - prev2|`` and ``U2 = |on + prev2|``, each as ``|I| + |Q|``.
+
+The tones lie at the carrier plus or minus half the symbol rate, so the phase turns by half a cycle
+over one symbol and by a whole cycle over two, whatever bits are sent. For a clean FSK signal ``D1``
+and ``U2`` are twice ``|on|`` while ``U1`` and ``D2`` are near zero, so ``m`` is about ``|I| + |Q|`` of
+the on-time sample. For noise every difference is zero on average, whatever the gain. The
+one-symbol term alone, averaged over 16 symbols, crossed the threshold on noise in the reference
+model, which is why both lags are used. The detector averages ``m`` once per symbol as
+``L += (m - L) >> 4`` (16 symbols, 8 ms at 2 kbaud) with the thresholds above. On noise alone (300
+and 1,000 LSB rms at the ADC) the largest average in the model was 1,643, against 2,560. That
+margin holds while the gain control keeps noise near the 7,200 where it settled in those runs, and
+shrinks to about 1.1 at the top of its range (12,288).
 
 Timing loop
 -----------
@@ -80,6 +98,14 @@ The timing lock detector averages a metric per symbol as ``L += (m - L) >> 3``, 
   symbol rate the phase turns by half a cycle over each symbol)
 
 Lock is asserted when ``L > T * 64`` and released when ``L < T * 32``, with ``T = lock_cfg[15:8]``.
+From ECO 4 the chip's timing lock is this lock AND the carrier lock, because the average also rises
+on noise and, in BPSK, holds through silence, since it moves only on reversals. The decider, STATUS
+and the status pin all take the combined bit.
+
+After the carrier stops, both locks fall within 20 ms at the chip's pins, at the reset value of
+COMB_CFG and at every value of the Programming procedure (interface specification). The comb
+cancellers' stop flush keeps their learned share of the carrier out of the loops (comb canceller
+specification, ECO 4: stop flush), and the carrier lock then falls as its average decays.
 
 Decisions
 ---------
@@ -125,8 +151,8 @@ Case                                        Carrier lock     Timing lock    Erro
 BPSK, 8,000, +30 Hz, offset 0.37 symbol     3.7 ms           3 symbols      0
 BPSK, 4,500, -50 Hz, offset 0.9 symbol      12.0 ms          18 symbols     0
 BPSK, 13,600, +50 Hz, offset 0.6 symbol     2.5 ms           9 symbols      0
-FSK, 8,000, +30 Hz                          2.0 ms           2 symbols      0
-FSK, 4,500, -30 Hz                          3.6 ms           35 symbols     0
+FSK, 8,000, +30 Hz                          14.2 ms          2 symbols      0
+FSK, 4,500, -30 Hz                          34.2 ms          35 symbols     0
 ==========================================  ===============  =============  ======
 
 These times are for the loops alone, from a signal at the combiner's output. At the chip's pins
@@ -142,44 +168,48 @@ Every unit has ``clk``, ``rst_n`` (the signal-path reset), ``scan_en``, ``test_m
 
 .. table:: ``costas_loop``
 
-   ==================  ===  =====  ========================================
-   Port                Dir  Width  Meaning
-   ==================  ===  =====  ========================================
-   ``loop_gains``      in   16     [3:0] kp shift, [7:4] ki shift
-   ``lock_cfg``        in   16     [7:0] carrier lock threshold
-   ``combined_valid``  in   1      sample strobe
-   ``combined_i/q``    in   16     combined baseband
-   ``carrier_adjust``  out  24     signed step correction for the mixer
-   ``carrier_lock``    out  1      carrier lock (signal presence in FSK)
-   ``carrier_offset``  out  16     integrator bits 31:16
-   ==================  ===  =====  ========================================
+   ====================  ===  =====  ========================================
+   Port                  Dir  Width  Meaning
+   ====================  ===  =====  ========================================
+   ``loop_gains``        in   16     [3:0] kp shift, [7:4] ki shift
+   ``lock_cfg``          in   16     [7:0] carrier lock threshold
+   ``combined_valid``    in   1      sample strobe
+   ``combined_i/q``      in   16     combined baseband
+   ``presence_valid``    in   1      FSK presence measure strobe
+   ``presence_measure``  in   18     FSK presence measure ``m``
+   ``carrier_adjust``    out  24     signed step correction for the mixer
+   ``carrier_lock``      out  1      carrier lock (signal presence in FSK)
+   ``carrier_offset``    out  16     integrator bits 31:16
+   ====================  ===  =====  ========================================
 
 .. table:: ``gardner_timing``
 
-   ==================  ===  =====  ========================================
-   Port                Dir  Width  Meaning
-   ==================  ===  =====  ========================================
-   ``symbol_step``     in   16     baud / 25,600 * 2^16
-   ``loop_gains``      in   16     [11:8] kp shift, [15:12] ki shift
-   ``lock_cfg``        in   16     [15:8] timing lock threshold
-   ``combined_valid``  in   1      sample strobe
-   ``combined_i/q``    in   16     combined baseband
-   ``symbol_valid``    out  1      on-time strobe, one cycle
-   ``symbol_i/q``      out  16     on-time interpolant
-   ``timing_lock``     out  1      timing lock
-   ==================  ===  =====  ========================================
+   ====================  ===  =====  ========================================
+   Port                  Dir  Width  Meaning
+   ====================  ===  =====  ========================================
+   ``symbol_step``       in   16     baud / 25,600 * 2^16
+   ``loop_gains``        in   16     [11:8] kp shift, [15:12] ki shift
+   ``lock_cfg``          in   16     [15:8] timing lock threshold
+   ``combined_valid``    in   1      sample strobe
+   ``combined_i/q``      in   16     combined baseband
+   ``symbol_valid``      out  1      on-time strobe, one cycle
+   ``symbol_i/q``        out  16     on-time interpolant
+   ``timing_lock``       out  1      timing detector's lock, before the AND with the carrier lock
+   ``presence_valid``    out  1      FSK presence measure strobe, one cycle per symbol
+   ``presence_measure``  out  18     FSK presence measure ``m``
+   ====================  ===  =====  ========================================
 
 .. table:: ``symbol_decider``
 
-   ==================  ===  =====  ========================================
-   Port                Dir  Width  Meaning
-   ==================  ===  =====  ========================================
-   ``combined_valid``  in   1      sample strobe
-   ``combined_i/q``    in   16     combined baseband, held between strobes
-   ``symbol_valid``    in   1      on-time strobe
-   ``symbol_i/q``      in   16     on-time sample (``symbol_q`` is not used)
-   ``carrier_lock``    in   1      copied into bit 14
-   ``timing_lock``     in   1      copied into bit 13
-   ``word_valid``      out  1      word strobe, one cycle
-   ``word``            out  16     symbol buffer word
-   ==================  ===  =====  ========================================
+   ====================  ===  =====  ========================================
+   Port                  Dir  Width  Meaning
+   ====================  ===  =====  ========================================
+   ``combined_valid``    in   1      sample strobe
+   ``combined_i/q``      in   16     combined baseband, held between strobes
+   ``symbol_valid``      in   1      on-time strobe
+   ``symbol_i/q``        in   16     on-time sample (``symbol_q`` is not used)
+   ``carrier_lock``      in   1      copied into bit 14
+   ``timing_lock``       in   1      copied into bit 13
+   ``word_valid``        out  1      word strobe, one cycle
+   ``word``              out  16     symbol buffer word
+   ====================  ===  =====  ========================================

@@ -1,4 +1,4 @@
-# Spare cells in the base layers of the ECO 1 layout: placed in free sites, tied, clocked and routed
+# Spare cells in the base layers of the start layout: placed in free sites, tied, clocked and routed
 
 source flow/settings.tcl
 set_thread_count $::env(THREADS)

@@ -1,4 +1,4 @@
-# Survey of the ECO 1 layout for the spare plan: logic cells, clock leaves, macros and keep-outs
+# Survey of the start layout for the spare plan: logic cells, clock leaves, macros and keep-outs
 
 read_db $::env(SPARES_START_DB)
 set block [ord::get_db_block]
