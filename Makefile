@@ -414,11 +414,11 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)
 
 # Whole sign-off: from a clean checkout, the ECO 4 copy of the sources laid out by the release's
-# flow and its spare base, which is the chip of release 1.3, the sign-off command on the chip, the
-# project's checks on it, then its hand-off views and their read-back. The ECO stages on the release layout (flow/eco1.mk to
-# flow/eco4.mk and flow/spares.mk), which made releases 1.1 and 1.2 and the ECO 3 and ECO 4
-# trial layouts, are kept for their records but are not part of this build; README names the
-# commit at which they run. A sign-off run of this design holds about 10 GB, so at most
+# flow and its spare base, which is the chip, the sign-off command on the chip, the project's
+# checks on it, then its hand-off views and their read-back. The ECO stages on the release layout
+# (flow/eco1.mk to flow/eco4.mk and flow/spares.mk), which made releases 1.1 and 1.2 and the ECO 3
+# and ECO 4 trial layouts, are kept for their records but are not part of this build; README names
+# the commit at which they run. A sign-off run of this design holds about 10 GB, so at most
 # SIGNOFF_PARALLEL of them run at once (four side by side ran out of memory on a 47 GB machine).
 SIGNOFF_CONFIGS := touladi_eco4
 SIGNOFF_PARALLEL ?= 2

@@ -44,7 +44,7 @@ Make targets
    ``eco4-src``                 the four ECO patches applied to a copy of the sources in
                                 ``build/eco4/src``
    ``eco4-layout``              that copy laid out by the same flow in ``build/eco4``
-   ``eco4-spares``              its spare base, the chip of release 1.3, with GDS
+   ``eco4-spares``              its spare base, the chip, with GDS
    ``checks``                   the project's own checks on the release 1.0 layout
    ``eco4-checks``              the same on the chip
    ``test-checks``              the failing cases of those checks

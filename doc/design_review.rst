@@ -869,3 +869,67 @@ from the model runs named (runs/eco3.rst).
      - The text said the window is that of ECO 1, but gear 0 uses +/-32.
      - low
      - Fixed in the text.
+
+Review of ECO 4
+---------------
+
+A reviewer who had no part in it read the interface specification's Symbol words, Registers
+and Programming texts, the loops specification's Carrier and Timing loop sections, the comb
+canceller specification's ECO 4 section and the plan's ECO 4 section, with the ECO 4 copy of
+the RTL, and worked cases through the reference model, the comb, loop and host unit benches
+and scratch runs of the RTL: fades, interferers, hum steps, mains jumps and COMB_CFG writes
+with a carrier on, strong and weak axes, 60 Hz periods, FSK at noise levels up to the gain
+control's ceiling, at carrier offsets and at 500 baud, the timing lock's AND against STATUS,
+the pins and the flags, and every snapshot corner. The table gives the faults found. None was
+mended in this revision, and the ECO 4 layout carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - W1
+     - A live carrier that fades to a third within about 20 ms trips the stop flush. With the
+       workload BPSK and hum at 0x00D5 faded to 0.33 at 0.6 s and kept on, all three axes
+       flushed 11 to 15 ms later and were muted for 40 ms. From 0.6 to 0.7 s 77 of 199 words
+       were wrong, and from 0.7 to 0.9 s 373 of 400 words carried both lock bits with 174 of
+       them wrong, against 2 and 0 errors without the flush. The flush learned the live carrier
+       at gain 1, and the template replayed it. An in-band tone that ends while the carrier
+       goes on trips it too.
+     - high
+     - Not fixed. The detector is a level ratio alone, and after a stop the replay is about a
+       quarter of the carrier, as a fade to a third is. The fix proposed is to start a flush
+       only when the error also repeats with the mains period, measured against the error of
+       one period before in the idle previous-period memory. Known limit in the comb canceller
+       specification, ECO 4.
+   * - W2
+     - The FSK presence measure falls with the carrier offset, because FSK has no carrier
+       correction and the offset turns the phase by ``2 pi df / baud`` a symbol. At a combiner
+       level of 4,500 and 2 kbaud the lock never settled at 200 Hz (loop unit bench), and at
+       500 baud a 50 Hz offset gave no word with bit 14, while the decisions were right.
+     - medium
+     - Not fixed. The fix proposed is to average the complex product of ``on`` and ``prev2``,
+       whose angle is the same for either bit, and test the size of the average. Known limit
+       in the loops specification, Carrier loop, with the offset limit.
+   * - W3
+     - With a strong axis (12,000 LSB, no hum, 0x00D5) two laps at gain 1 left 67 to 80 LSB rms
+       of the carrier on X against 22 LSB of noise, and in one seed of three 16 words decided
+       81 to 132 ms after the stop carried both lock bits.
+     - medium
+     - Not fixed. The interpolated writes leave about ``f (1 - f)`` of each bin per lap. Known
+       limit in the comb canceller specification, ECO 4, and the interface's 20 ms bound is
+       qualified there.
+   * - W4
+     - The comb specification said that no acquisition trips the flush with a carrier in the
+       channel. With the workload carrier and hum at 50.0 Hz and 0x00B3, Z started a flush at
+       198 ms in gear 0 and ended it 3 ms later when the level returned.
+     - low
+     - Fixed in the text.
+   * - W5
+     - The plan and the comb specification cited runs e15, e16, n1, t25 and t26 that no record
+       held.
+     - low
+     - Fixed: runs/eco4.rst and the run table hold them.

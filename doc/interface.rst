@@ -410,7 +410,12 @@ carrier lock reports a signal in both modes (in FSK from a measure that noise le
 at zero), and the timing lock is asserted only while the carrier lock is (carrier,
 timing and decision loops specification). After the carrier stops at the pins, both
 locks fall within 20 ms, at the reset value of COMB_CFG and at every value of the
-Programming procedure, so a word decided later carries neither bit. The comb
+Programming procedure, so a word decided later carries neither bit. This was shown for
+carriers of 4,000 LSB on the strongest axis. At 8,000 and 12,000 LSB the comb cancellers
+kept enough of the carrier in one draw of four and one of three to bring the locks back 71
+to 132 ms after the stop (comb canceller specification, ECO 4). A
+carrier that fades to about a third within 20 ms is taken for one that stops, and the
+words of the next 300 ms can carry both lock bits with wrong data (the same section). The comb
 cancellers mute their outputs for two mains periods after a carrier stops (comb
 canceller specification, ECO 4: stop flush). A carrier that starts within those
 periods at less than three quarters of the last one's level therefore locks only

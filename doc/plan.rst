@@ -511,8 +511,8 @@ The ECO adds logic to a die whose size is fixed, so the utilization of the free 
 from release 1.2's 57.4% and can pass the plan's 60% (Floorplan). That is a known limit of
 ECO 3, not a reason to move cells of release 1.2.
 
-ECO 4 and release 1.3
----------------------
+ECO 4 laid out anew
+-------------------
 
 ECO 4 mends three faults of the functions: the FSK carrier lock that reported presence on noise,
 the carrier and timing locks that stayed up on the comb cancellers' replay after a carrier
@@ -528,7 +528,7 @@ round on the sign-off's parasitics (runs e15 and e16, runs/eco4.rst). Muting the
 behind its register, so that its cone stayed, and a denser placement of the new cells gained
 little, because every copied or new path, even a 25-bit add, was spread over 300 to 500 um.
 
-The ECO therefore cannot carry the change, and release 1.3 is a new run. The released sources
+The ECO therefore cannot carry the change, and ECO 4 is a new run. The released sources
 stay frozen, as they must: the four ECO patches are applied to a copy of them, the ECO 4 copy,
 and the flow of release 1.0, unchanged, lays that copy out again in folders of its own
 (``flow/eco4_layout.mk``). The floorplan, pads, macro places, power grid, clock structure and

@@ -3,9 +3,9 @@ ECO patches
 
 The released sources stay frozen, and every change since release 1.0 is a patch here that
 make applies to a copy. Releases 1.1 and 1.2 were made as ECOs on the release layout. From
-release 1.3 the four patches are applied together (``make eco4-src``) and the release's flow
+ECO 4 the four patches are applied together (``make eco4-src``) and the release's flow
 lays the ECO 4 copy out anew, with the spare stage on the result (``flow/eco4_layout.mk``, plan,
-ECO 4 and release 1.3). The ECO stages ``flow/eco1.mk`` to ``flow/eco4.mk`` and
+ECO 4 laid out anew). The ECO stages ``flow/eco1.mk`` to ``flow/eco4.mk`` and
 ``flow/spares.mk``, which worked on the release layout, and their sign-off configurations are
 kept as the records of releases 1.1 and 1.2 and of the ECO 3 and ECO 4 trial layouts. They run
 at commit 9c5ba68, the last one whose Makefile includes them, and the sections below describe
@@ -164,4 +164,4 @@ cells, far more than the free spares, so ``make eco4`` makes it on all layers on
 database with the stages of ECO 3 (``flow/eco4.mk``), every cell of ECO 3's layout held.
 Both layout trials missed setup by 2.6 to 4.4 ns, because the copied cones could only be
 placed 130 to 141 um from their neighbours on the full die (runs e15 and e16,
-``runs/eco4.rst``), so release 1.3 lays the patched design out anew instead.
+``runs/eco4.rst``), so the patched design is laid out anew instead.

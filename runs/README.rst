@@ -127,6 +127,23 @@ with the runs that give them, are kept in ``releases.rst``.
    b22   f94097f  carrier runs, ECO 3       n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
    h12   f94097f  hand-off, e12 layout      n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
    c17   537ee81  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco3.rst``
+   t25   9c5ba68  model, carrier stop       n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   t26   9c5ba68  model, flush on ECO 3     n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   t27   9c5ba68  model, FSK presence       n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   b23   9c5ba68  comb unit bench, ECO 4    n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   b24   9c5ba68  loop unit bench, ECO 4    n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   b25   9c5ba68  host unit bench, ECO 4    n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   b26   9c5ba68  bench new runs, ECO 4     n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   e15   9ba65e1  ECO 4 stage on ECO 3      -3.270    -231.80   +0.087      n/a         n/a    n/a            ``eco4.rst``
+   e16   9c5ba68  ECO 4 stage on ECO 3      -2.595    -221.90   +0.071      n/a         n/a    n/a            ``eco4.rst``
+   n1    9c5ba68  flow on ECO 4 copy        +0.177    0.00      +0.087      0           n/a    n/a            ``eco4.rst``
+   n2    6ad2631  flow and spares, ECO 4    +0.177    0.00      +0.087      0           0      n/a            ``eco4.rst``
+   b27   6ad2631  carrier runs, ECO 4       n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   e17   6ad2631  sign-off, n2              +0.487    0.00      +0.103      n/a         0      1,514,041      ``eco4.rst``
+   c18   6ad2631  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   s12   6ad2631  make signoff, new clone   +0.487    0.00      +0.103      n/a         0      1,514,041      ``eco4.rst``
+   e19   6ad2631  project checks, n2        n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   e18   6ad2631  record, n2                +0.487    0.00      +0.103      n/a         0      1,514,041      ``eco4.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -184,3 +201,13 @@ b17 to b21 the comb unit bench on the ECO 3 RTL after each change of it, and m15
 the RTL with the surviving mutant's line changed. e12 is the ECO 3 stage on ECO 2's final
 database (its WNS and hold are the sign-off's extraction of the repaired layout), e13 its
 sign-off, e14 the run that wrote its record rows, c15 to c17 CI on a clean clone (c15 failed on the mutant score before its pending row, c16 and c17 passed), b22 the carrier runs on the ECO 3 copy and h12 the hand-off of e12's views.
+t25 to t27 are the model runs of ECO 4's mends and b23 to b26 its unit and top-level bench
+runs. e15 and e16 are ECO 4 made as a stage on ECO 3's database, their WNS and hold from the
+sign-off's extraction in the closing round. n1 is the release's flow on the ECO 4 copy in a
+scratch tree and n2 the same with the spare stage through make, their WNS and hold the layout
+tool's after the flow's timing ECO (the func fast hold). b27 is the carrier runs on the ECO 4
+copy, e17 the sign-off of n2, whose bench and gate-level chain runs still read the release's
+vectors (the vectors' folder became a plusarg in 6ad2631 after e17 had copied the sources), and
+c18 CI on a clean clone of 6ad2631 (6 passed, the mutant score failed before its pending row). s12 is ``make signoff`` in a fresh
+clone of 6ad2631, whose layouts are byte-identical to n2's, and e19 the project's checks on
+n2's layout after the rule for an open check.

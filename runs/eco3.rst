@@ -146,7 +146,7 @@ ran on ECO 2's final database three times:
   through the gear's shifts, the learned rate, the step sum and the clamp back to ``rate``, 55
   cells in one cycle. The flops are now stitched one group after another in turn, and the RTL
   registers the learned rate and the integral term in cycle 6 (45 flops an axis).
-- The third (e12) is the layout of release 1.3.
+- The third (e12) is the ECO 3 layout.
 
 .. table:: ECO 3 layout, e12 against release 1.2
 
@@ -244,4 +244,5 @@ The kit's extra DRC rules ran to completion once on release 1.2's layout (d1, th
 items passed, with 795 markers inside the kit's black boxes, where a bond pad meets its I/O
 cell, left uncounted. The same run on e12 (d2, started at the same time as e13 with two jobs)
 had not finished after 110 minutes, when this record was written, so its result is not given.
-Not yet run: the fresh-clone ``make signoff`` and the release run that make release 1.3.
+Not run: a fresh-clone ``make signoff`` and a release run of the ECO 3 layout, which ECO 4,
+laid out anew, superseded (*ECO 4 laid out anew*).

@@ -55,6 +55,32 @@ touladi_eco3,setup_slack_ns,0.354644
 touladi_eco3,synth_cells,66281
 touladi_eco3,timed_endpoints,101626
 touladi_eco3,wire_length_um,3.85017e+06
+touladi_eco4,bench_carrier_stop_carrier_fall_ms,9.76
+touladi_eco4,bench_carrier_stop_carrier_lock_ms,9.76
+touladi_eco4,bench_carrier_stop_locked_words,0
+touladi_eco4,bench_carrier_stop_timing_fall_ms,9.76
+touladi_eco4,bench_carrier_stop_timing_lock_ms,9.76
+touladi_eco4,bench_engine_cycles,134
+touladi_eco4,bench_fsk_noise_lock_percent,0
+touladi_eco4,bench_fsk_noise_lock_words,0
+touladi_eco4,bench_fsk_stop_lock_ms,10.51
+touladi_eco4,bench_snap_cancel_changed,0
+touladi_eco4,bench_snap_rearm_changed,0
+touladi_eco4,bench_snap_x_output_ns,104
+touladi_eco4,bench_snap_z_output_ns,768
+touladi_eco4,cell_area_um2,1.51404e+06
+touladi_eco4,core_area_um2,4.22845e+06
+touladi_eco4,die_area_um2,7.7284e+06
+touladi_eco4,excepted_endpoints,66383
+touladi_eco4,exceptions,31
+touladi_eco4,hold_slack_ns,0.103119
+touladi_eco4,max_delays_ns,53.68
+touladi_eco4,period_ns,8.68
+touladi_eco4,power_mw,6.10396
+touladi_eco4,setup_slack_ns,0.487484
+touladi_eco4,synth_cells,69954
+touladi_eco4,timed_endpoints,105654
+touladi_eco4,wire_length_um,3.74386e+06
 touladi_spares,bench_engine_cycles,134
 touladi_spares,cell_area_um2,1.38887e+06
 touladi_spares,core_area_um2,4.22845e+06

@@ -1,4 +1,4 @@
-# touladi release 1.3: the ECO 4 copy of the sources laid out by the release's flow, with spare cells in its base layers
+# touladi with ECO 4: the ECO 4 copy of the sources laid out by the release's flow, with spare cells in its base layers
 include = "signoff/touladi.limits.toml"
 design = "eco/eco4_design.json"
 patience = 3
@@ -137,6 +137,15 @@ from = ["scan_in"]
 to = ["scan_head_*"]
 reason = "the head flops of clock groups 1 and 2 feed only the scan input of their chain's first flop, which scan_en turns away outside shift"
 
+# Chain 0 of this layout starts on an ADC-domain flop, and its head flop takes the reset of the
+# chain's first flop, the ADC domain's synchronised reset
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_clocks.u_sync_adc.u_second"]
+to = ["scan_head_0"]
+reason = "the head flop of chain 0 takes its reset from the chain's first flop, which is in the ADC domain, and in func it feeds only that flop's scan input, which scan_en turns away, so a release of its reset on adc_clk reaches no functional flop"
+
 # Crossings in the test modes
 
 [[crossing]]
@@ -188,7 +197,7 @@ except = [
 ]
 reason = "the spare population of the floorplan specification: spare gates with their inputs tied through the cluster's own tie cells and their outputs open, and spare scan flops on free-running clock leaves with room, each stitched into the chain just ahead of a chained flop on its leaf, which then takes its scan input from the spare"
 
-# Goals of the chip (specification, sections Spare cells and ECO 4 and release 1.3): the planned
+# Goals of the chip (specification, sections Spare cells and ECO 4 laid out anew): the planned
 # spare and tie cells added (build/eco4/spares/plan_summary.txt, 1,349 spares and 437 ties), and
 # no cell of the start moved, resized or removed
 [[goal]]

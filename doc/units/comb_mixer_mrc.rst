@@ -738,10 +738,11 @@ output for two template periods and updates the template at gain 1 over them, so
 template holds the last periods of input (hum and noise) and none of the carrier. A single
 period is not enough, because once the loop has moved the fraction ``f`` off zero one pass at
 gain 1 leaves about ``f (1 - f)`` of the old bins (0.05 of the carrier in the unit case
-stop505 against 0.023 after two). The hum learns slowly by comparison, and neither the
-template's acquisition nor the mains loop's convergence trips the detector with a carrier in
-the channel. With hum alone, gear-0 pull-in at template gain 1 can trip it, which only mutes a
-hum residue for two periods and relearns the template.
+stop505 against 0.023 after two). The hum learns slowly by comparison, so the template's
+acquisition and the mains loop's convergence seldom trip the detector. With hum alone, gear-0
+pull-in at template gain 1 can trip it, which only mutes a hum residue for two periods and
+relearns the template, and with the workload carrier Z once started a flush in gear 0 that
+ended 3 ms later, when its level returned.
 
 .. table:: Registers added by ECO 4 (each axis)
 
@@ -799,6 +800,15 @@ Known limits of ECO 4:
   after one at a quarter, against 0 to 8 ms without the flush (run t26). A burst at full level ends the
   flush and locks in 6.7 to 10.7 ms.
 - A bin that a large forward phase correction skips during a flush keeps its old value.
+- The detector is a level ratio alone, and a live carrier that fades to about a third within
+  20 ms looks like a stop, because the replay after a stop is about a quarter of the carrier.
+  All axes then mute for two periods and learn the live carrier at gain 1, and the template
+  replays it: with the workload at 0x00D5 faded to 0.33, 77 of 199 words were wrong in the
+  next 100 ms and 174 of 400 in the 200 ms after, most of them with both lock bits (design
+  review W1). An in-band tone that ends while the carrier goes on trips it as well.
+- Two laps at gain 1 leave about ``f (1 - f)`` of each bin per lap. On an axis of 12,000 LSB
+  with no hum that left 67 to 80 LSB rms of the carrier, and in one seed of three the locks
+  came back on it 81 to 132 ms after the stop (design review W3).
 - In the comb unit cases with hum alone, pull-in in gear 0 flushed up to 7 times (cancel50,
   which went from 73.2 to 71.2 dB), and jump495 recovered in 0.20 s instead of 0.40 s.
 

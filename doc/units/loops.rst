@@ -57,7 +57,11 @@ model, which is why both lags are used. The detector averages ``m`` once per sym
 ``L += (m - L) >> 4`` (16 symbols, 8 ms at 2 kbaud) with the thresholds above. On noise alone (300
 and 1,000 LSB rms at the ADC) the largest average in the model was 1,643, against 2,560. That
 margin holds while the gain control keeps noise near the 7,200 where it settled in those runs, and
-shrinks to about 1.1 at the top of its range (12,288).
+shrinks to about 1.1 at the top of its range (12,288). FSK has no carrier correction, so a carrier
+offset ``df`` turns the phase by a further ``2 pi df / baud`` each symbol and the measure falls: at a
+combiner level of 4,500 and 2 kbaud the lock did not settle at 200 Hz, and at 500 baud it failed at
+50 Hz, while the decisions stayed right (design review W2). The lock is therefore specified only for
+offsets up to about one thirteenth of the baud rate.
 
 Timing loop
 -----------
