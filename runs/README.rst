@@ -143,7 +143,9 @@ with the runs that give them, are kept in ``releases.rst``.
    c18   6ad2631  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
    s12   6ad2631  make signoff, new clone   +0.487    0.00      +0.103      n/a         0      1,514,041      ``eco4.rst``
    e19   6ad2631  project checks, n2        n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
-   e18   6ad2631  record, n2                +0.487    0.00      +0.103      n/a         0      1,514,041      ``eco4.rst``
+   e18   459c98b  record, n2                +0.487    0.00      +0.103      n/a         0      1,514,041      ``eco4.rst``
+   h13   6ad2631  hand-off, s12 layout      n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   c19   459c98b  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -210,4 +212,6 @@ copy, e17 the sign-off of n2, whose bench and gate-level chain runs still read t
 vectors (the vectors' folder became a plusarg in 6ad2631 after e17 had copied the sources), and
 c18 CI on a clean clone of 6ad2631 (6 passed, the mutant score failed before its pending row). s12 is ``make signoff`` in a fresh
 clone of 6ad2631, whose layouts are byte-identical to n2's, and e19 the project's checks on
-n2's layout after the rule for an open check.
+n2's layout after the rule for an open check. e18 signed off n2's
+layout with ``--record`` at 459c98b, and h13 is the hand-off inside s12. c19 is CI on a clean clone of 459c98b (7
+passed, 0 failed, 21 min).

@@ -206,10 +206,15 @@ before the rule for an open check came in, so e19 ran them all again on n2's lay
     shift-ir: PASS, VDD 12.38 mV, VSS 11.68 mV at 1.25 times the shift power (limit 24 mV a rail)
     utilization: FAIL, 1497297 um2 of cells, 62.6% of the free area against the 52% start (at most 60%)
 
-e18 is the sign-off of n2's layout with ``--record`` at the commit that lists the crossing and
-the pending rows, which wrote the record rows of ``touladi_eco4``. c18 is CI on a clean clone
+e18 is the sign-off of n2's layout with ``--record`` at 459c98b, which lists the crossing and
+the pending rows, and wrote the record rows of ``touladi_eco4``. It ended ``SIGNOFF OPEN`` with 29
+checks passed and the mutant score open. The hand-off inside s12 (h13) read its views back 50
+of 50, with 1,482 unannotated drivers, 44 on port nets and 1,438 on unloaded nets (the unused
+spares' outputs among them). ``make signoff`` in s12 ended with status 2 after 1 h 55 min, on
+the sign-off's verdict and the utilization check, which 459c98b lists. c18 is CI on a clean clone
 of 6ad2631: 6 steps passed, and the sign-off's bench checks failed on the mutant score alone
-(23 of 30, control 14 of 20), in 32 min on a loaded machine.
+(23 of 30, control 14 of 20), in 32 min on a loaded machine. c19, on 459c98b with the pending
+row, passed all 7 steps in 21 min, the mutant score reported as open.
 
 Not run or not checked
 ----------------------
