@@ -408,18 +408,25 @@ sets IRQ_FLAGS bit 1.
 The host can take bits 14 and 13 as the validity of each decision. From ECO 4 the
 carrier lock reports a signal in both modes (in FSK from a measure that noise leaves
 at zero), and the timing lock is asserted only while the carrier lock is (carrier,
-timing and decision loops specification). After the carrier stops at the pins, both
-locks fall within 20 ms, at the reset value of COMB_CFG and at every value of the
+timing and decision loops specification). After a BPSK carrier stops at the pins within a
+few milliseconds, both locks fall within 20 ms, at the reset value of COMB_CFG and at every value of the
 Programming procedure, so a word decided later carries neither bit. This was shown for
-carriers of 4,000 LSB on the strongest axis. At 8,000 and 12,000 LSB the comb cancellers
+carriers of 4,000 LSB on the strongest axis. In FSK the lock falls about 21 symbols after
+the stop, 10.5 ms at 2,000 baud and more than 20 ms below about 1,000 baud (same
+specification, Timing loop). At 8,000 and 12,000 LSB the comb cancellers
 kept enough of the carrier in one draw of four and one of three to bring the locks back 71
-to 132 ms after the stop (comb canceller specification, ECO 4). A
-carrier that fades to about a third within 20 ms is taken for one that stops, and the
-words of the next 300 ms can carry both lock bits with wrong data (the same section). The comb
-cancellers mute their outputs for two mains periods after a carrier stops (comb
-canceller specification, ECO 4: stop flush). A carrier that starts within those
-periods at less than three quarters of the last one's level therefore locks only
-after them, up to about 90 ms after its start.
+to 132 ms after the stop (comb canceller specification, ECO 4). The comb cancellers mute
+their outputs from a few milliseconds after a carrier stops until they have relearned
+their templates, for 54 to 116 ms in all in the reference model (comb canceller
+specification, ECO 4: stop flush). A carrier that starts within that time at less than
+three quarters of the last one's level therefore locks only after it. A carrier that
+fades to about a third within 20 ms, or an in-band tone that ends, mutes them for about
+one and a half mains periods. The locks fall and come back after it, and in the reference
+model such a fade cost 29 to 42 wrong words of about 600, 3 to 13 of them with both lock
+bits, where the same fade without any muting cost 4 to 24. A fade to a tenth or less is
+flushed like a stop. A carrier that fades out over 100 ms or more before it stops is not
+seen as a stop, and its locks can stay up for some 300 ms (comb canceller specification,
+Known limits of ECO 4).
 
 Interrupt and status pins
 -------------------------

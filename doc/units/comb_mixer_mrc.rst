@@ -50,7 +50,8 @@ Previous-period memory
 ``u_previous`` is a ring of 1,024 samples of ``x``, two per word. Sample ``n`` sits in
 word ``n[9:1]``, bits [15:0] when ``n`` is even and [31:16] when odd, and is written
 alone through ``write_mask``. A 10-bit pointer ``w`` counts sets. The ring covers every
-mains frequency above 25 Hz.
+mains frequency above 25 Hz. From ECO 1 the memory is idle, and from ECO 4 it keeps the
+error of each bin for the stop flush (ECO 4: stop flush).
 
 Mains tracking
 ~~~~~~~~~~~~~~
@@ -733,84 +734,193 @@ replay.
 
 From ECO 4 each canceller watches the level of its error ``e`` (the value that it outputs
 unless bypassed) with two running averages. When the fast one falls below half the slow one,
-the error has dropped suddenly, as it does when a carrier stops. The canceller then mutes its
-output for two template periods and updates the template at gain 1 over them, so that the
-template holds the last periods of input (hum and noise) and none of the carrier. A single
-period is not enough, because once the loop has moved the fraction ``f`` off zero one pass at
-gain 1 leaves about ``f (1 - f)`` of the old bins (0.05 of the carrier in the unit case
-stop505 against 0.023 after two). The hum learns slowly by comparison, so the template's
-acquisition and the mains loop's convergence seldom trip the detector. With hum alone, gear-0
-pull-in at template gain 1 can trip it, which only mutes a hum residue for two periods and
-relearns the template, and with the workload carrier Z once started a flush in gear 0 that
-ended 3 ms later, when its level returned.
+the error has dropped suddenly. That happens when a carrier stops, but also when a live
+carrier fades to a third or an in-band tone ends while the carrier goes on. The drop
+therefore arms the canceller: its output is muted at once, so that the locks fall within a
+few of their detectors' time constants, and the slow level is held. A flush, which relearns
+the template, follows only when the error is shown to be a replay.
+
+What tells a stop apart is that its error is the template's replay and repeats every mains
+period, while a live carrier brings new data every period. Each canceller keeps the error of
+every set in its previous-period memory at the set's bin ``k`` and reads it back one period
+later as ``p``. Two averages over about 64 sets follow ``|e + p|`` and ``|e - p|``. A replay
+makes ``|e - p|`` small against ``|e + p|``, and independent data makes them about equal, so
+the flush starts while the canceller is armed and ``8 differ < 3 agree``. Each kept word
+carries a period bit that toggles at every period end, and a pair whose bit equals the
+present one is left out of both averages. At 60 Hz the bins step by 1.2, so about a fifth of
+the words were not written in the period before and are older.
+
+The arm lasts until the bin enters the third quarter past the arming bin for the second
+time, about one and a half periods, because the first period after a stop still pairs the
+replay with the last live period. A flush therefore starts 25 to 28 ms after a stop, with
+the output muted from 4 to 5 ms after it. A fast level that comes back above three quarters
+of the held slow level ends the arm at once, as a short dip does. An arm that runs out
+without a replay, as on a fade, unmutes the output and takes the fast level as the slow one,
+so that the lower level of a faded carrier does not arm again.
+
+The flush keeps the output muted for two template periods and updates the template at gain 1
+over them, so that the template holds the last periods of input (hum and noise) and none of
+the carrier. A single period is not enough, because once the loop has moved the fraction
+``f`` off zero one pass at gain 1 leaves about ``f (1 - f)`` of the old bins.
+
+The hum learns slowly by comparison, so the template's acquisition and the mains loop's
+convergence seldom trip the level detector. With hum alone, gear-0 pull-in at template gain
+1 can trip it, and the hum residue that it leaves repeats as a replay does, so such a flush
+still starts. It only mutes a hum residue for two periods and relearns the template.
 
 .. table:: Registers added by ECO 4 (each axis)
 
-   ================  =====  ===================  =====  =============================================
-   Register          Width  Format               Reset  Meaning
-   ================  =====  ===================  =====  =============================================
-   ``error_size``    16     unsigned, input LSB  0      ``|e|`` of the set
-   ``fast_move``     20     signed, 9 fraction   0      ``((|e| << 9) - fast_level) >>> 6``
-   ``slow_move``     17     signed, 9 fraction   0      ``((|e| << 9) - slow_level) >>> 9``
-   ``fast_level``    25     unsigned, 16.9       0      ``|e|`` averaged over about 64 sets
-   ``slow_level``    25     unsigned, 16.9       0      ``|e|`` averaged over about 512 sets, held
-                                                        during a flush
-   ``slow_limit``    25     unsigned, 16.9       0      three quarters of ``slow_level``
-   ``flushing``      1      flag                 0      a flush runs
-   ``flush_bin``     9      bin                  0      bin ``k`` of the set that started the flush
-   ``flush_half``    1      flag                 0      the bin has passed 256 to 383 bins beyond
-                                                        ``flush_bin``
-   ``flush_second``  1      flag                 0      the first of the two periods is over
-   ================  =====  ===================  =====  =============================================
+   ====================  =====  ===================  =====  =============================================
+   Register              Width  Format               Reset  Meaning
+   ====================  =====  ===================  =====  =============================================
+   ``error_size``        16     unsigned, input LSB  0      ``|e|`` of the set
+   ``fast_move``         20     signed, 9 fraction   0      ``((|e| << 9) - fast_level) >>> 6``
+   ``slow_move``         17     signed, 9 fraction   0      ``((|e| << 9) - slow_level) >>> 9``
+   ``fast_level``        25     unsigned, 16.9       0      ``|e|`` averaged over about 64 sets
+   ``slow_level``        25     unsigned, 16.9       0      ``|e|`` averaged over about 512 sets, held
+                                                            during an arm and a flush
+   ``slow_limit``        25     unsigned, 16.9       0      three quarters of ``slow_level``
+   ``flushing``          1      flag                 0      a flush runs
+   ``flush_bin``         9      bin                  0      bin ``k`` of the set that started the flush
+   ``flush_half``        1      flag                 0      the bin has passed 256 to 383 bins beyond
+                                                            ``flush_bin``
+   ``flush_second``      1      flag                 0      the first of the two periods is over
+   ``previous_enable``,  11     port                 0      command to ``u_previous``
+   ``previous_write``,
+   ``previous_address``
+   ``kept``              16     signed, input LSB    0      ``p``, bits [15:0] of the word read
+   ``kept_period``       1      flag                 0      period bit of the word read, bit 16
+   ``period``            1      flag                 0      toggled at every period end
+   ``agree_size``        17     unsigned, input LSB  0      ``|e + p|``
+   ``differ_size``       17     unsigned, input LSB  0      ``|e - p|``
+   ``pair_taken``        1      flag                 0      ``kept_period`` differs from ``period``
+   ``agree_move``        18     signed, 6 fraction   0      ``((|e + p| << 6) - agree) >>> 6``
+   ``differ_move``       18     signed, 6 fraction   0      ``((|e - p| << 6) - differ) >>> 6``
+   ``agree``             23     unsigned, 17.6       0      ``|e + p|`` averaged over about 64 pairs
+   ``differ``            23     unsigned, 17.6       0      ``|e - p|`` averaged over about 64 pairs
+   ``armed``             1      flag                 0      a level drop has armed the flush
+   ``arm_bin``           9      bin                  0      bin ``k`` of the arming set
+   ``arm_half``          1      flag                 0      the bin is 256 to 383 bins beyond ``arm_bin``
+   ``arm_second``        1      flag                 0      that quarter has been entered once
+   ``muted``             1      flag                 0      the output register reads as 0
+   ====================  =====  ===================  =====  =============================================
 
-All are cleared by ``rst_n`` and the signal-path reset. In each set:
+All are cleared by ``rst_n``, the signal-path reset. The replay check adds 158 flops per
+axis. ``|e + p|`` of two 16-bit words is at most 65,536, so 17 integer bits hold both
+averages. The word written to ``u_previous`` is ``{period, e}`` in bits [16:0], with the
+mask at 0x0001FFFF, and the zero sweep after reset writes zeros to every word again. In
+each set (a cycle here is the one in which the logic works, and the register holds the
+result from the next):
 
+- Cycle 0: ``u_previous`` takes a read of word ``k``, next to the template's first read.
 - Cycle 1, while flushing: with ``d = k - flush_bin`` (mod 512), ``flush_half`` sets when
   ``d`` is 256 to 383, and clears when it is set and ``d`` is below 256. The second such
   return ends the flush and clears ``slow_level``, so that the lower error of the fresh
   template cannot start another one.
-- Cycle 6: the output is the sample under COMB_BYPASS, 0 while flushing, and ``e`` otherwise.
+- Cycle 2: ``kept`` and ``kept_period`` from the macro's output.
+- Cycle 6: the output is the sample under COMB_BYPASS, 0 while armed or flushing, and ``e``
+  otherwise.
+  The step update of a set whose ``wrapped`` flag is set toggles ``period``.
+- Cycle 7: ``u_previous`` takes a write of ``{period, e}`` at ``k``, straight from the two
+  flops, which hold until the next set. ``agree_size``, ``differ_size`` and ``pair_taken``
+  are formed.
 - Cycles 7 to 9: ``error_size``, then ``fast_move`` and ``slow_move``, then both levels
-  (``slow_level`` only when not flushing).
+  (``slow_level`` only when neither armed nor flushing). ``agree_move`` and ``differ_move`` follow in
+  cycle 8 and ``agree`` and ``differ`` in cycle 9, the last only when ``pair_taken`` is set.
 - Cycles 8 and 9: the template writes use shift 0 while flushing and the usual shift
   otherwise.
-- Cycle 10: ``slow_limit`` is updated. If not flushing and ``2 fast_level < slow_level``, a
-  flush starts with the next set (``flush_bin`` takes ``k``). If flushing and
-  ``fast_level > slow_limit``, a new signal has come and the flush ends at once, with
-  ``slow_level`` kept.
+- Cycle 10: ``slow_limit`` is updated. If not flushing, an arm ends when ``fast_level >
+  slow_limit``, or when ``d = k - arm_bin`` (mod 512) enters 256 to 383 with ``arm_second``
+  set, in which case ``slow_level`` takes ``fast_level``. A drop (``2 fast_level <
+  slow_level``) arms a canceller that was not armed at the start of the cycle (``arm_bin``
+  takes ``k``). If it is still or newly armed and ``8 differ < 3 agree``, the arm clears and a
+  flush starts with the next set (``flush_bin`` takes ``k``). If flushing and ``fast_level >
+  slow_limit``, a new signal has come and the flush ends at once, with ``slow_level`` kept.
 
 The mains loop of ECO 3 runs on the unmuted ``e`` with its rules unchanged, and the snapshot
-tap 2 reads the muted output. Each cycle holds at most one adder or comparator.
+tap 2 reads the muted output. The template, error and loop paths are those of ECO 3. The
+replay check puts at most two carry chains in series in a cycle: the sum and its magnitude
+in cycle 7, and the threshold's add and compare in cycle 10, with no multiplier (``3 agree``
+is ``(agree << 1) + agree``). The next access to a word of ``u_previous`` comes at least one
+set later, so there is no read-after-write hazard, also at 50 Hz where two sets can fall in
+one bin.
 
-In the reference model (``model/stop_experiment.py``) with a BPSK burst of 30 ms or 300 ms
-at 3,220 Hz, 2,000 baud, 4,000, 2,500 and 1,500 LSB on the three axes at 0, +30 and -30
-degrees and 300 LSB rms of noise, no hum, both locks fell 9.6 ms (30 ms burst) and 5.7 ms
-(300 ms) after the stop at 0x00B3, 0x00C5 and 0x00D5 (run t25), against 160 to 540 ms without the
-flush for the 30 ms burst. No word decided 20 to 70 ms after the stop carried a lock bit,
-against 100 of 100 without the flush. Each axis flushed once, muting 40 to 44 ms. Noise alone
-gave no flush in 2 s at any of the three settings, and of the 54 cases of the ECO 3
-experiment only one flushed (Y once, strap 49.5 Hz corrected at 1.5 s), with the same
-settling time (run t26).
+.. table:: Stop flush results (runs b28 and t28)
+
+   ==================================================  ===================  ===================
+   Run                                                 Level drop alone     Muted arm and
+                                                       (first ECO 4)        replay check
+   ==================================================  ===================  ===================
+   Chip testbench ``carrier_stop`` (30 ms BPSK, no     9.74 ms, 0 of 101    9.76 ms, 0 of 101
+   hum), both locks fall, words with a lock bit from
+   20 to 70 ms, at 0x00B3 and 0x00C5
+   The same at 0x00D5 with a 300 ms carrier            9.90 ms, 0 of 101    9.90 ms, 0 of 101
+   Chip testbench ``fsk_noise``, FSK carrier lock      12.32 ms             10.51 ms
+   falls after a 15 ms FSK carrier
+   Model, 54 stops, axes flushed                       162 of 162           158 of 162
+   Model, the same stops, output muted from            3.9 to 5.4 ms        3.9 to 5.4 ms
+   Model, the same stops, words from 20 to 70 ms       54 of 5,376          0 of 5,370
+   with a lock bit
+   Model, the same stops, carrier lock back after      13 cases, to 279 ms  7 cases, to 268 ms
+   its fall
+   Model, fades to 0.33 at 0x00D5 with hum, muted      40 to 42 ms, 34 to   30 to 32 ms, 29 to
+   time and errors of about 600 words                  52 errors            31 errors
+   Unit ``stop505``, output muted from, output from    3.0 ms, 0.023        3.0 ms, 0.019
+   5 to 145 ms after the stop over the carrier
+   Unit ``fade000``, ``fade020`` and ``tone505``,      1,012 to 1,013       760 sets
+   longest muted run in the 300 ms after the change    sets
+   ==================================================  ===================  ===================
+
+The chip testbench runs are ``+test=carrier_stop`` (with ``+comb_cfg=00C5``, and with
+``+comb_cfg=00D5 +carrier_ms=300``) and ``+test=fsk_noise``. The model rows come from
+``python3 model/replay_experiment.py --rules none level replay --mains 50 60 49.5``, whose
+stops come at 0.6 s at all three settings, at 50, 60 and 49.5 Hz, with and without hum,
+with axes of 4,000, 2,500 and 1,500 LSB, of 12,000, 600 and 300 LSB or the workload's. Its
+fades start at 0.6 s at 0x00D5 with hum, and its errors are counted in runs of 32 words,
+each at its own offset, so that a word slipped while the locks were down is not counted as
+wrong data. The reference model's README gives every case. In short, a stop mutes the axes as
+early as the level drop did and leaves no word with a lock bit after 20 ms, while a fade to a
+third or an in-band tone that ends mutes them for one arm, 30 to 34 ms, and flushes nothing.
+On 2 s of noise alone no canceller arms at 0x00B3, 0x00C5 or 0x00D5, and of the 54 cases of
+``python3 model/eco3_experiment.py`` only one arms (Y, strap 49.5 Hz corrected at 1.5 s),
+without a flush and with the same hum figures.
 
 Known limits of ECO 4:
 
-- A burst that starts during a flush at less than three quarters of the last one's level is
-  muted for the rest of it, and its first period is learned at gain 1. With gaps of 5 to
-  15 ms, both locks came 60 to 86 ms after a burst at half the level started and 60 to 70 ms
-  after one at a quarter, against 0 to 8 ms without the flush (run t26). A burst at full level ends the
-  flush and locks in 6.7 to 10.7 ms.
+- A fade to a third or less within about 20 ms, or an in-band signal that ends, mutes the
+  axes for one arm, about one and a half periods. The locks fall and come back after it, and
+  in the model such fades cost 29 to 42 wrong words of about 600, against 4 to 24 without
+  any stop flush. A fade to a tenth or less leaves the template's replay above the live
+  carrier, so the check finds it and all axes flush: a step to 0.1 or 0.05 at 50 Hz with hum
+  muted them 62 to 64 ms and cost 65 to 72 wrong words, against 40 to 58 with the level drop
+  alone and 126 to 195 without any flush (design review Y3).
+- A carrier that fades out over 100 ms or more before it stops never drops the level fast
+  enough to arm, and the locks stay up on the replay as they do without any flush. After a
+  ramp to 0.01 over 200 ms at 0x00C5 and 0x00D5 with hum the carrier lock was last up 309 ms
+  after the stop, and 20 to 40 of the 420 words from 300 to 1,000 ms after the ramp began
+  carried both lock bits. At 0x00B3, over 150 or 300 ms, or without hum, the locks fell 66 to
+  127 ms after the stop. A fade-out over 50 ms arms and flushes while the tail is still
+  there, and at 0x00C5 and 0x00D5 the template learned the tail at gain 1: the carrier lock
+  came back until 222 to 272 ms, and 37 words from 70 to 300 ms carried bit 14, none both
+  bits, against 4 words and 180 ms without any flush (design review Y1 and Y2).
+- A carrier keyed 40 ms on and 40 ms off at full level flushes every axis at each gap: four
+  flushes in 300 ms muted it 140 ms, and 150 to 153 of 600 words were wrong, 27 or 28 with both
+  lock bits, against 95 to 105 and 16 to 27 without any flush (design review Y4).
+- A burst that starts during an arm or a flush at less than three quarters of the last one's
+  level is muted until they end, up to 116 ms after the stop in the model runs, and its first
+  period is learned at gain 1 if a flush runs. This was measured with the level drop alone
+  (run t26), where both locks came 60 to 86 ms after a burst at half the level started after
+  a gap of 5 to 15 ms, and it is longer with the arm. A burst at full level ends the arm or
+  the flush and locks in 6.7 to 10.7 ms.
 - A bin that a large forward phase correction skips during a flush keeps its old value.
-- The detector is a level ratio alone, and a live carrier that fades to about a third within
-  20 ms looks like a stop, because the replay after a stop is about a quarter of the carrier.
-  All axes then mute for two periods and learn the live carrier at gain 1, and the template
-  replays it: with the workload at 0x00D5 faded to 0.33, 77 of 199 words were wrong in the
-  next 100 ms and 174 of 400 in the 200 ms after, most of them with both lock bits (design
-  review W1). An in-band tone that ends while the carrier goes on trips it as well.
 - Two laps at gain 1 leave about ``f (1 - f)`` of each bin per lap. On an axis of 12,000 LSB
   with no hum that left 67 to 80 LSB rms of the carrier, and in one seed of three the locks
-  came back on it 81 to 132 ms after the stop (design review W3).
+  came back on it 81 to 132 ms after the stop (design review W3). At 49.5 Hz with hum the
+  carrier lock also came back on the residue after its first fall in seven of the 54 model
+  stops (up to 268 ms, against 13 cases with the level drop alone), after 70 ms.
 - In the comb unit cases with hum alone, pull-in in gear 0 flushed up to 7 times (cancel50,
-  which went from 73.2 to 71.2 dB), and jump495 recovered in 0.20 s instead of 0.40 s.
+  which went from 73.2 to 71.2 dB), and jump495 recovered in 0.20 s instead of 0.40 s. The
+  replay check confirms these flushes, because the hum residue repeats.
 
 Coarse period measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1088,7 +1198,9 @@ and write of cycles 1 to 3, ``hi - lo`` in cycle 4, the product ``a (hi - lo)`` 
 cycle 5, ``x'`` and its slope in cycle 6, ``w`` in cycle 7, the divider from cycle 8 and
 the new ``P`` in cycle 26 are gone. The fine loop of ECO 1 takes ``follows`` in cycle 1,
 ``previous_high`` in cycle 3, the step and phase in cycle 7 and the detector
-sum in cycle 8 (ECO 1: integrating fine loop).
+sum in cycle 8 (ECO 1: integrating fine loop). From ECO 4 the previous port reads word
+``k`` in cycle 1, the word is in the read flop in cycle 3 and ``{period, e}`` is written
+at ``k`` in cycle 8 (ECO 4: stop flush).
 
 Zero sweep
 ~~~~~~~~~~
@@ -1101,7 +1213,9 @@ canceller more than 4,500 cycles after a reset of the signal path, so the sweep 
 ends first. A set that arrives during the sweep anyway is passed through unchanged.
 
 From ECO 1 the sweep writes the template only, in the same 512 cycles. The
-previous-period memory stays idle and is not swept, and there is no ``w`` or ``P``.
+previous-period memory stays idle and is not swept, and there is no ``w`` or ``P``. From
+ECO 4 both memories are swept again, because the stop flush reads back every word of the
+previous-period memory.
 
 Ports
 ~~~~~
@@ -1307,6 +1421,15 @@ Python computation of the algorithms above. The combiner is fed one BPSK signal 
 different gains and phases, and on three axes with Y strongest, which makes it switch
 its reference from X to Y.
 
+Four comb cases cover the stop flush, with the hum of the loop cases at 50.5 Hz and a
+BPSK carrier from 0.25 s. In ``stop505`` the 3,000 LSB carrier stops at 0.65 s, and the
+output must be muted within 5 ms and hold under a twentieth of the carrier from 5 to 145 ms
+after the stop. In ``fade000`` and ``fade020`` it falls to 0.33 at 0.65 s, in one step or
+along a 20 ms ramp, and goes on, and in ``tone505`` a 4,000 LSB tone at 3,350 Hz over a
+1,500 LSB carrier ends at 0.65 s. Each of these three may mute the output (16 zero sets in
+a row or more) once in the 300 ms that follow, for less than 1.75 periods, so an arm may
+run out but no flush may start.
+
 .. table:: Unit testbench results
 
    ======================================  ===============================================
@@ -1330,6 +1453,15 @@ its reference from X to Y.
    (``third605``)                          54.1 ms, then within 0.0003, 61 dB
    Comb, 45.5 Hz, flat top, crossings      4 long and 4 short periods, acquired in
    moved in pairs (``third455``)           70.9 ms, then within 0.0004, 42 dB
+   Comb, 50.5 Hz, 3,000 LSB BPSK stops     muted from 3.0 ms, 0.019 of the carrier from
+   at 0.65 s, 0x00B3 (``stop505``)         5 to 145 ms (limit 0.05, 0.167 without the
+                                           flush)
+   Comb, 0x00D5, carrier faded to 0.33     one muted run of 760 sets (limit 887), 1,013
+   in one step or over 20 ms               sets with the level drop alone
+   (``fade000``, ``fade020``)
+   Comb, 0x00D5, 4,000 LSB tone at         one muted run of 760 sets, 1,012 with the
+   3,350 Hz ends over a 1,500 LSB carrier  level drop alone
+   (``tone505``)
    Comb, every case against the model      no set differs
    Comb, zero sweep                        ``clearing`` high for 512 cycles
    Mixer, 2,000 sets, random steps         no mismatch against the Python computation

@@ -106,10 +106,14 @@ From ECO 4 the chip's timing lock is this lock AND the carrier lock, because the
 on noise and, in BPSK, holds through silence, since it moves only on reversals. The decider, STATUS
 and the status pin all take the combined bit.
 
-After the carrier stops, both locks fall within 20 ms at the chip's pins, at the reset value of
-COMB_CFG and at every value of the Programming procedure (interface specification). The comb
-cancellers' stop flush keeps their learned share of the carrier out of the loops (comb canceller
-specification, ECO 4: stop flush), and the carrier lock then falls as its average decays.
+After a BPSK carrier stops, both locks fall within 20 ms at the chip's pins, at the reset value
+of COMB_CFG and at every value of the Programming procedure (interface specification). The comb
+cancellers mute their outputs a few milliseconds after the stop, which keeps their learned share
+of the carrier out of the loops (comb canceller specification, ECO 4: stop flush), and the
+carrier lock then falls as its average decays. In FSK that average spans 16 symbols, so the lock
+falls about 21 symbols after the stop (10.5 ms at 2,000 baud in the chip testbench, run b28),
+which is longer than 20 ms below about 1,000 baud. This follows from the average and was not
+run at the lower rates.
 
 Decisions
 ---------
