@@ -880,8 +880,9 @@ the RTL, and worked cases through the reference model, the comb, loop and host u
 and scratch runs of the RTL: fades, interferers, hum steps, mains jumps and COMB_CFG writes
 with a carrier on, strong and weak axes, 60 Hz periods, FSK at noise levels up to the gain
 control's ceiling, at carrier offsets and at 500 baud, the timing lock's AND against STATUS,
-the pins and the flags, and every snapshot corner. The table gives the faults found. None was
-mended in this revision, and the ECO 4 layout carries them.
+the pins and the flags, and every snapshot corner. The table gives the faults found, and the
+last column what was done about each. W1 was mended by the muted arm of the stop flush, and
+the ECO 4 layout of run n3 carries the mend.
 
 .. list-table::
    :header-rows: 1
@@ -900,19 +901,31 @@ mended in this revision, and the ECO 4 layout carries them.
        at gain 1, and the template replayed it. An in-band tone that ends while the carrier
        goes on trips it too.
      - high
-     - Not fixed. The detector is a level ratio alone, and after a stop the replay is about a
-       quarter of the carrier, as a fade to a third is. The fix proposed is to start a flush
-       only when the error also repeats with the mains period, measured against the error of
-       one period before in the idle previous-period memory. Known limit in the comb canceller
-       specification, ECO 4.
+     - Fixed. The level drop now only arms the canceller: it mutes the output at once and holds
+       the slow level, and a flush starts only when the error repeats the one kept for its bin a
+       period earlier in the previous-period memory (comb canceller specification, ECO 4: stop
+       flush). A fade or an ending tone mutes the axes for one arm, 30 to 34 ms, and flushes
+       nothing. Counted again in runs of 32 words, each at its own offset, the wrong words
+       after such a flush were mostly a slip of one word while the locks were down: with the
+       level drop alone the fades of the reference model cost 34 to 52 wrong words of about
+       600, 0 to 8 with both lock bits, and 29 to 42 (3 to 13) with the muted arm, against 4 to
+       24 with no flush at all (run t28). Comb unit cases fade000, fade020 and tone505 fail on
+       the level drop alone and pass now (run b28).
    * - W2
      - The FSK presence measure falls with the carrier offset, because FSK has no carrier
        correction and the offset turns the phase by ``2 pi df / baud`` a symbol. At a combiner
        level of 4,500 and 2 kbaud the lock never settled at 200 Hz (loop unit bench), and at
        500 baud a 50 Hz offset gave no word with bit 14, while the decisions were right.
      - medium
-     - Not fixed. The fix proposed is to average the complex product of ``on`` and ``prev2``,
-       whose angle is the same for either bit, and test the size of the average. Known limit
+     - Not fixed. A measure that turns ``on`` back by the nearest of eight directions of the
+       interpolants one and two symbols earlier, averages the results in I and Q over 16
+       symbols and compares their length with the average length of ``on`` was tried in the
+       model and the RTL. It locked at offsets up to 200 Hz at 500 and 2,000 baud, but later
+       (26 and 47 ms against 14 and 34 ms in the loop unit bench's two FSK cases, and 47 to
+       58 ms against about 13 ms with the workload and hum in the model), its largest average
+       on noise was
+       0.71 to 0.75 of the threshold, its lock fell 40 to 50 ms after a stop at 500 baud, and
+       the chip testbench's fsk run failed on the later lock, so it was not taken. Known limit
        in the loops specification, Carrier loop, with the offset limit.
    * - W3
      - With a strong axis (12,000 LSB, no hum, 0x00D5) two laps at gain 1 left 67 to 80 LSB rms
@@ -933,3 +946,67 @@ mended in this revision, and the ECO 4 layout carries them.
        held.
      - low
      - Fixed: runs/eco4.rst and the run table hold them.
+
+Review of the muted arm
+-----------------------
+
+A reviewer who had no part in the change read the comb canceller specification's ECO 4
+section with the cycle, memory and sweep texts it points to, the interface specification's
+Symbol words, the stop flush and replay check of ``rtl/comb_canceller.sv``, the reference
+model's comb canceller and its experiments, and the comb unit cases, and worked cases through
+the whole receiver model and the comb unit bench. No case showed the RTL and the model apart:
+stops at 60.3 and 49.5 Hz, COMB_CFG and MAINS60 changed during an arm or a flush, COMB_BYPASS
+toggled and the signal path reset during either, and a fade to a tenth all matched set for
+set, and a copy whose arm ended a quarter period early differed in 506 sets. At 60 Hz with a
+fixed step 80.2% of the words read from the previous-period memory were one period old and
+all of them were used, and the rest were two periods old and all left out. Extra noise that
+ends, hum that starts at four times the workload's, mains jumps of +0.5 and -1 Hz and a fade
+to a third at 60 Hz behaved as specified. FSK, the wide and workload axis sets, rising noise,
+scan, clock gating and gate-level runs were not looked at in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - Y1
+     - A carrier that ramps down to 0.01 over 200 ms and then stops, at 0x00C5 and 0x00D5 with
+       hum, arms nothing, and its carrier lock stays up until 309 ms after the stop, with 20
+       to 40 of 420 words carrying both lock bits from 300 to 1,000 ms after the ramp began.
+       The figures are the same without any flush and with the level drop alone.
+     - medium
+     - Not fixed. A flush started by a replay that holds for 512 sets without a drop was tried
+       in the model: it flushed up to 21 times an axis during such ramps, mostly for under 2 ms
+       because the tail's level came back, and the carrier lock still stayed up until 283 to
+       289 ms after the stop, so it was not kept. Known limit in the comb canceller specification, ECO 4, and the interface
+       specification's bound is given for a carrier that stops within a few milliseconds.
+   * - Y2
+     - A ramp to 0.01 over 50 ms arms and flushes while the tail is still there, and at 0x00C5
+       and 0x00D5 the template learns the tail at gain 1: the carrier lock comes back until 222
+       to 272 ms, and 37 words from 70 to 300 ms carry bit 14, none both bits (without any
+       flush 4 words and 180 ms).
+     - medium
+     - Not fixed. Known limit in the same section. The proposal is to arm again for a period
+       after a flush that ran to its end and to flush again if the replay still holds.
+   * - Y3
+     - A step to 0.1 or 0.05 of a live carrier leaves the template's replay above it, so the
+       check finds a replay and all axes flush, muted 62 to 64 ms with 65 to 72 wrong words of
+       600, where the texts said that fades flush nothing.
+     - low
+     - Fixed in the texts, which now give the depth and the figures (level drop alone 40 to 58
+       wrong words, no flush 126 to 195).
+   * - Y4
+     - A carrier keyed 40 ms on and 40 ms off at full level flushes every axis at each gap:
+       four flushes in 300 ms, 140 ms muted, 150 to 153 of 600 words wrong, 27 or 28 with both
+       lock bits, against 95 to 105 and 16 to 27 without any flush.
+     - low
+     - Known limit in the same section.
+   * - Y5
+     - The register table left out ``muted``, said that the registers are cleared by
+       ``rst_n`` and by the signal-path reset, which are the same, and the interface's fade
+       sentence covered only fades to about a third.
+     - low
+     - Fixed in the texts.
