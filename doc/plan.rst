@@ -316,9 +316,10 @@ Every input of a spare gate and every spare flop's data input is tied low, and e
 reset input is tied high, through the cluster's own tie cells at eight pins at most, which is the
 kit's fanout limit. Outputs stay open. A spare flop's clock pin joins a free-running leaf of any
 group (no clock gate above it) that has room under the fanout limit of 8, clocks at least three
-flops and lies within 50 um of the cluster's centre, because ECO 1 saw 270 ps of clock slew on a
-farther leaf. The flop then goes into the chain just ahead of a chained flop on the same leaf,
-taking that flop's scan input, and its scan enable from that flop's net if it has room under the
+flops other than the chains' head and tail flops and lies within 50 um of the cluster's centre,
+because ECO 1 saw 270 ps of clock slew on a farther leaf. The flop then goes into the chain just
+ahead of a chained flop on the same leaf whose scan input comes from within 500 um, taking that
+flop's scan input, and its scan enable from that flop's net if it has room under the
 fanout limit, or else from the nearest scan enable net that has. It is then clocked and
 shift-tested, its hold to the next flop is a
 clock-to-output on one leaf, and the path into it keeps any hold buffers that the next flop had.

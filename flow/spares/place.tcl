@@ -208,6 +208,23 @@ proc scan_enable_net {follower_pin flop} {
     return $best
 }
 
+# A follower whose scan input comes from far away is passed over, because the spare's scan pin
+# would lengthen a long net that the layout's repair sized for its old loads (n3: a chain tail fed
+# from 1.56 mm away reached 321 fF with the spare on it, against 300). The plan offers no leaf
+# that clocks only chain heads and tails, so every planned flop should still find one.
+set follower_reach [dbu 500]
+proc scan_source_distance {follower inst} {
+    set net [[$follower findITerm SCD] getNet]
+    lassign [centre $inst] x y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [centre [$iterm getInst]] driver_x driver_y
+            return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        }
+    }
+    return 0
+}
+
 set chained 0
 set followers {}
 foreach inst $spares {
@@ -236,6 +253,9 @@ foreach inst $spares {
         if {$index < 1} {
             continue
         }
+        if {[scan_source_distance [$iterm getInst] $inst] > $follower_reach} {
+            continue
+        }
         set length [llength [dict get $chains $chain]]
         if {$after eq "" || $length < $best} {
             set after $other
@@ -243,7 +263,7 @@ foreach inst $spares {
         }
     }
     if {$after eq ""} {
-        error "clock leaf [$leaf getName] of $name clocks no chained flop"
+        error "clock leaf [$leaf getName] of $name clocks no chained flop with its scan input in reach"
     }
     set next [find_inst $after]
     if {$after ni $followers} {

@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
 }
 
 # Clock leaves: buffer-driven clock nets with flop loads, their group and whether a gate is above
-# Clock gates also have a CLK pin, so flops are counted by their cell
+# Clock gates also have a CLK pin, so flops are counted by their cell. The chains' head and tail
+# flops stand by the scan ports, fed from far away, so they are not counted as flops that a spare
+# could go ahead of.
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} { continue }
     set driver [driver_of $net]
@@ -54,7 +56,10 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { continue }
         incr sinks
-        if {[regexp {dfrbpq} [[[$iterm getInst] getMaster] getName]]} { incr flops }
+        set sink [$iterm getInst]
+        if {[regexp {dfrbpq} [[$sink getMaster] getName]] && ![regexp {^scan_(head|tail)_} [$sink getName]]} {
+            incr flops
+        }
     }
     if {$flops == 0} { continue }
     set root $net
