@@ -10,8 +10,10 @@ ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
 TILE = (10.0, 5.9)
-ACTIV_BOX = (0.0, 0.0, 4.8, 4.8)
-GATPOLY_BOX = (5.9, 0.0, 8.9, 5.0)
+# The GatPoly bar is 3.3 um wide, because at 3.0 um the ECO 4 layout of run n3 reached 14.84%
+# of global GatPoly density against the 15% minimum; Activ keeps 37.9%, over its 35%
+ACTIV_BOX = (0.0, 0.0, 4.5, 4.8)
+GATPOLY_BOX = (5.6, 0.0, 8.9, 5.0)
 CELL_CLEARANCE = 1.5
 SEAL_CLEARANCE = 10.0
 
