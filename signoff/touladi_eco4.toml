@@ -137,15 +137,6 @@ from = ["scan_in"]
 to = ["scan_head_*"]
 reason = "the head flops of clock groups 1 and 2 feed only the scan input of their chain's first flop, which scan_en turns away outside shift"
 
-# Chain 0 of this layout starts on an ADC-domain flop, and its head flop takes the reset of the
-# chain's first flop, the ADC domain's synchronised reset
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_core.u_clocks.u_sync_adc.u_second"]
-to = ["scan_head_0"]
-reason = "the head flop of chain 0 takes its reset from the chain's first flop, which is in the ADC domain, and in func it feeds only that flop's scan input, which scan_en turns away, so a release of its reset on adc_clk reaches no functional flop"
-
 # Crossings in the test modes
 
 [[crossing]]
@@ -192,23 +183,22 @@ except = [
     "spare_*",
     # Flops that now take their scan input from the spare flop just ahead of them in the chain,
     # from build/eco4/spares/flow/chain_followers.txt of the spare stage
-    "scan_tail_0", "scan_tail_2", "scan_tail_4", "u_core.u_clocks.dsp_rst_n_flop$_DFF_PN0_",
-    "u_core.u_regs.access_data[3]$_DFFE_PN0P_", "u_core.u_regs.lock_cfg[3]$_DFFE_PN1P_",
-    "u_core.u_regs.snap_x[12]$_DFFE_PN0P_", "u_core.u_regs.snap_y[11]$_DFFE_PN0P_",
-    "u_core.u_regs.snap_y[9]$_DFFE_PN0P_", "u_core.u_regs.snap_z[6]$_DFFE_PN0P_",
-    "u_core.u_regs.u_strap_mains60_sync.u_first", "u_core.u_symbols.count[1]$_DFFE_PN0P_",
-    "u_core.u_symbols.read_pointer[4]$_DFFE_PN0P_",
+    "u_core.u_clocks.dsp_rst_n_flop$_DFF_PN0_", "u_core.u_regs.access_data[3]$_DFFE_PN0P_",
+    "u_core.u_regs.lock_cfg[3]$_DFFE_PN1P_", "u_core.u_regs.snap_x[12]$_DFFE_PN0P_",
+    "u_core.u_regs.snap_y[11]$_DFFE_PN0P_", "u_core.u_regs.snap_y[9]$_DFFE_PN0P_",
+    "u_core.u_regs.snap_z[6]$_DFFE_PN0P_", "u_core.u_regs.u_strap_mains60_sync.u_first",
+    "u_core.u_symbols.count[1]$_DFFE_PN0P_", "u_core.u_symbols.read_pointer[4]$_DFFE_PN0P_",
     "u_core.u_symbols.write_pointer[5]$_DFFE_PN0P_"
 ]
 reason = "the spare population of the floorplan specification: spare gates with their inputs tied through the cluster's own tie cells and their outputs open, and spare scan flops on free-running clock leaves with room, each stitched into the chain just ahead of a chained flop on its leaf, which then takes its scan input from the spare"
 
 # Goals of the chip (specification, sections Spare cells and ECO 4 laid out anew): the planned
-# spare and tie cells added (build/eco4/spares/plan_summary.txt, 1,475 spares and 481 ties), and
+# spare and tie cells added (build/eco4/spares/plan_summary.txt, 1,469 spares and 479 ties), and
 # no cell of the start moved, resized or removed
 [[goal]]
 figure = "cells_added"
-min = 1956
-max = 1956
+min = 1948
+max = 1948
 
 [[goal]]
 figure = "cells_moved"
