@@ -34,7 +34,8 @@ report_scenes $scenes "Routed"
 # adds and the estimate's shortfall against the routed extraction (r11: 305.6 fF against 300 on
 # one MRC register output at 15% margin; r14: 316.9 fF on a 1.2 mm COMB_CFG net, at least 11% more
 # than the estimate that the 15% margin left; s5: 309.6 fF on an MRC history register output at
-# 25%, 15% over the estimate after the corner's 12%). Only cells are sized or added here. The
+# 25%, 15% over the estimate after the corner's 12%; n4: 312.2 fF on a scan tail's 1.56 mm net at
+# 35%). Only cells are sized or added here. The
 # clock tree stays as built, because the stagger between the scan groups was measured on it.
 set before [dict create]
 foreach inst [$block getInsts] {

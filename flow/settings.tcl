@@ -96,4 +96,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_setup_margin 0.15
 set eco_hold_margin 0.06
 set eco_capacitance_share 0.12
-set eco_load_margin 35
+# Loads are held 45% under their limits, since at 35% a 1.56 mm scan tail net of the ECO 4
+# layout (n4) read 312 fF against 300 in the sign-off
+set eco_load_margin 45
