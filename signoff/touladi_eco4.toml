@@ -193,12 +193,12 @@ except = [
 reason = "the spare population of the floorplan specification: spare gates with their inputs tied through the cluster's own tie cells and their outputs open, and spare scan flops on free-running clock leaves with room, each stitched into the chain just ahead of a chained flop on its leaf, which then takes its scan input from the spare"
 
 # Goals of the chip (specification, sections Spare cells and ECO 4 laid out anew): the planned
-# spare and tie cells added (build/eco4/spares/plan_summary.txt, 1,469 spares and 479 ties), and
+# spare and tie cells added (build/eco4/spares/plan_summary.txt, 1,467 spares and 486 ties), and
 # no cell of the start moved, resized or removed
 [[goal]]
 figure = "cells_added"
-min = 1948
-max = 1948
+min = 1953
+max = 1953
 
 [[goal]]
 figure = "cells_moved"
