@@ -538,6 +538,12 @@ spare population to the result (Spare cells), and that spare base is the chip. T
 of the flow on the copy met setup after the flow's own timing ECO, at +0.177 ns on the layout
 tool's extraction (run n1).
 
+The review of ECO 4 found that the stop flush, started by a drop of the error level alone,
+also took a live carrier that fades for a stop (design review W1). The drop now mutes the
+output and arms the canceller, and the flush starts only when the error repeats the one kept
+for its bin a period earlier (comb canceller specification, ECO 4: stop flush). That adds about
+500 flops, and the same flow laid the copy out again (run n4).
+
 The chip's sign-off configuration, ``signoff/touladi_eco4.toml``, names the ECO 4 copy as its
 design and holds the layout before the spare stage as its frozen start, so that its goals are
 those of the spare stage: the planned spare and tie cells added, and no cell of the new layout

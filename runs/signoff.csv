@@ -68,19 +68,19 @@ touladi_eco4,bench_snap_cancel_changed,0
 touladi_eco4,bench_snap_rearm_changed,0
 touladi_eco4,bench_snap_x_output_ns,104
 touladi_eco4,bench_snap_z_output_ns,768
-touladi_eco4,cell_area_um2,1.51404e+06
+touladi_eco4,cell_area_um2,1.5832e+06
 touladi_eco4,core_area_um2,4.22845e+06
 touladi_eco4,die_area_um2,7.7284e+06
-touladi_eco4,excepted_endpoints,66383
+touladi_eco4,excepted_endpoints,68763
 touladi_eco4,exceptions,31
-touladi_eco4,hold_slack_ns,0.103119
+touladi_eco4,hold_slack_ns,0.116838
 touladi_eco4,max_delays_ns,53.68
 touladi_eco4,period_ns,8.68
-touladi_eco4,power_mw,6.10396
-touladi_eco4,setup_slack_ns,0.487484
-touladi_eco4,synth_cells,69954
-touladi_eco4,timed_endpoints,105654
-touladi_eco4,wire_length_um,3.74386e+06
+touladi_eco4,power_mw,6.31642
+touladi_eco4,setup_slack_ns,0.90684
+touladi_eco4,synth_cells,75627
+touladi_eco4,timed_endpoints,109577
+touladi_eco4,wire_length_um,3.94057e+06
 touladi_spares,bench_engine_cycles,134
 touladi_spares,cell_area_um2,1.38887e+06
 touladi_spares,core_area_um2,4.22845e+06
