@@ -146,6 +146,22 @@ with the runs that give them, are kept in ``releases.rst``.
    e18   459c98b  record, n2                +0.487    0.00      +0.103      n/a         0      1,514,041      ``eco4.rst``
    h13   6ad2631  hand-off, s12 layout      n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
    c19   459c98b  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   t28   20ad43c  model, muted arm          n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   b28   20ad43c  benches, muted arm        n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   n3    20ad43c  flow and spares, ECO 4    +0.528    0.00      +0.104      0           n/a    n/a            ``eco4.rst``
+   b29   20ad43c  carrier runs, ECO 4       n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   e20   484f792  sign-off, n3              +0.915    0.00      +0.117      n/a         1      1,582,800      ``eco4.rst``
+   e21   484f792  project checks, n3        n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   d3    484f792  extra DRC rules, n3       n/a       n/a       n/a         n/a         1      n/a            ``eco4.rst``
+   n4    e0f22f1  spares again, ECO 4       n/a       n/a       n/a         0           n/a    n/a            ``eco4.rst``
+   c20   3aa1308  CI, stopped               n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   e22   3aa1308  sign-off, n4, stopped     n/a       n/a       n/a         n/a         0      n/a            ``eco4.rst``
+   n5    f822852  flow and spares, ECO 4    +0.526    0.00      +0.104      0           n/a    n/a            ``eco4.rst``
+   e24   f822852  sign-off, n5              +0.907    0.00      +0.117      n/a         0      1,583,200      ``eco4.rst``
+   e25   f822852  project checks, n5        n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   d5    f822852  extra DRC rules, stopped  n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   m16   f822852  mutants alone, n5         n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   h14   f822852  hand-off, n5              n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -215,3 +231,11 @@ clone of 6ad2631, whose layouts are byte-identical to n2's, and e19 the project'
 n2's layout after the rule for an open check. e18 signed off n2's
 layout with ``--record`` at 459c98b, and h13 is the hand-off inside s12. c19 is CI on a clean clone of 459c98b (7
 passed, 0 failed, 21 min).
+t28 and b28 are the model and bench runs of the stop flush's muted arm, and b29 the carrier
+runs with it. n3, n4 and n5 are the ECO 4 layout with the muted arm, the spare stage again
+with its follower rule and wider GatPoly fill, and the flow again with a wider load margin,
+their WNS and hold the layout tool's after the flow's timing ECO. e20, e22 and e24 are their
+sign-offs (e22 stopped by the out-of-memory killer after its mutant check), e21 and e25 the
+project's checks, d3 and d5 the kit's extra DRC rules (d5 stopped), m16 the mutant check alone
+on a quiet machine, h14 the hand-off of n5 and c20 CI on 3aa1308, stopped when the load margin
+changed.
