@@ -162,6 +162,7 @@ with the runs that give them, are kept in ``releases.rst``.
    d5    f822852  extra DRC rules, stopped  n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
    m16   f822852  mutants alone, n5         n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
    h14   f822852  hand-off, n5              n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   c21   53cf296  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -238,4 +239,4 @@ their WNS and hold the layout tool's after the flow's timing ECO. e20, e22 and e
 sign-offs (e22 stopped by the out-of-memory killer after its mutant check), e21 and e25 the
 project's checks, d3 and d5 the kit's extra DRC rules (d5 stopped), m16 the mutant check alone
 on a quiet machine, h14 the hand-off of n5 and c20 CI on 3aa1308, stopped when the load margin
-changed.
+changed. c21 is CI on a clean clone of 53cf296 (7 passed, 0 failed, 27 min).

@@ -216,8 +216,166 @@ of 6ad2631: 6 steps passed, and the sign-off's bench checks failed on the mutant
 (23 of 30, control 14 of 20), in 32 min on a loaded machine. c19, on 459c98b with the pending
 row, passed all 7 steps in 21 min, the mutant score reported as open.
 
+The muted arm (t28, b28, n3, n4, e20 to e23, b29, d3, d4, c20)
+--------------------------------------------------------------
+
+The review of ECO 4 (design review W1) found that the stop flush, which started on a drop of
+the error level alone, also started on a live carrier that fades to a third, learned it at
+gain 1 and replayed it. The first mend, studied in the model and written in RTL, let the drop
+only arm the canceller and started the flush once the error repeated the one kept for its bin
+a period earlier in the previous-period memory (the replay check). It needs about a period of
+the replay to see it, so the flush started 25 to 28 ms after a stop, and in the chip testbench
+both locks fell only 34.31 ms after a 30 ms burst stopped, with 29 of 101 words from 20 to 70
+ms carrying a lock bit (carrier_stop failed at 0x00B3, 0x00C5 and 0x00D5, and fsk_noise's FSK
+lock fell after 48.80 ms). The arm therefore mutes the output at once and holds the slow
+level. A level that comes back above three quarters of the held one ends the arm, and an arm
+that runs out takes the fast level as the slow one, so that a faded carrier does not arm again.
+
+t28 is the reference model with the muted arm (``python3 model/replay_experiment.py --rules
+none level replay --mains 50 60 49.5``, ``python3 model/stop_experiment.py --noise 0`` and
+``python3 model/eco3_experiment.py``). Errors of the fades are counted in runs of 32 words,
+each at its own offset, because a word slipped while the locks were down shifts every later
+bit. Counted at one offset, as the review had done, a slip read as 186 to 231 wrong words
+with both lock bits, under either rule.
+
+.. table:: Model runs (t28)
+
+   ==========================================  ===============  ===============  ===============
+   Case                                        No flush         Level drop       Muted arm
+   ==========================================  ===============  ===============  ===============
+   54 stops, words 20 to 70 ms with a lock     170 of 5,399     54 of 5,376      0 of 5,370
+   bit
+   54 stops, carrier lock back after its fall  20 cases         13 cases         7 cases
+   Fades to 0.33, muted ms, errors of 600      0, 4             40 to 42, 34 to  30 to 32, 29 to
+                                                                52               31
+   Fades to 0.25, errors of 600                14 to 24         39 to 47         36 to 42
+   Chip testbench burst (30 ms), both locks    160 to 540 ms    9.6 ms (t25)     9.6 ms
+   fall
+   Noise alone 2 s, arms and flushes           none             none             none
+   ECO 3's 54 cases, flushes                   none             1 (t26)          none (1 arm)
+   ==========================================  ===============  ===============  ===============
+
+b28 is the comb unit bench and the chip testbench's list on the patched copy, with the
+simulator. Every comb case matches the model (0 sets differ), and the known misses
+acquire495, carrier505 and procedure495 are unchanged. The new cases fade000, fade020 and
+tone505 mute one arm of 760 sets (limit 887) on the muted arm and fail on the level drop's RTL
+with 1,012 to 1,013 sets, and stop505 is muted 3.0 ms after the stop with 0.019 of the
+carrier left from 5 to 145 ms. All 14 top-level runs pass: carrier_stop's locks fall 9.76 ms
+after the stop at 0x00B3 and 0x00C5 and 9.90 ms at 0x00D5 with a 300 ms burst, no word from
+20 to 70 ms carries a lock bit, and fsk_noise's FSK lock falls 10.51 ms after its carrier
+stops. b29 is ``make eco4-carrier-runs`` on the new copy: 0.077, 0.072 and 0.014 of the hum
+on X, Y and Z at 49.5 Hz and 0.038, 0.034 and 0.025 at 60.5 Hz from 2.1 s, no bit error, as
+b27.
+
+n3 is ``make eco4-layout eco4-spares`` with the muted arm (20ad43c). The flow's timing ECO left
++0.528 ns of setup (func, slow corner) and +0.104 ns of hold (fast corner) on the layout
+tool's extraction, and the spare stage added 1,956 spare and tie cells, 27 spare flops among
+them in the chains. e20 signed it off with ``--record`` (484f792): 26 checks passed, the
+mutant score stayed open at 23 of 30 with the same seven survivors (control 15 of 20), and
+three checks failed:
+
+::
+
+    FAIL  crossings    15 of 16 items passed
+            fail other/u_core.u_clocks.u_sync_adc.u_second: ... scan_head_0: matches no crossing
+    FAIL  electrical   25 of 28 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout11937/X 321 fF (at most 300)
+    FAIL  drc          3 of 4 items passed
+            fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
+
+The crossing entry named a reset path of n2's chain 0 that this layout does not have, and
+was removed. fanout11937 is a ``sg13g2_buf_1`` by the CIC's last chained flop that drives the
+chain tail ``scan_tail_0`` 1.56 mm away by the scan ports, and the spare stage had put a spare
+flop ahead of that tail, on the same net. GatPoly read 14.84% of the die. The spare plan now
+counts no chain head or tail as a flop that a spare may go ahead of, and the stage takes no
+follower whose scan input comes from over 500 um away (8eb8e08). The fill tile's GatPoly bar
+is 3.3 um wide instead of 3.0, with the Activ square 4.5 um (e0f22f1).
+
+n4 is the spare stage again with those changes: 1,948 cells, 21 spare flops chained. e22
+signed it off (3aa1308): DRC passed with the new fill, but fanout11937/X still read 312.2 fF
+without the spare on its net, so the net was over its limit on the layout itself. The flow's
+timing ECO held loads 35% under their limits on the global-route estimate, and this net came
+out 25% over the estimate after the slow corner's 12%. The margin is now 45% (a5af56d).
+
+d3 ran the kit's extra DRC rules on n3's GDS, with the sign-off's ``drc`` and ``extra_rules``
+on in a configuration copied outside ``signoff/`` (72 min): no marker outside the kit's black
+boxes, and only the GatPoly density above failed.
+
+n5 is the flow and the spare stage again with that margin (f822852), in a clean clone with a
+build of its own: the repair buffered 169 nets and sized fanout11937 up to ``sg13g2_buf_2``,
+setup after the flow's ECO was +0.526 ns and hold +0.104 ns, and the spare stage added 1,953
+cells with the same 21 chained flops and 11 followers as n4. e24 is its sign-off with
+``--record``: 28 checks passed (timing 57 of 57 at +0.907 ns of setup and +0.117 ns of hold,
+electrical, crossings, DRC with the density deck, LVS 26 of 26, IR drop 0.124%, goals 1,953
+cells added and none moved, resized or removed), and it failed on the mutant check alone:
+
+::
+
+    FAIL  mutants      4 of 5 items passed
+            fail pending/all: nothing fails under the pending row touladi_eco4:mutants:all: remove the row
+
+e24 ran beside e22, the project's checks and the extra-rules DRC with a load of about 20, and
+three of the seven survivors of e20 and e22 (6, 7 and 17, none of which changes a pin) were
+counted as hung, so 26 of 30 read as caught. m16 ran the mutant check alone on the same
+sources on a quiet machine: 23 of 30 caught with the same seven survivors and 15 of 20 in
+control logic, ``SIGNOFF PARTIAL`` with the mutant score open under its pending row. The lock
+check was not applicable in e24, because
+the clean clone had no lock folder beside it, and ``signoff lock`` in the working tree passed
+(33 locked files, none missing or changed).
+
+e22 was stopped by the kernel's out-of-memory killer after its mutant check, with four sign-offs
+and checks side by side, so its LVS and goals did not run. d5, the extra rules on n5's GDS, was
+stopped after 50 minutes to leave the machine quiet for m16 and CI, so the extra rules were
+last run on n3 (d3). The only difference between n3 and n5 is 169 buffers, sizing, the spare
+flops by the chain tails and the fill tiles.
+
+e21 and e25 are ``make eco4-checks`` on n3 and n5. On n5:
+
+::
+
+    scan-shift: PASS, 24 of 24 chain passes, chains of 2260 to 2280 flops at 25 ns
+    chain-order: PASS, 6 chains of 2276 2280 2275 2276 2260 2279 flops, spread 0.9% (limit 5%)
+    hold-buffers: PASS, 2366 cells named hold*, 24502 um2 of 1564091 um2, 1.57% (limit 8%)
+    stagger: PASS, fast corner, gaps 3.51, 3.21 and 16.29 ns (at least 3.0)
+    shift-ir: PASS, VDD 13.16 mV, VSS 11.64 mV at 1.25 times the shift power (limit 24 mV a rail)
+    utilization: FAIL, 1564091 um2 of cells, 65.4% of the free area against the 52% start (at most 60%)
+
+Utilization rose from 62.6% (s12) to 65.4%, about 67,000 um2 more cells: the replay check's
+474 flops and its adders, and synthesis's own restructuring of the comb cancellers' cones (more
+AND-OR and inverter area, fewer buffers). h14 is ``make handoff`` on n5 in the same clone
+(53 min): 50 of 50 read-back comparisons passed, with 1,535 unannotated drivers, 44 of them on
+port nets and the rest on unloaded nets, 24 of 24 chain passes on the hand-off netlist and a
+workload IR map of 1.83 mV a rail.
+
+c20 was CI on 3aa1308, stopped when the load margin changed. c21 is CI on a clean clone of
+53cf296: 7 steps passed, 0 failed, in 27 min, with the mutant score reported as open (23 of
+30). The commit after it changes only records.
+
+.. table:: The ECO 4 layout before and after the muted arm
+
+   ===========================  ==================  ==================
+   Figure                       n2 (s12, e18, e19)  n5 (e24, e25)
+   ===========================  ==================  ==================
+   Synthesized cells            69,954              75,627
+   Setup, hold                  +0.487, +0.103 ns   +0.907, +0.117 ns
+   Cell area (sign-off)         1,514,041 um2       1,583,200 um2
+   Utilization                  62.6%               65.4%
+   Spare and tie cells          1,786               1,953
+   Spare flops chained          7                   21
+   Chain spread                 0.9%                0.9%
+   IR drop, workload and shift  0.104%, 12.38 mV    0.124%, 13.16 mV
+   Power (sign-off)             6.10 mW             6.32 mW
+   ===========================  ==================  ==================
+
 Not run or not checked
 ----------------------
 
 - The ECO 4 trials' GDS and sign-off were not completed (e16's GDS was stopped).
-- No model run covers a carrier that stops with hum present at the chip's pins.
+- The chip testbench has no run of a carrier that stops with hum present, which the model
+  covers (t28).
+- ``make signoff`` as one target was not run at the final commit. n5 is the flow and the spare
+  stage in a clean clone of f822852, signed off by e24 and checked by e25 and h14 there.
+- The kit's extra DRC rules ran on n3 only (d3), and d5 on n5 was stopped.
+- No release run of the ECO 4 layout.
+- The FSK presence measure that holds at carrier offsets (design review W2) was tried in the
+  model and the RTL in a scratch tree and not taken. Its figures are in the review.
