@@ -584,7 +584,11 @@ reset or ``rst_n``). The lag is measured only within the detector's range of abo
 and a larger lag can read as a small one of either sign. After a larger error, such as a
 jump of the mains beyond the window, the bit therefore clears only when the step has stayed
 on a limit of its window for 4 periods (tracking shifts 11 to 15) or when the coarse
-measurement reloads the step, up to about seven mains periods after the jump. After the hum
+measurement reloads the step. The coarse mean starts again, and reloads the step, after 12
+spans in a row that lie more than 0.39 % off it on one side. A span comes at each crossing of
+the filtered fundamental, two a period where it crosses zero both ways and one where it
+crosses one way only, so the bit clears at the latest about 7 mains periods after the jump
+on the first kind of axis and about 13 on the second (about 200 ms at 63 Hz). After the hum
 stops, the bit clears once the template has decayed below the floor of usable hum (a slope
 sum of 4,096 in a period), or earlier on a lag of 1 bin. The template falls by
 ``1 - 2^-n`` a period, so from the workload's hum this takes at most about 35 periods at

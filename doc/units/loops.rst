@@ -33,8 +33,13 @@ loop gain is about 0.05 radian per radian and sample at a magnitude of 8,000, so
 0.6 radian of phase at the crossover. At 13,600 the loop still settles without cycle slips. Lowering
 kp by one doubles the gain and should be avoided. ``carrier_offset`` is ``S[31:16]``, so one LSB is
 0.39 Hz. The integrator moves with every phase error, so the figure is the mean of many
-reads (30 Hz averages 76.8), and single reads move by a few LSB around it (-126 to -131
-around -128 for a clean carrier 50 Hz below CARRIER_STEP).
+reads (30 Hz averages 76.8). At the reset value of COMB_CFG single reads move by up to about
+13 LSB (5 Hz) either side of the mean, for example 15 to 38 around 25.6 for a clean carrier
+10 Hz above CARRIER_STEP, because the comb cancellers' learned share of the carrier moves its
+phase with the mains period and the integrator follows it. With CTRL.COMB_BYPASS set they
+move by 2 to 4 LSB. The host therefore averages at least 16 reads spread over at least three
+mains periods, which brings the figure within about 3 LSB (13 / sqrt(16), 1.3 Hz) of the
+mean.
 
 The lock detector averages ``m = |I| - |Q|`` as ``L += (m - L) >> 7`` (128 samples, 5 ms). Lock is
 asserted when ``L > T * 64`` and released when ``L < T * 32``, where ``T = lock_cfg[7:0]``.
@@ -168,6 +173,13 @@ the carrier also passes the front end, the comb cancellers and the combiner, who
 gain settle over its 256-sample history. With every register at its reset value, BPSK at 2,000
 baud with 1,500 to 6,500 LSB on the strongest axis and up to 50 Hz of carrier offset brings
 both locks within 8 to 15 ms of the carrier's start at the pins.
+
+In FSK the timing lock waits for the carrier lock, so both come with the presence measure. At
+the pins, FSK at 2,000 baud with 1,500 to 6,500 LSB on the strongest axis, up to 30 Hz of
+carrier offset, a symbol rate within 100 ppm, 20 to 220 LSB of noise, with or without hum,
+and COMB_CFG at 0x00B3 or 0x00D5 brought both locks 6 to 12 ms after the carrier's start in
+14 draws of 16, and at 34.3 ms (2,987 LSB, 20.5 Hz below) and 46.8 ms (6,077 LSB, 26.5 Hz
+above) in the other two.
 
 Ports
 -----
