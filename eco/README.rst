@@ -3,13 +3,15 @@ ECO patches
 
 The released sources stay frozen, and every change since release 1.0 is a patch here that
 make applies to a copy. Releases 1.1 and 1.2 were made as ECOs on the release layout. From
-ECO 4 the four patches are applied together (``make eco4-src``) and the release's flow
-lays the ECO 4 copy out anew, with the spare stage on the result (``flow/eco4_layout.mk``, plan,
-ECO 4 laid out anew). The ECO stages ``flow/eco1.mk`` to ``flow/eco4.mk`` and
-``flow/spares.mk``, which worked on the release layout, and their sign-off configurations are
-kept as the records of releases 1.1 and 1.2 and of the ECO 3 and ECO 4 trial layouts. They run
-at commit 9c5ba68, the last one whose Makefile includes them, and the sections below describe
-them as they stood there.
+ECO 4 the patches are applied together and the release's flow lays the copy out anew, with
+the spare stage on the result (plan, ECO 4 laid out anew). Now the five patches are applied
+(``make eco5-src``) and ``flow/eco5_layout.mk`` lays the ECO 5 copy out. The ECO stages
+``flow/eco1.mk`` to ``flow/eco4.mk`` and ``flow/spares.mk``, which worked on the release
+layout, and their sign-off configurations are kept as the records of releases 1.1 and 1.2
+and of the ECO 3 and ECO 4 trial layouts. They run at commit 9c5ba68, the last one whose
+Makefile includes them. ``flow/eco4_layout.mk`` and ``signoff/touladi_eco4.toml``, which laid
+out and signed off the ECO 4 copy (run n5), run at commit 9586708. The sections below
+describe each stage as it stood at its commit.
 
 ECO 1
 -----
@@ -143,7 +145,7 @@ stopped, and the locks stayed up on the replay; and SNAP_X, SNAP_Y and SNAP_Z to
 value as it came while ARM was set, so a cancel before the Z value left a mixed record. Its
 patch ``eco4.patch`` is a unified diff against the ECO 3 copy, written with ``git diff``:
 
-- ``rtl/comb_canceller.sv``: the stop flush (comb canceller specification, ECO 4: stop flush).
+- ``rtl/comb_canceller.sv``: the stop flush (comb canceller specification, Stop flush).
 - ``rtl/gardner_timing.sv`` and ``rtl/costas_loop.sv``: the FSK presence measure and its
   average as the carrier lock in FSK; ``rtl/touladi_core.sv``: their wiring, and the timing
   lock ANDed with the carrier lock (carrier, timing and decision loops specification).
@@ -165,3 +167,40 @@ database with the stages of ECO 3 (``flow/eco4.mk``), every cell of ECO 3's layo
 Both layout trials missed setup by 2.6 to 4.4 ns, because the copied cones could only be
 placed 130 to 141 um from their neighbours on the full die (runs e15 and e16,
 ``runs/eco4.rst``), so the patched design is laid out anew instead.
+
+ECO 5
+-----
+
+ECO 5 mends the locks that came back after a carrier stopped, which the stop flush of ECO 4
+left in five ways: two laps at gain 1 kept a few percent of a strong carrier's replay, axes
+whose own level never dropped by half kept all of theirs, a carrier that faded out armed the
+flush and ran the arm out before its replay showed, an FSK carrier whose tones lie near mains
+harmonics (as at the reset CARRIER_STEP with 50 Hz mains) was learned so far that its error
+did not drop at all, and the combiner's gain shift ran down to 0 while the axes were muted,
+so the first sets after the mute threw the carrier loop off. Its patch ``eco5.patch`` is a
+unified diff against the ECO 4 copy, written with ``git diff``:
+
+- ``rtl/comb_canceller.sv``: four laps, the first of them clearing the template on an axis
+  without a mains lock, an arm on an output level over three times the input's, an arm that
+  starts again while the input level goes on falling, and a flush started on any axis by a
+  flush on another (comb canceller specification, Stop flush); ``rtl/touladi_core.sv``: the
+  OR of the three flush flags.
+- ``rtl/mrc_combiner.sv``: the gain shift holds through sets of zeros on every axis
+  (comb canceller specification, Combining and gain).
+- ``model/``: the same rules (the stop rule ``clear``, the model's default) and
+  ``model/eco5_experiment.py``, which runs stops, fade-outs, live fades, keyed carriers,
+  bursts after a stop and noise alone through the whole receiver under the ECO 4 and ECO 5
+  rules.
+- ``tests/``: the comb unit cases clear045, fadeout050, join045 and harmonic045 and the MRC
+  unit case of a mute, each failing on the ECO 4 copy or its bit-exact model, the fade limits
+  of the comb unit cases taken from the end of the fall, and the chain vectors regenerated.
+- ``tb/``: the top-level run carrier_stop as four stops, each of which fails on the ECO 4
+  copy.
+
+The change adds 396 flops and touches the comb cancellers' stop logic and the combiner's
+gain control, in all three comb channels. An ECO on the ECO 4 database would have had to
+place the changed cones among held cells in full comb channels, as ECO 4's own trial on ECO
+3's database did, where it missed setup by 2.6 to 4.4 ns, so ECO 5 is laid out anew by the
+same flow: ``make eco5-src`` applies the five patches to ``build/eco5/src``,
+``flow/eco5_layout.mk`` lays the copy out and adds the spares, and ``eco5_design.json`` is
+its design description, which ``signoff/touladi_eco5.toml`` names.
