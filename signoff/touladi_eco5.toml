@@ -183,22 +183,17 @@ except = [
     "spare_*",
     # Flops that now take their scan input from the spare flop just ahead of them in the chain,
     # from build/eco5/spares/flow/chain_followers.txt of the spare stage
-    "u_core.u_clocks.dsp_rst_n_flop$_DFF_PN0_", "u_core.u_regs.access_data[3]$_DFFE_PN0P_",
-    "u_core.u_regs.lock_cfg[3]$_DFFE_PN1P_", "u_core.u_regs.snap_x[12]$_DFFE_PN0P_",
-    "u_core.u_regs.snap_y[11]$_DFFE_PN0P_", "u_core.u_regs.snap_y[9]$_DFFE_PN0P_",
-    "u_core.u_regs.snap_z[6]$_DFFE_PN0P_", "u_core.u_regs.u_strap_mains60_sync.u_first",
-    "u_core.u_symbols.count[1]$_DFFE_PN0P_", "u_core.u_symbols.read_pointer[4]$_DFFE_PN0P_",
-    "u_core.u_symbols.write_pointer[5]$_DFFE_PN0P_"
+    "u_core.u_regs.u_framing_sync.u_second"
 ]
 reason = "the spare population of the floorplan specification: spare gates with their inputs tied through the cluster's own tie cells and their outputs open, and spare scan flops on free-running clock leaves with room, each stitched into the chain just ahead of a chained flop on its leaf, which then takes its scan input from the spare"
 
 # Goals of the chip (specification, sections Spare cells and ECO 5 laid out anew): the planned
-# spare and tie cells added (build/eco5/spares/plan_summary.txt, 1,467 spares and 486 ties), and
+# spare and tie cells added (build/eco5/spares/plan_summary.txt, 1,459 spares and 472 ties), and
 # no cell of the start moved, resized or removed
 [[goal]]
 figure = "cells_added"
-min = 1953
-max = 1953
+min = 1931
+max = 1931
 
 [[goal]]
 figure = "cells_moved"
