@@ -183,17 +183,18 @@ except = [
     "spare_*",
     # Flops that now take their scan input from the spare flop just ahead of them in the chain,
     # from build/eco5/spares/flow/chain_followers.txt of the spare stage
-    "u_core.u_regs.u_framing_sync.u_second"
+    "u_core.u_fifo.read_gray[1]$_DFFE_PN0P_", "u_core.u_regs.read_data[8]$_DFFE_PN0P_",
+    "u_core.u_router.count[0]$_DFFE_PN0P_", "u_core.u_symbols.write_pointer[2]$_DFFE_PN0P_"
 ]
 reason = "the spare population of the floorplan specification: spare gates with their inputs tied through the cluster's own tie cells and their outputs open, and spare scan flops on free-running clock leaves with room, each stitched into the chain just ahead of a chained flop on its leaf, which then takes its scan input from the spare"
 
 # Goals of the chip (specification, sections Spare cells and ECO 5 laid out anew): the planned
-# spare and tie cells added (build/eco5/spares/plan_summary.txt, 1,459 spares and 472 ties), and
+# spare and tie cells added (build/eco5/spares/plan_summary.txt, 1,440 spares and 463 ties), and
 # no cell of the start moved, resized or removed
 [[goal]]
 figure = "cells_added"
-min = 1931
-max = 1931
+min = 1903
+max = 1903
 
 [[goal]]
 figure = "cells_moved"
