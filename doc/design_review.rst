@@ -1010,3 +1010,81 @@ scan, clock gating and gate-level runs were not looked at in this review.
        sentence covered only fades to about a third.
      - low
      - Fixed in the texts.
+
+Review of ECO 5
+---------------
+
+A reviewer who had no part in the change read the requirements, the plan, the comb canceller
+specification's Stop flush section and the interface specification's Symbol words, with the
+reference model and the RTL of the first ECO 5 patch, and worked cases through the whole
+receiver model: carriers of 1,500 to 12,000 LSB, FSK at other tone offsets and baud rates, the
+60 Hz strap, hum from 2 s, fades of other lengths and shapes, a new carrier after a stop, keyed
+carriers, in-band tones under a live carrier, noise alone for 2 s and COMB_CFG 0x0030. The
+first patch had, besides the mends that stand, an arm restart on a falling input level and a
+joined flush that ran to its end. The figures after each fix come from the patch that lands
+(``model/eco5_experiment.py`` and the reviewer's cases, run t29). Gate-level runs, scan and
+the RTL against the model were not looked at in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none, and what covers it
+   * - Z1
+     - FSK at the reset CARRIER_STEP (tones on the 44th and 84th harmonics of 50 Hz) with the
+       workload's hum at 50 Hz, from 2 s, 1,500 to 3,448 LSB: the locks fell 39 to 43 ms after
+       the stop, with 31 to 36 words carrying both bits. The hum holds the input level, so the
+       stale arm never fires on the axis whose error does not drop, and it mutes only when
+       another axis's flush reaches it.
+     - high
+     - Not fixed. An arm on a drop of the input level held these cases but followed the
+       hum's waveform in the comb unit case cancel50 (73.6 to 20.5 dB). Known limit in the comb
+       canceller specification; ECO 4 never dropped these locks.
+   * - Z2
+     - The same FSK with hum at 60 Hz (4,200 Hz is the 70th harmonic) at 0x00C5 and 0x00D5:
+       the locks fall 12 to 18 ms after the stop and come back, 215 to 232 words with both
+       bits. No axis flushes, because at template gain 2^-5 the replay is only about twice the
+       noise, too little for the replay check but enough for the gain control to lift.
+     - high
+     - Not fixed, as under ECO 4. Known limit in the same section.
+   * - Z3
+     - The same FSK without hum at 1,500 LSB: a weak axis neither drops nor goes stale, and
+       the combiner's gain, held only while all three axes muted, lifted its replay; the locks
+       fell 23 to 38 ms after the stop.
+     - high
+     - The gain now holds while the reference axis is muted. At 1,500 LSB the locks still
+       fall 32 to 35 ms after the stop in two draws of six (22 and 24 words with both bits).
+       From 2,000 to 4,906 LSB the carrier lock fell 20.1 to 20.6 ms after the stop in 6 of
+       24 draws, the others within 20 ms, at most one word with bit 14, and with the comb
+       bypassed it fell at 20.1 ms in one draw of six at 3,448 LSB. Known limit.
+   * - Z4
+     - A live 4,000 LSB carrier with a 2,000 LSB tone at 3,350 Hz (harmonic 67) that ends: the
+       weakest axis flushed, the two others followed and stayed muted for 80 ms, and the one
+       axis left carried the tone's replay: 79 of 300 words wrong, 61 with both lock bits
+       (ECO 4 and bypass: none).
+     - high
+     - Fixed: a joined flush ends on a new signal as the axis's own does, and the arm
+       restart, which lengthened the mutes of live fades, is gone. The case and two more
+       seeds now give no wrong word (comb unit case live045 covers the join's end).
+   * - Z5
+     - A 9,483 LSB carrier with the workload's hum at 50 Hz pulls the mains loop (its lag reads
+       -8,418 to +7,044 while the carrier lasts), and the hum residue after the flush brings
+       the locks back from about 118 ms in 20 of 54 draws, as under ECO 4.
+     - medium
+     - Not fixed, as under ECO 4. Known limit in the same section.
+   * - Z6
+     - FSK with tones at half the baud rate either side: at 1,200 and 1,600 baud the lock fell
+       20.4 to 45 ms after the stop, mostly from the FSK lock detector's own decay (bypassed,
+       about half as often).
+     - medium
+     - Not fixed. The interface specification gives more than 20 ms below about 1,000 baud;
+       it now names the rates above that too (Symbol words).
+   * - Z7
+     - An exponential fade over 200 ms that is then cut: the first flush starts in the fade
+       and relearns the carrier at gain 1, and the carrier lock comes back 36 to 58 ms after
+       the cut (15 words with bit 14, in one case of 72).
+     - low
+     - Not fixed. Known limit in the same section.

@@ -408,25 +408,23 @@ sets IRQ_FLAGS bit 1.
 The host can take bits 14 and 13 as the validity of each decision. From ECO 4 the
 carrier lock reports a signal in both modes (in FSK from a measure that noise leaves
 at zero), and the timing lock is asserted only while the carrier lock is (carrier,
-timing and decision loops specification). After a BPSK carrier stops at the pins within a
-few milliseconds, both locks fall within 20 ms, at the reset value of COMB_CFG and at every value of the
-Programming procedure, so a word decided later carries neither bit. This was shown for
-carriers of 4,000 LSB on the strongest axis. In FSK the lock falls about 21 symbols after
-the stop, 10.5 ms at 2,000 baud and more than 20 ms below about 1,000 baud (same
-specification, Timing loop). At 8,000 and 12,000 LSB the comb cancellers
-kept enough of the carrier in one draw of four and one of three to bring the locks back 71
-to 132 ms after the stop (comb canceller specification, ECO 4). The comb cancellers mute
-their outputs from a few milliseconds after a carrier stops until they have relearned
-their templates, for 54 to 116 ms in all in the reference model (comb canceller
-specification, ECO 4: stop flush). A carrier that starts within that time at less than
-three quarters of the last one's level therefore locks only after it. A carrier that
-fades to about a third within 20 ms, or an in-band tone that ends, mutes them for about
-one and a half mains periods. The locks fall and come back after it, and in the reference
-model such a fade cost 29 to 42 wrong words of about 600, 3 to 13 of them with both lock
-bits, where the same fade without any muting cost 4 to 24. A fade to a tenth or less is
-flushed like a stop. A carrier that fades out over 100 ms or more before it stops is not
-seen as a stop, and its locks can stay up for some 300 ms (comb canceller specification,
-Known limits of ECO 4).
+timing and decision loops specification). After a carrier stops at the pins, both locks fall
+within 20 ms and stay down while nothing is received, at the reset value of COMB_CFG and at
+every value of the Programming procedure, so a word decided later carries neither bit. The
+reference model gave this for every one of 24 draws each of BPSK stops of 4,000 to 12,000 LSB,
+of FSK stops of 3,400 to 6,200 LSB and of linear fade-outs over 32 to 200 ms (comb canceller
+specification, Stop flush). In FSK the lock falls about 21 symbols after the stop, 10.5 ms at
+2,000 baud, and more than 20 ms at 1,600 baud and below (same specification, Timing loop). The
+comb cancellers mute their outputs from a few milliseconds after a carrier stops until they
+have relearned their templates, about 90 to 110 ms in all. A carrier that starts within that
+time at less than three quarters of the last one's level therefore locks only after it. A
+carrier that fades to about a third within 20 ms, or an in-band tone that ends, mutes them for
+about one and a half mains periods, and the locks fall and come back after it. Known limits
+are FSK whose tones sit on mains harmonics, as at the reset CARRIER_STEP under 50 Hz mains,
+with the locks falling up to about 40 ms after the stop under strong hum and at weak levels,
+or coming back under 60 Hz hum at template gain 2^-5, and a carrier of about 9,500 LSB or more
+under strong hum, whose pull on the mains loop leaves a hum residue that can bring the locks
+back (comb canceller specification, Known limits of the stop flush).
 
 Interrupt and status pins
 -------------------------

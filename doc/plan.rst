@@ -518,8 +518,8 @@ ECO 4 laid out anew
 ECO 4 mends three faults of the functions: the FSK carrier lock that reported presence on noise,
 the carrier and timing locks that stayed up on the comb cancellers' replay after a carrier
 stopped, and a snapshot record mixed from two sets after a cancel (carrier, timing and decision
-loops specification, Carrier loop and Timing loop; comb canceller specification, ECO 4: stop
-flush; interface specification, Registers and Symbol words). It was first made as a functional
+loops specification, Carrier loop and Timing loop; comb canceller specification, Stop flush;
+interface specification, Registers and Symbol words). It was first made as a functional
 ECO on ECO 3's final database, with the stages of ECO 3. The netlist difference against ECO 3
 came to 510 new flops and 8,146 copied cone cells, twenty times the free spare flops in reach,
 so it had to be made on all layers. The comb channels, however, were full of ECO 3's cells. The
@@ -541,10 +541,22 @@ tool's extraction (run n1).
 The review of ECO 4 found that the stop flush, started by a drop of the error level alone,
 also took a live carrier that fades for a stop (design review W1). The drop now mutes the
 output and arms the canceller, and the flush starts only when the error repeats the one kept
-for its bin a period earlier (comb canceller specification, ECO 4: stop flush). That adds about
-500 flops, and the same flow laid the copy out again (run n4).
+for its bin a period earlier (comb canceller specification, Stop flush). That adds about 500
+flops, and the same flow laid the copy out again (runs n4 and n5).
 
-The chip's sign-off configuration, ``signoff/touladi_eco4.toml``, names the ECO 4 copy as its
+ECO 5 laid out anew
+-------------------
+
+ECO 5 mends the locks that still came back after a carrier stopped under ECO 4's flush, with
+strong or FSK carriers and after a fade-out (comb canceller specification, Stop flush, and
+Combining and gain). It changes the stop logic of all three comb cancellers and the combiner's
+gain control, 396 flops in all, in the same full comb channels where ECO 4 as an ECO on ECO 3's
+database missed setup by 2.6 to 4.4 ns, so it is laid out anew in the same way: the five
+patches are applied to a copy of the released sources, the ECO 5 copy, which the flow of
+release 1.0 lays out in folders of its own (``flow/eco5_layout.mk``), and the spare stage adds
+its population to the result.
+
+The chip's sign-off configuration, ``signoff/touladi_eco5.toml``, names the ECO 5 copy as its
 design and holds the layout before the spare stage as its frozen start, so that its goals are
 those of the spare stage: the planned spare and tie cells added, and no cell of the new layout
 moved, resized or removed.

@@ -2,7 +2,7 @@ ECO 4 laid out anew
 ===================
 
 ECO 4 mends three faults of the functions at their causes (carrier, timing and decision loops
-specification, Carrier loop and Timing loop; comb canceller specification, ECO 4: stop flush;
+specification, Carrier loop and Timing loop; comb canceller specification, Stop flush;
 interface specification, Symbol words and Registers). Its first form, a functional ECO on ECO
 3's database, missed setup by 2.6 to 4.4 ns, so the ECO 4 copy of the sources is laid
 out anew with the release's own flow. This record keeps the model, bench and

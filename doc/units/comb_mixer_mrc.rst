@@ -51,7 +51,7 @@ Previous-period memory
 word ``n[9:1]``, bits [15:0] when ``n`` is even and [31:16] when odd, and is written
 alone through ``write_mask``. A 10-bit pointer ``w`` counts sets. The ring covers every
 mains frequency above 25 Hz. From ECO 1 the memory is idle, and from ECO 4 it keeps the
-error of each bin for the stop flush (ECO 4: stop flush).
+error of each bin for the stop flush (Stop flush).
 
 Mains tracking
 ~~~~~~~~~~~~~~
@@ -720,25 +720,35 @@ clears ``rate`` on a clamp. In the first layout with all of it in cycle 7, the p
 missed the clock by 0.54 ns (runs/eco3.rst). No path runs over more than one clock cycle and
 no timing exception is added.
 
-ECO 4: stop flush
-~~~~~~~~~~~~~~~~~
+Stop flush
+~~~~~~~~~~
 
 The template learns a share of the carrier as well as the hum, about ``sqrt(2^-n / 2)`` of it
-in rms (0.26 at ``n`` = 3, 0.13 at ``n`` = 5), because the carrier does not repeat with the mains
-period. When the carrier stops, the comb output is the template's replay of that share, a
+in rms (0.26 at ``n`` = 3, 0.13 at ``n`` = 5), because the carrier does not repeat with the
+mains period. When the carrier stops, the comb output is the template's replay of that share, a
 BPSK-like or FSK-like signal that repeats every mains period and decays over ``2^n`` periods.
-The combiner's gain control lifts it to the normal level, and until ECO 4 the carrier and timing
-locks stayed up on it for hundreds of milliseconds. With ECO 3 and no hum on an axis the loop
-stays in gears 0 and 1, so a host that writes 0x00D5 keeps the template at 2^-3 and the larger
-replay.
+The combiner's gain control lifts it to the normal level, and without a flush the carrier and
+timing locks stay up on it for hundreds of milliseconds. With ECO 3 and no hum on an axis the
+loop stays in gears 0 and 1, so a host that writes 0x00D5 keeps the template at 2^-3 and the
+larger replay. The stop flush came with ECO 4, and ECO 5 made it clear the whole replay on
+every axis and catch fade-outs and carriers near mains harmonics.
 
-From ECO 4 each canceller watches the level of its error ``e`` (the value that it outputs
-unless bypassed) with two running averages. When the fast one falls below half the slow one,
-the error has dropped suddenly. That happens when a carrier stops, but also when a live
-carrier fades to a third or an in-band tone ends while the carrier goes on. The drop
-therefore arms the canceller: its output is muted at once, so that the locks fall within a
-few of their detectors' time constants, and the slow level is held. A flush, which relearns
-the template, follows only when the error is shown to be a replay.
+Each canceller watches the level of its error ``e`` (the value that it outputs unless
+bypassed) with two running averages. When the fast one falls below half the slow one, the
+error has dropped suddenly. That happens when a carrier stops, but also when a live carrier
+fades to a third or an in-band tone ends while the carrier goes on. The drop therefore arms
+the canceller: its output is muted at once, so that the locks fall within a few of their
+detectors' time constants, and the slow level is held. A flush, which relearns the template,
+follows only when the error is shown to be a replay.
+
+A carrier that sits near mains harmonics is learned by the template in large part, as FSK
+with tones 1 kHz either side of 3.2 kHz is at 50 Hz (harmonics 44 and 84). The error of such
+a carrier does not drop when it stops, since the template then plays back about as much as it
+cancelled before. Each canceller therefore also follows the level of its input sample over
+about 64 sets, and an output level over three times the input's (``stale``) arms it as a drop
+does. A template that holds the hum at the wrong phase, as during pull-in or after a jump of
+the mains, gives at most twice the input's level, so only a template that plays back something
+that has left the input reaches three times.
 
 What tells a stop apart is that its error is the template's replay and repeats every mains
 period, while a live carrier brings new data every period. Each canceller keeps the error of
@@ -752,23 +762,49 @@ the words were not written in the period before and are older.
 
 The arm lasts until the bin enters the third quarter past the arming bin for the second
 time, about one and a half periods, because the first period after a stop still pairs the
-replay with the last live period. A flush therefore starts 25 to 28 ms after a stop, with
-the output muted from 4 to 5 ms after it. A fast level that comes back above three quarters
-of the held slow level ends the arm at once, as a short dip does. An arm that runs out
-without a replay, as on a fade, unmutes the output and takes the fast level as the slow one,
-so that the lower level of a faded carrier does not arm again.
+replay with the last live period. A flush therefore starts 22 to 28 ms after a stop, with the
+output muted from 2 to 5 ms after it. A fast level that comes back above three quarters of the
+held slow level, while the output is not stale, ends the arm at once, as a short dip does. An
+arm that runs out without a replay, as on a fade that leaves a live carrier, unmutes the output
+and takes the fast level as the slow one, so that the lower level of a faded carrier does not
+arm again. A carrier that fades out over tens of milliseconds drops the level by half while it
+is still there, and the arm can run out before the replay shows. The replay then stands more
+than three times above the input's noise, so the canceller arms again as stale and flushes.
 
-The flush keeps the output muted for two template periods and updates the template at gain 1
-over them, so that the template holds the last periods of input (hum and noise) and none of
-the carrier. A single period is not enough, because once the loop has moved the fraction
-``f`` off zero one pass at gain 1 leaves about ``f (1 - f)`` of the old bins.
+A flush on any axis starts one on the other two at their next set (``flush_any``, the OR of
+the three ``flushing`` flags), because the carrier has stopped on all of them, and an axis
+that carried a tenth of the strongest one may never drop by half while its own replay still
+brings the locks back. A flush so taken ends, as one started on the axis does, when the fast
+level comes back above three quarters of the held slow level while the output is not stale,
+so that an axis that still carries a live signal, as when an in-band tone ends under a live
+carrier, is not muted. An axis takes a flush from the others once, and again only after every
+flush has ended (``joined``).
+
+The flush mutes the output for four laps, each ending when the bin comes back into the first
+half past the bin that started it, after passing the third quarter, so about four mains
+periods. Over them the template learns at gain 1. A single lap is not enough: once the loop has
+moved the fraction ``f`` off zero, a lap at gain 1 leaves about a quarter of an in-band replay
+in the interpolated template, two laps about a tenth and four 2 to 7 % (a float model of the
+interpolated update at 50 and 60 Hz). On an axis whose MAINS_LOCK bit is clear when the flush
+starts, the template holds no hum worth keeping, and the first lap writes 0 to both bins of
+every set instead, which removes the replay exactly, so the three later laps relearn only the
+input. On a locked axis clearing would throw the hum away, and the in-band hum that the later
+laps leave would bring the locks back as a replay does.
+
+While the canceller of the combiner's reference axis mutes, the combiner's gain control
+holds (its ``hold`` input is the three ``muted`` flags, Combining and gain). Otherwise the
+shift runs down over the mute and lifts what the weaker axes still carry, and the first sets
+after it saturate and throw the carrier loop's integrator far enough off that its lock
+detector rose on the noise alone in about one stop in a hundred. A hold on every set of zeros
+would act after reset too, while the filters fill, and there it delayed the workload run's
+first lock from 7.7 to 12.7 ms.
 
 The hum learns slowly by comparison, so the template's acquisition and the mains loop's
 convergence seldom trip the level detector. With hum alone, gear-0 pull-in at template gain
 1 can trip it, and the hum residue that it leaves repeats as a replay does, so such a flush
-still starts. It only mutes a hum residue for two periods and relearns the template.
+still starts. It only mutes a hum residue for four periods and relearns the template.
 
-.. table:: Registers added by ECO 4 (each axis)
+.. table:: Registers of the stop flush (each axis)
 
    ====================  =====  ===================  =====  =============================================
    Register              Width  Format               Reset  Meaning
@@ -777,6 +813,9 @@ still starts. It only mutes a hum residue for two periods and relearns the templ
    ``fast_move``         20     signed, 9 fraction   0      ``((|e| << 9) - fast_level) >>> 6``
    ``slow_move``         17     signed, 9 fraction   0      ``((|e| << 9) - slow_level) >>> 9``
    ``fast_level``        25     unsigned, 16.9       0      ``|e|`` averaged over about 64 sets
+   ``input_size``        16     unsigned, input LSB  0      ``|x|`` of the set's input sample
+   ``input_move``        20     signed, 9 fraction   0      ``((|x| << 9) - input_level) >>> 6``
+   ``input_level``       25     unsigned, 16.9       0      ``|x|`` averaged over about 64 sets
    ``slow_level``        25     unsigned, 16.9       0      ``|e|`` averaged over about 512 sets, held
                                                             during an arm and a flush
    ``slow_limit``        25     unsigned, 16.9       0      three quarters of ``slow_level``
@@ -784,7 +823,11 @@ still starts. It only mutes a hum residue for two periods and relearns the templ
    ``flush_bin``         9      bin                  0      bin ``k`` of the set that started the flush
    ``flush_half``        1      flag                 0      the bin has passed 256 to 383 bins beyond
                                                             ``flush_bin``
-   ``flush_second``      1      flag                 0      the first of the two periods is over
+   ``flush_lap``         2      count                0      laps of the flush that are over
+   ``flush_clears``      1      flag                 0      MAINS_LOCK was clear when the flush started,
+                                                            so its first lap writes 0
+   ``joined``            1      flag                 0      this axis has flushed since ``flush_any``
+                                                            was last 0
    ``previous_enable``,  11     port                 0      command to ``u_previous``
    ``previous_write``,
    ``previous_address``
@@ -805,18 +848,18 @@ still starts. It only mutes a hum residue for two periods and relearns the templ
    ``muted``             1      flag                 0      the output register reads as 0
    ====================  =====  ===================  =====  =============================================
 
-All are cleared by ``rst_n``, the signal-path reset. The replay check adds 158 flops per
-axis. ``|e + p|`` of two 16-bit words is at most 65,536, so 17 integer bits hold both
-averages. The word written to ``u_previous`` is ``{period, e}`` in bits [16:0], with the
-mask at 0x0001FFFF, and the zero sweep after reset writes zeros to every word again. In
-each set (a cycle here is the one in which the logic works, and the register holds the
-result from the next):
+All are cleared by ``rst_n``, the signal-path reset. The replay check adds 158 flops per axis,
+and the rules of ECO 5 (input level, join, four laps, clearing) another 64. ``|e +
+p|`` of two 16-bit words is at most 65,536, so 17 integer bits hold both averages. The word
+written to ``u_previous`` is ``{period, e}`` in bits [16:0], with the mask at 0x0001FFFF, and
+the zero sweep after reset writes zeros to every word again. In each set (a cycle here is the
+one in which the logic works, and the register holds the result from the next):
 
 - Cycle 0: ``u_previous`` takes a read of word ``k``, next to the template's first read.
 - Cycle 1, while flushing: with ``d = k - flush_bin`` (mod 512), ``flush_half`` sets when
-  ``d`` is 256 to 383, and clears when it is set and ``d`` is below 256. The second such
-  return ends the flush and clears ``slow_level``, so that the lower error of the fresh
-  template cannot start another one.
+  ``d`` is 256 to 383, and clears when it is set and ``d`` is below 256. Each such return
+  counts a lap in ``flush_lap``, and the fourth ends the flush and clears ``slow_level``, so
+  that the lower error of the fresh template cannot start another one.
 - Cycle 2: ``kept`` and ``kept_period`` from the macro's output.
 - Cycle 6: the output is the sample under COMB_BYPASS, 0 while armed or flushing, and ``e``
   otherwise.
@@ -824,103 +867,129 @@ result from the next):
 - Cycle 7: ``u_previous`` takes a write of ``{period, e}`` at ``k``, straight from the two
   flops, which hold until the next set. ``agree_size``, ``differ_size`` and ``pair_taken``
   are formed.
-- Cycles 7 to 9: ``error_size``, then ``fast_move`` and ``slow_move``, then both levels
-  (``slow_level`` only when neither armed nor flushing). ``agree_move`` and ``differ_move`` follow in
-  cycle 8 and ``agree`` and ``differ`` in cycle 9, the last only when ``pair_taken`` is set.
+- Cycles 7 to 9: ``error_size`` and ``input_size``, then ``fast_move``, ``slow_move`` and
+  ``input_move``, then the three levels (``slow_level`` only when neither armed nor
+  flushing). ``agree_move`` and ``differ_move`` follow in cycle 8 and ``agree`` and
+  ``differ`` in cycle 9, the last only when ``pair_taken`` is set.
 - Cycles 8 and 9: the template writes use shift 0 while flushing and the usual shift
-  otherwise.
-- Cycle 10: ``slow_limit`` is updated. If not flushing, an arm ends when ``fast_level >
-  slow_limit``, or when ``d = k - arm_bin`` (mod 512) enters 256 to 383 with ``arm_second``
-  set, in which case ``slow_level`` takes ``fast_level``. A drop (``2 fast_level <
-  slow_level``) arms a canceller that was not armed at the start of the cycle (``arm_bin``
-  takes ``k``). If it is still or newly armed and ``8 differ < 3 agree``, the arm clears and a
-  flush starts with the next set (``flush_bin`` takes ``k``). If flushing and ``fast_level >
-  slow_limit``, a new signal has come and the flush ends at once, with ``slow_level`` kept.
+  otherwise, and write 0 while flushing with ``flush_clears`` set and ``flush_lap`` at 0.
+- Cycle 10: ``slow_limit`` is updated, and ``stale`` is ``fast_level > 3 input_level``. If
+  not flushing, an arm ends when ``fast_level > slow_limit`` and not ``stale``, or when
+  ``d = k - arm_bin`` (mod 512) enters 256 to 383 with ``arm_second`` set, in which case
+  ``slow_level`` takes ``fast_level``. A drop (``2 fast_level < slow_level``, or ``stale``)
+  arms a canceller that was not armed at the start of the cycle (``arm_bin`` takes ``k``). If
+  it is still or newly armed and ``8 differ < 3 agree``, the arm clears and a flush starts
+  with the next set (``flush_bin`` takes ``k`` and ``flush_clears`` the inverse of the lock
+  flag). If not flushing, not ``joined`` and ``flush_any`` is set, a flush starts the same
+  way. Either start sets ``joined``, which otherwise keeps its value while flushing or
+  ``flush_any`` is set and clears when both are 0. If flushing, not ``stale`` and
+  ``fast_level > slow_limit``, a new signal has come and the flush ends at once, with
+  ``slow_level`` kept.
 
 The mains loop of ECO 3 runs on the unmuted ``e`` with its rules unchanged, and the snapshot
-tap 2 reads the muted output. The template, error and loop paths are those of ECO 3. The
-replay check puts at most two carry chains in series in a cycle: the sum and its magnitude
-in cycle 7, and the threshold's add and compare in cycle 10, with no multiplier (``3 agree``
-is ``(agree << 1) + agree``). The next access to a word of ``u_previous`` comes at least one
-set later, so there is no read-after-write hazard, also at 50 Hz where two sets can fall in
-one bin.
+tap 2 reads the muted output. The template, error and loop paths are those of ECO 3. The replay
+check puts at most two carry chains in series in a cycle: the sum and its magnitude in cycle 7,
+and the threshold's add and compare in cycle 10, with no multiplier (``3 agree`` is ``(agree <<
+1) + agree``, and ``3 input_level`` the same). ``flush_any`` is the OR of the three
+``flushing`` flops, which change in cycles 1 and 10. The three cancellers run their sets in the
+same cycles, so each reads the others' flags in cycle 10 as they stand after cycle 1, and a
+flush that starts on one axis starts on the others with their next set. The next access to a
+word of ``u_previous`` comes at least one set later, so there is no read-after-write hazard,
+also at 50 Hz where two sets can fall in one bin.
 
-.. table:: Stop flush results (runs b28 and t28)
+.. table:: Stop flush results, ECO 4 against ECO 5 (runs t29, b30 and b31)
 
-   ==================================================  ===================  ===================
-   Run                                                 Level drop alone     Muted arm and
-                                                       (first ECO 4)        replay check
-   ==================================================  ===================  ===================
-   Chip testbench ``carrier_stop`` (30 ms BPSK, no     9.74 ms, 0 of 101    9.76 ms, 0 of 101
-   hum), both locks fall, words with a lock bit from
-   20 to 70 ms, at 0x00B3 and 0x00C5
-   The same at 0x00D5 with a 300 ms carrier            9.90 ms, 0 of 101    9.90 ms, 0 of 101
-   Chip testbench ``fsk_noise``, FSK carrier lock      12.32 ms             10.51 ms
-   falls after a 15 ms FSK carrier
-   Model, 54 stops, axes flushed                       162 of 162           158 of 162
-   Model, the same stops, output muted from            3.9 to 5.4 ms        3.9 to 5.4 ms
-   Model, the same stops, words from 20 to 70 ms       54 of 5,376          0 of 5,370
-   with a lock bit
-   Model, the same stops, carrier lock back after      13 cases, to 279 ms  7 cases, to 268 ms
-   its fall
-   Model, fades to 0.33 at 0x00D5 with hum, muted      40 to 42 ms, 34 to   30 to 32 ms, 29 to
-   time and errors of about 600 words                  52 errors            31 errors
-   Unit ``stop505``, output muted from, output from    3.0 ms, 0.023        3.0 ms, 0.019
-   5 to 145 ms after the stop over the carrier
-   Unit ``fade000``, ``fade020`` and ``tone505``,      1,012 to 1,013       760 sets
-   longest muted run in the 300 ms after the change    sets
-   ==================================================  ===================  ===================
+   ======================================================  =====================  =====================
+   Case                                                    ECO 4                  ECO 5
+   ======================================================  =====================  =====================
+   Chip testbench ``carrier_stop``, four stops: 4,000 LSB  a lock back in all     all four pass: both
+   watched 150 ms, 9,483 LSB, FSK at 6,215 LSB, a 32 ms    four (11, 4, 160 and   fall 9.76, 10.46,
+   fade-out, words with a lock bit from 20 ms              55 words)              15.03/16.51 and -0.76
+                                                                                  ms, no word
+   Model, BPSK stops of 4,000 to 12,000 LSB after 30 or    61 of 192, 4,032       1 of 192, 10 words
+   100 ms, no hum: stops with a lock back, words with      words                  with bit 14 alone
+   bit 14 from 20 to 150 ms                                                       (a blip on noise)
+   Model, the same stops, both locks fall after            4.8 to 12.5 ms         4.8 to 12.5 ms
+   Model, FSK stops of 3,448 to 6,215 LSB, and 3,448 LSB   63 of 96               none of 96
+   with 50 LSB of noise
+   Model, the testbench's FSK (tones near the 44th and     48 of 48, 9,491 words  none of 48, carrier
+   84th harmonics of 50 Hz), 4,906 and 6,215 LSB                                  lock falls 9.3 to
+                                                                                  19.1 ms
+   Model, linear fade-outs of 3,836 LSB over 32, 100,      4, 4, 5 and 3 of 24    0, 0, 1 and 0 of 24
+   200 and 400 ms: runs with a lock back
+   Model, noise alone, 150 ms after a start                none of 24             none of 24
+   Model, live carrier stepped to 0.33 and to 0.25:        30 to 70 ms, 2 and 2   30 to 111 ms, 2 and
+   muted time, runs flushed                                                       2
+   Model, keyed 40 ms on and 40 ms off: muted of 400 ms,   211 to 229 ms, 0.69    261 to 272 ms, 0.73
+   share of the on-time with both locks                    to 0.81                to 0.85
+   Unit ``stop505``, output from 5 to 145 ms after the     0.019                  0.009
+   stop over the carrier (limit 0.05)
+   Unit ``clear045``, ``fadeout050``, ``harmonic045``,     4.33, 9.07, 46.07      1.12, 1.11, 1.09
+   output 120 to 260 ms after the stop over the noise      (the bit-exact model)
+   (limit 2.0)
+   Unit ``harmonic045``, muted after the stop (limit       never                  2.0 ms
+   5 ms)
+   Unit ``join045`` and ``live045``, a flush taken from    no port                at once, and ended
+   another axis                                                                   at once on the live
+                                                                                  carrier
+   Unit ``mrc_mute``, sets saturated after a mute of 600   22 of 64 (85 sets      none
+   sets                                                    differ)
+   ======================================================  =====================  =====================
 
-The chip testbench runs are ``+test=carrier_stop`` (with ``+comb_cfg=00C5``, and with
-``+comb_cfg=00D5 +carrier_ms=300``) and ``+test=fsk_noise``. The model rows come from
-``python3 model/replay_experiment.py --rules none level replay --mains 50 60 49.5``, whose
-stops come at 0.6 s at all three settings, at 50, 60 and 49.5 Hz, with and without hum,
-with axes of 4,000, 2,500 and 1,500 LSB, of 12,000, 600 and 300 LSB or the workload's. Its
-fades start at 0.6 s at 0x00D5 with hum, and its errors are counted in runs of 32 words,
-each at its own offset, so that a word slipped while the locks were down is not counted as
-wrong data. The reference model's README gives every case. In short, a stop mutes the axes as
-early as the level drop did and leaves no word with a lock bit after 20 ms, while a fade to a
-third or an in-band tone that ends mutes them for one arm, 30 to 34 ms, and flushes nothing.
-On 2 s of noise alone no canceller arms at 0x00B3, 0x00C5 or 0x00D5, and of the 54 cases of
-``python3 model/eco3_experiment.py`` only one arms (Y, strap 49.5 Hz corrected at 1.5 s),
-without a flush and with the same hum figures.
+The chip testbench's run is ``+test=carrier_stop`` (its four cases). The model rows come from
+``python3 model/eco5_experiment.py`` with seeds 1 to 24 at 0x00B3: the strongest axis at the
+level given and the other two at 0.1 to 0.9 of it with phases up to 60 degrees apart, drawn
+for each seed, 300 LSB of Gaussian noise on every axis, no hum, watched 150 ms after the
+carrier has gone. Without hum the template gain stays at 2^-3, so 0x00C5 and 0x00D5 give the
+same figures. Each of the new rules was left out once in the same runs. Without the join 5
+BPSK stops of 192, 5 FSK stops of 72 and one fade-out over 32 ms brought the locks back.
+Without the stale arm 24 of the 48 stops of the testbench's FSK, and 1, 1, 3 and 3 fade-outs of
+24 over 32, 100, 200 and 400 ms, did. Without the gain hold 2 BPSK stops did, with both lock
+bits on their late words.
 
-Known limits of ECO 4:
+With the workload's hum from 2 s (its in-band harmonics on every axis at the axis scales),
+four draws each at 50, 49.5 and 60 Hz and at 0x00B3 and 0x00D5, 5 of 120 stops brought the
+locks back under ECO 5 against 15 under ECO 4: two 9,483 LSB stops at 50 Hz (the pull on the
+mains loop below), two 1,500 LSB stops at 49.5 Hz and 0x00D5, where hum alone brought the
+carrier lock up in 3 draws of 8 as well, and one fade-out at 50 Hz. The 54 cases of
+``python3 model/eco3_experiment.py`` gave the same figures as under ECO 4, with one arm and
+no flush. Of 240 stops watched for 0.5 s none brought a lock back, against one with the comb
+cancellers bypassed.
+
+Known limits of the stop flush:
 
 - A fade to a third or less within about 20 ms, or an in-band signal that ends, mutes the
-  axes for one arm, about one and a half periods. The locks fall and come back after it, and
-  in the model such fades cost 29 to 42 wrong words of about 600, against 4 to 24 without
-  any stop flush. A fade to a tenth or less leaves the template's replay above the live
-  carrier, so the check finds it and all axes flush: a step to 0.1 or 0.05 at 50 Hz with hum
-  muted them 62 to 64 ms and cost 65 to 72 wrong words, against 40 to 58 with the level drop
-  alone and 126 to 195 without any flush (design review Y3).
-- A carrier that fades out over 100 ms or more before it stops never drops the level fast
-  enough to arm, and the locks stay up on the replay as they do without any flush. After a
-  ramp to 0.01 over 200 ms at 0x00C5 and 0x00D5 with hum the carrier lock was last up 309 ms
-  after the stop, and 20 to 40 of the 420 words from 300 to 1,000 ms after the ramp began
-  carried both lock bits. At 0x00B3, over 150 or 300 ms, or without hum, the locks fell 66 to
-  127 ms after the stop. A fade-out over 50 ms arms and flushes while the tail is still
-  there, and at 0x00C5 and 0x00D5 the template learned the tail at gain 1: the carrier lock
-  came back until 222 to 272 ms, and 37 words from 70 to 300 ms carried bit 14, none both
-  bits, against 4 words and 180 ms without any flush (design review Y1 and Y2).
-- A carrier keyed 40 ms on and 40 ms off at full level flushes every axis at each gap: four
-  flushes in 300 ms muted it 140 ms, and 150 to 153 of 600 words were wrong, 27 or 28 with both
-  lock bits, against 95 to 105 and 16 to 27 without any flush (design review Y4).
+  axes for about one and a half periods. A live 4,000 LSB carrier stepped to 0.33 or 0.25 was
+  muted 30 to 111 ms and flushed in 2 draws of 24, and its locks were up 0.80 to 1.0 of the
+  time after the step (ECO 4: 30 to 70 ms, 2 flushed, 0.92 to 1.0). A step to a tenth or less
+  leaves the template's replay above the live carrier, so all axes flush (design review Y3,
+  not run again).
+- FSK whose tones sit on mains harmonics, as at the reset CARRIER_STEP with 50 Hz mains, is
+  learned by the template in large part. Under strong hum the hum holds the input level, so
+  an axis whose error does not drop never goes stale, and it mutes only when another axis's
+  flush reaches it: the locks fell 36 to 42 ms after the stop at 1,500 and 2,000 LSB with the
+  workload's hum at 50 Hz and 0x00B3 (within 16 ms at 0x00D5). Under 60 Hz hum at 0x00D5 the replay is too weak for the replay
+  check and no axis flushes, and the locks come back as under ECO 4. Without hum the locks
+  fell 32 to 35 ms after the stop in two draws of six at 1,500 LSB (design review Z1 to Z3).
+- A carrier of about 9,500 LSB or more under strong hum pulls the mains loop while it lasts,
+  and the hum residue that the pull leaves after the flush can bring the locks back, as under
+  ECO 4 (2 draws of 4 at 50 Hz and 0x00B3, design review Z5).
+- A fade-out whose first flush starts while its tail is still there relearns the tail at gain
+  1, and the replay of the tail can bring the carrier lock back for a few tens of
+  milliseconds (1 linear fade of 24 over 200 ms, design review Z7).
+- A carrier keyed 40 ms on and 40 ms off at full level flushes every axis at each gap: muted
+  261 to 272 ms of 400 ms, both locks up 0.73 to 0.85 of the on-time (ECO 4: 211 to 229 ms,
+  0.69 to 0.81).
 - A burst that starts during an arm or a flush at less than three quarters of the last one's
-  level is muted until they end, up to 116 ms after the stop in the model runs, and its first
-  period is learned at gain 1 if a flush runs. This was measured with the level drop alone
-  (run t26), where both locks came 60 to 86 ms after a burst at half the level started after
-  a gap of 5 to 15 ms, and it is longer with the arm. A burst at full level ends the arm or
-  the flush and locks in 6.7 to 10.7 ms.
+  level is muted until the flush ends, four laps after it started: a burst at half the level
+  80 ms after a 30 ms burst stopped locked 14 to 80 ms after its start (ECO 4: 2 to 11 ms). A
+  burst at full level ends the flush and locks in 4 to 14 ms.
+- On an axis with hum whose mains loop is not locked, as during acquisition or with a
+  tracking shift of 15, a flush clears the hum estimate, and the three later laps relearn it
+  at gain 1, which leaves part of the in-band hum for some periods (not measured).
 - A bin that a large forward phase correction skips during a flush keeps its old value.
-- Two laps at gain 1 leave about ``f (1 - f)`` of each bin per lap. On an axis of 12,000 LSB
-  with no hum that left 67 to 80 LSB rms of the carrier, and in one seed of three the locks
-  came back on it 81 to 132 ms after the stop (design review W3). At 49.5 Hz with hum the
-  carrier lock also came back on the residue after its first fall in seven of the 54 model
-  stops (up to 268 ms, against 13 cases with the level drop alone), after 70 ms.
-- In the comb unit cases with hum alone, pull-in in gear 0 flushed up to 7 times (cancel50,
-  which went from 73.2 to 71.2 dB), and jump495 recovered in 0.20 s instead of 0.40 s. The
-  replay check confirms these flushes, because the hum residue repeats.
+- In the comb unit cases with hum alone, pull-in in gear 0 arms and can flush, as under ECO 4
+  (cancel50 73.6 dB).
 
 Coarse period measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1200,7 +1269,7 @@ the new ``P`` in cycle 26 are gone. The fine loop of ECO 1 takes ``follows`` in 
 ``previous_high`` in cycle 3, the step and phase in cycle 7 and the detector
 sum in cycle 8 (ECO 1: integrating fine loop). From ECO 4 the previous port reads word
 ``k`` in cycle 1, the word is in the read flop in cycle 3 and ``{period, e}`` is written
-at ``k`` in cycle 8 (ECO 4: stop flush).
+at ``k`` in cycle 8 (Stop flush).
 
 Zero sweep
 ~~~~~~~~~~
@@ -1236,9 +1305,14 @@ Ports
    ``channel``        in    16     channel filter sample
    ``cic_valid``      in    1      CIC output strobe of the same axis
    ``cic_sample``     in    16     CIC output sample of the same axis
+   ``flush_any``      in    1      a stop flush runs on some axis (OR of the three
+                                   ``flushing``)
    ``comb_valid``     out   1      output strobe
    ``comb``           out   16     output sample ``e``
    ``mains_step``     out   16     tracked step, 2.14
+   ``mains_lock``     out   1      MAINS_LOCK bit of the axis
+   ``flushing``       out   1      a stop flush runs on this axis
+   ``muted``          out   1      the output reads as 0 (armed or flushing)
    ``clearing``       out   1      zero sweep running
    =================  ====  =====  ==============================================
 
@@ -1338,7 +1412,8 @@ shift ``K`` (0 to 24), saturated. An automatic gain control sets ``K``. Its leve
 and ``L`` is halved. When it falls below 4,096, ``K`` shrinks by one and ``L`` is
 doubled. So in steady state the average of ``|I| + |Q|`` of the combined signal lies
 between 4,096 and 12,288, which leaves at least 8 dB of headroom to full scale for the
-loops and decisions. ``K`` starts at 10.
+loops and decisions. ``K`` starts at 10. From ECO 5 a set that comes while the
+comb canceller of the reference axis mutes leaves ``L`` and ``K`` as they are (Stop flush).
 
 Per-set schedule
 ~~~~~~~~~~~~~~~~
@@ -1382,6 +1457,7 @@ reset.
    ``scan_en``          in    1      clock gate test enable
    ``test_mode``        in    1      holds the memories idle
    ``lowpass_valid``    in    1      image low-pass strobe
+   ``hold``             in    3      the comb cancellers' ``muted`` flags, X in bit 0
    ``lowpass_xi``       in    16     X in-phase (also ``lowpass_xq`` ... ``lowpass_zq``)
    ``combined_valid``   out   1      output strobe
    ``combined_i``       out   16     combined in-phase
@@ -1421,21 +1497,31 @@ Python computation of the algorithms above. The combiner is fed one BPSK signal 
 different gains and phases, and on three axes with Y strongest, which makes it switch
 its reference from X to Y.
 
-Four comb cases cover the stop flush, with the hum of the loop cases at 50.5 Hz and a
+Four comb cases cover the stop flush with hum, the hum of the loop cases at 50.5 Hz and a
 BPSK carrier from 0.25 s. In ``stop505`` the 3,000 LSB carrier stops at 0.65 s, and the
 output must be muted within 5 ms and hold under a twentieth of the carrier from 5 to 145 ms
 after the stop. In ``fade000`` and ``fade020`` it falls to 0.33 at 0.65 s, in one step or
 along a 20 ms ramp, and goes on, and in ``tone505`` a 4,000 LSB tone at 3,350 Hz over a
 1,500 LSB carrier ends at 0.65 s. Each of these three may mute the output (16 zero sets in
-a row or more) once in the 300 ms that follow, for less than 1.75 periods, so an arm may
-run out but no flush may start.
+a row or more) once in the 300 ms that follow, for less than 1.75 periods and 256 sets
+after the end of the fall, so an arm may run out but no flush may start.
+
+Five more run without hum, over 20 LSB of noise, with the carrier gone at 0.45 s, and judge
+the output from 120 to 260 ms after it, which must stay under twice the noise. ``clear045``
+stops a 9,500 LSB BPSK carrier, ``fadeout050`` fades a 3,836 LSB one out over 50 ms, and
+``harmonic045`` stops a 6,215 LSB FSK carrier at 3,201.5 Hz, whose output must also be muted
+within 5 ms. In ``join045`` a 300 LSB carrier stops and the bench raises the other axes'
+flush 15 ms later, which must start a flush of four laps at once, and in ``live045`` the same
+comes while a 3,000 LSB carrier goes on, which must leave the output unmuted. The combiner's
+``mrc_mute`` case mutes all three axes for 600 sets with the hold raised, and no set after it
+may saturate.
 
 .. table:: Unit testbench results
 
    ======================================  ===============================================
    Case                                    Result
    ======================================  ===============================================
-   Comb, 50 Hz hum, reset gains (0x00B3)   71 dB harmonic rejection over the last 0.5 s
+   Comb, 50 Hz hum, reset gains (0x00B3)   74 dB harmonic rejection over the last 0.5 s
    Comb, 49.5 Hz, ``mains60`` = 0          acquired in 50.4 ms, then within 0.0003, 60 dB
    Comb, 50.5 Hz, ``mains60`` = 0          acquired in 44.5 ms, then within 0.0003, 50 dB
    Comb, 59.5 Hz, ``mains60`` = 1          acquired in 34.1 ms, then within 0.0003, 54 dB
@@ -1453,15 +1539,20 @@ run out but no flush may start.
    (``third605``)                          54.1 ms, then within 0.0003, 61 dB
    Comb, 45.5 Hz, flat top, crossings      4 long and 4 short periods, acquired in
    moved in pairs (``third455``)           70.9 ms, then within 0.0004, 42 dB
-   Comb, 50.5 Hz, 3,000 LSB BPSK stops     muted from 3.0 ms, 0.019 of the carrier from
+   Comb, 50.5 Hz, 3,000 LSB BPSK stops     muted from 3.0 ms, 0.009 of the carrier from
    at 0.65 s, 0x00B3 (``stop505``)         5 to 145 ms (limit 0.05, 0.167 without the
                                            flush)
-   Comb, 0x00D5, carrier faded to 0.33     one muted run of 760 sets (limit 887), 1,013
-   in one step or over 20 ms               sets with the level drop alone
+   Comb, 0x00D5, carrier faded to 0.33     one muted run of 760 sets (limits 1,143 and
+   in one step or over 20 ms               1,655), 1,013 sets with the level drop alone
    (``fade000``, ``fade020``)
-   Comb, 0x00D5, 4,000 LSB tone at         one muted run of 760 sets, 1,012 with the
-   3,350 Hz ends over a 1,500 LSB carrier  level drop alone
+   Comb, 0x00D5, 4,000 LSB tone at         one muted run of 760 sets (limit 1,143),
+   3,350 Hz ends over a 1,500 LSB carrier  1,012 with the level drop alone
    (``tone505``)
+   Comb, no hum, ``clear045``,             1.12, 1.11 and 1.09 of the noise from 120 to
+   ``fadeout050``, ``harmonic045``         260 ms (limit 2.0; the ECO 4 model 4.33, 9.07
+                                           and 46.07), ``harmonic045`` muted from 2.0 ms
+   Comb, no hum, ``join045``,              a flush of 2,347 sets from the join; no mute
+   ``live045``
    Comb, every case against the model      no set differs
    Comb, zero sweep                        ``clearing`` high for 512 cycles
    Mixer, 2,000 sets, random steps         no mismatch against the Python computation
@@ -1469,6 +1560,8 @@ run out but no flush may start.
                                            SNR 21.9 dB against 20.7 dB for X alone
                                            and 22.0 dB for ideal MRC
    MRC, three axes, Y strongest            no mismatch, output phase 0.695 rad (Y 0.700)
+   MRC, mute of 600 sets (``mrc_mute``)    no mismatch, none of the 64 sets after it
+                                           saturated (22 on the ECO 4 RTL)
    MRC, zero sweep                         ``clearing`` high for 256 cycles
    ======================================  ===============================================
 

@@ -114,11 +114,13 @@ and the status pin all take the combined bit.
 After a BPSK carrier stops, both locks fall within 20 ms at the chip's pins, at the reset value
 of COMB_CFG and at every value of the Programming procedure (interface specification). The comb
 cancellers mute their outputs a few milliseconds after the stop, which keeps their learned share
-of the carrier out of the loops (comb canceller specification, ECO 4: stop flush), and the
+of the carrier out of the loops (comb canceller specification, Stop flush), and the
 carrier lock then falls as its average decays. In FSK that average spans 16 symbols, so the lock
-falls about 21 symbols after the stop (10.5 ms at 2,000 baud in the chip testbench, run b28),
-which is longer than 20 ms below about 1,000 baud. This follows from the average and was not
-run at the lower rates.
+falls about 21 symbols after the stop (10.5 ms at 2,000 baud in the chip testbench), which is
+longer than 20 ms at lower rates. In the reference model, with the tones half the baud rate
+either side of the carrier, the lock fell 20.4 to 21.6 ms after the stop in five draws of nine
+at 1,600 baud and 21.6 to 45 ms in every draw at 1,200 baud and below (design review, Review of
+ECO 5, Z6).
 
 Decisions
 ---------
