@@ -410,10 +410,11 @@ carrier lock reports a signal in both modes (in FSK from a measure that noise le
 at zero), and the timing lock is asserted only while the carrier lock is (carrier,
 timing and decision loops specification). After a carrier stops at the pins, both locks fall
 within 20 ms and stay down while nothing is received, at the reset value of COMB_CFG and at
-every value of the Programming procedure, so a word decided later carries neither bit. The
-reference model gave this for every one of 24 draws each of BPSK stops of 4,000 to 12,000 LSB,
-of FSK stops of 3,400 to 6,200 LSB and of linear fade-outs over 32 to 200 ms (comb canceller
-specification, Stop flush). In FSK the lock falls about 21 symbols after the stop, 10.5 ms at
+every value of the Programming procedure, so a word decided later carries neither bit. In the
+reference model this held for 191 of 192 BPSK stops of 4,000 to 12,000 LSB (the other brought
+the carrier lock up once on noise), for every one of 96 FSK stops of 3,400 to 6,200 LSB and of
+36 stops of a carrier on one axis alone, and for 95 of 96 linear fade-outs over 32 to 400 ms
+(comb canceller specification, Stop flush). In FSK the lock falls about 21 symbols after the stop, 10.5 ms at
 2,000 baud, and more than 20 ms at 1,600 baud and below (same specification, Timing loop). The
 comb cancellers mute their outputs from a few milliseconds after a carrier stops until they
 have relearned their templates, about 90 to 110 ms in all. A carrier that starts within that
@@ -424,7 +425,9 @@ are FSK whose tones sit on mains harmonics, as at the reset CARRIER_STEP under 5
 with the locks falling up to about 40 ms after the stop under strong hum and at weak levels,
 or coming back under 60 Hz hum at template gain 2^-5, and a carrier of about 9,500 LSB or more
 under strong hum, whose pull on the mains loop leaves a hum residue that can bring the locks
-back (comb canceller specification, Known limits of the stop flush).
+back, and a carrier that stops before the mains loops have settled on the hum after reset,
+when the in-band hum can hold or bring back the locks by itself (comb canceller
+specification, Known limits of the stop flush).
 
 Interrupt and status pins
 -------------------------

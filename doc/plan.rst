@@ -550,7 +550,7 @@ ECO 5 laid out anew
 ECO 5 mends the locks that still came back after a carrier stopped under ECO 4's flush, with
 strong or FSK carriers and after a fade-out (comb canceller specification, Stop flush, and
 Combining and gain). It changes the stop logic of all three comb cancellers and the combiner's
-gain control, 396 flops in all, in the same full comb channels where ECO 4 as an ECO on ECO 3's
+gain control, 193 flops in all, in the same full comb channels where ECO 4 as an ECO on ECO 3's
 database missed setup by 2.6 to 4.4 ns, so it is laid out anew in the same way: the five
 patches are applied to a copy of the released sources, the ECO 5 copy, which the flow of
 release 1.0 lays out in folders of its own (``flow/eco5_layout.mk``), and the spare stage adds

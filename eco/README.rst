@@ -176,28 +176,31 @@ left in five ways: two laps at gain 1 kept a few percent of a strong carrier's r
 whose own level never dropped by half kept all of theirs, a carrier that faded out armed the
 flush and ran the arm out before its replay showed, an FSK carrier whose tones lie near mains
 harmonics (as at the reset CARRIER_STEP with 50 Hz mains) was learned so far that its error
-did not drop at all, and the combiner's gain shift ran down to 0 while the axes were muted,
-so the first sets after the mute threw the carrier loop off. Its patch ``eco5.patch`` is a
-unified diff against the ECO 4 copy, written with ``git diff``:
+did not drop at all, and the combiner's gain shift ran down over the mute, so the weaker axes'
+replay was lifted and the first sets after the mute threw the carrier loop off. Its patch
+``eco5.patch`` is a unified diff against the ECO 4 copy, written with ``git diff``:
 
 - ``rtl/comb_canceller.sv``: four laps, the first of them clearing the template on an axis
-  without a mains lock, an arm on an output level over three times the input's, an arm that
-  starts again while the input level goes on falling, and a flush started on any axis by a
-  flush on another (comb canceller specification, Stop flush); ``rtl/touladi_core.sv``: the
-  OR of the three flush flags.
-- ``rtl/mrc_combiner.sv``: the gain shift holds through sets of zeros on every axis
-  (comb canceller specification, Combining and gain).
+  without a mains lock; an arm on an output level over three times the input's, which also
+  keeps an arm or a flush from ending on a new signal; and a flush started on any axis by a
+  flush on another, which ends on a new signal as the axis's own does (comb canceller
+  specification, Stop flush); ``rtl/touladi_core.sv``: the OR of the three flush flags and
+  the mute flags to the combiner.
+- ``rtl/mrc_combiner.sv``: the gain shift holds while the comb canceller of the reference axis
+  mutes it (comb canceller specification, Combining and gain).
 - ``model/``: the same rules (the stop rule ``clear``, the model's default) and
   ``model/eco5_experiment.py``, which runs stops, fade-outs, live fades, keyed carriers,
-  bursts after a stop and noise alone through the whole receiver under the ECO 4 and ECO 5
-  rules.
-- ``tests/``: the comb unit cases clear045, fadeout050, join045 and harmonic045 and the MRC
-  unit case of a mute, each failing on the ECO 4 copy or its bit-exact model, the fade limits
-  of the comb unit cases taken from the end of the fall, and the chain vectors regenerated.
-- ``tb/``: the top-level run carrier_stop as four stops, each of which fails on the ECO 4
-  copy.
+  bursts after a stop, a carrier on one axis alone and noise alone through the whole
+  receiver under the ECO 4 and ECO 5 rules.
+- ``tests/``: the comb unit cases clear045, fadeout050, join045, live045 and harmonic045 and
+  the MRC unit case of a mute, which fail on the ECO 4 copy or its bit-exact model (join045
+  and live045 need the new port), and the fade limits of the comb unit cases taken from the
+  end of the fall.
+- ``tb/``: the top-level run carrier_stop as six stops. The first four fail on the ECO 4
+  copy, and in the last two an 800 LSB carrier reaches X alone or Z alone, so that this
+  axis must start its own flush.
 
-The change adds 396 flops and touches the comb cancellers' stop logic and the combiner's
+The change adds 193 flops and touches the comb cancellers' stop logic and the combiner's
 gain control, in all three comb channels. An ECO on the ECO 4 database would have had to
 place the changed cones among held cells in full comb channels, as ECO 4's own trial on ECO
 3's database did, where it missed setup by 2.6 to 4.4 ns, so ECO 5 is laid out anew by the

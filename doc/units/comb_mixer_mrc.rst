@@ -936,7 +936,11 @@ also at 50 Hz where two sets can fall in one bin.
    sets                                                    differ)
    ======================================================  =====================  =====================
 
-The chip testbench's run is ``+test=carrier_stop`` (its four cases). The model rows come from
+The chip testbench's run is ``+test=carrier_stop``, whose first four cases the table gives.
+Its cases 5 and 6 carry an 800 LSB carrier on X alone and on Z alone, so that this axis has to
+start its own flush, and both locks fall 10.50 and 10.30 ms after the stop (run b33). At this
+level an axis that never flushes brings the locks back 45 to 60 ms after the stop, while a
+stronger carrier keeps it armed much longer. The model rows come from
 ``python3 model/eco5_experiment.py`` with seeds 1 to 24 at 0x00B3: the strongest axis at the
 level given and the other two at 0.1 to 0.9 of it with phases up to 60 degrees apart, drawn
 for each seed, 300 LSB of Gaussian noise on every axis, no hum, watched 150 ms after the
@@ -954,6 +958,10 @@ mains loop below), two 1,500 LSB stops at 49.5 Hz and 0x00D5, where hum alone br
 carrier lock up in 3 draws of 8 as well, and one fade-out at 50 Hz. The 54 cases of
 ``python3 model/eco3_experiment.py`` gave the same figures as under ECO 4, with one arm and
 no flush. Of 240 stops watched for 0.5 s none brought a lock back, against one with the comb
+cancellers bypassed. With the carrier on one axis alone (800, 4,000 and 9,483 LSB, four draws
+each on X, Y and Z, run t30) no stop brought a lock back under ECO 5, against 5 of 36 under
+ECO 4, all at 9,483 LSB. With the workload's hum from 2 s, 6 of 72 such stops did under ECO 5,
+all at 9,483 LSB (the pull on the mains loop below), 12 under ECO 4 and all 72 with the comb
 cancellers bypassed.
 
 Known limits of the stop flush:
@@ -987,6 +995,11 @@ Known limits of the stop flush:
 - On an axis with hum whose mains loop is not locked, as during acquisition or with a
   tracking shift of 15, a flush clears the hum estimate, and the three later laps relearn it
   at gain 1, which leaves part of the in-band hum for some periods (not measured).
+- Until the mains loops have settled on the hum after reset, about 2 s, the in-band hum
+  reaches the loops, and a carrier that stops in that time can leave the locks up or bring
+  them back on the hum alone. With 0.15 or all of the workload's hum from reset, every one of
+  96 stops 31 ms after reset did so under ECO 5, under ECO 4 and with the comb cancellers
+  bypassed (run t30).
 - A bin that a large forward phase correction skips during a flush keeps its old value.
 - In the comb unit cases with hum alone, pull-in in gear 0 arms and can flush, as under ECO 4
   (cancel50 73.6 dB).
