@@ -81,6 +81,47 @@ touladi_eco4,setup_slack_ns,0.90684
 touladi_eco4,synth_cells,75627
 touladi_eco4,timed_endpoints,109577
 touladi_eco4,wire_length_um,3.94057e+06
+touladi_eco5,bench_carrier_stop_case1_carrier_fall_ms,9.76
+touladi_eco5,bench_carrier_stop_case1_carrier_lock_ms,9.76
+touladi_eco5,bench_carrier_stop_case1_locked_words,0
+touladi_eco5,bench_carrier_stop_case1_timing_fall_ms,9.76
+touladi_eco5,bench_carrier_stop_case1_timing_lock_ms,9.76
+touladi_eco5,bench_carrier_stop_case2_carrier_fall_ms,10.46
+touladi_eco5,bench_carrier_stop_case2_carrier_lock_ms,10.46
+touladi_eco5,bench_carrier_stop_case2_locked_words,0
+touladi_eco5,bench_carrier_stop_case2_timing_fall_ms,10.46
+touladi_eco5,bench_carrier_stop_case2_timing_lock_ms,10.46
+touladi_eco5,bench_carrier_stop_case3_carrier_fall_ms,16.51
+touladi_eco5,bench_carrier_stop_case3_carrier_lock_ms,16.51
+touladi_eco5,bench_carrier_stop_case3_locked_words,0
+touladi_eco5,bench_carrier_stop_case3_timing_fall_ms,15.03
+touladi_eco5,bench_carrier_stop_case3_timing_lock_ms,15.03
+touladi_eco5,bench_carrier_stop_case4_carrier_fall_ms,-0.76
+touladi_eco5,bench_carrier_stop_case4_carrier_lock_ms,-0.76
+touladi_eco5,bench_carrier_stop_case4_locked_words,0
+touladi_eco5,bench_carrier_stop_case4_timing_fall_ms,-0.76
+touladi_eco5,bench_carrier_stop_case4_timing_lock_ms,-0.76
+touladi_eco5,bench_engine_cycles,134
+touladi_eco5,bench_fsk_noise_lock_percent,0
+touladi_eco5,bench_fsk_noise_lock_words,0
+touladi_eco5,bench_fsk_stop_lock_ms,10.51
+touladi_eco5,bench_snap_cancel_changed,0
+touladi_eco5,bench_snap_rearm_changed,0
+touladi_eco5,bench_snap_x_output_ns,104
+touladi_eco5,bench_snap_z_output_ns,768
+touladi_eco5,cell_area_um2,1.59603e+06
+touladi_eco5,core_area_um2,4.22845e+06
+touladi_eco5,die_area_um2,7.7284e+06
+touladi_eco5,excepted_endpoints,69756
+touladi_eco5,exceptions,31
+touladi_eco5,hold_slack_ns,0.114849
+touladi_eco5,max_delays_ns,53.68
+touladi_eco5,period_ns,8.68
+touladi_eco5,power_mw,5.74767
+touladi_eco5,setup_slack_ns,0.914376
+touladi_eco5,synth_cells,75613
+touladi_eco5,timed_endpoints,111072
+touladi_eco5,wire_length_um,3.92929e+06
 touladi_spares,bench_engine_cycles,134
 touladi_spares,cell_area_um2,1.38887e+06
 touladi_spares,core_area_um2,4.22845e+06
