@@ -163,6 +163,20 @@ with the runs that give them, are kept in ``releases.rst``.
    m16   f822852  mutants alone, n5         n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
    h14   f822852  hand-off, n5              n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
    c21   53cf296  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco4.rst``
+   t29   c02dfc3  model, ECO 5 stops        n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   b30   c02dfc3  comb unit bench, ECO 5    n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   b31   c02dfc3  sign-off bench, ECO 5     n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   n6    f00a97d  flow, first patch         n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   n7    c02dfc3  flow and spares, ECO 5    +0.476    0.00      +0.109      0           0      n/a            ``eco5.rst``
+   b32   ec49d67  carrier runs, ECO 5       n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   e26   ec49d67  sign-off, n7              +0.914    0.00      +0.115      n/a         0      1,596,000      ``eco5.rst``
+   e27   ec49d67  project checks, n7        n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   d6    ec49d67  extra DRC rules, n7       n/a       n/a       n/a         n/a         0      n/a            ``eco5.rst``
+   h15   ec49d67  hand-off, n7              n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   b33   29bfcd8  bench, stops on one axis  n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   t30   29bfcd8  model, one axis, hum      n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   e28   fd48097  sign-off, n7, record      +0.914    0.00      +0.115      n/a         0      1,596,000      ``eco5.rst``
+   c22   fd48097  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -240,3 +254,10 @@ sign-offs (e22 stopped by the out-of-memory killer after its mutant check), e21 
 project's checks, d3 and d5 the kit's extra DRC rules (d5 stopped), m16 the mutant check alone
 on a quiet machine, h14 the hand-off of n5 and c20 CI on 3aa1308, stopped when the load margin
 changed. c21 is CI on a clean clone of 53cf296 (7 passed, 0 failed, 27 min).
+t29 and t30 are the model runs of ECO 5's stop flush, b30 its comb and combiner unit benches,
+b31 and b33 the sign-off's bench check on the ECO 5 copy before and after the stops on one
+axis, and b32 the carrier runs. n6 laid out the first ECO 5 patch and was stopped before its
+sign-off, and n7 is the flow and the spare stage on the reviewed patch, its WNS and hold the
+layout tool's after the flow's timing ECO. e26 and e28 are n7's sign-offs with ``--record``,
+e27 the project's checks, d6 the kit's extra DRC rules, h15 the hand-off and c22 CI on a clean
+clone.

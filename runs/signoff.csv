@@ -101,6 +101,16 @@ touladi_eco5,bench_carrier_stop_case4_carrier_lock_ms,-0.76
 touladi_eco5,bench_carrier_stop_case4_locked_words,0
 touladi_eco5,bench_carrier_stop_case4_timing_fall_ms,-0.76
 touladi_eco5,bench_carrier_stop_case4_timing_lock_ms,-0.76
+touladi_eco5,bench_carrier_stop_case5_carrier_fall_ms,10.5
+touladi_eco5,bench_carrier_stop_case5_carrier_lock_ms,10.5
+touladi_eco5,bench_carrier_stop_case5_locked_words,0
+touladi_eco5,bench_carrier_stop_case5_timing_fall_ms,10.5
+touladi_eco5,bench_carrier_stop_case5_timing_lock_ms,10.5
+touladi_eco5,bench_carrier_stop_case6_carrier_fall_ms,10.3
+touladi_eco5,bench_carrier_stop_case6_carrier_lock_ms,10.3
+touladi_eco5,bench_carrier_stop_case6_locked_words,0
+touladi_eco5,bench_carrier_stop_case6_timing_fall_ms,10.3
+touladi_eco5,bench_carrier_stop_case6_timing_lock_ms,10.3
 touladi_eco5,bench_engine_cycles,134
 touladi_eco5,bench_fsk_noise_lock_percent,0
 touladi_eco5,bench_fsk_noise_lock_words,0
