@@ -177,6 +177,8 @@ with the runs that give them, are kept in ``releases.rst``.
    t30   29bfcd8  model, one axis, hum      n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
    e28   fd48097  sign-off, n7, record      +0.914    0.00      +0.115      n/a         0      1,596,000      ``eco5.rst``
    c22   fd48097  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   c23   3fe6ba3  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
+   s13   3fe6ba3  make signoff, new clone   +0.914    0.00      +0.115      n/a         0      1,596,000      ``eco5.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -259,5 +261,6 @@ b31 and b33 the sign-off's bench check on the ECO 5 copy before and after the st
 axis, and b32 the carrier runs. n6 laid out the first ECO 5 patch and was stopped before its
 sign-off, and n7 is the flow and the spare stage on the reviewed patch, its WNS and hold the
 layout tool's after the flow's timing ECO. e26 and e28 are n7's sign-offs with ``--record``,
-e27 the project's checks, d6 the kit's extra DRC rules, h15 the hand-off and c22 CI on a clean
-clone.
+e27 the project's checks, d6 the kit's extra DRC rules, h15 the hand-off and c22 and c23 CI on
+a clean clone. s13 is ``make signoff`` in a fresh clone of 3fe6ba3, whose layouts are
+byte-identical to n7's.

@@ -232,8 +232,8 @@ found a free-running clock leaf with room for 6 spare flops, whose followers (fo
 sign-off configuration lists. The chain lengths, stagger, shift IR and hold buffers are those
 of e27 below.
 
-Sign-off (e26, e28), project checks (e27), hand-off (h15) and CI (c22)
----------------------------------------------------------------------
+Sign-off (e26, e28, s13), project checks (e27), hand-off (h15) and CI (c22, c23)
+--------------------------------------------------------------------------------
 
 e26 is the sign-off of n7's layout with ``--record`` at ec49d67, in the same clone, with six
 jobs beside the carrier runs and the extra-rules DRC. Its verdict was ``SIGNOFF FAIL`` on the
@@ -316,6 +316,13 @@ mutant check caught 23 of 30 over all modules, the survivor of X's previous-peri
 among them, and 15 of 20 in control logic (the survivors of Z's memory writes and of Z's
 ``behind`` flag now fail ``carrier_stop``), so only the all-modules score stayed open.
 
+s13 is ``make signoff THREADS=8`` in a fresh clone of 3fe6ba3 (c23 is CI on the same commit:
+7 passed, 0 failed, 34 min). Its layout is byte-identical to n7's in DEF, netlist and
+database. The sign-off ended ``SIGNOFF OPEN`` with 29 checks passed, the record's 53 figures
+within their limits and the mutant score over all modules open at 23 of 30, the project's
+checks gave e27's lines again, with utilization open at 66.0%, and the hand-off read its views
+back 50 of 50, as h15 did. The whole target took 2 h 13 min.
+
 .. table:: The ECO 4 and ECO 5 layouts
 
    ===========================  ==================  ==================
@@ -336,11 +343,8 @@ among them, and 15 of 20 in control logic (the survivors of Z's memory writes an
 Not run or not checked
 ----------------------
 
-- ``make signoff`` as one target was not run at the final commit. n7 is the flow and the
-  spare stage in a clean clone of c02dfc3, signed off there by e26 at ec49d67 and by e28 at
-  fd48097 (the same RTL with the two new stops) and checked by e27.
-- The extra DRC rules, the hand-off and the project's checks ran on n7 at ec49d67; fd48097
-  changes only the testbench, the model and the texts.
+- The kit's extra DRC rules ran on n7 at ec49d67 (d6) and not in s13; later commits change
+  only the testbench, the model and the texts.
 - The mutant survivors other than the three caught by the new stops have no new test, and
   the all-modules score is open (23 of 30 against 26).
 - No release run of the ECO 5 layout.
@@ -348,3 +352,5 @@ Not run or not checked
 - FSK whose tones sit on mains harmonics under strong hum, a 1,500 LSB FSK carrier at the
   reset CARRIER_STEP, very strong carriers under hum, FSK below 2,000 baud and a fade-out
   that flushes during its tail remain as the design review gives them (Review of ECO 5).
+- A carrier that stops before the mains loops have settled on the hum after reset is not
+  mended (t30), and the stops on one axis in the testbench have a small margin at 800 LSB.
