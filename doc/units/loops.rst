@@ -34,12 +34,14 @@ loop gain is about 0.05 radian per radian and sample at a magnitude of 8,000, so
 kp by one doubles the gain and should be avoided. ``carrier_offset`` is ``S[31:16]``, so one LSB is
 0.39 Hz. The integrator moves with every phase error, so the figure is the mean of many
 reads (30 Hz averages 76.8). At the reset value of COMB_CFG single reads move by up to about
-13 LSB (5 Hz) either side of the mean, for example 15 to 38 around 25.6 for a clean carrier
-10 Hz above CARRIER_STEP, because the comb cancellers' learned share of the carrier moves its
-phase with the mains period and the integrator follows it. With CTRL.COMB_BYPASS set they
-move by 2 to 4 LSB. The host therefore averages at least 16 reads spread over at least three
-mains periods, which brings the figure within about 3 LSB (13 / sqrt(16), 1.3 Hz) of the
-mean.
+25 LSB (10 Hz) either side of the offset once the comb cancellers' templates have learned
+their share of the carrier, for example down to -148 for -50 Hz (-128.0) and up to 55 for
+30 Hz, because that share moves the carrier's phase with the mains period and the integrator
+follows it. The spread grows over the first few hundred milliseconds of a carrier, while the
+templates learn. With CTRL.COMB_BYPASS set single reads move by 2 to 4 LSB. The host therefore
+averages at least 32 reads taken 1 ms apart, which brings the figure within about 3 LSB (1.3 Hz)
+of the offset. Reads spaced by a fraction of the mains period that divides it, such as 4 ms at
+50 Hz, sample the same few phases of the movement and average it out more slowly.
 
 The lock detector averages ``m = |I| - |Q|`` as ``L += (m - L) >> 7`` (128 samples, 5 ms). Lock is
 asserted when ``L > T * 64`` and released when ``L < T * 32``, where ``T = lock_cfg[7:0]``.
