@@ -4,14 +4,16 @@ ECO patches
 The released sources stay frozen, and every change since release 1.0 is a patch here that
 make applies to a copy. Releases 1.1 and 1.2 were made as ECOs on the release layout. From
 ECO 4 the patches are applied together and the release's flow lays the copy out anew, with
-the spare stage on the result (plan, ECO 4 laid out anew). Now the five patches are applied
-(``make eco5-src``) and ``flow/eco5_layout.mk`` lays the ECO 5 copy out. The ECO stages
+the spare stage on the result (plan, ECO 4 laid out anew). Now the six patches are applied
+(``make eco6-src``) and ``flow/eco6_layout.mk`` lays the ECO 6 copy out. The ECO stages
 ``flow/eco1.mk`` to ``flow/eco4.mk`` and ``flow/spares.mk``, which worked on the release
 layout, and their sign-off configurations are kept as the records of releases 1.1 and 1.2
 and of the ECO 3 and ECO 4 trial layouts. They run at commit 9c5ba68, the last one whose
 Makefile includes them. ``flow/eco4_layout.mk`` and ``signoff/touladi_eco4.toml``, which laid
-out and signed off the ECO 4 copy (run n5), run at commit 9586708. The sections below
-describe each stage as it stood at its commit.
+out and signed off the ECO 4 copy (run n5), run at commit 9586708, and
+``flow/eco5_layout.mk`` and ``signoff/touladi_eco5.toml``, which laid out and signed off the
+ECO 5 copy (run n7), at commit a1f90ca. The sections below describe each stage as it stood at
+its commit.
 
 ECO 1
 -----
@@ -207,3 +209,35 @@ place the changed cones among held cells in full comb channels, as ECO 4's own t
 same flow: ``make eco5-src`` applies the five patches to ``build/eco5/src``,
 ``flow/eco5_layout.mk`` lays the copy out and adds the spares, and ``eco5_design.json`` is
 its design description, which ``signoff/touladi_eco5.toml`` names.
+
+ECO 6
+-----
+
+ECO 6 mends the locks that still came back after a carrier stopped under ECO 5's flush with
+weaker carriers: a replay not far above the noise, or one read at 60 Hz at other fractions of
+the bins, failed the replay check through the whole arm, the arm ran out and unmuted the
+output with the replay in it, and at template gain 2^-5 the replay lasted about 32 periods. FSK
+near mains harmonics at 1,500 to 2,000 LSB also dropped the locks up to 37 ms after the stop,
+because its error fell by less than half. Its patch ``eco6.patch`` is a unified diff against
+the ECO 5 copy, written with ``git diff``:
+
+- ``rtl/comb_canceller.sv``: a slow average of the input level whose drop by half arms the
+  canceller and, while it lasts, keeps an arm or a flush from ending on a new signal; an arm
+  of about two and a half periods; and a flush of one clearing lap, not shared with the other
+  axes, where an arm runs out on an axis without a mains lock while its input is still down
+  (comb canceller specification, Stop flush).
+- ``model/``: the same rules, the model's default, and groups of weak carriers and drawn stops
+  in ``model/eco5_experiment.py``, with the ECO 5 rules kept as ``eco5`` and each new rule
+  left out once.
+- ``tests/unit/comb/``: the unit cases weak045 and weak605, which fail on the ECO 5 rules, and
+  the mute limits of fade000, fade020 and tone505 taken from the longer arm.
+- ``tb/``: cases 7 to 9 of carrier_stop, weak carriers at COMB_CFG 0x00B5 and at the reset
+  value under either strap with 300 LSB of noise, which fail on the ECO 5 copy, and each
+  case's strap, COMB_CFG, carrier offset and axis phases.
+
+The change adds 132 flops to the three comb channels, far more than the spare flops on clock
+leaves with room in the ECO 5 layout (6), and an ECO on all layers of a final database
+already failed for ECO 4, so ECO 6 is laid out anew by the same flow: ``make eco6-src``
+applies the six patches to ``build/eco6/src``, ``flow/eco6_layout.mk`` lays the copy out and
+adds the spares, and ``eco6_design.json`` is its design description, which
+``signoff/touladi_eco6.toml`` names.
