@@ -223,9 +223,9 @@ the ECO 5 copy, written with ``git diff``:
 
 - ``rtl/comb_canceller.sv``: a slow average of the input level whose drop by half arms the
   canceller and, while it lasts, keeps an arm or a flush from ending on a new signal; an arm
-  of about two and a half periods; and a flush of one clearing lap, not shared with the other
-  axes, where an arm runs out on an axis without a mains lock while its input is still down
-  (comb canceller specification, Stop flush).
+  of about two and a half periods on an axis with a mains lock; and a flush of one clearing
+  lap, not shared with the other axes, where an arm runs out on an axis without a mains lock
+  while its input is still down (comb canceller specification, Stop flush).
 - ``model/``: the same rules, the model's default, and groups of weak carriers and drawn stops
   in ``model/eco5_experiment.py``, with the ECO 5 rules kept as ``eco5`` and each new rule
   left out once.
