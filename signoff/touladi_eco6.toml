@@ -183,17 +183,18 @@ except = [
     "spare_*",
     # Flops that now take their scan input from the spare flop just ahead of them in the chain,
     # from build/eco6/spares/flow/chain_followers.txt of the spare stage
-    "u_core.u_fifo.write_pointer_sync[1].u_sync.u_second", "u_core.u_regs.framing_seen$_DFF_PN0_"
+    "u_core.u_clocks.u_sync_core.u_first", "u_core.u_regs.capture_y[5]$_DFFE_PN0P_",
+    "u_core.u_regs.capture_y[7]$_DFFE_PN0P_"
 ]
 reason = "the spare population of the floorplan specification: spare gates with their inputs tied through the cluster's own tie cells and their outputs open, and spare scan flops on free-running clock leaves with room, each stitched into the chain just ahead of a chained flop on its leaf, which then takes its scan input from the spare"
 
 # Goals of the chip (specification, sections Spare cells and ECO 6 laid out anew): the planned
-# spare and tie cells added (build/eco6/spares/plan_summary.txt, 1,449 spares and 467 ties), and
+# spare and tie cells added (build/eco6/spares/plan_summary.txt, 1,463 spares and 475 ties), and
 # no cell of the start moved, resized or removed
 [[goal]]
 figure = "cells_added"
-min = 1916
-max = 1916
+min = 1938
+max = 1938
 
 [[goal]]
 figure = "cells_moved"
