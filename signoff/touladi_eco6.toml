@@ -137,6 +137,13 @@ from = ["scan_in"]
 to = ["scan_head_*"]
 reason = "the head flops of clock groups 1 and 2 feed only the scan input of their chain's first flop, which scan_en turns away outside shift"
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_clocks.u_sync_adc.u_second"]
+to = ["scan_head_*"]
+reason = "the scan stitching gives a chain's head flop the reset of the chain's first flop, and chain 0 of this layout starts on an ADC capture flop, reset from the ADC domain's synchroniser; the head flop feeds only that flop's scan input, which scan_en turns away outside shift, so the release of its reset reaches no functional path"
+
 # Crossings in the test modes
 
 [[crossing]]
