@@ -1088,3 +1088,10 @@ the RTL against the model were not looked at in this review.
        the cut (15 words with bit 14, in one case of 72).
      - low
      - Not fixed. Known limit in the same section.
+
+ECO 6 (comb canceller specification, Stop flush) mends Z3: in the model without hum none of
+40 stops of FSK on the reset CARRIER_STEP at 1,500 to 1,950 LSB dropped a lock later than
+17.1 ms (run t32). Z2 now fails in 3 of 24 stops at 60 Hz with 0x00C5 and 0x00D5, against 24
+of 24 under ECO 5. Z1, Z5 and Z6 stand as before, Z7 was not run again, and under hum two of 12
+fade-outs over 32 ms at 49.5 Hz brought the locks back after their flush.
+

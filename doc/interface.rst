@@ -411,23 +411,26 @@ at zero), and the timing lock is asserted only while the carrier lock is (carrie
 timing and decision loops specification). After a carrier stops at the pins, both locks fall
 within 20 ms and stay down while nothing is received, at the reset value of COMB_CFG and at
 every value of the Programming procedure, so a word decided later carries neither bit. In the
-reference model this held for 191 of 192 BPSK stops of 4,000 to 12,000 LSB (the other brought
-the carrier lock up once on noise), for every one of 96 FSK stops of 3,400 to 6,200 LSB and of
-36 stops of a carrier on one axis alone, and for 95 of 96 linear fade-outs over 32 to 400 ms
-(comb canceller specification, Stop flush). In FSK the lock falls about 21 symbols after the stop, 10.5 ms at
-2,000 baud, and more than 20 ms at 1,600 baud and below (same specification, Timing loop). The
-comb cancellers mute their outputs from a few milliseconds after a carrier stops until they
-have relearned their templates, about 90 to 110 ms in all. A carrier that starts within that
-time at less than three quarters of the last one's level therefore locks only after it. A
-carrier that fades to about a third within 20 ms, or an in-band tone that ends, mutes them for
-about one and a half mains periods, and the locks fall and come back after it. Known limits
-are FSK whose tones sit on mains harmonics, as at the reset CARRIER_STEP under 50 Hz mains,
-with the locks falling up to about 40 ms after the stop under strong hum and at weak levels,
-or coming back under 60 Hz hum at template gain 2^-5, and a carrier of about 9,500 LSB or more
-under strong hum, whose pull on the mains loop leaves a hum residue that can bring the locks
-back, and a carrier that stops before the mains loops have settled on the hum after reset,
-when the in-band hum can hold or bring back the locks by itself (comb canceller
-specification, Known limits of the stop flush).
+reference model without hum this held for every one of 220 stops of weak BPSK and FSK carriers
+of 1,500 to 4,500 LSB under either strap at 0x00B3, 0x00B5 and 0x00D5, of 200 stops drawn from
+800 to 12,000 LSB, of 136 stronger BPSK and FSK stops, of 36 stops of a carrier on one axis
+alone and of 48 linear fade-outs over 32 to 400 ms (comb canceller specification, Stop
+flush). In FSK the lock falls about 21 symbols after the stop, 10.5 ms at 2,000 baud, and
+more than 20 ms at 1,600 baud and below (same specification, Timing loop). The comb
+cancellers mute their outputs from a few milliseconds after a carrier stops until they have
+relearned or cleared their templates, about 50 to 110 ms in all. A carrier that starts within
+that time at less than three quarters of the last one's level therefore locks only after
+it. A carrier that fades to about a third within 20 ms, or an in-band tone that ends, mutes
+them for one and a half mains periods, or two and a half on an axis whose MAINS_LOCK bit is
+set, and one period more on an axis without it, and the locks fall and come back after it.
+Known limits are FSK whose tones sit on mains harmonics under strong hum, with the locks
+falling up to about 41 ms after the stop at 50 Hz and the reset value of COMB_CFG, or coming
+back under 60 Hz hum at template gain 2^-5, a carrier of about 9,500 LSB or more under strong
+hum, whose pull on the mains loop leaves a hum residue that can bring the locks back, a
+fade-out under strong hum whose flush leaves the input's noise in the template, and a carrier
+that stops before the mains loops have settled on the hum after reset, when the in-band hum
+can hold or bring back the locks by itself (comb canceller specification, Known limits of the
+stop flush).
 
 Interrupt and status pins
 -------------------------

@@ -566,11 +566,11 @@ ECO 6 laid out anew
 
 ECO 6 mends the locks that came back after weaker carriers stopped under ECO 5's flush, and the
 late falls of FSK near mains harmonics (comb canceller specification, Stop flush). It adds a
-slow input level, a longer arm and a single clearing lap to all three comb cancellers, 132
-flops in all. The ECO 5 layout has 6 spare flops on clock leaves with room, and an ECO on all
-layers of a final database already missed setup by 2.6 to 4.4 ns for ECO 4, so ECO 6 is laid
-out anew as ECO 4 and ECO 5 were: the six patches are applied to a copy of the released
-sources, the ECO 6 copy, which the flow of release 1.0 lays out in folders of its own
+slow input level, a longer arm under a mains lock and a single clearing lap to all three comb
+cancellers, 132 flops in all. The ECO 5 layout has 6 spare flops on clock leaves with room, and
+an ECO on all layers of a final database already missed setup by 2.6 to 4.4 ns for ECO 4, so
+ECO 6 is laid out anew as ECO 4 and ECO 5 were: the six patches are applied to a copy of the
+released sources, the ECO 6 copy, which the flow of release 1.0 lays out in folders of its own
 (``flow/eco6_layout.mk``), and the spare stage adds its population to the result. The chip's
 sign-off configuration, ``signoff/touladi_eco6.toml``, holds the layout before the spare stage
 as its frozen start, as that of ECO 5 did.

@@ -730,8 +730,9 @@ BPSK-like or FSK-like signal that repeats every mains period and decays over ``2
 The combiner's gain control lifts it to the normal level, and without a flush the carrier and
 timing locks stay up on it for hundreds of milliseconds. With ECO 3 and no hum on an axis the
 loop stays in gears 0 and 1, so a host that writes 0x00D5 keeps the template at 2^-3 and the
-larger replay. The stop flush came with ECO 4, and ECO 5 made it clear the whole replay on
-every axis and catch fade-outs and carriers near mains harmonics.
+larger replay. The stop flush came with ECO 4, ECO 5 made it clear the whole replay on every
+axis and catch fade-outs and carriers near mains harmonics, and ECO 6 made it clear a replay
+that its check cannot tell from noise, as a weak carrier's or one read at 60 Hz.
 
 Each canceller watches the level of its error ``e`` (the value that it outputs unless
 bypassed) with two running averages. When the fast one falls below half the slow one, the
@@ -750,6 +751,17 @@ does. A template that holds the hum at the wrong phase, as during pull-in or aft
 the mains, gives at most twice the input's level, so only a template that plays back something
 that has left the input reaches three times.
 
+Each canceller also follows the input level over about 512 sets (``input_slow``), held during
+an arm and a flush as the slow error level is, and an input level under half of it arms the
+canceller too. Without hum the input falls to the noise when a carrier stops, so every axis
+that carried a share of it arms within a few milliseconds, also where the template has
+learned so much of the carrier that the error falls by less than half and the output never
+reaches three times the input (FSK near mains harmonics at 1,500 to 2,000 LSB). Under strong hum the input
+level hardly moves, and the error's drop arms the canceller as before. While the input is
+under half its held level, no signal has come back, so a fast error level above three
+quarters of the held slow one ends neither an arm nor a flush. The replay itself can stand at
+that level when the template has learned much of the carrier.
+
 What tells a stop apart is that its error is the template's replay and repeats every mains
 period, while a live carrier brings new data every period. Each canceller keeps the error of
 every set in its previous-period memory at the set's bin ``k`` and reads it back one period
@@ -760,23 +772,41 @@ carries a period bit that toggles at every period end, and a pair whose bit equa
 present one is left out of both averages. At 60 Hz the bins step by 1.2, so about a fifth of
 the words were not written in the period before and are older.
 
-The arm lasts until the bin enters the third quarter past the arming bin for the second
-time, about one and a half periods, because the first period after a stop still pairs the
-replay with the last live period. A flush therefore starts 22 to 28 ms after a stop, with the
-output muted from 2 to 5 ms after it. A fast level that comes back above three quarters of the
-held slow level, while the output is not stale, ends the arm at once, as a short dip does. An
-arm that runs out without a replay, as on a fade that leaves a live carrier, unmutes the output
-and takes the fast level as the slow one, so that the lower level of a faded carrier does not
-arm again. A carrier that fades out over tens of milliseconds drops the level by half while it
-is still there, and the arm can run out before the replay shows. The replay then stands more
-than three times above the input's noise, so the canceller arms again as stale and flushes.
+The arm lasts until the bin enters the third quarter past the arming bin for the second time,
+about one and a half periods, because the first period after a stop still pairs the replay
+with the last live period. On an axis whose MAINS_LOCK bit is set it lasts until the third
+time, about two and a half periods: under hum a carrier that fades out over tens of
+milliseconds arms the canceller while it is still there, and a shorter arm can run out
+before its replay shows. Without a lock the shorter arm keeps the mute that hum pull-in can
+arm from outlasting one and a half periods, and an arm that runs out clears the template
+anyway (below). A flush therefore starts 22 to 28 ms after a stop, with the output muted
+from 2 to 5 ms after it. A
+fast level that comes back above three quarters of the held slow level, while the output is
+not stale and the input not under half its held level, ends the arm at once, as a short dip
+does.
+
+An arm that runs out without a replay unmutes the output and takes both fast levels as the
+slow ones, so that the lower level of a carrier that has only faded does not arm again, if
+the axis's MAINS_LOCK bit is set or its input has come back above half its held level. On an
+axis without a mains lock whose input is still down, the arm starts a flush of one clearing
+lap instead: for one period the output stays muted and the template is written 0, and the
+axis then goes on as after any flush. The replay check misses two kinds of replay. A weak
+carrier's replay is not far above the noise at the canceller's input (1,500 to 4,000 LSB at
+the pins leave about one to three times the noise at template gain 2^-5), so ``|e - p|`` is
+mostly noise, and at 60 Hz the word kept a period earlier lies at another fraction of the bins,
+so the replay of tones near 2.2 and 4.2 kHz does not repeat set for set. Both can bring the
+locks back after the arm, and without a mains lock the template holds no hum worth keeping, so
+the canceller clears it rather than tell them apart. The lap is the axis's own: it does not
+start a flush on the other axes, so a live carrier that has faded to a third loses one period
+more on each axis and is not relearned at gain 1.
 
 A flush on any axis starts one on the other two at their next set (``flush_any``, the OR of
-the three ``flushing`` flags), because the carrier has stopped on all of them, and an axis
-that carried a tenth of the strongest one may never drop by half while its own replay still
-brings the locks back. A flush so taken ends, as one started on the axis does, when the fast
-level comes back above three quarters of the held slow level while the output is not stale,
-so that an axis that still carries a live signal, as when an in-band tone ends under a live
+the three ``flushing`` flags, which leave out a single clearing lap), because the carrier has
+stopped on all of them, and an axis that carried a tenth of the strongest one may never drop
+by half while its own replay still brings the locks back. A flush so taken ends, as one
+started on the axis does, when the fast level comes back above three quarters of the held
+slow level while the output is not stale and the input not under half its held level, so
+that an axis that still carries a live signal, as when an in-band tone ends under a live
 carrier, is not muted. An axis takes a flush from the others once, and again only after every
 flush has ended (``joined``).
 
@@ -816,6 +846,9 @@ still starts. It only mutes a hum residue for four periods and relearns the temp
    ``input_size``        16     unsigned, input LSB  0      ``|x|`` of the set's input sample
    ``input_move``        20     signed, 9 fraction   0      ``((|x| << 9) - input_level) >>> 6``
    ``input_level``       25     unsigned, 16.9       0      ``|x|`` averaged over about 64 sets
+   ``input_slow_move``   17     signed, 9 fraction   0      ``((|x| << 9) - input_slow) >>> 9``
+   ``input_slow``        25     unsigned, 16.9       0      ``|x|`` averaged over about 512 sets, held
+                                                            during an arm and a flush
    ``slow_level``        25     unsigned, 16.9       0      ``|e|`` averaged over about 512 sets, held
                                                             during an arm and a flush
    ``slow_limit``        25     unsigned, 16.9       0      three quarters of ``slow_level``
@@ -826,6 +859,8 @@ still starts. It only mutes a hum residue for four periods and relearns the temp
    ``flush_lap``         2      count                0      laps of the flush that are over
    ``flush_clears``      1      flag                 0      MAINS_LOCK was clear when the flush started,
                                                             so its first lap writes 0
+   ``flush_single``      1      flag                 0      the flush is the single clearing lap of an
+                                                            arm that ran out
    ``joined``            1      flag                 0      this axis has flushed since ``flush_any``
                                                             was last 0
    ``previous_enable``,  11     port                 0      command to ``u_previous``
@@ -844,12 +879,13 @@ still starts. It only mutes a hum residue for four periods and relearns the temp
    ``armed``             1      flag                 0      a level drop has armed the flush
    ``arm_bin``           9      bin                  0      bin ``k`` of the arming set
    ``arm_half``          1      flag                 0      the bin is 256 to 383 bins beyond ``arm_bin``
-   ``arm_second``        1      flag                 0      that quarter has been entered once
+   ``arm_count``         2      count                0      times that quarter has been entered
    ``muted``             1      flag                 0      the output register reads as 0
    ====================  =====  ===================  =====  =============================================
 
 All are cleared by ``rst_n``, the signal-path reset. The replay check adds 158 flops per axis,
-and the rules of ECO 5 (input level, join, four laps, clearing) another 64. ``|e +
+the rules of ECO 5 (input level, join, four laps, clearing) another 64, and those of ECO 6
+(slow input level, single lap, arm count) another 44. ``|e +
 p|`` of two 16-bit words is at most 65,536, so 17 integer bits hold both averages. The word
 written to ``u_previous`` is ``{period, e}`` in bits [16:0], with the mask at 0x0001FFFF, and
 the zero sweep after reset writes zeros to every word again. In each set (a cycle here is the
@@ -858,8 +894,9 @@ one in which the logic works, and the register holds the result from the next):
 - Cycle 0: ``u_previous`` takes a read of word ``k``, next to the template's first read.
 - Cycle 1, while flushing: with ``d = k - flush_bin`` (mod 512), ``flush_half`` sets when
   ``d`` is 256 to 383, and clears when it is set and ``d`` is below 256. Each such return
-  counts a lap in ``flush_lap``, and the fourth ends the flush and clears ``slow_level``, so
-  that the lower error of the fresh template cannot start another one.
+  counts a lap in ``flush_lap``, and the fourth, or the first with ``flush_single`` set, ends
+  the flush and clears ``slow_level`` and ``input_slow``, so that the lower error of the fresh
+  template cannot start another one.
 - Cycle 2: ``kept`` and ``kept_period`` from the macro's output.
 - Cycle 6: the output is the sample under COMB_BYPASS, 0 while armed or flushing, and ``e``
   otherwise.
@@ -867,24 +904,30 @@ one in which the logic works, and the register holds the result from the next):
 - Cycle 7: ``u_previous`` takes a write of ``{period, e}`` at ``k``, straight from the two
   flops, which hold until the next set. ``agree_size``, ``differ_size`` and ``pair_taken``
   are formed.
-- Cycles 7 to 9: ``error_size`` and ``input_size``, then ``fast_move``, ``slow_move`` and
-  ``input_move``, then the three levels (``slow_level`` only when neither armed nor
-  flushing). ``agree_move`` and ``differ_move`` follow in cycle 8 and ``agree`` and
-  ``differ`` in cycle 9, the last only when ``pair_taken`` is set.
+- Cycles 7 to 9: ``error_size`` and ``input_size``, then ``fast_move``, ``slow_move``,
+  ``input_move`` and ``input_slow_move``, then the four levels (``slow_level`` and
+  ``input_slow`` only when neither armed nor flushing). ``agree_move`` and ``differ_move``
+  follow in cycle 8 and ``agree`` and ``differ`` in cycle 9, the last only when
+  ``pair_taken`` is set.
 - Cycles 8 and 9: the template writes use shift 0 while flushing and the usual shift
   otherwise, and write 0 while flushing with ``flush_clears`` set and ``flush_lap`` at 0.
-- Cycle 10: ``slow_limit`` is updated, and ``stale`` is ``fast_level > 3 input_level``. If
-  not flushing, an arm ends when ``fast_level > slow_limit`` and not ``stale``, or when
-  ``d = k - arm_bin`` (mod 512) enters 256 to 383 with ``arm_second`` set, in which case
-  ``slow_level`` takes ``fast_level``. A drop (``2 fast_level < slow_level``, or ``stale``)
-  arms a canceller that was not armed at the start of the cycle (``arm_bin`` takes ``k``). If
-  it is still or newly armed and ``8 differ < 3 agree``, the arm clears and a flush starts
-  with the next set (``flush_bin`` takes ``k`` and ``flush_clears`` the inverse of the lock
-  flag). If not flushing, not ``joined`` and ``flush_any`` is set, a flush starts the same
-  way. Either start sets ``joined``, which otherwise keeps its value while flushing or
-  ``flush_any`` is set and clears when both are 0. If flushing, not ``stale`` and
-  ``fast_level > slow_limit``, a new signal has come and the flush ends at once, with
-  ``slow_level`` kept.
+- Cycle 10: ``slow_limit`` is updated, ``stale`` is ``fast_level > 3 input_level`` and the
+  input is down when ``2 input_level < input_slow``. A new signal has come when
+  ``fast_level > slow_limit`` while neither ``stale`` holds nor the input is down. If not
+  flushing, an arm ends on a new signal, or when ``d = k - arm_bin`` (mod 512) enters 256 to
+  383 with ``arm_count`` at 2, or at 1 while the lock flag is clear, counting up at each
+  entry. An arm that so runs out starts a
+  flush with the next set with ``flush_single`` set if the lock flag is clear and the input
+  is down, and otherwise ``slow_level`` takes ``fast_level`` and ``input_slow`` takes
+  ``input_level``. A drop (``2 fast_level < slow_level``, the input down, or ``stale``) arms a
+  canceller that was not armed at the start of the cycle (``arm_bin`` takes ``k`` and
+  ``arm_count`` 0). If it is still or newly armed and ``8 differ < 3 agree``, the arm clears
+  and a flush starts with the next set (``flush_bin`` takes ``k``, ``flush_clears`` the
+  inverse of the lock flag and ``flush_single`` 0). If not flushing, not ``joined`` and
+  ``flush_any`` is set, a flush starts the same way. Any start sets ``joined``, which
+  otherwise keeps its value while flushing or ``flush_any`` is set and clears when both are
+  0. If flushing and a new signal has come, the flush ends at once, with ``slow_level`` kept.
+  The ``flushing`` port is the flush flag with ``flush_single`` clear.
 
 The mains loop of ECO 3 runs on the unmuted ``e`` with its rules unchanged, and the snapshot
 tap 2 reads the muted output. The template, error and loop paths are those of ECO 3. The replay
@@ -897,112 +940,106 @@ flush that starts on one axis starts on the others with their next set. The next
 word of ``u_previous`` comes at least one set later, so there is no read-after-write hazard,
 also at 50 Hz where two sets can fall in one bin.
 
-.. table:: Stop flush results, ECO 4 against ECO 5 (runs t29, b30 and b31)
+.. table:: Stop flush results (runs t32, b34 and b35)
 
-   ======================================================  =====================  =====================
-   Case                                                    ECO 4                  ECO 5
-   ======================================================  =====================  =====================
-   Chip testbench ``carrier_stop``, four stops: 4,000 LSB  a lock back in all     all four pass: both
-   watched 150 ms, 9,483 LSB, FSK at 6,215 LSB, a 32 ms    four (11, 4, 160 and   fall 9.76, 10.46,
-   fade-out, words with a lock bit from 20 ms              55 words)              15.03/16.51 and -0.76
-                                                                                  ms, no word
-   Model, BPSK stops of 4,000 to 12,000 LSB after 30 or    61 of 192, 4,032       1 of 192, 10 words
-   100 ms, no hum: stops with a lock back, words with      words                  with bit 14 alone
-   bit 14 from 20 to 150 ms                                                       (a blip on noise)
-   Model, the same stops, both locks fall after            4.8 to 12.5 ms         4.8 to 12.5 ms
-   Model, FSK stops of 3,448 to 6,215 LSB, and 3,448 LSB   63 of 96               none of 96
-   with 50 LSB of noise
-   Model, the testbench's FSK (tones near the 44th and     48 of 48, 9,491 words  none of 48, carrier
-   84th harmonics of 50 Hz), 4,906 and 6,215 LSB                                  lock falls 9.3 to
-                                                                                  19.1 ms
-   Model, linear fade-outs of 3,836 LSB over 32, 100,      4, 4, 5 and 3 of 24    0, 0, 1 and 0 of 24
-   200 and 400 ms: runs with a lock back
-   Model, noise alone, 150 ms after a start                none of 24             none of 24
-   Model, live carrier stepped to 0.33 and to 0.25:        30 to 70 ms, 2 and 2   30 to 111 ms, 2 and
-   muted time, runs flushed                                                       2
-   Model, keyed 40 ms on and 40 ms off: muted of 400 ms,   211 to 229 ms, 0.69    261 to 272 ms, 0.73
-   share of the on-time with both locks                    to 0.81                to 0.85
-   Unit ``stop505``, output from 5 to 145 ms after the     0.019                  0.009
-   stop over the carrier (limit 0.05)
-   Unit ``clear045``, ``fadeout050``, ``harmonic045``,     4.33, 9.07, 46.07      1.12, 1.11, 1.09
-   output 120 to 260 ms after the stop over the noise      (the bit-exact model)
-   (limit 2.0)
-   Unit ``harmonic045``, muted after the stop (limit       never                  2.0 ms
-   5 ms)
-   Unit ``join045`` and ``live045``, a flush taken from    no port                at once, and ended
-   another axis                                                                   at once on the live
-                                                                                  carrier
-   Unit ``mrc_mute``, sets saturated after a mute of 600   22 of 64 (85 sets      none
-   sets                                                    differ)
-   ======================================================  =====================  =====================
+   ======================================================  ============================================
+   Case                                                    Result
+   ======================================================  ============================================
+   Chip testbench ``carrier_stop``, nine stops, words      all nine pass: both locks fall 6.70 to
+   with a lock bit from 20 ms after the stop               13.04 ms after the stop (in the fade for
+                                                           case 4), no word with a lock bit
+   Model, weak carriers without hum: BPSK and FSK of       none of 220 brings a lock back, the last
+   1,500 to 4,500 LSB, 50 and 60 Hz, 0x00B3, 0x00B5 and    lock falls 17.4 ms after the stop
+   0x00D5, 20 draws of each of 11 kinds
+   Model, 200 drawn stops without hum: BPSK or FSK, 800    none of 200, the last lock falls 18.3 ms
+   to 12,000 LSB, either strap, 0x00B3 to 0x00D5           after the stop
+   Model, BPSK stops of 4,000 to 12,000 LSB after 30 or    none of 96, both locks fall 7.4 to 11.6 ms
+   100 ms, FSK stops of 3,448 to 6,215 LSB                 after the stop; none of 40, 10.1 to 15.1 ms
+   Model, the testbench's FSK (tones near the 44th and     none of 16, carrier lock falls 5.8 to 14.1
+   84th harmonics of 50 Hz), 4,906 and 6,215 LSB           ms
+   Model, linear fade-outs of 3,836 LSB over 32 to 400 ms  none of 48; the locks fall in the fade
+   Model, noise alone, 150 ms after a start                none of 4 locks
+   Model, live 4,000 LSB carrier stepped to 0.33, 0.25     muted 50 to 56 ms (to 0.15: 50 to 109 ms),
+   and 0.15 without hum                                    the template cleared in one lap, both locks
+                                                           up 0.98 to 0.99 of the time from 50 ms
+                                                           after the step
+   Model, keyed 40 ms on and 40 ms off                     muted 264 to 267 ms of 400, both locks up
+                                                           0.77 to 0.85 of the on-time
+   Unit ``weak045`` and ``weak605`` (a 150 LSB FSK and a   1.01 and 1.00 (limit 1.2)
+   400 LSB BPSK carrier at 60 Hz over 20 LSB of noise),
+   output 120 to 260 ms after the stop over the noise
+   Unit ``clear045``, ``fadeout050``, ``join045``,         1.12, 1.00, 1.10 and 1.09 (limit 2.0)
+   ``harmonic045``, the same figure
+   Unit ``fade000``, ``fade020``, ``tone505`` under hum    one mute of 1,267 sets each, about two and a
+   (0x00D5, locked), longest mute                          half periods
+   ======================================================  ============================================
 
-The chip testbench's run is ``+test=carrier_stop``, whose first four cases the table gives.
-Its cases 5 and 6 carry an 800 LSB carrier on X alone and on Z alone, so that this axis has to
-start its own flush, and both locks fall 10.50 and 10.30 ms after the stop (run b33). At this
-level an axis that never flushes brings the locks back 45 to 60 ms after the stop, while a
-stronger carrier keeps it armed much longer. The model rows come from
-``python3 model/eco5_experiment.py`` with seeds 1 to 24 at 0x00B3: the strongest axis at the
-level given and the other two at 0.1 to 0.9 of it with phases up to 60 degrees apart, drawn
-for each seed, 300 LSB of Gaussian noise on every axis, no hum, watched 150 ms after the
-carrier has gone. Without hum the template gain stays at 2^-3, so 0x00C5 and 0x00D5 give the
-same figures. Each of the new rules was left out once in the same runs. Without the join 5
-BPSK stops of 192, 5 FSK stops of 72 and one fade-out over 32 ms brought the locks back.
-Without the stale arm 24 of the 48 stops of the testbench's FSK, and 1, 1, 3 and 3 fade-outs of
-24 over 32, 100, 200 and 400 ms, did. Without the gain hold 2 BPSK stops did, with both lock
-bits on their late words.
+The chip testbench's run is ``+test=carrier_stop``. Its first four cases are a 4,000 LSB
+carrier watched 150 ms, 9,483 LSB, FSK at 6,215 LSB and a 32 ms fade-out, cases 5 and 6 an
+800 LSB carrier on X alone and on Z alone, so that this axis has to start its own flush, and
+cases 7 to 9 weak carriers with 300 LSB of noise, watched 150 ms: BPSK at 3,937 LSB and
+0x00B5, FSK at 2,122 LSB and 0x00B5, and FSK at 2,132 LSB at 60 Hz and the reset value.
+The model rows come from ``python3 model/eco5_experiment.py`` (groups ``weak``, ``sweep``,
+``bpsk``, ``fsk``, ``benchfsk``, ``fade``, ``noise``, ``live`` and ``keyed``): the strongest
+axis at the level given and the other two at 0.1 to 0.9 of it with phases up to 60 degrees
+apart, drawn for each seed, 300 LSB of Gaussian noise on every axis, no hum, watched 150 ms
+after the carrier has gone. Each rule of ECO 6 was left out once in the weak group: without
+the clearing lap 41 of 220 stops brought the locks back, and without the input level 43.
+Without the longer arm under a lock, and with the clearing lap shared with the other axes,
+none did, but the first is needed under hum (below) and the second mutes a live carrier that
+faded to a third 107 to 120 ms.
 
 With the workload's hum from 2 s (its in-band harmonics on every axis at the axis scales),
-four draws each at 50, 49.5 and 60 Hz and at 0x00B3 and 0x00D5, 5 of 120 stops brought the
-locks back under ECO 5 against 15 under ECO 4: two 9,483 LSB stops at 50 Hz (the pull on the
-mains loop below), two 1,500 LSB stops at 49.5 Hz and 0x00D5, where hum alone brought the
-carrier lock up in 3 draws of 8 as well, and one fade-out at 50 Hz. The 54 cases of
-``python3 model/eco3_experiment.py`` gave the same figures as under ECO 4, with one arm and
-no flush. Of 240 stops watched for 0.5 s none brought a lock back, against one with the comb
-cancellers bypassed. With the carrier on one axis alone (800, 4,000 and 9,483 LSB, four draws
-each on X, Y and Z, run t30) no stop brought a lock back under ECO 5, against 5 of 36 under
-ECO 4, all at 9,483 LSB. With the workload's hum from 2 s, 6 of 72 such stops did under ECO 5,
-all at 9,483 LSB (the pull on the mains loop below), 12 under ECO 4 and all 72 with the comb
-cancellers bypassed.
+four draws each at 50, 49.5 and 60 Hz and at 0x00B3, 0x00C5 and 0x00D5, 5 of 180 stops brought
+the locks back: three at 9,483 LSB (the pull on the mains loop below) and two fade-outs at
+49.5 Hz, where the locks came back 130 to 147 ms after the stop, after the flush. With the
+shorter arm 14 did. With the carrier on one axis alone none of 36 stops without hum and none
+of 48 at 1,500 and 4,000 LSB with hum from 2 s brought a lock back, and 7 of 24 at 9,483 LSB
+with hum did. FSK on the reset CARRIER_STEP under the workload's hum, 1,500 to 3,448 LSB,
+passed at 50 Hz with 0x00C5 and 0x00D5 and at 60 Hz with 0x00B3, failed in 3 of 24 stops at
+60 Hz with 0x00C5 and 0x00D5, and failed in all 12 at 50 Hz with 0x00B3 (below).
 
 Known limits of the stop flush:
 
 - A fade to a third or less within about 20 ms, or an in-band signal that ends, mutes the
-  axes for about one and a half periods. A live 4,000 LSB carrier stepped to 0.33 or 0.25 was
-  muted 30 to 111 ms and flushed in 2 draws of 24, and its locks were up 0.80 to 1.0 of the
-  time after the step (ECO 4: 30 to 70 ms, 2 flushed, 0.92 to 1.0). A step to a tenth or less
-  leaves the template's replay above the live carrier, so all axes flush (design review Y3,
-  not run again).
+  axes for one and a half periods, or two and a half with a mains lock, and without a lock
+  one period more while the template is cleared. A live 4,000 LSB carrier stepped to 0.33 or
+  0.25 without hum was muted 50 to 56 ms, and its locks were up 0.98 to 0.99 of the time
+  from 50 ms after the step. A step to a tenth or less leaves the template's replay above
+  the live carrier, so all axes flush (design review Y3, not run again).
 - FSK whose tones sit on mains harmonics, as at the reset CARRIER_STEP with 50 Hz mains, is
   learned by the template in large part. Under strong hum the hum holds the input level, so
-  an axis whose error does not drop never goes stale, and it mutes only when another axis's
-  flush reaches it: the locks fell 36 to 42 ms after the stop at 1,500 and 2,000 LSB with the
-  workload's hum at 50 Hz and 0x00B3 (within 16 ms at 0x00D5). Under 60 Hz hum at 0x00D5 the replay is too weak for the replay
-  check and no axis flushes, and the locks come back as under ECO 4. Without hum the locks
-  fell 32 to 35 ms after the stop in two draws of six at 1,500 LSB (design review Z1 to Z3).
+  an axis whose error falls by less than half neither arms nor goes stale, and it mutes only
+  when another axis's flush reaches it: with the workload's hum at 50 Hz and 0x00B3 the locks
+  fell 22 to 41 ms after the stop in all 12 stops of 1,500 to 3,448 LSB (within 17 ms at
+  0x00C5 and 0x00D5). Under 60 Hz hum at template gain 2^-5 the replay can be too weak for
+  the replay check on a locked axis, whose arm that runs out keeps the template, and the locks
+  came back in 3 of 24 stops at 1,500 LSB (design review Z1 and Z2).
 - A carrier of about 9,500 LSB or more under strong hum pulls the mains loop while it lasts,
-  and the hum residue that the pull leaves after the flush can bring the locks back, as under
-  ECO 4 (2 draws of 4 at 50 Hz and 0x00B3, design review Z5).
+  and the hum residue that the pull leaves after the flush can bring the locks back (3 of 36
+  stops with the workload's hum from 2 s, 7 of 24 on one axis alone, design review Z5).
+- A flush at gain 1 on an axis with a mains lock leaves one period of the input's noise in
+  the template, and with strong hum at 49.5 Hz the locks came back 130 to 147 ms after two
+  of 12 fade-outs over 32 ms, after their flush.
 - A fade-out whose first flush starts while its tail is still there relearns the tail at gain
   1, and the replay of the tail can bring the carrier lock back for a few tens of
-  milliseconds (1 linear fade of 24 over 200 ms, design review Z7).
+  milliseconds (design review Z7, one exponential fade of 72 under ECO 5, not run again).
 - A carrier keyed 40 ms on and 40 ms off at full level flushes every axis at each gap: muted
-  261 to 272 ms of 400 ms, both locks up 0.73 to 0.85 of the on-time (ECO 4: 211 to 229 ms,
-  0.69 to 0.81).
+  264 to 267 ms of 400 ms, both locks up 0.77 to 0.85 of the on-time.
 - A burst that starts during an arm or a flush at less than three quarters of the last one's
   level is muted until the flush ends, four laps after it started: a burst at half the level
-  80 ms after a 30 ms burst stopped locked 14 to 80 ms after its start (ECO 4: 2 to 11 ms). A
-  burst at full level ends the flush and locks in 4 to 14 ms.
+  80 ms after a 30 ms burst stopped locked 27 to 41 ms after its start. A burst at full level
+  ends the flush and locks in 8 to 10 ms.
 - On an axis with hum whose mains loop is not locked, as during acquisition or with a
   tracking shift of 15, a flush clears the hum estimate, and the three later laps relearn it
   at gain 1, which leaves part of the in-band hum for some periods (not measured).
 - Until the mains loops have settled on the hum after reset, about 2 s, the in-band hum
   reaches the loops, and a carrier that stops in that time can leave the locks up or bring
   them back on the hum alone. With 0.15 or all of the workload's hum from reset, every one of
-  96 stops 31 ms after reset did so under ECO 5, under ECO 4 and with the comb cancellers
-  bypassed (run t30).
+  96 stops 31 ms after reset did so, as with the comb cancellers bypassed (runs t30 and t32).
 - A bin that a large forward phase correction skips during a flush keeps its old value.
-- In the comb unit cases with hum alone, pull-in in gear 0 arms and can flush, as under ECO 4
-  (cancel50 73.6 dB).
+- In the comb unit cases with hum alone, pull-in in gear 0 arms and can flush (cancel50
+  72.1 dB).
 
 Coarse period measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1318,13 +1355,14 @@ Ports
    ``channel``        in    16     channel filter sample
    ``cic_valid``      in    1      CIC output strobe of the same axis
    ``cic_sample``     in    16     CIC output sample of the same axis
-   ``flush_any``      in    1      a stop flush runs on some axis (OR of the three
-                                   ``flushing``)
+   ``flush_any``      in    1      a shared stop flush runs on some axis (OR of
+                                   the three ``flushing``)
    ``comb_valid``     out   1      output strobe
    ``comb``           out   16     output sample ``e``
    ``mains_step``     out   16     tracked step, 2.14
    ``mains_lock``     out   1      MAINS_LOCK bit of the axis
-   ``flushing``       out   1      a stop flush runs on this axis
+   ``flushing``       out   1      a stop flush that the other axes join runs on
+                                   this axis (not the single clearing lap)
    ``muted``          out   1      the output reads as 0 (armed or flushing)
    ``clearing``       out   1      zero sweep running
    =================  ====  =====  ==============================================
