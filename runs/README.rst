@@ -179,6 +179,23 @@ with the runs that give them, are kept in ``releases.rst``.
    c22   fd48097  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
    c23   3fe6ba3  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco5.rst``
    s13   3fe6ba3  make signoff, new clone   +0.914    0.00      +0.115      n/a         0      1,596,000      ``eco5.rst``
+   t31   c033e6f  model, first ECO 6 form   n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   n8    c033e6f  flow and spares, first    +0.226    0.00      +0.106      0           0      n/a            ``eco6.rst``
+   e29   c033e6f  sign-off, n8, stopped     n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   e30   c033e6f  project checks, n8        n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   c24   c033e6f  CI, stopped               n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   t32   6664c9d  model, ECO 6 stops        n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   b34   6664c9d  unit benches, ECO 6       n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   b35   6664c9d  bench, carrier_stop       n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   n9    6664c9d  flow and spares, ECO 6    +0.169    0.00      +0.103      0           0      n/a            ``eco6.rst``
+   e31   8325cd4  sign-off, n9, stopped     n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   e32   8325cd4  project checks, n9        n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   c25   8325cd4  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   e33   75ff49d  sign-off, n9, stopped     n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   b36   9b6b386  bench, mute check         n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   c26   9b6b386  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   e34   9b6b386  sign-off, n9, record      +0.582    0.00      +0.120      n/a         0      1,610,500      ``eco6.rst``
+   d7    9b6b386  extra DRC rules, n9       n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -264,3 +281,13 @@ layout tool's after the flow's timing ECO. e26 and e28 are n7's sign-offs with `
 e27 the project's checks, d6 the kit's extra DRC rules, h15 the hand-off and c22 and c23 CI on
 a clean clone. s13 is ``make signoff`` in a fresh clone of 3fe6ba3, whose layouts are
 byte-identical to n7's.
+t31 and t32 are the model runs of ECO 6's first and final forms, b34 its comb, mixer and
+combiner unit benches and b35 the chip testbench's stops. n8 laid out the first form, and its
+sign-off e29 and CI c24 were stopped when the bench check failed on mains_low; e30 is the
+project's checks on n8. n9 is the flow and the spare stage on the final form, its WNS and hold
+the layout tool's after the flow's timing ECO. e31 is n9's first sign-off, stopped when its
+crossings check found the head flop of chain 0 on an ADC-domain reset, e32 the project's
+checks on n9 and c25 CI on a clean clone of 8325cd4, whose mutant score in control logic
+failed. e33 was stopped for that, b36 is carrier_stop with the snapshot check of cases 5 and
+6, c26 CI on a clean clone of 9b6b386 and e34 the sign-off of n9 with ``--record``. d7, the
+kit's extra DRC rules on n9, had not finished when the records were written.
