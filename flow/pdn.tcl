@@ -303,6 +303,11 @@ proc across {side edge a b low high} {
 }
 
 set clearance [expr {round(1.9 * $dbu)}]
+# A pad's feeds are wider than 5 um and, on the west and east sides, run side by side from the inner
+# ring wire to the pad's pin over more than 50 um, where the kit's recommended rule TM2.bR asks for
+# 5 um between TopMetal2 lines: so the feeds of one pad stand 5 um apart.
+set feed_gap [expr {round(5.0 * $dbu)}]
+set feed_step [expr {round(2.0 * $dbu)}]
 set feed_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -365,7 +370,7 @@ foreach inst [$block getInsts] {
 
     # Three feeds per pad where the other net leaves room
     set placed 0
-    for {set start [expr {$low + round(8.0 * $dbu)}]} {$placed < 3 && $start + $width <= $low + round(72.0 * $dbu)} {incr start [expr {round(2.0 * $dbu)}]} {
+    for {set start [expr {$low + round(8.0 * $dbu)}]} {$placed < 3 && $start + $width <= $low + round(72.0 * $dbu)} {incr start $feed_step} {
         set stop [expr {$start + $width}]
         set middle [expr {$start + $half}]
         set ring_part [across $side $edge $ring_far [expr {$gap_centre + $half}] $start $stop]
@@ -406,7 +411,7 @@ foreach inst [$block getInsts] {
         dict lappend contacts $net [list $pad_layer {*}[across $side $edge [expr {$pin_edge - round(2.0 * $dbu)}] $pin_edge $start $stop]]
         incr placed
         incr feed_count
-        incr start [expr {$width + $clearance}]
+        incr start [expr {$width + $feed_gap - $feed_step}]
     }
     if {$placed == 0} {
         error "no clear feed for [$inst getName]"
