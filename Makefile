@@ -211,7 +211,7 @@ early: $(STITCH_DB)
 # The bench, coverage and mutants run on the patched copy of ECO 6 (all six patches applied), the
 # flow and its proofs on the release
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := eco6-src signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check
+CI_STEPS := eco6-src signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check test-tm2-space
 
 signoff-ci: eco6-src
 	signoff run signoff/touladi_eco6.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
@@ -238,6 +238,7 @@ CHECK_NETLIST_DB ?= $(STITCH_DB)
 CHECK_CHAINS ?= $(CHAIN_FILE)
 CHECK_ROUTE_DB ?= $(ECO_DB)
 CHAIN_HANDOFF ?= $(FINAL_DIR)/scan_chains.txt
+CHECK_GDS ?= $(FINAL_GDS)
 IR_MAP_DIR ?= $(CHECKS_DIR)
 export HOLD_PATTERN ?= hold*
 # The used-spare list that an ECO stage writes, for layouts with spares in use (empty: none)
@@ -253,10 +254,10 @@ NETLIST_SIM_FILES := --simulate "$(SIMULATE_NETLIST)" --models tests/netlist/cel
 SCAN_SHIFT := python3 scripts/scan_shift.py $(NETLIST_SIM_FILES) --bench tests/netlist/scan_shift_tb.sv
 RESET_X := python3 scripts/reset_x.py $(NETLIST_SIM_FILES) --bench tests/netlist/reset_x_tb.sv
 
-.PHONY: checks scan-shift reset-x utilization chain-order hold-buffers stagger shift-ir
+.PHONY: checks scan-shift reset-x utilization chain-order hold-buffers stagger shift-ir tm2-space
 .PHONY: test-checks test-scan-shift test-reset-x test-utilization test-chain-order test-hold-buffers test-stagger \
   test-shift-ir test-shift-ir-cut test-utilization-used test-hold-buffers-used test-utilization-used-list \
-  test-hold-buffers-used-list
+  test-hold-buffers-used-list test-tm2-space
 .PHONY: test-shift-ir
 
 # The netlist is written again for every run, so that a failed write leaves none behind
@@ -274,7 +275,7 @@ define expect_failure
   else echo "$@: FAIL, the bad case was not caught (see $(CHECKS_DIR)/$@.log)"; exit 1; fi
 endef
 
-checks: scan-shift reset-x utilization chain-order hold-buffers stagger shift-ir
+checks: scan-shift reset-x utilization chain-order hold-buffers stagger shift-ir tm2-space
 
 scan-shift:
 	$(write_check_netlist)
@@ -307,9 +308,14 @@ shift-ir:
 	@mkdir -p $(IR_MAP_DIR)
 	@CHECK_DB=$(CHECK_ROUTE_DB) IR_MAP_DIR=$(IR_MAP_DIR) $(RUN_CHECK) shift-ir $(CHECKS_DIR)/shift_ir.log $(LAYOUT) scripts/shift_ir.tcl
 
+# The kit's TopMetal2 rules with its recommended rule TM2.bR, on the chip's GDS
+tm2-space:
+	@$(RUN_CHECK) tm2-space $(CHECKS_DIR)/tm2_space.log python3 scripts/tm2_space.py --gds $(CHECK_GDS)
+
 # Bad cases
 test-checks: test-scan-shift test-reset-x test-utilization test-chain-order test-hold-buffers test-stagger \
-  test-shift-ir test-utilization-used test-hold-buffers-used test-utilization-used-list test-hold-buffers-used-list
+  test-shift-ir test-utilization-used test-hold-buffers-used test-utilization-used-list test-hold-buffers-used-list \
+  test-tm2-space
 
 test-scan-shift:
 	$(write_check_netlist)
@@ -368,6 +374,20 @@ test-stagger:
 test-shift-ir: test-shift-ir-cut
 	$(call expect_failure,shift-ir,shift-ir: FAIL. VDD [0-9.]+ mV,CHECK_EDIT=tests/cases/shift_ir_bad/narrow_top_straps.tcl \
 	  IR_MAP_DIR=$(CHECKS_DIR)/shift_ir_bad)
+
+# Three pad feeds 3.9 um apart over 61.5 um and a strap 3 um beside a wide wire must fail on
+# TM2.bR, and the same feeds 5.0 um apart pass
+TM2_CASES := $(CHECKS_DIR)/tm2_space_cases
+test-tm2-space:
+	@mkdir -p $(TM2_CASES)
+	python3 tests/cases/tm2_space_bad/feeds.py $(TM2_CASES)
+	$(call expect_failure,tm2-space,tm2-space: FAIL. TM2.bR 2 markers,CHECK_GDS=$(TM2_CASES)/bad.gds \
+	  CHECKS_DIR=$(TM2_CASES))
+	$(call expect_failure,tm2-space,tm2-space: FAIL. TM2.bR 1 markers,CHECK_GDS=$(TM2_CASES)/bad_strap.gds \
+	  CHECKS_DIR=$(TM2_CASES))
+	@$(MAKE) --no-print-directory tm2-space CHECK_GDS=$(TM2_CASES)/good.gds CHECKS_DIR=$(TM2_CASES) \
+	  || { echo "$@: FAIL, the good case failed"; exit 1; }
+	@echo "$@: PASS, the good case passed"
 
 test-shift-ir-cut:
 	$(call expect_failure,shift-ir,without a PASS line,CHECK_EDIT=tests/cases/shift_ir_bad/no_top_straps.tcl \

@@ -22,8 +22,9 @@ the sources (``make eco6-src``) and runs the sign-off checks ``lock``, ``design`
 ``coverage`` and ``mutants`` on that copy (``signoff/touladi_eco6.toml``). On the release
 sources it then runs the flow through global placement and scan stitching with its checks in
 every mode, the floorplan check and its failing case, the equivalence proof of the stitched
-netlist against the RTL and its failing one-gate case, and the early sign-off run on the
-stitched layout. Every step runs whatever the others give. At the end ``make ci`` prints the
+netlist against the RTL and its failing one-gate case, the early sign-off run on the
+stitched layout, and the failing and passing cases of the TopMetal2 spacing check
+(``make test-tm2-space``). Every step runs whatever the others give. At the end ``make ci`` prints the
 count of passed and failed steps, and it fails if any step failed.
 
 CI runs ``.ci/run`` in a clean clone. The script installs make and NumPy if either is

@@ -385,6 +385,8 @@ own scripts measure the rest.
    shift IR drop at 1.25 times shift power                         shift IR script
    every chain shifts a pattern through                            scan shift simulation
    no control output unknown after reset                           four-state simulation
+   TopMetal2 5 um beside lines wider than 5 um over runs of 50 um  TopMetal2 spacing script on the
+   (the kit's recommended rule TM2.bR)                             chip's GDS (failing cases in CI)
    ==============================================================  ==================================
 
 ECO 1 on the release layout

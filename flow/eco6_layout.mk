@@ -98,7 +98,7 @@ $(ECO6_SPARES_FINAL_GDS): FILLED_GDS := $(ECO6_SPARES_FLOW_DIR)/10_filled.gds
 # The project's checks and the hand-off views on the chip
 ECO6_LAYOUT_CHECK_VARS = CHECK_NETLIST_DB=$(ECO6_SPARES_DB) CHECK_ROUTE_DB=$(ECO6_SPARES_DB) \
   CHECK_CHAINS=$(ECO6_SPARES_CHAIN_FILE) CHAIN_HANDOFF=$(ECO6_SPARES_FINAL_DIR)/scan_chains.txt \
-  CHECKS_DIR=$(ECO6_DIR)/checks
+  CHECK_GDS=$(ECO6_SPARES_FINAL_GDS) CHECKS_DIR=$(ECO6_DIR)/checks
 ECO6_HANDOFF_VARS = HANDOFF_DB=$(ECO6_SPARES_DB) HANDOFF_DEF=$(ECO6_SPARES_FINAL_DEF) \
   HANDOFF_GDS_IN=$(ECO6_SPARES_FINAL_GDS) SIGNOFF_DIR=build/signoff/touladi_eco6
 
@@ -108,7 +108,7 @@ ECO6_OPEN_CHECKS := utilization
 eco6-checks:
 	@status=0; \
 	$(MAKE) -k --no-print-directory $(filter-out $(ECO6_OPEN_CHECKS),scan-shift reset-x utilization chain-order \
-	  hold-buffers stagger shift-ir) $(ECO6_LAYOUT_CHECK_VARS) || status=1; \
+	  hold-buffers stagger shift-ir tm2-space) $(ECO6_LAYOUT_CHECK_VARS) || status=1; \
 	for check in $(ECO6_OPEN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(ECO6_LAYOUT_CHECK_VARS); then continue; fi; \
 	  if grep -q "^eco6-checks:$$check " signoff/pending; then echo "$$check: open, listed in signoff/pending"; \
