@@ -196,12 +196,12 @@ except = [
 reason = "the spare population of the floorplan specification: spare gates with their inputs tied through the cluster's own tie cells and their outputs open, and spare scan flops on free-running clock leaves with room, each stitched into the chain just ahead of a chained flop on its leaf, which then takes its scan input from the spare"
 
 # Goals of the chip (specification, sections Spare cells and ECO 6 laid out anew): the planned
-# spare and tie cells added (build/eco6/spares/plan_summary.txt, 1,463 spares and 475 ties), and
+# spare and tie cells added (build/eco6/spares/plan_summary.txt, 1,461 spares and 471 ties), and
 # no cell of the start moved, resized or removed
 [[goal]]
 figure = "cells_added"
-min = 1938
-max = 1938
+min = 1932
+max = 1932
 
 [[goal]]
 figure = "cells_moved"
