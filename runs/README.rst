@@ -196,6 +196,11 @@ with the runs that give them, are kept in ``releases.rst``.
    c26   9b6b386  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
    e34   9b6b386  sign-off, n9, record      +0.582    0.00      +0.120      n/a         0      1,610,500      ``eco6.rst``
    d7    9b6b386  extra DRC rules, n9       n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   n11   29df2f0  flow and spares, n9 grid  +0.169    0.00      +0.103      0           0      n/a            ``eco6.rst``
+   n10   201de14  flow and spares, ECO 6    +0.155    0.00      +0.109      0           0      n/a            ``eco6.rst``
+   e36   cf3a14d  project checks, n10       n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   e35   643bfe9  sign-off, n10, record     +0.673    0.00      +0.119      n/a         0      1,610,521      ``eco6.rst``
+   c27   643bfe9  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -290,4 +295,7 @@ crossings check found the head flop of chain 0 on an ADC-domain reset, e32 the p
 checks on n9 and c25 CI on a clean clone of 8325cd4, whose mutant score in control logic
 failed. e33 was stopped for that, b36 is carrier_stop with the snapshot check of cases 5 and
 6, c26 CI on a clean clone of 9b6b386 and e34 the sign-off of n9 with ``--record``. d7, the
-kit's extra DRC rules on n9, had not finished when the records were written.
+kit's extra DRC rules on n9, had not finished when the records were written. n11 is the flow
+and spare stage at 29df2f0, whose pad feeds break TM2.bR in three places, and n10 the same
+with the feeds 5 um apart (201de14); e36 is the project's checks on n10, e35 its sign-off with
+``--record`` and c27 CI on a clean clone of 643bfe9.

@@ -257,3 +257,101 @@ d7 runs the kit's extra DRC rules on n9's GDS, with the sign-off's ``drc`` and `
 on in a configuration copied outside ``signoff/``; it had not finished when these records were
 written, and its result is not claimed here. The hand-off views and the carrier runs with the
 workload's hum were not run on the ECO 6 copy.
+
+TopMetal2 feed spacing (n10, n11, e35, e36, c27)
+------------------------------------------------
+
+The kit's recommended rule TM2.bR asks for 5.0 um between TopMetal2 lines where one of them
+is wider than 5.0 um and they run side by side over more than 50.0 um. On the west and east
+sides a core VDD pad's three feeds, 8 um wide, run on TopMetal2 from the inner ring wire over
+the outer one to the pad's pin, about 63 um, and the grid placed them 3.9 um apart. The
+sign-off's deck run does not report this rule. The kit's own form of it, run alone on its
+topmetal2 table, gave no marker on n11's GDS either: it measures from the parts wider than 5
+um to all TopMetal2, and reports nothing where both lines are wide. The project's TopMetal2
+spacing check (``make tm2-space``, ``scripts/tm2_space.py``) measures the rule as stated. It
+read n11, the layout of the earlier grid (201de14's parent, the same flow and sources as n9,
+with the same timing after the flow's ECO):
+
+::
+
+    tm2-space: touladi.gds, 177 TopMetal2 polygons, 96 parts wider than 5.0 um, 3 spaces under 5.0 um over more than 50.0 um
+    tm2-space: TM2.bR at (327.97, 840.95), space 3.90 um beside 62.94 um of a wide line
+    tm2-space: TM2.bR at (327.97, 2011.95), space 3.90 um beside 62.94 um of a wide line
+    tm2-space: TM2.bR at (2451.63, 764.95), space 3.90 um beside 63.74 um of a wide line
+    tm2-space: FAIL, TM2.bR 3 markers on touladi.gds
+
+The three lie between the first two feeds of vdd_w1, vdd_w0 and vdd_e0; the third feed of
+each pad is further off. Since 201de14 the feeds of one pad stand 5.0 um apart, and 36 feeds
+are placed, as before. Its failing cases (``make test-tm2-space``, a CI step) are three feeds
+3.9 um apart (two markers), a 2.2 um strap 3 um beside a wide wire (one) and three feeds
+5.0 um apart, which pass.
+
+n10 is ``make eco6-layout eco6-spares THREADS=8`` at 201de14, 15 min, beside n11. The grid
+change moves the placement; after the flow's timing ECO the layout tool read:
+
+::
+
+    After the ECO          func_slow     setup WNS   0.155 TNS     0.000   hold WNS   0.253
+    After the ECO          func_fast     setup WNS   2.818 TNS     0.000   hold WNS   0.109
+    After the ECO          shift_fast    setup WNS   5.907 TNS     0.000   hold WNS   0.109
+
+The detailed route left no DRC marker. The spare stage planned 1,461 spares in 162 clusters
+and 471 tie cells (1,932 cells, against 1,938 on n9), with the same 7 spare flops and the same
+three followers, so the sign-off configuration's goal is 1,932 (643bfe9).
+
+e36 is ``make eco6-checks`` on n10's layout:
+
+::
+
+    scan-shift: PASS, 24 of 24 chain passes, chains of 2314 to 2334 flops at 25 ns
+    reset-x: PASS, 0 of 11 control outputs unknown in the 3 us after a 1.3 us reset
+    chain-order: PASS, 6 chains of 2330 2334 2330 2330 2314 2319 flops, spread 0.9% (limit 5%)
+    hold-buffers: PASS, 2193 cells named hold*, 22939 um2 of 1592274 um2, 1.44% (limit 8%)
+    stagger: PASS, fast corner, gaps 3.54, 3.24 and 16.20 ns (at least 3.0)
+    shift-ir: PASS, VDD 12.48 mV, VSS 12.32 mV at 1.25 times the shift power (limit 24 mV a rail)
+    tm2-space: PASS, no TM2.bR marker on touladi.gds
+    utilization: FAIL, 1592274 um2 of cells, 66.6% of the free area against the 52% start (at most 60%)
+
+Utilization stays open under its pending row.
+
+e35 is the sign-off of n10's layout with ``--record`` at 643bfe9. Its verdict was
+``SIGNOFF OPEN`` with 29 checks passed:
+
+::
+
+    PASS  slack        57 of 57 items passed, 793 s
+    PASS  drc          3 of 3 items passed, 2290 s
+    PASS  lvs          26 of 26 items passed, 2537 s
+    PASS  ir           2 of 2 items passed, 3168 s
+    PASS  goals        7 of 7 items passed, 0 s
+    OPEN  mutants      3 of 4 items passed, 5967 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent) [open: ...]
+    SIGNOFF OPEN touladi_eco6 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+The worst setup slack over all modes and corners was +0.673 ns and the worst hold slack
++0.119 ns, the static IR drop 0.083% (1.00 mV), the workload power 5.68 mW, the cell area
+1,610,521 um2, and the goals read 1,932 cells added and none moved, resized or removed. The
+bench's runs took 209 s in the simulator, line and branch coverage were 97.1% and 96.4%, the
+sign-off's own synthesis counted 76,443 cells, and the mutant check caught 23 of 30 over all
+modules (open under its pending row) and 15 of 20 in control logic. e35 wrote its 66 figures
+to ``signoff.csv``.
+
+c27 is CI on a clean clone of 643bfe9: 8 steps passed, 0 failed, in 45 min, with the same
+mutant scores.
+
+.. table:: The ECO 6 layouts before and after the feed spacing
+
+   ===========================  ==================  ==================
+   Figure                       n9 (e34, e32)       n10 (e35, e36)
+   ===========================  ==================  ==================
+   TM2.bR markers               3 (n11)             0
+   Setup WNS, hold WNS          +0.582, +0.120 ns   +0.673, +0.119 ns
+   Utilization                  66.6%               66.6%
+   Spare and tie cells          1,938               1,932
+   Chains                       2,314 to 2,334      2,314 to 2,334
+   Static IR drop, shift        12.44 mV            12.48 mV
+   Mutants, all / control       23 / 15             23 / 15
+   ===========================  ==================  ==================
+
+The kit's extra DRC rules, the hand-off views and the carrier runs with the workload's hum
+were not run on n10.

@@ -185,19 +185,19 @@ touladi_eco6,bench_snap_cancel_changed,0
 touladi_eco6,bench_snap_rearm_changed,0
 touladi_eco6,bench_snap_x_output_ns,104
 touladi_eco6,bench_snap_z_output_ns,768
-touladi_eco6,cell_area_um2,1.6105e+06
+touladi_eco6,cell_area_um2,1.61052e+06
 touladi_eco6,core_area_um2,4.22845e+06
 touladi_eco6,die_area_um2,7.7284e+06
-touladi_eco6,excepted_endpoints,70414
+touladi_eco6,excepted_endpoints,70416
 touladi_eco6,exceptions,31
-touladi_eco6,hold_slack_ns,0.119636
+touladi_eco6,hold_slack_ns,0.119291
 touladi_eco6,max_delays_ns,53.68
 touladi_eco6,period_ns,8.68
-touladi_eco6,power_mw,5.68089
-touladi_eco6,setup_slack_ns,0.581958
+touladi_eco6,power_mw,5.68356
+touladi_eco6,setup_slack_ns,0.673018
 touladi_eco6,synth_cells,76443
-touladi_eco6,timed_endpoints,112137
-touladi_eco6,wire_length_um,3.9642e+06
+touladi_eco6,timed_endpoints,112138
+touladi_eco6,wire_length_um,3.96463e+06
 touladi_spares,bench_engine_cycles,134
 touladi_spares,cell_area_um2,1.38887e+06
 touladi_spares,core_area_um2,4.22845e+06

@@ -4,8 +4,8 @@
 TM2.bR: the space between TopMetal2 lines is at least 5.0 um where one of them is wider than
 5.0 um and they run side by side over more than 50.0 um. The sign-off's run of the kit's deck
 does not report this rule, and the kit's own form of it, run on its topmetal2 table, finds no
-marker between two lines that are both wide (three pad feeds 8 um wide and 3.9 um apart over
-62.9 um passed it). So the rule is measured here as stated: every space of under 5.0 um between
+marker between two lines that are both wide (three lines 8 um wide, 3.9 um apart over 62.9 um,
+give none). So the rule is measured here as stated: every space of under 5.0 um between
 TopMetal2 shapes (outside the inductor layer, as in the kit's deck), between shapes or within one,
 whose projection is over 50.0 um, and where one of the two edges borders a part of TopMetal2 that
 is wider than 5.0 um over more than 50.0 um of that run.
