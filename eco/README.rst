@@ -4,16 +4,17 @@ ECO patches
 The released sources stay frozen, and every change since release 1.0 is a patch here that
 make applies to a copy. Releases 1.1 and 1.2 were made as ECOs on the release layout. From
 ECO 4 the patches are applied together and the release's flow lays the copy out anew, with
-the spare stage on the result (plan, ECO 4 laid out anew). Now the six patches are applied
-(``make eco6-src``) and ``flow/eco6_layout.mk`` lays the ECO 6 copy out. The ECO stages
+the spare stage on the result (plan, ECO 4 laid out anew). Now the seven patches are applied
+(``make eco7-src``) and ``flow/eco7_layout.mk`` lays the ECO 7 copy out. The ECO stages
 ``flow/eco1.mk`` to ``flow/eco4.mk`` and ``flow/spares.mk``, which worked on the release
 layout, and their sign-off configurations are kept as the records of releases 1.1 and 1.2
 and of the ECO 3 and ECO 4 trial layouts. They run at commit 9c5ba68, the last one whose
 Makefile includes them. ``flow/eco4_layout.mk`` and ``signoff/touladi_eco4.toml``, which laid
 out and signed off the ECO 4 copy (run n5), run at commit 9586708, and
 ``flow/eco5_layout.mk`` and ``signoff/touladi_eco5.toml``, which laid out and signed off the
-ECO 5 copy (run n7), at commit a1f90ca. The sections below describe each stage as it stood at
-its commit.
+ECO 5 copy (run n7), at commit a1f90ca, and ``flow/eco6_layout.mk`` and
+``signoff/touladi_eco6.toml``, which laid out and signed off the ECO 6 copy (run n10), at
+commit 71e8038. The sections below describe each stage as it stood at its commit.
 
 ECO 1
 -----
@@ -241,3 +242,35 @@ already failed for ECO 4, so ECO 6 is laid out anew by the same flow: ``make eco
 applies the six patches to ``build/eco6/src``, ``flow/eco6_layout.mk`` lays the copy out and
 adds the spares, and ``eco6_design.json`` is its design description, which
 ``signoff/touladi_eco6.toml`` names.
+
+ECO 7
+-----
+
+ECO 7 mends a live carrier that fades to about a third on axes without a mains lock, which ECO
+6 muted for one mains period longer than before: the arm ran out with the input still under
+half its held level, and the clearing lap that followed muted the output for another period.
+In the model, in about one fade in twelve the replay check also fired on the live carrier during the arm and
+all three axes flushed four laps, about 100 ms. Its patch ``eco7.patch`` is a unified diff
+against the ECO 6 copy, written with ``git diff``:
+
+- ``rtl/comb_canceller.sv``: a test of the input level against a quarter of its held level.
+  Without a mains lock and with the input between a quarter and a half of its held level, the
+  replay check starts no flush, and the clearing lap of an arm that has run out passes the
+  input to the output instead of muting it (comb canceller specification, Stop flush).
+- ``model/``: the same rules, the model's default, with the ECO 6 rules kept as ``eco6`` in
+  ``model/eco5_experiment.py``, and ``model/eco7_experiment.py``, which runs the live fade of
+  the interface specification's Symbol words under the rules of ECO 5, ECO 6 and ECO 7.
+- ``tests/unit/comb/``: the unit case live033, a 3,000 LSB carrier faded to 0.33 without hum,
+  which must be muted once, for the arm alone, and carry the input through the lap; on the
+  ECO 6 copy it is muted to 53.3 ms against the limit of 37 ms.
+- ``tb/``: the run live_fade, the fade of the interface specification with tap 2 captured every
+  half millisecond, which fails on the ECO 6 copy.
+
+The change adds no flop. Its comparator of 27 bits synthesizes alone to 70 cells, 10 of them
+AND-OR gates of a kind that the spare mix does not hold, and three of them would take about a
+seventh of the 1,461 spares of the ECO 6 chip and put a chain of some 25 gates from cluster to
+cluster into one cycle. ECO 7 is therefore laid out anew by the same flow: ``make eco7-src``
+applies the seven patches to ``build/eco7/src``, ``flow/eco7_layout.mk`` lays the copy out and
+adds the spares, and ``eco7_design.json`` is its design description, which
+``signoff/touladi_eco7.toml`` names.
+
