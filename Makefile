@@ -208,13 +208,13 @@ early: $(STITCH_DB)
 	signoff run signoff/touladi.toml --early $(FLOW_DIR)/5_stitch.def --out build/signoff_early
 
 # Test command: every step runs whatever the others give, and the last line counts them
-# The bench, coverage and mutants run on the patched copy of ECO 6 (all six patches applied), the
-# flow and its proofs on the release
+# The bench, coverage and mutants run on the patched copy of ECO 7 (all seven patches applied),
+# the flow and its proofs on the release
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := eco6-src signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check test-tm2-space
+CI_STEPS := eco7-src signoff-ci ci-flow test-floorplan-check equiv-check early test-equiv-check test-tm2-space
 
-signoff-ci: eco6-src
-	signoff run signoff/touladi_eco6.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+signoff-ci: eco7-src
+	signoff run signoff/touladi_eco7.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 
 ci:
 	@passed=0; failed=0; \
@@ -433,25 +433,25 @@ picture-routed: $(FINAL_DEF)
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.v $(SYNTH_DIR) $(STAMP_DIR)
 
-# Whole sign-off: from a clean checkout, the ECO 6 copy of the sources laid out by the release's
+# Whole sign-off: from a clean checkout, the ECO 7 copy of the sources laid out by the release's
 # flow and its spare base, which is the chip, the sign-off command on the chip, the project's
 # checks on it, then its hand-off views and their read-back. The ECO stages on the release layout
 # (flow/eco1.mk to flow/eco4.mk and flow/spares.mk), which made releases 1.1 and 1.2 and the ECO 3
-# and ECO 4 trial layouts, and the ECO 4 and ECO 5 layouts (flow/eco4_layout.mk and
-# flow/eco5_layout.mk) are kept for their records but are not part of this build; README names
-# the commits at which they run. A sign-off run of this design holds about 10 GB, so at most
+# and ECO 4 trial layouts, and the ECO 4, ECO 5 and ECO 6 layouts (flow/eco4_layout.mk,
+# flow/eco5_layout.mk and flow/eco6_layout.mk) are kept for their records but are not part of
+# this build; README names the commits at which they run. A sign-off run of this design holds about 10 GB, so at most
 # SIGNOFF_PARALLEL of them run at once (four side by side ran out of memory on a 47 GB machine).
-SIGNOFF_CONFIGS := touladi_eco6
+SIGNOFF_CONFIGS := touladi_eco7
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff
-signoff: eco6-layout eco6-spares
+signoff: eco7-layout eco7-spares
 	@status=0; \
 	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
 	  sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > build/signoff_CONFIG.log 2>&1' || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do echo "$$config: $$(tail -n 1 build/signoff_$$config.log)"; done; \
-	$(MAKE) --no-print-directory eco6-checks || status=1; \
+	$(MAKE) --no-print-directory eco7-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 include flow/handoff.mk
-include flow/eco6_layout.mk
+include flow/eco7_layout.mk

@@ -48,10 +48,10 @@ HANDOFF_SCAN_SHIFT = python3 scripts/scan_shift.py --simulate "$(SIMULATE_NETLIS
 
 .PHONY: handoff handoff-release handoff-layout handoff-views handoff-check test-handoff-annotation
 
-# make handoff writes the views of the ECO 6 copy laid out anew, with spares, and
+# make handoff writes the views of the ECO 7 copy laid out anew, with spares, and
 # make handoff-release those of release 1.0
 handoff:
-	$(MAKE) --no-print-directory handoff-layout $(ECO6_HANDOFF_VARS) HANDOFF_DIR=$(ECO6_DIR)/handoff
+	$(MAKE) --no-print-directory handoff-layout $(ECO7_HANDOFF_VARS) HANDOFF_DIR=$(ECO7_DIR)/handoff
 
 handoff-release:
 	$(MAKE) --no-print-directory handoff-layout
