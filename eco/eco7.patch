@@ -379,8 +379,37 @@ index 6a1aa94..d4e8a67 100644
    assign join_starts = flush_any && !joined && !flush_active;
  
    always_ff @(posedge gated_clock or negedge rst_n) begin
+diff --git a/tb/README.rst b/tb/README.rst
+index 3495f49..cc3cd59 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -354,6 +354,24 @@ Runs
+        case 9 settings had X and Y at 0.1 to 0.2 of Z, and the draw of case 9
+        failed at seeds 3 and 90 and passed at seeds 1, 2 and 4. A pass of case 9 on
+        a mended RTL therefore says less than a pass of cases 7 and 8.
++
++       After the nine stops the suite runs the live fade, which ``+test=live_fade``
++       runs alone. From its own power-up, with both straps low, no hum and every
++       register at its reset value, a BPSK carrier at 3,202.5 Hz starts 1 ms after
++       reset, 4,642 LSB on Y and 0.45 and 0.27 of it on X and Z, at 0.94 and 0.26 rad
++       from Y, with 300 LSB of noise on every axis. 83 ms after both locks have risen
++       it steps to 0.34 of its level and goes on with the same data. Tap 2 is
++       captured every half millisecond from 1 ms before the step to 120 ms after it,
++       and three zeros in a row on an axis count as a mute. Every axis must be muted
++       after the step, no mute may last longer than one and a half mains periods and
++       4 ms (34 ms), every mute must have ended by two periods and 5 ms (45 ms), and
++       both lock pins must fall, be high again within 15 ms of the last mute's end
++       and stay high to 150 ms after the step. On the ECO 7 copy X and Z are muted
++       7.5 to 37.5 ms and Y 7.0 to 34.5 ms after the step, and both locks fall at
++       12.11 ms and rise at 38.63 ms. On the ECO 6 copy the clearing lap after the
++       arm keeps X muted to 57.5 ms, Y to 52.5 ms and Z to 57.5 ms, and the locks rise
++       at 56.44 ms, so the case fails. It lasts 245 ms of signal and took about
++       110 s at the bench clock.
+    * - ``+test=snap_cancel``
+      - Cancel and re-arm of a snapshot in the middle of a capture, with the
+        front-end vectors played as in the frontend run. The run first finds when the
 diff --git a/tb/touladi_tb.sv b/tb/touladi_tb.sv
-index 664d46e..52c3025 100644
+index 664d46e..410002f 100644
 --- a/tb/touladi_tb.sv
 +++ b/tb/touladi_tb.sv
 @@ -2436,8 +2436,9 @@ module touladi_tb;
@@ -395,7 +424,7 @@ index 664d46e..52c3025 100644
    task automatic run_carrier_stop_suite();
      stop_case_t stop;
      logic [15:0] setting;
-@@ -2452,7 +2453,207 @@ module touladi_tb;
+@@ -2452,7 +2453,215 @@ module touladi_tb;
        $display("carrier_stop_case%0d: %s at %0.1f ms", k + 1, errors > errors_before ? "FAIL" : "pass", $realtime / 1.0e6);
        if (errors > errors_before) failed = {failed, $sformatf(" %0d", k + 1)};
      end
@@ -439,20 +468,30 @@ index 664d46e..52c3025 100644
 +  real live_share [3] = '{0.45, 1.0, 0.27};
 +  real live_phase [3] = '{0.94, 0.0, 0.26};
 +
++  // Captures and mutes of each axis
++  // Fixed arrays: Verilator, which the sign-off runs the bench in, put the captures of all three
++  // axes into one queue of an array of queues.
++  localparam int LIVE_CAPTURES = int'((LIVE_CAPTURE_TO_MS - LIVE_CAPTURE_FROM_MS) / LIVE_CAPTURE_MS) + 1;
++  localparam int LIVE_MUTES = 16;
++  bit live_zero [3][LIVE_CAPTURES];
++  real live_starts [3][LIVE_MUTES];
++  real live_ends [3][LIVE_MUTES];
++  int live_mutes [3];
++
 +  // Mutes of one axis from its captures, in ms after the step. An end of -1 is a mute that
 +  // lasts to the last capture.
-+  function automatic void find_mutes(input bit zero [$], output real starts [$], output real ends [$]);
++  function automatic void find_mutes(input int axis);
 +    int run = 0;
-+    starts.delete();
-+    ends.delete();
-+    for (int k = 0; k <= zero.size(); k++) begin
-+      if (k < zero.size() && zero[k]) begin
++    live_mutes[axis] = 0;
++    for (int k = 0; k <= LIVE_CAPTURES; k++) begin
++      if (k < LIVE_CAPTURES && live_zero[axis][k]) begin
 +        run++;
 +        continue;
 +      end
-+      if (run >= LIVE_MUTE_CAPTURES) begin
-+        starts.push_back(LIVE_CAPTURE_FROM_MS + real'(k - run) * LIVE_CAPTURE_MS);
-+        ends.push_back(k < zero.size() ? LIVE_CAPTURE_FROM_MS + real'(k) * LIVE_CAPTURE_MS : -1.0);
++      if (run >= LIVE_MUTE_CAPTURES && live_mutes[axis] < LIVE_MUTES) begin
++        live_starts[axis][live_mutes[axis]] = LIVE_CAPTURE_FROM_MS + real'(k - run) * LIVE_CAPTURE_MS;
++        live_ends[axis][live_mutes[axis]] = k < LIVE_CAPTURES ? LIVE_CAPTURE_FROM_MS + real'(k) * LIVE_CAPTURE_MS : -1.0;
++        live_mutes[axis]++;
 +      end
 +      run = 0;
 +    end
@@ -464,11 +503,7 @@ index 664d46e..52c3025 100644
 +    string pin_names [2] = '{"carrier", "timing"};
 +    int count;
 +    int errors_before = errors;
-+    int captures;
 +    bit stepped = 1'b0;
-+    bit zero [3][$];
-+    real starts [3][$];
-+    real ends [3][$];
 +    real last_end = 0.0;
 +    real rise_limit;
 +    string text;
@@ -522,8 +557,7 @@ index 664d46e..52c3025 100644
 +    // Captures around the step
 +    // The step is made between two captures, and the source takes the new level from its
 +    // next triple (within 1 us).
-+    captures = int'((LIVE_CAPTURE_TO_MS - LIVE_CAPTURE_FROM_MS) / LIVE_CAPTURE_MS) + 1;
-+    for (int k = 0; k < captures; k++) begin
++    for (int k = 0; k < LIVE_CAPTURES; k++) begin
 +      capture_at = step_at + (LIVE_CAPTURE_FROM_MS + real'(k) * LIVE_CAPTURE_MS) * 1.0e6;
 +      if (!stepped && capture_at >= step_at) begin
 +        wait_ns(step_at - 10.0e3 - $realtime);
@@ -536,7 +570,7 @@ index 664d46e..52c3025 100644
 +      end
 +      wait_ns(capture_at - $realtime);
 +      take_snapshot(2);
-+      for (int a = 0; a < 3; a++) zero[a].push_back(snap[a] === 16'h0000);
++      for (int a = 0; a < 3; a++) live_zero[a][k] = snap[a] === 16'h0000;
 +      read_symbols(count);
 +    end
 +
@@ -546,13 +580,13 @@ index 664d46e..52c3025 100644
 +
 +    // Mutes and lock edges
 +    for (int a = 0; a < 3; a++) begin
-+      find_mutes(zero[a], starts[a], ends[a]);
++      find_mutes(a);
 +      text = "";
-+      for (int m = 0; m < starts[a].size(); m++) begin
-+        text = {text, m > 0 ? string'(", ") : string'(""), $sformatf("%0.1f to ", starts[a][m]),
-+                ends[a][m] >= 0.0 ? $sformatf("%0.1f", ends[a][m]) : string'("the end")};
-+        if (ends[a][m] < 0.0) last_end = LIVE_CAPTURE_TO_MS + LIVE_CAPTURE_MS;
-+        else if (ends[a][m] > last_end) last_end = ends[a][m];
++      for (int m = 0; m < live_mutes[a]; m++) begin
++        text = {text, m > 0 ? string'(", ") : string'(""), $sformatf("%0.1f to ", live_starts[a][m]),
++                live_ends[a][m] >= 0.0 ? $sformatf("%0.1f", live_ends[a][m]) : string'("the end")};
++        if (live_ends[a][m] < 0.0) last_end = LIVE_CAPTURE_TO_MS + LIVE_CAPTURE_MS;
++        else if (live_ends[a][m] > last_end) last_end = live_ends[a][m];
 +      end
 +      $display("%s: %s muted %s", name, axis_names[a], text == "" ? string'("never") : {text, " ms after the step"});
 +    end
@@ -572,16 +606,19 @@ index 664d46e..52c3025 100644
 +
 +    // Mute limits
 +    for (int a = 0; a < 3; a++) begin
-+      check(starts[a].size() > 0 && starts[a][$] >= 0.0, $sformatf("%s: %s not muted after the step", name, axis_names[a]));
-+      for (int m = 0; m < starts[a].size(); m++) begin
-+        real length = (ends[a][m] >= 0.0 ? ends[a][m] : LIVE_CAPTURE_TO_MS + LIVE_CAPTURE_MS) - starts[a][m];
-+        check(starts[a][m] >= 0.0, $sformatf("%s: %s muted from %0.1f ms, before the step", name, axis_names[a], starts[a][m]));
++      check(live_mutes[a] > 0 && live_starts[a][live_mutes[a] - 1] >= 0.0,
++            $sformatf("%s: %s not muted after the step", name, axis_names[a]));
++      check(live_mutes[a] < LIVE_MUTES, $sformatf("%s: %s muted %0d times or more", name, axis_names[a], LIVE_MUTES));
++      for (int m = 0; m < live_mutes[a]; m++) begin
++        real length = (live_ends[a][m] >= 0.0 ? live_ends[a][m] : LIVE_CAPTURE_TO_MS + LIVE_CAPTURE_MS) - live_starts[a][m];
++        check(live_starts[a][m] >= 0.0, $sformatf("%s: %s muted from %0.1f ms, before the step", name, axis_names[a],
++                                                  live_starts[a][m]));
 +        check(length <= LIVE_MUTE_LIMIT_MS, $sformatf("%s: %s muted for %0.1f ms from %0.1f ms after the step, limit %0.1f ms",
-+                                                       name, axis_names[a], length, starts[a][m], LIVE_MUTE_LIMIT_MS));
-+        if (starts[a][m] > LIVE_CLEAR_MS) begin
-+          fail($sformatf("%s: %s muted again %0.1f ms after the step", name, axis_names[a], starts[a][m]));
++                                                       name, axis_names[a], length, live_starts[a][m], LIVE_MUTE_LIMIT_MS));
++        if (live_starts[a][m] > LIVE_CLEAR_MS) begin
++          fail($sformatf("%s: %s muted again %0.1f ms after the step", name, axis_names[a], live_starts[a][m]));
 +        end else begin
-+          check(ends[a][m] >= 0.0 && ends[a][m] <= LIVE_CLEAR_MS,
++          check(live_ends[a][m] >= 0.0 && live_ends[a][m] <= LIVE_CLEAR_MS,
 +                $sformatf("%s: %s still muted %0.1f ms after the step", name, axis_names[a], LIVE_CLEAR_MS));
 +        end
 +      end
@@ -604,7 +641,7 @@ index 664d46e..52c3025 100644
    endtask
  
    // SPI port
-@@ -2933,6 +3134,7 @@ module touladi_tb;
+@@ -2933,6 +3142,7 @@ module touladi_tb;
          if (stop_case_options()) run_carrier_stop(stop_case_from_options(), "carrier_stop");
          else run_carrier_stop_suite();
        end
@@ -612,7 +649,7 @@ index 664d46e..52c3025 100644
        "snap_cancel": run_snap_cancel();
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -2964,6 +3166,7 @@ module touladi_tb;
+@@ -2964,6 +3174,7 @@ module touladi_tb;
        end
        "symbols":                  watchdog_ns = 80.0e6;
        "fsk_noise":                watchdog_ns = 150.0e6;
@@ -620,7 +657,7 @@ index 664d46e..52c3025 100644
        "carrier_stop": begin
          watchdog_ns = 200.0e6;
          if (stop_case_options()) begin
-@@ -2971,6 +3174,7 @@ module touladi_tb;
+@@ -2971,6 +3182,7 @@ module touladi_tb;
            watchdog_ns = watchdog_ns + (stop_case.carrier_ms + stop_case.watch_ms) * 1.0e6;
          end else begin
            foreach (stop_cases[k]) watchdog_ns = watchdog_ns + (stop_cases[k].carrier_ms + stop_cases[k].watch_ms) * 1.0e6;
