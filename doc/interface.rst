@@ -421,8 +421,8 @@ cancellers mute their outputs from a few milliseconds after a carrier stops unti
 relearned or cleared their templates, about 50 to 110 ms in all. A carrier that starts within
 that time at less than three quarters of the last one's level therefore locks only after
 it. A carrier that fades to about a third within 20 ms, or an in-band tone that ends, mutes
-them for one and a half mains periods, or two and a half on an axis whose MAINS_LOCK bit is
-set, and one period more on an axis without it, and the locks fall and come back after it.
+them for about one and a half mains periods, or two and a half on an axis whose MAINS_LOCK bit
+is set, and the locks fall and come back after it.
 Known limits are FSK whose tones sit on mains harmonics under strong hum, with the locks
 falling up to about 41 ms after the stop at 50 Hz and the reset value of COMB_CFG, or coming
 back under 60 Hz hum at template gain 2^-5, a carrier of about 9,500 LSB or more under strong

@@ -577,3 +577,18 @@ released sources, the ECO 6 copy, which the flow of release 1.0 lays out in fold
 sign-off configuration, ``signoff/touladi_eco6.toml``, holds the layout before the spare stage
 as its frozen start, as that of ECO 5 did.
 
+ECO 7 laid out anew
+-------------------
+
+ECO 7 mends a live carrier that fades to about a third on axes without a mains lock, which ECO
+6 muted one mains period longer and in some draws flushed (comb canceller specification, Stop
+flush). It adds to each comb canceller a comparator of the input level against a quarter of
+its held level, which synthesizes alone to about 70 cells, some of them of a kind that the
+spare mix lacks, on a chain of some 25 gates. It adds no flop. Three such comparators would
+take about a seventh of the ECO 6 chip's spares and run their chains from cluster to cluster
+within one cycle, so ECO 7 is laid out anew as ECO 4 to ECO 6 were: the seven patches are
+applied to a copy of the released sources, the ECO 7 copy, which the flow of release 1.0 lays
+out in folders of its own (``flow/eco7_layout.mk``), and the spare stage adds its population
+to the result. The chip's sign-off configuration, ``signoff/touladi_eco7.toml``, holds the
+layout before the spare stage as its frozen start.
+

@@ -263,8 +263,9 @@ against the ECO 6 copy, written with ``git diff``:
 - ``tests/unit/comb/``: the unit case live033, a 3,000 LSB carrier faded to 0.33 without hum,
   which must be muted once, for the arm alone, and carry the input through the lap; on the
   ECO 6 copy it is muted to 53.3 ms against the limit of 37 ms.
-- ``tb/``: the run live_fade, the fade of the interface specification with tap 2 captured every
-  half millisecond, which fails on the ECO 6 copy.
+- ``tb/``: the live fade of the interface specification with tap 2 captured every half
+  millisecond, run after the nine stops of the carrier_stop suite and alone as live_fade, which
+  fails on the ECO 6 copy.
 
 The change adds no flop. Its comparator of 27 bits synthesizes alone to 70 cells, 10 of them
 AND-OR gates of a kind that the spare mix does not hold, and three of them would take about a

@@ -731,8 +731,9 @@ The combiner's gain control lifts it to the normal level, and without a flush th
 timing locks stay up on it for hundreds of milliseconds. With ECO 3 and no hum on an axis the
 loop stays in gears 0 and 1, so a host that writes 0x00D5 keeps the template at 2^-3 and the
 larger replay. The stop flush came with ECO 4, ECO 5 made it clear the whole replay on every
-axis and catch fade-outs and carriers near mains harmonics, and ECO 6 made it clear a replay
-that its check cannot tell from noise, as a weak carrier's or one read at 60 Hz.
+axis and catch fade-outs and carriers near mains harmonics, ECO 6 made it clear a replay
+that its check cannot tell from noise, as a weak carrier's or one read at 60 Hz, and ECO 7
+let a live carrier that fades to a third through its arm without a flush or a longer mute.
 
 Each canceller watches the level of its error ``e`` (the value that it outputs unless
 bypassed) with two running averages. When the fast one falls below half the slow one, the
@@ -772,6 +773,15 @@ carries a period bit that toggles at every period end, and a pair whose bit equa
 present one is left out of both averages. At 60 Hz the bins step by 1.2, so about a fifth of
 the words were not written in the period before and are older.
 
+The check is not taken on an axis without a mains lock while its input level lies between a
+quarter and a half of its held level. A live carrier that fades to a third leaves a template
+that still holds much of the stronger carrier, of the order of what is left at the input, so
+its error can repeat that of the period before for a few milliseconds, as a replay does. A
+flush would then mute the carrier for four periods on every axis, since the others join it.
+Without a lock the arm's clearing lap (below) removes such a template anyway. A carrier well
+above the noise that stops takes the input level under a quarter of the held one, so its
+replay still starts the flush and the other axes join it.
+
 The arm lasts until the bin enters the third quarter past the arming bin for the second time,
 about one and a half periods, because the first period after a stop still pairs the replay
 with the last live period. On an axis whose MAINS_LOCK bit is set it lasts until the third
@@ -789,16 +799,20 @@ An arm that runs out without a replay unmutes the output and takes both fast lev
 slow ones, so that the lower level of a carrier that has only faded does not arm again, if
 the axis's MAINS_LOCK bit is set or its input has come back above half its held level. On an
 axis without a mains lock whose input is still down, the arm starts a flush of one clearing
-lap instead: for one period the output stays muted and the template is written 0, and the
-axis then goes on as after any flush. The replay check misses two kinds of replay. A weak
+lap instead: for one period the template is written 0, and the axis then goes on as after
+any flush. While the input level stays at a quarter of its held level or more, the lap passes
+the input sample to the output, which is what the error becomes once the template's bins are
+0, and under a quarter it mutes the output. A live carrier that has faded to a third is
+therefore muted for the arm alone, about one and a half periods, and its output then carries
+no part of the template learned at its old level, while the output of a stopped carrier stays
+muted until its template is clear. The replay check misses two kinds of replay. A weak
 carrier's replay is not far above the noise at the canceller's input (1,500 to 4,000 LSB at
 the pins leave about one to three times the noise at template gain 2^-5), so ``|e - p|`` is
 mostly noise, and at 60 Hz the word kept a period earlier lies at another fraction of the bins,
 so the replay of tones near 2.2 and 4.2 kHz does not repeat set for set. Both can bring the
 locks back after the arm, and without a mains lock the template holds no hum worth keeping, so
 the canceller clears it rather than tell them apart. The lap is the axis's own: it does not
-start a flush on the other axes, so a live carrier that has faded to a third loses one period
-more on each axis and is not relearned at gain 1.
+start a flush on the other axes, and the template is not relearned at gain 1.
 
 A flush on any axis starts one on the other two at their next set (``flush_any``, the OR of
 the three ``flushing`` flags, which leave out a single clearing lap), because the carrier has
@@ -885,7 +899,7 @@ still starts. It only mutes a hum residue for four periods and relearns the temp
 
 All are cleared by ``rst_n``, the signal-path reset. The replay check adds 158 flops per axis,
 the rules of ECO 5 (input level, join, four laps, clearing) another 64, and those of ECO 6
-(slow input level, single lap, arm count) another 44. ``|e +
+(slow input level, single lap, arm count) another 44. ECO 7 adds no flop. ``|e +
 p|`` of two 16-bit words is at most 65,536, so 17 integer bits hold both averages. The word
 written to ``u_previous`` is ``{period, e}`` in bits [16:0], with the mask at 0x0001FFFF, and
 the zero sweep after reset writes zeros to every word again. In each set (a cycle here is the
@@ -898,8 +912,9 @@ one in which the logic works, and the register holds the result from the next):
   the flush and clears ``slow_level`` and ``input_slow``, so that the lower error of the fresh
   template cannot start another one.
 - Cycle 2: ``kept`` and ``kept_period`` from the macro's output.
-- Cycle 6: the output is the sample under COMB_BYPASS, 0 while armed or flushing, and ``e``
-  otherwise.
+- Cycle 6: the output is the sample under COMB_BYPASS or in a lap with ``flush_single`` set
+  while ``4 input_level`` is at least ``input_slow``, 0 while armed or otherwise flushing, and
+  ``e`` otherwise.
   The step update of a set whose ``wrapped`` flag is set toggles ``period``.
 - Cycle 7: ``u_previous`` takes a write of ``{period, e}`` at ``k``, straight from the two
   flops, which hold until the next set. ``agree_size``, ``differ_size`` and ``pair_taken``
@@ -921,7 +936,8 @@ one in which the logic works, and the register holds the result from the next):
   is down, and otherwise ``slow_level`` takes ``fast_level`` and ``input_slow`` takes
   ``input_level``. A drop (``2 fast_level < slow_level``, the input down, or ``stale``) arms a
   canceller that was not armed at the start of the cycle (``arm_bin`` takes ``k`` and
-  ``arm_count`` 0). If it is still or newly armed and ``8 differ < 3 agree``, the arm clears
+  ``arm_count`` 0). If it is still or newly armed and ``8 differ < 3 agree``, and the lock
+  flag is set, the input is not down or ``4 input_level < input_slow``, the arm clears
   and a flush starts with the next set (``flush_bin`` takes ``k``, ``flush_clears`` the
   inverse of the lock flag and ``flush_single`` 0). If not flushing, not ``joined`` and
   ``flush_any`` is set, a flush starts the same way. Any start sets ``joined``, which
@@ -940,7 +956,7 @@ flush that starts on one axis starts on the others with their next set. The next
 word of ``u_previous`` comes at least one set later, so there is no read-after-write hazard,
 also at 50 Hz where two sets can fall in one bin.
 
-.. table:: Stop flush results (runs t32, b34 and b35)
+.. table:: Stop flush results (runs t33, b37 and b38)
 
    ======================================================  ============================================
    Case                                                    Result
@@ -948,6 +964,10 @@ also at 50 Hz where two sets can fall in one bin.
    Chip testbench ``carrier_stop``, nine stops, words      all nine pass: both locks fall 6.70 to
    with a lock bit from 20 ms after the stop               13.04 ms after the stop (in the fade for
                                                            case 4), no word with a lock bit
+   Chip testbench live fade (``carrier_stop`` suite), a    X and Z muted 7.5 to 37.5 ms and Y 7.0 to
+   4,642 LSB carrier stepped to 0.34, tap 2 every half     34.5 ms after the step (limits 34 ms a mute,
+   millisecond                                             ended by 45 ms), both locks back at 38.63
+                                                           ms (ECO 6 copy: muted to 57.5 ms, fails)
    Model, weak carriers without hum: BPSK and FSK of       none of 220 brings a lock back, the last
    1,500 to 4,500 LSB, 50 and 60 Hz, 0x00B3, 0x00B5 and    lock falls 17.4 ms after the stop
    0x00D5, 20 draws of each of 11 kinds
@@ -959,10 +979,15 @@ also at 50 Hz where two sets can fall in one bin.
    84th harmonics of 50 Hz), 4,906 and 6,215 LSB           ms
    Model, linear fade-outs of 3,836 LSB over 32 to 400 ms  none of 48; the locks fall in the fade
    Model, noise alone, 150 ms after a start                none of 4 locks
-   Model, live 4,000 LSB carrier stepped to 0.33, 0.25     muted 50 to 56 ms (to 0.15: 50 to 109 ms),
-   and 0.15 without hum                                    the template cleared in one lap, both locks
-                                                           up 0.98 to 0.99 of the time from 50 ms
-                                                           after the step
+   Model, live 4,000 LSB carrier stepped to 0.33, 0.25     muted 30 to 32 ms at 0.33 and 0.25, the
+   and 0.15 without hum                                    template cleared in the lap that follows,
+                                                           both locks up from 50 ms after the step;
+                                                           muted 50 ms at 0.15
+   Model, live BPSK carrier of 4,500 to 6,000 LSB stepped  no flush; the last axis unmuted 34.9 to 41.7
+   to 0.30 to 0.36 of it 60 to 100 ms after the locks,     ms after the step at 50 Hz and 30.6 to 38.2
+   without hum, either strap, 48 draws                     ms at 60 Hz, both locks back 33.0 to 46.1 ms
+                                                           after it (ECO 6: 54.9 to 63.2 and 47.3 to
+                                                           56.7 ms, and four draws flushed four laps)
    Model, keyed 40 ms on and 40 ms off                     muted 264 to 267 ms of 400, both locks up
                                                            0.77 to 0.85 of the on-time
    Unit ``weak045`` and ``weak605`` (a 150 LSB FSK and a   1.01 and 1.00 (limit 1.2)
@@ -972,6 +997,9 @@ also at 50 Hz where two sets can fall in one bin.
    ``harmonic045``, the same figure
    Unit ``fade000``, ``fade020``, ``tone505`` under hum    one mute of 1,267 sets each, about two and a
    (0x00D5, locked), longest mute                          half periods
+   Unit ``live033`` (a 3,000 LSB BPSK carrier faded to     one mute, 4.5 to 33.8 ms after the fade
+   0.33 over 20 LSB of noise, no hum)                      (limit 37 ms), the input carried through the
+                                                           lap (ECO 6 copy: 4.5 to 53.3 ms)
    ======================================================  ============================================
 
 The chip testbench's run is ``+test=carrier_stop``. Its first four cases are a 4,000 LSB
@@ -1001,12 +1029,15 @@ passed at 50 Hz with 0x00C5 and 0x00D5 and at 60 Hz with 0x00B3, failed in 3 of 
 
 Known limits of the stop flush:
 
-- A fade to a third or less within about 20 ms, or an in-band signal that ends, mutes the
-  axes for one and a half periods, or two and a half with a mains lock, and without a lock
-  one period more while the template is cleared. A live 4,000 LSB carrier stepped to 0.33 or
-  0.25 without hum was muted 50 to 56 ms, and its locks were up 0.98 to 0.99 of the time
-  from 50 ms after the step. A step to a tenth or less leaves the template's replay above
-  the live carrier, so all axes flush (design review Y3, not run again).
+- A fade to a third within about 20 ms, or an in-band signal that ends, mutes the axes for
+  one and a half periods, or two and a half with a mains lock. A fade that takes an axis's
+  input under a quarter of its held level is treated as a stop: without a lock its clearing
+  lap mutes one period more and its replay check can start a flush. A live 4,000 LSB carrier
+  stepped to 0.15 without hum was muted 50 ms. A step to a tenth or less leaves the
+  template's replay above the live carrier, so all axes flush (design review Y3, not run
+  again). The noise only adds to the faded input, so a fade to a third keeps every axis
+  above a quarter of its held level, and a fade to a quarter or less is where the two
+  paths part.
 - FSK whose tones sit on mains harmonics, as at the reset CARRIER_STEP with 50 Hz mains, is
   learned by the template in large part. Under strong hum the hum holds the input level, so
   an axis whose error falls by less than half neither arms nor goes stale, and it mutes only
