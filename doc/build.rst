@@ -17,9 +17,9 @@ also need OpenROAD, KLayout, Verilator and Python 3 with NumPy. The PDK is found
 Test command
 ------------
 
-The test command is ``make ci``, and CI runs it. It applies the six ECO patches to a copy of
-the sources (``make eco6-src``) and runs the sign-off checks ``lock``, ``design``, ``bench``,
-``coverage`` and ``mutants`` on that copy (``signoff/touladi_eco6.toml``). On the release
+The test command is ``make ci``, and CI runs it. It applies the seven ECO patches to a copy of
+the sources (``make eco7-src``) and runs the sign-off checks ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` on that copy (``signoff/touladi_eco7.toml``). On the release
 sources it then runs the flow through global placement and scan stitching with its checks in
 every mode, the floorplan check and its failing case, the equivalence proof of the stitched
 netlist against the RTL and its failing one-gate case, the early sign-off run on the
@@ -42,12 +42,12 @@ Make targets
    ``ci``                       the test command above
    ``final``                    the release 1.0 layout in ``build/final`` (DEF, netlist, GDS
                                 with seal ring and fill)
-   ``eco6-src``                 the six ECO patches applied to a copy of the sources in
-                                ``build/eco6/src``
-   ``eco6-layout``              that copy laid out by the same flow in ``build/eco6``
-   ``eco6-spares``              its spare base, the chip, with GDS
+   ``eco7-src``                 the seven ECO patches applied to a copy of the sources in
+                                ``build/eco7/src``
+   ``eco7-layout``              that copy laid out by the same flow in ``build/eco7``
+   ``eco7-spares``              its spare base, the chip, with GDS
    ``checks``                   the project's own checks on the release 1.0 layout
-   ``eco6-checks``              the same on the chip
+   ``eco7-checks``              the same on the chip
    ``test-checks``              the failing cases of those checks
    ``signoff``                  the chip, its sign-off, its project checks and its hand-off
                                 (below)
@@ -56,19 +56,19 @@ Make targets
    ``test-handoff-annotation``  the failing case of the read-back's SPEF comparison
    ``carrier-runs``             the bench's two carrier runs on the release sources, outside
                                 the sign-off
-   ``eco6-carrier-runs``        the same on the ECO 6 copy, for a host that writes 0x00D5 once
-   ``eco6-picture``             the chip with the spares picked out
+   ``eco7-carrier-runs``        the same on the ECO 7 copy, for a host that writes 0x00D5 once
+   ``eco7-picture``             the chip with the spares picked out
    ===========================  ==============================================================
 
-``make signoff`` lays out the ECO 6 copy and its spare base, runs the sign-off command on
-``signoff/touladi_eco6.toml``, then ``make eco6-checks`` and last ``make handoff``.
+``make signoff`` lays out the ECO 7 copy and its spare base, runs the sign-off command on
+``signoff/touladi_eco7.toml``, then ``make eco7-checks`` and last ``make handoff``.
 
 The ECO stages on the release 1.0 layout that made releases 1.1 and 1.2 and the trial
 layouts of ECO 3 and ECO 4 (``flow/eco1.mk`` to ``flow/eco4.mk``, ``flow/spares.mk``,
 ``flow/eco1/``, ``flow/eco2/`` and the sign-off configurations ``touladi_eco1``,
-``touladi_spares``, ``touladi_eco2`` and ``touladi_eco3``), and the layouts of the ECO 4 and
-ECO 5 copies (``flow/eco4_layout.mk``, ``flow/eco5_layout.mk``, ``touladi_eco4`` and
-``touladi_eco5``), are no longer part of the build. They run at
+``touladi_spares``, ``touladi_eco2`` and ``touladi_eco3``), and the layouts of the ECO 4, ECO 5
+and ECO 6 copies (``flow/eco4_layout.mk``, ``flow/eco5_layout.mk``, ``flow/eco6_layout.mk``,
+``touladi_eco4``, ``touladi_eco5`` and ``touladi_eco6``), are no longer part of the build. They run at
 the commits that README names.
 
 Folders
@@ -93,6 +93,6 @@ Folder              Contents
 ``tools/``          everything specific to the synthesis, layout, simulation
                     and equivalence tools
 ``runs/``           run table and records
-``eco/``            ECO 1 to ECO 4: the patches to the release sources and the
+``eco/``            ECO 1 to ECO 7: the patches to the release sources and the
                     design descriptions of the patched copies
 ==================  ==========================================================

@@ -201,6 +201,16 @@ with the runs that give them, are kept in ``releases.rst``.
    e36   cf3a14d  project checks, n10       n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
    e35   643bfe9  sign-off, n10, record     +0.673    0.00      +0.119      n/a         0      1,610,521      ``eco6.rst``
    c27   643bfe9  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco6.rst``
+   t33   e1432ca  model, ECO 7 stops        n/a       n/a       n/a         n/a         n/a    n/a            ``eco7.rst``
+   b37   e1432ca  unit benches, ECO 7       n/a       n/a       n/a         n/a         n/a    n/a            ``eco7.rst``
+   n12   e1432ca  flow and spares, ECO 7    +0.149    0.00      +0.109      0           0      n/a            ``eco7.rst``
+   n13   e1432ca  flow and spares, ECO 7    +0.149    0.00      +0.109      0           0      n/a            ``eco7.rst``
+   e38   112c8f3  project checks, n13       n/a       n/a       n/a         n/a         n/a    n/a            ``eco7.rst``
+   e37   112c8f3  sign-off, n13, stopped    n/a       n/a       n/a         n/a         n/a    n/a            ``eco7.rst``
+   b38   112c8f3  bench, stops and fade     n/a       n/a       n/a         n/a         n/a    n/a            ``eco7.rst``
+   c29   112c8f3  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco7.rst``
+   e39   b21b9bd  sign-off, n13, record     +0.549    0.00      +0.108      n/a         0      1,633,850      ``eco7.rst``
+   c30   b21b9bd  CI, clean clone           n/a       n/a       n/a         n/a         n/a    n/a            ``eco7.rst``
    ====  =======  ========================  ========  ========  ==========  ==========  =====  =============  ==========================
 
 For the placement runs, hold is reported before any hold repair and overflow is
@@ -299,3 +309,10 @@ kit's extra DRC rules on n9, had not finished when the records were written. n11
 and spare stage at 29df2f0, whose pad feeds break TM2.bR in three places, and n10 the same
 with the feeds 5 um apart (201de14); e36 is the project's checks on n10, e35 its sign-off with
 ``--record`` and c27 CI on a clean clone of 643bfe9.
+t33 is the model run of ECO 7's rules, b37 its unit benches and b38 the chip testbench's
+carrier_stop suite with the live fade. n12 and n13 are the flow and the spare stage of the ECO
+7 copy with six and eight threads, byte-identical, their WNS and hold the layout tool's after
+the flow's timing ECO. e38 is the project's checks on n13. e37, n13's first sign-off, was
+stopped and c29 failed when the bench check failed on the live fade in Verilator, which kept
+the captures of all three axes in one queue; e39 is the sign-off of n13 with ``--record`` after
+the mend and c30 CI on a clean clone of b21b9bd.

@@ -198,6 +198,72 @@ touladi_eco6,setup_slack_ns,0.673018
 touladi_eco6,synth_cells,76443
 touladi_eco6,timed_endpoints,112138
 touladi_eco6,wire_length_um,3.96463e+06
+touladi_eco7,bench_carrier_stop_case1_carrier_fall_ms,9.25
+touladi_eco7,bench_carrier_stop_case1_carrier_lock_ms,9.25
+touladi_eco7,bench_carrier_stop_case1_locked_words,0
+touladi_eco7,bench_carrier_stop_case1_timing_fall_ms,9.25
+touladi_eco7,bench_carrier_stop_case1_timing_lock_ms,9.25
+touladi_eco7,bench_carrier_stop_case2_carrier_fall_ms,10.34
+touladi_eco7,bench_carrier_stop_case2_carrier_lock_ms,10.34
+touladi_eco7,bench_carrier_stop_case2_locked_words,0
+touladi_eco7,bench_carrier_stop_case2_timing_fall_ms,10.34
+touladi_eco7,bench_carrier_stop_case2_timing_lock_ms,10.34
+touladi_eco7,bench_carrier_stop_case3_carrier_fall_ms,13.04
+touladi_eco7,bench_carrier_stop_case3_carrier_lock_ms,13.04
+touladi_eco7,bench_carrier_stop_case3_locked_words,0
+touladi_eco7,bench_carrier_stop_case3_timing_fall_ms,11.55
+touladi_eco7,bench_carrier_stop_case3_timing_lock_ms,11.55
+touladi_eco7,bench_carrier_stop_case4_carrier_fall_ms,-1.11
+touladi_eco7,bench_carrier_stop_case4_carrier_lock_ms,-1.11
+touladi_eco7,bench_carrier_stop_case4_locked_words,0
+touladi_eco7,bench_carrier_stop_case4_timing_fall_ms,-1.11
+touladi_eco7,bench_carrier_stop_case4_timing_lock_ms,-1.11
+touladi_eco7,bench_carrier_stop_case5_carrier_fall_ms,9.64
+touladi_eco7,bench_carrier_stop_case5_carrier_lock_ms,9.64
+touladi_eco7,bench_carrier_stop_case5_locked_words,0
+touladi_eco7,bench_carrier_stop_case5_timing_fall_ms,9.64
+touladi_eco7,bench_carrier_stop_case5_timing_lock_ms,9.64
+touladi_eco7,bench_carrier_stop_case6_carrier_fall_ms,9.8
+touladi_eco7,bench_carrier_stop_case6_carrier_lock_ms,9.8
+touladi_eco7,bench_carrier_stop_case6_locked_words,0
+touladi_eco7,bench_carrier_stop_case6_timing_fall_ms,9.8
+touladi_eco7,bench_carrier_stop_case6_timing_lock_ms,9.8
+touladi_eco7,bench_carrier_stop_case7_carrier_fall_ms,6.7
+touladi_eco7,bench_carrier_stop_case7_carrier_lock_ms,6.7
+touladi_eco7,bench_carrier_stop_case7_locked_words,0
+touladi_eco7,bench_carrier_stop_case7_timing_fall_ms,6.7
+touladi_eco7,bench_carrier_stop_case7_timing_lock_ms,6.7
+touladi_eco7,bench_carrier_stop_case8_carrier_fall_ms,12.01
+touladi_eco7,bench_carrier_stop_case8_carrier_lock_ms,12.01
+touladi_eco7,bench_carrier_stop_case8_locked_words,0
+touladi_eco7,bench_carrier_stop_case8_timing_fall_ms,10.52
+touladi_eco7,bench_carrier_stop_case8_timing_lock_ms,10.52
+touladi_eco7,bench_carrier_stop_case9_carrier_fall_ms,10.51
+touladi_eco7,bench_carrier_stop_case9_carrier_lock_ms,10.51
+touladi_eco7,bench_carrier_stop_case9_locked_words,0
+touladi_eco7,bench_carrier_stop_case9_timing_fall_ms,9.53
+touladi_eco7,bench_carrier_stop_case9_timing_lock_ms,9.53
+touladi_eco7,bench_engine_cycles,134
+touladi_eco7,bench_fsk_noise_lock_percent,0
+touladi_eco7,bench_fsk_noise_lock_words,0
+touladi_eco7,bench_fsk_stop_lock_ms,10.51
+touladi_eco7,bench_snap_cancel_changed,0
+touladi_eco7,bench_snap_rearm_changed,0
+touladi_eco7,bench_snap_x_output_ns,104
+touladi_eco7,bench_snap_z_output_ns,768
+touladi_eco7,cell_area_um2,1.63385e+06
+touladi_eco7,core_area_um2,4.22845e+06
+touladi_eco7,die_area_um2,7.7284e+06
+touladi_eco7,excepted_endpoints,70418
+touladi_eco7,exceptions,31
+touladi_eco7,hold_slack_ns,0.107656
+touladi_eco7,max_delays_ns,53.68
+touladi_eco7,period_ns,8.68
+touladi_eco7,power_mw,5.59607
+touladi_eco7,setup_slack_ns,0.548883
+touladi_eco7,synth_cells,79583
+touladi_eco7,timed_endpoints,112148
+touladi_eco7,wire_length_um,3.99026e+06
 touladi_spares,bench_engine_cycles,134
 touladi_spares,cell_area_um2,1.38887e+06
 touladi_spares,core_area_um2,4.22845e+06
